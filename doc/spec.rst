@@ -1,0 +1,991 @@
+=========================
+Retezat-SPH Specification
+=========================
+
+1. Design
+=========
+
+Retezat-SPH computes the density and force sums of smoothed-particle
+hydrodynamics (SPH) for one slice of a galaxy-simulation accelerator. Particle
+records and configuration packets arrive from the on-die network router on a
+256-bit valid/ready ingress stream. A spine parses them and pushes each record
+to one of four identical partitions. A partition pairs each of up to 32 i
+particles with up to 256 j particles held in SRAM, evaluates the cubic-spline
+kernel, and accumulates four FP32 sums for every i particle. In the density
+pass it also iterates the smoothing length h until the neighbour number is
+within tolerance. Results return through the spine, which converts densities
+to pressure and sound speed for an ideal gas, and leave as two beats on a
+128-bit valid/ready egress stream.
+
+The subsystem is built in ASAP7 for 800 MHz (1.25 ns) as two levels. The
+partition ``sph_part`` is hardened once and placed four times, twice as drawn
+and twice mirrored about the spine axis. The top ``sph_top`` holds the spine
+logic and the four partition instances. The accelerator holds 16 copies of the
+subsystem. Each one's south edge abuts its port on the network router and its
+other three edges abut sibling subsystems.
+
+2. Levels and names
+===================
+
+The names below are fixed, because the locked sign-off limits and the router's
+layout use them.
+
+=============================  ================================================
+Item                           Name
+=============================  ================================================
+Levels                         ``sph_part``, ``sph_top``
+Partition instances            ``u_part_sw``, ``u_part_nw`` (as drawn),
+                               ``u_part_se``, ``u_part_ne`` (mirrored, MY)
+Spine module and instance      ``sph_spine``, ``u_spine``
+Clock (port and SDC clock)     ``core_clk``
+Reset                          ``core_rst_n``, active low, synchronous
+Modes                          ``func`` (1.25 ns), ``shift`` (10 ns)
+Fold parameter                 ``FOLD`` in package ``sph_pkg``
+=============================  ================================================
+
+Partition numbers follow the instance names: 0 is ``sw``, 1 is ``nw``, 2 is
+``se`` and 3 is ``ne``. ``FOLD`` is the number of cycles a partition spends
+on one pair. It is 2 in the first cut, may be set from 2 to 4 (section 14),
+and is never overridden per instance.
+
+The RTL holds one module per file in ``rtl/``. The modules fall into four
+groups.
+
+======================  =======================================================
+Group                   Modules
+======================  =======================================================
+Shared                  ``sph_pkg``, the floating-point primitives
+                        (``sph_fp_mul``, ``sph_fp_add``, ``sph_fp_recip``,
+                        ``sph_fp_rsqrt``, ``sph_fix_to_fp``, ``sph_fp_cmp``)
+Partition datapath      ``sph_rec_prep``, ``sph_pair_front``, ``sph_kernel``,
+                        ``sph_combiner``
+Partition control       ``sph_part``, ``sph_accum``, ``sph_hseq``,
+                        ``sph_in_buf``, ``sph_res_buf``, ``sph_part_cfg``
+Wrappers                ``sph_sram_256x128``, ``sph_sram_64x256``,
+                        ``sph_clock_gate``
+Top                     ``sph_top``, ``sph_spine``, ``sph_ingress``,
+                        ``sph_parse``, ``sph_station``, ``sph_arbiter``,
+                        ``sph_eos``, ``sph_egress``
+======================  =======================================================
+
+3. Records and results
+======================
+
+3.1 Particle record
+-------------------
+
+A particle record is 256 bits and serves as an i record and as a j record. The
+fields are listed below. In a density-pass i record the ``pt`` field carries
+the specific internal energy u instead of P/rho^2.
+
+=============  ========  ======  ===================================================
+Bits           Field     Format  Meaning
+=============  ========  ======  ===================================================
+[31:0]         x         FIX32   position
+[63:32]        y         FIX32   position
+[95:64]        z         FIX32   position
+[119:96]       vx        FP24    velocity
+[143:120]      vy        FP24    velocity
+[167:144]      vz        FP24    velocity
+[191:168]      m         FP24    mass
+[215:192]      h         FP24    smoothing length, greater than 0
+[239:216]      pt        FP24    P/rho^2 (force pass), u (density-pass i record)
+[255:240]      c         FP16    sound speed
+=============  ========  ======  ===================================================
+
+3.2 Command record and batches
+------------------------------
+
+Work is sent in batches. A batch is one command record, then exactly n_i i
+records, then exactly n_j j records. The last j record is marked last. The
+command record carries the pass, so density and force batches can follow each
+other without reconfiguration. Its fields are given below, and every other bit
+is 0 and ignored.
+
+=============  ==========  ============================================
+Bits           Field       Meaning
+=============  ==========  ============================================
+[0]            pass        0 density, 1 force
+[13:8]         i count     n_i, 1 to 32
+[24:16]        j count     n_j, 1 to 256
+=============  ==========  ============================================
+
+Batches of one partition arrive in order. Records of different partitions can
+interleave freely on the ingress stream. Traffic that breaks these rules
+(a wrong count, a missing or misplaced last mark, a count outside its range)
+has no defined outcome, and only a reset recovers from it.
+
+3.3 Configuration record
+------------------------
+
+A configuration record holds an address in bits [255:248] and nine FP24
+fields, field k (k = 0 to 8) in bits [24k+23:24k]. The partition field of its
+sideband is ignored, because every configuration record goes to all four
+partitions and to the spine. Addresses 0 to 7 load kernel segment s = address
+(fields 0 to 3 are the W coefficients c0 to c3, fields 4 to 7 the F
+coefficients c0 to c3). Address 8 loads the constants gamma, alpha, beta,
+eta2, ntarget, ntol and nscale in fields 0 to 6. Other addresses and unused
+fields are ignored. The register map is given in the Retezat-SPH Interface,
+section 5. Every configuration register resets to 0.
+
+The W table holds w(q) and the F table holds dw/d(q^2), both as cubics in
+q^2, for a kernel W(r, h) = w(r/h)/h^3 with support q < 2. With F in that
+form the force sums use the mean of the two kernel gradients at h_i and h_j,
+and the Newton update of section 5.8 uses D = -h dN/dh. nscale is 32 pi/3
+times the kernel's own normalization, so N = nscale x sum w(q) is the smoothed
+number of neighbours within 2h.
+
+3.4 Partition result
+--------------------
+
+A partition returns one 192-bit result for every i particle of a batch on
+``res_data``. A density result holds the fields below.
+
+=============  ======  ======================================================
+Bits           Field   Format and source
+=============  ======  ======================================================
+[31:0]         rho     FP32
+[63:32]        u       FP32, the i record's ``pt`` field widened by to32
+[87:64]        h       FP24, the smoothing length of the sweep that gave rho
+[111:88]       N       FP24, to24 of the FP32 neighbour number
+[175:112]      zero
+[191:176]      header
+=============  ======  ======================================================
+
+A force result holds the four sums as FP32 in the order below.
+
+=============  ======  ======================================================
+Bits           Field   Format
+=============  ======  ======================================================
+[31:0]         ax      FP32
+[63:32]        ay      FP32
+[95:64]        az      FP32
+[127:96]       du/dt   FP32
+[175:128]      zero
+[191:176]      header
+=============  ======  ======================================================
+
+The 16-bit header is common to both kinds and is listed below.
+
+=============  ==============  ================================================
+Bits           Field           Meaning
+=============  ==============  ================================================
+[191]          kind            0 density, 1 force
+[190]          batch end       set on the last result of the batch
+[189:185]      index           position of the i record in its batch, 0 to 31
+[184]          unconverged     density only: the fourth repeat missed tolerance
+[183:181]      repeats         density only: repeats done, 0 to 4
+[180]          zero density    set by the spine when rho is 0, driven 0 by the
+                               partition
+[179:176]      zero
+=============  ==============  ================================================
+
+Bits 184 to 180 are 0 in force results.
+
+3.5 Egress result
+-----------------
+
+The spine turns each partition result into the 192-bit egress result below.
+Force results keep their sums and header.
+
+=============  ======================  ======================
+Bits           Density result          Force result
+=============  ======================  ======================
+[31:0]         rho, FP32               ax, FP32
+[63:32]        P, FP32                 ay, FP32
+[95:64]        c_s, FP32               az, FP32
+[127:96]       P/rho^2, FP32           du/dt, FP32
+[151:128]      h, FP24                 zero
+[175:152]      N, FP24                 zero
+[191:176]      header                  header
+=============  ======================  ======================
+
+The egress result leaves as two beats, bits [127:0] first and bits [191:128]
+second. The beat order and sideband are given in the Retezat-SPH Interface,
+section 4.4.
+
+4. Arithmetic
+=============
+
+4.1 Formats
+-----------
+
+Every floating format has a sign, a biased exponent and a fraction with a
+hidden one. The formats are listed below.
+
+========  ======  ==========  ======  ==========
+Format    Sign    Exponent    Bias    Fraction
+========  ======  ==========  ======  ==========
+FP32      [31]    [30:23]     127     [22:0]
+FP24      [23]    [22:15]     127     [14:0]
+FP16      [15]    [14:10]     15      [9:0]
+========  ======  ==========  ======  ==========
+
+The formats differ from IEEE 754 in the following rules, which hold for every
+unit.
+
+* An exponent field of 0 reads as zero, whatever the fraction. Every
+  operator writes zero as all bits 0 (+0 only).
+* The all-ones exponent is never produced, and an input that has one reads
+  as an ordinary number. A result whose exponent would exceed EMAX
+  saturates to MAXF, the largest finite value of its sign.
+* A result whose exponent would be 0 or less flushes to +0.
+* Every result is truncated toward zero, exactly as the operators below
+  define it. No operator rounds.
+
+Hence no unit produces an infinity or a NaN. FIX32 is two's complement Q16.16
+(value = integer/65536). Position differences wrap modulo 2^32, which makes the
+volume a periodic box of 65,536 length units on a side.
+
+For a value a in FP(E, F), sa is its sign, ea its exponent field, fa its
+fraction and ma = 2^F + fa its significand. BIAS = 2^(E-1) - 1, EMAX = 2^E - 2
+and MAXF has exponent EMAX and an all-ones fraction. The constants HALF (0.5),
+ONE, TWO, THREEHALF (1.5) and FOUR exist in each format. TWO32 and ONE32 denote
+the FP32 ones, and mul32, add32, sub32 and mul24 name the format where it is
+not clear from the operands.
+
+4.2 Multiply
+------------
+
+mul(a, b) is computed as follows.
+
+1. If ea = 0 or eb = 0, the result is +0.
+2. s = sa xor sb, and P = ma x mb, a product of 2F+2 bits.
+3. If bit 2F+1 of P is set, frac = P[2F:F+1] and e = ea + eb - BIAS + 1.
+   Otherwise frac = P[2F-1:F] and e = ea + eb - BIAS.
+4. If e <= 0 the result is +0, and if e > EMAX it is MAXF with sign s.
+   Otherwise it is {s, e, frac}.
+
+4.3 Add and subtract
+--------------------
+
+add(a, b) is computed as follows, with G = 3 guard bits.
+
+1. If eb = 0, the result is a, or +0 if ea = 0 as well. Otherwise, if
+   ea = 0, the result is b unchanged.
+2. A is the operand of larger magnitude, compared as the concatenation
+   {e, f}. On a tie A is a. B is the other operand and d = eA - eB.
+3. mA = mA << G and mB = (mB << G) >> d. Bits shifted out are dropped, so
+   d >= F+G+1 gives mB = 0.
+4. If sA = sB, m = mA + mB, otherwise m = mA - mB, which is never negative.
+5. If m = 0 the result is +0.
+6. n is the bit index of the leading one of m (0 to F+G+1), and
+   e = eA + n - (F+G). frac is (m >> (n-F)) mod 2^F when n >= F and
+   (m << (F-n)) mod 2^F otherwise.
+7. If e <= 0 the result is +0, and if e > EMAX it is MAXF with sign sA.
+   Otherwise it is {sA, e, frac}.
+
+neg(a) flips the sign of a value whose exponent field is not 0 and returns a
+zero unchanged. sub(a, b) = add(a, neg(b)). abs(a) clears the sign.
+
+4.4 Comparison
+--------------
+
+Comparisons (lt, le, gt, ge, eq) read both operands as signed magnitudes, with
+{e, f} as the magnitude. Every zero compares equal to every other zero, so
+-0 and a zero with a nonzero fraction equal +0. max(a, b) is b when gt(b, a)
+and a otherwise. min(a, b) is b when lt(b, a) and a otherwise. On a tie both
+return their first operand.
+
+4.5 Conversions
+---------------
+
+fix_to_fp24(v) turns a Q16.16 word into FP24.
+
+1. If v = 0 the result is +0. s = 1 when v is negative, and mag is the magnitude of v as an
+   unsigned 32-bit number (2^31 for -2^31).
+2. p is the bit index of the leading one of mag, and e = 127 + p - 16.
+3. frac is (mag >> (p-15)) mod 2^15 when p >= 15 and (mag << (15-p)) mod 2^15
+   otherwise.
+
+The width changes between the floating formats are listed below. to32 and
+to24 are wiring only, so a zero with a nonzero fraction keeps its fraction
+bits through them.
+
+==============  ==============================================================
+Conversion      Rule
+==============  ==============================================================
+to32(FP24)      sign and exponent kept, fraction << 8
+to24(FP32)      sign and exponent kept, fraction >> 8 (truncated)
+fp16_to_24(c)   exponent 0 gives +0, otherwise e = e16 - 15 + 127 and
+                fraction << 5
+fp24_to_16(x)   e = e24 - 127 + 15, e <= 0 gives +0, e > 30 gives MAXF with
+                x's sign, otherwise fraction >> 5
+==============  ==============================================================
+
+4.6 Reciprocal
+--------------
+
+recip(x) in FP(E, F), F >= 8, uses one table seed and one Newton step.
+
+1. If ex = 0 the result is +MAXF.
+2. k = fx[F-1:F-7], the top seven fraction bits, and
+   s = floor(2^17 / (256 + 2k + 1)), which lies in 256 to 511.
+3. The seed y0 has sign 0, exponent field ey = 2 BIAS - 1 - ex and fraction
+   (s - 256) << (F-8). If ey <= 0 the result is +0.
+4. a = mul(abs(x), y0), b = sub(TWO, a) and y = mul(y0, b). The result is y
+   with x's sign, except that a y of +0 stays +0.
+
+4.7 Reciprocal square root and square root
+------------------------------------------
+
+rsqrt(x) in FP(E, F) uses one table seed and one Newton step. The sign of x is
+ignored.
+
+1. If ex = 0 the result is +MAXF.
+2. t = ex - BIAS (signed), p = t and 1, and j = fx[F-1:F-6], the top six
+   fraction bits. M = (128 + 2j + 1) x (2 if p = 1, else 1) and
+   s = isqrt(floor(2^25 / M)), the integer square root rounded down, which
+   lies in 256 to 511.
+3. The seed y0 has sign 0, exponent field BIAS - 1 - (t >>> 1) (arithmetic
+   shift) and fraction (s - 256) << (F-8).
+4. a = mul(abs(x), y0), b = mul(a, y0), c = mul(b, HALF),
+   d = sub(THREEHALF, c), and the result is y = mul(y0, d).
+
+sqrt(x) is +0 when ex = 0 and mul(x, rsqrt(x)) otherwise.
+
+5. Partition
+============
+
+5.1 Units
+---------
+
+A partition holds the units below, its memories and its port registers. Every
+port is registered inside the partition with no logic between the pin and the
+flip-flop.
+
+======================  ================================================================
+Unit                    Work
+======================  ================================================================
+``sph_rec_prep``        per-record values, once for each record (section 5.3)
+``sph_pair_front``      position and velocity differences, r^2, v.r (section 5.4)
+``sph_kernel``          q^2, segment select, W and F as cubics in q^2 (section 5.5)
+``sph_combiner``        density and force addends (section 5.6)
+``sph_accum``           eight contexts of four FP32 sums (section 5.7)
+``sph_hseq``            sweeps, density test, Newton update, repeat queue, release
+                        (section 5.8)
+======================  ================================================================
+
+5.2 Memories
+------------
+
+A j bank is two ``sph_sram_256x128`` macros that are read and written together,
+one for record bits [127:0] and one for bits [255:128]. There are two banks. The
+i store is one ``sph_sram_64x256`` macro split into two halves of 32 entries.
+Batch n is swept from one bank and one half while batch n+1 fills the other
+bank and half. A batch holds its bank until its last sweep has read its last j
+record, and its half until its last result has been released. Every macro is
+single-ported and does at most one access a cycle. The 64x256 macro has no
+write mask, so every i-store write carries a whole record. The outcome of every
+access conflict is given in the Retezat-SPH Interface, section 6.
+
+5.3 Per-record values
+---------------------
+
+``sph_rec_prep`` forms the values below in FP24 once for every record, for an
+i record when it is loaded into its context and for a j record when it is read
+from its bank.
+
+::
+
+    ih   = recip(h)
+    ih2  = mul(ih, ih)
+    ih5  = mul(mul(ih2, ih2), ih)
+    c24  = fp16_to_24(c)
+    irho = (c24 == 0) ? +0 : mul(mul(gamma, pt), recip(mul(c24, c24)))
+
+irho estimates 1/rho from fields that the record holds, since
+gamma (P/rho^2) / c^2 = 1/rho for an ideal gas.
+
+5.4 Pair values
+---------------
+
+``sph_pair_front`` forms the pair values in FP24 with r_ij = r_i - r_j.
+
+::
+
+    dx    = fix_to_fp24((x_i - x_j) mod 2^32)        dy, dz alike
+    dvx   = sub(vx_i, vx_j)                          dvy, dvz alike
+    r2    = add(add(mul(dx, dx), mul(dy, dy)), mul(dz, dz))
+    vdotr = add(add(mul(dvx, dx), mul(dvy, dy)), mul(dvz, dz))
+
+5.5 Kernel
+----------
+
+``sph_kernel`` forms q2i = mul(r2, ih2_i) and, in the force pass,
+q2j = mul(r2, ih2_j). A pair is inside i's support when lt(q2i, FOUR), and
+inside j's support when lt(q2j, FOUR). The segment of a q^2 below 4 comes from
+its exponent and top fraction bits, with t = e - 127, as listed below.
+
+=========  ==================  ================================
+Segment    q^2                 Selected by
+=========  ==================  ================================
+0          0 to 0.5            q^2 = 0 or t <= -2
+1          0.5 to 1            t = -1
+2          1 to 1.5            t = 0, f[14] = 0
+3          1.5 to 2            t = 0, f[14] = 1
+4          2 to 2.5            t = 1, f[14:13] = 0
+5          2.5 to 3            t = 1, f[14:13] = 1
+6          3 to 3.5            t = 1, f[14:13] = 2
+7          3.5 to 4            t = 1, f[14:13] = 3
+=========  ==================  ================================
+
+Each segment has four W and four F coefficients, evaluated in Horner order
+((c3 x + c2) x + c1) x + c0 with every operation truncated.
+
+::
+
+    horner(c, x) = add(mul(add(mul(add(mul(c3, x), c2), x), c1), x), c0)
+
+    density:  W  = in_i ? horner(Wc[seg(q2i)], q2i) : +0
+              F  = in_i ? horner(Fc[seg(q2i)], q2i) : +0
+    force:    Fi = in_i ? horner(Fc[seg(q2i)], q2i) : +0
+              Fj = in_j ? horner(Fc[seg(q2j)], q2j) : +0
+
+A pair outside a support gets +0 by selection, not by a multiply, so a pair
+outside both supports contributes exactly zero.
+
+5.6 Combiner
+------------
+
+``sph_combiner`` forms four FP32 addends for each pair. In the density pass
+they are the following.
+
+::
+
+    a0 = to32(mul(m_j, W))
+    a1 = to32(W)
+    a2 = to32(mul(q2i, F))
+    a3 = +0
+
+In the force pass the pressure term and the Monaghan viscosity act along the
+mean kernel gradient gs.
+
+::
+
+    gs  = add(mul(Fi, ih5_i), mul(Fj, ih5_j))
+    pij = add(pt_i, pt_j)
+    if lt(vdotr, +0):
+        hij    = mul(HALF, add(h_i, h_j))
+        den    = add(r2, mul(eta2, mul(hij, hij)))
+        mu     = mul(mul(hij, vdotr), recip(den))
+        cij    = mul(HALF, add(c24_i, c24_j))
+        irhoij = mul(HALF, add(irho_i, irho_j))
+        t1     = mul(mul(alpha, cij), mu)
+        t2     = mul(mul(beta, mu), mu)
+        visc   = mul(sub(t2, t1), irhoij)
+    else:
+        visc   = +0
+    fs = mul(mul(m_j, add(pij, visc)), gs)
+    a0 = to32(neg(mul(fs, dx)))
+    a1 = to32(neg(mul(fs, dy)))
+    a2 = to32(neg(mul(fs, dz)))
+    a3 = to32(mul(mul(mul(m_j, add(pt_i, mul(HALF, visc))), vdotr), gs))
+
+The viscosity's density mean is the mean of irho_i and irho_j, that is the
+mean of 1/rho, because a record holds no density.
+
+5.7 Accumulator
+---------------
+
+``sph_accum`` holds eight contexts of four FP32 sums. Each addend updates its
+context as S_n = add32(S_n, a_n) in issue order. A pair token carries a first
+flag, which starts the sum from +0, and a last flag, which sends the four sums
+to the sequencer after this add.
+
+The FP32 add is split into two stages, and the first stage reads the context's
+sum, so the loop length is L = 2 cycles. A context is touched every k x FOLD
+cycles in a group of k live contexts. Because FOLD >= 2 = L, every group runs
+at one pair every FOLD cycles, even a group of one particle, with no
+forwarding and no splitting of contexts. A longer loop would slow short groups
+and repeat sweeps to k x FOLD / L of the pair rate.
+
+5.8 Sequencer
+-------------
+
+``sph_hseq`` runs each batch as sweeps over groups of up to eight i particles,
+one to a context. The first sweep takes the i records in index order, eight to
+a group, and the last group may be partly filled. Pairs are issued j-major, so
+one j record serves every live context in turn.
+
+::
+
+    (i0, j0), (i1, j0) ... (ik-1, j0), (i0, j1), (i1, j1) ... (ik-1, jn-1)
+
+One pair is issued every FOLD cycles while a pair is ready and the result
+buffer has room. A full result buffer stalls the sweep and never drops a
+result. The next group starts while the previous group's sums drain and are
+tested.
+
+In the force pass every group is swept once, and each context's four sums are
+its result. In the density pass the sums of each context go to the test unit
+after the context's last pair. For particle i swept with smoothing length h
+and ih = recip(h), the test is as follows.
+
+::
+
+    ih32 = to32(ih)
+    rho  = mul32(S0, mul32(mul32(ih32, ih32), ih32))
+    N    = mul32(to32(nscale), S1)
+    err  = sub32(N, to32(ntarget))
+    ok   = le(abs(err), to32(ntol))
+    if ok or repeats == 4:
+        release {rho, u, h, to24(N)}, unconverged = not ok
+    else:
+        D = mul32(mul32(TWO32, to32(nscale)), S2)
+        if N == 0 or ge(D, +0):
+            h' = mul24(h, TWO)
+        else:
+            step = mul32(mul32(err, to32(h)), recip32(D))
+            hn   = to24(add32(to32(h), step))
+            h'   = min(max(hn, mul24(h, HALF)), mul24(h, TWO))
+        write the i record back with h', repeats += 1, join the repeat queue
+
+The Newton step is bounded to h/2 <= h' <= 2h, and h' = 2h when N is zero or
+dN/dh is not positive (D >= 0). No update divides by zero or changes the sign
+of h. An isolated particle whose only pair is its self pair has dN/dh = 0, so
+its h doubles until it converges or reaches the repeat limit.
+
+After every group of the batch's first sweep has been tested, the queued
+particles are packed in index order into groups of up to eight and swept
+again. The queue is formed afresh after each round until it is empty. A
+particle is swept at most five times (the first sweep and four repeats), and
+one that misses tolerance after its fourth repeat is released with the h of
+that sweep and the unconverged flag.
+
+Results are released in the order in which the test unit finishes them, so the
+results of one batch can leave in any order and the header's index identifies
+each one. Every result of a batch is released before any result of the
+partition's next batch, and the last one carries batch end.
+
+6. Spine
+========
+
+6.1 Stages
+----------
+
+The spine stands in the trunk between the partition columns and in a foot strip
+along the south edge. Its ingress stages are listed below.
+
+======  =======================================================  ===============================
+Cycle   Stage                                                    Place
+======  =======================================================  ===============================
+1       ingress capture, skid buffer, ``ing_ready``              trunk, south end
+2       parse (kind, partition, configuration barrier)           trunk, south end
+3       south station, drives ``u_part_sw`` and ``u_part_se``    trunk, south pair's pin height
+3       north station, drives ``u_part_nw`` and ``u_part_ne``    trunk, north pair's pin height
+======  =======================================================  ===============================
+
+The record bus is shared by the two partitions of a pair, and each partition
+has its own valid. The return path is the arbiter, the equation-of-state unit
+``sph_eos`` and the egress ``sph_egress``. The arbiter stands in the trunk at the
+height of the south pair's result pins, and the north pair's results reach it
+through one trunk station.
+
+6.2 Equation of state
+---------------------
+
+``sph_eos`` applies the ideal-gas equation of state to density results in at
+most six FP32 stages. Force results pass through it as a delay line of the same
+length, so results keep their order. Two constants are derived from gamma when
+a configuration record is applied.
+
+::
+
+    gm1  = sub32(to32(gamma), ONE32)
+    ggm1 = mul32(to32(gamma), gm1)
+
+For rho = result[31:0] and u = result[63:32] the outputs are the following.
+
+::
+
+    if rho == 0:   P = c_s = pr = +0, header bit 180 set
+    elif u == 0:   P = c_s = pr = +0
+    else:
+        P   = mul32(mul32(gm1, rho), u)
+        x   = mul32(ggm1, u)
+        c_s = (x == 0) ? +0 : mul32(x, rsqrt32(x))
+        pr  = mul32(mul32(gm1, u), recip32(rho))
+
+Here ``== 0`` means an exponent field of 0. Gamma must exceed 1, because the
+sound speed takes the magnitude of x.
+
+7. Protocols
+============
+
+7.1 Ingress and partition input
+-------------------------------
+
+The ingress is a standard valid/ready stream with ``ing_ready`` driven from a
+flip-flop. The spine pushes records to a partition with no ready in the same
+cycle. It forwards a beat to a partition only while its registered copy of
+that partition's ``rec_ready`` is high, and a beat that reaches the partition
+with ``rec_valid`` high is always taken. The partition's input buffer holds at
+least four entries, and ``rec_ready`` is high only while the buffer has room for
+every beat that can still be in flight, four beats after ``rec_ready`` falls at
+the port. A configuration beat goes to all four partitions in the same cycle,
+so the spine sends one only when all four copies of ``rec_ready`` are high.
+
+7.2 Results
+-----------
+
+Results leave a partition by request and grant. ``res_req`` is high while the
+result buffer (at least eight entries) holds a result that has not been
+granted. The spine answers with a one-cycle ``res_grant``, and the partition
+drives ``res_valid`` and ``res_data`` exactly two cycles after the grant is at
+its port. A grant that finds no waiting result is ignored.
+
+The grant and result paths have the same latency for all four partitions,
+because the south pair gets registers that match the north pair's trunk
+station. Results therefore reach the arbiter in grant order. The arbiter grants
+at most one partition every second cycle, round robin, and only when the
+equation-of-state unit and the egress have room for every result in flight, so
+a granted result never waits and egress backpressure only delays grants.
+Results that wait, wait inside the partition.
+
+7.3 Batches and bank credits
+----------------------------
+
+The chip scheduler holds two bank credits for each partition and sends a batch
+only against a credit. The batch-end result returns the credit. With the
+credits a batch always finds a free bank and i-store half, so one partition's
+records never wait behind another's.
+
+7.4 Configuration barrier
+-------------------------
+
+A configuration record is a barrier. The spine holds it in its parse stage
+until every batch whose command was forwarded before it has returned its
+batch-end result through the egress and the return path is empty. It then
+applies gamma to its own registers and broadcasts the record to all four
+partitions. Configuration therefore never changes under a running batch or a
+result in flight.
+
+While the record is held, the spine keeps forwarding records of batches that
+are open, and stalls the first record that would open a new batch (a command).
+A batch is open from its command to its record marked last. A configuration
+record that arrives inside an open batch therefore waits for that batch
+instead of blocking it, and the subsystem cannot hang on it.
+
+A barrier drains every partition and refills it. Partition p loses C_p cycles
+of pair issue.
+
+::
+
+    C_p = (I_max - I_p) + D_res + L_egr + L_cfg + F + S
+
+==========  ===================================================================
+Term        Meaning
+==========  ===================================================================
+I_p         cycle of partition p's last pair issue before the barrier
+I_max       the latest I_p of the four partitions
+D_res       cycles from a last pair issue to its result at the output port,
+            plus 2 cycles for each result still waiting for a grant
+L_egr       egress latency, 10 cycles planned and 12 at most (section 13)
+L_cfg       about 3 cycles to release the record, broadcast it and forward
+            the next command to the partition
+F           ingress cycles that carry p's next batch and every batch sent
+            ahead of it, 1 + n_i + n_j for each
+S           cycles from p's last record written to its first pair issued
+==========  ===================================================================
+
+With equal batches of 32 x 256 that end together, four refilling partitions
+give F up to 4 x 289 = 1,156 cycles, and C_p is about 1,250 cycles, some 8% of
+the 16,384 cycles of one batch at FOLD = 2. A configuration change is therefore
+best placed between the passes, where the chip scheduler re-streams the j
+records anyway.
+
+7.5 Head-of-line blocking
+-------------------------
+
+A partition that receives a batch while it has no free bank or i-store half
+holds the batch in its input buffer and lowers ``rec_ready``. The spine cannot
+forward that partition's next beat, so the whole ingress stream stalls until a
+bank frees. The result is still correct, but every partition waits. This is a
+known limitation, and the bank credits of section 7.3 avoid it.
+
+8. Reset
+========
+
+``core_rst_n`` is synchronous and active low. The spine registers it once and
+carries it to each partition through the stations, and each partition
+registers it again before its own fan-out. No flip-flop has an asynchronous
+reset, because the kit's scan flip-flops have none. The spine's internal reset
+is stretched over the partitions' reset pipeline, so the spine leaves reset
+only after every partition has, whatever the pulse width.
+
+Each handshake output register takes its reset from one stage earlier than the
+logic behind it. ``ing_ready`` and ``egr_valid`` take it from the pin's
+register path, and ``rec_ready`` and ``res_req`` from the partition's station
+copy. No port therefore accepts or offers a transfer while the logic behind it
+is in reset, and ``ing_ready`` stays low until every partition has left reset.
+The reset values and release of each port are given in the Retezat-SPH
+Interface, section 3.
+
+A reset drops every record and result in flight and returns every configuration
+register to 0. SRAM contents are not reset, but the bank and i-store valid
+flags are. A reset between the two beats of an egress result leaves a first
+beat without its second, and the receiver discards a first beat that is not
+followed by its second. The subsystem has one clock and one reset, so a reset
+of the subsystem alone is a reset of all its logic, and the chip must restore
+the bank credits and the configuration after it.
+
+9. Clocking, clock gating and scan
+==================================
+
+9.1 Clock
+---------
+
+``core_clk`` is the only clock. It enters at the centre of the south edge, runs
+up the trunk to a tap at the centre of the plain channel between the partition
+rows, and branches with equal lengths to the four partition clock pins, which
+sit at the middle of each partition's port edge. The spine's registers are
+balanced to the partitions' registers, so the top tree delays them by the
+partition's own insertion delay. The skew limit is 100 ps across both levels.
+The SRAM clock pins join the register tree, not a separate macro tree. SRAM
+input hold (50 ps in the typical-only Liberty) is met with as few buffers as
+the placement of the driving flip-flops allows.
+
+9.2 Clock gating
+----------------
+
+``sph_clock_gate`` (ports ``clk``, ``en``, ``test_en``, ``gclk``) wraps the
+kit's ICG cell ``ICGx1_ASAP7_75t_L``, and ``test_en`` is ``scan_en``. Gates
+cover the accumulator sums, the configuration registers, the bank write data
+and the pipeline registers of idle units where the enable is simple. Every
+gate's enable includes its register group's reset, so a synchronous reset
+reaches the gated registers. Valid bits and control state are never gated.
+
+9.3 Scan
+--------
+
+Scan is full. The RTL has the scan ports and ties ``scan_out`` to 0. The flow
+swaps every flip-flop to a scan cell after the floorplan and stitches the
+chains by location after global placement. Shift runs at 100 MHz in the
+``shift`` mode. The chains are listed below.
+
+======================  ========  =============================================
+Level                   Chains    Content
+======================  ========  =============================================
+``sph_part``            2         ``scan_in[k]`` to ``scan_out[k]``, k = 0, 1
+``sph_top``             8         chain 2p+k: one eighth of the spine's
+                                  flip-flops, then chain k of partition p
+======================  ========  =============================================
+
+A lockup latch is placed where a hand-over between the spine and a partition
+needs one. The flow's SDC leaves ``scan_en`` free, so shift paths get hold
+repair, while sign-off's modes hold it by case analysis. An ICG with its test
+enable held at 1 passes no edge in the timer, so the project's shift timing
+checks that the number of timed registers equals the register count.
+
+10. Floorplan
+=============
+
+The figures in this section are first-cut estimates derived here from a mean
+cell area. The first synthesis replaces them, and the outline is fixed at RTL
+freeze, which has not been declared yet.
+
+10.1 Partition
+--------------
+
+The mean cell area is taken as 0.14 um^2 (18% scan flip-flops at 0.36 um^2
+and 82% logic at 0.09 um^2). Utilization is standard cells plus macros over
+the core area, with the scan netlist. The partition core follows from these
+figures.
+
+=====================================  ==========================================
+Item                                   First cut
+=====================================  ==========================================
+Standard cells                         27,000 x 0.14 = 3,780 um^2
+Bank macros (``fakeram_256x128``)      4 x 16.72 x 84.0 = 5,618 um^2
+I-store macro (``fakeram7_64x256``)    33.25 x 46.8 = 1,556 um^2
+Core at 52%                            10,954 / 0.52 = 21,065 um^2
+Outline                                157 x 134.46 um (498 rows of 0.27 um)
+=====================================  ==========================================
+
+The port edge faces the trunk: the east edge as drawn, the west edge in the
+mirrored copies. Mirroring about the trunk axis keeps each pin's height, so one
+pin plan and one budget serve all four copies. The 463 partition pins stand on
+M4 along the 134.46 um port edge, one pin in about six M4 tracks (48 nm pitch),
+and the ``res_*`` pins are grouped so that the arbiter can stand at their
+height. The four bank macros stand along the north edge in two facing pairs,
+with each pair's pins on one channel. Each channel is sized for the bank's port
+logic and its SRAM hold buffers. The i store stands at the west end of that
+row, and the datapath fills the south and east of the partition and flows
+toward the port edge.
+
+10.2 Die
+--------
+
+The die places the partitions in two columns of two around a 30 um trunk, with
+a 12 um foot strip along the south edge. The columns and rows are listed below.
+
+==============  ===============================================================
+Direction       First cut (um)
+==============  ===============================================================
+x               margin 0 to 1, west column 1 to 158, trunk 158 to 188,
+                east column 188 to 345, margin 345 to 346
+y               foot 0 to 12, south row 12 to 146.5, channel 146.5 to 152.5,
+                north row 152.5 to 287, margin 287 to 288
+Die             346 x 288, ratio 1.20:1
+==============  ===============================================================
+
+The placements are snapped to the rows, the M4 tracks and the M6 strap pitch,
+which moves the channel by a fraction of a micron. The channel between the
+partition rows is plain and must stay at or below 10 um. The trunk holds the
+spine's stations and arbiter, so it is not a plain channel. The spine's 14,000
+cells take about 1,960 um^2 of the 12,400 um^2 in the trunk and foot, so
+most of that area serves the buses.
+
+10.3 Pins
+---------
+
+Every top pin is on the south edge, in the order of the router's port. From the
+west end, groups of ingress byte 2k, ingress byte 2k+1 and egress byte k repeat
+for k = 0 to 15, with bit 0 of each byte westmost. Clock, reset and scan stand
+at the centre, and the braid continues on their east side. Valid, ready and
+sideband stand at the east end. The top has 416 pins (256 + 128 data, 5 + 4
+sideband, 4 valid and ready, clock, reset, and 17 scan). At a 0.7 um pitch they
+take 291 um of the 346 um edge. The pin order is generated into the file
+``constraints/sph_top.pins``.
+
+10.4 Trunk wiring
+-----------------
+
+The foot strip carries the braided bits to the trunk on M2, M4 and M6, about
+200 wires on each side of the centre against about 770 horizontal tracks in
+12 um. The trunk's vertical tracks in 30 um are 833 on M3, 625 on M5 and 468 on
+M7, about 1,900 in all and about 1,600 after the top's straps. The load is
+counted at every cut, since the bottom is the busiest.
+
+====================================  =========  ==================================
+Cut                                   Wires      Content
+====================================  =========  ==================================
+foot to arbiter                       about 490  ingress 263 (256 data, 2 kind,
+                                                 1 last, 4 valid), one result bus
+                                                 192, controls and scan
+arbiter to north station              about 680  ingress 261 (2 valid), two north
+                                                 result buses 388, controls and
+                                                 scan
+above the north station               local      port wiring only
+====================================  =========  ==================================
+
+11. Power
+=========
+
+The partition's grid uses M1 and M2 rails and M5 and M6 straps, and its supply
+pins are its M6 straps. M6 and M8 both run east to west, so the top joins the
+partitions through vertical M7 straps laid over them, which cross every
+partition's M6 pins, with the M8 and M9 mesh above. The partitions are placed
+so that the M6 straps of the north and south rows fall on one pitch. The spine's
+rows get M5 and M6 straps of their own. Supply enters through bumps at a 40 um
+pitch on each rail, with VDD and VSS offset by half a pitch, each a 16 um square
+on the M9 straps, about 8 by 7 on each rail over the die. The bumps are the
+sources of the top's static analysis, and the partition's own drop is judged
+with its feeds where the top's M7 straps cross its M6 pins.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The split and the SRAM loads are listed below.
+
+==============================  =============================================
+Item                            Value
+==============================  =============================================
+Static drop, partition          1.0% per rail
+Static drop, top                2.0% per rail
+``fakeram_256x128``             3 mW at full load, 12 mW a partition
+``fakeram7_64x256``             2 mW at full load, 2 mW a partition
+SRAM, whole subsystem           4 x 14 = 56 mW (20 macros)
+==============================  =============================================
+
+The SRAM figures rest on the kit's typical-only memory views and are estimates.
+The logic's power comes from the workload run's activity and is not estimated
+here.
+
+12. Timing budgets
+==================
+
+The clock targets are 800 MHz at SS (0.63 V, 100 C) in the ``func`` mode and
+100 MHz in the ``shift`` mode, with hold also closed at FF. The budgets are
+listed below.
+
+=====================================  =====================================
+Item                                   Value
+=====================================  =====================================
+Setup uncertainty                      40 ps
+Hold uncertainty                       10 ps
+Derate, cells and wires                5% OCV
+Derate, SRAM paths                     10% (typical-only views)
+Skew across both levels                100 ps
+Top input delay (ingress, reset)       560 ps
+Top output delay (egress)              500 ps
+Partition input and output delay       0.70 ns, every port, all placements
+First placed timing at SS              within 5% of the period (62.5 ps)
+                                       before routing starts
+=====================================  =====================================
+
+The top's delays are tight because the router is adjacent, and they count from
+the mean clock arrival at the registers. A top input then has
+1.25 - 0.56 - 0.04 = 0.65 ns to its capture flip-flop, and a top output has
+0.71 ns from its launch. The partition's budget is one SDC for all four
+placements, mirrored ones included. It leaves 1.25 - 0.70 - 0.04 = 0.51 ns
+inside the partition for a pin-to-flip-flop or flip-flop-to-pin path, and
+0.70 ns outside for the trunk wire and the station.
+
+13. Throughput and latency
+==========================
+
+A partition completes one pair every FOLD cycles, so the subsystem completes
+4/FOLD pairs a cycle, 2 at FOLD = 2 (1.6 x 10^9 pairs a second). A pair is one
+live context against one j record, so padding does not count.
+
+The workload run of the top testbench prints ``FIGURE pair_rate_pct X``. X is
+the pairs completed per cycle over the steady window as a percentage of
+4/FOLD, averaged over the four partitions. In each partition the window runs
+from the first result of its second batch to the first result of its last
+batch, and it includes batch changes and repeat sweeps but no configuration.
+The workload uses unequal batch sizes across partitions, partly filled last
+groups and a stated fraction of particles that miss tolerance on the first
+sweep. The locked goal is at least 98.
+
+Losses come from the pipeline drain before each round of repeats, about 30
+cycles against 16,384 for a full batch at FOLD = 2, and from a full result
+buffer under egress backpressure. A short group and a repeat sweep run at the
+full pair rate (section 5.7).
+
+The latency limits and the planned figures are listed below. Ingress latency
+runs from a beat's transfer at the pins in cycle 0 to ``rec_valid`` at every
+partition's input port. Egress latency runs from ``res_valid`` at a partition's
+output port in cycle 0 to the last beat at the egress pins, with ``egr_ready``
+high.
+
+==================  ========  =======  =====================================
+Path                Planned   Limit    Stages
+==================  ========  =======  =====================================
+Ingress             3         5        capture, parse, station
+Egress              10        12       station or matching register,
+                                       arbiter, six EOS stages, two beats
+==================  ========  =======  =====================================
+
+14. Sizes and fold
+==================
+
+The planned sizes are 27,000 cells for a partition and 14,000 for the spine's
+own logic, 4 x 27,000 + 14,000 = 122,000 placed cells in all. They are
+estimates until the first synthesis. The target counts placed cells, so the
+clock tree, hold buffers and repair add to the synthesized count. About 5 hold
+buffers for each of the partition's 816 SRAM inputs, 0.28 buffers per
+flip-flop and 8 to 24% growth in the tree and repair add about 28,000 cells to
+the subsystem.
+
+Synthesis at FOLD = 2 counts the cells first. FOLD is then set within 2 to 4 so
+that the placed count, with the hold and tree cells that the first clock-tree
+run measures, comes nearest 122,000. Logic is never added or cut to reach a
+size.
+
+15. Status
+==========
+
+No figure in this document comes from a run. Sections 10 to 14 are first-cut
+estimates derived from the mean cell area and the macro outlines, and the
+first synthesis, placement and clock-tree runs replace them in the run records.
+RTL freeze has not been declared, so the outline is not yet fixed.
