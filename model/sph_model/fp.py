@@ -252,12 +252,15 @@ class Format:
         frac = int(q / (Fraction(2) ** e) * (1 << self.F)) & self.frac_mask
         return self.pack(s, e + self.BIAS, frac)
 
-    def to_float(self, a):
+    def to_fraction(self, a):
         s, e, f = self.fields(a)
         if e == 0:
-            return 0.0
-        value = float(Fraction((1 << self.F) | f, 1 << self.F) * Fraction(2) ** (e - self.BIAS))
+            return Fraction(0)
+        value = Fraction((1 << self.F) | f, 1 << self.F) * Fraction(2) ** (e - self.BIAS)
         return -value if s else value
+
+    def to_float(self, a):
+        return float(self.to_fraction(a))
 
 
 FP32 = Format("FP32", 8, 23)
