@@ -33,6 +33,8 @@ def test_zero_inputs(fmt):
     x = pattern(fmt, 1.5)
     assert fmt.mul(dirty_zero, x) == 0
     assert fmt.mul(x, dirty_zero) == 0
+    assert fmt.mul(dirty_zero, fmt.MAXF) == 0
+    assert fmt.mul(fmt.MAXF, dirty_zero) == 0
     assert fmt.add(x, dirty_zero) == x
     assert fmt.add(dirty_zero, dirty_zero) == 0
     assert fmt.add(dirty_zero, x) == x
@@ -88,6 +90,7 @@ def test_equal_magnitude_tie(fmt):
         negative = a | fmt.sign_bit
         assert fmt.add(negative, negative) == fmt.mul(negative, fmt.TWO)
         assert fmt.add(a, negative) == 0
+        assert fmt.add(negative, a) == 0
 
 
 def test_add_vectors():
