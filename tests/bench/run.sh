@@ -1,0 +1,96 @@
+#!/bin/sh
+# =====================================================================
+# run.sh
+# Builds sph_tb once and runs its runs
+# =====================================================================
+#
+# Usage: tests/bench/run.sh [-n] [PATTERN]
+#   -n       reuse the last build
+#   PATTERN  runs whose plusargs contain it (all runs by default)
+# BENCH_EXTRA holds simulator options added to every run.
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BENCH_BUILD:-$root/build/bench}
+runs=$root/tests/bench/runs
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+
+rebuild=1
+if [ "${1:-}" = "-n" ]; then
+  rebuild=0
+  shift
+fi
+pattern=${1:-}
+
+# ---------------------------------------------------------------------
+# Build
+# ---------------------------------------------------------------------
+
+mkdir -p "$build/logs"
+
+# The kit's verilog has the clock gate only in its RVT flavour, so the
+# LVT cell that the RTL names is mapped onto it for simulation.
+cat > "$build/icg_lvt.sv" <<'VERILOG'
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+VERILOG
+
+if [ $rebuild -eq 1 ]; then
+  files="$root/rtl/sph_pkg.sv"
+  for file in "$root"/rtl/*.sv "$root"/tb/models/*.sv; do
+    [ -f "$file" ] || continue
+    [ "$file" = "$root/rtl/sph_pkg.sv" ] && continue
+    files="$files $file"
+  done
+  files="$files $build/icg_lvt.sv $platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  files="$files $root/tb/sph_tb.sv"
+
+  rm -rf "$build/obj"
+  echo "building sph_tb"
+  if ! verilator --binary --timing -j 4 --top-module sph_tb --timescale 1ns/1ps \
+       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+       --Mdir "$build/obj" -o sph_tb $files > "$build/logs/build.log" 2>&1; then
+    tail -30 "$build/logs/build.log"
+    echo "build failed, see $build/logs/build.log"
+    exit 1
+  fi
+fi
+
+[ -x "$build/obj/sph_tb" ] || { echo "no build in $build/obj"; exit 1; }
+
+# ---------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------
+
+cd "$root"
+failed=0
+count=0
+total_start=$(date +%s.%N)
+printf '%-70s %-6s %8s %10s %s\n' run result seconds cycles figures
+
+while IFS= read -r plusargs; do
+  [ -n "$plusargs" ] || continue
+  case "$plusargs" in *"$pattern"*) ;; *) continue ;; esac
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/obj/sph_tb" $plusargs ${BENCH_EXTRA:-} +period_ns=1.25 > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  result=FAIL
+  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    result=PASS
+  else
+    failed=$((failed + 1))
+  fi
+  cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
+  figures=$(sed -n 's/^FIGURE \(pair_rate_pct\) /\1 /p' "$log" | tail -n 1)
+  printf '%-70s %-6s %8.2f %10s %s\n' "$name" "$result" "$seconds" "${cycles:--}" "$figures"
+  count=$((count + 1))
+done < "$runs"
+
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf '%d runs, %d failed, %.1f s, logs in %s\n' "$count" "$failed" "$total" "$build/logs"
+[ $count -gt 0 ] && [ $failed -eq 0 ]
