@@ -845,9 +845,10 @@ west end, groups of ingress byte 2k, ingress byte 2k+1 and egress byte k repeat
 for k = 0 to 15, with bit 0 of each byte westmost. Clock, reset and scan stand
 at the centre, and the braid continues on their east side. Valid, ready and
 sideband stand at the east end. The top has 416 pins (256 + 128 data, 5 + 4
-sideband, 4 valid and ready, clock, reset, and 17 scan). At a 0.7 um pitch they
-take 291 um of the 346 um edge. The pin order is generated into the file
-``constraints/sph_top.pins``.
+sideband, 4 valid and ready, clock, reset, and 17 scan). They stand on M5 at
+a 0.72 um pitch (every 15th track of 48 nm), which takes 299.5 um of the
+346 um edge, and the clock pin sits on the track nearest the centre line. The
+pin order is generated into the file ``constraints/sph_top.pins``.
 
 10.4 Trunk wiring
 -----------------
