@@ -123,6 +123,7 @@ module sph_tb;
   int  error_count;
   int  last_progress;
   int  finish_cycle;
+  int  release_edges;
 
   // Ingress driver
   int  beat_index;
@@ -318,6 +319,7 @@ module sph_tb;
     error_count = 0;
     last_progress = 0;
     finish_cycle = 0;
+    release_edges = -1;
     beat_index = 0;
     pending_valid = 1'b0;
     pending_side = '0;
@@ -608,6 +610,17 @@ module sph_tb;
         assert (egr_valid && egr_side[0] && egr_side[3:1] == pending_side[3:1])
           else fail("beat 1 not presented in the cycle after its beat 0");
     end
+    // ing_ready must rise by the eighth cycle after core_rst_n rises
+    if (release_edges >= 0) begin
+      release_edges++;
+      if (ing_ready)
+        release_edges = -1;
+      else if (release_edges == 9) begin
+        fail("ing_ready still low 8 cycles after core_rst_n rose");
+        release_edges = -1;
+      end
+    end
+
     stalled = egr_valid && !egr_ready;
     stalled_data = egr_data;
     stalled_side = egr_side;
@@ -627,6 +640,7 @@ module sph_tb;
         low_edges++;
         if (low_edges == RESET_CYCLES) begin
           core_rst_n <= 1'b1;
+          release_edges = 0;
           phase = PHASE_TRAFFIC;
           last_progress = 0;
           present_first_beat();
@@ -659,6 +673,7 @@ module sph_tb;
           end
           if (low_edges == reset_len) begin
             core_rst_n <= 1'b1;
+            release_edges = 0;
             load_case({"tests/cases/", case_name, "/after.hex"}, {"tests/cases/", case_name, "/after_expected.hex"});
             phase = PHASE_AFTER;
             last_progress = run_cycle;
