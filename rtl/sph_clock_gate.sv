@@ -1,0 +1,20 @@
+// =====================================================================
+// sph_clock_gate.sv
+// Integrated clock gate wrapper
+// =====================================================================
+
+module sph_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .ENA  (en),
+    .SE   (test_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
