@@ -1,0 +1,93 @@
+// =====================================================================
+// sph_in_buf.sv
+// Input record buffer with registered room
+// =====================================================================
+
+module sph_in_buf #(
+  parameter int DEPTH     = 8,
+  parameter int IN_FLIGHT = 5
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_early,
+
+  input  logic         push,
+  input  logic [255:0] push_data,
+  input  logic [1:0]   push_kind,
+  input  logic         push_last,
+
+  output logic         head_valid,
+  output logic [255:0] head_data,
+  output logic [1:0]   head_kind,
+  output logic         head_last,
+  input  logic         pop,
+
+  output logic         ready
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [255:0]        data_array [DEPTH];
+  logic [1:0]          kind_array [DEPTH];
+  logic [DEPTH-1:0]    last_array;
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic [PTR_BITS:0]   count;
+  logic [PTR_BITS:0]   count_next;
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      data_array[write_ptr] <= push_data;
+      kind_array[write_ptr] <= push_kind;
+      last_array[write_ptr] <= push_last;
+    end
+  end
+
+  // Pointers
+  always_comb begin
+    count_next = count;
+    if (push && !pop)
+      count_next = count + 1'b1;
+    else if (pop && !push)
+      count_next = count - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (push)
+        write_ptr <= write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= read_ptr + 1'b1;
+      count <= count_next;
+    end
+  end
+
+  assign head_valid = (count != '0);
+  assign head_data  = data_array[read_ptr];
+  assign head_kind  = kind_array[read_ptr];
+  assign head_last  = last_array[read_ptr];
+
+  // Room for every beat that can still arrive
+  always_ff @(posedge clk) begin
+    if (rst_early)
+      ready <= 1'b0;
+    else
+      ready <= (count_next + IN_FLIGHT <= DEPTH);
+  end
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && count == DEPTH && !pop))
+        else $error("input buffer overflow");
+      assert (!(pop && count == '0))
+        else $error("input buffer underflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,67 @@
+// =====================================================================
+// sph_istore.sv
+// i-record store and its access arbiter
+// =====================================================================
+
+module sph_istore (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         load_read,
+  input  logic [5:0]   load_addr,
+
+  input  logic         update_read,
+  input  logic         update_write,
+  input  logic [5:0]   update_addr,
+  input  logic [255:0] update_data,
+  output logic         update_done,
+
+  input  logic         fill_write,
+  input  logic [5:0]   fill_addr,
+  input  logic [255:0] fill_data,
+  output logic         fill_done,
+
+  output logic [255:0] read_data
+);
+
+  logic         update_access;
+  logic         ce;
+  logic         we;
+  logic [5:0]   addr;
+  logic [255:0] wdata;
+
+  // Priority: context load, then h update, then fill
+  assign update_access = (update_read || update_write) && !load_read;
+  assign update_done   = update_access;
+  assign fill_done     = fill_write && !load_read && !(update_read || update_write);
+
+  assign ce = load_read || update_access || fill_done;
+  assign we = load_read ? 1'b0 : update_access ? update_write : 1'b1;
+
+  always_comb begin
+    if (load_read)
+      addr = load_addr;
+    else if (update_access)
+      addr = update_addr;
+    else
+      addr = fill_addr;
+  end
+
+  assign wdata = update_access ? update_data : fill_data;
+
+  sph_sram_64x256 u_store (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (addr),
+    .wdata (wdata),
+    .rdata (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(update_read && update_write))
+        else $error("update read and write in one cycle");
+  end
+
+endmodule

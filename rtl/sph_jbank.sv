@@ -1,0 +1,72 @@
+// =====================================================================
+// sph_jbank.sv
+// Two ping-pong j-record banks
+// =====================================================================
+
+module sph_jbank (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         read,
+  input  logic         read_bank,
+  input  logic [7:0]   read_addr,
+  output logic [255:0] read_data,
+
+  input  logic         write,
+  input  logic         write_bank,
+  input  logic [7:0]   write_addr,
+  input  logic [255:0] write_data,
+  output logic         write_done
+);
+
+  logic [255:0] bank_data [2];
+  logic         read_bank_q;
+
+  // A sweep read wins over a fill write on the same bank
+  assign write_done = write && !(read && read_bank == write_bank);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic       ce;
+    logic       we;
+    logic [7:0] addr;
+
+    assign ce   = (read && read_bank == b) || (write_done && write_bank == b);
+    assign we   = !(read && read_bank == b);
+    assign addr = (read && read_bank == b) ? read_addr : write_addr;
+
+    sph_sram_256x128 u_low (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata (write_data[127:0]),
+      .rdata (bank_data[b][127:0])
+    );
+
+    sph_sram_256x128 u_high (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata (write_data[255:128]),
+      .rdata (bank_data[b][255:128])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_bank_q <= 1'b0;
+    else if (read)
+      read_bank_q <= read_bank;
+  end
+
+  assign read_data = bank_data[read_bank_q];
+
+  // One access per macro per cycle
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(write_done && read && read_bank == write_bank))
+        else $error("bank read and write in one cycle");
+  end
+
+endmodule

@@ -1,0 +1,86 @@
+// =====================================================================
+// sph_res_buf.sv
+// Result buffer with request and grant
+// =====================================================================
+
+module sph_res_buf #(
+  parameter int DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_early,
+
+  input  logic         write,
+  input  logic [191:0] write_data,
+  output logic         room,
+
+  input  logic         grant,
+  output logic         res_valid,
+  output logic [191:0] res_data,
+  output logic         res_req
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [191:0]        data_array [DEPTH];
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic [PTR_BITS:0]   count;
+  logic [PTR_BITS:0]   count_next;
+  logic                take;
+
+  // A grant with nothing waiting is dropped
+  assign take = grant && (count != '0);
+  assign room = (count != DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (write)
+      data_array[write_ptr] <= write_data;
+  end
+
+  always_comb begin
+    count_next = count;
+    if (write && !take)
+      count_next = count + 1'b1;
+    else if (take && !write)
+      count_next = count - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (write)
+        write_ptr <= write_ptr + 1'b1;
+      if (take)
+        read_ptr <= read_ptr + 1'b1;
+      count <= count_next;
+    end
+  end
+
+  // Port registers
+  always_ff @(posedge clk) begin
+    if (rst_early || rst) begin
+      res_valid <= 1'b0;
+      res_req   <= 1'b0;
+    end else begin
+      res_valid <= take;
+      res_req   <= (count_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take)
+      res_data <= data_array[read_ptr];
+  end
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(write && count == DEPTH))
+        else $error("result buffer overflow");
+  end
+
+endmodule
