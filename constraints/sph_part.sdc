@@ -1,0 +1,85 @@
+# =============================================================================
+# sph_part.sdc
+# Partition constraints for every mode
+# =============================================================================
+
+# Times in ps, capacitances in fF. SIGNOFF_MODE is func or shift at sign-off;
+# the flow leaves it unset and builds one layout for both modes.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# =============================================================================
+# core_clk
+# =============================================================================
+
+set period [expr {$mode eq "shift" ? 10000 : 1250}]
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold  10 [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+}
+
+# -----------------------------------------------------------------------------
+# Scan enable by mode
+# -----------------------------------------------------------------------------
+
+# Case analysis: scan_en is held low in func and high in shift. The flow
+# leaves it free, so one layout gets hold repair on the shift paths too.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAMs have a typical view only, which every corner reads.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# =============================================================================
+# Spine interface
+# =============================================================================
+
+set data_inputs  [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+# The views for the top are written without drivers, because the timing model
+# would add the driver's delay to every arc.
+if {![info exists ::env(PART_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 7 $data_outputs
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# One budget serves all four placements. The spine's side of every port path
+# takes 700 ps from the mean clock arrival, which leaves 510 ps inside after
+# the setup uncertainty.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set_input_delay  {*}$outside -max 700 $data_inputs
+set_input_delay  {*}$outside -min 0   $data_inputs
+set_output_delay {*}$outside -max 700 $data_outputs
+set_output_delay {*}$outside -min 0   $data_outputs
