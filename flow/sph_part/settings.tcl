@@ -1,0 +1,52 @@
+# =============================================================================
+# settings.tcl
+# Partition floorplan and placement settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Core equals die. Width in sites of 0.054 um, height in rows of 0.27 um.
+set site_name        asap7sc7p5t
+set core_sites       2907
+set core_rows        498
+set target_util      0.52
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# Keep-out around every SRAM, and the gap between the SRAMs that share a pin
+# channel. The channel holds the port registers and about five hold buffers
+# for each SRAM input.
+set macro_halo       2.0
+set channel_width    12.0
+set istore_channel   12.0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Spans of the east edge in um from the south corner.
+set pin_layer        M4
+set result_span      {3.0 62.0}
+set control_span     {63.0 72.0}
+set record_span      {73.0 131.5}
+
+# -----------------------------------------------------------------------------
+# Taps and grid
+# -----------------------------------------------------------------------------
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+set strap_pitch      5.4
+
+# -----------------------------------------------------------------------------
+# Routing and placement
+# -----------------------------------------------------------------------------
+
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set place_density    0.60
+set scan_chains      2
