@@ -39,9 +39,9 @@ Port             Dir    Width  Timing           Reset       Meaning
 ``egr_side``     out    4      0.50 ns output   not reset   {part[1:0], kind, beat}
 ``egr_valid``    out    1      0.50 ns output   0           egress beat offered, from a flip-flop
 ``egr_ready``    in     1      0.56 ns input    none        egress beat can be taken
-``scan_en``      in     1      case 0 in func   none        scan shift enable
-``scan_in``      in     8      shift only       none        scan chain inputs
-``scan_out``     out    8      shift only       not reset   scan chain outputs, tied 0 in the RTL
+``scan_en``      in     1      0.56 ns input    none        scan shift enable, held 0 in the ``func`` mode
+``scan_in``      in     8      0.56 ns input    none        scan chain inputs
+``scan_out``     out    8      0.50 ns output   not reset   scan chain outputs, tied 0 in the RTL
 ===============  =====  =====  ===============  ==========  ===========================================
 
 The ingress sideband is encoded as follows.
@@ -89,7 +89,7 @@ Port             Dir    Width  Timing           Reset       Meaning
 ``res_valid``    out    1      0.70 ns output   0           result on ``res_data`` for one cycle
 ``res_req``      out    1      0.70 ns output   0           an ungranted result waits
 ``res_grant``    in     1      0.70 ns input    none        one-cycle grant
-``scan_en``      in     1      0.70 ns input    none        scan shift enable
+``scan_en``      in     1      0.70 ns input    none        scan shift enable, held 0 in the ``func`` mode
 ``scan_in``      in     2      0.70 ns input    none        scan chain inputs
 ``scan_out``     out    2      0.70 ns output   not reset   scan chain outputs, tied 0 in the RTL
 ===============  =====  =====  ===============  ==========  ===========================================

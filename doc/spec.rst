@@ -27,8 +27,7 @@ other three edges abut sibling subsystems.
 2. Levels and names
 ===================
 
-The names below are fixed, because the locked sign-off limits and the router's
-layout use them.
+The names below are fixed, because the locked sign-off limits use them.
 
 =============================  ================================================
 Item                           Name
@@ -48,24 +47,26 @@ Partition numbers follow the instance names: 0 is ``sw``, 1 is ``nw``, 2 is
 on one pair. It is 2 in the first cut, may be set from 2 to 4 (section 14),
 and is never overridden per instance.
 
-The RTL holds one module per file in ``rtl/``. The modules fall into four
+The RTL holds one module per file in ``rtl/``. The modules fall into five
 groups.
 
 ======================  =======================================================
 Group                   Modules
 ======================  =======================================================
 Shared                  ``sph_pkg``, the floating-point primitives
-                        (``sph_fp_mul``, ``sph_fp_add``, ``sph_fp_recip``,
-                        ``sph_fp_rsqrt``, ``sph_fix_to_fp``, ``sph_fp_cmp``)
+                        (``sph_fp_mul``, ``sph_fp_add``, ``sph_fp_align``,
+                        ``sph_fp_norm``, ``sph_fp_half``, ``sph_fp_cmp``,
+                        ``sph_fp_recip``, ``sph_fp_rsqrt``, ``sph_fix_to_fp``)
 Partition datapath      ``sph_rec_prep``, ``sph_pair_front``, ``sph_kernel``,
-                        ``sph_combiner``
-Partition control       ``sph_part``, ``sph_accum``, ``sph_hseq``,
-                        ``sph_in_buf``, ``sph_res_buf``, ``sph_part_cfg``
+                        ``sph_combiner``, ``sph_accum``
+Partition control       ``sph_part``, ``sph_in_buf``, ``sph_fill``,
+                        ``sph_jbank``, ``sph_istore``, ``sph_hseq``,
+                        ``sph_hseq_test``, ``sph_res_buf``, ``sph_part_cfg``
 Wrappers                ``sph_sram_256x128``, ``sph_sram_64x256``,
                         ``sph_clock_gate``
 Top                     ``sph_top``, ``sph_spine``, ``sph_ingress``,
                         ``sph_parse``, ``sph_station``, ``sph_arbiter``,
-                        ``sph_eos``, ``sph_egress``
+                        ``sph_return``, ``sph_eos``, ``sph_egress``
 ======================  =======================================================
 
 3. Records and results
@@ -131,9 +132,9 @@ section 5. Every configuration register resets to 0.
 The W table holds w(q) and the F table holds dw/d(q^2), both as cubics in
 q^2, for a kernel W(r, h) = w(r/h)/h^3 with support q < 2. With F in that
 form the force sums use the mean of the two kernel gradients at h_i and h_j,
-and the Newton update of section 5.8 uses D = -h dN/dh. nscale is 32 pi/3
-times the kernel's own normalization, so N = nscale x sum w(q) is the smoothed
-number of neighbours within 2h.
+and the Newton update of section 5.8 uses D = -h dN/dh. nscale is 32 pi/3,
+the volume of a sphere of radius 2h over h^3, so N = nscale x sum w(q) is the
+smoothed number of neighbours within 2h.
 
 3.4 Partition result
 --------------------
@@ -242,7 +243,8 @@ fraction and ma = 2^F + fa its significand. BIAS = 2^(E-1) - 1, EMAX = 2^E - 2
 and MAXF has exponent EMAX and an all-ones fraction. The constants HALF (0.5),
 ONE, TWO, THREEHALF (1.5) and FOUR exist in each format. TWO32 and ONE32 denote
 the FP32 ones, and mul32, add32, sub32 and mul24 name the format where it is
-not clear from the operands.
+not clear from the operands. In the formulas of this document, x == 0 means
+that the exponent field of x is 0.
 
 4.2 Multiply
 ------------
@@ -265,9 +267,9 @@ add(a, b) is computed as follows, with G = 3 guard bits.
    ea = 0, the result is b unchanged.
 2. A is the operand of larger magnitude, compared as the concatenation
    {e, f}. On a tie A is a. B is the other operand and d = eA - eB.
-3. mA = mA << G and mB = (mB << G) >> d. Bits shifted out are dropped, so
-   d >= F+G+1 gives mB = 0.
-4. If sA = sB, m = mA + mB, otherwise m = mA - mB, which is never negative.
+3. The significands are aligned as MA = mA << G and MB = (mB << G) >> d.
+   Bits shifted out are dropped, so d >= F+G+1 gives MB = 0.
+4. If sA = sB, m = MA + MB, otherwise m = MA - MB, which is never negative.
 5. If m = 0 the result is +0.
 6. n is the bit index of the leading one of m (0 to F+G+1), and
    e = eA + n - (F+G). frac is (m >> (n-F)) mod 2^F when n >= F and
@@ -292,8 +294,8 @@ return their first operand.
 
 fix_to_fp24(v) turns a Q16.16 word into FP24.
 
-1. If v = 0 the result is +0. s = 1 when v is negative, and mag is the magnitude of v as an
-   unsigned 32-bit number (2^31 for -2^31).
+1. If v = 0 the result is +0. s = 1 when v is negative, and mag is the
+   magnitude of v as an unsigned 32-bit number (2^31 for -2^31).
 2. p is the bit index of the leading one of mag, and e = 127 + p - 16.
 3. frac is (mag >> (p-15)) mod 2^15 when p >= 15 and (mag << (15-p)) mod 2^15
    otherwise.
@@ -551,7 +553,9 @@ particles are packed in index order into groups of up to eight and swept
 again. The queue is formed afresh after each round until it is empty. A
 particle is swept at most five times (the first sweep and four repeats), and
 one that misses tolerance after its fourth repeat is released with the h of
-that sweep and the unconverged flag.
+that sweep and the unconverged flag. A particle's sums do not depend on the
+group it is swept in, so the grouping of repeats affects only the timing and
+the release order, never a result.
 
 Results are released in the order in which the test unit finishes them, so the
 results of one batch can leave in any order and the header's index identifies
@@ -607,8 +611,7 @@ For rho = result[31:0] and u = result[63:32] the outputs are the following.
         c_s = (x == 0) ? +0 : mul32(x, rsqrt32(x))
         pr  = mul32(mul32(gm1, u), recip32(rho))
 
-Here ``== 0`` means an exponent field of 0. Gamma must exceed 1, because the
-sound speed takes the magnitude of x.
+Gamma must exceed 1, because the sound speed takes the magnitude of x.
 
 7. Protocols
 ============
@@ -738,7 +741,7 @@ the bank credits and the configuration after it.
 
 ``core_clk`` is the only clock. It enters at the centre of the south edge, runs
 up the trunk to a tap at the centre of the plain channel between the partition
-rows, and branches with equal lengths to the four partition clock pins, which
+rows (y = 149.4 um in the first cut), and branches with equal lengths to the four partition clock pins, which
 sit at the middle of each partition's port edge. The spine's registers are
 balanced to the partitions' registers, so the top tree delays them by the
 partition's own insertion delay. The skew limit is 100 ps across both levels.
@@ -803,8 +806,8 @@ Core at 52%                            10,954 / 0.52 = 21,065 um^2
 Outline                                157 x 134.46 um (498 rows of 0.27 um)
 =====================================  ==========================================
 
-The port edge faces the trunk: the east edge as drawn, the west edge in the
-mirrored copies. Mirroring about the trunk axis keeps each pin's height, so one
+The port edge faces the trunk. It is the east edge as drawn and the west edge
+in the mirrored copies. Mirroring about the trunk axis keeps each pin's height, so one
 pin plan and one budget serve all four copies. The 463 partition pins stand on
 M4 along the 134.46 um port edge, one pin in about six M4 tracks (48 nm pitch),
 and the ``res_*`` pins are grouped so that the arbiter can stand at their
@@ -948,10 +951,12 @@ The workload uses unequal batch sizes across partitions, partly filled last
 groups and a stated fraction of particles that miss tolerance on the first
 sweep. The locked goal is at least 98.
 
-Losses come from the pipeline drain before each round of repeats, about 30
-cycles against 16,384 for a full batch at FOLD = 2, and from a full result
-buffer under egress backpressure. A short group and a repeat sweep run at the
-full pair rate (section 5.7).
+In the density pass a repeat group and the next batch wait for tests that are
+still in the pipeline. Each such wait costs a drain of some 40 cycles,
+estimated from the units' latencies, against 16,384 cycles for a full batch at
+FOLD = 2. A full result buffer under egress backpressure also stalls the
+sweep. A short group and a repeat sweep run at the full pair rate
+(section 5.7).
 
 The latency limits and the planned figures are listed below. Ingress latency
 runs from a beat's transfer at the pins in cycle 0 to ``rec_valid`` at every
@@ -973,8 +978,9 @@ Egress              10        12       station or matching register,
 The planned sizes are 27,000 cells for a partition and 14,000 for the spine's
 own logic, 4 x 27,000 + 14,000 = 122,000 placed cells in all. They are
 estimates until the first synthesis. The target counts placed cells, so the
-clock tree, hold buffers and repair add to the synthesized count. About 5 hold
-buffers for each of the partition's 816 SRAM inputs, 0.28 buffers per
+clock tree, hold buffers and repair add to the synthesized count. A partition
+has 816 SRAM inputs (4 x 138 on the bank macros and 264 on the i store). About
+5 hold buffers for each of them, 0.28 buffers per
 flip-flop and 8 to 24% growth in the tree and repair add about 28,000 cells to
 the subsystem.
 
