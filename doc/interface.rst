@@ -72,8 +72,10 @@ Bits           Field     Values
 
 The ports of ``sph_part`` are listed below. One budget of 0.70 ns outside the
 partition holds for every port, in both modes and in all four placements.
-Every input goes straight into a flip-flop and every output comes straight from
-one, with no logic between the pin and the flip-flop.
+Every functional input goes straight into a flip-flop and every output comes
+straight from one, with no logic between the pin and the flip-flop. The
+exception is ``scan_en``, which drives the scan cells and the clock gates'
+test enables directly and is static in the ``func`` mode.
 
 ===============  =====  =====  ===============  ==========  ===========================================
 Port             Dir    Width  Timing           Reset       Meaning
@@ -98,10 +100,13 @@ Port             Dir    Width  Timing           Reset       Meaning
 ========
 
 ``core_rst_n`` is sampled at the rising edge of ``core_clk``. Let cycle r be the
-first cycle in which it is low at the pin. Each handshake output takes its
-reset one register stage earlier than the logic behind it, so it is already
-inactive in the first cycle in which that logic is in reset. The behaviour of
-every handshake port is given below.
+first cycle in which it is low at the top's pin, and cycle p the first cycle in
+which a partition's own ``core_rst_n`` input (the spine's station copy) is low.
+Each handshake output takes its reset one register stage earlier than the logic
+behind it, so it is already inactive in the first cycle in which that logic is
+held in reset. A partition input must go straight into a flip-flop, so the
+partition's handshake outputs fall one cycle later than the top's, counted from
+their own reset input. The behaviour of every handshake port is given below.
 
 ===============  =========================================  ===============================================
 Port             During reset                               Leaving reset
@@ -110,10 +115,10 @@ Port             During reset                               Leaving reset
                                                             reset, then high within 8 cycles of
                                                             ``core_rst_n`` rising
 ``egr_valid``    low from cycle r+1                         low until a result reaches the egress
-``rec_ready``    low from the cycle after the partition     high once the partition's logic has left
-                 samples its reset input low                reset
-``res_req``      low, as ``rec_ready``                      low until a result is released
-``res_valid``    low, as ``rec_ready``                      low until a grant is answered
+``rec_ready``    low from cycle p+2                         high once the partition's logic has left
+                                                            reset
+``res_req``      low from cycle p+2                         low until a result is released
+``res_valid``    low from cycle p+2                         low until a grant is answered
 ===============  =========================================  ===============================================
 
 A reset drops every record and result in flight, including a beat transferred
