@@ -220,9 +220,9 @@ Signal                 t-1    t      t+1    t+2    t+3
 
 ``res_req`` takes a grant into account from cycle t+2, and stays high if more
 results wait. A grant that reaches the partition while no ungranted result waits
-is ignored, and no ``res_valid`` follows it. The arbiter can send such a grant
-because the request it sees is two cycles old, and the grant then costs one
-result slot and nothing else.
+is ignored, and no ``res_valid`` follows it. Until a grant has passed the
+partition, the request that the arbiter sees does not reflect it, so the
+arbiter does not grant a partition again while a grant to it is in flight.
 
 The arbiter grants at most one partition every second cycle. It takes the
 requesting partitions in round-robin order (0, 1, 2, 3, starting after the last
