@@ -130,9 +130,9 @@ below, and their fixes stand in the specification.
 +========+================================================+===========+================================================+================================+=========+
 | SR-1   | North and south results collide. The north     | critical  | The grant and result paths have equal latency  | testbench run all-release, and | open    |
 |        | pair's grant and result pass one trunk station |           | for all four partitions, because the south     | the project's latency script   |         |
-|        | each way, so a north result reaches the        |           | pair gets registers that match the north       |                                |         |
-|        | arbiter two cycles later after its grant than  |           | pair's station. Results reach the arbiter in   |                                |         |
-|        | a south result. With a north grant in cycle t  |           | grant order and at least two cycles apart.     |                                |         |
+|        | each way, so a north result takes two cycles   |           | pair gets registers that match the north       |                                |         |
+|        | longer from its grant to the arbiter than a    |           | pair's station. Results reach the arbiter in   |                                |         |
+|        | south result. With a north grant in cycle t    |           | grant order and at least two cycles apart.     |                                |         |
 |        | and a south grant in cycle t+2, both results   |           |                                                |                                |         |
 |        | reach the arbiter in the same cycle and one is |           |                                                |                                |         |
 |        | lost.                                          |           |                                                |                                |         |
