@@ -121,9 +121,9 @@ covers them, and it has not been run yet.
 3. Findings of the second review
 ================================
 
-The architecture changed after the first review, so a second review read the
-plan and the requirements again. Nothing was run by it. Its findings are listed
-below, and their fixes stand in the specification.
+A second review read the plan and the requirements, and nothing was run by it.
+It found the four cases below. Their fixes change the architecture, and they
+stand in the specification.
 
 +--------+------------------------------------------------+-----------+------------------------------------------------+--------------------------------+---------+
 | ID     | Failing case                                   | Severity  | Fix                                            | Covered by                     | Status  |
