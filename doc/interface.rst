@@ -41,7 +41,7 @@ Port             Dir    Width  Timing           Reset       Meaning
 ``egr_ready``    in     1      0.56 ns input    none        egress beat can be taken
 ``scan_en``      in     1      0.56 ns input    none        scan shift enable, held 0 in the ``func`` mode
 ``scan_in``      in     8      0.56 ns input    none        scan chain inputs
-``scan_out``     out    8      0.50 ns output   not reset   scan chain outputs, tied 0 in the RTL
+``scan_out``     out    8      0.50 ns output   not reset   chain 2p+k ends in chain k of partition p, 0 in the RTL
 ===============  =====  =====  ===============  ==========  ===========================================
 
 The ingress sideband is encoded as follows.
