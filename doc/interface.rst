@@ -166,8 +166,8 @@ parse register                       B
 ``rec_data`` (sw)                           B
 =====================  =====  =====  =====  =====
 
-A beat accepted at the pins in cycle 0 is at its partition's input port by
-cycle 3, against a limit of 5. Later stalls (a full partition buffer, a held
+A beat accepted at the pins in cycle 0 is at its partition's input port in
+cycle 3 as planned, and must be there by cycle 5. Later stalls (a full partition buffer, a held
 configuration record) add cycles in the spine, and the limit applies to an
 unstalled path. Records keep their order per partition. Records of different
 partitions may interleave in any order.
@@ -230,8 +230,9 @@ one granted) and grants only when the equation-of-state unit and the egress have
 room for every result in flight. The grant and result paths have equal latency
 for all four partitions, so results reach the arbiter in grant order and at
 least two cycles apart. A granted result never waits. From ``res_valid`` at a
-partition's port in cycle 0, the last beat of its egress result is at the pins
-by cycle 10, against a limit of 12, while ``egr_ready`` stays high.
+partition's port in cycle 0, the last beat of its egress result is planned at
+the pins in cycle 10 and must be there by cycle 12, while ``egr_ready`` stays
+high.
 
 4.4 Egress
 ----------
