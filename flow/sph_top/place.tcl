@@ -1,0 +1,63 @@
+# =====================================================================
+# place.tcl
+# Global placement, legal placement and global route
+# =====================================================================
+
+set start_db $::env(TOP_BUILD)/2_2_pdn.odb
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ---------------------------------------------------------------------
+# Global placement and scan chains
+# ---------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.60
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_wns -digits 1 > $report_dir/3_1_wns.rpt
+report_tns -digits 1 >> $report_dir/3_1_wns.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/3_1_setup.rpt
+
+write_db  $build_dir/3_1_place_gp.odb
+write_def $build_dir/3_1_place_gp.def
+
+# ---------------------------------------------------------------------
+# Repair and legal placement
+# ---------------------------------------------------------------------
+
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_wns -digits 1 > $report_dir/3_2_wns.rpt
+report_tns -digits 1 >> $report_dir/3_2_wns.rpt
+report_worst_slack -min -digits 1 >> $report_dir/3_2_wns.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/3_2_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_2_electrical.rpt
+report_design_area > $report_dir/3_2_area.rpt
+
+write_db  $build_dir/3_2_place.odb
+write_def $build_dir/3_2_place.def
+
+# ---------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------
+
+global_route -congestion_report_file $report_dir/3_3_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_wns -digits 1 > $report_dir/3_3_wns.rpt
+report_tns -digits 1 >> $report_dir/3_3_wns.rpt
+
+write_db  $build_dir/3_3_groute.odb
+write_guides $build_dir/3_3_groute.guide
+
+source $::env(FLOW_DIR)/trunk_cuts.tcl

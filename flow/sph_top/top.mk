@@ -1,0 +1,87 @@
+# =============================================================================
+# top.mk
+# Top-level flow of sph_top through global routing
+# =============================================================================
+
+TOP_BUILD    := build/flowtop
+TOP_FLOW     := flow/sph_top
+TOP_SDC      := constraints/sph_top.sdc
+TOP_PINS     := constraints/sph_top.pins
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# The spine's RTL, with each partition a black box given by its abstract.
+TOP_RTL      ?= $(wildcard rtl/sph_pkg.sv rtl/sph_fp_*.sv rtl/sph_fix_to_fp.sv \
+                  rtl/sph_clock_gate.sv rtl/sph_ingress.sv rtl/sph_parse.sv \
+                  rtl/sph_station.sv rtl/sph_return.sv rtl/sph_arbiter.sv \
+                  rtl/sph_eos.sv rtl/sph_egress.sv rtl/sph_spine.sv rtl/sph_top.sv)
+
+TOP_PART_VIEWS ?= build/sph_part/abstract
+TOP_PART_LEF   ?= $(TOP_PART_VIEWS)/sph_part.lef
+TOP_PART_LIB   ?= $(TOP_PART_VIEWS)/sph_part_SS.lib
+
+top_env = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) \
+          TOP_THREADS=$(THREADS) TOP_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+          TOP_LIBS="$(CELL_LIBS_SS)" TOP_DONT_USE="$(LAYOUT_DONT_USE)" \
+          PART_LEF=$(TOP_PART_LEF) PART_LIB=$(TOP_PART_LIB) \
+          TOP_NETLIST=$(TOP_BUILD)/1_synth.v TOP_SDC=$(TOP_SDC) TOP_PINS=$(TOP_PINS)
+
+TOP_SETUP    := $(TOP_FLOW)/setup.tcl $(TOP_SDC) tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(TOP_BUILD)/synth
+	$(call synthesize,sph_top,$(TOP_BUILD)/synth,$(TOP_RTL),$(TOP_SDC),$(TOP_PART_LIB))
+	cp $(TOP_BUILD)/synth/synth.v $@
+
+# -----------------------------------------------------------------------------
+# Floorplan, grid and placement
+# -----------------------------------------------------------------------------
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_PART_LEF) $(TOP_PINS) $(TOP_SETUP) \
+        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/place_pins.tcl $(TOP_FLOW)/guidance.tcl \
+        flow/common/scan_swap.tcl
+	$(top_env) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/2_1_floorplan.log)
+
+$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pdn.tcl
+	$(top_env) $(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/2_2_pdn.log)
+
+$(TOP_BUILD)/3_3_groute.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/place.tcl \
+        $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/trunk_cuts.tcl
+	$(top_env) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/3_place.log)
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
+	$(top_env) IMAGE_DEF=$(TOP_BUILD)/3_2_place.def IMAGE_PNG=$@ \
+	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# The committed pin order must equal what its generator writes.
+top-pins-check:
+	mkdir -p $(TOP_BUILD)
+	tclsh $(TOP_FLOW)/write_pins.tcl > $(TOP_BUILD)/sph_top.pins
+	diff -u $(TOP_PINS) $(TOP_BUILD)/sph_top.pins
+
+# Constraints and taps on the placed top, before routing.
+top-early: $(TOP_BUILD)/3_3_groute.odb
+	$(SIGNOFF) run signoff/sph_top.toml --early $(TOP_BUILD)/3_2_place.def \
+	    --out $(TOP_BUILD)/signoff_early -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-pins-check top-early
+
+top-synth:     $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-pdn:       $(TOP_BUILD)/2_2_pdn.odb
+top-place:     $(TOP_BUILD)/3_3_groute.odb
+top-image:     $(TOP_BUILD)/place.png
