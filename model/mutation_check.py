@@ -106,11 +106,25 @@ MUTANTS = [
      "test_model.py::test_configuration_inside_open_batch"),
     ("no-last-check", "spine.py", "if bool(last) != at_end:", "if False:",
      "test_model.py::test_protocol_errors"),
+    ("tolerance-default", "scene.py", '"ntol": 2.0,', '"ntol": 2.5,',
+     "test_cases.py::test_cases_current"),
+]
+
+# name, case file, line number (negative from the end), replacement, test that must fail
+CASE_MUTANTS = [
+    ("case-no-sentinel", "basic/ingress.hex", -1, None, "test_cases.py::test_case_format[basic]"),
+    ("case-short-line", "reset/after_expected.hex", 3, "0" * 49,
+     "test_cases.py::test_case_format[reset]"),
+    ("case-batch-end", "edge/expected.hex", 0, "00" + "4" + "0" * 47,
+     "test_cases.py::test_case_format[edge]"),
+    ("case-stale", "workload/expected.hex", 100, "0" * 50, "test_cases.py::test_cases_current"),
 ]
 
 
-def pytest_run(model_path, test):
+def pytest_run(model_path, test, cases_path=None):
     env = dict(os.environ, SPH_MODEL_PATH=model_path, PYTHONDONTWRITEBYTECODE="1")
+    if cases_path:
+        env["SPH_CASES_PATH"] = cases_path
     command = [sys.executable, "-m", "pytest", "-q", "-x", "-p", "no:cacheprovider",
                os.path.join(TESTS, test)]
     done = subprocess.run(command, cwd=ROOT, env=env, capture_output=True, text=True,
@@ -135,6 +149,24 @@ def check(mutant, scratch):
     return name, test, "failed as expected" if code == 1 else "NOT KILLED (exit %d)" % code
 
 
+def check_case(mutant, scratch):
+    name, filename, line, replacement, test = mutant
+    copy = os.path.join(scratch, name)
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "tests", "cases"), os.path.join(copy, "cases"))
+    path = os.path.join(copy, "cases", filename)
+    with open(path) as handle:
+        lines = handle.read().split("\n")[:-1]
+    if replacement is None:
+        del lines[line]
+    else:
+        lines[line] = replacement
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    code = pytest_run(os.path.join(ROOT, "model"), test, os.path.join(copy, "cases"))
+    return name, test, "failed as expected" if code == 1 else "NOT KILLED (exit %d)" % code
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scratch", default=os.path.join(ROOT, "build", "model", "mutants"))
@@ -149,6 +181,7 @@ def main():
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(lambda m: check(m, args.scratch), MUTANTS))
+        outcomes += list(pool.map(lambda m: check_case(m, args.scratch), CASE_MUTANTS))
     tests = set()
     for name, test, verdict in outcomes:
         print("%-22s %-62s %s" % (name, test, verdict))
