@@ -5,7 +5,7 @@
 
 module sph_in_buf #(
   parameter int DEPTH     = 8,
-  parameter int IN_FLIGHT = 5
+  parameter int IN_FLIGHT = 6
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,0 +1,426 @@
+// =====================================================================
+// sph_hseq_test.sv
+// Density test, h update and result release
+// =====================================================================
+
+module sph_hseq_test (
+  input  logic         clk,
+  input  logic         rst,
+
+  // Configuration
+  input  logic [23:0]  ntarget,
+  input  logic [23:0]  ntol,
+  input  logic [23:0]  nscale,
+  input  logic [5:0]   slot_icount [2],
+
+  // Context information, one entry per last pair
+  input  logic         info_valid,
+  input  logic         info_slot,
+  input  logic         info_pass,
+  input  logic [4:0]   info_index,
+  input  logic [2:0]   info_repeats,
+  input  logic [23:0]  info_h,
+  input  logic [23:0]  info_ih,
+  input  logic [23:0]  info_pt,
+
+  // Sums from the accumulator
+  input  logic         sums_valid,
+  input  logic [127:0] sums,
+
+  // i-store update port
+  output logic         update_read,
+  output logic         update_write,
+  output logic [5:0]   update_addr,
+  output logic [255:0] update_data,
+  input  logic         update_done,
+  input  logic [255:0] store_data,
+
+  // Repeat queue
+  output logic         queue_push,
+  output logic [4:0]   queue_index,
+  output logic [2:0]   queue_repeats,
+
+  // Batch and reservation release
+  output logic         entry_done,
+  output logic [1:0]   slot_free,
+
+  // Result buffer
+  output logic         result_write,
+  output logic [191:0] result_data,
+  input  logic         result_room
+);
+
+  import sph_pkg::*;
+
+  localparam int DEPTH = 8;
+
+  localparam logic [31:0] TWO32 = 32'h4000_0000;
+  localparam logic [23:0] TWO24 = 24'h40_0000;
+
+  // =================================================================
+  // Entry queues
+  // =================================================================
+
+  logic [127:0] sums_array   [DEPTH];
+  logic [81:0]  info_array   [DEPTH];
+  logic [2:0]   sums_write_ptr;
+  logic [2:0]   info_write_ptr;
+  logic [2:0]   read_ptr;
+  logic [3:0]   sums_count;
+  logic [3:0]   info_count;
+  logic         pop;
+
+  always_ff @(posedge clk) begin
+    if (sums_valid)
+      sums_array[sums_write_ptr] <= sums;
+    if (info_valid)
+      info_array[info_write_ptr] <= {info_slot, info_pass, info_index, info_repeats,
+                                     info_h, info_ih, info_pt};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sums_write_ptr <= '0;
+      info_write_ptr <= '0;
+      read_ptr       <= '0;
+      sums_count     <= '0;
+      info_count     <= '0;
+    end else begin
+      if (sums_valid)
+        sums_write_ptr <= sums_write_ptr + 1'b1;
+      if (info_valid)
+        info_write_ptr <= info_write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= read_ptr + 1'b1;
+      sums_count <= sums_count + sums_valid - pop;
+      info_count <= info_count + info_valid - pop;
+    end
+  end
+
+  // Head entry
+  logic         head_valid;
+  logic         head_slot;
+  logic         head_pass;
+  logic [4:0]   head_index;
+  logic [2:0]   head_repeats;
+  logic [23:0]  head_h;
+  logic [23:0]  head_ih;
+  logic [23:0]  head_pt;
+  logic [31:0]  sum0;
+  logic [31:0]  sum1;
+  logic [31:0]  sum2;
+  logic [31:0]  sum3;
+
+  assign head_valid = (sums_count != '0);
+  assign {head_slot, head_pass, head_index, head_repeats,
+          head_h, head_ih, head_pt} = info_array[read_ptr];
+  assign {sum3, sum2, sum1, sum0} = sums_array[read_ptr];
+
+  // =================================================================
+  // Arithmetic units
+  // =================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DENSITY,
+    RELEASE,
+    UPDATE_READ,
+    UPDATE_WRITE,
+    REQUEUE
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  step;
+
+  logic [31:0] mul_a;
+  logic [31:0] mul_b;
+  logic [31:0] mul_y;
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+  logic        add_sub;
+  logic [31:0] add_y;
+  logic [31:0] recip_y;
+
+  logic [31:0] ih32;
+  logic [31:0] h32;
+  logic [31:0] nscale32;
+  logic [31:0] ntarget32;
+  logic [31:0] ntol32;
+
+  assign ih32      = {head_ih, 8'b0};
+  assign h32       = {head_h, 8'b0};
+  assign nscale32  = {nscale, 8'b0};
+  assign ntarget32 = {ntarget, 8'b0};
+  assign ntol32    = {ntol, 8'b0};
+
+  logic [31:0] product;
+  logic [31:0] rho;
+  logic [31:0] count_n;
+  logic [31:0] slope;
+  logic [31:0] miss;
+  logic [31:0] newton;
+  logic [31:0] h_sum;
+  logic [23:0] h_double;
+  logic [23:0] h_half;
+  logic [23:0] h_next;
+  logic        converged;
+  logic        converged_q;
+
+  // Operand select
+  always_comb begin
+    mul_a   = ih32;
+    mul_b   = ih32;
+    add_a   = count_n;
+    add_b   = ntarget32;
+    add_sub = 1'b1;
+    case (step)
+      4'd1: begin
+        mul_a = product;
+        mul_b = ih32;
+      end
+      4'd2: begin
+        mul_a = sum0;
+        mul_b = product;
+      end
+      4'd3: begin
+        mul_a = nscale32;
+        mul_b = sum1;
+      end
+      4'd4: begin
+        mul_a = TWO32;
+        mul_b = nscale32;
+      end
+      4'd5: begin
+        mul_a = product;
+        mul_b = sum2;
+      end
+      4'd6: begin
+        mul_a = miss;
+        mul_b = h32;
+      end
+      4'd9: begin
+        mul_a = newton;
+        mul_b = recip_y;
+      end
+      4'd10: begin
+        add_a   = h32;
+        add_b   = newton;
+        add_sub = 1'b0;
+      end
+      default: ;
+    endcase
+  end
+
+  sph_fp_mul #(.E(8), .F(23)) u_mul (
+    .a (mul_a),
+    .b (mul_b),
+    .y (mul_y)
+  );
+
+  sph_fp_add #(.E(8), .F(23)) u_add (
+    .a   (add_a),
+    .b   (add_b),
+    .sub (add_sub),
+    .y   (add_y)
+  );
+
+  // Slope is stable from step 6, so the reciprocal is read at step 9
+  sph_fp_recip #(.E(8), .F(23)) u_recip (
+    .clk (clk),
+    .x   (slope),
+    .y   (recip_y)
+  );
+
+  // Convergence
+  logic miss_lt;
+  logic miss_eq;
+
+  sph_fp_cmp #(.E(8), .F(23)) u_cmp_tolerance (
+    .a  ({1'b0, miss[30:0]}),
+    .b  (ntol32),
+    .lt (miss_lt),
+    .eq (miss_eq)
+  );
+
+  assign converged = miss_lt || miss_eq;
+
+  // Clamp to [h/2, 2h]
+  logic [23:0] h_newton;
+  logic [23:0] h_low;
+  logic        newton_lt_half;
+  logic        double_lt_low;
+  logic        unused_eq_half;
+  logic        unused_eq_double;
+
+  sph_fp_mul #(.E(8), .F(15)) u_double (
+    .a (head_h),
+    .b (TWO24),
+    .y (h_double)
+  );
+
+  sph_fp_half #(.E(8), .F(15)) u_half (
+    .a (head_h),
+    .y (h_half)
+  );
+
+  assign h_newton = h_sum[31:8];
+
+  sph_fp_cmp #(.E(8), .F(15)) u_cmp_low (
+    .a  (h_newton),
+    .b  (h_half),
+    .lt (newton_lt_half),
+    .eq (unused_eq_half)
+  );
+
+  assign h_low = newton_lt_half ? h_half : h_newton;
+
+  sph_fp_cmp #(.E(8), .F(15)) u_cmp_high (
+    .a  (h_double),
+    .b  (h_low),
+    .lt (double_lt_low),
+    .eq (unused_eq_double)
+  );
+
+  // A zero count or a slope that is not negative doubles h
+  logic grow;
+
+  assign grow = (count_n[30:23] == '0) || (slope[30:23] == '0) || !slope[31];
+
+  // =================================================================
+  // Sequence
+  // =================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      step  <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          step <= '0;
+          if (head_valid)
+            state <= (head_pass == PASS_FORCE) ? RELEASE : DENSITY;
+        end
+        DENSITY: begin
+          step <= step + 1'b1;
+          if (step == 4'd6 && (converged || head_repeats == REPEATS_MAX))
+            state <= RELEASE;
+          else if (step == 4'd11)
+            state <= UPDATE_READ;
+        end
+        RELEASE: begin
+          if (result_room)
+            state <= IDLE;
+        end
+        UPDATE_READ: begin
+          if (update_done)
+            state <= UPDATE_WRITE;
+        end
+        UPDATE_WRITE: begin
+          state <= update_done ? REQUEUE : UPDATE_READ;
+        end
+        REQUEUE: begin
+          state <= IDLE;
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Working registers
+  always_ff @(posedge clk) begin
+    if (state == DENSITY) begin
+      case (step)
+        4'd0: product <= mul_y;
+        4'd1: product <= mul_y;
+        4'd2: rho     <= mul_y;
+        4'd3: count_n <= mul_y;
+        4'd4: product <= mul_y;
+        4'd5: begin
+          slope <= mul_y;
+          miss  <= add_y;
+        end
+        4'd6: newton <= mul_y;
+        4'd9: newton <= mul_y;
+        4'd10: h_sum <= add_y;
+        4'd11: h_next <= grow ? h_double : (double_lt_low ? h_double : h_low);
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      converged_q <= 1'b0;
+    else if (state == DENSITY && step == 4'd6)
+      converged_q <= converged;
+  end
+
+  // =================================================================
+  // i-store update and repeat queue
+  // =================================================================
+
+  assign update_read  = (state == UPDATE_READ);
+  assign update_write = (state == UPDATE_WRITE);
+  assign update_addr  = {head_slot, head_index};
+  assign update_data  = {store_data[255:216], h_next, store_data[191:0]};
+
+  assign queue_push    = (state == REQUEUE);
+  assign queue_index   = head_index;
+  assign queue_repeats = head_repeats + 1'b1;
+
+  // =================================================================
+  // Release
+  // =================================================================
+
+  logic [5:0]  released;
+  logic        release_now;
+  logic        batch_end;
+  logic [15:0] header;
+
+  assign release_now = (state == RELEASE) && result_room;
+  assign batch_end   = (released + 1'b1 == slot_icount[head_slot]);
+
+  assign header = {head_pass, batch_end, head_index,
+                   (head_pass == PASS_DENSITY) && !converged_q,
+                   (head_pass == PASS_DENSITY) ? head_repeats : 3'd0,
+                   5'b0};
+
+  always_comb begin
+    if (head_pass == PASS_FORCE)
+      result_data = {header, 48'b0, sum3, sum2, sum1, sum0};
+    else
+      result_data = {header, 64'b0, count_n[31:8], head_h, head_pt, 8'b0, rho};
+  end
+
+  assign result_write = release_now;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      released <= '0;
+    else if (release_now)
+      released <= batch_end ? 6'd0 : released + 1'b1;
+  end
+
+  assign pop        = release_now || (state == REQUEUE);
+  assign entry_done = pop;
+
+  always_comb begin
+    slot_free = 2'b00;
+    if (release_now && batch_end)
+      slot_free[head_slot] = 1'b1;
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sums_valid && sums_count == DEPTH))
+        else $error("sums queue overflow");
+      assert (!(info_valid && info_count == DEPTH))
+        else $error("context information queue overflow");
+      assert (!(sums_valid && sums_count >= info_count))
+        else $error("sums without context information");
+    end
+  end
+
+endmodule
