@@ -407,7 +407,7 @@ its j count times the sum over its results of one plus the repeats done.
 
 The cases are listed below. The cycle column is the estimate
 2 x j x (i + repeats) summed over the batches of the busiest partition,
-at two cycles a pair. The reset row describes after.hex.
+at two cycles a pair. The row "reset after" describes after.hex.
 
 {cases}
 
@@ -420,9 +420,10 @@ workload
   unequal sizes and i counts that leave the last group of eight partly
   filled. Of the {i_total} density i records, {missed} ({percent} %) carry an
   h scaled by a factor from the set ({factors}), so that they
-  miss the tolerance on the first sweep. Batches are sent in the order their partition can take them. The
-  four partitions together do {pairs} pairs, and the busiest needs an
-  estimated {longest} cycles for its own at one pair every two cycles.
+  miss the tolerance on the first sweep. Batches are sent in the order
+  their partition can take them. The four partitions together do
+  {pairs} pairs, and the busiest needs an estimated {longest} cycles for
+  its own at one pair every two cycles.
 
 barrier
   Six batches, a new configuration (gamma 1.4 and a W table twice as
@@ -449,9 +450,11 @@ edge
   the position word. On ne, a batch of 1 i x 256 j and one of 32 i x 8 j.
 
 reset
-  ingress.hex is cut by a reset in mid-traffic and nothing before the
-  reset is checked. after.hex starts with the full configuration, because
-  a reset returns it to zero.
+  ingress.hex is cut by a reset in mid-traffic. Its expected.hex lists
+  every result of the uncut traffic, so a result that leaves before the
+  reset can be checked, but the list is not complete once the reset
+  falls. after.hex starts with the full configuration, because a reset
+  returns it to zero, and every result in after_expected.hex must leave.
 
 3. Workload batches
 ===================
@@ -485,14 +488,13 @@ def generate(out):
         os.makedirs(folder, exist_ok=True)
         system, lines = simulate(made["ingress"])
         write_ingress(os.path.join(folder, "ingress.hex"), made["ingress"])
+        write_expected(os.path.join(folder, "expected.hex"), lines)
+        summaries.append(summary(name, system, lines, made["ingress"]))
         if "after" in made:
             after_system, after_lines = simulate(made["after"])
             write_ingress(os.path.join(folder, "after.hex"), made["after"])
             write_expected(os.path.join(folder, "after_expected.hex"), after_lines)
-            summaries.append(summary(name, after_system, after_lines, made["after"]))
-        else:
-            write_expected(os.path.join(folder, "expected.hex"), lines)
-            summaries.append(summary(name, system, lines, made["ingress"]))
+            summaries.append(summary(name + " after", after_system, after_lines, made["after"]))
         if name == "workload":
             work_rows = workload_rows(system, made["plans"])
         if name == "repeat_limit":

@@ -18,7 +18,8 @@ NAMES = ("basic", "workload", "barrier", "barrier_open", "repeat_limit", "edge",
 
 def case_files(name):
     if name == "reset":
-        return (("ingress.hex", 66), ("after.hex", 66), ("after_expected.hex", 50))
+        return (("ingress.hex", 66), ("expected.hex", 50), ("after.hex", 66),
+                ("after_expected.hex", 50))
     return (("ingress.hex", 66), ("expected.hex", 50))
 
 
