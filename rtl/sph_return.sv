@@ -1,0 +1,64 @@
+// =====================================================================
+// sph_return.sv
+// Grant and result station for one pair
+// =====================================================================
+
+module sph_return (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   grant_in,
+  output logic [1:0]   req_copy,
+  output logic         result_valid,
+  output logic         result_east,
+  output logic [191:0] result_data,
+  output logic [1:0]   res_grant,
+  input  logic [1:0]   res_req,
+  input  logic [1:0]   res_valid,
+  input  logic [191:0] res_data_west,
+  input  logic [191:0] res_data_east
+);
+
+  // -------------------------------------------------------------------
+  // Grant out, request in
+  // -------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_grant <= 2'b00;
+      req_copy  <= 2'b00;
+    end else begin
+      res_grant <= grant_in;
+      req_copy  <= res_req;
+    end
+  end
+
+  // -------------------------------------------------------------------
+  // Result in
+  // -------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= |res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|res_valid) begin
+      result_east <= res_valid[1];
+      result_data <= res_valid[1] ? res_data_east : res_data_west;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // -------------------------------------------------------------------
+  // Checks
+  // -------------------------------------------------------------------
+
+  one_result_per_pair : assert property (
+    @(posedge clk) disable iff (!rst_n) !(&res_valid)
+  );
+`endif
+
+endmodule
