@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from sph_model.fp import FP24, fix_from_float  # noqa: E402
+from sph_model.fp import FP24  # noqa: E402
 from sph_model.records import (KIND_CONFIG, PARTITIONS, PASS_DENSITY, PASS_FORCE,  # noqa: E402
                                unpack_header)
 from sph_model.scene import (Body, batch_beats, central, cloud, config_words,  # noqa: E402

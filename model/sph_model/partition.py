@@ -5,7 +5,7 @@
 
 from .fp import FP24, FP32, fix_to_fp24, fp16_to_24, to24, to32
 from .kernel import horner, segment_of
-from .records import PASS_DENSITY, PASS_FORCE, Particle, pack_header
+from .records import PASS_DENSITY, PASS_FORCE, pack_header
 
 CONTEXTS = 8
 REPEATS_MAX = 4
@@ -251,6 +251,3 @@ class Batch:
         return [[round_[k:k + CONTEXTS] for k in range(0, len(round_), CONTEXTS)]
                 for round_ in self.sweeps]
 
-
-def particle_records(words):
-    return [Particle.unpack(word) for word in words]

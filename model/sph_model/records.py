@@ -12,7 +12,6 @@ PASS_DENSITY = 0
 PASS_FORCE = 1
 
 PARTITIONS = ("sw", "nw", "se", "ne")
-CONFIG_PARAMETERS = ("gamma", "alpha", "beta", "eta2", "ntarget", "ntol", "nscale")
 
 
 def field(word, low, width):

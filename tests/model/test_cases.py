@@ -9,7 +9,8 @@ import os
 
 import pytest
 
-from sph_model.records import unpack_header  # noqa: F401  (model first on the path)
+# load the model under test before the generator puts its own folder first
+import sph_model  # noqa: F401
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.environ.get("SPH_CASES_PATH", os.path.join(ROOT, "tests", "cases"))

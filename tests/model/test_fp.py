@@ -8,8 +8,8 @@ from fractions import Fraction
 
 import pytest
 
-from sph_model.fp import (FP16, FP24, FP32, fix_to_fp24, fp16_to_24, fp24_to_16, to24,
-                          to32)
+from sph_model.fp import (FP16, FP24, FP32, fix_from_float, fix_to_float, fix_to_fp24,
+                          fp16_to_24, fp24_to_16, to24, to32)
 
 FORMATS = [FP32, FP24, FP16]
 
@@ -204,6 +204,8 @@ def test_fix_to_fp24_vectors():
     assert fix_to_fp24(-(1 << 31)) == pattern(FP24, -32768.0)
     assert fix_to_fp24(0x7FFFFFFF) == 0x46FFFF
     assert fix_to_fp24(0xFFFFFFFF) == pattern(FP24, -(2.0 ** -16))
+    assert fix_from_float(-1.5) == 0xFFFE8000
+    assert fix_to_float(0xFFFE8000) == -1.5
 
 
 def test_fix_to_fp24_truncates():

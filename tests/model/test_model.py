@@ -8,8 +8,8 @@ from math import sqrt
 
 import pytest
 
-from sph_model.fp import FP24, FP32, fp16_to_24, to32
-from sph_model.partition import Batch, Config, DensityTest, Prepared
+from sph_model.fp import FP24, FP32, to32
+from sph_model.partition import Batch, DensityTest, Prepared
 from sph_model.records import (KIND_CONFIG, KIND_J, PASS_DENSITY, PASS_FORCE, Particle,
                                pack_config, unpack_header)
 from sph_model.scene import (Body, batch_beats, central, cloud, config_beats, distance,
