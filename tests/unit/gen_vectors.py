@@ -92,8 +92,8 @@ def full_mask(width):
     return (1 << width) - 1
 
 
-OP_SHIFT = 2040
-WIDE_BIT = 1 << 2039
+OP_SHIFT = 2552
+WIDE_BIT = 1 << 2551
 OPS = {"mul": 0, "add": 1, "cmp": 2, "recip": 3, "rsqrt": 4, "fix": 5}
 
 
@@ -179,7 +179,8 @@ def main():
         tests["fp_recip" + name] = (lambda fmt=fmt, rng=None: test_recip(fmt, rng))
         tests["fp_rsqrt" + name] = (lambda fmt=fmt, rng=None: test_rsqrt(fmt, rng))
     tests["fix_to_fp"] = (lambda rng=None: test_fix(rng))
-    tests.update(pair_vectors.TESTS)
+    for name, function in pair_vectors.TESTS.items():
+        tests[name] = (lambda function=function, rng=None: function(rng))
 
     os.makedirs(args.out, exist_ok=True)
     for name in args.tests or sorted(tests):

@@ -15,6 +15,9 @@ mkdir -p "$build"
 # Testbench builds: name and wrapper
 builds=(
   "primitives top_primitives.sv"
+  "rec_prep   top_rec_prep.sv"
+  "pair_chain top_pair_chain.sv"
+  "accum      top_accum.sv"
 )
 
 # Vector files: name and the build that runs them
@@ -30,6 +33,10 @@ tests=(
   "fp_rsqrt24 primitives"
   "fp_rsqrt32 primitives"
   "fix_to_fp  primitives"
+  "rec_prep   rec_prep"
+  "accum      accum"
+  "pair_chain pair_chain"
+  "pair_chain_random pair_chain"
 )
 
 # Vectors
@@ -44,9 +51,9 @@ done
 # Builds, four at a time
 build_one() {
   local name="$1" wrapper="$2"
-  verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
     --top-module unit_tb -Mdir "$build/$name" -o "$name" \
-    -y "$root/rtl" -y "$here" "$root/rtl/sph_pkg.sv" "$here/unit_tb.sv" "$here/$wrapper" \
+    -y "$root/rtl" -y "$here" "$root/rtl/sph_pkg.sv" "$here/icg_cell.sv" "$here/unit_tb.sv" "$here/$wrapper" \
     > "$build/$name.build.log" 2>&1 || { echo "BUILD FAIL $name (see $build/$name.build.log)"; return 1; }
 }
 export -f build_one

@@ -6,11 +6,11 @@
 module unit_top (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic [2047:0] stimulus,
-  output logic [255:0]  response
+  input  logic [2559:0] stimulus,
+  output logic [511:0]  response
 );
 
-  // Operation select, stimulus[2047:2040]
+  // Operation select, stimulus[2559:2552]
   localparam logic [7:0] OP_MUL   = 8'd0;
   localparam logic [7:0] OP_ADD   = 8'd1;
   localparam logic [7:0] OP_CMP   = 8'd2;
@@ -23,8 +23,8 @@ module unit_top (
   logic [63:0] result_24;
   logic [63:0] result_32;
 
-  assign op   = stimulus[2047:2040];
-  assign wide = stimulus[2039];
+  assign op   = stimulus[2559:2552];
+  assign wide = stimulus[2551];
 
   unit_format #(.E(8), .F(15)) u_fp24 (
     .clk      (clk),
@@ -50,11 +50,11 @@ module unit_top (
 
   always_comb begin
     if (op == OP_FIX) begin
-      response = 256'(fix_result);
+      response = 512'(fix_result);
     end else if (wide) begin
-      response = 256'(result_32);
+      response = 512'(result_32);
     end else begin
-      response = 256'(result_24);
+      response = 512'(result_24);
     end
   end
 

@@ -5,8 +5,8 @@
 
 module unit_tb;
 
-  localparam int IN_WIDTH  = 2048;
-  localparam int OUT_WIDTH = 256;
+  localparam int IN_WIDTH  = 2560;
+  localparam int OUT_WIDTH = 512;
 
   logic                  clk;
   logic                  rst_n;
