@@ -135,6 +135,7 @@ module sph_hseq (
   logic       next_valid;
   logic       next_slot;
   logic       next_pass;
+  logic       next_spec;
   logic [8:0] next_jcount;
   logic [3:0] next_k;
   logic [2:0] next_base;
@@ -142,6 +143,7 @@ module sph_hseq (
   logic       load_active;
   logic       load_slot;
   logic       load_pass;
+  logic       load_spec;
   logic       load_from_queue;
   logic [3:0] load_k;
   logic [3:0] load_m;
@@ -152,18 +154,54 @@ module sph_hseq (
   logic [5:0] first_left;
   logic       form;
   logic       form_first;
+  logic       form_ready;
   logic [3:0] form_k;
+  logic       form_slot;
+  logic       form_pass;
+  logic [8:0] form_jcount;
 
-  assign first_left = issue_icount - next_first;
-  assign form_first = (first_left != '0);
-  assign form = issue_active && !next_valid && !load_active &&
+  // While a density batch waits for its last tests, the first group of the
+  // next batch is swept ahead. Its last j record is held back until the batch
+  // before it has released every result, and a repeat that turns up first
+  // cancels the group, so sweeps and results keep batch order.
+  logic       spec_active;
+  logic [2:0] spec_base;
+  logic [3:0] spec_k;
+  logic       form_spec;
+  logic       abort;
+  logic       other_slot;
+  logic [5:0] other_icount;
+
+  assign other_slot   = !issue_slot;
+  assign other_icount = slot_icount[other_slot];
+  assign first_left   = issue_icount - next_first;
+  assign form_first   = (first_left != '0);
+  assign form_ready   = issue_active && !next_valid && !load_active;
+
+  assign form = form_ready &&
                 (form_first || (issue_pass == PASS_DENSITY && queue_count != '0));
 
+  assign form_spec = form_ready && !form_first && issue_pass == PASS_DENSITY &&
+                     queue_count == '0 && !queue_push && !spec_active &&
+                     !slot_free[issue_slot] &&
+                     slot_loaded[other_slot] && !started[other_slot];
+
+  assign abort = spec_active && queue_push;
+
   always_comb begin
-    if (form_first)
+    form_slot   = issue_slot;
+    form_pass   = issue_pass;
+    form_jcount = issue_jcount;
+    if (form_spec) begin
+      form_slot   = other_slot;
+      form_pass   = slot_pass[other_slot];
+      form_jcount = slot_jcount[other_slot];
+      form_k      = (other_icount >= 6'd8) ? 4'd8 : other_icount[3:0];
+    end else if (form_first) begin
       form_k = (first_left >= 6'd8) ? 4'd8 : first_left[3:0];
-    else
+    end else begin
       form_k = (queue_count >= 6'd8) ? 4'd8 : queue_count[3:0];
+    end
   end
 
   assign batch_finish = issue_active &&
@@ -177,23 +215,41 @@ module sph_hseq (
       started      <= 2'b00;
       next_first   <= '0;
       form_base    <= '0;
+      spec_active  <= 1'b0;
     end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (slot_free[s])
+          started[s] <= 1'b0;
+      end
+
       if (batch_start) begin
         issue_active <= 1'b1;
         started[issue_slot] <= 1'b1;
         next_first   <= '0;
+      end else if (batch_finish && spec_active) begin
+        issue_slot  <= other_slot;
+        started[other_slot] <= 1'b1;
+        next_first  <= {2'b0, spec_k};
+        spec_active <= 1'b0;
       end else if (batch_finish) begin
         issue_active <= 1'b0;
-        issue_slot   <= !issue_slot;
+        issue_slot   <= other_slot;
       end
-      if (form) begin
+
+      if (form || form_spec)
         form_base <= form_base + form_k[2:0];
-        if (form_first)
-          next_first <= next_first + form_k;
+      if (form && form_first)
+        next_first <= next_first + form_k;
+
+      if (form_spec) begin
+        spec_active <= 1'b1;
+        spec_base   <= form_base;
+        spec_k      <= form_k;
       end
-      for (int s = 0; s < 2; s++) begin
-        if (slot_free[s])
-          started[s] <= 1'b0;
+      // A cancelled group hands its contexts back in ring order
+      if (abort) begin
+        spec_active <= 1'b0;
+        form_base   <= spec_base;
       end
     end
   end
@@ -203,6 +259,10 @@ module sph_hseq (
       issue_pass   <= slot_pass[issue_slot];
       issue_icount <= slot_icount[issue_slot];
       issue_jcount <= slot_jcount[issue_slot];
+    end else if (batch_finish && spec_active) begin
+      issue_pass   <= slot_pass[other_slot];
+      issue_icount <= slot_icount[other_slot];
+      issue_jcount <= slot_jcount[other_slot];
     end
   end
 
@@ -237,22 +297,30 @@ module sph_hseq (
   always_ff @(posedge clk) begin
     if (rst) begin
       load_active <= 1'b0;
-    end else if (form) begin
-      load_active <= 1'b1;
-    end else if (load_go && load_m + 1'b1 == load_k) begin
-      load_active <= 1'b0;
+      load_spec   <= 1'b0;
+    end else begin
+      if (form || form_spec) begin
+        load_active <= 1'b1;
+        load_spec   <= form_spec;
+      end else if (load_go && load_m + 1'b1 == load_k) begin
+        load_active <= 1'b0;
+      end
+      if (abort && load_spec)
+        load_active <= 1'b0;
+      if (batch_finish && spec_active)
+        load_spec <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (form) begin
-      load_slot       <= issue_slot;
-      load_pass       <= issue_pass;
-      load_from_queue <= !form_first;
+    if (form || form_spec) begin
+      load_slot       <= form_slot;
+      load_pass       <= form_pass;
+      load_from_queue <= !form_first && !form_spec;
       load_k          <= form_k;
       load_m          <= '0;
       load_base       <= form_base;
-      load_index      <= next_first[4:0];
+      load_index      <= form_spec ? 5'd0 : next_first[4:0];
     end else if (load_go) begin
       load_m     <= load_m + 1'b1;
       load_index <= load_index + 1'b1;
@@ -283,6 +351,7 @@ module sph_hseq (
   // =================================================================
 
   logic       cur_valid;
+  logic       cur_spec;
   logic       cur_slot;
   logic       cur_pass;
   logic [8:0] cur_jcount;
@@ -300,7 +369,7 @@ module sph_hseq (
   // The last j record of a group reserves room for its sums, so no
   // pair is issued without a place for its result.
   assign fetch_go = cur_valid && fetch_wait == '0 &&
-                    (!last_fetch || {1'b0, reserved} + cur_k <= SUMS_SLOTS);
+                    (!last_fetch || ({1'b0, reserved} + cur_k <= SUMS_SLOTS && !cur_spec));
 
   assign bank_read      = fetch_go;
   assign bank_read_slot = cur_slot;
@@ -309,7 +378,9 @@ module sph_hseq (
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid  <= 1'b0;
+      cur_spec   <= 1'b0;
       next_valid <= 1'b0;
+      next_spec  <= 1'b0;
       fetch_wait <= '0;
       reserved   <= '0;
       j_read_q   <= 1'b0;
@@ -323,7 +394,7 @@ module sph_hseq (
 
       reserved <= reserved + ((fetch_go && last_fetch) ? cur_k : 4'd0) - entry_done;
 
-      if (form)
+      if (form || form_spec)
         next_valid <= 1'b1;
       else if ((fetch_go && last_fetch) || !cur_valid)
         next_valid <= 1'b0;
@@ -332,14 +403,33 @@ module sph_hseq (
         cur_valid <= next_valid;
       else if (!cur_valid)
         cur_valid <= next_valid;
+
+      if (form || form_spec)
+        next_spec <= form_spec;
+      if ((fetch_go && last_fetch) || !cur_valid)
+        cur_spec <= next_spec;
+
+      if (abort) begin
+        if (next_spec)
+          next_valid <= 1'b0;
+        if (cur_spec)
+          cur_valid <= 1'b0;
+        if (next_spec && ((fetch_go && last_fetch) || !cur_valid))
+          cur_valid <= 1'b0;
+      end
+
+      if (batch_finish && spec_active) begin
+        next_spec <= 1'b0;
+        cur_spec  <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (form) begin
-      next_slot   <= issue_slot;
-      next_pass   <= issue_pass;
-      next_jcount <= issue_jcount;
+    if (form || form_spec) begin
+      next_slot   <= form_slot;
+      next_pass   <= form_pass;
+      next_jcount <= form_jcount;
       next_k      <= form_k;
       next_base   <= form_base;
     end
@@ -364,6 +454,8 @@ module sph_hseq (
     logic       first;
     logic       last;
     logic       pass;
+    logic       spec;
+    logic       dead;
     logic [3:0] k;
     logic [2:0] base;
   } token_t;
@@ -385,12 +477,16 @@ module sph_hseq (
     token_pipe[0].first <= (cur_n == '0);
     token_pipe[0].last  <= last_fetch;
     token_pipe[0].pass  <= cur_pass;
+    token_pipe[0].spec  <= cur_spec;
+    token_pipe[0].dead  <= abort && cur_spec;
     token_pipe[0].k     <= cur_k;
     token_pipe[0].base  <= cur_base;
     for (int i = 1; i < TOKEN_STAGES; i++) begin
       token_pipe[i].first <= token_pipe[i-1].first;
       token_pipe[i].last  <= token_pipe[i-1].last;
       token_pipe[i].pass  <= token_pipe[i-1].pass;
+      token_pipe[i].spec  <= token_pipe[i-1].spec;
+      token_pipe[i].dead  <= token_pipe[i-1].dead || (abort && token_pipe[i-1].spec);
       token_pipe[i].k     <= token_pipe[i-1].k;
       token_pipe[i].base  <= token_pipe[i-1].base;
     end
@@ -499,7 +595,11 @@ module sph_hseq (
 
   always_ff @(posedge clk) begin
     if (prep_is_j) begin
-      hold_token <= token_pipe[TOKEN_STAGES-1];
+      hold_token      <= token_pipe[TOKEN_STAGES-1];
+      hold_token.dead <= token_pipe[TOKEN_STAGES-1].dead ||
+                         (abort && token_pipe[TOKEN_STAGES-1].spec);
+    end else if (abort && hold_token.spec) begin
+      hold_token.dead <= 1'b1;
     end
   end
 
@@ -511,10 +611,15 @@ module sph_hseq (
   logic [2:0] pair_m;
   logic [1:0] pair_wait;
   logic       pair_go;
+  logic       pair_issue;
+  logic       killed;
   logic [2:0] issue_ctx;
 
-  assign issue_ctx = hold_token.base + pair_m;
-  assign pair_go   = issuing && pair_wait == '0;
+  // Pairs of a cancelled group keep their slots but are not issued
+  assign killed     = hold_token.dead;
+  assign issue_ctx  = hold_token.base + pair_m;
+  assign pair_go    = issuing && pair_wait == '0;
+  assign pair_issue = pair_go && !killed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -535,6 +640,19 @@ module sph_hseq (
     end
   end
 
+  // Contexts that a cancelled group has taken so far
+  logic [7:0] spec_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spec_mask <= '0;
+    end else if (abort || (batch_finish && spec_active)) begin
+      spec_mask <= '0;
+    end else if (load_go && load_spec) begin
+      spec_mask[load_ctx] <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy   <= '0;
@@ -543,12 +661,16 @@ module sph_hseq (
       for (int c = 0; c < CONTEXTS; c++) begin
         if (load_go && load_ctx == c)
           busy[c] <= 1'b1;
-        else if (pair_go && hold_token.last && issue_ctx == c)
+        else if (pair_issue && hold_token.last && issue_ctx == c)
           busy[c] <= 1'b0;
         if (prep_is_i && prep_out_tag[2:0] == c)
           loaded[c] <= 1'b1;
-        else if (pair_go && hold_token.last && issue_ctx == c)
+        else if (pair_issue && hold_token.last && issue_ctx == c)
           loaded[c] <= 1'b0;
+        if (abort && spec_mask[c]) begin
+          busy[c]   <= 1'b0;
+          loaded[c] <= 1'b0;
+        end
       end
     end
   end
@@ -558,7 +680,7 @@ module sph_hseq (
 
   sph_clock_gate u_gate_pair (
     .clk     (clk),
-    .en      (pair_go || rst),
+    .en      (pair_issue || rst),
     .test_en (scan_en),
     .gclk    (pair_gclk)
   );
@@ -577,13 +699,13 @@ module sph_hseq (
       pair_valid <= 1'b0;
       info_valid <= 1'b0;
     end else begin
-      pair_valid <= pair_go;
-      info_valid <= pair_go && hold_token.last;
+      pair_valid <= pair_issue;
+      info_valid <= pair_issue && hold_token.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_go) begin
+    if (pair_issue) begin
       pair_pass    <= hold_token.pass;
       pair_ctx     <= issue_ctx;
       pair_first   <= hold_token.first;
@@ -604,7 +726,7 @@ module sph_hseq (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(pair_go && !loaded[issue_ctx]))
+      assert (!(pair_issue && !loaded[issue_ctx]))
         else $error("pair issued from a context that is not loaded");
       assert (!(prep_is_j && issuing))
         else $error("j record arrived while pairs of the previous one wait");

@@ -355,7 +355,7 @@ module sph_part (
   logic [23:0] front_j_ih5;
   logic [23:0] front_j_mass;
   logic [23:0] front_i_pt;
-  logic [23:0] front_pij;
+  logic [23:0] front_j_pt;
   logic [23:0] front_hij;
   logic [23:0] front_cij;
   logic [23:0] front_irhoij;
@@ -394,7 +394,7 @@ module sph_part (
     .out_j_ih5    (front_j_ih5),
     .out_j_mass   (front_j_mass),
     .out_i_pt     (front_i_pt),
-    .out_pij      (front_pij),
+    .out_j_pt     (front_j_pt),
     .out_hij      (front_hij),
     .out_cij      (front_cij),
     .out_irhoij   (front_irhoij)
@@ -417,7 +417,7 @@ module sph_part (
   logic [23:0] kernel_j_ih5;
   logic [23:0] kernel_j_mass;
   logic [23:0] kernel_i_pt;
-  logic [23:0] kernel_pij;
+  logic [23:0] kernel_j_pt;
   logic [23:0] kernel_hij;
   logic [23:0] kernel_cij;
   logic [23:0] kernel_irhoij;
@@ -441,7 +441,7 @@ module sph_part (
     .in_j_ih5      (front_j_ih5),
     .in_j_mass     (front_j_mass),
     .in_i_pt       (front_i_pt),
-    .in_pij        (front_pij),
+    .in_j_pt       (front_j_pt),
     .in_hij        (front_hij),
     .in_cij        (front_cij),
     .in_irhoij     (front_irhoij),
@@ -464,7 +464,7 @@ module sph_part (
     .out_j_ih5     (kernel_j_ih5),
     .out_j_mass    (kernel_j_mass),
     .out_i_pt      (kernel_i_pt),
-    .out_pij       (kernel_pij),
+    .out_j_pt      (kernel_j_pt),
     .out_hij       (kernel_hij),
     .out_cij       (kernel_cij),
     .out_irhoij    (kernel_irhoij)
@@ -497,7 +497,7 @@ module sph_part (
     .in_j_ih5    (kernel_j_ih5),
     .in_j_mass   (kernel_j_mass),
     .in_i_pt     (kernel_i_pt),
-    .in_pij      (kernel_pij),
+    .in_j_pt     (kernel_j_pt),
     .in_hij      (kernel_hij),
     .in_cij      (kernel_cij),
     .in_irhoij   (kernel_irhoij),
