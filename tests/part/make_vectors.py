@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# =====================================================================
+# make_vectors.py
+# Partition stimulus and expected results from the model
+# =====================================================================
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases  # noqa: E402
+from sph_model.partition import Batch, Config  # noqa: E402
+from sph_model.records import (KIND_COMMAND, KIND_CONFIG, KIND_I, KIND_J,  # noqa: E402
+                               Particle, unpack_command, unpack_config)
+from sph_model.spine import unpack_side  # noqa: E402
+
+CASES = {name: function for name, function, _ in gen_cases.CASES}
+
+
+def split(beats, part):
+    """Records of one partition with the batches they form."""
+    config = Config()
+    stimulus = []
+    batches = []
+    held = []
+    open_batch = False
+    for side, data in beats:
+        last, target, kind = unpack_side(side)
+
+        # A configuration record waits until this partition's open batch ends
+        if kind == KIND_CONFIG:
+            held.append(data)
+            if not open_batch:
+                for word in held:
+                    config.write(*unpack_config(word))
+                    stimulus.append((kind, 0, word))
+                held = []
+            continue
+        if target != part:
+            continue
+        stimulus.append((kind, last, data))
+        if kind == KIND_COMMAND:
+            open_batch = True
+        if kind == KIND_J and last:
+            open_batch = False
+            for word in held:
+                config.write(*unpack_config(word))
+                stimulus.append((KIND_CONFIG, 0, word))
+            held = []
+        if kind == KIND_COMMAND:
+            pass_kind, _, _ = unpack_command(data)
+            batches.append(Batch(pass_kind, [], [], config.copy()))
+        elif kind == KIND_I:
+            batches[-1].i_records.append(Particle.unpack(data))
+        elif kind == KIND_J:
+            batches[-1].j_records.append(Particle.unpack(data))
+    return stimulus, batches
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=sorted(CASES))
+    parser.add_argument("--part", type=int, default=0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    beats = CASES[args.case]()["ingress"]
+    stimulus, batches = split(beats, args.part)
+    os.makedirs(args.out, exist_ok=True)
+
+    with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:
+        for kind, last, data in stimulus:
+            handle.write("%x%064x\n" % (last << 2 | kind, data))
+        handle.write("f" * 65 + "\n")
+
+    pairs = 0
+    with open(os.path.join(args.out, "expected.hex"), "w") as handle:
+        for number, batch in enumerate(batches):
+            results = batch.run()
+            pairs += batch.pairs
+            for index in sorted(results):
+                handle.write("%02x%048x\n" % (number, results[index]))
+        handle.write("f" * 50 + "\n")
+
+    print("case %s part %d: %d records, %d batches, %d pairs"
+          % (args.case, args.part, len(stimulus), len(batches), pairs))
+
+
+if __name__ == "__main__":
+    main()
