@@ -15,8 +15,14 @@ file mkdir $report_dir
 # Global placement and scan chains
 # ---------------------------------------------------------------------
 
+# The stitch replaces the nets from scan_in to the partitions, so
+# placement must not buffer them first.
+set scan_nets [get_nets -of_objects [get_pins u_part_*/scan_in*]]
+set_dont_touch $scan_nets
+
 global_placement -timing_driven -density 0.60
 
+unset_dont_touch $scan_nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement

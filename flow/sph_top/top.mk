@@ -59,6 +59,12 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
 	$(top_env) IMAGE_DEF=$(TOP_BUILD)/3_2_place.def IMAGE_PNG=$@ \
 	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
+# The bump feed points follow the M9 straps, so they are written from the grid
+# and committed beside the sign-off configuration.
+top-bumps: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/write_bumps.tcl
+	$(top_env) BUMPS_TOML=signoff/sph_top.bumps.toml \
+	    $(call layout,$(TOP_FLOW)/write_bumps.tcl,$(TOP_BUILD)/bumps.log)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -72,13 +78,13 @@ top-pins-check:
 # Constraints and taps on the placed top, before routing.
 top-early: $(TOP_BUILD)/3_3_groute.odb
 	$(SIGNOFF) run signoff/sph_top.toml --early $(TOP_BUILD)/3_2_place.def \
-	    --out $(TOP_BUILD)/signoff_early -j $(THREADS)
+	    -D part_views=$(TOP_PART_VIEWS) --out $(TOP_BUILD)/signoff_early -j $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-pins-check top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-bumps top-pins-check top-early
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb

@@ -4,7 +4,8 @@
 # =====================================================================
 
 # A net crosses a cut where one of its guides on a vertical layer spans
-# the cut's height inside the trunk. Capacity is the layer's tracks in
+# the cut's height inside the trunk. The last line of each cut counts
+# every net once, whatever its layers. Capacity is the layer's tracks in
 # the trunk less those under supply straps at that height.
 
 set trunk_box [list [expr {[[[$block findInst u_part_sw] getBBox] xMax]}] \
@@ -26,7 +27,7 @@ set out [open $report_dir/3_3_trunk_cuts.rpt w]
 puts $out [format "%-20s %9s  %-6s %6s %6s %6s" cut y_um layer nets tracks free]
 
 foreach {label y} $cuts {
-    set total_nets 0
+    set crossing {}
     set total_free 0
     foreach layer_name $vertical_layers {
         set layer [$tech findLayer $layer_name]
@@ -61,10 +62,10 @@ foreach {label y} $cuts {
         set free [expr {int($tracks - $blocked)}]
         puts $out [format "%-20s %9.2f  %-6s %6d %6d %6d" $label [expr {$y / double($dbu)}] \
             $layer_name [llength $nets] $tracks $free]
-        incr total_nets [llength $nets]
+        lappend crossing {*}$nets
         incr total_free $free
     }
-    puts $out [format "%-20s %9s  %-6s %6d %6s %6d" $label "" all $total_nets "" $total_free]
+    puts $out [format "%-20s %9s  %-6s %6d %6s %6d" $label "" nets [llength [lsort -unique $crossing]] "" $total_free]
 }
 close $out
 puts [exec cat $report_dir/3_3_trunk_cuts.rpt]
