@@ -1,0 +1,63 @@
+# =====================================================================
+# sph_top.toml
+# Sign-off configuration of the Retezat-SPH top level
+# =====================================================================
+
+include = ["signoff/sph_top.limits.toml", "signoff/sph_top.bumps.toml"]
+design  = "design.json"
+
+# The partition's views, which a run before the partition is hardened
+# can point elsewhere with -D part_views=FOLDER.
+[vars]
+part_views = "build/sph_part/abstract"
+
+[files]
+synth = "build/flowtop/1_synth.v"
+def   = "build/flowtop/final.def"
+gds   = "build/flowtop/final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sph_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sph_top.sdc"]
+
+# ---------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------
+
+# Views of the hardened partition, one Liberty file per corner, each
+# written in a session of its own.
+[[macro]]
+name = "sph_part"
+lef  = "$part_views/sph_part.lef"
+gds  = "build/sph_part/final.gds"
+lib  = { slow = "$part_views/sph_part_SS.lib", typical = "$part_views/sph_part_TT.lib", fast = "$part_views/sph_part_FF.lib" }
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine's scan cells are swapped in after the floorplan and stitched ahead of the partition chains after global placement"
