@@ -567,7 +567,7 @@ module sph_tb;
           fail($sformatf("partition %s sent nothing in the first results after the egress block", part_name(p)));
     if (reset_run && reset_split != 0 && discarded == 0)
       fail("the reset cut no result between its beats");
-    if (case_name == "workload" && error_count == 0)
+    if (case_name == "workload" && ing_gap_pct == 0 && egr_stall_pct == 0 && egr_block_len == 0 && error_count == 0)
       report_pair_rate();
     $display("results: %0d received, %0d checked, %0d beat 0 discarded at reset", results_received, results_checked, discarded);
     $display("FIGURE cycles %0d", finish_cycle > 0 ? finish_cycle : run_cycle);
@@ -652,7 +652,8 @@ module sph_tb;
         drive_ingress();
         if (reset_run && run_cycle >= reset_at && results_received >= reset_after &&
             (reset_split == 0 || (egr_valid && egr_ready && !egr_side[0]))) begin
-          $display("cycle %0d: reset for %0d cycles after %0d results", run_cycle, reset_len, results_received);
+          $display("cycle %0d: reset for %0d cycles after %0d results and %0d of %0d beats",
+                   run_cycle, reset_len, results_received, beat_index, beat_total);
           core_rst_n <= 1'b0;
           phase = PHASE_CUT;
           low_edges = 0;

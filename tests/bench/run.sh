@@ -68,7 +68,7 @@ cd "$root"
 failed=0
 count=0
 total_start=$(date +%s.%N)
-printf '%-70s %-6s %8s %10s %s\n' run result seconds cycles figures
+printf '%-88s %-6s %8s %10s %s\n' run result seconds cycles figures
 
 while IFS= read -r plusargs; do
   [ -n "$plusargs" ] || continue
@@ -80,14 +80,15 @@ while IFS= read -r plusargs; do
   timeout 300 "$build/obj/sph_tb" $plusargs ${BENCH_EXTRA:-} +period_ns=1.25 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   result=FAIL
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+  # The simulator closes with report lines of its own, led by "- ".
+  if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     result=PASS
   else
     failed=$((failed + 1))
   fi
   cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
   figures=$(sed -n 's/^FIGURE \(pair_rate_pct\) /\1 /p' "$log" | tail -n 1)
-  printf '%-70s %-6s %8.2f %10s %s\n' "$name" "$result" "$seconds" "${cycles:--}" "$figures"
+  printf '%-88s %-6s %8.2f %10s %s\n' "$name" "$result" "$seconds" "${cycles:--}" "$figures"
   count=$((count + 1))
 done < "$runs"
 
