@@ -97,24 +97,21 @@ module sph_hseq_test (
     end
   end
 
-  // Head entry
+  // Head entry, taken into working registers when the test starts
   logic         head_valid;
-  logic         head_slot;
-  logic         head_pass;
-  logic [4:0]   head_index;
-  logic [2:0]   head_repeats;
-  logic [23:0]  head_h;
-  logic [23:0]  head_ih;
-  logic [23:0]  head_pt;
+  logic         work_slot;
+  logic         work_pass;
+  logic [4:0]   work_index;
+  logic [2:0]   work_repeats;
+  logic [23:0]  work_h;
+  logic [23:0]  work_ih;
+  logic [23:0]  work_pt;
   logic [31:0]  sum0;
   logic [31:0]  sum1;
   logic [31:0]  sum2;
   logic [31:0]  sum3;
 
   assign head_valid = (sums_count != '0);
-  assign {head_slot, head_pass, head_index, head_repeats,
-          head_h, head_ih, head_pt} = info_array[read_ptr];
-  assign {sum3, sum2, sum1, sum0} = sums_array[read_ptr];
 
   // =================================================================
   // Arithmetic units
@@ -132,6 +129,14 @@ module sph_hseq_test (
   state_t      state;
   logic [3:0]  step;
 
+  always_ff @(posedge clk) begin
+    if (state == IDLE && head_valid) begin
+      {work_slot, work_pass, work_index, work_repeats,
+       work_h, work_ih, work_pt} <= info_array[read_ptr];
+      {sum3, sum2, sum1, sum0}   <= sums_array[read_ptr];
+    end
+  end
+
   logic [31:0] mul_a;
   logic [31:0] mul_b;
   logic [31:0] mul_y;
@@ -147,8 +152,8 @@ module sph_hseq_test (
   logic [31:0] ntarget32;
   logic [31:0] ntol32;
 
-  assign ih32      = {head_ih, 8'b0};
-  assign h32       = {head_h, 8'b0};
+  assign ih32      = {work_ih, 8'b0};
+  assign h32       = {work_h, 8'b0};
   assign nscale32  = {nscale, 8'b0};
   assign ntarget32 = {ntarget, 8'b0};
   assign ntol32    = {ntol, 8'b0};
@@ -166,13 +171,10 @@ module sph_hseq_test (
   logic        converged;
   logic        converged_q;
 
-  // Operand select
+  // Multiplier operands
   always_comb begin
-    mul_a   = ih32;
-    mul_b   = ih32;
-    add_a   = count_n;
-    add_b   = ntarget32;
-    add_sub = 1'b1;
+    mul_a = ih32;
+    mul_b = ih32;
     case (step)
       4'd1: begin
         mul_a = product;
@@ -194,18 +196,13 @@ module sph_hseq_test (
         mul_a = product;
         mul_b = sum2;
       end
-      4'd6: begin
+      4'd7: begin
         mul_a = miss;
         mul_b = h32;
       end
       4'd9: begin
         mul_a = newton;
         mul_b = recip_y;
-      end
-      4'd10: begin
-        add_a   = h32;
-        add_b   = newton;
-        add_sub = 1'b0;
       end
       default: ;
     endcase
@@ -217,11 +214,59 @@ module sph_hseq_test (
     .y (mul_y)
   );
 
-  sph_fp_add #(.E(8), .F(23)) u_add (
-    .a   (add_a),
-    .b   (add_b),
-    .sub (add_sub),
-    .y   (add_y)
+  // Adder in two stages, alignment then normalisation
+  logic        align_bypass;
+  logic [31:0] align_bypass_value;
+  logic        align_sign;
+  logic        align_subtract;
+  logic [7:0]  align_exp;
+  logic [26:0] align_big;
+  logic [26:0] align_small;
+
+  logic        stage_bypass;
+  logic [31:0] stage_bypass_value;
+  logic        stage_sign;
+  logic        stage_subtract;
+  logic [7:0]  stage_exp;
+  logic [26:0] stage_big;
+  logic [26:0] stage_small;
+
+  assign add_a   = (step == 4'd10) ? h32 : count_n;
+  assign add_b   = (step == 4'd10) ? newton : ntarget32;
+  assign add_sub = (step != 4'd10);
+
+  sph_fp_align #(.E(8), .F(23)) u_align (
+    .a            (add_a),
+    .b            (add_b),
+    .sub          (add_sub),
+    .bypass       (align_bypass),
+    .bypass_value (align_bypass_value),
+    .sign         (align_sign),
+    .subtract     (align_subtract),
+    .exp_big      (align_exp),
+    .mant_big     (align_big),
+    .mant_small   (align_small)
+  );
+
+  always_ff @(posedge clk) begin
+    stage_bypass       <= align_bypass;
+    stage_bypass_value <= align_bypass_value;
+    stage_sign         <= align_sign;
+    stage_subtract     <= align_subtract;
+    stage_exp          <= align_exp;
+    stage_big          <= align_big;
+    stage_small        <= align_small;
+  end
+
+  sph_fp_norm #(.E(8), .F(23)) u_norm (
+    .bypass       (stage_bypass),
+    .bypass_value (stage_bypass_value),
+    .sign         (stage_sign),
+    .subtract     (stage_subtract),
+    .exp_big      (stage_exp),
+    .mant_big     (stage_big),
+    .mant_small   (stage_small),
+    .y            (add_y)
   );
 
   // Slope is stable from step 6, so the reciprocal is read at step 9
@@ -253,13 +298,13 @@ module sph_hseq_test (
   logic        unused_eq_double;
 
   sph_fp_mul #(.E(8), .F(15)) u_double (
-    .a (head_h),
+    .a (work_h),
     .b (TWO24),
     .y (h_double)
   );
 
   sph_fp_half #(.E(8), .F(15)) u_half (
-    .a (head_h),
+    .a (work_h),
     .y (h_half)
   );
 
@@ -299,13 +344,13 @@ module sph_hseq_test (
         IDLE: begin
           step <= '0;
           if (head_valid)
-            state <= (head_pass == PASS_FORCE) ? RELEASE : DENSITY;
+            state <= (info_array[read_ptr][80] == PASS_FORCE) ? RELEASE : DENSITY;
         end
         DENSITY: begin
           step <= step + 1'b1;
-          if (step == 4'd6 && (converged || head_repeats == REPEATS_MAX))
+          if (step == 4'd7 && (converged || work_repeats == 3'(REPEATS_MAX)))
             state <= RELEASE;
-          else if (step == 4'd11)
+          else if (step == 4'd12)
             state <= UPDATE_READ;
         end
         RELEASE: begin
@@ -336,14 +381,12 @@ module sph_hseq_test (
         4'd2: rho     <= mul_y;
         4'd3: count_n <= mul_y;
         4'd4: product <= mul_y;
-        4'd5: begin
-          slope <= mul_y;
-          miss  <= add_y;
-        end
-        4'd6: newton <= mul_y;
-        4'd9: newton <= mul_y;
-        4'd10: h_sum <= add_y;
-        4'd11: h_next <= grow ? h_double : (double_lt_low ? h_double : h_low);
+        4'd5: slope   <= mul_y;
+        4'd6: miss    <= add_y;
+        4'd7: newton  <= mul_y;
+        4'd9: newton  <= mul_y;
+        4'd11: h_sum  <= add_y;
+        4'd12: h_next <= grow ? h_double : (double_lt_low ? h_double : h_low);
         default: ;
       endcase
     end
@@ -352,7 +395,7 @@ module sph_hseq_test (
   always_ff @(posedge clk) begin
     if (rst)
       converged_q <= 1'b0;
-    else if (state == DENSITY && step == 4'd6)
+    else if (state == DENSITY && step == 4'd7)
       converged_q <= converged;
   end
 
@@ -362,12 +405,12 @@ module sph_hseq_test (
 
   assign update_read  = (state == UPDATE_READ);
   assign update_write = (state == UPDATE_WRITE);
-  assign update_addr  = {head_slot, head_index};
+  assign update_addr  = {work_slot, work_index};
   assign update_data  = {store_data[255:216], h_next, store_data[191:0]};
 
   assign queue_push    = (state == REQUEUE);
-  assign queue_index   = head_index;
-  assign queue_repeats = head_repeats + 1'b1;
+  assign queue_index   = work_index;
+  assign queue_repeats = work_repeats + 1'b1;
 
   // =================================================================
   // Release
@@ -379,18 +422,18 @@ module sph_hseq_test (
   logic [15:0] header;
 
   assign release_now = (state == RELEASE) && result_room;
-  assign batch_end   = (released + 1'b1 == slot_icount[head_slot]);
+  assign batch_end   = (released + 1'b1 == slot_icount[work_slot]);
 
-  assign header = {head_pass, batch_end, head_index,
-                   (head_pass == PASS_DENSITY) && !converged_q,
-                   (head_pass == PASS_DENSITY) ? head_repeats : 3'd0,
+  assign header = {work_pass, batch_end, work_index,
+                   (work_pass == PASS_DENSITY) && !converged_q,
+                   (work_pass == PASS_DENSITY) ? work_repeats : 3'd0,
                    5'b0};
 
   always_comb begin
-    if (head_pass == PASS_FORCE)
+    if (work_pass == PASS_FORCE)
       result_data = {header, 48'b0, sum3, sum2, sum1, sum0};
     else
-      result_data = {header, 64'b0, count_n[31:8], head_h, head_pt, 8'b0, rho};
+      result_data = {header, 64'b0, count_n[31:8], work_h, work_pt, 8'b0, rho};
   end
 
   assign result_write = release_now;
@@ -402,21 +445,22 @@ module sph_hseq_test (
       released <= batch_end ? 6'd0 : released + 1'b1;
   end
 
-  assign pop        = release_now || (state == REQUEUE);
+  // The entry leaves the queues as soon as it is in the working registers
+  assign pop        = (state == IDLE) && head_valid;
   assign entry_done = pop;
 
   always_comb begin
     slot_free = 2'b00;
     if (release_now && batch_end)
-      slot_free[head_slot] = 1'b1;
+      slot_free[work_slot] = 1'b1;
   end
 
   // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(sums_valid && sums_count == DEPTH))
+      assert (!(sums_valid && sums_count == 4'(DEPTH)))
         else $error("sums queue overflow");
-      assert (!(info_valid && info_count == DEPTH))
+      assert (!(info_valid && info_count == 4'(DEPTH)))
         else $error("context information queue overflow");
       assert (!(sums_valid && sums_count >= info_count))
         else $error("sums without context information");
