@@ -282,7 +282,6 @@ module sph_eos (
   logic [191:0] last_payload;
   logic         density;
   logic         rho_zero;
-  logic         u_zero;
   logic [191:0] result;
 
   // A zero x needs no test here, because mul(0, rsqrt(0)) is already +0.
@@ -295,7 +294,6 @@ module sph_eos (
   assign last_payload = payload[STAGES-1];
   assign density      = ~last_payload[191];
   assign rho_zero     = last_payload[30:23] == 8'd0;
-  assign u_zero       = last_payload[62:55] == 8'd0;
 
   always_comb begin
     result = last_payload;
@@ -303,8 +301,8 @@ module sph_eos (
       result[180]     = rho_zero;
       result[175:152] = last_payload[111:88];
       result[151:128] = last_payload[87:64];
-      result[31:0]    = last_payload[31:0];
-      if (rho_zero || u_zero) begin
+      // A zero u needs no test, because every product that holds u is then +0.
+      if (rho_zero) begin
         result[127:32] = '0;
       end else begin
         result[63:32]  = pressure_5;
