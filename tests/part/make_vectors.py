@@ -67,26 +67,31 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    beats = CASES[args.case]()["ingress"]
-    stimulus, batches = split(beats, args.part)
+    case = CASES[args.case]()
     os.makedirs(args.out, exist_ok=True)
 
-    with open(os.path.join(args.out, "stimulus.hex"), "w") as handle:
-        for kind, last, data in stimulus:
-            handle.write("%x%064x\n" % (last << 2 | kind, data))
-        handle.write("f" * 65 + "\n")
+    # Traffic after a reset goes to files of its own
+    for key, prefix in (("ingress", ""), ("after", "after_")):
+        if key not in case:
+            continue
+        stimulus, batches = split(case[key], args.part)
+        with open(os.path.join(args.out, prefix + "stimulus.hex"), "w") as handle:
+            for kind, last, data in stimulus:
+                handle.write("%x%064x\n" % (last << 2 | kind, data))
+            handle.write("f" * 65 + "\n")
 
-    pairs = 0
-    with open(os.path.join(args.out, "expected.hex"), "w") as handle:
-        for number, batch in enumerate(batches):
-            results = batch.run()
-            pairs += batch.pairs
-            for index in sorted(results):
-                handle.write("%02x%048x\n" % (number, results[index]))
-        handle.write("f" * 50 + "\n")
+        pairs = 0
+        with open(os.path.join(args.out, prefix + "expected.hex"), "w") as handle:
+            for number, batch in enumerate(batches):
+                results = batch.run()
+                pairs += batch.pairs
+                for index in sorted(results):
+                    handle.write("%02x%048x\n" % (number, results[index]))
+            handle.write("f" * 50 + "\n")
 
-    print("case %s part %d: %d records, %d batches, %d pairs"
-          % (args.case, args.part, len(stimulus), len(batches), pairs))
+        print("case %s%s part %d: %d records, %d batches, %d pairs"
+              % (args.case, " after reset" if prefix else "", args.part, len(stimulus),
+                 len(batches), pairs))
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/partctl/part}
-cases=${*:-basic edge repeat_limit barrier workload}
+runs=${*:-corrupt basic edge repeat_limit barrier barrier_open reset reset_pulse workload}
 mkdir -p "$out"
 
 # Build
@@ -17,19 +17,37 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/sph_pkg.sv" "$root/tests/part/icg_model.sv" "$root/tests/part/tb_part.sv" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "FAIL build"; exit 1; }
 
-# Cases
+# Runs, each a case of the top testbench cut to partition 0
 status=0
-for case in $cases; do
-  python3 "$root/tests/part/make_vectors.py" "$case" --out "$out/$case" || status=1
-  "$out/obj/tb_part" +dir="$out/$case" > "$out/$case.log" 2>&1
-  if grep -q '^PASS' "$out/$case.log"; then
+for run in $runs; do
+  case $run in
+    reset)       vectors=reset; options="+reset_at=700 +reset_length=4" ;;
+    reset_pulse) vectors=reset; options="+reset_at=1300 +reset_length=1" ;;
+    corrupt)     vectors=basic; options="" ;;
+    *)           vectors=$run;  options="" ;;
+  esac
+  python3 "$root/tests/part/make_vectors.py" "$vectors" --out "$out/$vectors" > /dev/null || status=1
+
+  # One flipped result bit must make the bench fail
+  if [ "$run" = corrupt ]; then
+    mkdir -p "$out/corrupt"
+    cp "$out/basic/stimulus.hex" "$out/corrupt/"
+    python3 -c 'import sys; lines = open(sys.argv[1]).read().split(); lines[2] = "%050x" % (int(lines[2], 16) ^ 1); print("\n".join(lines))' \
+      "$out/basic/expected.hex" > "$out/corrupt/expected.hex"
+    vectors=corrupt
+  fi
+
+  "$out/obj/tb_part" +dir="$out/$vectors" $options > "$out/$run.log" 2>&1
+  if grep -q '^PASS' "$out/$run.log"; then
     result=PASS
   else
     result=FAIL
-    status=1
-    grep -m 5 'ERROR\|Error' "$out/$case.log"
   fi
-  printf '%-14s %s\n' "$case" "$result"
-  grep -h 'rate' "$out/$case.log"
+  if [ "$run" = corrupt ]; then
+    [ $result = FAIL ] && result="PASS (the bench rejects a wrong result)" || result="FAIL (a wrong result passed)"
+  fi
+  case $result in FAIL*) status=1 ;; esac
+  printf '%-14s %s\n' "$run" "$result"
+  grep -h -m 5 'ERROR\|Error\|rate\|reset at' "$out/$run.log"
 done
 exit $status

@@ -60,19 +60,12 @@ module tb_part;
   int           grant_percent;
   int           gap_percent;
   int           seed;
+  int           reset_at;
+  int           reset_length;
 
-  initial begin
-    if (!$value$plusargs("dir=%s", directory))
-      directory = ".";
-    if (!$value$plusargs("grant=%d", grant_percent))
-      grant_percent = 30;
-    if (!$value$plusargs("gap=%d", gap_percent))
-      gap_percent = 10;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    $readmemh({directory, "/stimulus.hex"}, stimulus);
-    $readmemh({directory, "/expected.hex"}, expected);
+  task automatic load(input string prefix);
+    $readmemh({directory, "/", prefix, "stimulus.hex"}, stimulus);
+    $readmemh({directory, "/", prefix, "expected.hex"}, expected);
     record_count = 0;
     while (stimulus[record_count][259:256] != 4'hf)
       record_count++;
@@ -95,6 +88,23 @@ module tb_part;
       batch_size[b] = 0;
     for (int r = 0; r < result_count; r++)
       batch_size[expected[r][199:192]]++;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("dir=%s", directory))
+      directory = ".";
+    if (!$value$plusargs("grant=%d", grant_percent))
+      grant_percent = 30;
+    if (!$value$plusargs("gap=%d", gap_percent))
+      gap_percent = 10;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = -1;
+    if (!$value$plusargs("reset_length=%d", reset_length))
+      reset_length = 1;
+    void'($urandom(seed));
+    load("");
   end
 
   // =================================================================
@@ -108,18 +118,25 @@ module tb_part;
   int                     batches_sent = 0;
   int                     batches_done = 0;
   int                     cycle = 0;
+  bit                     restart = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    ready_pipe <= {ready_pipe[READY_DELAY-3:0], rec_ready};
+    if (!rst_n)
+      ready_pipe <= '0;
+    else
+      ready_pipe <= {ready_pipe[READY_DELAY-3:0], rec_ready};
   end
 
   always @(posedge clk) begin
     logic [1:0] kind;
     logic       hold;
     rec_valid <= 1'b0;
-    if (rst_n && next_record < record_count && ready_pipe[READY_DELAY-2] &&
-        ($urandom % 100) >= gap_percent) begin
+    if (restart) begin
+      next_record  <= 0;
+      batches_sent <= 0;
+    end else if (rst_n && next_record < record_count && ready_pipe[READY_DELAY-2] &&
+                 ($urandom % 100) >= gap_percent) begin
       kind = stimulus[next_record][257:256];
       // Configuration waits until every batch sent has returned
       hold = (kind == KIND_CONFIG) && (batches_done != batches_sent);
@@ -139,25 +156,29 @@ module tb_part;
   // Grants and results
   // =================================================================
 
-  logic [1:0]        grant_pipe = '0;
-  logic [1:0]        owed_pipe = '0;
-  int                received = 0;
-  int                batch_received = 0;
-  int                errors = 0;
+  logic [1:0]           grant_pipe = '0;
+  logic [1:0]           owed_pipe = '0;
+  int                   received = 0;
+  int                   batch_received = 0;
+  int                   errors = 0;
   bit [MAX_RESULTS-1:0] seen = '0;
-  int                window_start = -1;
-  int                window_end = -1;
-  longint            window_pairs = 0;
-  longint            pairs_total = 0;
-  longint            pairs_issued = 0;
+  int                   window_start = -1;
+  int                   window_end = -1;
+  longint               window_pairs = 0;
+  longint               pairs_total = 0;
+  longint               pairs_issued = 0;
+  bit                   first_after_reset = 1'b0;
 
+  // Grants at most every second cycle, some with nothing waiting
   always @(posedge clk) begin
     logic grant;
     grant = rst_n && !res_grant && (($urandom % 100) < grant_percent) &&
             (res_req || ($urandom % 8) == 0);
+    if (first_after_reset)
+      grant = 1'b1;
     res_grant  <= grant;
-    grant_pipe <= {grant_pipe[0], res_grant};
-    owed_pipe  <= {owed_pipe[0], res_grant && res_req};
+    grant_pipe <= {grant_pipe[0], res_grant && rst_n};
+    owed_pipe  <= {owed_pipe[0], res_grant && res_req && rst_n};
   end
 
   always @(posedge clk) begin
@@ -170,14 +191,22 @@ module tb_part;
         $display("ERROR cycle %0d: grant with a waiting result gave no result", cycle);
         errors++;
       end
+    end else if (rec_ready && cycle > reset_at + 1) begin
+      $display("ERROR cycle %0d: rec_ready high during reset", cycle);
+      errors++;
     end
   end
 
   always @(posedge clk) begin
-    if (res_valid) begin
-      logic [15:0] header;
-      int          index;
-      int          slot;
+    if (restart) begin
+      batches_done   <= 0;
+      batch_received = 0;
+      received       = 0;
+      seen           = '0;
+    end else if (res_valid && rst_n) begin
+      logic [15:0]  header;
+      int           index;
+      int           slot;
       logic [191:0] want;
       header = res_data[191:176];
       index  = header[13:9];
@@ -203,6 +232,7 @@ module tb_part;
         window_start = cycle;
       if (batch_received == 0 && batches_done == batch_count - 1 && batch_count >= 3)
         window_end = cycle;
+
       // Pairs done by this result: one sweep plus its repeats
       pairs_total += batch_jcount[batches_done] * (1 + res_data[183:181]);
       if (batches_done >= 1 && batches_done < batch_count - 1 && batch_count >= 3)
@@ -240,6 +270,25 @@ module tb_part;
       limit = 400000;
     repeat (6) @(posedge clk);
     rst_n <= 1'b1;
+
+    // Reset in mid-traffic, then the traffic that follows it
+    if (reset_at > 0) begin
+      while (cycle < reset_at)
+        @(posedge clk);
+      rst_n <= 1'b0;
+      repeat (reset_length) @(posedge clk);
+      $display("reset at cycle %0d for %0d cycles, %0d results before it", reset_at,
+               reset_length, received);
+      load("after_");
+      restart <= 1'b1;
+      @(posedge clk);
+      restart <= 1'b0;
+      rst_n <= 1'b1;
+      first_after_reset <= 1'b1;
+      @(posedge clk);
+      first_after_reset <= 1'b0;
+    end
+
     while (received < result_count && cycle < limit)
       @(posedge clk);
     repeat (20) @(posedge clk);
@@ -258,7 +307,7 @@ module tb_part;
       $display("pair rate %0.2f %% of 1/FOLD in the result window, cycles %0d to %0d",
                100.0 * FOLD * window_pairs / (window_end - window_start),
                window_start, window_end);
-    if (last_pair > first_pair && first_pair >= 0)
+    if (last_pair > first_pair && first_pair >= 0 && reset_at < 0)
       $display("issue rate %0.2f %% of 1/FOLD from the first to the last pair, cycles %0d to %0d",
                100.0 * FOLD * pairs_total / (last_pair - first_pair + FOLD),
                first_pair, last_pair);
