@@ -32,8 +32,9 @@ module sph_accum (
   logic [2:0]   write_ctx;
 
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_context
-    logic enable;
-    logic gated_clk;
+    logic         enable;
+    logic         gated_clk;
+    logic [127:0] value;
 
     // Reset opens the gate so that the sums clear
     assign enable = !rst_n || (write && (write_ctx == 3'(context_index)));
@@ -46,8 +47,10 @@ module sph_accum (
     );
 
     always_ff @(posedge gated_clk) begin
-      sums[context_index] <= rst_n ? result : '0;
+      value <= rst_n ? result : '0;
     end
+
+    assign sums[context_index] = value;
   end
 
   // ------------------------------------------------------------------

@@ -6,6 +6,7 @@
 module sph_combiner (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [23:0]  alpha,
   input  logic [23:0]  beta,
   input  logic [23:0]  eta2,
@@ -51,6 +52,7 @@ module sph_combiner (
   // ------------------------------------------------------------------
 
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] stage_valid;
   logic [5:0]       token [DEPTH];
   logic             pass  [DEPTH];
 
@@ -61,6 +63,8 @@ module sph_combiner (
       valid <= {valid[DEPTH-2:0], in_valid};
     end
   end
+
+  assign stage_valid = {valid[DEPTH-2:0], in_valid};
 
   always_ff @(posedge clk) begin
     token[0] <= {in_pass, in_ctx, in_first, in_last};
@@ -80,44 +84,28 @@ module sph_combiner (
   // Carried pair values, index = stage that reads them
   // ------------------------------------------------------------------
 
-  logic [23:0] r2_q     [1:2];
-  logic [23:0] hij_q    [1:2];
-  logic [23:0] cij_q    [1:4];
-  logic [23:0] pt_j_q   [1:5];
-  logic [23:0] irhoij_q [1:10];
-  logic [23:0] pt_i_q   [1:12];
-  logic [23:0] mass_q   [1:13];
-  logic [23:0] vdotr_q  [1:14];
+  // Tokens are at least two cycles apart, so a register loaded as a token
+  // leaves stage 2k keeps its value until that token leaves stage 2k+2.
+  // Hop m serves stages 2m+1 and 2m+2.
+  localparam int HOPS = 8;
 
-  always_ff @(posedge clk) begin
-    r2_q[1]     <= in_r2;
-    hij_q[1]    <= in_hij;
-    cij_q[1]    <= in_cij;
-    pt_j_q[1]   <= in_j_pt;
-    irhoij_q[1] <= in_irhoij;
-    pt_i_q[1]   <= in_i_pt;
-    mass_q[1]   <= in_j_mass;
-    vdotr_q[1]  <= in_vdotr;
-    r2_q[2]     <= r2_q[1];
-    hij_q[2]    <= hij_q[1];
-    for (int stage = 2; stage <= 4; stage++) begin
-      cij_q[stage] <= cij_q[stage-1];
-    end
-    for (int stage = 2; stage <= 5; stage++) begin
-      pt_j_q[stage] <= pt_j_q[stage-1];
-    end
-    for (int stage = 2; stage <= 10; stage++) begin
-      irhoij_q[stage] <= irhoij_q[stage-1];
-    end
-    for (int stage = 2; stage <= 12; stage++) begin
-      pt_i_q[stage] <= pt_i_q[stage-1];
-    end
-    for (int stage = 2; stage <= 13; stage++) begin
-      mass_q[stage] <= mass_q[stage-1];
-    end
-    for (int stage = 2; stage <= 14; stage++) begin
-      vdotr_q[stage] <= vdotr_q[stage-1];
-    end
+  logic [263:0] pair_hold [HOPS];
+  logic         hop_clk   [HOPS];
+
+  logic [23:0] r2_q     [1:16];
+  logic [23:0] hij_q    [1:16];
+  logic [23:0] cij_q    [1:16];
+  logic [23:0] pt_j_q   [1:16];
+  logic [23:0] irhoij_q [1:16];
+  logic [23:0] pt_i_q   [1:16];
+  logic [23:0] mass_q   [1:16];
+  logic [23:0] vdotr_q  [1:16];
+  logic [23:0] slot_0   [1:16];
+  logic [23:0] slot_1   [1:16];
+  logic [23:0] slot_2   [1:16];
+
+  for (genvar stage = 1; stage <= 16; stage++) begin : g_stage
+    assign {r2_q[stage], hij_q[stage], cij_q[stage], pt_j_q[stage], irhoij_q[stage], pt_i_q[stage], mass_q[stage], vdotr_q[stage], slot_0[stage], slot_1[stage], slot_2[stage]} = pair_hold[(stage-1)/2];
   end
 
   // ------------------------------------------------------------------
@@ -156,29 +144,40 @@ module sph_combiner (
   end
 
   // ------------------------------------------------------------------
-  // Output slots: dx, dy, dz in the force pass; m_j W, W, q2i F in
-  // the density pass
+  // Hold chain. The output slots carry dx, dy, dz in the force pass and
+  // m_j W, W, q2i F in the density pass.
   // ------------------------------------------------------------------
 
-  logic [23:0] slot_0 [1:15];
-  logic [23:0] slot_1 [1:15];
-  logic [23:0] slot_2 [1:15];
+  for (genvar hop = 0; hop < HOPS; hop++) begin : g_hold
+    logic         gated_clk;
+    logic [263:0] value;
 
-  always_ff @(posedge clk) begin
-    slot_0[1] <= in_dx;
-    slot_1[1] <= in_pass ? in_dy : in_value_a;
-    slot_2[1] <= in_dz;
-    slot_0[2] <= pass[0] ? slot_0[1] : gradient_q;
-    slot_1[2] <= slot_1[1];
-    slot_2[2] <= slot_2[1];
-    slot_0[3] <= slot_0[2];
-    slot_1[3] <= slot_1[2];
-    slot_2[3] <= pass[1] ? slot_2[2] : gradient_q;
-    for (int stage = 4; stage <= 15; stage++) begin
-      slot_0[stage] <= slot_0[stage-1];
-      slot_1[stage] <= slot_1[stage-1];
-      slot_2[stage] <= slot_2[stage-1];
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid[2*hop] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    if (hop == 0) begin : g_first
+      always_ff @(posedge gated_clk) begin
+        value <= {in_r2, in_hij, in_cij, in_j_pt, in_irhoij, in_i_pt, in_j_mass, in_vdotr, in_dx, in_pass ? in_dy : in_value_a, in_dz};
+      end
+    end else if (hop == 1) begin : g_second
+      always_ff @(posedge gated_clk) begin
+        value[263:72] <= pair_hold[hop-1][263:72];
+        value[71:48]  <= pass[1] ? slot_0[2] : gradient_i_2;
+        value[47:24]  <= slot_1[2];
+        value[23:0]   <= pass[1] ? slot_2[2] : gradient_q;
+      end
+    end else begin : g_next
+      always_ff @(posedge gated_clk) begin
+        value <= pair_hold[hop-1];
+      end
     end
+
+    assign pair_hold[hop] = value;
+    assign hop_clk[hop]   = gated_clk;
   end
 
   // ------------------------------------------------------------------
@@ -216,13 +215,28 @@ module sph_combiner (
     sum_a_q <= sum_a;
   end
 
-  logic [23:0] gs_q [5:15];
+  // gs joins as its token leaves stage 4 and then rides every second hop
+  logic [23:0] gs_hold [6];
+  logic [23:0] gs_q    [5:16];
 
-  always_ff @(posedge clk) begin
-    gs_q[5] <= sum_a_q;
-    for (int stage = 6; stage <= 15; stage++) begin
-      gs_q[stage] <= gs_q[stage-1];
+  for (genvar hop = 0; hop < 6; hop++) begin : g_gs
+    logic [23:0] value;
+
+    if (hop == 0) begin : g_first
+      always_ff @(posedge hop_clk[hop+2]) begin
+        value <= sum_a_q;
+      end
+    end else begin : g_next
+      always_ff @(posedge hop_clk[hop+2]) begin
+        value <= gs_hold[hop-1];
+      end
     end
+
+    assign gs_hold[hop] = value;
+  end
+
+  for (genvar stage = 5; stage <= 16; stage++) begin : g_gs_stage
+    assign gs_q[stage] = gs_hold[(stage-5)/2];
   end
 
   // ------------------------------------------------------------------
@@ -291,13 +305,21 @@ module sph_combiner (
     sum_b_q <= sum_b;
   end
 
-  logic [23:0] pij_q [7:11];
+  // pij joins as its token leaves stage 6
+  logic [23:0] pij_hold_0;
+  logic [23:0] pij_hold_1;
+  logic [23:0] pij_hold_2;
 
-  always_ff @(posedge clk) begin
-    pij_q[7] <= sum_b_q;
-    for (int stage = 8; stage <= 11; stage++) begin
-      pij_q[stage] <= pij_q[stage-1];
-    end
+  always_ff @(posedge hop_clk[3]) begin
+    pij_hold_0 <= sum_b_q;
+  end
+
+  always_ff @(posedge hop_clk[4]) begin
+    pij_hold_1 <= pij_hold_0;
+  end
+
+  always_ff @(posedge hop_clk[5]) begin
+    pij_hold_2 <= pij_hold_1;
   end
 
   // ------------------------------------------------------------------
@@ -427,7 +449,7 @@ module sph_combiner (
   );
 
   sph_fp_add #(.E(8), .F(15)) u_add_d (
-    .a   (valid[10] ? pij_q[11] : pt_i_q[12]),
+    .a   (valid[10] ? pij_hold_2 : pt_i_q[12]),
     .b   (valid[10] ? viscosity_q : half_viscosity),
     .sub (1'b0),
     .y   (sum_d)

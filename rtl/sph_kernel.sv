@@ -6,6 +6,7 @@
 module sph_kernel (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [767:0] w_coef,
   input  logic [767:0] f_coef,
   input  logic         in_valid,
@@ -82,12 +83,12 @@ module sph_kernel (
   endfunction
 
   // ------------------------------------------------------------------
-  // Valid, token and carried pair values
+  // Valid and token
   // ------------------------------------------------------------------
 
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] stage_valid;
   logic [5:0]       token [DEPTH];
-  logic [311:0]     carry [DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,18 +98,52 @@ module sph_kernel (
     end
   end
 
+  assign stage_valid = {valid[DEPTH-2:0], in_valid};
+
   always_ff @(posedge clk) begin
     token[0] <= {in_pass, in_ctx, in_first, in_last};
-    carry[0] <= {in_r2, in_vdotr, in_dx, in_dy, in_dz, in_i_ih5, in_j_ih5, in_j_mass, in_i_pt, in_j_pt, in_hij, in_cij, in_irhoij};
     for (int stage = 1; stage < DEPTH; stage++) begin
       token[stage] <= token[stage-1];
-      carry[stage] <= carry[stage-1];
     end
   end
 
   assign out_valid = valid[DEPTH-1];
   assign {out_pass, out_ctx, out_first, out_last} = token[DEPTH-1];
-  assign {out_r2, out_vdotr, out_dx, out_dy, out_dz, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt, out_hij, out_cij, out_irhoij} = carry[DEPTH-1];
+
+  // ------------------------------------------------------------------
+  // Carried pair values
+  // ------------------------------------------------------------------
+
+  // Tokens are at least two cycles apart, so a register loaded as a token
+  // leaves stage 2k keeps its value until that token leaves stage 2k+2.
+  // Each carry register is therefore clocked every second stage only.
+  logic [311:0] carry [DEPTH/2];
+
+  for (genvar hop = 0; hop < DEPTH / 2; hop++) begin : g_carry
+    logic         gated_clk;
+    logic [311:0] value;
+
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid[2*hop] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    if (hop == 0) begin : g_first
+      always_ff @(posedge gated_clk) begin
+        value <= {in_r2, in_vdotr, in_dx, in_dy, in_dz, in_i_ih5, in_j_ih5, in_j_mass, in_i_pt, in_j_pt, in_hij, in_cij, in_irhoij};
+      end
+    end else begin : g_next
+      always_ff @(posedge gated_clk) begin
+        value <= carry[hop-1];
+      end
+    end
+
+    assign carry[hop] = value;
+  end
+
+  assign {out_r2, out_vdotr, out_dx, out_dy, out_dz, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt, out_hij, out_cij, out_irhoij} = carry[DEPTH/2-1];
 
   // Pass of the token in each stage
   logic pass [DEPTH];
@@ -126,8 +161,9 @@ module sph_kernel (
   logic [23:0] q2;
   logic [23:0] q2_q;
 
+  assign r2_1 = carry[0][311:288];
+
   always_ff @(posedge clk) begin
-    r2_1    <= in_r2;
     ih2_j_1 <= in_j_ih2;
   end
 
@@ -157,10 +193,10 @@ module sph_kernel (
   // Evaluation B: F at q2i (density) or at q2j (force)
   // ------------------------------------------------------------------
 
-  logic [23:0] x_a     [2:7];
+  logic [23:0] x_a       [2:7];
   logic [2:0]  segment_a [2:7];
   logic        support_a [2:7];
-  logic [23:0] x_b     [3:7];
+  logic [23:0] x_b       [3:7];
   logic [2:0]  segment_b [3:7];
   logic        support_b [3:7];
 
@@ -170,25 +206,61 @@ module sph_kernel (
 
   assign x_b_2       = pass[1] ? q2_q : x_a[2];
   assign segment_b_2 = pass[1] ? segment_of(q2_q) : segment_a[2];
-  assign support_b_2  = pass[1] ? in_support : support_a[2];
+  assign support_b_2 = pass[1] ? in_support : support_a[2];
 
-  always_ff @(posedge clk) begin
-    x_a[2]       <= q2_q;
-    segment_a[2] <= segment_of(q2_q);
-    support_a[2]  <= in_support;
-    x_b[3]       <= x_b_2;
-    segment_b[3] <= segment_b_2;
-    support_b[3]  <= support_b_2;
-    for (int stage = 3; stage <= 7; stage++) begin
-      x_a[stage]       <= x_a[stage-1];
-      segment_a[stage] <= segment_a[stage-1];
-      support_a[stage]  <= support_a[stage-1];
+  // A is loaded as its token leaves stages 1, 3, 5 and B as it leaves
+  // stages 2, 4, 6; each register serves two stages.
+  logic [27:0] hold_a [3];
+  logic [27:0] hold_b [3];
+
+  for (genvar hop = 0; hop < 3; hop++) begin : g_hold
+    logic        gated_clk_a;
+    logic        gated_clk_b;
+    logic [27:0] value_a;
+    logic [27:0] value_b;
+
+    sph_clock_gate u_gate_a (
+      .clk     (clk),
+      .en      (stage_valid[2*hop+1] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gated_clk_a)
+    );
+
+    sph_clock_gate u_gate_b (
+      .clk     (clk),
+      .en      (stage_valid[2*hop+2] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gated_clk_b)
+    );
+
+    if (hop == 0) begin : g_first
+      always_ff @(posedge gated_clk_a) begin
+        value_a <= {q2_q, segment_of(q2_q), in_support};
+      end
+
+      always_ff @(posedge gated_clk_b) begin
+        value_b <= {x_b_2, segment_b_2, support_b_2};
+      end
+    end else begin : g_next
+      always_ff @(posedge gated_clk_a) begin
+        value_a <= hold_a[hop-1];
+      end
+
+      always_ff @(posedge gated_clk_b) begin
+        value_b <= hold_b[hop-1];
+      end
     end
-    for (int stage = 4; stage <= 7; stage++) begin
-      x_b[stage]       <= x_b[stage-1];
-      segment_b[stage] <= segment_b[stage-1];
-      support_b[stage]  <= support_b[stage-1];
-    end
+
+    assign hold_a[hop] = value_a;
+    assign hold_b[hop] = value_b;
+  end
+
+  for (genvar stage = 2; stage <= 7; stage++) begin : g_stage_a
+    assign {x_a[stage], segment_a[stage], support_a[stage]} = hold_a[(stage-2)/2];
+  end
+
+  for (genvar stage = 3; stage <= 7; stage++) begin : g_stage_b
+    assign {x_b[stage], segment_b[stage], support_b[stage]} = hold_b[(stage-3)/2];
   end
 
   // ------------------------------------------------------------------

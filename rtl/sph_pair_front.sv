@@ -6,6 +6,7 @@
 module sph_pair_front (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_pass,
   input  logic [2:0]   in_ctx,
@@ -54,6 +55,7 @@ module sph_pair_front (
   // ------------------------------------------------------------------
 
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] stage_valid;
   logic [5:0]       token [DEPTH];
 
   always_ff @(posedge clk) begin
@@ -63,6 +65,8 @@ module sph_pair_front (
       valid <= {valid[DEPTH-2:0], in_valid};
     end
   end
+
+  assign stage_valid = {valid[DEPTH-2:0], in_valid};
 
   always_ff @(posedge clk) begin
     token[0] <= {in_pass, in_ctx, in_first, in_last};
@@ -75,22 +79,7 @@ module sph_pair_front (
   assign {out_pass, out_ctx, out_first, out_last} = token[DEPTH-1];
 
   // ------------------------------------------------------------------
-  // Record values carried to the output
-  // ------------------------------------------------------------------
-
-  logic [167:0] carry [DEPTH];
-
-  always_ff @(posedge clk) begin
-    carry[0] <= {in_i_ih2, in_j_ih2, in_i_ih5, in_j_ih5, in_j_record[191:168], in_i_record[239:216], in_j_record[239:216]};
-    for (int stage = 1; stage < DEPTH; stage++) begin
-      carry[stage] <= carry[stage-1];
-    end
-  end
-
-  assign {out_i_ih2, out_j_ih2, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt} = carry[DEPTH-1];
-
-  // ------------------------------------------------------------------
-  // Stage 0: position differences, velocity differences
+  // Stage 0: position differences
   // ------------------------------------------------------------------
 
   logic [23:0] dx;
@@ -112,22 +101,68 @@ module sph_pair_front (
     .y     (dz)
   );
 
-  logic [23:0] dx_q [1:4];
-  logic [23:0] dy_q [1:4];
-  logic [23:0] dz_q [1:4];
+  // ------------------------------------------------------------------
+  // Carried values
+  // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    dx_q[1] <= dx;
-    dy_q[1] <= dy;
-    dz_q[1] <= dz;
-    for (int stage = 2; stage <= 4; stage++) begin
-      dx_q[stage] <= dx_q[stage-1];
-      dy_q[stage] <= dy_q[stage-1];
-      dz_q[stage] <= dz_q[stage-1];
+  // Tokens are at least two cycles apart, so a register loaded as a token
+  // leaves stage 2k keeps its value until that token leaves stage 2k+2.
+  logic [167:0] record_hold   [3];
+  logic [71:0]  distance_hold [3];
+  logic         hop_clk       [3];
+
+  for (genvar hop = 0; hop < 3; hop++) begin : g_hold
+    logic         gated_clk;
+    logic [167:0] record_value;
+    logic [71:0]  distance_value;
+
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid[2*hop] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    if (hop == 0) begin : g_first
+      always_ff @(posedge gated_clk) begin
+        record_value   <= {in_i_ih2, in_j_ih2, in_i_ih5, in_j_ih5, in_j_record[191:168], in_i_record[239:216], in_j_record[239:216]};
+        distance_value <= {dx, dy, dz};
+      end
+    end else begin : g_next
+      always_ff @(posedge gated_clk) begin
+        record_value   <= record_hold[hop-1];
+        distance_value <= distance_hold[hop-1];
+      end
     end
+
+    assign record_hold[hop]   = record_value;
+    assign distance_hold[hop] = distance_value;
+    assign hop_clk[hop]       = gated_clk;
   end
 
-  // Pair sums need their operands one stage later
+  // Pair means join at hop 1
+  logic [71:0] pair_hold_1;
+  logic [71:0] pair_hold_2;
+
+  always_ff @(posedge hop_clk[1]) begin
+    pair_hold_1 <= {hij, cij, irhoij};
+  end
+
+  always_ff @(posedge hop_clk[2]) begin
+    pair_hold_2 <= pair_hold_1;
+  end
+
+  assign {out_i_ih2, out_j_ih2, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt} = record_hold[2];
+  assign {out_dx, out_dy, out_dz} = distance_hold[2];
+  assign {out_hij, out_cij, out_irhoij} = pair_hold_2;
+
+  // Pair sum operands for stage 1
+  logic [143:0] sum_hold;
+
+  always_ff @(posedge hop_clk[0]) begin
+    sum_hold <= {in_i_record[215:192], in_j_record[215:192], in_i_c24, in_j_c24, in_i_irho, in_j_irho};
+  end
+
   logic [23:0] h_i_1;
   logic [23:0] h_j_1;
   logic [23:0] c24_i_1;
@@ -135,14 +170,14 @@ module sph_pair_front (
   logic [23:0] irho_i_1;
   logic [23:0] irho_j_1;
 
-  always_ff @(posedge clk) begin
-    h_i_1    <= in_i_record[215:192];
-    h_j_1    <= in_j_record[215:192];
-    c24_i_1  <= in_i_c24;
-    c24_j_1  <= in_j_c24;
-    irho_i_1 <= in_i_irho;
-    irho_j_1 <= in_j_irho;
-  end
+  assign {h_i_1, h_j_1, c24_i_1, c24_j_1, irho_i_1, irho_j_1} = sum_hold;
+
+  logic [23:0] dx_q [1:2];
+  logic [23:0] dy_q [1:2];
+  logic [23:0] dz_q [1:2];
+
+  assign {dx_q[1], dy_q[1], dz_q[1]} = distance_hold[0];
+  assign {dx_q[2], dy_q[2], dz_q[2]} = distance_hold[0];
 
   // ------------------------------------------------------------------
   // Adders shared by stage 0 (dv) and stage 1 (pair sums)
@@ -211,19 +246,6 @@ module sph_pair_front (
     .a (front_q[2]),
     .y (irhoij)
   );
-
-  logic [23:0] hij_q    [3:4];
-  logic [23:0] cij_q    [3:4];
-  logic [23:0] irhoij_q [3:4];
-
-  always_ff @(posedge clk) begin
-    hij_q[3]    <= hij;
-    cij_q[3]    <= cij;
-    irhoij_q[3] <= irhoij;
-    hij_q[4]    <= hij_q[3];
-    cij_q[4]    <= cij_q[3];
-    irhoij_q[4] <= irhoij_q[3];
-  end
 
   // ------------------------------------------------------------------
   // Multipliers shared by stage 1 (squares) and stage 2 (dv products)
@@ -305,14 +327,8 @@ module sph_pair_front (
   // ------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    out_r2     <= r2_q;
-    out_vdotr  <= dot_sum;
-    out_dx     <= dx_q[4];
-    out_dy     <= dy_q[4];
-    out_dz     <= dz_q[4];
-    out_hij    <= hij_q[4];
-    out_cij    <= cij_q[4];
-    out_irhoij <= irhoij_q[4];
+    out_r2    <= r2_q;
+    out_vdotr <= dot_sum;
   end
 
 endmodule

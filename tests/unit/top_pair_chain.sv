@@ -117,6 +117,7 @@ module unit_top (
   sph_pair_front u_pair_front (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (prep_valid),
     .in_pass     (prep_tag[0]),
     .in_ctx      (prep_tag[3:1]),
@@ -183,6 +184,7 @@ module unit_top (
   sph_kernel u_kernel (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .w_coef      (w_coef),
     .f_coef      (f_coef),
     .in_valid    (front_valid),
@@ -242,6 +244,7 @@ module unit_top (
   sph_combiner u_combiner (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .alpha      (alpha),
     .beta       (beta),
     .eta2       (eta2),
