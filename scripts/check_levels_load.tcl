@@ -1,0 +1,115 @@
+# =====================================================================
+# check_levels_load.tcl
+# Both levels linked flat with their parasitics
+# =====================================================================
+
+# The caller sets check_name and sources this file. Inputs come from the
+# environment, one corner and one mode a session.
+
+proc check_fail {reason} {
+    puts "  cannot run: $reason"
+    puts "CHECK FAIL $::check_name"
+    exit 1
+}
+
+proc check_env {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default ne ""} {
+        return $default
+    }
+    check_fail "$name is not set"
+}
+
+# ---------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------
+
+set check_mode    [check_env CHECK_MODE]
+set check_corner  [check_env CHECK_CORNER]
+set check_libs    [check_env CHECK_LIBS]
+set part_netlist  [check_env PART_NETLIST]
+set top_netlist   [check_env TOP_NETLIST]
+set part_spef     [check_env PART_SPEF]
+set top_spef      [check_env TOP_SPEF]
+set check_sdc     [check_env CHECK_SDC constraints/sph_top.sdc]
+set top_module    [check_env CHECK_TOP sph_top]
+set part_module   [check_env CHECK_PART sph_part]
+set part_paths    [check_env CHECK_PART_PATHS "u_part_sw u_part_nw u_part_se u_part_ne"]
+
+set missing {}
+foreach path [concat $check_libs [list $part_netlist $top_netlist $part_spef $top_spef $check_sdc]] {
+    if {![file isfile $path]} {
+        lappend missing $path
+    }
+}
+if {[llength $missing]} {
+    check_fail "missing [join $missing {, }]"
+}
+
+# ---------------------------------------------------------------------
+# Libraries and netlists
+# ---------------------------------------------------------------------
+
+foreach lib $check_libs {
+    read_liberty $lib
+}
+
+read_verilog $part_netlist
+read_verilog $top_netlist
+if {![link_design $top_module]} {
+    check_fail "$top_module does not link"
+}
+
+foreach path $part_paths {
+    set instance [get_cells -quiet $path]
+    if {![llength $instance]} {
+        check_fail "$top_module has no instance $path"
+    }
+    if {[get_property $instance ref_name] ne $part_module} {
+        check_fail "$path is a [get_property $instance ref_name], not a $part_module"
+    }
+    if {![llength [get_cells -quiet $path/*]]} {
+        check_fail "$path has no cells, so the partition netlist was not linked into it"
+    }
+}
+
+# ---------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------
+
+if {![read_spef $top_spef]} {
+    check_fail "$top_spef was not read"
+}
+foreach path $part_paths {
+    if {![read_spef -path $path $part_spef]} {
+        check_fail "$part_spef was not read into $path"
+    }
+}
+
+# ---------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------
+
+# The SDC picks the mode from SIGNOFF_MODE and the propagated clock from
+# clock_tree_built, as in sign-off.
+set ::SIGNOFF_MODE    $check_mode
+set ::clock_tree_built 1
+read_sdc $check_sdc
+if {![llength [all_clocks]]} {
+    check_fail "$check_sdc defines no clock"
+}
+
+# ---------------------------------------------------------------------
+# Clock sinks
+# ---------------------------------------------------------------------
+
+# Register clock pins and the SRAM clock pins, which join the same tree
+set clock_sinks [all_registers -edge_triggered -clock_pins]
+foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
+    set clock_sinks [concat $clock_sinks [get_pins -quiet [get_full_name $macro]/clk]]
+}
+if {![llength $clock_sinks]} {
+    check_fail "no register was found"
+}
