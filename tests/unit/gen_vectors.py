@@ -155,9 +155,12 @@ def write(path, latency, vectors):
 
 
 def corrupt(vectors):
-    """Flip one expected bit, to show that a wrong vector fails."""
-    stimulus, expected, mask = vectors[len(vectors) // 2]
-    vectors[len(vectors) // 2] = (stimulus, expected ^ 1, mask)
+    """Flip one checked bit of one expected word, to show that a wrong vector fails."""
+    for index in range(len(vectors) // 2, len(vectors)):
+        stimulus, expected, mask = vectors[index]
+        if mask:
+            vectors[index] = (stimulus, expected ^ (mask & -mask), mask)
+            break
     return vectors
 
 

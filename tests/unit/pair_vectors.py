@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from sph_model.fp import FP16, FP24, FP32, fix_from_float  # noqa: E402
 from sph_model.kernel import tables  # noqa: E402
 from sph_model.partition import Config, Prepared, density_addends, force_addends  # noqa: E402
-from sph_model.records import Particle  # noqa: E402
+from sph_model.records import PASS_FORCE, Particle  # noqa: E402
 
 PREP_LATENCY = 6
 CHAIN_LATENCY = 6 + 5 + 8 + 16
@@ -295,9 +295,42 @@ def test_accum(rng):
     return 0, stream.vectors(always_mask=1)
 
 
+# =====================================================================
+# Spacing violations, which the units' assertions must catch
+# =====================================================================
+
+def test_pair_back_to_back(rng):
+    config = physical_config()
+    base = config_word(config)
+    stream = Stream(idle=base)
+    i_particles, j_particles = physical_pairs(rng, 2, 1)
+    for _ in range(4):
+        stream.drive(base)
+    for ctx, particle in enumerate(i_particles):
+        token = PASS_FORCE | (ctx << 1) | (1 << 4) | (1 << 5)
+        stream.drive(base | 1 | (token << 1) | (particle.pack() << 8) | (j_particles[0].pack() << 264))
+    for _ in range(CHAIN_LATENCY + ACCUM_LATENCY + 4):
+        stream.drive(base)
+    return 0, stream.vectors(always_mask=0)
+
+
+def test_accum_same_context(rng):
+    stream = Stream(idle=0)
+    for _ in range(4):
+        stream.drive(0)
+    ctx = rng.randint(0, 7)
+    stream.drive(1 | (ctx << 2) | (1 << 5) | (FP32.ONE << 8))
+    stream.drive(1 | (ctx << 2) | (1 << 6) | (FP32.ONE << 8))
+    for _ in range(8):
+        stream.drive(0)
+    return 0, stream.vectors(always_mask=1)
+
+
 TESTS = {
     "rec_prep": test_rec_prep,
     "pair_chain": test_pair_chain,
     "pair_chain_random": test_pair_chain_random,
     "accum": test_accum,
+    "pair_back_to_back": test_pair_back_to_back,
+    "accum_same_context": test_accum_same_context,
 }

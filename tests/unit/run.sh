@@ -20,7 +20,8 @@ builds=(
   "accum      top_accum.sv"
 )
 
-# Vector files: name and the build that runs them
+# Vector files: name, the build that runs them, and "assert" where the
+# vectors break the input spacing and a unit assertion must stop the run
 tests=(
   "fp_mul24   primitives"
   "fp_mul32   primitives"
@@ -37,13 +38,15 @@ tests=(
   "accum      accum"
   "pair_chain pair_chain"
   "pair_chain_random pair_chain"
+  "pair_back_to_back  pair_chain assert"
+  "accum_same_context accum      assert"
 )
 
 # Vectors
 vectors="$build/vectors"
 names=()
 for entry in "${tests[@]}"; do
-  read -r name _ <<< "$entry"
+  read -r name _ _ <<< "$entry"
   names+=("$name")
 done
 "$python" "$here/gen_vectors.py" "$vectors" "${names[@]}" ${GEN_ARGS:-}
@@ -67,9 +70,16 @@ fi
 # Runs
 failures=0
 for entry in "${tests[@]}"; do
-  read -r name binary <<< "$entry"
+  read -r name binary expect <<< "$entry"
   log="$build/$name.run.log"
-  if "$build/$binary/$binary" +vectors="$vectors/$name.vec" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+  if [ "${expect:-}" = "assert" ]; then
+    if ! "$build/$binary/$binary" +vectors="$vectors/$name.vec" > "$log" 2>&1 && grep -q 'Assertion failed' "$log"; then
+      echo "PASS $name: assertion stopped the run as expected"
+    else
+      failures=$((failures + 1))
+      echo "FAIL $name: no assertion fired"
+    fi
+  elif "$build/$binary/$binary" +vectors="$vectors/$name.vec" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
     grep '^PASS' "$log"
   else
     failures=$((failures + 1))
