@@ -52,12 +52,16 @@ set south_y [snap_up $foot_height 2.16]
 set north_y [expr {$south_y + [snap_up [expr {$part_height + $least_channel}] 10.8]}]
 set channel [expr {$north_y - $south_y - $part_height}]
 
+# Both port edges fall on the router's 0.57 um gcell grid, whose origin
+# the route moves onto the west edge. A gcell cut by a partition edge
+# has no horizontal room, and the pins there overflowed.
+set gcell 0.57
 set west_x $core_left
-set east_x [expr {$core_right - $part_width}]
 set trunk_left  [expr {$west_x + $part_width}]
+set east_x [expr {$trunk_left + floor(($core_right - $part_width - $trunk_left) / $gcell + 1e-6) * $gcell}]
 set trunk_right $east_x
 
-if {$north_y + $part_height > $core_top + 1e-6 || $channel > 10.0 || $trunk_right - $trunk_left < 29.0} {
+if {$north_y + $part_height > $core_top + 1e-6 || $channel > 10.0 || $trunk_right - $trunk_left < 29.5} {
     error "floorplan: a partition of $part_width x $part_height um does not fit the die, so the die and pin order must change"
 }
 

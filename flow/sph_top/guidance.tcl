@@ -17,7 +17,7 @@ set guidance {
     north_return   {*g_return?1?.u_return.*}                  u_part_nw   res_*
 }
 
-set guide_density 0.5
+set guide_density 0.35
 set guide_least   5.4
 
 set box_x1 [expr {round(($trunk_left + $halo) * $dbu)}]

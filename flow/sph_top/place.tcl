@@ -20,7 +20,7 @@ file mkdir $report_dir
 set scan_nets [get_nets -of_objects [get_pins u_part_*/scan_in*]]
 set_dont_touch $scan_nets
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60
 
 unset_dont_touch $scan_nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -58,10 +58,14 @@ write_def $build_dir/3_2_place.def
 # Global route
 # ---------------------------------------------------------------------
 
-global_route -congestion_report_file $report_dir/3_3_congestion.rpt -allow_congestion -verbose
+set gcell_origin [expr {[[[$block findInst u_part_sw] getBBox] xMax] % round(0.57 * $dbu)}]
+global_route -grid_origin [list $gcell_origin 0] \
+    -congestion_report_file $report_dir/3_3_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_wns -digits 1 > $report_dir/3_3_wns.rpt
 report_tns -digits 1 >> $report_dir/3_3_wns.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/3_3_setup.rpt
 
 write_db  $build_dir/3_3_groute.odb
 write_guides $build_dir/3_3_groute.guide

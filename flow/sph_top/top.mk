@@ -56,7 +56,7 @@ $(TOP_BUILD)/3_3_groute.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/place.tcl \
 	$(top_env) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/3_place.log)
 
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
-	$(top_env) IMAGE_DEF=$(TOP_BUILD)/3_2_place.def IMAGE_PNG=$@ \
+	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/3_2_place.def) IMAGE_PNG=$(abspath $@) \
 	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
 # The bump feed points follow the M9 straps, so they are written from the grid
