@@ -12,13 +12,13 @@ module sph_arbiter #(
   output logic [3:0]   grant,
   input  logic         south_valid,
   input  logic         south_east,
-  input  logic [191:0] south_data,
+  input  logic [143:0] south_data,
   input  logic         north_valid,
   input  logic         north_east,
-  input  logic [191:0] north_data,
+  input  logic [143:0] north_data,
   output logic         result_valid,
   output logic [1:0]   result_part,
-  output logic [191:0] result_data,
+  output logic [143:0] result_data,
   input  logic         egress_pop,
   output logic         return_idle
 );

@@ -11,7 +11,7 @@ module sph_eos (
   input  logic [23:0]  gamma,
   input  logic         in_valid,
   input  logic [1:0]   in_part,
-  input  logic [191:0] in_data,
+  input  logic [143:0] in_data,
   output logic         out_valid,
   output logic [1:0]   out_part,
   output logic [191:0] out_data
@@ -118,7 +118,7 @@ module sph_eos (
 
   logic [STAGES-1:0]          valid;
   logic [STAGES-1:0][1:0]     part;
-  logic [STAGES-1:0][191:0]   payload;
+  logic [STAGES-1:0][143:0]   payload;
 
   assign valid[0]   = in_valid;
   assign part[0]    = in_part;
@@ -135,7 +135,7 @@ module sph_eos (
   for (genvar stage = 1; stage < STAGES; stage++) begin : g_delay
     logic         stage_clk;
     logic [1:0]   stage_part;
-    logic [191:0] stage_payload;
+    logic [143:0] stage_payload;
 
     sph_clock_gate u_stage_gate (
       .clk     (clk),
@@ -279,7 +279,7 @@ module sph_eos (
   // -------------------------------------------------------------------
 
   logic [31:0]  sound;
-  logic [191:0] last_payload;
+  logic [143:0] last_payload;
   logic         density;
   logic         rho_zero;
   logic [191:0] result;
@@ -292,11 +292,13 @@ module sph_eos (
   );
 
   assign last_payload = payload[STAGES-1];
-  assign density      = ~last_payload[191];
+  assign density      = ~last_payload[143];
   assign rho_zero     = last_payload[30:23] == 8'd0;
 
   always_comb begin
-    result = last_payload;
+    result          = '0;
+    result[191:176] = last_payload[143:128];
+    result[127:0]   = last_payload[127:0];
     if (density) begin
       result[180]     = rho_zero;
       result[175:152] = last_payload[111:88];

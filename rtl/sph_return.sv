@@ -10,7 +10,7 @@ module sph_return (
   output logic [1:0]   req_copy,
   output logic         result_valid,
   output logic         result_east,
-  output logic [191:0] result_data,
+  output logic [143:0] result_data,
   output logic [1:0]   res_grant,
   input  logic [1:0]   res_req,
   input  logic [1:0]   res_valid,
@@ -36,6 +36,9 @@ module sph_return (
   // Result in
   // -------------------------------------------------------------------
 
+  // Bits [175:128] of a partition result are zero in both passes, so the
+  // return path carries only the header and bits [127:0].
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -47,7 +50,8 @@ module sph_return (
   always_ff @(posedge clk) begin
     if (|res_valid) begin
       result_east <= res_valid[1];
-      result_data <= res_valid[1] ? res_data_east : res_data_west;
+      result_data <= res_valid[1] ? {res_data_east[191:176], res_data_east[127:0]}
+                                  : {res_data_west[191:176], res_data_west[127:0]};
     end
   end
 

@@ -165,7 +165,7 @@ module sph_spine (
   logic [3:0]         req_copy;
   logic [1:0]         arrival_valid;
   logic [1:0]         arrival_east;
-  logic [1:0][191:0]  arrival_data;
+  logic [1:0][143:0]  arrival_data;
 
   // The south pair's station sits beside the arbiter and matches the north
   // pair's trunk station, so both pairs see the same grant-to-result latency.
@@ -200,7 +200,7 @@ module sph_spine (
 
   logic         result_valid;
   logic [1:0]   result_part;
-  logic [191:0] result_data;
+  logic [143:0] result_data;
   logic         egress_pop;
 
   sph_arbiter #(.ROOM(EGRESS_DEPTH)) u_arbiter (
