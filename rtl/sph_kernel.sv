@@ -267,6 +267,18 @@ module sph_kernel (
   // Horner steps, each unit shared by A in stage k and B in stage k+1
   // ------------------------------------------------------------------
 
+  // Each adder's coefficient is looked up a cycle ahead, so the table
+  // select stays out of the adder stages.
+  logic [23:0] coef_2_q;
+  logic [23:0] coef_1_q;
+  logic [23:0] coef_0_q;
+
+  always_ff @(posedge clk) begin
+    coef_2_q <= coefficient(stage_valid[1] ? pass[0] : 1'b1, stage_valid[1] ? segment_of(q2_q) : segment_b_2, 2);
+    coef_1_q <= coefficient(stage_valid[3] ? pass[2] : 1'b1, stage_valid[3] ? segment_a[3] : segment_b[4], 1);
+    coef_0_q <= coefficient(stage_valid[5] ? pass[4] : 1'b1, stage_valid[5] ? segment_a[5] : segment_b[6], 0);
+  end
+
   // c3 * x: A in stage 1, B in stage 2
   logic [23:0] step_1;
   logic [23:0] step_1_q;
@@ -287,7 +299,7 @@ module sph_kernel (
 
   sph_fp_add #(.E(8), .F(15)) u_add_c2 (
     .a   (step_1_q),
-    .b   (coefficient(valid[1] ? pass[1] : 1'b1, valid[1] ? segment_a[2] : segment_b[3], 2)),
+    .b   (coef_2_q),
     .sub (1'b0),
     .y   (step_2)
   );
@@ -316,7 +328,7 @@ module sph_kernel (
 
   sph_fp_add #(.E(8), .F(15)) u_add_c1 (
     .a   (step_3_q),
-    .b   (coefficient(valid[3] ? pass[3] : 1'b1, valid[3] ? segment_a[4] : segment_b[5], 1)),
+    .b   (coef_1_q),
     .sub (1'b0),
     .y   (step_4)
   );
@@ -345,7 +357,7 @@ module sph_kernel (
 
   sph_fp_add #(.E(8), .F(15)) u_add_c0 (
     .a   (step_5_q),
-    .b   (coefficient(valid[5] ? pass[5] : 1'b1, valid[5] ? segment_a[6] : segment_b[7], 0)),
+    .b   (coef_0_q),
     .sub (1'b0),
     .y   (step_6)
   );
