@@ -98,7 +98,12 @@ module sph_fill (
   end
 
   always_ff @(posedge clk) begin
-    if (take_record) begin
+    if (rst) begin
+      write_to_bank <= 1'b0;
+      write_slot    <= 1'b0;
+      write_addr    <= '0;
+      write_last    <= 1'b0;
+    end else if (take_record) begin
       write_to_bank <= (head_kind == KIND_J);
       write_slot    <= fill_slot;
       write_addr    <= (head_kind == KIND_J) ? j_written[7:0] : {3'b0, i_written[4:0]};
@@ -156,7 +161,11 @@ module sph_fill (
   end
 
   always_ff @(posedge clk) begin
-    if (take_command) begin
+    if (rst) begin
+      slot_pass   <= 2'b00;
+      slot_icount <= '{default: '0};
+      slot_jcount <= '{default: '0};
+    end else if (take_command) begin
       slot_pass[fill_slot]   <= head_data[0];
       slot_icount[fill_slot] <= head_data[13:8];
       slot_jcount[fill_slot] <= head_data[24:16];

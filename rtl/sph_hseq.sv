@@ -216,6 +216,8 @@ module sph_hseq (
       next_first   <= '0;
       form_base    <= '0;
       spec_active  <= 1'b0;
+      spec_base    <= '0;
+      spec_k       <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (slot_free[s])
@@ -255,7 +257,11 @@ module sph_hseq (
   end
 
   always_ff @(posedge clk) begin
-    if (batch_start) begin
+    if (rst) begin
+      issue_pass   <= 1'b0;
+      issue_icount <= '0;
+      issue_jcount <= '0;
+    end else if (batch_start) begin
       issue_pass   <= slot_pass[issue_slot];
       issue_icount <= slot_icount[issue_slot];
       issue_jcount <= slot_jcount[issue_slot];
@@ -276,6 +282,7 @@ module sph_hseq (
   logic [4:0] member_index;
   logic [2:0] member_repeats;
   logic       load_go;
+  logic       fetch_go;
   logic       load_read_q;
   logic [2:0] load_ctx_q;
 
@@ -313,7 +320,15 @@ module sph_hseq (
   end
 
   always_ff @(posedge clk) begin
-    if (form || form_spec) begin
+    if (rst) begin
+      load_slot       <= 1'b0;
+      load_pass       <= 1'b0;
+      load_from_queue <= 1'b0;
+      load_k          <= '0;
+      load_m          <= '0;
+      load_base       <= '0;
+      load_index      <= '0;
+    end else if (form || form_spec) begin
       load_slot       <= form_slot;
       load_pass       <= form_pass;
       load_from_queue <= !form_first && !form_spec;
@@ -361,7 +376,6 @@ module sph_hseq (
   logic [4:0] fetch_wait;
   logic [3:0] reserved;
   logic       last_fetch;
-  logic       fetch_go;
   logic       j_read_q;
 
   assign last_fetch = ({1'b0, cur_n} == cur_jcount - 1'b1);
@@ -426,7 +440,13 @@ module sph_hseq (
   end
 
   always_ff @(posedge clk) begin
-    if (form || form_spec) begin
+    if (rst) begin
+      next_slot   <= 1'b0;
+      next_pass   <= 1'b0;
+      next_jcount <= '0;
+      next_k      <= '0;
+      next_base   <= '0;
+    end else if (form || form_spec) begin
       next_slot   <= form_slot;
       next_pass   <= form_pass;
       next_jcount <= form_jcount;
@@ -436,7 +456,14 @@ module sph_hseq (
   end
 
   always_ff @(posedge clk) begin
-    if ((fetch_go && last_fetch) || !cur_valid) begin
+    if (rst) begin
+      cur_slot   <= 1'b0;
+      cur_pass   <= 1'b0;
+      cur_jcount <= '0;
+      cur_k      <= '0;
+      cur_base   <= '0;
+      cur_n      <= '0;
+    end else if ((fetch_go && last_fetch) || !cur_valid) begin
       cur_slot   <= next_slot;
       cur_pass   <= next_pass;
       cur_jcount <= next_jcount;
@@ -463,17 +490,7 @@ module sph_hseq (
   token_t token_pipe [TOKEN_STAGES];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < TOKEN_STAGES; i++)
-        token_pipe[i].valid <= 1'b0;
-    end else begin
-      token_pipe[0].valid <= fetch_go;
-      for (int i = 1; i < TOKEN_STAGES; i++)
-        token_pipe[i].valid <= token_pipe[i-1].valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    token_pipe[0].valid <= fetch_go;
     token_pipe[0].first <= (cur_n == '0);
     token_pipe[0].last  <= last_fetch;
     token_pipe[0].pass  <= cur_pass;
@@ -482,13 +499,12 @@ module sph_hseq (
     token_pipe[0].k     <= cur_k;
     token_pipe[0].base  <= cur_base;
     for (int i = 1; i < TOKEN_STAGES; i++) begin
-      token_pipe[i].first <= token_pipe[i-1].first;
-      token_pipe[i].last  <= token_pipe[i-1].last;
-      token_pipe[i].pass  <= token_pipe[i-1].pass;
-      token_pipe[i].spec  <= token_pipe[i-1].spec;
-      token_pipe[i].dead  <= token_pipe[i-1].dead || (abort && token_pipe[i-1].spec);
-      token_pipe[i].k     <= token_pipe[i-1].k;
-      token_pipe[i].base  <= token_pipe[i-1].base;
+      token_pipe[i]      <= token_pipe[i-1];
+      token_pipe[i].dead <= token_pipe[i-1].dead || (abort && token_pipe[i-1].spec);
+    end
+    if (rst) begin
+      for (int i = 0; i < TOKEN_STAGES; i++)
+        token_pipe[i] <= '0;
     end
   end
 
@@ -594,7 +610,9 @@ module sph_hseq (
   end
 
   always_ff @(posedge clk) begin
-    if (prep_is_j) begin
+    if (rst) begin
+      hold_token <= '0;
+    end else if (prep_is_j) begin
       hold_token      <= token_pipe[TOKEN_STAGES-1];
       hold_token.dead <= token_pipe[TOKEN_STAGES-1].dead ||
                          (abort && token_pipe[TOKEN_STAGES-1].spec);
