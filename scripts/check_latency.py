@@ -21,6 +21,7 @@ def parse_arguments():
     parser.add_argument("--part", nargs="*", default=[], help="sources that stand in for sph_part")
     parser.add_argument("--plusargs", default="", help="extra plusargs of the bench")
     parser.add_argument("--out", default=None, help="build folder (build/checks/latency)")
+    parser.add_argument("--reuse", action="store_true", help="run the last build again")
     parser.add_argument("--timeout", type=int, default=600)
     return parser.parse_args()
 
@@ -97,7 +98,9 @@ def main():
     arguments = parse_arguments()
     folder = build_folder("latency") if arguments.out is None else ROOT / arguments.out
     folder.mkdir(parents=True, exist_ok=True)
-    program = build(arguments, folder)
+    program = folder / "obj" / "tb_latency"
+    if not (arguments.reuse and program.is_file()):
+        program = build(arguments, folder)
     text, log = measure(arguments, program, folder)
     passed, lines = judge(arguments, text, log)
     return verdict(NAME, passed, lines)

@@ -1,0 +1,139 @@
+#!/bin/bash
+# =====================================================================
+# selftest.sh
+# Every project check on its bad and good inputs
+# =====================================================================
+
+# Usage: tests/checks/selftest.sh [NAME]
+# Environment: as for the checks (STA, CELL_LIBS_SS, CELL_LIBS_FF, SRAM_LIBS).
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+here=tests/checks
+out=build/checks/selftest
+only=${1:-}
+mkdir -p "$out"
+
+failed=0
+count=0
+
+# Run one check and compare its verdict with the expected one.
+expect() {
+    local want=$1 name=$2
+    shift 2
+    case "$name" in *"$only"*) ;; *) return ;; esac
+    local log=$out/$name.log
+    "$@" > "$log" 2>&1
+    local status=$?
+    local got=PASS
+    [ $status -eq 0 ] || got=FAIL
+    grep -q "^CHECK $got" "$log" || got="$got (no verdict line)"
+    local mark=ok
+    if [ "$got" != "$want" ]; then
+        mark=WRONG
+        failed=$((failed + 1))
+    fi
+    count=$((count + 1))
+    printf '%-28s expected %-4s got %-22s %s\n' "$name" "$want" "$got" "$mark"
+}
+
+# ---------------------------------------------------------------------
+# Latency
+# ---------------------------------------------------------------------
+
+expect PASS latency_basic        python3 scripts/check_latency.py
+expect FAIL latency_limit_2      python3 scripts/check_latency.py --reuse --ingress-limit 2
+expect FAIL latency_egress_held  python3 scripts/check_latency.py --reuse --plusargs "+egr_hold_at=300 +egr_hold_len=40"
+expect FAIL latency_no_case      python3 scripts/check_latency.py --reuse --case tests/cases/none
+
+# ---------------------------------------------------------------------
+# Four-state reset
+# ---------------------------------------------------------------------
+
+# The planted fault drops the reset of the egress buffer's count.
+scratch=$out/rtl_count_reset
+rm -rf "$scratch"
+mkdir -p "$scratch"
+cp rtl/*.sv "$scratch/"
+python3 - "$scratch/sph_egress.sv" <<'PYTHON'
+import pathlib, re, sys
+path = pathlib.Path(sys.argv[1])
+text, count = re.subn(r"\n(\s*)count(\s*)<= '0;", "", path.read_text(), count=1)
+path.write_text(text)
+sys.exit(0 if count == 1 else 1)
+PYTHON
+if [ $? -eq 0 ]; then
+    expect FAIL reset_x_count_reset  python3 scripts/check_reset_x.py --rtl "$scratch" --out "$out/reset_x_count_reset"
+else
+    echo "reset_x_count_reset          cannot plant the fault: sph_egress no longer resets count"
+    failed=$((failed + 1))
+fi
+expect FAIL reset_x_no_rtl       python3 scripts/check_reset_x.py --rtl "$out/none" --out "$out/reset_x_no_rtl"
+
+# ---------------------------------------------------------------------
+# Vt mix
+# ---------------------------------------------------------------------
+
+expect PASS vt_mix_ok            python3 scripts/check_vt_mix.py --part $here/vt/part_ok.v --top $here/vt/top_ok.v
+expect FAIL vt_mix_slvt_40       python3 scripts/check_vt_mix.py --part $here/vt/part_bad.v --top $here/vt/top_ok.v
+expect FAIL vt_mix_empty         python3 scripts/check_vt_mix.py --part $here/vt/empty.v
+expect FAIL vt_mix_unparsed      python3 scripts/check_vt_mix.py --part $here/vt/unparsed.v
+
+# ---------------------------------------------------------------------
+# IR sum
+# ---------------------------------------------------------------------
+
+expect PASS ir_sum_ok            python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_ok.json
+expect FAIL ir_sum_high          python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_high.json
+expect FAIL ir_sum_missing       python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_missing.json
+expect FAIL ir_sum_swapped       python3 scripts/check_ir_sum.py --part $here/ir/top_ok.json --top $here/ir/part_ok.json
+
+# ---------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------
+
+expect PASS scan_part            python3 scripts/check_scan_shift.py $here/scan/tiny_part.v --top sph_part --chains 2 \
+                                     --out $out/scan_part
+expect PASS scan_top             python3 scripts/check_scan_shift.py $here/scan/tiny_top.v --top sph_top --chains 8 \
+                                     --part $here/scan/tiny_part.v --out $out/scan_top
+expect FAIL scan_enable_tied     python3 scripts/check_scan_shift.py $here/scan/bad_scan_enable.v --top sph_part --chains 2 \
+                                     --out $out/scan_enable_tied
+expect FAIL scan_unstitched      python3 scripts/check_scan_shift.py $here/scan/bad_unstitched.v --top sph_part --chains 2 \
+                                     --out $out/scan_unstitched
+expect FAIL scan_chain_count     python3 scripts/check_scan_shift.py $here/scan/tiny_part.v --top sph_part --chains 8 \
+                                     --out $out/scan_chain_count
+
+# ---------------------------------------------------------------------
+# Flat timing and skew
+# ---------------------------------------------------------------------
+
+spef=$out/spef
+mkdir -p "$spef"
+for design in scan/tiny_part:sph_part scan/tiny_top:sph_top timing/clean_part:sph_part timing/clean_top:sph_top; do
+    python3 $here/timing/lumped_spef.py "$here/${design%%:*}.v" --top "${design##*:}" \
+        --output "$spef/$(basename "${design%%:*}").spef"
+done
+
+levels() {
+    local part=$1 top=$2
+    shift 2
+    PART_NETLIST=$part.v TOP_NETLIST=$top.v \
+        PART_SPEF_SS=$spef/$(basename "$part").spef PART_SPEF_FF=$spef/$(basename "$part").spef \
+        TOP_SPEF_SS=$spef/$(basename "$top").spef TOP_SPEF_FF=$spef/$(basename "$top").spef \
+        "$@"
+}
+
+expect PASS flat_timing_clean    levels $here/timing/clean_part $here/timing/clean_top \
+                                     env CHECK_OUT=$out/flat_clean scripts/check_levels.sh flat_timing
+expect FAIL flat_timing_tiny     levels $here/scan/tiny_part $here/scan/tiny_top \
+                                     env CHECK_OUT=$out/flat_tiny scripts/check_levels.sh flat_timing
+expect FAIL flat_timing_missing  env PART_NETLIST=$out/none.v CHECK_OUT=$out/flat_missing \
+                                     scripts/check_levels.sh flat_timing
+expect PASS skew_clean           levels $here/timing/clean_part $here/timing/clean_top \
+                                     env CHECK_OUT=$out/skew_clean scripts/check_levels.sh skew
+expect FAIL skew_tiny_limit_10   levels $here/scan/tiny_part $here/scan/tiny_top \
+                                     env CHECK_OUT=$out/skew_tiny CHECK_SKEW_LIMIT=10 scripts/check_levels.sh skew
+
+echo "$count runs, $failed with the wrong verdict, logs in $out"
+[ $count -gt 0 ] && [ $failed -eq 0 ]
