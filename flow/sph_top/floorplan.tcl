@@ -95,20 +95,27 @@ source $::env(FLOW_DIR)/place_pins.tcl
 # Rows and taps
 # ---------------------------------------------------------------------
 
-set halo 2.0
-cut_rows -halo_width_x $halo -halo_width_y $halo
-
 # The channel between the rows of partitions stays plain outside the
-# trunk, so its row pieces there are dropped.
-set channel_bottom [expr {($south_y + $part_height) * $dbu}]
-set channel_top    [expr {$north_y * $dbu}]
+# trunk, so its rows are cut back to the trunk.
+set site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set channel_bottom [expr {round(($south_y + $part_height) * $dbu)}]
+set channel_top    [expr {round($north_y * $dbu)}]
+set row_left  [expr {round($core_left * $dbu) + int(ceil(($trunk_left - $core_left) * $dbu / $site_dbu)) * $site_dbu}]
+set row_sites [expr {int((round($trunk_right * $dbu) - $row_left) / $site_dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top
-        && ([$box xMax] <= $trunk_left * $dbu || [$box xMin] >= $trunk_right * $dbu)} {
+    if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
+        set name   [$row getName]
+        set orient [$row getOrient]
+        set y      [$box yMin]
         odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $row_left $y $orient HORIZONTAL $row_sites $site_dbu
     }
 }
+
+set halo 2.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo

@@ -20,4 +20,4 @@ foreach layer {M1 M2 M3 M4 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 }
 lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 
-save_image -resolution 0.5 {*}$options $::env(IMAGE_PNG)
+save_image -resolution 0.25 {*}$options $::env(IMAGE_PNG)

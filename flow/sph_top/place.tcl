@@ -20,7 +20,7 @@ file mkdir $report_dir
 set scan_nets [get_nets -of_objects [get_pins u_part_*/scan_in*]]
 set_dont_touch $scan_nets
 
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.50
 
 unset_dont_touch $scan_nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
