@@ -12,19 +12,28 @@ set trunk_box [list [expr {[[[$block findInst u_part_sw] getBBox] xMax]}] \
                     [expr {[[[$block findInst u_part_se] getBBox] xMin]}]]
 lassign $trunk_box trunk_x1 trunk_x2
 
-set south_top [[[$block findInst u_part_sw] getBBox] yMax]
-set north_bot [[[$block findInst u_part_nw] getBBox] yMin]
+proc region_span {block name} {
+    set box [lindex [[$block findRegion $name] getBoundaries] 0]
+    list [$box yMin] [$box yMax]
+}
+lassign [region_span $block arbiter]       arbiter_bottom arbiter_top
+lassign [region_span $block south_station] south_bottom   south_top
+lassign [region_span $block north_return]  return_bottom  return_top
+lassign [region_span $block north_station] north_bottom   north_top
+set channel_middle [expr {([[[$block findInst u_part_sw] getBBox] yMax] + [[[$block findInst u_part_nw] getBBox] yMin]) / 2}]
+
 set cuts [list \
-    "above the foot"         [expr {[[[$block findInst u_part_sw] getBBox] yMin] + 500}] \
-    "south pair, middle"     [expr {([[[$block findInst u_part_sw] getBBox] yMin] + $south_top) / 2}] \
-    "channel"                [expr {($south_top + $north_bot) / 2}] \
-    "north pair, middle"     [expr {($north_bot + [[[$block findInst u_part_nw] getBBox] yMax]) / 2}]]
+    "foot to arbiter"           [expr {[[[$block findInst u_part_sw] getBBox] yMin] + 500}] \
+    "arbiter to station"        [expr {($arbiter_top + $south_bottom) / 2}] \
+    "channel"                   $channel_middle \
+    "return to station"         [expr {($return_top + $north_bottom) / 2}] \
+    "above the north station"   [expr {$north_top + 2000}]]
 
 set vertical_layers {M3 M5 M7}
 set tech [ord::get_db_tech]
 
 set out [open $report_dir/3_3_trunk_cuts.rpt w]
-puts $out [format "%-20s %9s  %-6s %6s %6s %6s" cut y_um layer nets tracks free]
+puts $out [format "%-24s %9s  %-6s %6s %6s %6s" cut y_um layer nets tracks free]
 
 foreach {label y} $cuts {
     set crossing {}
@@ -60,12 +69,12 @@ foreach {label y} $cuts {
             }
         }
         set free [expr {int($tracks - $blocked)}]
-        puts $out [format "%-20s %9.2f  %-6s %6d %6d %6d" $label [expr {$y / double($dbu)}] \
+        puts $out [format "%-24s %9.2f  %-6s %6d %6d %6d" $label [expr {$y / double($dbu)}] \
             $layer_name [llength $nets] $tracks $free]
         lappend crossing {*}$nets
         incr total_free $free
     }
-    puts $out [format "%-20s %9s  %-6s %6d %6s %6d" $label "" nets [llength [lsort -unique $crossing]] "" $total_free]
+    puts $out [format "%-24s %9s  %-6s %6d %6s %6d" $label "" nets [llength [lsort -unique $crossing]] "" $total_free]
 }
 close $out
 puts [exec cat $report_dir/3_3_trunk_cuts.rpt]
