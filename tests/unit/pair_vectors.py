@@ -36,6 +36,11 @@ class Stream:
         self.stimulus.append(word)
         return len(self.stimulus) - 1
 
+    def drop_after(self, cycle):
+        """Forget every expectation later than cycle, as a reset does."""
+        for later in [c for c in self.expected if c > cycle]:
+            del self.expected[later]
+
     def expect(self, cycle, value, mask):
         old_value, old_mask = self.expected.get(cycle, (0, 0))
         if old_mask & mask:
@@ -177,6 +182,7 @@ ADD_MASK = (1 << 135) - 1
 SUMS_SHIFT = 135
 SUMS_MASK = ((1 << 133) - 1) << SUMS_SHIFT
 VALID_BITS = (1 << 128) | (1 << 135)
+RESET_BIT = 1 << 2200
 
 
 def chain_vectors(rng, config, particle_source):
@@ -195,8 +201,16 @@ def chain_vectors(rng, config, particle_source):
         j_prepared = [Prepared(p, config) for p in j_particles]
         addends = force_addends if pass_kind else density_addends
 
+        # Now and then a reset cuts the group short
+        reset_at = rng.randint(0, contexts * count - 1) if rng.random() < 0.05 else None
+        issued = 0
+
         for j_index, pj in enumerate(j_prepared):
+            if reset_at is not None and issued > reset_at:
+                break
             for ctx, pi in enumerate(i_prepared):
+                if reset_at is not None and issued > reset_at:
+                    break
                 first = int(j_index == 0)
                 last = int(j_index == count - 1)
                 token = pass_kind | (ctx << 1) | (first << 4) | (last << 5)
@@ -212,10 +226,20 @@ def chain_vectors(rng, config, particle_source):
                     value = 1 | (pass_kind << 1) | (ctx << 2) | (words(sums[ctx], 32) << 5)
                     stream.expect(cycle + CHAIN_LATENCY + ACCUM_LATENCY, value << SUMS_SHIFT, SUMS_MASK)
                 pairs += 1
+                issued += 1
 
                 # Pairs at least two cycles apart, sometimes more
                 for _ in range(1 if rng.random() < 0.8 else rng.randint(2, 4)):
                     stream.drive(base)
+
+        if reset_at is not None:
+            # Pairs in flight are dropped and every sum clears
+            start = stream.drive(base | RESET_BIT)
+            for _ in range(rng.randint(0, 2)):
+                stream.drive(base | RESET_BIT)
+            stream.drop_after(start)
+            sums = [[0, 0, 0, 0] for _ in range(8)]
+            stream.drive(base)
     return 0, stream.vectors(always_mask=VALID_BITS)
 
 

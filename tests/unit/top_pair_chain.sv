@@ -34,6 +34,11 @@ module unit_top (
   assign w_coef     = stimulus[1383:616];
   assign f_coef     = stimulus[2151:1384];
 
+  // Reset in mid-traffic, on top of the testbench's own
+  logic unit_rst_n;
+
+  assign unit_rst_n = rst_n && !stimulus[2200];
+
   // ------------------------------------------------------------------
   // Record preparation, i and j side by side
   // ------------------------------------------------------------------
@@ -57,7 +62,7 @@ module unit_top (
 
   sph_rec_prep u_prep_i (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .in_valid   (pair_valid),
     .in_tag     (pair_tag),
     .in_record  (i_record),
@@ -74,7 +79,7 @@ module unit_top (
 
   sph_rec_prep u_prep_j (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .in_valid   (pair_valid),
     .in_tag     (pair_tag),
     .in_record  (j_record),
@@ -116,7 +121,7 @@ module unit_top (
 
   sph_pair_front u_pair_front (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (unit_rst_n),
     .scan_en     (1'b0),
     .in_valid    (prep_valid),
     .in_pass     (prep_tag[0]),
@@ -183,7 +188,7 @@ module unit_top (
 
   sph_kernel u_kernel (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (unit_rst_n),
     .scan_en     (1'b0),
     .w_coef      (w_coef),
     .f_coef      (f_coef),
@@ -243,7 +248,7 @@ module unit_top (
 
   sph_combiner u_combiner (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (1'b0),
     .alpha      (alpha),
     .beta       (beta),
@@ -284,7 +289,7 @@ module unit_top (
 
   sph_accum u_accum (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (1'b0),
     .in_valid  (add_valid),
     .in_pass   (add_pass),
