@@ -57,10 +57,10 @@ def measure(arguments, program, folder):
 
 
 def judge(arguments, text, log):
-    ingress = {match[0]: (int(match[1]), int(match[2]), int(match[3]))
-               for match in re.findall(r"^LATENCY ingress part=(\w+) beats=(\d+) min=(\d+) max=(\d+)$", text, re.M)}
-    egress = {match[0]: (int(match[1]), int(match[2]), int(match[3]))
-              for match in re.findall(r"^LATENCY egress part=(\w+) results=(\d+) min=(\d+) max=(\d+)$", text, re.M)}
+    ingress = {match[0]: tuple(int(value) for value in match[1:])
+               for match in re.findall(r"^LATENCY ingress part=(\w+) beats=(\d+) min=(\d+) max=(\d+) obstructed=(\d+)$", text, re.M)}
+    egress = {match[0]: tuple(int(value) for value in match[1:])
+              for match in re.findall(r"^LATENCY egress part=(\w+) results=(\d+) min=(\d+) max=(\d+) obstructed=(\d+)$", text, re.M)}
     end = re.search(r"^LATENCY end cycles=(\d+) sent=(\d+) of (\d+) results=(\d+) of (\d+) stalled=(\d+) errors=(\d+)$",
                     text, re.M)
     if not end or set(ingress) != set(PARTS) or set(egress) != set(PARTS):
@@ -69,19 +69,18 @@ def judge(arguments, text, log):
 
     lines, passed = [], True
     for part in PARTS:
-        count, best, worst = ingress[part]
+        count, best, worst, obstructed = ingress[part]
         good = count > 0 and worst <= arguments.ingress_limit
         passed &= good
-        lines.append(f"ingress {part}  {count:5d} beats    min {best:3d}  max {worst:3d} cycles  (at most {arguments.ingress_limit})"
-                     + ("" if good else "  FAIL"))
+        lines.append(f"ingress {part}  {count:5d} beats    min {best:3d}  max {worst:3d} cycles  (at most "
+                     f"{arguments.ingress_limit})  {obstructed} obstructed" + ("" if good else "  FAIL"))
     for part in PARTS:
-        count, best, worst = egress[part]
+        count, best, worst, obstructed = egress[part]
         good = count > 0 and worst <= arguments.egress_limit
         passed &= good
-        lines.append(f"egress  {part}  {count:5d} results  min {best:3d}  max {worst:3d} cycles  (at most {arguments.egress_limit})"
-                     + ("" if good else "  FAIL"))
+        lines.append(f"egress  {part}  {count:5d} results  min {best:3d}  max {worst:3d} cycles  (at most "
+                     f"{arguments.egress_limit})  {obstructed} obstructed" + ("" if good else "  FAIL"))
 
-    # The egress bound holds only with egr_ready high, so a stall is reported.
     if stalled:
         lines.append(f"egr_ready was low in {stalled} cycles")
     if sent != beats or received != results:

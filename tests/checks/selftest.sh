@@ -44,7 +44,8 @@ expect() {
 
 expect PASS latency_basic        python3 scripts/check_latency.py
 expect FAIL latency_limit_2      python3 scripts/check_latency.py --reuse --ingress-limit 2
-expect FAIL latency_egress_held  python3 scripts/check_latency.py --reuse --plusargs "+egr_hold_at=300 +egr_hold_len=40"
+expect FAIL latency_egress_9     python3 scripts/check_latency.py --reuse --egress-limit 9
+expect PASS latency_egress_held  python3 scripts/check_latency.py --reuse --plusargs "+egr_hold_at=300 +egr_hold_len=40"
 expect FAIL latency_no_case      python3 scripts/check_latency.py --reuse --case tests/cases/none
 
 # ---------------------------------------------------------------------

@@ -150,35 +150,77 @@ module tb_latency;
     end
   end
 
-  // Hold egr_ready low only in the variant that must fail.
+  // A variant holds egr_ready low for a while, which obstructs results.
   always @(posedge core_clk)
     egr_ready <= !(hold_len > 0 && cycle >= hold_at && cycle < hold_at + hold_len);
+
+  // -------------------------------------------------------------------
+  // Obstruction
+  // -------------------------------------------------------------------
+
+  // The bounds hold only for traffic that meets no backpressure. A beat is
+  // obstructed when rec_ready of a destination is low during its flight or
+  // within READY_LAG cycles before its acceptance (the spine's copy lags the
+  // port), or when a configuration record waits behind an open batch. A beat
+  // accepted while such a beat is still in flight is obstructed too. A result
+  // is obstructed likewise by egr_ready low or by such a result ahead.
+  localparam int READY_LAG = 4;
+
+  logic [PARTS-1:0] rec_ready;
+  int               outstanding [PARTS];
+  longint           last_not_ready [PARTS] = '{default: -100};
+
+  assign rec_ready[0] = dut.u_part_sw.rec_ready;
+  assign rec_ready[1] = dut.u_part_nw.rec_ready;
+  assign rec_ready[2] = dut.u_part_se.rec_ready;
+  assign rec_ready[3] = dut.u_part_ne.rec_ready;
 
   // -------------------------------------------------------------------
   // Ingress latency
   // -------------------------------------------------------------------
 
-  typedef struct {
-    longint       accepted;
-    logic [1:0]   kind;
-    logic [255:0] data;
-  } beat_t;
-
-  beat_t  in_flight [PARTS][$];
-  int     ingress_min [PARTS] = '{default: 1 << 30};
-  int     ingress_max [PARTS];
-  int     ingress_seen [PARTS];
-  int     errors = 0;
+  longint           beat_accepted [MAX_BEATS];
+  longint           beat_delivered [MAX_BEATS][PARTS];
+  logic [PARTS-1:0] beat_parts [MAX_BEATS];
+  bit               beat_obstructed [MAX_BEATS];
+  int               in_flight [PARTS][$];
+  int               accepted = 0;
+  int               errors = 0;
 
   always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int part = 0; part < PARTS; part++) begin
+        if (rec_ready[part] !== 1'b1) begin
+          last_not_ready[part] = cycle;
+          foreach (in_flight[part][position])
+            beat_obstructed[in_flight[part][position]] = 1;
+        end
+        if (outstanding[part] != 0)
+          for (int other = 0; other < PARTS; other++)
+            foreach (in_flight[other][position])
+              if (beats[in_flight[other][position]][257:256] == 2'd2)
+                beat_obstructed[in_flight[other][position]] = 1;
+      end
+    end
+
     if (core_rst_n && ing_valid && ing_ready) begin
-      beat_t beat;
-      beat.accepted = cycle;
-      beat.kind     = ing_side[1:0];
-      beat.data     = ing_data;
-      for (int part = 0; part < PARTS; part++)
-        if (ing_side[1:0] == 2'd2 || ing_side[3:2] == part[1:0])
-          in_flight[part].push_back(beat);
+      int index;
+      index = accepted;
+      accepted++;
+      beat_accepted[index] = cycle;
+      for (int part = 0; part < PARTS; part++) begin
+        beat_delivered[index][part] = -1;
+        beat_parts[index][part] = ing_side[1:0] == 2'd2 || ing_side[3:2] == part[1:0];
+        if (beat_parts[index][part]) begin
+          in_flight[part].push_back(index);
+          if (cycle - last_not_ready[part] <= READY_LAG)
+            beat_obstructed[index] = 1;
+          if (ing_side[1:0] == 2'd2 && outstanding[part] != 0)
+            beat_obstructed[index] = 1;
+        end
+      end
+      if (ing_side[1:0] == 2'd3)
+        outstanding[ing_side[3:2]]++;
     end
 
     for (int part = 0; part < PARTS; part++) begin
@@ -187,19 +229,13 @@ module tb_latency;
           $display("LATENCY ERROR cycle %0d: partition %0d received a beat that the ingress never took", cycle, part);
           errors++;
         end else begin
-          beat_t beat;
-          int    latency;
-          beat = in_flight[part].pop_front();
-          latency = int'(cycle - beat.accepted);
-          if (beat.kind !== rec_kind[part] || beat.data !== rec_data[part]) begin
+          int index;
+          index = in_flight[part].pop_front();
+          beat_delivered[index][part] = cycle;
+          if (beats[index][257:256] !== rec_kind[part] || beats[index][255:0] !== rec_data[part]) begin
             $display("LATENCY ERROR cycle %0d: partition %0d received a beat out of order", cycle, part);
             errors++;
           end
-          if (latency < ingress_min[part])
-            ingress_min[part] = latency;
-          if (latency > ingress_max[part])
-            ingress_max[part] = latency;
-          ingress_seen[part]++;
         end
       end
     end
@@ -209,52 +245,54 @@ module tb_latency;
   // Egress latency
   // -------------------------------------------------------------------
 
-  typedef struct {
-    longint      released;
-    logic [15:0] header;
-  } result_t;
-
-  result_t returning [PARTS][$];
-  int      egress_min [PARTS] = '{default: 1 << 30};
-  int      egress_max [PARTS];
-  int      egress_seen [PARTS];
-  int      received = 0;
-  int      stalled = 0;
+  longint      result_released [MAX_RESULTS];
+  longint      result_left [MAX_RESULTS];
+  int          result_part [MAX_RESULTS];
+  logic [15:0] result_header [MAX_RESULTS];
+  bit          result_obstructed [MAX_RESULTS];
+  int          returning [PARTS][$];
+  int          released = 0;
+  int          received = 0;
+  int          stalled = 0;
 
   always @(posedge core_clk) begin
-    for (int part = 0; part < PARTS; part++) begin
-      if (core_rst_n && res_valid[part] === 1'b1) begin
-        result_t result;
-        result.released = cycle;
-        result.header   = res_data[part][191:176];
-        returning[part].push_back(result);
-      end
+    if (core_rst_n && !egr_ready) begin
+      stalled++;
+      for (int part = 0; part < PARTS; part++)
+        foreach (returning[part][position])
+          result_obstructed[returning[part][position]] = 1;
     end
 
-    if (core_rst_n && !egr_ready)
-      stalled++;
+    for (int part = 0; part < PARTS; part++) begin
+      if (core_rst_n && res_valid[part] === 1'b1 && released < MAX_RESULTS) begin
+        result_released[released] = cycle;
+        result_left[released]     = -1;
+        result_part[released]     = part;
+        result_header[released]   = res_data[part][191:176];
+        returning[part].push_back(released);
+        released++;
+      end
+    end
 
     if (core_rst_n && egr_valid && egr_ready && egr_side[0]) begin
       int part;
       part = int'(egr_side[3:2]);
+      // Header bit 190 (batch end) is bit 62 of the second beat.
+      if (egr_data[62] && outstanding[part] > 0)
+        outstanding[part]--;
       if (returning[part].size() == 0) begin
         $display("LATENCY ERROR cycle %0d: egress result of partition %0d that the partition never released", cycle, part);
         errors++;
       end else begin
-        result_t result;
-        int      latency;
-        result = returning[part].pop_front();
-        latency = int'(cycle - result.released);
+        int index;
+        index = returning[part].pop_front();
+        result_left[index] = cycle;
         // Bit 180 is the spine's zero-density flag, set after release.
-        if (egr_data[63:53] !== result.header[15:5]) begin
-          $display("LATENCY ERROR cycle %0d: partition %0d result header %h at egress, %h at release", cycle, part, egr_data[63:48], result.header);
+        if (egr_data[63:53] !== result_header[index][15:5]) begin
+          $display("LATENCY ERROR cycle %0d: partition %0d result header %h at egress, %h at release",
+                   cycle, part, egr_data[63:48], result_header[index]);
           errors++;
         end
-        if (latency < egress_min[part])
-          egress_min[part] = latency;
-        if (latency > egress_max[part])
-          egress_max[part] = latency;
-        egress_seen[part]++;
         received++;
       end
     end
@@ -266,19 +304,94 @@ module tb_latency;
 
   string names [PARTS] = '{"sw", "nw", "se", "ne"};
 
+  task automatic summarize();
+    longint horizon;
+    int     seen [PARTS];
+    int     blocked [PARTS];
+    int     least [PARTS];
+    int     most [PARTS];
+
+    // Ingress, in acceptance order
+    horizon = -1;
+    for (int part = 0; part < PARTS; part++) begin
+      seen[part] = 0;
+      blocked[part] = 0;
+      least[part] = 0;
+      most[part] = 0;
+    end
+    for (int index = 0; index < accepted; index++) begin
+      longint last;
+      last = beat_accepted[index];
+      for (int part = 0; part < PARTS; part++)
+        if (beat_parts[index][part] && beat_delivered[index][part] > last)
+          last = beat_delivered[index][part];
+      if (beat_obstructed[index] && last > horizon)
+        horizon = last;
+      else if (beat_accepted[index] < horizon)
+        beat_obstructed[index] = 1;
+      for (int part = 0; part < PARTS; part++) begin
+        if (!beat_parts[index][part] || beat_delivered[index][part] < 0)
+          continue;
+        if (beat_obstructed[index]) begin
+          blocked[part]++;
+        end else begin
+          int latency;
+          latency = int'(beat_delivered[index][part] - beat_accepted[index]);
+          if (seen[part] == 0 || latency < least[part])
+            least[part] = latency;
+          if (latency > most[part])
+            most[part] = latency;
+          seen[part]++;
+        end
+      end
+    end
+    for (int part = 0; part < PARTS; part++)
+      $display("LATENCY ingress part=%s beats=%0d min=%0d max=%0d obstructed=%0d",
+               names[part], seen[part], least[part], most[part], blocked[part]);
+
+    // Egress, in release order
+    horizon = -1;
+    for (int part = 0; part < PARTS; part++) begin
+      seen[part] = 0;
+      blocked[part] = 0;
+      least[part] = 0;
+      most[part] = 0;
+    end
+    for (int index = 0; index < released; index++) begin
+      int part;
+      part = result_part[index];
+      if (result_left[index] < 0)
+        continue;
+      if (result_obstructed[index] && result_left[index] > horizon)
+        horizon = result_left[index];
+      else if (result_released[index] < horizon)
+        result_obstructed[index] = 1;
+      if (result_obstructed[index]) begin
+        blocked[part]++;
+      end else begin
+        int latency;
+        latency = int'(result_left[index] - result_released[index]);
+        if (seen[part] == 0 || latency < least[part])
+          least[part] = latency;
+        if (latency > most[part])
+          most[part] = latency;
+        seen[part]++;
+      end
+    end
+    for (int part = 0; part < PARTS; part++)
+      $display("LATENCY egress part=%s results=%0d min=%0d max=%0d obstructed=%0d",
+               names[part], seen[part], least[part], most[part], blocked[part]);
+
+    for (int part = 0; part < PARTS; part++)
+      if (in_flight[part].size() != 0) begin
+        $display("LATENCY ERROR partition %0d never received %0d beats", part, in_flight[part].size());
+        errors++;
+      end
+  endtask
+
   always @(posedge core_clk) begin
     if (received >= result_count || cycle >= max_cycles) begin
-      for (int part = 0; part < PARTS; part++)
-        $display("LATENCY ingress part=%s beats=%0d min=%0d max=%0d", names[part], ingress_seen[part],
-                 ingress_min[part], ingress_max[part]);
-      for (int part = 0; part < PARTS; part++)
-        $display("LATENCY egress part=%s results=%0d min=%0d max=%0d", names[part], egress_seen[part],
-                 egress_min[part], egress_max[part]);
-      for (int part = 0; part < PARTS; part++)
-        if (in_flight[part].size() != 0) begin
-          $display("LATENCY ERROR partition %0d never received %0d beats", part, in_flight[part].size());
-          errors++;
-        end
+      summarize();
       $display("LATENCY end cycles=%0d sent=%0d of %0d results=%0d of %0d stalled=%0d errors=%0d",
                cycle, sent, beat_count, received, result_count, stalled, errors);
       $finish;
