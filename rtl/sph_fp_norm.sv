@@ -18,8 +18,18 @@ module sph_fp_norm #(
   output logic [E+F:0]   y
 );
 
-  localparam int EMAX = (1 << E) - 2;
-  localparam int TOP  = F + G + 1;
+  function automatic int bits_for(input int value);
+    int count;
+    count = 1;
+    while ((1 << count) <= value) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  localparam int EMAX  = (1 << E) - 2;
+  localparam int TOP   = F + G + 1;
+  localparam int SHIFT = bits_for(TOP);
 
   // Mantissa sum, never negative
   logic [TOP:0]   sum;
@@ -27,13 +37,13 @@ module sph_fp_norm #(
   assign sum = subtract ? {1'b0, mant_big} - {1'b0, mant_small} : {1'b0, mant_big} + {1'b0, mant_small};
 
   // Leading one
-  logic [$clog2(TOP+1)-1:0] lead_zeros;
+  logic [SHIFT-1:0] lead_zeros;
 
   always_comb begin
     lead_zeros = '0;
     for (int i = 0; i <= TOP; i++) begin
       if (sum[i]) begin
-        lead_zeros = ($clog2(TOP+1))'(TOP - i);
+        lead_zeros = SHIFT'(TOP - i);
       end
     end
   end
