@@ -685,7 +685,7 @@ module sph_hseq (
           loaded[c] <= 1'b1;
         else if (pair_issue && hold_token.last && issue_ctx == c)
           loaded[c] <= 1'b0;
-        if (abort && spec_mask[c]) begin
+        if (abort && (spec_mask[c] || (load_go && load_spec && load_ctx == c))) begin
           busy[c]   <= 1'b0;
           loaded[c] <= 1'b0;
         end
