@@ -7,7 +7,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/partctl/part}
-runs=${*:-corrupt basic edge repeat_limit barrier barrier_open reset reset_pulse workload}
+runs=${*:-corrupt basic edge repeat_limit barrier barrier_open reset reset_pulse short random1 random2 random3 workload}
 mkdir -p "$out"
 
 # Build
@@ -24,9 +24,15 @@ for run in $runs; do
     reset)       vectors=reset; options="+reset_at=700 +reset_length=4" ;;
     reset_pulse) vectors=reset; options="+reset_at=1300 +reset_length=1" ;;
     corrupt)     vectors=basic; options="" ;;
+    random*)     vectors=$run;  options="+seed=${run#random} +grant=10 +gap=30" ;;
     *)           vectors=$run;  options="" ;;
   esac
-  python3 "$root/tests/part/make_vectors.py" "$vectors" --out "$out/$vectors" > /dev/null || status=1
+  case $vectors in
+    random*) python3 "$root/tests/part/make_vectors.py" random --seed "${run#random}" \
+               --out "$out/$vectors" > /dev/null || status=1 ;;
+    *)       python3 "$root/tests/part/make_vectors.py" "$vectors" --out "$out/$vectors" \
+               > /dev/null || status=1 ;;
+  esac
 
   # One flipped result bit must make the bench fail
   if [ "$run" = corrupt ]; then
