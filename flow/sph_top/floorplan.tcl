@@ -117,7 +117,7 @@ foreach row [$block getRows] {
 set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
 
 # ---------------------------------------------------------------------

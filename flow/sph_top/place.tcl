@@ -67,7 +67,8 @@ report_tns -digits 1 >> $report_dir/3_3_wns.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/3_3_setup.rpt
 
-write_db  $build_dir/3_3_groute.odb
+write_db     $build_dir/3_3_groute.odb
+write_def    $build_dir/3_3_groute.def
 write_guides $build_dir/3_3_groute.guide
 
 source $::env(FLOW_DIR)/trunk_cuts.tcl
