@@ -124,8 +124,8 @@ module sph_combiner (
   end
 
   sph_fp_mul #(.E(8), .F(15)) u_mul_gradient (
-    .a (in_valid ? in_value_a : second_value_1),
-    .b (in_valid ? (in_pass ? in_i_ih5 : in_j_mass) : second_operand_1),
+    .a (valid[0] ? second_value_1 : in_value_a),
+    .b (valid[0] ? second_operand_1 : (in_pass ? in_i_ih5 : in_j_mass)),
     .y (gradient)
   );
 
@@ -188,8 +188,8 @@ module sph_combiner (
   logic [23:0] smoothing_q;
 
   sph_fp_mul #(.E(8), .F(15)) u_mul_smoothing (
-    .a (in_valid ? in_hij : eta2),
-    .b (in_valid ? in_hij : smoothing_q),
+    .a (valid[0] ? eta2 : in_hij),
+    .b (valid[0] ? smoothing_q : in_hij),
     .y (smoothing)
   );
 

@@ -156,6 +156,8 @@ module sph_kernel (
   // q^2 multiplier: q2i in stage 0, q2j in stage 1
   // ------------------------------------------------------------------
 
+  // Selected by the stage-1 valid, which is local, rather than in_valid
+
   logic [23:0] r2_1;
   logic [23:0] ih2_j_1;
   logic [23:0] q2;
@@ -168,8 +170,8 @@ module sph_kernel (
   end
 
   sph_fp_mul #(.E(8), .F(15)) u_mul_q2 (
-    .a (in_valid ? in_r2 : r2_1),
-    .b (in_valid ? in_i_ih2 : ih2_j_1),
+    .a (valid[0] ? r2_1 : in_r2),
+    .b (valid[0] ? ih2_j_1 : in_i_ih2),
     .y (q2)
   );
 

@@ -183,6 +183,9 @@ module sph_pair_front (
   // Adders shared by stage 0 (dv) and stage 1 (pair sums)
   // ------------------------------------------------------------------
 
+  // The operand select is the registered stage-1 valid, not in_valid, so
+  // the incoming valid does not fan out into the adder paths.
+
   logic [23:0] velocity_i [3];
   logic [23:0] velocity_j [3];
   logic [23:0] sum_i      [3];
@@ -205,9 +208,9 @@ module sph_pair_front (
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_front_add
     sph_fp_add #(.E(8), .F(15)) u_add (
-      .a   (in_valid ? velocity_i[axis] : sum_i[axis]),
-      .b   (in_valid ? velocity_j[axis] : sum_j[axis]),
-      .sub (in_valid),
+      .a   (valid[0] ? sum_i[axis] : velocity_i[axis]),
+      .b   (valid[0] ? sum_j[axis] : velocity_j[axis]),
+      .sub (!valid[0]),
       .y   (front_sum[axis])
     );
   end
