@@ -22,6 +22,11 @@ TOP_PART_VIEWS ?= build/sph_part/abstract
 TOP_PART_LEF   ?= $(TOP_PART_VIEWS)/sph_part.lef
 TOP_PART_LIB   ?= $(TOP_PART_VIEWS)/sph_part_SS.lib
 
+# The partition flow writes the views (part-views); another folder may be
+# named for a trial.
+$(TOP_PART_LEF) $(TOP_PART_LIB):
+	$(MAKE) part-views
+
 top_env = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) \
           TOP_THREADS=$(THREADS) TOP_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
           TOP_LIBS="$(CELL_LIBS_SS)" TOP_DONT_USE="$(LAYOUT_DONT_USE)" \
