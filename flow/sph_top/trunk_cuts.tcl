@@ -74,6 +74,10 @@ foreach {label y} $cuts {
         lappend crossing {*}$nets
         incr total_free $free
     }
+    if {![llength $crossing]} {
+        close $out
+        error "trunk_cuts: no route crosses the cut $label, so the design has no global route"
+    }
     puts $out [format "%-24s %9s  %-6s %6d %6s %6d" $label "" nets [llength [lsort -unique $crossing]] "" $total_free]
 }
 close $out
