@@ -24,7 +24,8 @@ module sph_parse
   output logic [23:0]  gamma
 );
 
-  localparam logic [7:0] GAMMA_ADDR = 8'd8;
+  // Configuration addresses 0 to 8
+  localparam int ADDRESSES = 9;
 
   // -------------------------------------------------------------------
   // Input decode
@@ -53,25 +54,22 @@ module sph_parse
   logic         main_send;
   logic         main_free;
   logic         main_load;
-
-  logic         hold_valid;
-  logic [255:0] hold_data;
-  logic         hold_load;
+  logic         config_pending;
   logic         release_config;
 
   assign main_command = main_kind == KIND_CMD;
 
-  // A command would open a new batch, so it waits behind a held configuration
-  // record. Records of open batches still pass, to let those batches finish.
+  // A command would open a new batch, so it waits while a configuration
+  // record is pending. Records of open batches still pass, to let those
+  // batches finish.
   assign main_send = main_valid
                    & ready_copy[main_part]
                    & ~release_config
-                   & ~(hold_valid & main_command);
+                   & ~(config_pending & main_command);
 
   assign main_free = ~main_valid | main_send;
-  assign in_take   = in_valid & main_free & (~in_config | ~hold_valid);
+  assign in_take   = in_valid & main_free;
   assign main_load = in_take & ~in_config;
-  assign hold_load = in_take & in_config;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,36 +108,66 @@ module sph_parse
   end
 
   // -------------------------------------------------------------------
-  // Held configuration record
+  // Pending configuration, one entry per address
   // -------------------------------------------------------------------
 
-  logic hold_clk;
+  // Records wait here until the barrier opens, so any number of them can
+  // stand inside an open batch without blocking its remaining records. A
+  // later record for the same address replaces an earlier one, which gives
+  // the same registers because no batch runs between them. Records for
+  // addresses above 8 are dropped, since every unit ignores them.
+  logic [ADDRESSES-1:0]        pending_valid;
+  logic [ADDRESSES-1:0][191:0] pending_data;
+  logic [ADDRESSES-1:0]        config_write;
+  logic [ADDRESSES-1:0]        config_sent;
+  logic [3:0]                  send_address;
 
-  assign release_config = hold_valid
+  for (genvar address = 0; address < ADDRESSES; address++) begin : g_pending
+    logic         entry_clk;
+    logic [191:0] entry_data;
+
+    assign config_write[address] = in_take & in_config & (in_data[255:248] == 8'(address));
+
+    sph_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (config_write[address]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= in_data[191:0];
+    end
+
+    assign pending_data[address] = entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= (pending_valid & ~config_sent) | config_write;
+    end
+  end
+
+  assign config_pending = |pending_valid;
+
+  // Lowest pending address first
+  always_comb begin
+    send_address = 4'd0;
+    for (int address = ADDRESSES - 1; address >= 0; address--) begin
+      if (pending_valid[address]) begin
+        send_address = 4'(address);
+      end
+    end
+  end
+
+  assign release_config = config_pending
                         & (open_count == '0)
                         & return_idle
                         & (&ready_copy);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-    end else if (hold_load) begin
-      hold_valid <= 1'b1;
-    end else if (release_config) begin
-      hold_valid <= 1'b0;
-    end
-  end
-
-  sph_clock_gate u_hold_gate (
-    .clk     (clk),
-    .en      (hold_load),
-    .test_en (scan_en),
-    .gclk    (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_data <= in_data;
-  end
+  assign config_sent = release_config ? ADDRESSES'(1) << send_address : '0;
 
   // -------------------------------------------------------------------
   // Station request
@@ -154,11 +182,19 @@ module sph_parse
     end
   end
 
-  assign out_data   = release_config ? hold_data : main_data;
+  always_comb begin
+    out_data = main_data;
+    if (release_config) begin
+      out_data          = '0;
+      out_data[255:248] = 8'(send_address);
+      out_data[191:0]   = pending_data[send_address];
+    end
+  end
+
   assign out_kind   = release_config ? KIND_CONFIG : main_kind;
   assign out_last   = ~release_config & main_last;
-  assign gamma_load = release_config & (hold_data[255:248] == GAMMA_ADDR);
-  assign gamma      = hold_data[23:0];
+  assign gamma_load = release_config & (send_address == 4'd8);
+  assign gamma      = pending_data[8][23:0];
 
 `ifndef SYNTHESIS
   // -------------------------------------------------------------------
