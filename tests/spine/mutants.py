@@ -16,7 +16,10 @@ OUT = ROOT / "build" / "spine" / "mutants"
 # file, text to replace, replacement, rule that the testbench must catch
 MUTANTS = [
     ("sph_parse.sv", "& (open_count == '0)", "", "barrier waits for started batches"),
-    ("sph_parse.sv", "& ~(hold_valid & main_command)", "", "held configuration stops commands"),
+    ("sph_parse.sv", "& ~(config_pending & main_command)", "", "pending configuration stops commands"),
+    ("sph_parse.sv", "assign in_take   = in_valid & main_free;",
+     "assign in_take   = in_valid & main_free & ~(in_config & config_pending);",
+     "several configuration records inside an open batch"),
     ("sph_parse.sv", "& ready_copy[main_part]", "", "push only against the ready copy"),
     ("sph_arbiter.sv", "assign grant_open = ~expect_valid[0] &", "assign grant_open =",
      "one grant every second cycle"),

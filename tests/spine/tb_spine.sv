@@ -76,7 +76,6 @@ module tb_spine;
     logic [255:0] data;
     longint       accepted;
     int           commands_before;
-    int           configs_before;
   } record_t;
 
   typedef struct {
@@ -93,8 +92,6 @@ module tb_spine;
   record_t      expect_record [$];
   result_t      expect_result [$];
   int           commands_accepted;
-  int           configs_accepted;
-  int           configs_arrived;
   record_t      held_config [$];
   int           batch_ends_seen;
   bit           quiet;
@@ -405,10 +402,11 @@ module tb_spine;
       record.data            = ing_data;
       record.accepted        = cycle;
       record.commands_before = commands_accepted;
-      record.configs_before  = configs_accepted;
       if (ing_side[1:0] == 2'd2) begin
-        held_config.push_back(record);
-        configs_accepted++;
+        // Addresses above 8 are dropped by the spine
+        if (ing_data[255:248] <= 8'd8) begin
+          held_config.push_back(record);
+        end
       end else begin
         expect_record.push_back(record);
       end
@@ -423,21 +421,39 @@ module tb_spine;
     // commands never do.
     if (!quiet && dut.part_rec_valid != 4'b0000 && dut.pair_rec_kind[0] == 2'd2
         && dut.part_rec_valid[0]) begin
-      record_t record;
+      record_t    record;
+      int         position;
+      logic [7:0] address;
       if (dut.part_rec_valid != 4'b1111) begin
         fail("configuration record not broadcast in one cycle");
       end
-      if (held_config.size() == 0) begin
-        fail("unexpected configuration record");
+      if (dut.pair_rec_data[0] != dut.pair_rec_data[1] || dut.pair_rec_kind[1] != 2'd2) begin
+        fail("configuration record differs between the pairs");
+      end
+      if (dut.pair_rec_data[0][247:192] != '0) begin
+        fail("configuration record carries bits above field 7");
+      end
+
+      // A pending record replaces an earlier one for the same address, so
+      // the record that arrives also retires every earlier one it matches.
+      address  = dut.pair_rec_data[0][255:248];
+      position = -1;
+      foreach (held_config[k]) begin
+        if (held_config[k].data[255:248] == address
+            && held_config[k].data[191:0] == dut.pair_rec_data[0][191:0]) begin
+          position = k;
+        end
+      end
+      if (position < 0) begin
+        fail($sformatf("unexpected configuration record for address %0d", address));
       end else begin
-        record = held_config.pop_front();
-        configs_arrived++;
-        configs_checked++;
-        for (int pair = 0; pair < 2; pair++) begin
-          if (dut.pair_rec_kind[pair] != 2'd2 || dut.pair_rec_data[pair] != record.data) begin
-            fail("configuration record corrupted");
+        record = held_config[position];
+        for (int k = position; k >= 0; k--) begin
+          if (held_config[k].data[255:248] == address) begin
+            held_config.delete(k);
           end
         end
+        configs_checked++;
         if (expect_record.size() != 0 && expect_record[0].accepted < record.accepted) begin
           fail($sformatf("configuration overtook an earlier record of partition %0d", expect_record[0].part));
         end
@@ -473,7 +489,7 @@ module tb_spine;
               || dut.pair_rec_data[p % 2] != record.data) begin
             fail($sformatf("partition %0d record out of order or corrupted", p));
           end
-          if (record.kind == 2'd3 && record.configs_before > configs_arrived) begin
+          if (record.kind == 2'd3 && held_config.size() != 0 && held_config[0].accepted < record.accepted) begin
             fail($sformatf("partition %0d command overtook a configuration record", p));
           end
           if (latency > INGRESS_LIMIT && measure_ingress) begin
@@ -628,8 +644,6 @@ module tb_spine;
     expect_record.delete();
     expect_result.delete();
     held_config.delete();
-    configs_accepted  = 0;
-    configs_arrived   = 0;
     have_first_beat   = 0;
     commands_accepted = 0;
     batch_ends_seen   = 0;
@@ -760,6 +774,34 @@ module tb_spine;
     add_batch(0, 1'b0, 2, 2);
     wait_idle("configuration inside an open batch");
 
+    // A full configuration inside two open batches, gamma 2.0 and then 5/3
+    // for the same address, and a record for an unused address. The open
+    // density batch must finish under gamma 1.4, and 2.0 must never apply.
+    add_batch(3, 1'b0, 2, 2);
+    stream.push_back(command_beat(0, 1'b1, 2, 3));
+    stream.push_back(command_beat(2, 1'b0, 3, 2));
+    stream.push_back(i_beat(0, 1'b1));
+    stream.push_back(i_beat(2, 1'b0));
+    stream.push_back(config_beat(8'd8, 24'h400000));
+    for (int address = 0; address < 8; address++) begin
+      stream.push_back(config_beat(8'(address), 24'(address + 1)));
+    end
+    stream.push_back(config_beat(8'd12, 24'h3fb333));
+    stream.push_back(config_beat(8'd8, 24'h3fd555));
+    stream.push_back(i_beat(0, 1'b1));
+    stream.push_back(i_beat(2, 1'b0));
+    stream.push_back(i_beat(2, 1'b0));
+    for (int k = 0; k < 3; k++) begin
+      stream.push_back(j_beat(0, k == 2));
+    end
+    for (int k = 0; k < 2; k++) begin
+      stream.push_back(j_beat(2, k == 1));
+    end
+    phase = 1;
+    add_batch(1, 1'b0, 3, 2);
+    add_batch(2, 1'b0, 3, 2);
+    wait_idle("configuration burst inside open batches");
+
     // A configuration for another address leaves gamma alone
     stream.push_back(config_beat(8'd3, 24'h3fd555));
     add_mixed(2, 6, 6, -1, '0, 0);
@@ -778,6 +820,7 @@ module tb_spine;
     add_mixed(3, 10, 4, -1, '0, 0);
     wait_idle("ignored grants");
     stream.push_back(config_beat(8'd8, 24'h3fb333));
+    phase = 2;
     wait_idle("barrier after ignored grants");
     late_request = '0;
     egress_mode  = 0;
