@@ -296,7 +296,7 @@ def wrapper(module, folder):
 def chains_header(table, folder, cycles, seed):
     ports = list(table)
     count = len(ports)
-    lengths = ", ".join(str(table[f"scan_out[{index}]" if count > 1 else "scan_out"][0]) for index in reversed(range(count)))
+    lengths = ", ".join(str(table[f"scan_out[{index}]" if count > 1 else "scan_out"][0]) for index in range(count))
     parities = "".join(str(table[f"scan_out[{index}]" if count > 1 else "scan_out"][1]) for index in reversed(range(count)))
     path = folder / "scan_chains.svh"
     path.write_text(f"localparam int CHAINS = {count};\n"
