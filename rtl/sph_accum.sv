@@ -57,10 +57,6 @@ module sph_accum (
   // Stage 1: read the context's sum, swap and align
   // ------------------------------------------------------------------
 
-  // The sum written at the end of stage 2 is read again two cycles after
-  // it was read, so one context takes at most one addend every 2 cycles.
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> !(in_valid && (in_ctx == stage_ctx)));
-
   logic [127:0] current;
 
   assign current = in_first ? '0 : sums[in_ctx];
@@ -122,6 +118,10 @@ module sph_accum (
       stage_mant_small[lane]   <= mant_small[lane];
     end
   end
+
+  // The sum written at the end of stage 2 is read again two cycles after
+  // it was read, so one context takes at most one addend every 2 cycles.
+  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> !(in_valid && (in_ctx == stage_ctx)));
 
   // ------------------------------------------------------------------
   // Stage 2: add, normalize, write back

@@ -140,21 +140,8 @@ module sph_pair_front (
     assign hop_clk[hop]       = gated_clk;
   end
 
-  // Pair means join at hop 1
-  logic [71:0] pair_hold_1;
-  logic [71:0] pair_hold_2;
-
-  always_ff @(posedge hop_clk[1]) begin
-    pair_hold_1 <= {hij, cij, irhoij};
-  end
-
-  always_ff @(posedge hop_clk[2]) begin
-    pair_hold_2 <= pair_hold_1;
-  end
-
   assign {out_i_ih2, out_j_ih2, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt} = record_hold[2];
   assign {out_dx, out_dy, out_dz} = distance_hold[2];
-  assign {out_hij, out_cij, out_irhoij} = pair_hold_2;
 
   // Pair sum operands for stage 1
   logic [143:0] sum_hold;
@@ -249,6 +236,20 @@ module sph_pair_front (
     .a (front_q[2]),
     .y (irhoij)
   );
+
+  // Pair means join at hop 1
+  logic [71:0] pair_hold_1;
+  logic [71:0] pair_hold_2;
+
+  always_ff @(posedge hop_clk[1]) begin
+    pair_hold_1 <= {hij, cij, irhoij};
+  end
+
+  always_ff @(posedge hop_clk[2]) begin
+    pair_hold_2 <= pair_hold_1;
+  end
+
+  assign {out_hij, out_cij, out_irhoij} = pair_hold_2;
 
   // ------------------------------------------------------------------
   // Multipliers shared by stage 1 (squares) and stage 2 (dv products)
