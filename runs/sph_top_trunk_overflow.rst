@@ -71,7 +71,9 @@ narrower return, density 0.60      -30.4   -201.0  -56.8   -808.9   0
 narrower return, density 0.50      -11.6   -57.9   -17.8   -116.7   0
 =================================  ======  ======  ======  =======  ========
 
-The last run is the current state. Its worst path lies inside the equation
+The last run is the current state. A build from an export of commit a6d4337
+into an empty folder, with the same stand-in abstract, gave the same figures
+to the last digit. Its worst path lies inside the equation
 of state (``u_eos.u_rho_recip.y[4]`` to ``u_eos.ratio_4[5]``), so the
 remaining miss is the logic's, not the floorplan's. Its global route reports
 the tightest spot at 114% of what detailed routing can fill, and 0.2% of the
