@@ -363,6 +363,7 @@ module sph_part (
   sph_pair_front u_pair_front (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (pair_valid),
     .in_pass      (pair_pass),
     .in_ctx       (pair_ctx),
@@ -425,6 +426,7 @@ module sph_part (
   sph_kernel u_kernel (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (front_valid),
     .in_pass       (front_pass),
     .in_ctx        (front_ctx),
@@ -480,6 +482,7 @@ module sph_part (
   sph_combiner u_combiner (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (kernel_valid),
     .in_pass     (kernel_pass),
     .in_ctx      (kernel_ctx),
