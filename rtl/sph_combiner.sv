@@ -133,15 +133,19 @@ module sph_combiner (
     gradient_q <= gradient;
   end
 
+  // One register gives gi in stage 2 and gj in stage 3
+  logic [23:0] gradient_hold;
   logic [23:0] gradient_i_2;
   logic [23:0] gradient_i_3;
   logic [23:0] gradient_j_3;
 
   always_ff @(posedge clk) begin
-    gradient_i_2 <= gradient_q;
-    gradient_i_3 <= gradient_i_2;
-    gradient_j_3 <= gradient_q;
+    gradient_hold <= gradient_q;
+    gradient_i_3  <= gradient_hold;
   end
+
+  assign gradient_i_2 = gradient_hold;
+  assign gradient_j_3 = gradient_hold;
 
   // ------------------------------------------------------------------
   // Hold chain. The output slots carry dx, dy, dz in the force pass and
@@ -374,13 +378,17 @@ module sph_combiner (
     product_e_q <= product_e;
   end
 
+  // One register gives mu in stage 8 and t1 in stage 9
+  logic [23:0] product_e_hold;
   logic [23:0] mu_8;
   logic [23:0] t1_9;
 
   always_ff @(posedge clk) begin
-    mu_8 <= product_e_q;
-    t1_9 <= product_e_q;
+    product_e_hold <= product_e_q;
   end
+
+  assign mu_8 = product_e_hold;
+  assign t1_9 = product_e_hold;
 
   // ------------------------------------------------------------------
   // Multiplier F: beta mu in stage 7, t2 in stage 8

@@ -281,13 +281,12 @@ module sph_pair_front (
     end
   end
 
-  // z terms wait for the second add of each sum
-  logic [23:0] zz_3;
-  logic [23:0] vzdz_4;
+  // z products wait a cycle for the second add of each sum: zz in stage 3,
+  // vzdz in stage 4
+  logic [23:0] z_product;
 
   always_ff @(posedge clk) begin
-    zz_3   <= product_q[2];
-    vzdz_4 <= product_q[2];
+    z_product <= product_q[2];
   end
 
   // ------------------------------------------------------------------
@@ -299,7 +298,7 @@ module sph_pair_front (
 
   sph_fp_add #(.E(8), .F(15)) u_add_r2 (
     .a   (valid[1] ? product_q[0] : r2_q),
-    .b   (valid[1] ? product_q[1] : zz_3),
+    .b   (valid[1] ? product_q[1] : z_product),
     .sub (1'b0),
     .y   (r2_sum)
   );
@@ -317,7 +316,7 @@ module sph_pair_front (
 
   sph_fp_add #(.E(8), .F(15)) u_add_dot (
     .a   (valid[2] ? product_q[0] : dot_q),
-    .b   (valid[2] ? product_q[1] : vzdz_4),
+    .b   (valid[2] ? product_q[1] : z_product),
     .sub (1'b0),
     .y   (dot_sum)
   );
