@@ -17,7 +17,8 @@ FLAVOURS = ("L", "SL", "R")
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
 SCAN_CELLS = ("SDFH",)
-PLAIN_FLOPS = ("DFF", "DHL", "DLL", "SDFL", "ASYNC")
+LATCHES = ("DHL", "DLL")
+PLAIN_FLOPS = ("DFF", "SDFL", "ASYNC")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri", "parameter", "localparam"}
 
 
@@ -172,7 +173,7 @@ class Chains:
     def is_output(self, cell, pin):
         if cell in self.blocks:
             return pin.startswith("scan_out[") or pin.split("[")[0] in self.blocks[cell]["outputs"]
-        if starts(cell, SCAN_CELLS) or starts(cell, PLAIN_FLOPS):
+        if starts(cell, SCAN_CELLS) or starts(cell, PLAIN_FLOPS) or starts(cell, LATCHES):
             return pin in ("QN", "Q")
         if cell.startswith("ICG"):
             return pin == "GCLK"
@@ -208,6 +209,10 @@ class Chains:
                 inversions += pin == "QN"
                 order.append(instance.name)
                 net = pins.get("SI")
+            elif starts(instance.cell, LATCHES):
+                # A lockup latch passes the bit on within the same cycle.
+                order.append(instance.name)
+                net = pins.get("D")
             elif starts(instance.cell, BUFFERS):
                 net = pins.get("A")
             elif starts(instance.cell, INVERTERS):
@@ -239,7 +244,9 @@ def chain_table(modules, top, blocks):
         table[port] = (flops, inversions % 2, order)
 
     # Every scan cell sits on exactly one chain, and no plain flip-flop is left.
-    stitched = collections.Counter(name for _, _, order in table.values() for name in order)
+    stitched = collections.Counter(name for _, _, order in table.values() for name in order
+                                   if name in chains.module.instances
+                                   and not starts(chains.module.instances[name].cell, LATCHES))
     scan = [instance.name for instance in chains.module.instances.values() if starts(instance.cell, SCAN_CELLS)]
     plain = [instance.name for instance in chains.module.instances.values() if starts(instance.cell, PLAIN_FLOPS)]
     missing = [name for name in scan if name not in stitched]

@@ -14,7 +14,7 @@ module sph_top (core_clk, core_rst_n, ing_valid, egr_valid, scan_en, scan_in, sc
   wire [7:0] spine_q;
   wire [7:0] part_out;
   wire [3:0] part_valid;
-  wire [1:0] unused;
+  wire lockup;
 
   // Spine cells ahead of each partition chain
   SDFHx1_ASAP7_75t_L s0 (.CLK(core_clk), .D(ing_valid), .SE(scan_en), .SI(scan_in[0]), .QN(spine_q[0]));
@@ -26,8 +26,11 @@ module sph_top (core_clk, core_rst_n, ing_valid, egr_valid, scan_en, scan_in, sc
   SDFHx1_ASAP7_75t_L s6 (.CLK(core_clk), .D(ing_valid), .SE(scan_en), .SI(scan_in[6]), .QN(spine_q[6]));
   SDFHx1_ASAP7_75t_L s7 (.CLK(core_clk), .D(ing_valid), .SE(scan_en), .SI(scan_in[7]), .QN(spine_q[7]));
 
+  // Lockup latch ahead of one partition chain
+  DLLx1_ASAP7_75t_L u_lockup (.CLK(core_clk), .D(spine_q[0]), .Q(lockup));
+
   // Partitions
-  sph_part u_part_sw (.core_clk(core_clk), .core_rst_n(core_rst_n), .rec_valid(ing_valid), .res_valid(part_valid[0]), .scan_en(scan_en), .scan_in({spine_q[1], spine_q[0]}), .scan_out({part_out[1], part_out[0]}));
+  sph_part u_part_sw (.core_clk(core_clk), .core_rst_n(core_rst_n), .rec_valid(ing_valid), .res_valid(part_valid[0]), .scan_en(scan_en), .scan_in({spine_q[1], lockup}), .scan_out({part_out[1], part_out[0]}));
   sph_part u_part_nw (.core_clk(core_clk), .core_rst_n(core_rst_n), .rec_valid(ing_valid), .res_valid(part_valid[1]), .scan_en(scan_en), .scan_in({spine_q[3], spine_q[2]}), .scan_out({part_out[3], part_out[2]}));
   sph_part u_part_se (.core_clk(core_clk), .core_rst_n(core_rst_n), .rec_valid(ing_valid), .res_valid(part_valid[2]), .scan_en(scan_en), .scan_in({spine_q[5], spine_q[4]}), .scan_out({part_out[5], part_out[4]}));
   sph_part u_part_ne (.core_clk(core_clk), .core_rst_n(core_rst_n), .rec_valid(ing_valid), .res_valid(part_valid[3]), .scan_en(scan_en), .scan_in({spine_q[7], spine_q[6]}), .scan_out({part_out[7], part_out[6]}));
