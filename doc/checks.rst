@@ -1,0 +1,270 @@
+=====================
+Retezat-SPH Checks
+=====================
+
+1. Design
+=========
+
+Sign-off judges most of Retezat-SPH. The project's own checks cover the
+targets that sign-off does not measure: the latency bounds, a four-state reset
+simulation, the Vt mix, the sum of both levels' static drop, a scan shift
+through every chain, and timing and clock skew of both levels together. Each
+check is a script in ``scripts/`` whose last line is ``CHECK PASS NAME`` or
+``CHECK FAIL NAME``, with exit status 0 only on a pass. A check that cannot run
+(a missing input, tool or report section, an unread line, a crash or a
+time-out) prints the reason and fails.
+
+The checks are listed below with the inputs they read and their limits.
+
+==============  ================================  ======================================  ===========================
+Check           Script                            Reads                                   Limit
+==============  ================================  ======================================  ===========================
+latency         ``check_latency.py``              RTL, SRAM models, a testbench case      ingress 5, egress 12 cycles
+reset_x         ``check_reset_x.py``              RTL, SRAM models, kit clock gate        no unknown control output
+vt_mix          ``check_vt_mix.py``               netlist or DEF of each level            SLVT at most 35% of cells
+ir_sum          ``check_ir_sum.py``               both levels' sign-off reports           3% per rail
+scan_shift      ``check_scan_shift.py``           stitched netlist of a level             every chain shifts
+flat_timing     ``check_levels.sh flat_timing``   both levels' netlists and SPEF, SDC     no negative slack
+skew            ``check_levels.sh skew``          both levels' netlists and SPEF, SDC     100 ps
+==============  ================================  ======================================  ===========================
+
+The latency, drop and skew limits and the chain counts (two a partition,
+eight at the top) are those of the Retezat-SPH Specification, sections 9.1,
+9.3, 11 and 13. The SLVT share is limited to 35% of the standard cells, at each
+level and over the whole subsystem.
+
+2. Checks
+=========
+
+2.1 Latency
+-----------
+
+The testbench ``tests/checks/latency/tb_latency.sv`` instantiates ``sph_top``,
+plays a case from ``tests/cases/`` into the ingress with ``egr_ready`` high,
+and probes the partitions' ports in place. For every beat and every partition
+it receives, the ingress latency runs from the cycle in which the beat is
+transferred at the pins to the cycle with ``rec_valid`` at that partition's
+port. The egress latency runs from ``res_valid`` at a partition's port to the
+transfer of the result's second beat at the egress pins. Beats are matched by
+order and content, and results by order within a partition and by header.
+
+The bounds hold for traffic that meets no backpressure. A beat counts as
+obstructed, and is reported but not judged, in the cases below.
+
+* ``rec_ready`` of a destination is low during its flight or in the four
+  cycles before its transfer, since the spine acts on a registered copy.
+* It is a configuration record while a batch of any partition has not
+  returned its batch-end result, so the configuration barrier holds it.
+* It was transferred while a beat obstructed for one of these reasons was
+  still in flight.
+
+A result is obstructed likewise when ``egr_ready`` is low during its flight or
+when it leaves behind such a result. The check fails when a partition receives
+no unobstructed beat or result, when a beat or result is lost, reordered or
+never delivered, or when a maximum exceeds its limit. The testbench is built
+with Verilator and runs the case ``basic`` by default.
+
+2.2 Four-state reset
+--------------------
+
+``tests/checks/reset/tb_reset_x.sv`` runs ``sph_top`` in the four-state
+simulator from an all-unknown start. SRAM words start unknown. The clock gate
+cell is the kit's own model, mapped at run time from its RVT flavour. Reset is
+held low for 16 cycles and released with idle inputs (``ing_valid``,
+``scan_en`` and the data at 0, ``egr_ready`` at 1). The signals below are
+judged in each of the 200 cycles after the release and must be 0 or 1.
+
+===============================================  =======================
+Signals                                          Where
+===============================================  =======================
+``ing_ready``, ``egr_valid``, ``egr_side[3:0]``  top pins
+any bit of ``scan_out``                          top pins
+``rec_ready``, ``res_req``, ``res_valid``        each partition's port
+``rec_valid``, ``res_grant``, ``core_rst_n``     each partition's port
+===============================================  =======================
+
+The check also fails when no judged signal is unknown before the first edge,
+which shows that the run was not four-state, and when the simulator stops on an
+assertion or error.
+
+2.3 Vt mix
+----------
+
+The check counts standard cells by threshold flavour from the suffix of the
+cell name (``_SL``, ``_L``, ``_R``) in a structural netlist or in the
+COMPONENTS section of a DEF. Taps, fill and decaps carry no logic and are left
+out, and SRAM macros are counted apart. A hierarchical netlist is flattened
+from its top module. The top's own cells are judged alone, and the overall
+figure adds the partition's count once for each ``sph_part`` instance in the
+top, which must be four. An unread statement, an unknown master or a level
+without a single cell fails the check.
+
+2.4 IR sum
+----------
+
+The check reads each level's sign-off ``report.json``
+(``build/signoff/sph_part/`` and ``build/signoff/sph_top/``). It takes the
+drop of every supply net from the items ``drop/NET`` of the ir check and
+requires the figure ``ir_drop_pct`` to equal the worst of them. The drops of
+the same net at both levels are added and must stay within 3%. A report of the
+wrong level, an early run, a missing ir check, a net without a value or a net
+found at one level only fails the check.
+
+2.5 Scan shift
+--------------
+
+The check traces every chain of a stitched netlist backwards from
+``scan_out[k]`` to ``scan_in[k]``, through buffers, inverters, lockup latches
+and scan cells.
+At the top it passes through each partition instance, taking the length and
+inversion of the partition's own chain from the partition netlist. The kit's
+scan cells drive only QN, so each cell inverts, and the parity of the chain is
+counted from the netlist. Every scan cell must sit on exactly one chain, and
+no plain flip-flop may remain.
+
+The template ``tests/checks/scan/tb_scan_shift.sv`` then holds ``scan_en``
+high at the shift period of 10 ns and shifts a pseudo-random pattern through
+all chains at once, for twice the longest chain plus 64 cycles, in the
+four-state simulator with the kit's cell models. Every bit that reaches a scan
+output after the chain's length must equal the bit sent, inverted by the
+chain's parity. The functional inputs are held at 0.
+
+2.6 Flat timing and skew
+------------------------
+
+Both checks run the open static timer once for each mode and corner: the
+partition's and the top's final netlists are linked as one design, the top's
+SPEF is read, and the partition's SPEF is read into each of the four
+instances. The top's SDC sets the mode (``func`` or ``shift``) and the
+propagated clock, as in sign-off. The corners are SS with maximum RC and FF
+with minimum RC.
+
+``flat_timing`` runs both modes at both corners. It fails on negative setup or
+hold slack, on a driver without parasitics, and when fewer clock sinks are
+timed than exist. A clock sink is a flip-flop's or an SRAM's clock pin, and it
+is timed when the clock reaches it. Case analysis can stop a clock gate whose
+test enable is held at 1, and the registers behind it then drop out of timing
+without a violation, which this count exposes.
+
+``skew`` runs the ``func`` mode at both corners and takes the spread of clock
+arrival over every clock sink of both levels. It bounds every pair of
+registers, related by a path or not, and must stay within 100 ps.
+
+3. Running
+==========
+
+The checks run from the repository root. The timing checks need ``STA``,
+``CELL_LIBS_SS``, ``CELL_LIBS_FF`` and ``SRAM_LIBS`` in the environment, which
+the make include of ``tools/`` sets. The four-state simulations run through
+the hook ``tools/sim_four_state.sh``. Outputs go to ``build/checks/``.
+
+::
+
+    scripts/check_latency.py [--case tests/cases/NAME]
+    scripts/check_reset_x.py
+    scripts/check_vt_mix.py --part PART.v|PART.def --top TOP.v|TOP.def
+    scripts/check_ir_sum.py
+    scripts/check_scan_shift.py PART.v --top sph_part --chains 2
+    scripts/check_scan_shift.py TOP.v --top sph_top --chains 8 --part PART.v
+    scripts/check_levels.sh flat_timing
+    scripts/check_levels.sh skew
+
+The timing checks read ``build/sph_part/final.v`` and ``build/sph_top/final.v``,
+with SPEF files ``final_ss.spef`` and ``final_ff.spef`` beside them, unless
+``PART_NETLIST``, ``TOP_NETLIST``, ``PART_SPEF_SS``, ``PART_SPEF_FF``,
+``TOP_SPEF_SS`` and ``TOP_SPEF_FF`` name others.
+
+4. Self-test
+============
+
+``tests/checks/selftest.sh`` runs every check on the bad inputs below, each of
+which must fail, and on a good input, which must pass. The hand-made netlists
+and reports stand in ``tests/checks/``. The SPEF files of the test netlists are
+written at run time by ``tests/checks/timing/lumped_spef.py`` with one lumped
+capacitance a net.
+
+================  ===============================================================
+Check             Bad inputs
+================  ===============================================================
+latency           ingress limit of 2 cycles, egress limit of 9, a missing case
+reset_x           copy of the RTL without the reset of the egress buffer's count,
+                  a missing RTL folder
+vt_mix            partition at 40% SLVT, a netlist without cells, an unread
+                  statement
+ir_sum            VSS at 3.04% in all, a net without a value, reports of the
+                  wrong levels
+scan_shift        one scan enable tied off, one scan cell on no chain, a chain
+                  count of 8 for a partition
+flat_timing       input hold violations and a stopped clock gate in the ``shift``
+                  mode (``tiny_part.v``, ``tiny_top.v``), missing inputs
+skew              a skew limit of 10 ps on the test netlists (40.4 ps at SS)
+================  ===============================================================
+
+The run with ``egr_ready`` held low for 40 cycles must pass, because the
+results it stalls are counted as obstructed.
+
+5. Results
+==========
+
+5.1 Self-test
+-------------
+
+``tests/checks/selftest.sh`` at commit 20cc23b gave the expected verdict in all
+25 runs.
+
+5.2 Design
+----------
+
+The runs on the design so far are listed below. The RTL was the working tree
+at the commit named, with some modules of the spine and the datapath not yet
+committed. The netlists and layouts were the flows' outputs of the time and not
+the final ones.
+
+=================  =====================================  ======================================  =======
+Check              Run                                    Result                                  Verdict
+=================  =====================================  ======================================  =======
+latency            case ``basic``, RTL at d8d641a         ingress 3 to 5 cycles, egress 10        PASS
+latency            case ``workload``, RTL at d8d641a      ingress 3 to 5 cycles, egress 10        PASS
+latency            cases ``barrier``, ``edge``            ingress 3 to 5 cycles, egress 10        PASS
+latency            case ``barrier_open``                  run stops after 99 of 290 beats         FAIL
+reset_x            RTL at 9ca37f7                         ``egr_side`` unknown, assertions fire   FAIL
+vt_mix             partition and top placed DEF           SLVT 7.9%, 10.3%, 8.1% overall          PASS
+scan_shift         partition, ``3_place.v``               every shifted bit unknown               FAIL
+ir_sum             none                                   no sign-off report exists               not run
+flat_timing        none                                   no routed layout or SPEF exists         not run
+skew               none                                   no routed layout or SPEF exists         not run
+=================  =====================================  ======================================  =======
+
+The ``barrier_open`` case stops in the same way in the top testbench, so the
+fault lies in the design. The case ``repeat_limit`` sends traffic to two
+partitions only and cannot meet the rule that every partition is exercised.
+
+The reset check finds ``egr_side`` unknown after reset, because it has no reset
+and the Retezat-SPH Interface, section 2.1, lists it as not reset. The spine's
+concurrent assertions also fire at the first edge, since ``disable iff
+(!rst_n)`` does not disable them while ``rst_n`` is unknown. With both changed
+in a scratch copy of the RTL the check passes.
+
+The placed partition of 05:14 UTC holds 22,395 scan cells in chains of 11,197
+and 11,198. The 21 clock gates of ``u_combiner``, ``u_kernel`` and
+``u_pair_front`` have their test enable tied low, because ``sph_part`` does not
+connect ``scan_en`` to those units, and their registers receive no clock in
+shift. With those pins moved to ``scan_en`` in a copy of the netlist, the check
+passes on the partition and on the top's placed netlist, whose eight chains
+hold 11,812 or 11,814 cells through the partitions.
+
+The placed counts were 94,440 cells in the partition and 31,272 of the top's
+own, 409,032 in all, against the 122,000 planned in the Retezat-SPH
+Specification, section 14.
+
+6. Limits
+=========
+
+The latency check measures only the cases it is given, and traffic that meets
+backpressure is left out of the bounds. The reset check judges one reset
+length from one unknown start. The scan shift runs without delays, so it shows
+the chain's logic and not its hold timing, which the timing checks cover. The
+IR sum has been tested only on hand-made reports shaped after the sign-off
+report. The timing and skew checks have run only on hand-made netlists with
+lumped parasitics, since no routed layout exists yet. Their figures rest on the
+SRAMs' typical-only views, so any figure on an SRAM path is an estimate.
