@@ -8,7 +8,6 @@ import argparse
 import collections
 import fnmatch
 import gzip
-import pathlib
 import re
 
 from check_common import CheckError, main_guard, need_file, verdict
