@@ -17,6 +17,12 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/sph_pkg.sv" "$root/tests/part/icg_model.sv" "$root/tests/part/tb_part.sv" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "FAIL build"; exit 1; }
 
+# File list for the four-state simulator, which FOUR_STATE=1 adds to every run
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/designs/sph_part.json"))["files"]))' \
+  "$root" > "$out/files.f"
+printf '%s\n' "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/fakeram7_64x256.sv" \
+  "$root/tests/part/icg_model.sv" "$root/tests/part/tb_part.sv" >> "$out/files.f"
+
 # Runs, each a case of the top testbench cut to partition 0
 status=0
 for run in $runs; do
@@ -49,10 +55,22 @@ for run in $runs; do
   else
     result=FAIL
   fi
-  if [ "$run" = corrupt ]; then
-    [ $result = FAIL ] && result="PASS (the bench rejects a wrong result)" || result="FAIL (a wrong result passed)"
+  if [ "${FOUR_STATE:-0}" = 1 ]; then
+    "$root/tools/sim_four_state.sh" "$out/files.f" tb_part "$out/$run.four.log" \
+      +dir="$out/$vectors" $options
+    if grep -q '^PASS' "$out/$run.four.log"; then
+      result="$result, four-state PASS"
+    else
+      result="$result, four-state FAIL"
+    fi
   fi
-  case $result in FAIL*) status=1 ;; esac
+  if [ "$run" = corrupt ]; then
+    case $result in
+      FAIL*four-state\ FAIL | FAIL) result="PASS (the bench rejects a wrong result)" ;;
+      *)                           result="FAIL (a wrong result passed)" ;;
+    esac
+  fi
+  case $result in FAIL* | *four-state\ FAIL) status=1 ;; esac
   printf '%-14s %s\n' "$run" "$result"
   grep -h -m 5 'ERROR\|Error\|rate\|reset at' "$out/$run.log"
 done

@@ -191,9 +191,21 @@ module tb_part;
         $display("ERROR cycle %0d: grant with a waiting result gave no result", cycle);
         errors++;
       end
-    end else if (rec_ready && cycle > reset_at + 1) begin
-      $display("ERROR cycle %0d: rec_ready high during reset", cycle);
-      errors++;
+    end
+  end
+
+  // rec_ready must be low from the third edge that samples the reset
+  int low_samples = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (low_samples >= 2 && rec_ready) begin
+        $display("ERROR cycle %0d: rec_ready high during reset", cycle);
+        errors++;
+      end
+      low_samples <= low_samples + 1;
+    end else begin
+      low_samples <= 0;
     end
   end
 
