@@ -179,6 +179,9 @@ module sph_fill (
         else $error("configuration record while a batch is held");
       assert (!(take_command && batch_open))
         else $error("command record inside an open batch");
+      assert (!(take_command && (head_data[13:8] == '0 || head_data[13:8] > 6'd32 ||
+                                 head_data[24:16] == '0 || head_data[24:16] > 9'd256)))
+        else $error("command with an i count outside 1 to 32 or a j count outside 1 to 256");
       assert (!(take_record && !batch_open))
         else $error("particle record outside a batch");
       assert (!(take_record && head_kind == KIND_I &&
