@@ -47,7 +47,7 @@ DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* S
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH         := gatesyn
 PNR           := laypnr -threads $(THREADS) -no_splash -exit
-VIEWER        := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+VIEWER        := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_splash -exit
 STA           := sta -no_splash -exit
 EQUIV         := eqcheck
 SIGNOFF       := signoff
@@ -60,13 +60,11 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
              SYNTH_THREADS=$(THREADS) \
              $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
-# Reference for equivalence: $(call equiv_reference,TOP,OUT,FILES,MACRO_LIBS,REMOVED_PORTS)
-equiv_reference = $(SYNTH) ref --top $(1) $(foreach l,$(CELL_LIBS_SS) $(4),--lib $(l)) \
-                  $(foreach p,$(5),--remove-port $(p)) --findings $(2)/ref_findings.txt \
-                  -o $(2)/ref.v $(3) > $(2)/ref.log 2>&1
-
-# Equivalence from a job file; the job's inputs must lie one folder below its own.
-equiv_check   = cd $(1) && $(EQUIV) --config $(2) > $(3) 2>&1
+# Equivalence of a layout netlist to the RTL, with the synthesis stages as hints:
+# $(call equivalence,TOP,FOLDER,NETLIST,STAGES,FILES,MACRO_LIBS,CLOCK,HOLD,REMOVED_OUTPUTS)
+equivalence = EQUIV_LIBS="$(CELL_LIBS_SS) $(6)" EQUIV_CLOCK=$(7) EQUIV_HOLD="$(8)" \
+              EQUIV_REMOVED="$(9)" THREADS=$(THREADS) \
+              tools/equiv.sh $(1) $(2) $(3) $(4) -- $(5)
 
 # Layout step: $(call layout,SCRIPT,LOG)
 layout        = $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
