@@ -41,10 +41,15 @@ export CELL_LIBS    := $(CELL_LIBS_SS)
 # Stage inputs by content
 # -----------------------------------------------------------------------------
 
-PART_SETUP  := $(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(COMMON_FLOW)/reports.tcl \
-               $(PART_SDC) tools/tools.mk
+# Settings enter a stamp as text, so an edit elsewhere in the make include
+# restarts nothing.
+setting = $(foreach word,$(1),'=$(word)')
 
-$(call stamp,$(PART_BUILD)/synth.inputs,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk)
+SYNTH_SETUP := $(PART_SDC) $(SYNTH_SCRIPT) $(call setting,$(CELL_LIBS_SS) $(SRAM_LIBS) $(DONT_USE))
+PART_SETUP  := $(PART_FLOW)/setup.tcl $(PART_FLOW)/settings.tcl $(COMMON_FLOW)/reports.tcl \
+               $(PART_SDC) $(call setting,$(CELL_LIBS) $(CELL_LEFS) $(SRAM_LEFS) $(LAYOUT_DONT_USE))
+
+$(call stamp,$(PART_BUILD)/synth.inputs,$(PART_FILES) $(SYNTH_SETUP))
 $(call stamp,$(PART_BUILD)/floorplan.inputs,$(PART_SETUP) $(PART_FLOW)/floorplan.tcl \
     $(PART_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl)
 $(call stamp,$(PART_BUILD)/place.inputs,$(PART_SETUP) $(PART_FLOW)/place.tcl \
@@ -83,11 +88,44 @@ $(PART_BUILD)/place.done: $(PART_BUILD)/place.inputs $(PART_BUILD)/floorplan.sum
 $(PART_BUILD)/place.sum: $(PART_BUILD)/place.done ;
 
 # -----------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# -----------------------------------------------------------------------------
+
+# Scan is held off and the scan outputs, which the RTL ties low, are left out.
+$(PART_BUILD)/equiv.done: $(PART_BUILD)/place.sum
+	$(call equivalence,sph_part,$(PART_BUILD)/equiv,$(PART_BUILD)/3_place.v,$(PART_BUILD)/synth/stages,$(PART_FILES),$(SRAM_LIBS),core_clk,scan_en=0,scan_out)
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Early sign-off, floorplan check and picture
+# -----------------------------------------------------------------------------
+
+$(PART_BUILD)/early.done: $(PART_BUILD)/place.sum signoff/sph_part.toml
+	$(SIGNOFF) run signoff/sph_part.toml -j $(THREADS) --early $(PART_BUILD)/3_place.def \
+	    --out build/signoff/sph_part.early | tee $(PART_BUILD)/early.log | tail -3
+	grep -q "^SIGNOFF PARTIAL" $(PART_BUILD)/early.log
+	touch $@
+
+$(PART_BUILD)/check.done: $(PART_BUILD)/place.sum scripts/check_floorplan.py $(PART_FLOW)/settings.tcl
+	python3 scripts/check_floorplan.py --def $(PART_BUILD)/3_place.def \
+	    --settings $(PART_FLOW)/settings.tcl --lef $(CELL_LEFS) $(SRAM_LEFS) --top-layer M6 \
+	    | tee $(PART_BUILD)/check_floorplan.txt
+	touch $@
+
+$(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
+	PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
+	    > $(PART_BUILD)/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place
+.PHONY: part-synth part-floorplan part-place part-equiv part-early part-check part-picture
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum
 part-place:     $(PART_BUILD)/place.sum
+part-equiv:     $(PART_BUILD)/equiv.done
+part-early:     $(PART_BUILD)/early.done
+part-check:     $(PART_BUILD)/check.done
+part-picture:   $(PART_BUILD)/3_place.png

@@ -9,8 +9,8 @@
 
 # Core equals die. Width in sites of 0.054 um, height in rows of 0.27 um.
 set site_name        asap7sc7p5t
-set core_sites       2907
-set core_rows        498
+set core_sites       4122
+set core_rows        700
 set target_util      0.52
 
 # -----------------------------------------------------------------------------
@@ -30,9 +30,9 @@ set istore_channel   12.0
 
 # Spans of the east edge in um from the south corner.
 set pin_layer        M4
-set result_span      {3.0 62.0}
-set control_span     {63.0 72.0}
-set record_span      {73.0 131.5}
+set result_span      {4.0 88.0}
+set control_span     {89.5 99.5}
+set record_span      {101.0 185.0}
 
 # -----------------------------------------------------------------------------
 # Taps and grid

@@ -1,0 +1,67 @@
+# =====================================================================
+# sph_part.toml
+# Sign-off configuration of the SPH partition
+# =====================================================================
+
+include = "signoff/sph_part.limits.toml"
+design  = "designs/sph_part.json"
+
+[files]
+synth = "build/sph_part/1_synth.v"
+def   = "build/sph_part/final.def"
+gds   = "build/sph_part/final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sph_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sph_part.sdc"]
+
+# ---------------------------------------------------------------------
+# Spine ports
+# ---------------------------------------------------------------------
+
+# One budget for all four placements, counted from the mean clock
+# arrival: the spine's side of each port path takes 0.70 ns.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 7
+against   = "mean"
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan cells are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+
+[power]
+mode = "func"
