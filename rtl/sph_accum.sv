@@ -19,7 +19,7 @@ module sph_accum (
   output logic [127:0] out_sums
 );
 
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = sph_pkg::CONTEXTS;
   localparam int G        = 3;
 
   // ------------------------------------------------------------------
