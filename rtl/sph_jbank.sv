@@ -22,8 +22,9 @@ module sph_jbank (
   logic [255:0] bank_data [2];
   logic         read_bank_q;
 
-  // A sweep read wins over a fill write on the same bank
-  assign write_done = write && !(read && read_bank == write_bank);
+  // A batch is swept only from a bank that has finished filling, so a fill
+  // write and a sweep read never meet on one bank and the write never waits.
+  assign write_done = write;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       ce;
@@ -65,7 +66,7 @@ module sph_jbank (
   // One access per macro per cycle
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (!(write_done && read && read_bank == write_bank))
+      assert (!(write && read && read_bank == write_bank))
         else $error("bank read and write in one cycle");
   end
 
