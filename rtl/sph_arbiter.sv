@@ -153,24 +153,24 @@ module sph_arbiter #(
   // -------------------------------------------------------------------
 
   one_arrival_per_cycle : assert property (
-    @(posedge clk) disable iff (!rst_n) !(south_valid && north_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(south_valid && north_valid)
   );
 
   arrival_when_expected : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       arrival_valid |-> expect_valid[ARRIVAL-1] && arrival_part == expect_part[ARRIVAL-1]
   );
 
   grants_two_cycles_apart : assert property (
-    @(posedge clk) disable iff (!rst_n) grant_issue |-> !expect_valid[0]
+    @(posedge clk) disable iff (rst_n !== 1'b1) grant_issue |-> !expect_valid[0]
   );
 
   reservation_in_range : assert property (
-    @(posedge clk) disable iff (!rst_n) reserved <= COUNT_BITS'(ROOM)
+    @(posedge clk) disable iff (rst_n !== 1'b1) reserved <= COUNT_BITS'(ROOM)
   );
 
   pop_was_reserved : assert property (
-    @(posedge clk) disable iff (!rst_n) egress_pop |-> reserved != '0
+    @(posedge clk) disable iff (rst_n !== 1'b1) egress_pop |-> reserved != '0
   );
 `endif
 

@@ -128,8 +128,15 @@ module sph_egress #(
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      egr_side <= '0;
+    end else if (load) begin
       egr_side <= {source_part, source_data[191], load_second};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       if (load_second) begin
         egr_data <= {64'd0, source_data[191:128]};
       end else begin
@@ -147,7 +154,7 @@ module sph_egress #(
   // -------------------------------------------------------------------
 
   buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n) in_valid |-> count < COUNT_BITS'(DEPTH) || pop
+    @(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < COUNT_BITS'(DEPTH) || pop
   );
 `endif
 

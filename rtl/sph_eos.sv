@@ -335,7 +335,7 @@ module sph_eos (
   // -------------------------------------------------------------------
 
   no_result_during_gamma_update : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (gamma_load | derive_first | derive_second) |-> !(|valid)
   );
 `endif

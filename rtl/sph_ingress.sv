@@ -94,7 +94,7 @@ module sph_ingress (
   // -------------------------------------------------------------------
 
   skid_never_overwritten : assert property (
-    @(posedge clk) disable iff (!rst_n) skid_valid |-> !accept
+    @(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> !accept
   );
 `endif
 

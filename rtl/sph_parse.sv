@@ -202,15 +202,15 @@ module sph_parse
   // -------------------------------------------------------------------
 
   open_count_no_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) batch_start |-> open_count != 6'h3f
+    @(posedge clk) disable iff (rst_n !== 1'b1) batch_start |-> open_count != 6'h3f
   );
 
   batch_end_was_opened : assert property (
-    @(posedge clk) disable iff (!rst_n) batch_done & ~batch_start |-> open_count != '0
+    @(posedge clk) disable iff (rst_n !== 1'b1) batch_done & ~batch_start |-> open_count != '0
   );
 
   config_after_return_drained : assert property (
-    @(posedge clk) disable iff (!rst_n) release_config |-> return_idle && open_count == '0
+    @(posedge clk) disable iff (rst_n !== 1'b1) release_config |-> return_idle && open_count == '0
   );
 `endif
 

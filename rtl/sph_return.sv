@@ -61,7 +61,7 @@ module sph_return (
   // -------------------------------------------------------------------
 
   one_result_per_pair : assert property (
-    @(posedge clk) disable iff (!rst_n) !(&res_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(&res_valid)
   );
 `endif
 
