@@ -62,7 +62,7 @@ module sph_istore (
     if (!rst)
       assert (!(update_read && update_write))
         else $error("update read and write in one cycle");
-      assert ($onehot0({load_read, update_access, fill_done}))
+      assert (!(load_read && (update_access || fill_done)) && !(update_access && fill_done))
         else $error("two i-store accesses in one cycle");
   end
 
