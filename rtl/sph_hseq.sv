@@ -107,9 +107,22 @@ module sph_hseq (
   logic [4:0] queue_head_index;
   logic [2:0] queue_head_repeats;
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue_array[queue_write_ptr] <= {queue_repeats, queue_index};
+  for (genvar e = 0; e < BATCH_I_MAX; e++) begin : g_queue
+    logic       gclk;
+    logic [7:0] entry;
+
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((queue_push && queue_write_ptr == e) || rst),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= {queue_repeats, queue_index};
+    end
+
+    assign queue_array[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -710,6 +723,13 @@ module sph_hseq (
     pair_i_ih5    <= ctx_ih5[issue_ctx];
     pair_i_c24    <= ctx_c24[issue_ctx];
     pair_i_irho   <= ctx_irho[issue_ctx];
+    info_slot     <= ctx_slot[issue_ctx];
+    info_pass     <= ctx_pass[issue_ctx];
+    info_index    <= ctx_index[issue_ctx];
+    info_repeats  <= ctx_repeats[issue_ctx];
+    info_h        <= ctx_record[issue_ctx][191:168];
+    info_ih       <= ctx_ih[issue_ctx];
+    info_pt       <= ctx_record[issue_ctx][215:192];
   end
 
   always_ff @(posedge clk) begin
@@ -723,18 +743,16 @@ module sph_hseq (
   end
 
   always_ff @(posedge clk) begin
-    if (pair_issue) begin
-      pair_pass    <= hold_token.pass;
-      pair_ctx     <= issue_ctx;
-      pair_first   <= hold_token.first;
-      pair_last    <= hold_token.last;
-      info_slot    <= ctx_slot[issue_ctx];
-      info_pass    <= ctx_pass[issue_ctx];
-      info_index   <= ctx_index[issue_ctx];
-      info_repeats <= ctx_repeats[issue_ctx];
-      info_h       <= ctx_record[issue_ctx][191:168];
-      info_ih      <= ctx_ih[issue_ctx];
-      info_pt      <= ctx_record[issue_ctx][215:192];
+    if (rst) begin
+      pair_pass  <= 1'b0;
+      pair_ctx   <= '0;
+      pair_first <= 1'b0;
+      pair_last  <= 1'b0;
+    end else if (pair_issue) begin
+      pair_pass  <= hold_token.pass;
+      pair_ctx   <= issue_ctx;
+      pair_first <= hold_token.first;
+      pair_last  <= hold_token.last;
     end
   end
 

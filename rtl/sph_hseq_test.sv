@@ -6,6 +6,7 @@
 module sph_hseq_test (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Configuration
   input  logic [23:0]  ntarget,
@@ -70,12 +71,37 @@ module sph_hseq_test (
   logic [3:0]   info_count;
   logic         pop;
 
-  always_ff @(posedge clk) begin
-    if (sums_valid)
-      sums_array[sums_write_ptr] <= sums;
-    if (info_valid)
-      info_array[info_write_ptr] <= {info_slot, info_pass, info_index, info_repeats,
-                                     info_h, info_ih, info_pt};
+  // Storage, one clock gate per entry and queue
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         sums_gclk;
+    logic         info_gclk;
+    logic [127:0] sums_entry;
+    logic [81:0]  info_entry;
+
+    sph_clock_gate u_gate_sums (
+      .clk     (clk),
+      .en      ((sums_valid && sums_write_ptr == e) || rst),
+      .test_en (scan_en),
+      .gclk    (sums_gclk)
+    );
+
+    sph_clock_gate u_gate_info (
+      .clk     (clk),
+      .en      ((info_valid && info_write_ptr == e) || rst),
+      .test_en (scan_en),
+      .gclk    (info_gclk)
+    );
+
+    always_ff @(posedge sums_gclk) begin
+      sums_entry <= sums;
+    end
+
+    always_ff @(posedge info_gclk) begin
+      info_entry <= {info_slot, info_pass, info_index, info_repeats, info_h, info_ih, info_pt};
+    end
+
+    assign sums_array[e] = sums_entry;
+    assign info_array[e] = info_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -129,12 +155,19 @@ module sph_hseq_test (
   state_t      state;
   logic [3:0]  step;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && head_valid) begin
-      {work_slot, work_pass, work_index, work_repeats,
-       work_h, work_ih, work_pt} <= info_array[read_ptr];
-      {sum3, sum2, sum1, sum0}   <= sums_array[read_ptr];
-    end
+  logic work_gclk;
+
+  sph_clock_gate u_gate_work (
+    .clk     (clk),
+    .en      ((state == IDLE && head_valid) || rst),
+    .test_en (scan_en),
+    .gclk    (work_gclk)
+  );
+
+  always_ff @(posedge work_gclk) begin
+    {work_slot, work_pass, work_index, work_repeats,
+     work_h, work_ih, work_pt} <= info_array[read_ptr];
+    {sum3, sum2, sum1, sum0}   <= sums_array[read_ptr];
   end
 
   logic [31:0] mul_a;
@@ -372,25 +405,44 @@ module sph_hseq_test (
     end
   end
 
-  // Working registers
-  always_ff @(posedge clk) begin
+  // Working registers, each behind its own clock gate
+  logic [7:0] load;
+  logic [7:0] load_gclk;
+
+  always_comb begin
+    load = '0;
     if (state == DENSITY) begin
       case (step)
-        4'd0: product <= mul_y;
-        4'd1: product <= mul_y;
-        4'd2: rho     <= mul_y;
-        4'd3: count_n <= mul_y;
-        4'd4: product <= mul_y;
-        4'd5: slope   <= mul_y;
-        4'd6: miss    <= add_y;
-        4'd7: newton  <= mul_y;
-        4'd9: newton  <= mul_y;
-        4'd11: h_sum  <= add_y;
-        4'd12: h_next <= grow ? h_double : (double_lt_low ? h_double : h_low);
+        4'd0, 4'd1, 4'd4: load[0] = 1'b1;
+        4'd2:             load[1] = 1'b1;
+        4'd3:             load[2] = 1'b1;
+        4'd5:             load[3] = 1'b1;
+        4'd6:             load[4] = 1'b1;
+        4'd7, 4'd9:       load[5] = 1'b1;
+        4'd11:            load[6] = 1'b1;
+        4'd12:            load[7] = 1'b1;
         default: ;
       endcase
     end
   end
+
+  for (genvar r = 0; r < 8; r++) begin : g_work
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      (load[r] || rst),
+      .test_en (scan_en),
+      .gclk    (load_gclk[r])
+    );
+  end
+
+  always_ff @(posedge load_gclk[0]) product <= mul_y;
+  always_ff @(posedge load_gclk[1]) rho     <= mul_y;
+  always_ff @(posedge load_gclk[2]) count_n <= mul_y;
+  always_ff @(posedge load_gclk[3]) slope   <= mul_y;
+  always_ff @(posedge load_gclk[4]) miss    <= add_y;
+  always_ff @(posedge load_gclk[5]) newton  <= mul_y;
+  always_ff @(posedge load_gclk[6]) h_sum   <= add_y;
+  always_ff @(posedge load_gclk[7]) h_next  <= grow ? h_double : (double_lt_low ? h_double : h_low);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -10,6 +10,7 @@ module sph_in_buf #(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_early,
+  input  logic         scan_en,
 
   input  logic         push,
   input  logic [255:0] push_data,
@@ -27,21 +28,29 @@ module sph_in_buf #(
 
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  logic [255:0]        data_array [DEPTH];
-  logic [1:0]          kind_array [DEPTH];
-  logic [DEPTH-1:0]    last_array;
+  logic [258:0]        entry_array [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0]   count;
   logic [PTR_BITS:0]   count_next;
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data_array[write_ptr] <= push_data;
-      kind_array[write_ptr] <= push_kind;
-      last_array[write_ptr] <= push_last;
+  // Storage, one clock gate per entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         gclk;
+    logic [258:0] entry;
+
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((push && write_ptr == e) || rst),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= {push_last, push_kind, push_data};
     end
+
+    assign entry_array[e] = entry;
   end
 
   // Pointers
@@ -68,9 +77,7 @@ module sph_in_buf #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data  = data_array[read_ptr];
-  assign head_kind  = kind_array[read_ptr];
-  assign head_last  = last_array[read_ptr];
+  assign {head_last, head_kind, head_data} = entry_array[read_ptr];
 
   // Room for every beat that can still arrive
   always_ff @(posedge clk) begin

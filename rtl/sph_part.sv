@@ -84,6 +84,7 @@ module sph_part (
     .clk        (clk),
     .rst        (rst),
     .rst_early  (rst_early),
+    .scan_en    (scan_en),
     .push       (rec_valid_q && !rst),
     .push_data  (rec_data_q),
     .push_kind  (rec_kind_q),
@@ -547,6 +548,7 @@ module sph_part (
   sph_hseq_test u_test (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .ntarget       (ntarget),
     .ntol          (ntol),
     .nscale        (nscale),
@@ -581,6 +583,7 @@ module sph_part (
     .clk        (clk),
     .rst        (rst),
     .rst_early  (rst_early),
+    .scan_en    (scan_en),
     .write      (result_write),
     .write_data (result_data),
     .room       (result_room),

@@ -9,6 +9,7 @@ module sph_res_buf #(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_early,
+  input  logic         scan_en,
 
   input  logic         write,
   input  logic [191:0] write_data,
@@ -33,9 +34,23 @@ module sph_res_buf #(
   assign take = grant && (count != '0);
   assign room = (count != DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (write)
-      data_array[write_ptr] <= write_data;
+  // Storage, one clock gate per entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         gclk;
+    logic [191:0] entry;
+
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((write && write_ptr == e) || rst),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= write_data;
+    end
+
+    assign data_array[e] = entry;
   end
 
   always_comb begin
