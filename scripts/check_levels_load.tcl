@@ -53,13 +53,18 @@ if {[llength $missing]} {
 # ---------------------------------------------------------------------
 
 foreach lib $check_libs {
-    read_liberty $lib
+    if {[catch {read_liberty $lib} message]} {
+        check_fail "$lib was not read: $message"
+    }
 }
 
-read_verilog $part_netlist
-read_verilog $top_netlist
-if {![link_design $top_module]} {
-    check_fail "$top_module does not link"
+foreach netlist [list $part_netlist $top_netlist] {
+    if {[catch {read_verilog $netlist} message]} {
+        check_fail "$netlist was not read: $message"
+    }
+}
+if {[catch {link_design $top_module} message] || !$message} {
+    check_fail "$top_module does not link: $message"
 }
 
 foreach path $part_paths {
@@ -79,12 +84,12 @@ foreach path $part_paths {
 # Parasitics
 # ---------------------------------------------------------------------
 
-if {![read_spef $top_spef]} {
-    check_fail "$top_spef was not read"
+if {[catch {read_spef $top_spef} message] || !$message} {
+    check_fail "$top_spef was not read: $message"
 }
 foreach path $part_paths {
-    if {![read_spef -path $path $part_spef]} {
-        check_fail "$part_spef was not read into $path"
+    if {[catch {read_spef -path $path $part_spef} message] || !$message} {
+        check_fail "$part_spef was not read into $path: $message"
     }
 }
 
@@ -96,7 +101,9 @@ foreach path $part_paths {
 # clock_tree_built, as in sign-off.
 set ::SIGNOFF_MODE    $check_mode
 set ::clock_tree_built 1
-read_sdc $check_sdc
+if {[catch {read_sdc $check_sdc} message]} {
+    check_fail "$check_sdc was not read: $message"
+}
 if {![llength [all_clocks]]} {
     check_fail "$check_sdc defines no clock"
 }

@@ -9,11 +9,19 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "scripts"))
 
 from check_scan_shift import Chains, read_netlist  # noqa: E402
+
+
+def escaped(name):
+    """A bus bit keeps its brackets. Any other character but letters, digits and '_' is escaped."""
+    if re.fullmatch(r"[A-Za-z_]\w*\[\d+\]", name):
+        return name
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
 
 
 def main():
@@ -34,7 +42,7 @@ def main():
             if net.startswith("const_"):
                 continue
             direction = "O" if chains.is_output(instance.cell, pin) else "I"
-            nets.setdefault(net, []).append(f"*I {instance.name}:{pin} {direction}")
+            nets.setdefault(net, []).append(f"*I {escaped(instance.name)}:{pin} {direction}")
     ports = []
     for port, (high, width, direction) in module.ports.items():
         names = [port] if width == 1 and high == 0 else [f"{port}[{index}]" for index in range(width)]
@@ -48,8 +56,9 @@ def main():
              "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM",
              "*L_UNIT 1 HENRY", "", "*PORTS"] + ports + [""]
     for net, connections in nets.items():
-        lines += [f"*D_NET {net} {arguments.cap_ff}", "*CONN"] + connections
-        lines += ["*CAP", f"1 {net} {arguments.cap_ff}", "*END", ""]
+        name = escaped(net)
+        lines += [f"*D_NET {name} {arguments.cap_ff}", "*CONN"] + connections
+        lines += ["*CAP", f"1 {name} {arguments.cap_ff}", "*END", ""]
     pathlib.Path(arguments.output).write_text("\n".join(lines) + "\n")
 
 
