@@ -54,7 +54,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(list "${quoted[@]}")
-registers: paired
+mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['$EQUIV_CLOCK']
