@@ -177,7 +177,6 @@ module sph_hseq_test (
   logic [31:0] add_b;
   logic        add_sub;
   logic [31:0] add_y;
-  logic [31:0] recip_y;
 
   logic [31:0] ih32;
   logic [31:0] h32;
@@ -197,6 +196,13 @@ module sph_hseq_test (
   logic [31:0] slope;
   logic [31:0] miss;
   logic [31:0] newton;
+  logic [31:0] seed;
+  logic [31:0] seed_value;
+  logic        seed_special;
+  logic [31:0] seed_special_value;
+  logic [31:0] estimate;
+  logic [31:0] correction;
+  logic [31:0] inverse;
   logic [31:0] h_sum;
   logic [23:0] h_double;
   logic [23:0] h_half;
@@ -229,13 +235,21 @@ module sph_hseq_test (
         mul_a = product;
         mul_b = sum2;
       end
+      4'd6: begin
+        mul_a = {1'b0, slope[30:0]};
+        mul_b = seed;
+      end
       4'd7: begin
         mul_a = miss;
         mul_b = h32;
       end
       4'd9: begin
+        mul_a = seed_value;
+        mul_b = correction;
+      end
+      4'd10: begin
         mul_a = newton;
-        mul_b = recip_y;
+        mul_b = inverse;
       end
       default: ;
     endcase
@@ -264,9 +278,25 @@ module sph_hseq_test (
   logic [26:0] stage_big;
   logic [26:0] stage_small;
 
-  assign add_a   = (step == 4'd10) ? h32 : count_n;
-  assign add_b   = (step == 4'd10) ? newton : ntarget32;
-  assign add_sub = (step != 4'd10);
+  always_comb begin
+    case (step)
+      4'd7: begin
+        add_a   = TWO32;
+        add_b   = estimate;
+        add_sub = 1'b1;
+      end
+      4'd11: begin
+        add_a   = h32;
+        add_b   = newton;
+        add_sub = 1'b0;
+      end
+      default: begin
+        add_a   = count_n;
+        add_b   = ntarget32;
+        add_sub = 1'b1;
+      end
+    endcase
+  end
 
   sph_fp_align #(.E(8), .F(23)) u_align (
     .a            (add_a),
@@ -302,12 +332,27 @@ module sph_hseq_test (
     .y            (add_y)
   );
 
-  // Slope is stable from step 6, so the reciprocal is read at step 9
-  sph_fp_recip #(.E(8), .F(23)) u_recip (
-    .clk (clk),
-    .x   (slope),
-    .y   (recip_y)
+  // Reciprocal of the slope on the shared multiplier and adder, with the same
+  // seed, Newton step and special values as sph_fp_recip
+  logic        special;
+  logic [31:0] special_value;
+  logic [31:0] refined;
+
+  sph_fp_recip_seed #(.E(8), .F(23)) u_seed (
+    .x             (slope),
+    .seed          (seed),
+    .special       (special),
+    .special_value (special_value)
   );
+
+  always_comb begin
+    if (seed_special)
+      refined = seed_special_value;
+    else if (mul_y == '0)
+      refined = '0;
+    else
+      refined = {mul_y[31] | slope[31], mul_y[30:0]};
+  end
 
   // Convergence
   logic miss_lt;
@@ -383,7 +428,7 @@ module sph_hseq_test (
           step <= step + 1'b1;
           if (step == 4'd7 && (converged || work_repeats == 3'(REPEATS_MAX)))
             state <= RELEASE;
-          else if (step == 4'd12)
+          else if (step == 4'd13)
             state <= UPDATE_READ;
         end
         RELEASE: begin
@@ -406,8 +451,8 @@ module sph_hseq_test (
   end
 
   // Working registers, each behind its own clock gate
-  logic [7:0] load;
-  logic [7:0] load_gclk;
+  logic [9:0] load;
+  logic [9:0] load_gclk;
 
   always_comb begin
     load = '0;
@@ -418,15 +463,17 @@ module sph_hseq_test (
         4'd3:             load[2] = 1'b1;
         4'd5:             load[3] = 1'b1;
         4'd6:             load[4] = 1'b1;
-        4'd7, 4'd9:       load[5] = 1'b1;
-        4'd11:            load[6] = 1'b1;
-        4'd12:            load[7] = 1'b1;
+        4'd7, 4'd10:      load[5] = 1'b1;
+        4'd12:            load[6] = 1'b1;
+        4'd13:            load[7] = 1'b1;
+        4'd8:             load[8] = 1'b1;
+        4'd9:             load[9] = 1'b1;
         default: ;
       endcase
     end
   end
 
-  for (genvar r = 0; r < 8; r++) begin : g_work
+  for (genvar r = 0; r < 10; r++) begin : g_work
     sph_clock_gate u_gate (
       .clk     (clk),
       .en      (load[r] || rst),
@@ -439,9 +486,19 @@ module sph_hseq_test (
   always_ff @(posedge load_gclk[1]) rho     <= mul_y;
   always_ff @(posedge load_gclk[2]) count_n <= mul_y;
   always_ff @(posedge load_gclk[3]) slope   <= mul_y;
-  always_ff @(posedge load_gclk[4]) miss    <= add_y;
   always_ff @(posedge load_gclk[5]) newton  <= mul_y;
   always_ff @(posedge load_gclk[6]) h_sum   <= add_y;
+  always_ff @(posedge load_gclk[8]) correction <= add_y;
+  always_ff @(posedge load_gclk[9]) inverse    <= refined;
+
+  always_ff @(posedge load_gclk[4]) begin
+    miss               <= add_y;
+    estimate           <= mul_y;
+    seed_value         <= seed;
+    seed_special       <= special;
+    seed_special_value <= special_value;
+  end
+
   always_ff @(posedge load_gclk[7]) h_next  <= grow ? h_double : (double_lt_low ? h_double : h_low);
 
   always_ff @(posedge clk) begin
