@@ -3,7 +3,9 @@
 // Piecewise cubic kernel and gradient factor in q^2
 // =====================================================================
 
-module sph_kernel (
+module sph_kernel
+  import sph_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -52,13 +54,22 @@ module sph_kernel (
   output logic [23:0]  out_irhoij
 );
 
-  localparam int DEPTH = 8;
+  // Stages 0 to 8, outputs in stage 9 whatever the fold
+  localparam int STAGES  = 9;
+  localparam int LATENCY = STAGES;
 
   localparam logic [23:0] FOUR = 24'h408000;
 
-  // Pairs arrive at least two cycles apart, so each shared unit serves
-  // one operation in each of two neighbouring stages.
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
+  // Pairs arrive at least FOLD cycles apart: each shared operator serves
+  // FOLD neighbouring stages.
+  for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
+    assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
+  end
+
+  // Last stage a hold from FROM to TO can be read in
+  function automatic int reach(input int from, input int to);
+    return from + FOLD * ((to - from + FOLD - 1) / FOLD);
+  endfunction
 
   function automatic logic [2:0] segment_of(input logic [23:0] q2);
     logic [7:0] exponent;
@@ -74,308 +85,268 @@ module sph_kernel (
     end
   endfunction
 
-  function automatic logic [23:0] coefficient(input logic use_f, input logic [2:0] segment, input int index);
-    if (use_f) begin
-      return f_coef[(4 * segment + index) * 24 +: 24];
-    end else begin
-      return w_coef[(4 * segment + index) * 24 +: 24];
-    end
-  endfunction
-
   // ------------------------------------------------------------------
-  // Valid and token
+  // Valid, pass, stage clocks and token
   // ------------------------------------------------------------------
 
-  logic [DEPTH-1:0] valid;
-  logic [DEPTH-1:0] stage_valid;
-  logic [5:0]       token [DEPTH];
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_clk;
+  logic [STAGES-1:0] pass_q;
+  logic [STAGES-1:0] pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[DEPTH-2:0], in_valid};
+      valid <= {valid[STAGES-2:0], in_valid};
     end
   end
-
-  assign stage_valid = {valid[DEPTH-2:0], in_valid};
 
   always_ff @(posedge clk) begin
-    token[0] <= {in_pass, in_ctx, in_first, in_last};
-    for (int stage = 1; stage < DEPTH; stage++) begin
-      token[stage] <= token[stage-1];
-    end
+    pass_q <= {pass_q[STAGES-2:0], in_pass};
   end
 
-  assign out_valid = valid[DEPTH-1];
-  assign {out_pass, out_ctx, out_first, out_last} = token[DEPTH-1];
+  assign stage_valid = {valid[STAGES-2:0], in_valid};
+  assign pass        = {pass_q[STAGES-2:0], in_pass};
+  assign out_valid   = valid[STAGES-1];
 
-  // ------------------------------------------------------------------
-  // Carried pair values
-  // ------------------------------------------------------------------
-
-  // Tokens are at least two cycles apart, so a register loaded as a token
-  // leaves stage 2k keeps its value until that token leaves stage 2k+2.
-  // Each carry register is therefore clocked every second stage only.
-  logic [311:0] carry [DEPTH/2];
-
-  for (genvar hop = 0; hop < DEPTH / 2; hop++) begin : g_carry
-    logic         gated_clk;
-    logic [311:0] value;
-
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     sph_clock_gate u_gate (
       .clk     (clk),
-      .en      (stage_valid[2*hop] || !rst_n),
+      .en      (stage_valid[stage] || !rst_n),
       .test_en (scan_en),
-      .gclk    (gated_clk)
+      .gclk    (stage_clk[stage])
     );
-
-    if (hop == 0) begin : g_first
-      always_ff @(posedge gated_clk) begin
-        value <= {in_r2, in_vdotr, in_dx, in_dy, in_dz, in_i_ih5, in_j_ih5, in_j_mass, in_i_pt, in_j_pt, in_hij, in_cij, in_irhoij};
-      end
-    end else begin : g_next
-      always_ff @(posedge gated_clk) begin
-        value <= carry[hop-1];
-      end
-    end
-
-    assign carry[hop] = value;
   end
 
-  assign {out_r2, out_vdotr, out_dx, out_dy, out_dz, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt, out_hij, out_cij, out_irhoij} = carry[DEPTH/2-1];
+  sph_stage_hold #(.WIDTH(6), .STAGES(STAGES), .FROM(0), .TO(LATENCY)) u_token (
+    .stage_clk (stage_clk),
+    .d         ({in_pass, in_ctx, in_first, in_last}),
+    .q         ({out_pass, out_ctx, out_first, out_last})
+  );
 
-  // Pass of the token in each stage
-  logic pass [DEPTH];
-
-  for (genvar stage = 0; stage < DEPTH; stage++) begin : g_pass
-    assign pass[stage] = token[stage][5];
-  end
-
-  // ------------------------------------------------------------------
-  // q^2 multiplier: q2i in stage 0, q2j in stage 1
-  // ------------------------------------------------------------------
-
-  // Selected by the stage-1 valid, which is local, rather than in_valid
+  sph_stage_hold #(.WIDTH(312), .STAGES(STAGES), .FROM(0), .TO(LATENCY)) u_carry (
+    .stage_clk (stage_clk),
+    .d         ({in_r2, in_vdotr, in_dx, in_dy, in_dz, in_i_ih5, in_j_ih5, in_j_mass, in_i_pt, in_j_pt, in_hij, in_cij, in_irhoij}),
+    .q         ({out_r2, out_vdotr, out_dx, out_dy, out_dz, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt, out_hij, out_cij, out_irhoij})
+  );
 
   logic [23:0] r2_1;
   logic [23:0] ih2_j_1;
-  logic [23:0] q2;
-  logic [23:0] q2_q;
 
-  assign r2_1 = carry[0][311:288];
-
-  always_ff @(posedge clk) begin
-    ih2_j_1 <= in_j_ih2;
-  end
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_q2 (
-    .a (valid[0] ? r2_1 : in_r2),
-    .b (valid[0] ? ih2_j_1 : in_i_ih2),
-    .y (q2)
+  sph_stage_hold #(.WIDTH(48), .STAGES(STAGES), .FROM(0), .TO(1)) u_q2j_operands (
+    .stage_clk (stage_clk),
+    .d         ({in_r2, in_j_ih2}),
+    .q         ({r2_1, ih2_j_1})
   );
 
-  always_ff @(posedge clk) begin
-    q2_q <= q2;
+  // ------------------------------------------------------------------
+  // Operator lanes
+  // ------------------------------------------------------------------
+
+  // Evaluation A is W (density) or F (force) at q2i, evaluation B is F
+  // at q2i (density) or at q2j (force); B runs one stage behind A.
+  //
+  // Stage  multiplier   adder
+  // 0      r2 ih2_i
+  // 1      r2 ih2_j
+  // 2      A c3 x
+  // 3      B c3 x       A + c2
+  // 4      A * x        B + c2
+  // 5      B * x        A + c1
+  // 6      A * x        B + c1
+  // 7      B * x        A + c0
+  // 8                   B + c0
+  logic [STAGES-1:0][23:0] mul_a;
+  logic [STAGES-1:0][23:0] mul_b;
+  logic [STAGES-1:0][23:0] mul_y;
+  logic [STAGES-1:0][23:0] add_a;
+  logic [STAGES-1:0][23:0] add_b;
+  logic [STAGES-1:0][23:0] add_y;
+
+  // Argument, segment, pass and support of each evaluation, by stage
+  logic [23:0] x_a       [1:9];
+  logic [2:0]  segment_a [1:9];
+  logic        use_f_a   [1:9];
+  logic        support_a [1:9];
+  logic [23:0] x_b       [2:8];
+  logic [2:0]  segment_b [2:8];
+  logic        support_b [2:8];
+
+  // Coefficient k of each evaluation, looked up a stage ahead
+  logic [23:0] coef [4];
+
+  always_comb begin
+    mul_a = '0;
+    mul_b = '0;
+    add_a = '0;
+    add_b = '0;
+
+    mul_a[0] = in_r2;
+    mul_b[0] = in_i_ih2;
+    mul_a[1] = r2_1;
+    mul_b[1] = ih2_j_1;
+    mul_a[2] = coef[3];
+    mul_b[2] = x_a[2];
+    mul_a[3] = coef[3];
+    mul_b[3] = x_b[3];
+    mul_a[4] = add_y[3];
+    mul_b[4] = x_a[4];
+    mul_a[5] = add_y[4];
+    mul_b[5] = x_b[5];
+    mul_a[6] = add_y[5];
+    mul_b[6] = x_a[6];
+    mul_a[7] = add_y[6];
+    mul_b[7] = x_b[7];
+
+    add_a[3] = mul_y[2];
+    add_b[3] = coef[2];
+    add_a[4] = mul_y[3];
+    add_b[4] = coef[2];
+    add_a[5] = mul_y[4];
+    add_b[5] = coef[1];
+    add_a[6] = mul_y[5];
+    add_b[6] = coef[1];
+
+    // Outside the support the last step adds zero to zero, which gives
+    // exactly +0 as the masking rule requires.
+    add_a[7] = support_a[7] ? mul_y[6] : '0;
+    add_b[7] = support_a[7] ? coef[0] : '0;
+    add_a[8] = support_b[8] ? mul_y[7] : '0;
+    add_b[8] = support_b[8] ? coef[0] : '0;
   end
 
-  // Support test on each product as it leaves the multiplier
-  logic in_support;
-  logic equal_unused;
+  sph_mul_lane #(.STAGES(STAGES), .USED(9'b011111111)) u_mul (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (mul_a),
+    .b           (mul_b),
+    .y           (mul_y)
+  );
 
-  sph_fp_cmp #(.E(8), .F(15)) u_cmp_support (
-    .a  (q2_q),
+  sph_add_lane #(.STAGES(STAGES), .USED(9'b111111000)) u_add (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (add_a),
+    .b           (add_b),
+    .sub         ('0),
+    .y           (add_y)
+  );
+
+  // ------------------------------------------------------------------
+  // Evaluation arguments
+  // ------------------------------------------------------------------
+
+  logic equal_a_unused;
+  logic equal_b_unused;
+
+  assign x_a[1]       = mul_y[0];
+  assign segment_a[1] = segment_of(mul_y[0]);
+  assign use_f_a[1]   = pass[1];
+
+  sph_fp_cmp #(.E(8), .F(15)) u_cmp_a (
+    .a  (mul_y[0]),
     .b  (FOUR),
-    .lt (in_support),
-    .eq (equal_unused)
+    .lt (support_a[1]),
+    .eq (equal_a_unused)
   );
 
-  // ------------------------------------------------------------------
-  // Evaluation A: q2i, W (density) or F (force), one stage ahead of B
-  // Evaluation B: F at q2i (density) or at q2j (force)
-  // ------------------------------------------------------------------
+  assign x_b[2]       = pass[2] ? mul_y[1] : x_a[2];
+  assign segment_b[2] = pass[2] ? segment_of(mul_y[1]) : segment_a[2];
 
-  logic [23:0] x_a       [2:7];
-  logic [2:0]  segment_a [2:7];
-  logic        support_a [2:7];
-  logic [23:0] x_b       [3:7];
-  logic [2:0]  segment_b [3:7];
-  logic        support_b [3:7];
+  sph_fp_cmp #(.E(8), .F(15)) u_cmp_b (
+    .a  (x_b[2]),
+    .b  (FOUR),
+    .lt (support_b[2]),
+    .eq (equal_b_unused)
+  );
 
-  logic [23:0] x_b_2;
-  logic [2:0]  segment_b_2;
-  logic        support_b_2;
+  // A taps in stages 2, 4, 6, 7 and 9; B taps in stages 3, 5, 7 and 8
+  localparam int A_TAPS = 5;
+  localparam int B_TAPS = 4;
 
-  assign x_b_2       = pass[1] ? q2_q : x_a[2];
-  assign segment_b_2 = pass[1] ? segment_of(q2_q) : segment_a[2];
-  assign support_b_2 = pass[1] ? in_support : support_a[2];
+  localparam int A_TAP [A_TAPS] = '{2, 4, 6, 7, 9};
+  localparam int B_TAP [B_TAPS] = '{3, 5, 7, 8};
 
-  // A is loaded as its token leaves stages 1, 3, 5 and B as it leaves
-  // stages 2, 4, 6; each register serves two stages.
-  logic [27:0] hold_a [3];
-  logic [27:0] hold_b [3];
-
-  for (genvar hop = 0; hop < 3; hop++) begin : g_hold
-    logic        gated_clk_a;
-    logic        gated_clk_b;
-    logic [27:0] value_a;
-    logic [27:0] value_b;
-
-    sph_clock_gate u_gate_a (
-      .clk     (clk),
-      .en      (stage_valid[2*hop+1] || !rst_n),
-      .test_en (scan_en),
-      .gclk    (gated_clk_a)
-    );
-
-    sph_clock_gate u_gate_b (
-      .clk     (clk),
-      .en      (stage_valid[2*hop+2] || !rst_n),
-      .test_en (scan_en),
-      .gclk    (gated_clk_b)
-    );
-
-    if (hop == 0) begin : g_first
-      always_ff @(posedge gated_clk_a) begin
-        value_a <= {q2_q, segment_of(q2_q), in_support};
-      end
-
-      always_ff @(posedge gated_clk_b) begin
-        value_b <= {x_b_2, segment_b_2, support_b_2};
-      end
-    end else begin : g_next
-      always_ff @(posedge gated_clk_a) begin
-        value_a <= hold_a[hop-1];
-      end
-
-      always_ff @(posedge gated_clk_b) begin
-        value_b <= hold_b[hop-1];
-      end
+  function automatic int a_from(input int index);
+    int from;
+    from = 1;
+    for (int tap = 0; tap < index; tap++) begin
+      from = reach(from, A_TAP[tap]);
     end
+    return from;
+  endfunction
 
-    assign hold_a[hop] = value_a;
-    assign hold_b[hop] = value_b;
+  function automatic int b_from(input int index);
+    int from;
+    from = 2;
+    for (int tap = 0; tap < index; tap++) begin
+      from = reach(from, B_TAP[tap]);
+    end
+    return from;
+  endfunction
+
+  logic [28:0] a_value [A_TAPS+1];
+  logic [27:0] b_value [B_TAPS+1];
+
+  assign a_value[0] = {x_a[1], segment_a[1], use_f_a[1], support_a[1]};
+  assign b_value[0] = {x_b[2], segment_b[2], support_b[2]};
+
+  for (genvar tap = 0; tap < A_TAPS; tap++) begin : g_a_tap
+    sph_stage_hold #(.WIDTH(29), .STAGES(STAGES), .FROM(a_from(tap)), .TO(A_TAP[tap])) u_hold (
+      .stage_clk (stage_clk),
+      .d         (a_value[tap]),
+      .q         (a_value[tap+1])
+    );
+
+    assign {x_a[A_TAP[tap]], segment_a[A_TAP[tap]], use_f_a[A_TAP[tap]], support_a[A_TAP[tap]]} = a_value[tap+1];
   end
 
-  for (genvar stage = 2; stage <= 7; stage++) begin : g_stage_a
-    assign {x_a[stage], segment_a[stage], support_a[stage]} = hold_a[(stage-2)/2];
-  end
+  for (genvar tap = 0; tap < B_TAPS; tap++) begin : g_b_tap
+    sph_stage_hold #(.WIDTH(28), .STAGES(STAGES), .FROM(b_from(tap)), .TO(B_TAP[tap])) u_hold (
+      .stage_clk (stage_clk),
+      .d         (b_value[tap]),
+      .q         (b_value[tap+1])
+    );
 
-  for (genvar stage = 3; stage <= 7; stage++) begin : g_stage_b
-    assign {x_b[stage], segment_b[stage], support_b[stage]} = hold_b[(stage-3)/2];
-  end
-
-  // ------------------------------------------------------------------
-  // Horner steps, each unit shared by A in stage k and B in stage k+1
-  // ------------------------------------------------------------------
-
-  // Each adder's coefficient is looked up a cycle ahead, so the table
-  // select stays out of the adder stages.
-  logic [23:0] coef_2_q;
-  logic [23:0] coef_1_q;
-  logic [23:0] coef_0_q;
-
-  always_ff @(posedge clk) begin
-    coef_2_q <= coefficient(stage_valid[1] ? pass[0] : 1'b1, stage_valid[1] ? segment_of(q2_q) : segment_b_2, 2);
-    coef_1_q <= coefficient(stage_valid[3] ? pass[2] : 1'b1, stage_valid[3] ? segment_a[3] : segment_b[4], 1);
-    coef_0_q <= coefficient(stage_valid[5] ? pass[4] : 1'b1, stage_valid[5] ? segment_a[5] : segment_b[6], 0);
-  end
-
-  // c3 * x: A in stage 1, B in stage 2
-  logic [23:0] step_1;
-  logic [23:0] step_1_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_c3 (
-    .a (coefficient(valid[0] ? pass[0] : 1'b1, valid[0] ? segment_of(q2_q) : segment_b_2, 3)),
-    .b (valid[0] ? q2_q : x_b_2),
-    .y (step_1)
-  );
-
-  always_ff @(posedge clk) begin
-    step_1_q <= step_1;
-  end
-
-  // + c2: A in stage 2, B in stage 3
-  logic [23:0] step_2;
-  logic [23:0] step_2_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_c2 (
-    .a   (step_1_q),
-    .b   (coef_2_q),
-    .sub (1'b0),
-    .y   (step_2)
-  );
-
-  always_ff @(posedge clk) begin
-    step_2_q <= step_2;
-  end
-
-  // * x: A in stage 3, B in stage 4
-  logic [23:0] step_3;
-  logic [23:0] step_3_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_x1 (
-    .a (step_2_q),
-    .b (valid[2] ? x_a[3] : x_b[4]),
-    .y (step_3)
-  );
-
-  always_ff @(posedge clk) begin
-    step_3_q <= step_3;
-  end
-
-  // + c1: A in stage 4, B in stage 5
-  logic [23:0] step_4;
-  logic [23:0] step_4_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_c1 (
-    .a   (step_3_q),
-    .b   (coef_1_q),
-    .sub (1'b0),
-    .y   (step_4)
-  );
-
-  always_ff @(posedge clk) begin
-    step_4_q <= step_4;
-  end
-
-  // * x: A in stage 5, B in stage 6
-  logic [23:0] step_5;
-  logic [23:0] step_5_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_x2 (
-    .a (step_4_q),
-    .b (valid[4] ? x_a[5] : x_b[6]),
-    .y (step_5)
-  );
-
-  always_ff @(posedge clk) begin
-    step_5_q <= step_5;
-  end
-
-  // + c0: A in stage 6, B in stage 7
-  logic [23:0] step_6;
-  logic [23:0] step_6_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_c0 (
-    .a   (step_5_q),
-    .b   (coef_0_q),
-    .sub (1'b0),
-    .y   (step_6)
-  );
-
-  always_ff @(posedge clk) begin
-    step_6_q <= step_6;
+    assign {x_b[B_TAP[tap]], segment_b[B_TAP[tap]], support_b[B_TAP[tap]]} = b_value[tap+1];
   end
 
   // ------------------------------------------------------------------
-  // Outputs, masked to exactly zero outside the support
+  // Coefficient lookups, A in one stage and B in the next
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    out_value_a <= support_a[7] ? step_6_q : '0;
-    out_value_b <= support_b[7] ? step_6 : '0;
-    out_q2i     <= x_a[7];
+  localparam int LOOKUP_A [4] = '{6, 4, 2, 1};
+
+  for (genvar index = 0; index < 4; index++) begin : g_lookup
+    localparam int STAGE_A = LOOKUP_A[index];
+
+    logic         use_f;
+    logic [2:0]   segment;
+    logic [767:0] table_value;
+
+    // B's registered stage valid selects, as in the shared lanes
+    assign use_f       = stage_valid[STAGE_A+1] ? 1'b1 : use_f_a[STAGE_A];
+    assign segment     = stage_valid[STAGE_A+1] ? segment_b[STAGE_A+1] : segment_a[STAGE_A];
+    assign table_value = use_f ? f_coef : w_coef;
+
+    always_ff @(posedge clk) begin
+      coef[index] <= table_value[(4 * segment + index) * 24 +: 24];
+    end
   end
+
+  // ------------------------------------------------------------------
+  // Outputs
+  // ------------------------------------------------------------------
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(8), .TO(LATENCY)) u_value_a (
+    .stage_clk (stage_clk),
+    .d         (add_y[7]),
+    .q         (out_value_a)
+  );
+
+  assign out_value_b = add_y[8];
+  assign out_q2i     = x_a[9];
 
 endmodule

@@ -3,7 +3,9 @@
 // Pair separation, r^2 and relative-velocity dot product
 // =====================================================================
 
-module sph_pair_front (
+module sph_pair_front
+  import sph_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -44,39 +46,60 @@ module sph_pair_front (
   output logic [23:0]  out_irhoij
 );
 
-  localparam int DEPTH = 5;
+  // Stages 0 to 5, outputs in stage 6 whatever the fold
+  localparam int STAGES  = 6;
+  localparam int LATENCY = STAGES;
 
-  // Pairs arrive at least two cycles apart, so each shared unit serves
-  // one operation in each of two neighbouring stages.
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
+  // Pairs arrive at least FOLD cycles apart: each shared operator serves
+  // FOLD neighbouring stages.
+  for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
+    assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
+  end
+
+  // Last stage a hold from FROM to TO can be read in
+  function automatic int reach(input int from, input int to);
+    return from + FOLD * ((to - from + FOLD - 1) / FOLD);
+  endfunction
 
   // ------------------------------------------------------------------
-  // Valid and token
+  // Valid, stage clocks and token
   // ------------------------------------------------------------------
 
-  logic [DEPTH-1:0] valid;
-  logic [DEPTH-1:0] stage_valid;
-  logic [5:0]       token [DEPTH];
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[DEPTH-2:0], in_valid};
+      valid <= {valid[STAGES-2:0], in_valid};
     end
   end
 
-  assign stage_valid = {valid[DEPTH-2:0], in_valid};
+  assign stage_valid = {valid[STAGES-2:0], in_valid};
+  assign out_valid   = valid[STAGES-1];
 
-  always_ff @(posedge clk) begin
-    token[0] <= {in_pass, in_ctx, in_first, in_last};
-    for (int stage = 1; stage < DEPTH; stage++) begin
-      token[stage] <= token[stage-1];
-    end
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid[stage] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
   end
 
-  assign out_valid = valid[DEPTH-1];
-  assign {out_pass, out_ctx, out_first, out_last} = token[DEPTH-1];
+  sph_stage_hold #(.WIDTH(6), .STAGES(STAGES), .FROM(0), .TO(LATENCY)) u_token (
+    .stage_clk (stage_clk),
+    .d         ({in_pass, in_ctx, in_first, in_last}),
+    .q         ({out_pass, out_ctx, out_first, out_last})
+  );
+
+  sph_stage_hold #(.WIDTH(168), .STAGES(STAGES), .FROM(0), .TO(LATENCY)) u_record (
+    .stage_clk (stage_clk),
+    .d         ({in_i_ih2, in_j_ih2, in_i_ih5, in_j_ih5, in_j_record[191:168], in_i_record[239:216], in_j_record[239:216]}),
+    .q         ({out_i_ih2, out_j_ih2, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt})
+  );
 
   // ------------------------------------------------------------------
   // Stage 0: position differences
@@ -102,236 +125,250 @@ module sph_pair_front (
   );
 
   // ------------------------------------------------------------------
-  // Carried values
+  // Carried operands
   // ------------------------------------------------------------------
 
-  // Tokens are at least two cycles apart, so a register loaded as a token
-  // leaves stage 2k keeps its value until that token leaves stage 2k+2.
-  logic [167:0] record_hold   [3];
-  logic [71:0]  distance_hold [3];
-  logic         hop_clk       [3];
+  localparam int DISTANCE_2 = reach(0, 1);
+  localparam int DISTANCE_3 = reach(DISTANCE_2, 3);
+  localparam int SUMS_2     = reach(0, 1);
 
-  for (genvar hop = 0; hop < 3; hop++) begin : g_hold
-    logic         gated_clk;
-    logic [167:0] record_value;
-    logic [71:0]  distance_value;
+  logic [71:0]  distance_1;
+  logic [71:0]  distance_3;
+  logic [191:0] sums_1;
+  logic [47:0]  sums_3;
 
-    sph_clock_gate u_gate (
-      .clk     (clk),
-      .en      (stage_valid[2*hop] || !rst_n),
-      .test_en (scan_en),
-      .gclk    (gated_clk)
-    );
-
-    if (hop == 0) begin : g_first
-      always_ff @(posedge gated_clk) begin
-        record_value   <= {in_i_ih2, in_j_ih2, in_i_ih5, in_j_ih5, in_j_record[191:168], in_i_record[239:216], in_j_record[239:216]};
-        distance_value <= {dx, dy, dz};
-      end
-    end else begin : g_next
-      always_ff @(posedge gated_clk) begin
-        record_value   <= record_hold[hop-1];
-        distance_value <= distance_hold[hop-1];
-      end
-    end
-
-    assign record_hold[hop]   = record_value;
-    assign distance_hold[hop] = distance_value;
-    assign hop_clk[hop]       = gated_clk;
-  end
-
-  assign {out_i_ih2, out_j_ih2, out_i_ih5, out_j_ih5, out_j_mass, out_i_pt, out_j_pt} = record_hold[2];
-  assign {out_dx, out_dy, out_dz} = distance_hold[2];
-
-  // Pair sum operands for stage 1
-  logic [143:0] sum_hold;
-
-  always_ff @(posedge hop_clk[0]) begin
-    sum_hold <= {in_i_record[215:192], in_j_record[215:192], in_i_c24, in_j_c24, in_i_irho, in_j_irho};
-  end
-
-  logic [23:0] h_i_1;
-  logic [23:0] h_j_1;
-  logic [23:0] c24_i_1;
-  logic [23:0] c24_j_1;
-  logic [23:0] irho_i_1;
-  logic [23:0] irho_j_1;
-
-  assign {h_i_1, h_j_1, c24_i_1, c24_j_1, irho_i_1, irho_j_1} = sum_hold;
-
-  logic [23:0] dx_q [1:2];
-  logic [23:0] dy_q [1:2];
-  logic [23:0] dz_q [1:2];
-
-  assign {dx_q[1], dy_q[1], dz_q[1]} = distance_hold[0];
-  assign {dx_q[2], dy_q[2], dz_q[2]} = distance_hold[0];
-
-  // ------------------------------------------------------------------
-  // Adders shared by stage 0 (dv) and stage 1 (pair sums)
-  // ------------------------------------------------------------------
-
-  // The operand select is the registered stage-1 valid, not in_valid, so
-  // the incoming valid does not fan out into the adder paths.
-
-  logic [23:0] velocity_i [3];
-  logic [23:0] velocity_j [3];
-  logic [23:0] sum_i      [3];
-  logic [23:0] sum_j      [3];
-  logic [23:0] front_sum  [3];
-  logic [23:0] front_q    [3];
-
-  assign velocity_i[0] = in_i_record[119:96];
-  assign velocity_i[1] = in_i_record[143:120];
-  assign velocity_i[2] = in_i_record[167:144];
-  assign velocity_j[0] = in_j_record[119:96];
-  assign velocity_j[1] = in_j_record[143:120];
-  assign velocity_j[2] = in_j_record[167:144];
-  assign sum_i[0]      = h_i_1;
-  assign sum_i[1]      = c24_i_1;
-  assign sum_i[2]      = irho_i_1;
-  assign sum_j[0]      = h_j_1;
-  assign sum_j[1]      = c24_j_1;
-  assign sum_j[2]      = irho_j_1;
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_front_add
-    sph_fp_add #(.E(8), .F(15)) u_add (
-      .a   (valid[0] ? sum_i[axis] : velocity_i[axis]),
-      .b   (valid[0] ? sum_j[axis] : velocity_j[axis]),
-      .sub (!valid[0]),
-      .y   (front_sum[axis])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 3; axis++) begin
-      front_q[axis] <= front_sum[axis];
-    end
-  end
-
-  // Velocity differences wait one stage for the second multiply
-  logic [23:0] dv_2 [3];
-
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 3; axis++) begin
-      dv_2[axis] <= front_q[axis];
-    end
-  end
-
-  // Pair means, halved on the way out of stage 2
-  logic [23:0] hij;
-  logic [23:0] cij;
-  logic [23:0] irhoij;
-
-  sph_fp_half #(.E(8), .F(15)) u_half_h (
-    .a (front_q[0]),
-    .y (hij)
+  sph_stage_hold #(.WIDTH(72), .STAGES(STAGES), .FROM(0), .TO(1)) u_distance_1 (
+    .stage_clk (stage_clk),
+    .d         ({dx, dy, dz}),
+    .q         (distance_1)
   );
 
-  sph_fp_half #(.E(8), .F(15)) u_half_c (
-    .a (front_q[1]),
-    .y (cij)
+  sph_stage_hold #(.WIDTH(72), .STAGES(STAGES), .FROM(DISTANCE_2), .TO(3)) u_distance_3 (
+    .stage_clk (stage_clk),
+    .d         (distance_1),
+    .q         (distance_3)
   );
 
-  sph_fp_half #(.E(8), .F(15)) u_half_irho (
-    .a (front_q[2]),
-    .y (irhoij)
+  sph_stage_hold #(.WIDTH(72), .STAGES(STAGES), .FROM(DISTANCE_3), .TO(LATENCY)) u_distance_out (
+    .stage_clk (stage_clk),
+    .d         (distance_3),
+    .q         ({out_dx, out_dy, out_dz})
   );
 
-  // Pair means join at hop 1
-  logic [71:0] pair_hold_1;
-  logic [71:0] pair_hold_2;
-
-  always_ff @(posedge hop_clk[1]) begin
-    pair_hold_1 <= {hij, cij, irhoij};
-  end
-
-  always_ff @(posedge hop_clk[2]) begin
-    pair_hold_2 <= pair_hold_1;
-  end
-
-  assign {out_hij, out_cij, out_irhoij} = pair_hold_2;
-
-  // ------------------------------------------------------------------
-  // Multipliers shared by stage 1 (squares) and stage 2 (dv products)
-  // ------------------------------------------------------------------
-
-  logic [23:0] distance_1 [3];
-  logic [23:0] distance_2 [3];
-  logic [23:0] product    [3];
-  logic [23:0] product_q  [3];
-
-  assign distance_1[0] = dx_q[1];
-  assign distance_1[1] = dy_q[1];
-  assign distance_1[2] = dz_q[1];
-  assign distance_2[0] = dx_q[2];
-  assign distance_2[1] = dy_q[2];
-  assign distance_2[2] = dz_q[2];
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_front_mul
-    sph_fp_mul #(.E(8), .F(15)) u_mul (
-      .a (valid[0] ? distance_1[axis] : dv_2[axis]),
-      .b (valid[0] ? distance_1[axis] : distance_2[axis]),
-      .y (product[axis])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 3; axis++) begin
-      product_q[axis] <= product[axis];
-    end
-  end
-
-  // z products wait a cycle for the second add of each sum: zz in stage 3,
-  // vzdz in stage 4
-  logic [23:0] z_product;
-
-  always_ff @(posedge clk) begin
-    z_product <= product_q[2];
-  end
-
-  // ------------------------------------------------------------------
-  // r^2: adder shared by stage 2 (xx + yy) and stage 3 (+ zz)
-  // ------------------------------------------------------------------
-
-  logic [23:0] r2_sum;
-  logic [23:0] r2_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_r2 (
-    .a   (valid[1] ? product_q[0] : r2_q),
-    .b   (valid[1] ? product_q[1] : z_product),
-    .sub (1'b0),
-    .y   (r2_sum)
+  sph_stage_hold #(.WIDTH(192), .STAGES(STAGES), .FROM(0), .TO(1)) u_sums_1 (
+    .stage_clk (stage_clk),
+    .d         ({in_i_record[215:192], in_j_record[215:192], in_i_record[167:144], in_j_record[167:144],
+                 in_i_c24, in_j_c24, in_i_irho, in_j_irho}),
+    .q         (sums_1)
   );
 
-  always_ff @(posedge clk) begin
-    r2_q <= r2_sum;
-  end
-
-  // ------------------------------------------------------------------
-  // v.r: adder shared by stage 3 (vxdx + vydy) and stage 4 (+ vzdz)
-  // ------------------------------------------------------------------
-
-  logic [23:0] dot_sum;
-  logic [23:0] dot_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_dot (
-    .a   (valid[2] ? product_q[0] : dot_q),
-    .b   (valid[2] ? product_q[1] : z_product),
-    .sub (1'b0),
-    .y   (dot_sum)
+  sph_stage_hold #(.WIDTH(48), .STAGES(STAGES), .FROM(SUMS_2), .TO(3)) u_sums_3 (
+    .stage_clk (stage_clk),
+    .d         (sums_1[47:0]),
+    .q         (sums_3)
   );
 
-  always_ff @(posedge clk) begin
-    dot_q <= dot_sum;
+  // ------------------------------------------------------------------
+  // Operator lanes
+  // ------------------------------------------------------------------
+
+  // Stage  adder 0        adder 1        multiplier 0   multiplier 1
+  // 0      vx_i - vx_j    vy_i - vy_j
+  // 1      vz_i - vz_j    h_i + h_j      dx dx          dy dy
+  // 2      c_i + c_j      xx + yy        dz dz          dvx dx
+  // 3      irho sum       + zz           dvy dy         dvz dz
+  // 4      vxdx + vydy
+  // 5      + vzdz
+  logic [STAGES-1:0][23:0] add_0_a;
+  logic [STAGES-1:0][23:0] add_0_b;
+  logic [STAGES-1:0]       add_0_sub;
+  logic [STAGES-1:0][23:0] add_0_y;
+  logic [STAGES-1:0][23:0] add_1_a;
+  logic [STAGES-1:0][23:0] add_1_b;
+  logic [STAGES-1:0]       add_1_sub;
+  logic [STAGES-1:0][23:0] add_1_y;
+  logic [STAGES-1:0][23:0] mul_0_a;
+  logic [STAGES-1:0][23:0] mul_0_b;
+  logic [STAGES-1:0][23:0] mul_0_y;
+  logic [STAGES-1:0][23:0] mul_1_a;
+  logic [STAGES-1:0][23:0] mul_1_b;
+  logic [STAGES-1:0][23:0] mul_1_y;
+
+  logic [23:0] dvx_2;
+  logic [23:0] dvy_3;
+  logic [23:0] dvz_3;
+  logic [23:0] vxdx_4;
+  logic [23:0] vzdz_5;
+
+  always_comb begin
+    add_0_a   = '0;
+    add_0_b   = '0;
+    add_0_sub = '0;
+    add_1_a   = '0;
+    add_1_b   = '0;
+    add_1_sub = '0;
+    mul_0_a   = '0;
+    mul_0_b   = '0;
+    mul_1_a   = '0;
+    mul_1_b   = '0;
+
+    add_0_a[0]   = in_i_record[119:96];
+    add_0_b[0]   = in_j_record[119:96];
+    add_0_sub[0] = 1'b1;
+    add_1_a[0]   = in_i_record[143:120];
+    add_1_b[0]   = in_j_record[143:120];
+    add_1_sub[0] = 1'b1;
+
+    add_0_a[1]   = sums_1[143:120];
+    add_0_b[1]   = sums_1[119:96];
+    add_0_sub[1] = 1'b1;
+    add_1_a[1]   = sums_1[191:168];
+    add_1_b[1]   = sums_1[167:144];
+    mul_0_a[1]   = distance_1[71:48];
+    mul_0_b[1]   = distance_1[71:48];
+    mul_1_a[1]   = distance_1[47:24];
+    mul_1_b[1]   = distance_1[47:24];
+
+    add_0_a[2]   = sums_1[95:72];
+    add_0_b[2]   = sums_1[71:48];
+    add_1_a[2]   = mul_0_y[1];
+    add_1_b[2]   = mul_1_y[1];
+    mul_0_a[2]   = distance_1[23:0];
+    mul_0_b[2]   = distance_1[23:0];
+    mul_1_a[2]   = dvx_2;
+    mul_1_b[2]   = distance_1[71:48];
+
+    add_0_a[3]   = sums_3[47:24];
+    add_0_b[3]   = sums_3[23:0];
+    add_1_a[3]   = add_1_y[2];
+    add_1_b[3]   = mul_0_y[2];
+    mul_0_a[3]   = dvy_3;
+    mul_0_b[3]   = distance_3[47:24];
+    mul_1_a[3]   = dvz_3;
+    mul_1_b[3]   = distance_3[23:0];
+
+    add_0_a[4]   = vxdx_4;
+    add_0_b[4]   = mul_0_y[3];
+
+    add_0_a[5]   = add_0_y[4];
+    add_0_b[5]   = vzdz_5;
   end
+
+  sph_add_lane #(.STAGES(STAGES), .USED(6'b111111)) u_add_0 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (add_0_a),
+    .b           (add_0_b),
+    .sub         (add_0_sub),
+    .y           (add_0_y)
+  );
+
+  sph_add_lane #(.STAGES(STAGES), .USED(6'b001111)) u_add_1 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (add_1_a),
+    .b           (add_1_b),
+    .sub         (add_1_sub),
+    .y           (add_1_y)
+  );
+
+  sph_mul_lane #(.STAGES(STAGES), .USED(6'b001110)) u_mul_0 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (mul_0_a),
+    .b           (mul_0_b),
+    .y           (mul_0_y)
+  );
+
+  sph_mul_lane #(.STAGES(STAGES), .USED(6'b001110)) u_mul_1 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (mul_1_a),
+    .b           (mul_1_b),
+    .y           (mul_1_y)
+  );
+
+  // ------------------------------------------------------------------
+  // Intermediate results
+  // ------------------------------------------------------------------
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(1), .TO(2)) u_dvx (
+    .stage_clk (stage_clk),
+    .d         (add_0_y[0]),
+    .q         (dvx_2)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(1), .TO(3)) u_dvy (
+    .stage_clk (stage_clk),
+    .d         (add_1_y[0]),
+    .q         (dvy_3)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(2), .TO(3)) u_dvz (
+    .stage_clk (stage_clk),
+    .d         (add_0_y[1]),
+    .q         (dvz_3)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(3), .TO(4)) u_vxdx (
+    .stage_clk (stage_clk),
+    .d         (mul_1_y[2]),
+    .q         (vxdx_4)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(4), .TO(5)) u_vzdz (
+    .stage_clk (stage_clk),
+    .d         (mul_1_y[3]),
+    .q         (vzdz_5)
+  );
 
   // ------------------------------------------------------------------
   // Outputs
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    out_r2    <= r2_q;
-    out_vdotr <= dot_sum;
-  end
+  logic [23:0] hij;
+  logic [23:0] cij;
+  logic [23:0] irhoij;
+
+  sph_fp_half #(.E(8), .F(15)) u_half_h (
+    .a (add_1_y[1]),
+    .y (hij)
+  );
+
+  sph_fp_half #(.E(8), .F(15)) u_half_c (
+    .a (add_0_y[2]),
+    .y (cij)
+  );
+
+  sph_fp_half #(.E(8), .F(15)) u_half_irho (
+    .a (add_0_y[3]),
+    .y (irhoij)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(2), .TO(LATENCY)) u_hij (
+    .stage_clk (stage_clk),
+    .d         (hij),
+    .q         (out_hij)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(3), .TO(LATENCY)) u_cij (
+    .stage_clk (stage_clk),
+    .d         (cij),
+    .q         (out_cij)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(4), .TO(LATENCY)) u_irhoij (
+    .stage_clk (stage_clk),
+    .d         (irhoij),
+    .q         (out_irhoij)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(4), .TO(LATENCY)) u_r2 (
+    .stage_clk (stage_clk),
+    .d         (add_1_y[3]),
+    .q         (out_r2)
+  );
+
+  assign out_vdotr = add_0_y[5];
 
 endmodule

@@ -170,9 +170,11 @@ def main():
     parser.add_argument("tests", nargs="*")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit in each file")
+    parser.add_argument("--fold", type=int, required=True, help="datapath fold of the package under test")
     args = parser.parse_args()
 
     import pair_vectors
+    pair_vectors.set_fold(args.fold)
 
     tests = {}
     for name, fmt in FORMATS.items():

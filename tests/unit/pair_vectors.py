@@ -15,9 +15,21 @@ from sph_model.partition import Config, Prepared, density_addends, force_addends
 from sph_model.records import PASS_FORCE, Particle  # noqa: E402
 
 PREP_LATENCY = 6
-CHAIN_LATENCY = 6 + 5 + 8 + 16
 ACCUM_LATENCY = 2
 PAIRS = 3000
+
+# Set from the package under test
+FOLD = None
+CHAIN_LATENCY = None
+
+
+def set_fold(fold):
+    """Latencies of the pair units for one fold."""
+    global FOLD, CHAIN_LATENCY
+    if fold not in (2, 3, 4):
+        raise ValueError("fold %d outside 2..4" % fold)
+    FOLD = fold
+    CHAIN_LATENCY = PREP_LATENCY + 6 + 9 + 16
 
 
 # =====================================================================
@@ -228,8 +240,8 @@ def chain_vectors(rng, config, particle_source):
                 pairs += 1
                 issued += 1
 
-                # Pairs at least two cycles apart, sometimes more
-                for _ in range(1 if rng.random() < 0.8 else rng.randint(2, 4)):
+                # Pairs exactly FOLD cycles apart, sometimes more
+                for _ in range(FOLD - 1 if rng.random() < 0.8 else FOLD - 1 + rng.randint(1, 3)):
                     stream.drive(base)
 
         if reset_at is not None:
@@ -330,9 +342,13 @@ def test_pair_back_to_back(rng):
     i_particles, j_particles = physical_pairs(rng, 2, 1)
     for _ in range(4):
         stream.drive(base)
+    # Second pair one cycle short of the fold
     for ctx, particle in enumerate(i_particles):
         token = PASS_FORCE | (ctx << 1) | (1 << 4) | (1 << 5)
         stream.drive(base | 1 | (token << 1) | (particle.pack() << 8) | (j_particles[0].pack() << 264))
+        if ctx == 0:
+            for _ in range(FOLD - 2):
+                stream.drive(base)
     for _ in range(CHAIN_LATENCY + ACCUM_LATENCY + 4):
         stream.drive(base)
     return 0, stream.vectors(always_mask=0)

@@ -10,7 +10,16 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../.." && pwd)"
 build="${BUILD_DIR:-$root/build/unit}"
 python="${PYTHON:-python3}"
+package="${PACKAGE:-$root/rtl/sph_pkg.sv}"
 mkdir -p "$build"
+
+# Fold of the package under test
+fold="$(sed -n 's/^ *localparam int FOLD *= *\([0-9]*\);.*/\1/p' "$package")"
+if [ -z "$fold" ]; then
+  echo "unit tests: no FOLD in $package"
+  exit 1
+fi
+echo "unit tests: FOLD = $fold from $package"
 
 # Testbench builds: name and wrapper
 builds=(
@@ -49,18 +58,18 @@ for entry in "${tests[@]}"; do
   read -r name _ _ <<< "$entry"
   names+=("$name")
 done
-"$python" "$here/gen_vectors.py" "$vectors" "${names[@]}" ${GEN_ARGS:-}
+"$python" "$here/gen_vectors.py" "$vectors" "${names[@]}" --fold "$fold" ${GEN_ARGS:-}
 
 # Builds, four at a time
 build_one() {
   local name="$1" wrapper="$2"
   verilator --binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
     --top-module unit_tb -Mdir "$build/$name" -o "$name" \
-    -y "$root/rtl" -y "$here" "$root/rtl/sph_pkg.sv" "$here/icg_cell.sv" "$here/unit_tb.sv" "$here/$wrapper" \
+    -y "$root/rtl" -y "$here" "$package" "$here/icg_cell.sv" "$here/unit_tb.sv" "$here/$wrapper" \
     > "$build/$name.build.log" 2>&1 || { echo "BUILD FAIL $name (see $build/$name.build.log)"; return 1; }
 }
 export -f build_one
-export root here build
+export root here build package
 
 if ! printf '%s\n' "${builds[@]}" | xargs -P 4 -L 1 bash -c 'build_one $0 $1'; then
   echo "unit tests: build failed"

@@ -1,0 +1,87 @@
+// =====================================================================
+// sph_mul_lane.sv
+// FP24 multiplier lane shared by FOLD neighbouring stages
+// =====================================================================
+
+module sph_mul_lane
+  import sph_pkg::*;
+#(
+  parameter int                STAGES = 8,
+  parameter logic [STAGES-1:0] USED   = '1
+) (
+  input  logic                    clk,
+  input  logic [STAGES-1:0]       stage_valid,
+  input  logic [STAGES-1:0][23:0] a,
+  input  logic [STAGES-1:0][23:0] b,
+  output logic [STAGES-1:0][23:0] y
+);
+
+  // Windows of FOLD stages start at the first stage that uses the lane.
+  // Pairs are at least FOLD cycles apart, so a window holds one token at
+  // a time and one multiplier serves every stage of it.
+  function automatic int first_used();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (USED[stage]) begin
+        return stage;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int OFFSET  = first_used();
+  localparam int WINDOWS = (STAGES - OFFSET + FOLD - 1) / FOLD;
+
+  for (genvar stage = 0; stage < OFFSET; stage++) begin : g_before
+    assign y[stage] = '0;
+  end
+
+  for (genvar window = 0; window < WINDOWS; window++) begin : g_window
+    localparam int BASE  = OFFSET + window * FOLD;
+    localparam int WAYS  = (STAGES - BASE < FOLD) ? STAGES - BASE : FOLD;
+    localparam logic [FOLD-1:0] WAY_USED = FOLD'(USED >> BASE) & FOLD'((1 << WAYS) - 1);
+
+    if (WAY_USED == '0) begin : g_idle
+      for (genvar way = 0; way < WAYS; way++) begin : g_way
+        assign y[BASE+way] = '0;
+      end
+    end else begin : g_unit
+      logic [23:0] operand_a;
+      logic [23:0] operand_b;
+      logic [23:0] product;
+      logic [23:0] product_q;
+
+      // Operand select on the registered stage valids, first used way by default
+      always_comb begin
+        operand_a = '0;
+        operand_b = '0;
+        for (int way = WAYS - 1; way >= 0; way--) begin
+          if (WAY_USED[way]) begin
+            operand_a = a[BASE+way];
+            operand_b = b[BASE+way];
+          end
+        end
+        for (int way = 1; way < WAYS; way++) begin
+          if (WAY_USED[way] && stage_valid[BASE+way]) begin
+            operand_a = a[BASE+way];
+            operand_b = b[BASE+way];
+          end
+        end
+      end
+
+      sph_fp_mul #(.E(8), .F(15)) u_mul (
+        .a (operand_a),
+        .b (operand_b),
+        .y (product)
+      );
+
+      always_ff @(posedge clk) begin
+        product_q <= product;
+      end
+
+      for (genvar way = 0; way < WAYS; way++) begin : g_way
+        assign y[BASE+way] = product_q;
+      end
+    end
+  end
+
+endmodule
