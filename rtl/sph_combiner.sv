@@ -3,7 +3,9 @@
 // Density and force addends of one pair
 // =====================================================================
 
-module sph_combiner (
+module sph_combiner
+  import sph_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -39,511 +41,544 @@ module sph_combiner (
   output logic [127:0] out_add
 );
 
-  localparam int DEPTH = 16;
+  // Stages 0 to 18, outputs in stage 19 whatever the fold
+  localparam int STAGES  = 19;
+  localparam int LATENCY = STAGES;
 
+  localparam logic [23:0] ONE = 24'h3F8000;
   localparam logic [23:0] TWO = 24'h400000;
 
-  // Pairs arrive at least two cycles apart, so each shared unit serves
-  // one operation in each of two neighbouring stages.
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
-
-  // ------------------------------------------------------------------
-  // Valid and token
-  // ------------------------------------------------------------------
-
-  logic [DEPTH-1:0] valid;
-  logic [DEPTH-1:0] stage_valid;
-  logic [5:0]       token [DEPTH];
-  logic             pass  [DEPTH];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[DEPTH-2:0], in_valid};
-    end
+  // Pairs arrive at least FOLD cycles apart: each shared operator serves
+  // FOLD neighbouring stages.
+  for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
+    assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
   end
 
-  assign stage_valid = {valid[DEPTH-2:0], in_valid};
-
-  always_ff @(posedge clk) begin
-    token[0] <= {in_pass, in_ctx, in_first, in_last};
-    for (int stage = 1; stage < DEPTH; stage++) begin
-      token[stage] <= token[stage-1];
-    end
-  end
-
-  for (genvar stage = 0; stage < DEPTH; stage++) begin : g_pass
-    assign pass[stage] = token[stage][5];
-  end
-
-  assign out_valid = valid[DEPTH-1];
-  assign {out_pass, out_ctx, out_first, out_last} = token[DEPTH-1];
-
-  // ------------------------------------------------------------------
-  // Carried pair values, index = stage that reads them
-  // ------------------------------------------------------------------
-
-  // Tokens are at least two cycles apart, so a register loaded as a token
-  // leaves stage 2k keeps its value until that token leaves stage 2k+2.
-  // Hop m serves stages 2m+1 and 2m+2.
-  localparam int HOPS = 8;
-
-  logic [263:0] pair_hold [HOPS];
-  logic         hop_clk   [HOPS];
-
-  logic [23:0] r2_q     [1:16];
-  logic [23:0] hij_q    [1:16];
-  logic [23:0] cij_q    [1:16];
-  logic [23:0] pt_j_q   [1:16];
-  logic [23:0] irhoij_q [1:16];
-  logic [23:0] pt_i_q   [1:16];
-  logic [23:0] mass_q   [1:16];
-  logic [23:0] vdotr_q  [1:16];
-  logic [23:0] slot_0   [1:16];
-  logic [23:0] slot_1   [1:16];
-  logic [23:0] slot_2   [1:16];
-
-  for (genvar stage = 1; stage <= 16; stage++) begin : g_stage
-    assign {r2_q[stage], hij_q[stage], cij_q[stage], pt_j_q[stage], irhoij_q[stage], pt_i_q[stage], mass_q[stage], vdotr_q[stage], slot_0[stage], slot_1[stage], slot_2[stage]} = pair_hold[(stage-1)/2];
-  end
-
-  // ------------------------------------------------------------------
-  // Gradient products: Fi ih5_i in stage 0, Fj ih5_j in stage 1.
-  // The density pass uses the same multiplier for m_j W and q2i F.
-  // ------------------------------------------------------------------
-
-  logic [23:0] second_value_1;
-  logic [23:0] second_operand_1;
-  logic [23:0] gradient;
-  logic [23:0] gradient_q;
-
-  always_ff @(posedge clk) begin
-    second_value_1   <= in_value_b;
-    second_operand_1 <= in_pass ? in_j_ih5 : in_q2i;
-  end
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_gradient (
-    .a (valid[0] ? second_value_1 : in_value_a),
-    .b (valid[0] ? second_operand_1 : (in_pass ? in_i_ih5 : in_j_mass)),
-    .y (gradient)
-  );
-
-  always_ff @(posedge clk) begin
-    gradient_q <= gradient;
-  end
-
-  // One register gives gi in stage 2 and gj in stage 3
-  logic [23:0] gradient_hold;
-  logic [23:0] gradient_i_2;
-  logic [23:0] gradient_i_3;
-  logic [23:0] gradient_j_3;
-
-  always_ff @(posedge clk) begin
-    gradient_hold <= gradient_q;
-    gradient_i_3  <= gradient_hold;
-  end
-
-  assign gradient_i_2 = gradient_hold;
-  assign gradient_j_3 = gradient_hold;
-
-  // ------------------------------------------------------------------
-  // Hold chain. The output slots carry dx, dy, dz in the force pass and
-  // m_j W, W, q2i F in the density pass.
-  // ------------------------------------------------------------------
-
-  for (genvar hop = 0; hop < HOPS; hop++) begin : g_hold
-    logic         gated_clk;
-    logic [263:0] value;
-
-    sph_clock_gate u_gate (
-      .clk     (clk),
-      .en      (stage_valid[2*hop] || !rst_n),
-      .test_en (scan_en),
-      .gclk    (gated_clk)
-    );
-
-    if (hop == 0) begin : g_first
-      always_ff @(posedge gated_clk) begin
-        value <= {in_r2, in_hij, in_cij, in_j_pt, in_irhoij, in_i_pt, in_j_mass, in_vdotr, in_dx, in_pass ? in_dy : in_value_a, in_dz};
-      end
-    end else if (hop == 1) begin : g_second
-      always_ff @(posedge gated_clk) begin
-        value[263:72] <= pair_hold[hop-1][263:72];
-        value[71:48]  <= pass[1] ? slot_0[2] : gradient_i_2;
-        value[47:24]  <= slot_1[2];
-        value[23:0]   <= pass[1] ? slot_2[2] : gradient_q;
-      end
-    end else begin : g_next
-      always_ff @(posedge gated_clk) begin
-        value <= pair_hold[hop-1];
-      end
-    end
-
-    assign pair_hold[hop] = value;
-    assign hop_clk[hop]   = gated_clk;
-  end
-
-  // ------------------------------------------------------------------
-  // hij^2 in stage 0, eta2 hij^2 in stage 1
-  // ------------------------------------------------------------------
-
-  logic [23:0] smoothing;
-  logic [23:0] smoothing_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_smoothing (
-    .a (valid[0] ? eta2 : in_hij),
-    .b (valid[0] ? smoothing_q : in_hij),
-    .y (smoothing)
-  );
-
-  always_ff @(posedge clk) begin
-    smoothing_q <= smoothing;
-  end
-
-  // ------------------------------------------------------------------
-  // Adder A: den = r2 + eta2 hij^2 in stage 2, gs in stage 3
-  // ------------------------------------------------------------------
-
-  logic [23:0] sum_a;
-  logic [23:0] sum_a_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_a (
-    .a   (valid[1] ? r2_q[2] : gradient_i_3),
-    .b   (valid[1] ? smoothing_q : gradient_j_3),
-    .sub (1'b0),
-    .y   (sum_a)
-  );
-
-  always_ff @(posedge clk) begin
-    sum_a_q <= sum_a;
-  end
-
-  // gs joins as its token leaves stage 4 and then rides every second hop
-  logic [23:0] gs_hold [6];
-  logic [23:0] gs_q    [5:16];
-
-  for (genvar hop = 0; hop < 6; hop++) begin : g_gs
-    logic [23:0] value;
-
-    if (hop == 0) begin : g_first
-      always_ff @(posedge hop_clk[hop+2]) begin
-        value <= sum_a_q;
-      end
-    end else begin : g_next
-      always_ff @(posedge hop_clk[hop+2]) begin
-        value <= gs_hold[hop-1];
-      end
-    end
-
-    assign gs_hold[hop] = value;
-  end
-
-  for (genvar stage = 5; stage <= 16; stage++) begin : g_gs_stage
-    assign gs_q[stage] = gs_hold[(stage-5)/2];
-  end
-
-  // ------------------------------------------------------------------
-  // Multiplier C: hij vdotr in stage 2, |den| y0 in stage 3
-  // ------------------------------------------------------------------
-
-  logic [23:0] seed;
-  logic        special;
-  logic [23:0] special_value;
-
-  sph_fp_recip_seed #(.E(8), .F(15)) u_seed (
-    .x             (sum_a_q),
-    .seed          (seed),
-    .special       (special),
-    .special_value (special_value)
-  );
-
-  logic [23:0] product_c;
-  logic [23:0] product_c_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_c (
-    .a (valid[1] ? hij_q[2] : {1'b0, sum_a_q[22:0]}),
-    .b (valid[1] ? vdotr_q[2] : seed),
-    .y (product_c)
-  );
-
-  always_ff @(posedge clk) begin
-    product_c_q <= product_c;
-  end
-
-  logic [23:0] seed_q          [4:5];
-  logic        sign_q          [4:5];
-  logic        special_q       [4:5];
-  logic [23:0] special_value_q [4:5];
-  logic [23:0] hv_q            [4:6];
-
-  always_ff @(posedge clk) begin
-    seed_q[4]          <= seed;
-    sign_q[4]          <= sum_a_q[23];
-    special_q[4]       <= special;
-    special_value_q[4] <= special_value;
-    seed_q[5]          <= seed_q[4];
-    sign_q[5]          <= sign_q[4];
-    special_q[5]       <= special_q[4];
-    special_value_q[5] <= special_value_q[4];
-    hv_q[4]            <= product_c_q;
-    hv_q[5]            <= hv_q[4];
-    hv_q[6]            <= hv_q[5];
-  end
-
-  // ------------------------------------------------------------------
-  // Adder B: 2 - a in stage 4, pij in stage 5
-  // ------------------------------------------------------------------
-
-  logic [23:0] sum_b;
-  logic [23:0] sum_b_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_add_b (
-    .a   (valid[3] ? TWO : pt_i_q[5]),
-    .b   (valid[3] ? product_c_q : pt_j_q[5]),
-    .sub (valid[3]),
-    .y   (sum_b)
-  );
-
-  always_ff @(posedge clk) begin
-    sum_b_q <= sum_b;
-  end
-
-  // pij joins as its token leaves stage 6
-  logic [23:0] pij_hold_0;
-  logic [23:0] pij_hold_1;
-  logic [23:0] pij_hold_2;
-
-  always_ff @(posedge hop_clk[3]) begin
-    pij_hold_0 <= sum_b_q;
-  end
-
-  always_ff @(posedge hop_clk[4]) begin
-    pij_hold_1 <= pij_hold_0;
-  end
-
-  always_ff @(posedge hop_clk[5]) begin
-    pij_hold_2 <= pij_hold_1;
-  end
-
-  // ------------------------------------------------------------------
-  // Multiplier D: alpha cij in stage 4, 1/den in stage 5
-  // ------------------------------------------------------------------
-
-  logic [23:0] product_d;
-  logic [23:0] reciprocal;
-  logic [23:0] product_d_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_d (
-    .a (valid[3] ? alpha : seed_q[5]),
-    .b (valid[3] ? cij_q[4] : sum_b_q),
-    .y (product_d)
-  );
-
-  always_comb begin
-    if (special_q[5]) begin
-      reciprocal = special_value_q[5];
-    end else if (product_d == '0) begin
-      reciprocal = '0;
-    end else begin
-      reciprocal = {product_d[23] | sign_q[5], product_d[22:0]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_d_q <= valid[3] ? product_d : reciprocal;
-  end
-
-  logic [23:0] alpha_c_q [6:7];
-
-  always_ff @(posedge clk) begin
-    alpha_c_q[6] <= product_d_q;
-    alpha_c_q[7] <= alpha_c_q[6];
-  end
-
-  // ------------------------------------------------------------------
-  // Multiplier E: mu in stage 6, t1 in stage 7
-  // ------------------------------------------------------------------
-
-  logic [23:0] product_e;
-  logic [23:0] product_e_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_e (
-    .a (valid[5] ? hv_q[6] : alpha_c_q[7]),
-    .b (valid[5] ? product_d_q : product_e_q),
-    .y (product_e)
-  );
-
-  always_ff @(posedge clk) begin
-    product_e_q <= product_e;
-  end
-
-  // One register gives mu in stage 8 and t1 in stage 9
-  logic [23:0] product_e_hold;
-  logic [23:0] mu_8;
-  logic [23:0] t1_9;
-
-  always_ff @(posedge clk) begin
-    product_e_hold <= product_e_q;
-  end
-
-  assign mu_8 = product_e_hold;
-  assign t1_9 = product_e_hold;
-
-  // ------------------------------------------------------------------
-  // Multiplier F: beta mu in stage 7, t2 in stage 8
-  // ------------------------------------------------------------------
-
-  logic [23:0] product_f;
-  logic [23:0] product_f_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_f (
-    .a (valid[6] ? beta : product_f_q),
-    .b (valid[6] ? product_e_q : mu_8),
-    .y (product_f)
-  );
-
-  always_ff @(posedge clk) begin
-    product_f_q <= product_f;
-  end
-
-  // ------------------------------------------------------------------
-  // Stage 9: t2 - t1; stage 10: viscosity, zero unless approaching
-  // ------------------------------------------------------------------
-
-  logic [23:0] difference;
-  logic [23:0] difference_q;
-
-  sph_fp_add #(.E(8), .F(15)) u_sub_t (
-    .a   (product_f_q),
-    .b   (t1_9),
-    .sub (1'b1),
-    .y   (difference)
-  );
-
-  always_ff @(posedge clk) begin
-    difference_q <= difference;
-  end
-
-  logic [23:0] viscosity;
-  logic        approaching;
-  logic [23:0] viscosity_q;
-  logic [23:0] viscosity_12;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_viscosity (
-    .a (difference_q),
-    .b (irhoij_q[10]),
-    .y (viscosity)
-  );
-
-  assign approaching = vdotr_q[10][23] && (vdotr_q[10][22:15] != '0);
-
-  always_ff @(posedge clk) begin
-    viscosity_q  <= approaching ? viscosity : '0;
-    viscosity_12 <= viscosity_q;
-  end
-
-  // ------------------------------------------------------------------
-  // Adder D: pij + visc in stage 11, pt_i + visc/2 in stage 12
-  // ------------------------------------------------------------------
-
-  logic [23:0] half_viscosity;
-  logic [23:0] sum_d;
-  logic [23:0] sum_d_q;
-
-  sph_fp_half #(.E(8), .F(15)) u_half_viscosity (
-    .a (viscosity_12),
-    .y (half_viscosity)
-  );
-
-  sph_fp_add #(.E(8), .F(15)) u_add_d (
-    .a   (valid[10] ? pij_hold_2 : pt_i_q[12]),
-    .b   (valid[10] ? viscosity_q : half_viscosity),
-    .sub (1'b0),
-    .y   (sum_d)
-  );
-
-  always_ff @(posedge clk) begin
-    sum_d_q <= sum_d;
-  end
-
-  // ------------------------------------------------------------------
-  // Multiplier H: m_j (pij + visc) in stage 12, fs in stage 13
-  // Multiplier I: m_j (pt_i + visc/2) in stage 13, its vdotr product in 14
-  // ------------------------------------------------------------------
-
-  logic [23:0] product_h;
-  logic [23:0] product_h_q;
-  logic [23:0] product_i;
-  logic [23:0] product_i_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_h (
-    .a (valid[11] ? mass_q[12] : product_h_q),
-    .b (valid[11] ? sum_d_q : gs_q[13]),
-    .y (product_h)
-  );
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_i (
-    .a (valid[12] ? mass_q[13] : product_i_q),
-    .b (valid[12] ? sum_d_q : vdotr_q[14]),
-    .y (product_i)
-  );
-
-  always_ff @(posedge clk) begin
-    product_h_q <= product_h;
-    product_i_q <= product_i;
-  end
-
-  logic [23:0] fs_15;
-
-  always_ff @(posedge clk) begin
-    fs_15 <= product_h_q;
-  end
-
-  // ------------------------------------------------------------------
-  // Multipliers J and K: fs dx, fs dy in stage 14; fs dz, a3 in stage 15
-  // ------------------------------------------------------------------
-
-  logic [23:0] product_j;
-  logic [23:0] product_j_q;
-  logic [23:0] product_k;
-  logic [23:0] product_k_q;
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_j (
-    .a (valid[13] ? product_h_q : fs_15),
-    .b (valid[13] ? slot_0[14] : slot_2[15]),
-    .y (product_j)
-  );
-
-  sph_fp_mul #(.E(8), .F(15)) u_mul_k (
-    .a (valid[13] ? product_h_q : product_i_q),
-    .b (valid[13] ? slot_1[14] : gs_q[15]),
-    .y (product_k)
-  );
-
-  always_ff @(posedge clk) begin
-    product_j_q <= product_j;
-    product_k_q <= product_k;
-  end
-
-  // ------------------------------------------------------------------
-  // Outputs, FP24 widened to FP32
-  // ------------------------------------------------------------------
+  // Last stage a hold from FROM to TO can be read in
+  function automatic int reach(input int from, input int to);
+    return from + FOLD * ((to - from + FOLD - 1) / FOLD);
+  endfunction
+
+  function automatic logic [23:0] negate(input logic [23:0] value);
+    return {~value[23], value[22:0]};
+  endfunction
 
   function automatic logic [31:0] widen(input logic [23:0] value);
     return {value, 8'h00};
   endfunction
 
-  function automatic logic [23:0] negate(input logic [23:0] value);
-    return (value[22:15] == '0) ? value : {~value[23], value[22:0]};
-  endfunction
+  // ------------------------------------------------------------------
+  // Valid, pass, stage clocks and token
+  // ------------------------------------------------------------------
+
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_clk;
+  logic [STAGES-1:0] pass_q;
+  logic [STAGES-1:0] pass;
 
   always_ff @(posedge clk) begin
-    if (pass[14]) begin
-      out_add <= {widen(product_k), widen(negate(product_j)), widen(negate(product_k_q)), widen(negate(product_j_q))};
+    if (!rst_n) begin
+      valid <= '0;
     end else begin
-      out_add <= {32'h0, widen(slot_2[15]), widen(slot_1[15]), widen(slot_0[15])};
+      valid <= {valid[STAGES-2:0], in_valid};
     end
   end
+
+  always_ff @(posedge clk) begin
+    pass_q <= {pass_q[STAGES-2:0], in_pass};
+  end
+
+  assign stage_valid = {valid[STAGES-2:0], in_valid};
+  assign pass        = {pass_q[STAGES-2:0], in_pass};
+  assign out_valid   = valid[STAGES-1];
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    sph_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid[stage] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
+  sph_stage_hold #(.WIDTH(6), .STAGES(STAGES), .FROM(0), .TO(LATENCY)) u_token (
+    .stage_clk (stage_clk),
+    .d         ({in_pass, in_ctx, in_first, in_last}),
+    .q         ({out_pass, out_ctx, out_first, out_last})
+  );
+
+  // ------------------------------------------------------------------
+  // Operator lanes
+  // ------------------------------------------------------------------
+
+  // Stage  multiplier 0        multiplier 1        adder 0     adder 1
+  // 0      hij hij             Fi ih5_i / m_j W
+  // 1      eta2 hij^2          Fj ih5_j / q2i F    pij
+  // 2      hij vdotr           alpha cij           den
+  // 3      |den| y0                                gs
+  // 4                                              2 - a
+  // 5      y0 b
+  // 6      mu
+  // 7      beta mu
+  // 8      t2
+  // 9      t1
+  // 10                                                         t2 - t1
+  // 11     visc
+  // 12                                                         pt_i + visc/2
+  // 13                         m_j (pt_i + visc/2)             pij + visc
+  // 14     m_j (pij + visc)    * vdotr
+  // 15     fs                  * gs = a3
+  // 16     -fs dx / m_j W
+  // 17     -fs dy / W
+  // 18     -fs dz / q2i F
+  //
+  // In the density pass the last three steps multiply by one, which
+  // returns every value the kernel and the first stages produce unchanged,
+  // and a3 multiplies zero.
+  logic [STAGES-1:0][23:0] mul_0_a;
+  logic [STAGES-1:0][23:0] mul_0_b;
+  logic [STAGES-1:0][23:0] mul_0_y;
+  logic [STAGES-1:0][23:0] mul_1_a;
+  logic [STAGES-1:0][23:0] mul_1_b;
+  logic [STAGES-1:0][23:0] mul_1_y;
+  logic [STAGES-1:0][23:0] add_0_a;
+  logic [STAGES-1:0][23:0] add_0_b;
+  logic [STAGES-1:0]       add_0_sub;
+  logic [STAGES-1:0][23:0] add_0_y;
+  logic [STAGES-1:0][23:0] add_1_a;
+  logic [STAGES-1:0][23:0] add_1_b;
+  logic [STAGES-1:0]       add_1_sub;
+  logic [STAGES-1:0][23:0] add_1_y;
+
+  logic [23:0] second_value_1;
+  logic [23:0] second_operand_1;
+  logic [23:0] pt_i_1;
+  logic [23:0] pt_j_1;
+  logic [23:0] r2_2;
+  logic [23:0] hij_2;
+  logic [23:0] vdotr_2;
+  logic [23:0] cij_2;
+  logic [23:0] seed_3;
+  logic [23:0] gradient_i_3;
+  logic [23:0] gradient_j_3;
+  logic [23:0] seed_5;
+  logic [23:0] reciprocal_6;
+  logic [23:0] hv_6;
+  logic [23:0] mu_8;
+  logic [23:0] mu_9;
+  logic [23:0] alpha_c_9;
+  logic [23:0] t2_10;
+  logic [23:0] irhoij_11;
+  logic [23:0] viscosity_12;
+  logic [23:0] pt_i_12;
+  logic [23:0] half_viscosity_12;
+  logic [23:0] viscosity_13;
+  logic [23:0] pij_13;
+  logic [23:0] mass_13;
+  logic [23:0] mass_14;
+  logic [23:0] vdotr_14;
+  logic [23:0] gs_15;
+  logic [23:0] dx_16;
+  logic [23:0] dy_17;
+  logic [23:0] dz_18;
+  logic [23:0] gradient_i_16;
+  logic [23:0] value_a_17;
+  logic [23:0] gradient_j_18;
+  logic [23:0] force_17;
+  logic [23:0] force_18;
+
+  always_comb begin
+    mul_0_a   = '0;
+    mul_0_b   = '0;
+    mul_1_a   = '0;
+    mul_1_b   = '0;
+    add_0_a   = '0;
+    add_0_b   = '0;
+    add_0_sub = '0;
+    add_1_a   = '0;
+    add_1_b   = '0;
+    add_1_sub = '0;
+
+    mul_0_a[0]   = in_hij;
+    mul_0_b[0]   = in_hij;
+    mul_1_a[0]   = in_value_a;
+    mul_1_b[0]   = in_pass ? in_i_ih5 : in_j_mass;
+
+    mul_0_a[1]   = eta2;
+    mul_0_b[1]   = mul_0_y[0];
+    mul_1_a[1]   = second_value_1;
+    mul_1_b[1]   = second_operand_1;
+    add_0_a[1]   = pt_i_1;
+    add_0_b[1]   = pt_j_1;
+
+    mul_0_a[2]   = hij_2;
+    mul_0_b[2]   = vdotr_2;
+    mul_1_a[2]   = alpha;
+    mul_1_b[2]   = cij_2;
+    add_0_a[2]   = r2_2;
+    add_0_b[2]   = mul_0_y[1];
+
+    mul_0_a[3]   = {1'b0, add_0_y[2][22:0]};
+    mul_0_b[3]   = seed_3;
+    add_0_a[3]   = gradient_i_3;
+    add_0_b[3]   = gradient_j_3;
+
+    add_0_a[4]   = TWO;
+    add_0_b[4]   = mul_0_y[3];
+    add_0_sub[4] = 1'b1;
+
+    mul_0_a[5]   = seed_5;
+    mul_0_b[5]   = add_0_y[4];
+
+    mul_0_a[6]   = hv_6;
+    mul_0_b[6]   = reciprocal_6;
+
+    mul_0_a[7]   = beta;
+    mul_0_b[7]   = mul_0_y[6];
+
+    mul_0_a[8]   = mul_0_y[7];
+    mul_0_b[8]   = mu_8;
+
+    mul_0_a[9]   = alpha_c_9;
+    mul_0_b[9]   = mu_9;
+
+    add_1_a[10]   = t2_10;
+    add_1_b[10]   = mul_0_y[9];
+    add_1_sub[10] = 1'b1;
+
+    mul_0_a[11]  = add_1_y[10];
+    mul_0_b[11]  = irhoij_11;
+
+    add_1_a[12]  = pt_i_12;
+    add_1_b[12]  = half_viscosity_12;
+
+    mul_1_a[13]  = mass_13;
+    mul_1_b[13]  = add_1_y[12];
+    add_1_a[13]  = pij_13;
+    add_1_b[13]  = viscosity_13;
+
+    mul_0_a[14]  = mass_14;
+    mul_0_b[14]  = add_1_y[13];
+    mul_1_a[14]  = mul_1_y[13];
+    mul_1_b[14]  = vdotr_14;
+
+    mul_0_a[15]  = mul_0_y[14];
+    mul_0_b[15]  = gs_15;
+    mul_1_a[15]  = pass[15] ? mul_1_y[14] : '0;
+    mul_1_b[15]  = gs_15;
+
+    mul_0_a[16]  = pass[16] ? negate(mul_0_y[15]) : gradient_i_16;
+    mul_0_b[16]  = pass[16] ? dx_16 : ONE;
+    mul_0_a[17]  = pass[17] ? force_17 : value_a_17;
+    mul_0_b[17]  = pass[17] ? dy_17 : ONE;
+    mul_0_a[18]  = pass[18] ? force_18 : gradient_j_18;
+    mul_0_b[18]  = pass[18] ? dz_18 : ONE;
+  end
+
+  sph_mul_lane #(.STAGES(STAGES), .USED(19'b111_1100_1011_1110_1111)) u_mul_0 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (mul_0_a),
+    .b           (mul_0_b),
+    .y           (mul_0_y)
+  );
+
+  sph_mul_lane #(.STAGES(STAGES), .USED(19'b000_1110_0000_0000_0111)) u_mul_1 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (mul_1_a),
+    .b           (mul_1_b),
+    .y           (mul_1_y)
+  );
+
+  sph_add_lane #(.STAGES(STAGES), .USED(19'b000_0000_0000_0001_1110)) u_add_0 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (add_0_a),
+    .b           (add_0_b),
+    .sub         (add_0_sub),
+    .y           (add_0_y)
+  );
+
+  sph_add_lane #(.STAGES(STAGES), .USED(19'b000_0011_0100_0000_0000)) u_add_1 (
+    .clk         (clk),
+    .stage_valid (stage_valid),
+    .a           (add_1_a),
+    .b           (add_1_b),
+    .sub         (add_1_sub),
+    .y           (add_1_y)
+  );
+
+  // ------------------------------------------------------------------
+  // Pair values from the inputs
+  // ------------------------------------------------------------------
+
+  sph_stage_hold #(.WIDTH(96), .STAGES(STAGES), .FROM(0), .TO(1)) u_first (
+    .stage_clk (stage_clk),
+    .d         ({in_value_b, in_pass ? in_j_ih5 : in_q2i, in_i_pt, in_j_pt}),
+    .q         ({second_value_1, second_operand_1, pt_i_1, pt_j_1})
+  );
+
+  sph_stage_hold #(.WIDTH(96), .STAGES(STAGES), .FROM(0), .TO(2)) u_second (
+    .stage_clk (stage_clk),
+    .d         ({in_r2, in_hij, in_vdotr, in_cij}),
+    .q         ({r2_2, hij_2, vdotr_2, cij_2})
+  );
+
+  localparam int VDOTR_12 = reach(0, 2);
+  localparam int VDOTR_14 = reach(VDOTR_12, 12);
+
+  logic [23:0] vdotr_12;
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(VDOTR_12), .TO(12)) u_vdotr_12 (
+    .stage_clk (stage_clk),
+    .d         (vdotr_2),
+    .q         (vdotr_12)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(VDOTR_14), .TO(14)) u_vdotr_14 (
+    .stage_clk (stage_clk),
+    .d         (vdotr_12),
+    .q         (vdotr_14)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(0), .TO(11)) u_irhoij (
+    .stage_clk (stage_clk),
+    .d         (in_irhoij),
+    .q         (irhoij_11)
+  );
+
+  localparam int PT_I_12 = reach(0, 1);
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(PT_I_12), .TO(12)) u_pt_i (
+    .stage_clk (stage_clk),
+    .d         (pt_i_1),
+    .q         (pt_i_12)
+  );
+
+  localparam int MASS_14 = reach(0, 13);
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(0), .TO(13)) u_mass_13 (
+    .stage_clk (stage_clk),
+    .d         (in_j_mass),
+    .q         (mass_13)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(MASS_14), .TO(14)) u_mass_14 (
+    .stage_clk (stage_clk),
+    .d         (mass_13),
+    .q         (mass_14)
+  );
+
+  localparam int DISTANCE_17 = reach(0, 16);
+  localparam int DISTANCE_18 = reach(DISTANCE_17, 17);
+
+  logic [47:0] distance_17;
+  logic [23:0] dz_17;
+
+  sph_stage_hold #(.WIDTH(72), .STAGES(STAGES), .FROM(0), .TO(16)) u_distance_16 (
+    .stage_clk (stage_clk),
+    .d         ({in_dx, in_dy, in_dz}),
+    .q         ({dx_16, distance_17})
+  );
+
+  sph_stage_hold #(.WIDTH(48), .STAGES(STAGES), .FROM(DISTANCE_17), .TO(17)) u_distance_17 (
+    .stage_clk (stage_clk),
+    .d         (distance_17),
+    .q         ({dy_17, dz_17})
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(DISTANCE_18), .TO(18)) u_distance_18 (
+    .stage_clk (stage_clk),
+    .d         (dz_17),
+    .q         (dz_18)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(0), .TO(17)) u_value_a (
+    .stage_clk (stage_clk),
+    .d         (in_value_a),
+    .q         (value_a_17)
+  );
+
+  // ------------------------------------------------------------------
+  // Gradient products: gs, and m_j W and q2i F in the density pass
+  // ------------------------------------------------------------------
+
+  localparam int GRADIENT_I_16 = reach(1, 3);
+  localparam int GRADIENT_J_18 = reach(2, 3);
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(1), .TO(3)) u_gradient_i_3 (
+    .stage_clk (stage_clk),
+    .d         (mul_1_y[0]),
+    .q         (gradient_i_3)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(2), .TO(3)) u_gradient_j_3 (
+    .stage_clk (stage_clk),
+    .d         (mul_1_y[1]),
+    .q         (gradient_j_3)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(GRADIENT_I_16), .TO(16)) u_gradient_i_16 (
+    .stage_clk (stage_clk),
+    .d         (gradient_i_3),
+    .q         (gradient_i_16)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(GRADIENT_J_18), .TO(18)) u_gradient_j_18 (
+    .stage_clk (stage_clk),
+    .d         (gradient_j_3),
+    .q         (gradient_j_18)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(4), .TO(15)) u_gs (
+    .stage_clk (stage_clk),
+    .d         (add_0_y[3]),
+    .q         (gs_15)
+  );
+
+  // ------------------------------------------------------------------
+  // Reciprocal of den: seed with the first multiply in stage 3
+  // ------------------------------------------------------------------
+
+  logic        special_3;
+  logic [23:0] special_value_3;
+  logic        special_6;
+  logic [23:0] special_value_6;
+  logic        sign_6;
+
+  sph_fp_recip_seed #(.E(8), .F(15)) u_seed (
+    .x             (add_0_y[2]),
+    .seed          (seed_3),
+    .special       (special_3),
+    .special_value (special_value_3)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(3), .TO(5)) u_seed_5 (
+    .stage_clk (stage_clk),
+    .d         (seed_3),
+    .q         (seed_5)
+  );
+
+  sph_stage_hold #(.WIDTH(26), .STAGES(STAGES), .FROM(3), .TO(6)) u_special (
+    .stage_clk (stage_clk),
+    .d         ({special_3, special_value_3, add_0_y[2][23]}),
+    .q         ({special_6, special_value_6, sign_6})
+  );
+
+  always_comb begin
+    if (special_6) begin
+      reciprocal_6 = special_value_6;
+    end else if (mul_0_y[5] == '0) begin
+      reciprocal_6 = '0;
+    end else begin
+      reciprocal_6 = {mul_0_y[5][23] | sign_6, mul_0_y[5][22:0]};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Viscosity
+  // ------------------------------------------------------------------
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(3), .TO(6)) u_hv (
+    .stage_clk (stage_clk),
+    .d         (mul_0_y[2]),
+    .q         (hv_6)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(3), .TO(9)) u_alpha_c (
+    .stage_clk (stage_clk),
+    .d         (mul_1_y[2]),
+    .q         (alpha_c_9)
+  );
+
+  localparam int MU_9 = reach(7, 8);
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(7), .TO(8)) u_mu_8 (
+    .stage_clk (stage_clk),
+    .d         (mul_0_y[6]),
+    .q         (mu_8)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(MU_9), .TO(9)) u_mu_9 (
+    .stage_clk (stage_clk),
+    .d         (mu_8),
+    .q         (mu_9)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(9), .TO(10)) u_t2 (
+    .stage_clk (stage_clk),
+    .d         (mul_0_y[8]),
+    .q         (t2_10)
+  );
+
+  logic approaching;
+
+  assign approaching  = vdotr_12[23] && (vdotr_12[22:15] != '0);
+  assign viscosity_12 = approaching ? mul_0_y[11] : '0;
+
+  sph_fp_half #(.E(8), .F(15)) u_half_viscosity (
+    .a (viscosity_12),
+    .y (half_viscosity_12)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(12), .TO(13)) u_viscosity (
+    .stage_clk (stage_clk),
+    .d         (viscosity_12),
+    .q         (viscosity_13)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(2), .TO(13)) u_pij (
+    .stage_clk (stage_clk),
+    .d         (add_0_y[1]),
+    .q         (pij_13)
+  );
+
+  // ------------------------------------------------------------------
+  // Force products
+  // ------------------------------------------------------------------
+
+  localparam int FORCE_18 = reach(16, 17);
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(16), .TO(17)) u_force_17 (
+    .stage_clk (stage_clk),
+    .d         (negate(mul_0_y[15])),
+    .q         (force_17)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(FORCE_18), .TO(18)) u_force_18 (
+    .stage_clk (stage_clk),
+    .d         (force_17),
+    .q         (force_18)
+  );
+
+  // ------------------------------------------------------------------
+  // Outputs, FP24 widened to FP32
+  // ------------------------------------------------------------------
+
+  logic [23:0] add_0_out;
+  logic [23:0] add_1_out;
+  logic [23:0] add_3_out;
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(17), .TO(LATENCY)) u_out_0 (
+    .stage_clk (stage_clk),
+    .d         (mul_0_y[16]),
+    .q         (add_0_out)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(18), .TO(LATENCY)) u_out_1 (
+    .stage_clk (stage_clk),
+    .d         (mul_0_y[17]),
+    .q         (add_1_out)
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(16), .TO(LATENCY)) u_out_3 (
+    .stage_clk (stage_clk),
+    .d         (mul_1_y[15]),
+    .q         (add_3_out)
+  );
+
+  assign out_add = {widen(add_3_out), widen(mul_0_y[18]), widen(add_1_out), widen(add_0_out)};
 
 endmodule

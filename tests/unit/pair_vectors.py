@@ -29,7 +29,7 @@ def set_fold(fold):
     if fold not in (2, 3, 4):
         raise ValueError("fold %d outside 2..4" % fold)
     FOLD = fold
-    CHAIN_LATENCY = PREP_LATENCY + 6 + 9 + 16
+    CHAIN_LATENCY = PREP_LATENCY + 6 + 9 + 19
 
 
 # =====================================================================
@@ -136,6 +136,9 @@ def test_rec_prep(rng):
         if rng.random() < 0.3:
             stream.drive(0)
             continue
+        # Records at least FOLD cycles apart
+        for _ in range(FOLD - 1):
+            stream.drive(0)
         choice = rng.random()
         if choice < 0.5:
             particle = physical_particle(rng, centre, 4.0)
