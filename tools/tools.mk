@@ -58,7 +58,8 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
              SYNTH_SDC_DIR=/opt/signoff SYNTH_MACRO_LIBS="$(5)" \
              SYNTH_CELL_LIBS="$(CELL_LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" \
              SYNTH_THREADS=$(THREADS) \
-             $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+             $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }; \
+             $(call unmatched_sdc,$(2)/synth.log,SDC-002)
 
 # Equivalence of a layout netlist to the RTL, with the synthesis stages as hints:
 # $(call equivalence,TOP,FOLDER,NETLIST,STAGES,FILES,MACRO_LIBS,CLOCK,HOLD,REMOVED_OUTPUTS)
@@ -67,4 +68,8 @@ equivalence = EQUIV_LIBS="$(CELL_LIBS_SS) $(6)" EQUIV_CLOCK=$(7) EQUIV_HOLD="$(8
               tools/equiv.sh $(1) $(2) $(3) $(4) -- $(5)
 
 # Layout step: $(call layout,SCRIPT,LOG)
-layout        = $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+layout        = $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
+                $(call unmatched_sdc,$(2),STA-036[0-9]|STA-0473)
+
+# A constraint that names nothing, or that the tool can't run, stops the flow.
+unmatched_sdc = ! grep -E '$(2)' $(1) || { echo "$(1): a constraint matches nothing"; exit 1; }
