@@ -97,6 +97,21 @@ $(PART_BUILD)/equiv.done: $(PART_BUILD)/place.sum
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Views for the top
+# -----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, from the last stage built.
+PART_VIEW_STAGE ?= 3_place
+
+$(PART_BUILD)/views/sph_part_%.lib: $(PART_BUILD)/place.sum $(PART_FLOW)/views.tcl
+	VIEW_CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE) CELL_LIBS="$(CELL_LIBS_$(call upper,$*))" \
+	    $(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD)/views_$*.log)
+
+$(PART_BUILD)/views/sph_part.lef: $(PART_BUILD)/views/sph_part_ss.lib
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# -----------------------------------------------------------------------------
 # Early sign-off, floorplan check and picture
 # -----------------------------------------------------------------------------
 
@@ -120,7 +135,7 @@ $(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-equiv part-early part-check part-picture
+.PHONY: part-synth part-floorplan part-place part-equiv part-early part-check part-picture part-views
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum
@@ -129,3 +144,4 @@ part-equiv:     $(PART_BUILD)/equiv.done
 part-early:     $(PART_BUILD)/early.done
 part-check:     $(PART_BUILD)/check.done
 part-picture:   $(PART_BUILD)/3_place.png
+part-views:     $(foreach corner,ss tt ff,$(PART_BUILD)/views/sph_part_$(corner).lib) $(PART_BUILD)/views/sph_part.lef
