@@ -127,6 +127,8 @@ module sph_tb;
 
   // Ingress driver
   int  beat_index;
+  int  ingress_waits;
+  int  egress_waits;
 
   // Egress receiver
   logic         pending_valid;
@@ -151,6 +153,10 @@ module sph_tb;
   // Release after the egress block
   int  release_seen;
   bit  release_parts [4];
+
+  // Random draws for the next edge
+  int  gap_draw;
+  int  stall_draw;
 
   // ===================================================================
   // Case loading
@@ -321,6 +327,8 @@ module sph_tb;
     finish_cycle = 0;
     release_edges = -1;
     beat_index = 0;
+    ingress_waits = 0;
+    egress_waits = 0;
     pending_valid = 1'b0;
     pending_side = '0;
     pending_data = '0;
@@ -328,6 +336,8 @@ module sph_tb;
     stalled = 1'b0;
     stalled_data = '0;
     stalled_side = '0;
+    gap_draw = 99;
+    stall_draw = 99;
     reset_sampled_prev = 1'b1;
     discarded = 0;
     results_received = 0;
@@ -362,7 +372,7 @@ module sph_tb;
 
   // Presents the beat at beat_index, or idles for a random gap
   task automatic present_next_beat();
-    if (beat_index < beat_total && $urandom_range(99) >= ing_gap_pct) begin
+    if (beat_index < beat_total && gap_draw >= ing_gap_pct) begin
       ing_valid <= 1'b1;
       ing_side <= beats[beat_index][260:256];
       ing_data <= beats[beat_index][255:0];
@@ -498,7 +508,7 @@ module sph_tb;
     logic ready;
 
     ready = 1'b1;
-    if (egr_stall_pct > 0 && $urandom_range(99) < egr_stall_pct)
+    if (stall_draw < egr_stall_pct)
       ready = 1'b0;
     if (egr_block_len > 0 && run_cycle + 1 >= egr_block_at && run_cycle + 1 < egr_block_at + egr_block_len)
       ready = 1'b0;
@@ -570,6 +580,7 @@ module sph_tb;
     if (case_name == "workload" && ing_gap_pct == 0 && egr_stall_pct == 0 && egr_block_len == 0 && error_count == 0)
       report_pair_rate();
     $display("results: %0d received, %0d checked, %0d beat 0 discarded at reset", results_received, results_checked, discarded);
+    $display("waits: ingress %0d cycles, egress %0d cycles", ingress_waits, egress_waits);
     $display("FIGURE cycles %0d", finish_cycle > 0 ? finish_cycle : run_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -588,6 +599,15 @@ module sph_tb;
   // ===================================================================
   // Cycle process
   // ===================================================================
+
+  // Each draw is made on the falling edge in a process of its own, because
+  // the simulator may split a process that assigns several variables and
+  // then draw once for each of them.
+  always @(negedge core_clk)
+    gap_draw <= $urandom_range(99);
+
+  always @(negedge core_clk)
+    stall_draw <= $urandom_range(99);
 
   always @(posedge core_clk) begin
     cycle++;
@@ -619,6 +639,13 @@ module sph_tb;
         fail("ing_ready still low 8 cycles after core_rst_n rose");
         release_edges = -1;
       end
+    end
+
+    if (phase != PHASE_RESET && core_rst_n) begin
+      if (ing_valid && !ing_ready)
+        ingress_waits++;
+      if (egr_valid && !egr_ready)
+        egress_waits++;
     end
 
     stalled = egr_valid && !egr_ready;

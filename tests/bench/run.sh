@@ -7,13 +7,15 @@
 # Usage: tests/bench/run.sh [-n] [PATTERN]
 #   -n       reuse the last build
 #   PATTERN  runs whose plusargs contain it (all runs by default)
-# BENCH_EXTRA holds simulator options added to every run.
+# BENCH_EXTRA holds simulator options added to every run, and BENCH_RTL
+# another folder of RTL to build against.
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 runs=$root/tests/bench/runs
+rtl=${BENCH_RTL:-$root/rtl}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 rebuild=1
@@ -38,10 +40,10 @@ endmodule
 VERILOG
 
 if [ $rebuild -eq 1 ]; then
-  files="$root/rtl/sph_pkg.sv"
-  for file in "$root"/rtl/*.sv "$root"/tb/models/*.sv; do
+  files="$rtl/sph_pkg.sv"
+  for file in "$rtl"/*.sv "$root"/tb/models/*.sv; do
     [ -f "$file" ] || continue
-    [ "$file" = "$root/rtl/sph_pkg.sv" ] && continue
+    [ "$file" = "$rtl/sph_pkg.sv" ] && continue
     files="$files $file"
   done
   files="$files $build/icg_lvt.sv $platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
