@@ -614,21 +614,23 @@ module sph_tb;
     if (phase != PHASE_RESET)
       run_cycle++;
 
-    // Protocol at the pins
+    // Protocol at the pins. These are plain checks rather than assertions,
+    // so that a build with assertions off still makes them.
     if (!reset_sampled_prev) begin
-      assert (!ing_ready) else fail("ing_ready high in the cycle after core_rst_n was low");
-      assert (!egr_valid) else fail("egr_valid high in the cycle after core_rst_n was low");
+      if (ing_ready)
+        fail("ing_ready high in the cycle after core_rst_n was low");
+      if (egr_valid)
+        fail("egr_valid high in the cycle after core_rst_n was low");
     end
     if (phase != PHASE_RESET) begin
-      assert (!$isunknown({ing_ready, egr_valid})) else fail("unknown ing_ready or egr_valid");
-      if (egr_valid)
-        assert (!$isunknown({egr_side, egr_data})) else fail("unknown egress beat");
-      if (stalled && reset_sampled_prev)
-        assert (egr_valid && egr_data == stalled_data && egr_side == stalled_side)
-          else fail("egress beat changed while egr_ready was low");
-      if (beat1_due && reset_sampled_prev)
-        assert (egr_valid && egr_side[0] && egr_side[3:1] == pending_side[3:1])
-          else fail("beat 1 not presented in the cycle after its beat 0");
+      if ($isunknown({ing_ready, egr_valid}))
+        fail("unknown ing_ready or egr_valid");
+      if (egr_valid && $isunknown({egr_side, egr_data}))
+        fail("unknown egress beat");
+      if (stalled && reset_sampled_prev && !(egr_valid && egr_data == stalled_data && egr_side == stalled_side))
+        fail("egress beat changed while egr_ready was low");
+      if (beat1_due && reset_sampled_prev && !(egr_valid && egr_side[0] && egr_side[3:1] == pending_side[3:1]))
+        fail("beat 1 not presented in the cycle after its beat 0");
     end
     // ing_ready must rise by the eighth cycle after core_rst_n rises
     if (release_edges >= 0) begin
