@@ -115,9 +115,9 @@ module sph_combiner
   // Stage  multiplier 0        multiplier 1        adder 0     adder 1
   // 0      hij hij             Fi ih5_i / m_j W
   // 1      eta2 hij^2          Fj ih5_j / q2i F    pij
-  // 2      hij vdotr           alpha cij           den
+  // 2      hij vdotr                               den
   // 3      |den| y0                                gs
-  // 4                                              2 - a
+  // 4      alpha cij                               2 - a
   // 5      y0 b
   // 6      mu
   // 7      beta mu
@@ -159,6 +159,7 @@ module sph_combiner
   logic [23:0] hij_2;
   logic [23:0] vdotr_2;
   logic [23:0] cij_2;
+  logic [23:0] cij_4;
   logic [23:0] seed_3;
   logic [23:0] gradient_i_3;
   logic [23:0] gradient_j_3;
@@ -214,8 +215,6 @@ module sph_combiner
 
     mul_0_a[2]   = hij_2;
     mul_0_b[2]   = vdotr_2;
-    mul_1_a[2]   = alpha;
-    mul_1_b[2]   = cij_2;
     add_0_a[2]   = r2_2;
     add_0_b[2]   = mul_0_y[1];
 
@@ -224,6 +223,8 @@ module sph_combiner
     add_0_a[3]   = gradient_i_3;
     add_0_b[3]   = gradient_j_3;
 
+    mul_0_a[4]   = alpha;
+    mul_0_b[4]   = cij_4;
     add_0_a[4]   = TWO;
     add_0_b[4]   = mul_0_y[3];
     add_0_sub[4] = 1'b1;
@@ -276,7 +277,7 @@ module sph_combiner
     mul_0_b[18]  = pass[18] ? dz_18 : ONE;
   end
 
-  sph_mul_lane #(.STAGES(STAGES), .USED(19'b111_1100_1011_1110_1111)) u_mul_0 (
+  sph_mul_lane #(.STAGES(STAGES), .USED(19'b111_1100_1011_1111_1111)) u_mul_0 (
     .clk         (clk),
     .stage_valid (stage_valid),
     .a           (mul_0_a),
@@ -284,7 +285,7 @@ module sph_combiner
     .y           (mul_0_y)
   );
 
-  sph_mul_lane #(.STAGES(STAGES), .USED(19'b000_1110_0000_0000_0111)) u_mul_1 (
+  sph_mul_lane #(.STAGES(STAGES), .USED(19'b000_1110_0000_0000_0011)) u_mul_1 (
     .clk         (clk),
     .stage_valid (stage_valid),
     .a           (mul_1_a),
@@ -324,6 +325,12 @@ module sph_combiner
     .stage_clk (stage_clk),
     .d         ({in_r2, in_hij, in_vdotr, in_cij}),
     .q         ({r2_2, hij_2, vdotr_2, cij_2})
+  );
+
+  sph_stage_hold #(.STAGES(STAGES), .FROM(reach(0, 2)), .TO(4)) u_cij_4 (
+    .stage_clk (stage_clk),
+    .d         (cij_2),
+    .q         (cij_4)
   );
 
   localparam int VDOTR_12 = reach(0, 2);
@@ -487,9 +494,9 @@ module sph_combiner
     .q         (hv_6)
   );
 
-  sph_stage_hold #(.STAGES(STAGES), .FROM(3), .TO(9)) u_alpha_c (
+  sph_stage_hold #(.STAGES(STAGES), .FROM(5), .TO(9)) u_alpha_c (
     .stage_clk (stage_clk),
-    .d         (mul_1_y[2]),
+    .d         (mul_0_y[4]),
     .q         (alpha_c_9)
   );
 
