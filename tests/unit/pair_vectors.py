@@ -131,14 +131,20 @@ def edge_h(rng, particle):
 def test_rec_prep(rng):
     stream = Stream(idle=0)
     config = Config()
+    config.gamma = fp24_of(rng, 1.0, 2.0)
     centre = [rng.getrandbits(32) for _ in range(3)]
     for _ in range(PAIRS):
+        # gamma is static while records flow, and is read up to stage 3
+        if rng.random() < 0.05:
+            for _ in range(PREP_LATENCY):
+                stream.drive(config.gamma << 265)
+            config.gamma = fp24_of(rng, 1.0, 2.0) if rng.random() < 0.8 else rng.getrandbits(24)
         if rng.random() < 0.3:
-            stream.drive(0)
+            stream.drive(config.gamma << 265)
             continue
         # Records at least FOLD cycles apart
         for _ in range(FOLD - 1):
-            stream.drive(0)
+            stream.drive(config.gamma << 265)
         choice = rng.random()
         if choice < 0.5:
             particle = physical_particle(rng, centre, 4.0)
@@ -146,7 +152,6 @@ def test_rec_prep(rng):
             particle = edge_h(rng, physical_particle(rng, centre, 4.0))
         else:
             particle = random_particle(rng)
-        config.gamma = fp24_of(rng, 1.0, 2.0) if rng.random() < 0.8 else rng.getrandbits(24)
         tag = rng.getrandbits(8)
         record = particle.pack()
         cycle = stream.drive(1 | (tag << 1) | (record << 9) | (config.gamma << 265))
