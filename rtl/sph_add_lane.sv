@@ -39,7 +39,8 @@ module sph_add_lane
   for (genvar window = 0; window < WINDOWS; window++) begin : g_window
     localparam int BASE  = OFFSET + window * FOLD;
     localparam int WAYS  = (STAGES - BASE < FOLD) ? STAGES - BASE : FOLD;
-    localparam logic [FOLD-1:0] WAY_USED = FOLD'(USED >> BASE) & FOLD'((1 << WAYS) - 1);
+    localparam logic [WAYS-1:0] WAY_USED  = WAYS'(USED >> BASE);
+    localparam logic [WAYS-1:0] FIRST_WAY = WAY_USED & ~(WAY_USED - 1'b1);
 
     if (WAY_USED == '0) begin : g_idle
       for (genvar way = 0; way < WAYS; way++) begin : g_way
@@ -52,24 +53,32 @@ module sph_add_lane
       logic [23:0] sum;
       logic [23:0] sum_q;
 
-      // Operand select on the registered stage valids, first used way by default
+      // One-hot way select from local copies of the stage valids, with the
+      // first used way taken when no other way holds a token. The copies keep
+      // the unit's valid register off the wide operand multiplexers.
+      logic [WAYS-1:0] token_q;
+      logic [WAYS-1:0] pick;
+
+      always_ff @(posedge clk) begin
+        token_q <= '0;
+        for (int way = 1; way < WAYS; way++) begin
+          token_q[way] <= stage_valid[BASE+way-1];
+        end
+      end
+
+      always_comb begin
+        pick = token_q & WAY_USED & ~FIRST_WAY;
+        pick = pick | (FIRST_WAY & {WAYS{~|pick}});
+      end
+
       always_comb begin
         operand_a   = '0;
         operand_b   = '0;
         operand_sub = 1'b0;
-        for (int way = WAYS - 1; way >= 0; way--) begin
-          if (WAY_USED[way]) begin
-            operand_a   = a[BASE+way];
-            operand_b   = b[BASE+way];
-            operand_sub = sub[BASE+way];
-          end
-        end
-        for (int way = 1; way < WAYS; way++) begin
-          if (WAY_USED[way] && stage_valid[BASE+way]) begin
-            operand_a   = a[BASE+way];
-            operand_b   = b[BASE+way];
-            operand_sub = sub[BASE+way];
-          end
+        for (int way = 0; way < WAYS; way++) begin
+          operand_a   = operand_a | ({24{pick[way]}} & a[BASE+way]);
+          operand_b   = operand_b | ({24{pick[way]}} & b[BASE+way]);
+          operand_sub = operand_sub | (pick[way] & sub[BASE+way]);
         end
       end
 
