@@ -102,14 +102,17 @@ $(PART_BUILD)/equiv.done: $(PART_BUILD)/place.sum
 
 # Each corner is written in a session of its own, from the last stage built.
 PART_VIEW_STAGE ?= 3_place
+PART_VIEWS      := $(PART_BUILD)/abstract
 
-$(PART_BUILD)/views/sph_part_%.lib: $(PART_BUILD)/place.sum $(PART_FLOW)/views.tcl
-	VIEW_CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE) CELL_LIBS="$(CELL_LIBS_$(call upper,$*))" \
-	    $(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD)/views_$*.log)
+define part_view
+$(PART_VIEWS)/sph_part_$(1).lib: $(PART_BUILD)/place.sum $(PART_FLOW)/views.tcl
+	VIEW_CORNER=$(1) VIEW_STAGE=$(PART_VIEW_STAGE) VIEW_DIR=$(PART_VIEWS) CELL_LIBS="$(CELL_LIBS_$(1))" \
+	    $$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD)/views_$(1).log)
+endef
+$(foreach corner,SS TT FF,$(eval $(call part_view,$(corner))))
 
-$(PART_BUILD)/views/sph_part.lef: $(PART_BUILD)/views/sph_part_ss.lib
-
-upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+$(PART_VIEWS)/sph_part.lef: $(PART_VIEWS)/sph_part_SS.lib
+	test -f $@
 
 # -----------------------------------------------------------------------------
 # Early sign-off, floorplan check and picture
@@ -144,4 +147,4 @@ part-equiv:     $(PART_BUILD)/equiv.done
 part-early:     $(PART_BUILD)/early.done
 part-check:     $(PART_BUILD)/check.done
 part-picture:   $(PART_BUILD)/3_place.png
-part-views:     $(foreach corner,ss tt ff,$(PART_BUILD)/views/sph_part_$(corner).lib) $(PART_BUILD)/views/sph_part.lef
+part-views:     $(foreach corner,SS TT FF,$(PART_VIEWS)/sph_part_$(corner).lib) $(PART_VIEWS)/sph_part.lef

@@ -20,8 +20,9 @@ read_sdc $::env(PART_SDC)
 source $::env(RC_SCRIPT)
 estimate_parasitics -placement
 
-file mkdir $out/views
-write_timing_model -library_name sph_part_$corner $out/views/sph_part_$corner.lib
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/views/sph_part.lef
+set views $::env(VIEW_DIR)
+file mkdir $views
+write_timing_model -library_name sph_part_$corner $views/sph_part_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/sph_part.lef
 }
