@@ -52,6 +52,7 @@ STA           := sta -no_splash -exit
 EQUIV         := eqcheck
 SIGNOFF       := signoff
 SIM           := poppy
+SIM_FOUR_STATE := tools/sim_four_state.sh
 
 # Synthesis of one level: $(call synthesize,TOP,OUT,FILES,SDC,MACRO_LIBS)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
