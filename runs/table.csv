@@ -1,12 +1,15 @@
-run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
-top-guide-boxes,sph_top,global placement,failed,failed,not run,not run,not run,not run,runs/sph_top_guide_boxes.rst
-top-edges-off-grid,sph_top,placement,-0.0524,-0.2056,-0.0020,not run,not run,not run,runs/sph_top_trunk_overflow.rst
-top-edges-off-grid,sph_top,global route,-0.1152,-1.8243,not run,185,not run,not run,runs/sph_top_trunk_overflow.rst
-top-edges-on-grid,sph_top,placement,-0.0234,-0.0690,-0.0015,not run,not run,not run,runs/sph_top_trunk_overflow.rst
-top-edges-on-grid,sph_top,global route,-0.1052,-2.4308,not run,0,not run,not run,runs/sph_top_trunk_overflow.rst
-top-plain-channel,sph_top,placement,-0.0490,-0.5324,-0.0039,not run,not run,not run,runs/sph_top_trunk_overflow.rst
-top-plain-channel,sph_top,global route,-0.1362,-4.1435,not run,192,not run,not run,runs/sph_top_trunk_overflow.rst
-top-return-144-d060,sph_top,placement,-0.0304,-0.2010,-0.0039,not run,not run,not run,runs/sph_top_trunk_overflow.rst
-top-return-144-d060,sph_top,global route,-0.0568,-0.8089,not run,0,not run,not run,runs/sph_top_trunk_overflow.rst
-top-return-144-d050,sph_top,placement,-0.0116,-0.0579,-0.0084,not run,not run,4590,runs/sph_top_trunk_overflow.rst
-top-return-144-d050,sph_top,global route,-0.0178,-0.1167,not run,0,not run,4590,runs/sph_top_trunk_overflow.rst
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record,cells
+top-guide-boxes,sph_top,global placement,failed,failed,not run,not run,not run,not run,runs/sph_top_guide_boxes.rst,not recorded
+top-edges-off-grid,sph_top,placement,-0.0524,-0.2056,-0.0020,not run,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-edges-off-grid,sph_top,global route,-0.1152,-1.8243,not run,185,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-edges-on-grid,sph_top,placement,-0.0234,-0.0690,-0.0015,not run,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-edges-on-grid,sph_top,global route,-0.1052,-2.4308,not run,0,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-plain-channel,sph_top,placement,-0.0490,-0.5324,-0.0039,not run,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-plain-channel,sph_top,global route,-0.1362,-4.1435,not run,192,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-return-144-d060,sph_top,placement,-0.0304,-0.2010,-0.0039,not run,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-return-144-d060,sph_top,global route,-0.0568,-0.8089,not run,0,not run,not run,runs/sph_top_trunk_overflow.rst,not recorded
+top-return-144-d050,sph_top,placement,-0.0116,-0.0579,-0.0084,not run,not run,4590,runs/sph_top_trunk_overflow.rst,not recorded
+top-return-144-d050,sph_top,global route,-0.0178,-0.1167,not run,0,not run,4590,runs/sph_top_trunk_overflow.rst,not recorded
+part-synth-20bc440,sph_part,synthesis,-0.3720,-138.1934,not run,not run,not run,20335.4,runs/sph_part_first_place.rst,87785
+part-place-0662db4,sph_part,synthesis,-0.1610,-63.0344,not run,not run,not run,20321.7,runs/sph_part_first_place.rst,88487
+part-place-0662db4,sph_part,global placement,0.0343,0.0000,-0.0088,not run,not run,22443.7,runs/sph_part_first_place.rst,93387

@@ -1,0 +1,95 @@
+.. =====================================================================
+.. sph_part_first_place.rst
+.. First synthesis and placement of the partition
+.. =====================================================================
+
+=========================================
+Partition: first synthesis and placement
+=========================================
+
+1. Run
+======
+
+Run ``part-place-0662db4`` took a clean export of commit 0662db4 through
+``make part-place part-equiv part-views part-picture`` with the flow of commit
+dfb1886, in a build folder of its own. Synthesis is at SS with the LVT, SLVT
+and RVT cells, placement is timed at SS with the derates and uncertainty of
+the flow's SDC, ideal clocks and wires estimated from placement. The SRAM
+timing rests on their typical-only views, so every slack below is an estimate.
+
+2. Size and outline
+===================
+
+The first synthesis of the real partition (run ``part-synth-20bc440``, RTL of
+the working tree at commit 20bc440) gave three times the planned cell count,
+so the first-cut outline of 157 x 134.46 um could not hold it at 52%. The
+outline was derived from that synthesis, and run ``part-place-0662db4``
+(88,487 cells) was placed in it.
+
+=======================  ===============  =========================================
+Figure                   Plan             Run ``part-place-0662db4``
+=======================  ===============  =========================================
+Synthesized cells        27,000           88,487 (22,323 registers)
+Cell area, scan netlist  3,800 um2        14,928 um2
+Macro area               7,174 um2        7,174 um2
+Outline                  157 x 134.46 um  222.588 x 189.0 um (4122 sites, 700 rows)
+Utilization              52%              52.5% at floorplan, 53.3% placed
+=======================  ===============  =========================================
+
+The new height is 700 rows, which is 35 pitches of the M6 straps. The width
+follows from W = 1.2 H - 4.2 um, which keeps the top at 1.2:1 around a 30 um
+trunk, a 6 um channel and a 12 um foot. The synthesized count lies above the
+limit of 1.5 times the planned 54,000 cells. The RTL is being folded to bring
+it down, and the outline will be derived again from that synthesis.
+
+3. Timing at placement
+======================
+
+Before timing repair the worst path ended at the test enable of a clock gate
+(``u_cfg.u_gate_constants.u_icg/SE``). It is a flow artefact: ``scan_en`` is
+left free in the flow so that shift paths get hold repair, and its input budget
+then counts against the gate's enable check. Both sign-off modes hold
+``scan_en`` constant, so this path is not timed there.
+
+The table below gives the figures before and after the repair in the
+placement step.
+
+=======================  =================  ================
+Figure                   Before repair      After repair
+=======================  =================  ================
+WNS at SS                -26.0 ps           +34.3 ps
+TNS at SS                -46.2 ps           0
+Failing endpoints        2                  0
+=======================  =================  ================
+
+The placed netlist holds 93,387 cells, 17.6% of them SLVT.
+
+The worst path after repair runs inside the pair front end::
+
+    Startpoint: u_pair_front.valid[2]$_SDFF_PP0_
+    Endpoint:   u_pair_front.out_vdotr[2]$_DFF_P_
+    1142.7   data arrival time
+      34.3   slack (MET)
+
+Its 38 cells form the dot product's last add behind a valid-gated operand
+select. The next twenty paths share the start point and end in ``out_vdotr``
+and ``dot_q``, so this stage of the pair front end sets the clock of the
+partition. The target before detailed routing, -62 ps, is met.
+
+4. Checks
+=========
+
+The placed netlist was proved equal to the RTL with scan held off (mode
+replace, 5 SRAMs compared at their pins). The floorplan check passed all six
+of its items, and the early sign-off run gave SIGNOFF PARTIAL with lock,
+placement (taps), exceptions, constrained and sdc passing in both modes.
+
+5. Not run
+==========
+
+Clock tree, routing and the timing views after the tree were not run, so hold
+and the port budgets against the mean clock arrival are not judged yet. The
+earlier synthesis of the working tree showed ``scan_en`` left open at
+``u_pair_front``, ``u_kernel`` and ``u_combiner``, which breaks the scan chains
+there in shift mode. The floorplan check does not see that, because it traces
+only the SI to QN connections.
