@@ -229,8 +229,18 @@ module tb_latency;
           $display("LATENCY ERROR cycle %0d: partition %0d received a beat that the ingress never took", cycle, part);
           errors++;
         end else begin
+          // Records of an open batch may pass a configuration record that the
+          // barrier holds, so only configuration beats are skipped in the match.
+          int position;
           int index;
-          index = in_flight[part].pop_front();
+          position = 0;
+          while (position < in_flight[part].size() - 1
+                 && beats[in_flight[part][position]][257:256] == 2'd2
+                 && (beats[in_flight[part][position]][257:256] !== rec_kind[part]
+                     || beats[in_flight[part][position]][255:0] !== rec_data[part]))
+            position++;
+          index = in_flight[part][position];
+          in_flight[part].delete(position);
           beat_delivered[index][part] = cycle;
           if (beats[index][257:256] !== rec_kind[part] || beats[index][255:0] !== rec_data[part]) begin
             $display("LATENCY ERROR cycle %0d: partition %0d received a beat out of order", cycle, part);
