@@ -155,8 +155,10 @@ module sph_tb;
   bit  release_parts [4];
 
   // Random draws for the next edge
-  int  gap_draw;
-  int  stall_draw;
+  int           gap_draw;
+  int           stall_draw;
+  logic [255:0] idle_data;
+  logic [4:0]   idle_side;
 
   // ===================================================================
   // Case loading
@@ -338,6 +340,8 @@ module sph_tb;
     stalled_side = '0;
     gap_draw = 99;
     stall_draw = 99;
+    idle_data = '0;
+    idle_side = '0;
     reset_sampled_prev = 1'b1;
     discarded = 0;
     results_received = 0;
@@ -378,9 +382,16 @@ module sph_tb;
       ing_data <= beats[beat_index][255:0];
     end else begin
       ing_valid <= 1'b0;
-      ing_side <= '0;
-      ing_data <= '0;
+      ing_side <= idle_side;
+      ing_data <= idle_data;
     end
+  endtask
+
+  // Noise offered while core_rst_n is low, which must never transfer
+  task automatic present_noise();
+    ing_valid <= 1'b1;
+    ing_side <= idle_side;
+    ing_data <= idle_data;
   endtask
 
   // First beat in the first cycle after reset ends, whatever the gap setting
@@ -609,6 +620,13 @@ module sph_tb;
   always @(negedge core_clk)
     stall_draw <= $urandom_range(99);
 
+  // Idle cycles carry noise, which the design must not take
+  always @(negedge core_clk)
+    idle_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+
+  always @(negedge core_clk)
+    idle_side <= 5'($urandom);
+
   always @(posedge core_clk) begin
     cycle++;
     if (phase != PHASE_RESET)
@@ -667,6 +685,7 @@ module sph_tb;
       // Initial reset
       PHASE_RESET: begin
         low_edges++;
+        present_noise();
         if (low_edges == RESET_CYCLES) begin
           core_rst_n <= 1'b1;
           release_edges = 0;
@@ -692,10 +711,11 @@ module sph_tb;
         end
       end
 
-      // Reset in mid-traffic, ingress held
+      // Reset in mid-traffic
       PHASE_CUT: begin
         if (!core_rst_n) begin
           low_edges++;
+          present_noise();
           if (pending_valid) begin
             $display("cycle %0d: beat 0 of partition %s discarded at reset", run_cycle, part_name(pending_side[3:2]));
             pending_valid = 1'b0;
