@@ -650,6 +650,7 @@ module sph_tb;
       if (beat1_due && reset_sampled_prev && !(egr_valid && egr_side[0] && egr_side[3:1] == pending_side[3:1]))
         fail("beat 1 not presented in the cycle after its beat 0");
     end
+
     // ing_ready must rise by the eighth cycle after core_rst_n rises
     if (release_edges >= 0) begin
       release_edges++;
