@@ -48,8 +48,8 @@ module sph_combiner
   localparam logic [23:0] ONE = 24'h3F8000;
   localparam logic [23:0] TWO = 24'h400000;
 
-  // Pairs arrive at least FOLD cycles apart: each shared operator serves
-  // FOLD neighbouring stages.
+  // Each shared operator serves FOLD neighbouring stages, which needs
+  // pairs at least FOLD cycles apart.
   for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
     assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
   end
@@ -409,7 +409,7 @@ module sph_combiner
   );
 
   // ------------------------------------------------------------------
-  // Gradient products: gs, and m_j W and q2i F in the density pass
+  // Gradient sum, and m_j W and q2i F in the density pass
   // ------------------------------------------------------------------
 
   localparam int GRADIENT_I_16 = reach(1, 3);
@@ -446,7 +446,7 @@ module sph_combiner
   );
 
   // ------------------------------------------------------------------
-  // Reciprocal of den: seed with the first multiply in stage 3
+  // Reciprocal of den, seed and first multiply in stage 3
   // ------------------------------------------------------------------
 
   logic        special_3;

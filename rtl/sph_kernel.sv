@@ -60,8 +60,8 @@ module sph_kernel
 
   localparam logic [23:0] FOUR = 24'h408000;
 
-  // Pairs arrive at least FOLD cycles apart: each shared operator serves
-  // FOLD neighbouring stages.
+  // Each shared operator serves FOLD neighbouring stages, which needs
+  // pairs at least FOLD cycles apart.
   for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
     assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
   end
@@ -145,8 +145,8 @@ module sph_kernel
   // Operator lanes
   // ------------------------------------------------------------------
 
-  // Evaluation A is W (density) or F (force) at q2i, evaluation B is F
-  // at q2i (density) or at q2j (force); B runs one stage behind A.
+  // Evaluation A is W (density) or F (force) at q2i, and evaluation B is
+  // F at q2i (density) or at q2j (force). B runs one stage behind A.
   //
   // Stage  multiplier   adder
   // 0      r2 ih2_i
@@ -262,7 +262,7 @@ module sph_kernel
     .eq (equal_b_unused)
   );
 
-  // A taps in stages 2, 4, 6, 7 and 9; B taps in stages 3, 5, 7 and 8
+  // Taps of A in stages 2, 4, 6, 7 and 9, of B in stages 3, 5, 7 and 8
   localparam int A_TAPS = 5;
   localparam int B_TAPS = 4;
 

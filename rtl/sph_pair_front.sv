@@ -50,8 +50,8 @@ module sph_pair_front
   localparam int STAGES  = 6;
   localparam int LATENCY = STAGES;
 
-  // Pairs arrive at least FOLD cycles apart: each shared operator serves
-  // FOLD neighbouring stages.
+  // Each shared operator serves FOLD neighbouring stages, which needs
+  // pairs at least FOLD cycles apart.
   for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
     assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
   end

@@ -16,10 +16,10 @@ module sph_stage_hold
   output logic [WIDTH-1:0]  q
 );
 
-  // d is read in stage FROM and q in stage TO. Pairs are at least FOLD
+  // d is read in stage FROM and q in stage TO. Tokens are at least FOLD
   // cycles apart, so a register loaded as a token leaves stage s keeps its
-  // value through stage s+FOLD; each hop is clocked by the gate of its
-  // loading stage.
+  // value through stage s+FOLD. Each hop is clocked by the gate of the
+  // stage that loads it.
   localparam int HOPS = (TO - FROM + FOLD - 1) / FOLD;
 
   if (HOPS == 0) begin : g_wire
