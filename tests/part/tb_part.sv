@@ -259,10 +259,11 @@ module tb_part;
     end
   end
 
-  // Pairs issued, cancelled sweeps included
+  // Pairs issued, cancelled sweeps included; a netlist has no such signal
   int first_pair = -1;
   int last_pair = -1;
 
+`ifndef NETLIST
   always @(posedge clk) begin
     if (dut.u_hseq.pair_valid) begin
       pairs_issued++;
@@ -271,6 +272,7 @@ module tb_part;
       last_pair = cycle;
     end
   end
+`endif
 
   // =================================================================
   // Run
