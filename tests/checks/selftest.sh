@@ -38,13 +38,25 @@ expect() {
     printf '%-28s expected %-4s got %-22s %s\n' "$name" "$want" "$got" "$mark"
 }
 
+# A failing run must also fail for the planted reason.
+because() {
+    local name=$1 pattern=$2
+    case "$name" in *"$only"*) ;; *) return ;; esac
+    if ! grep -q -E "$pattern" "$out/$name.log"; then
+        printf '%-28s did not report: %s\n' "$name" "$pattern"
+        failed=$((failed + 1))
+    fi
+}
+
 # ---------------------------------------------------------------------
 # Latency
 # ---------------------------------------------------------------------
 
 expect PASS latency_basic        python3 scripts/check_latency.py
 expect FAIL latency_limit_2      python3 scripts/check_latency.py --reuse --ingress-limit 2
+because latency_limit_2 "ingress .*at most 2.*FAIL"
 expect FAIL latency_egress_9     python3 scripts/check_latency.py --reuse --egress-limit 9
+because latency_egress_9 "egress .*at most 9.*FAIL"
 expect PASS latency_egress_held  python3 scripts/check_latency.py --reuse --plusargs "+egr_hold_at=300 +egr_hold_len=40"
 expect FAIL latency_no_case      python3 scripts/check_latency.py --reuse --case tests/cases/none
 
@@ -66,6 +78,7 @@ sys.exit(0 if count == 1 else 1)
 PYTHON
 if [ $? -eq 0 ]; then
     expect FAIL reset_x_count_reset  python3 scripts/check_reset_x.py --rtl "$scratch" --out "$out/reset_x_count_reset"
+    because reset_x_count_reset "unknown: egr_valid"
 else
     echo "reset_x_count_reset          cannot plant the fault: sph_egress no longer resets count"
     failed=$((failed + 1))
@@ -78,6 +91,7 @@ expect FAIL reset_x_no_rtl       python3 scripts/check_reset_x.py --rtl "$out/no
 
 expect PASS vt_mix_ok            python3 scripts/check_vt_mix.py --part $here/vt/part_ok.v --top $here/vt/top_ok.v
 expect FAIL vt_mix_slvt_40       python3 scripts/check_vt_mix.py --part $here/vt/part_bad.v --top $here/vt/top_ok.v
+because vt_mix_slvt_40 "SLVT +40.00 %.*FAIL"
 expect FAIL vt_mix_empty         python3 scripts/check_vt_mix.py --part $here/vt/empty.v
 expect FAIL vt_mix_unparsed      python3 scripts/check_vt_mix.py --part $here/vt/unparsed.v
 
@@ -87,6 +101,7 @@ expect FAIL vt_mix_unparsed      python3 scripts/check_vt_mix.py --part $here/vt
 
 expect PASS ir_sum_ok            python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_ok.json
 expect FAIL ir_sum_high          python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_high.json
+because ir_sum_high "VSS .*3.040%.*FAIL"
 expect FAIL ir_sum_missing       python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_missing.json
 expect FAIL ir_sum_swapped       python3 scripts/check_ir_sum.py --part $here/ir/top_ok.json --top $here/ir/part_ok.json
 
@@ -100,8 +115,10 @@ expect PASS scan_top             python3 scripts/check_scan_shift.py $here/scan/
                                      --part $here/scan/tiny_part.v --out $out/scan_top
 expect FAIL scan_enable_tied     python3 scripts/check_scan_shift.py $here/scan/bad_scan_enable.v --top sph_part --chains 2 \
                                      --out $out/scan_enable_tied
+because scan_enable_tied "chain 1 .* [1-9][0-9]* wrong"
 expect FAIL scan_unstitched      python3 scripts/check_scan_shift.py $here/scan/bad_unstitched.v --top sph_part --chains 2 \
                                      --out $out/scan_unstitched
+because scan_unstitched "1 scan cells on no chain: f7"
 expect FAIL scan_chain_count     python3 scripts/check_scan_shift.py $here/scan/tiny_part.v --top sph_part --chains 8 \
                                      --out $out/scan_chain_count
 
@@ -129,12 +146,15 @@ expect PASS flat_timing_clean    levels $here/timing/clean_part $here/timing/cle
                                      env CHECK_OUT=$out/flat_clean scripts/check_levels.sh flat_timing
 expect FAIL flat_timing_tiny     levels $here/scan/tiny_part $here/scan/tiny_top \
                                      env CHECK_OUT=$out/flat_tiny scripts/check_levels.sh flat_timing
+because flat_timing_tiny "untimed: u_part_sw/f4/CLK"
+because flat_timing_tiny "hold .*FAIL"
 expect FAIL flat_timing_missing  env PART_NETLIST=$out/none.v CHECK_OUT=$out/flat_missing \
                                      scripts/check_levels.sh flat_timing
 expect PASS skew_clean           levels $here/timing/clean_part $here/timing/clean_top \
                                      env CHECK_OUT=$out/skew_clean scripts/check_levels.sh skew
 expect FAIL skew_tiny_limit_10   levels $here/scan/tiny_part $here/scan/tiny_top \
                                      env CHECK_OUT=$out/skew_tiny CHECK_SKEW_LIMIT=10 scripts/check_levels.sh skew
+because skew_tiny_limit_10 "skew .*at most 10 ps.*FAIL"
 
 echo "$count runs, $failed with the wrong verdict, logs in $out"
 [ $count -gt 0 ] && [ $failed -eq 0 ]
