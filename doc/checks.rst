@@ -197,7 +197,7 @@ scan_shift        one scan enable tied off, one scan cell on no chain, a chain
                   count of 8 for a partition
 flat_timing       input hold violations and a stopped clock gate in the ``shift``
                   mode (``tiny_part.v``, ``tiny_top.v``), missing inputs
-skew              a skew limit of 10 ps on the test netlists (40.4 ps at SS)
+skew              a skew limit of 10 ps on the test netlists (41.8 ps at SS)
 ================  ===============================================================
 
 The run with ``egr_ready`` held low for 40 cycles must pass, because the
@@ -209,53 +209,81 @@ results it stalls are counted as obstructed.
 5.1 Self-test
 -------------
 
-``tests/checks/selftest.sh`` at commit 20cc23b gave the expected verdict in all
-25 runs.
+``tests/checks/selftest.sh`` at commit b1c8443 gave the expected verdict in all
+25 runs, and every failing run reported its planted reason.
 
-5.2 Design
-----------
+5.2 Simulation checks
+---------------------
 
-The runs on the design so far are listed below. The RTL was the working tree
-at the commit named, with some modules of the spine and the datapath not yet
-committed. The netlists and layouts were the flows' outputs of the time and not
-the final ones.
+The simulation checks ran on the RTL of commit a45d335, in which every RTL file
+was committed, with the latency testbench of commit 3650ed3. The results are
+listed below.
 
-=================  =====================================  ======================================  =======
-Check              Run                                    Result                                  Verdict
-=================  =====================================  ======================================  =======
-latency            case ``basic``, RTL at d8d641a         ingress 3 to 5 cycles, egress 10        PASS
-latency            case ``workload``, RTL at d8d641a      ingress 3 to 5 cycles, egress 10        PASS
-latency            cases ``barrier``, ``edge``            ingress 3 to 5 cycles, egress 10        PASS
-latency            case ``barrier_open``                  run stops after 99 of 290 beats         FAIL
-reset_x            RTL at 9ca37f7                         ``egr_side`` unknown, assertions fire   FAIL
-vt_mix             partition and top placed DEF           SLVT 7.9%, 10.3%, 8.1% overall          PASS
-scan_shift         partition, ``3_place.v``               every shifted bit unknown               FAIL
-ir_sum             none                                   no sign-off report exists               not run
-flat_timing        none                                   no routed layout or SPEF exists         not run
-skew               none                                   no routed layout or SPEF exists         not run
-=================  =====================================  ======================================  =======
+==========  ==============================================  =====================================  =======
+Check       Run                                             Result                                 Verdict
+==========  ==============================================  =====================================  =======
+latency     case ``basic``                                  ingress 3 cycles, egress 10            PASS
+latency     cases ``workload``, ``barrier``,                ingress 3 cycles, egress 10            PASS
+            ``barrier_open``, ``edge``, ``reset``
+latency     case ``repeat_limit``                           two partitions receive no traffic      FAIL
+reset_x     reset held 16 cycles                            every control signal known, an         FAIL
+                                                            assertion fires during reset
+==========  ==============================================  =====================================  =======
 
-The ``barrier_open`` case stops in the same way in the top testbench, so the
-fault lies in the design. The case ``repeat_limit`` sends traffic to two
-partitions only and cannot meet the rule that every partition is exercised.
+Every beat and result that met no backpressure took exactly the planned 3 and
+10 cycles. The case ``repeat_limit`` sends traffic to two partitions only, so it
+cannot meet the rule that every partition is exercised, and it is not one of
+the check's runs.
 
-The reset check finds ``egr_side`` unknown after reset, because it has no reset
-and the Retezat-SPH Interface, section 2.1, lists it as not reset. The spine's
-concurrent assertions also fire at the first edge, since ``disable iff
-(!rst_n)`` does not disable them while ``rst_n`` is unknown. With both changed
-in a scratch copy of the RTL the check passes.
+The reset check fails on an assertion in ``sph_istore``. Its second assertion
+stands outside the ``if (!rst)`` that guards the first, so it is judged while
+the i-store's controls are still unknown during reset. At commit 9ca37f7 the
+check had also found ``egr_side`` unknown after reset and the spine's
+assertions firing at the first edge, and both were changed in commit 7baadf4.
 
-The placed partition of 05:14 UTC holds 22,395 scan cells in chains of 11,197
-and 11,198. The 21 clock gates of ``u_combiner``, ``u_kernel`` and
-``u_pair_front`` have their test enable tied low, because ``sph_part`` does not
-connect ``scan_en`` to those units, and their registers receive no clock in
-shift. With those pins moved to ``scan_en`` in a copy of the netlist, the check
-passes on the partition and on the top's placed netlist, whose eight chains
-hold 11,812 or 11,814 cells through the partitions.
+5.3 Netlist checks
+------------------
+
+The netlist checks ran on the flows' placed databases, the partition's of the
+placement run of 05:14 UTC (``3_place``) and the top's of 05:12 UTC
+(``3_2_place``, written to Verilog for the scan check). Neither is final, and
+neither has a clock tree. The results are listed below.
+
+==========  ==============================================  =====================================  =======
+Check       Run                                             Result                                 Verdict
+==========  ==============================================  =====================================  =======
+vt_mix      both placed DEFs                                SLVT 7.9% (partition), 10.3% (top),    PASS
+                                                            8.1% overall
+scan_shift  partition, two chains of 11,197 and 11,198      every shifted bit unknown              FAIL
+scan_shift  partition, 21 test enables moved to             every bit correct                      PASS
+            ``scan_en`` in a copy
+scan_shift  top with that copy, eight chains of 11,812      every bit correct                      PASS
+            or 11,814 cells
+ir_sum      none                                            no sign-off report exists              not run
+==========  ==============================================  =====================================  =======
+
+The 21 clock gates of ``u_combiner``, ``u_kernel`` and ``u_pair_front`` have
+their test enable tied low in the partition netlist, because ``sph_part`` does
+not connect ``scan_en`` to those units. Their registers receive no clock in
+shift, so both chains break. The copy shows that the stitching of both levels
+is right once those pins reach ``scan_en``.
 
 The placed counts were 94,440 cells in the partition and 31,272 of the top's
 own, 409,032 in all, against the 122,000 planned in the Retezat-SPH
 Specification, section 14.
+
+5.4 Timing checks
+-----------------
+
+No routed layout or SPEF exists, so ``flat_timing`` and ``skew`` have not run on
+the design. As a trial at full size they ran on the placed databases above with
+one lumped capacitance of 1 fF a net from ``lumped_spef.py``, about nine
+minutes a session. The slack and skew figures of that trial mean nothing before
+the clock tree is built (setup WNS of -28 ns and skew of 4.4 ns at SS). Every
+driver was annotated, and all 94,544 clock sinks were timed in the ``func``
+mode. In the ``shift`` mode only 66,390 were timed, because the 28,154
+registers behind clock gates whose test enable is held at 1 get no clock
+arrival, and the check failed on that count as intended.
 
 6. Limits
 =========
