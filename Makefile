@@ -54,6 +54,8 @@ $(call stamp,$(PART_BUILD)/floorplan.inputs,$(PART_SETUP) $(PART_FLOW)/floorplan
     $(PART_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl)
 $(call stamp,$(PART_BUILD)/place.inputs,$(PART_SETUP) $(PART_FLOW)/place.tcl \
     $(COMMON_FLOW)/scan_stitch.tcl)
+$(call stamp,$(PART_BUILD)/cts.inputs,$(PART_SETUP) $(PART_FLOW)/cts.tcl \
+    $(call setting,$(CELL_LIBS_FF)))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -86,6 +88,18 @@ $(PART_BUILD)/place.done: $(PART_BUILD)/place.inputs $(PART_BUILD)/floorplan.sum
 	touch $@
 
 $(PART_BUILD)/place.sum: $(PART_BUILD)/place.done ;
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+$(PART_BUILD)/cts.done: $(PART_BUILD)/cts.inputs $(PART_BUILD)/place.sum
+	PART_CORNERS="SS FF" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" \
+	    $(call layout,$(PART_FLOW)/cts.tcl,$(PART_BUILD)/4_cts.log)
+	flow/common/stamp.sh $(PART_BUILD)/cts.sum $(PART_BUILD)/4_cts.def $(PART_BUILD)/4_cts.v
+	touch $@
+
+$(PART_BUILD)/cts.sum: $(PART_BUILD)/cts.done ;
 
 # -----------------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -138,11 +152,12 @@ $(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-equiv part-early part-check part-picture part-views
+.PHONY: part-synth part-floorplan part-place part-cts part-equiv part-early part-check part-picture part-views
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum
 part-place:     $(PART_BUILD)/place.sum
+part-cts:       $(PART_BUILD)/cts.sum
 part-equiv:     $(PART_BUILD)/equiv.done
 part-early:     $(PART_BUILD)/early.done
 part-check:     $(PART_BUILD)/check.done

@@ -50,3 +50,12 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set place_density    0.60
 set scan_chains      2
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     30
+set hold_margin        10

@@ -14,8 +14,18 @@ file mkdir $out
 # Libraries
 # -----------------------------------------------------------------------------
 
-foreach lib [concat $::env(CELL_LIBS) $::env(SRAM_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, hold is repaired at FF beside setup at SS.
+if {[info exists ::env(PART_CORNERS)]} {
+    define_corners {*}$::env(PART_CORNERS)
+    foreach corner $::env(PART_CORNERS) {
+        foreach lib [concat $::env(CELL_LIBS_$corner) $::env(SRAM_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(CELL_LIBS) $::env(SRAM_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,122 @@
+# =============================================================================
+# cts.tcl
+# Clock tree, port budgets behind it, and repair
+# =============================================================================
+
+set start_db $::env(PART_OUT)/3_place.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The SRAMs' clock pins are taken off the clock before the tree is built and
+# hung on its nearest leaf after. On one macro tree they would be clocked well
+# ahead of their flip-flops and cost hold buffers on every input.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
+
+# Leaves of the tree are the buffer outputs behind the SRAM's own clock net,
+# with no gate on the way, that clock scan cells.
+proc tree_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set clocks_cells 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } elseif {[string match SDFH* $master] && [[$load getMTerm] getName] eq "CLK"} {
+                set clocks_cells 1
+            }
+        }
+        if {$clocks_cells} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {inst root} {
+    set box [[$inst findITerm clk] getBBox]
+    set best ""
+    set best_distance 1e18
+    foreach net [tree_leaves $root] {
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set place [[$term getInst] getBBox]
+            set distance [expr {abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net
+            }
+        }
+    }
+    return $best
+}
+
+foreach {inst net} $sram_clocks {
+    set leaf [nearest_leaf $inst $net]
+    if {$leaf eq ""} {
+        error "cts: no leaf of the tree for [$inst getName]"
+    }
+    [$inst findITerm clk] connect $leaf
+}
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_clock_nets
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Checks and results
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints $out
+check_macros
+check_supplies
+report_clock_skew > $out/4_cts.skew.rpt
+stage_timing  4_cts $out
+stage_figures 4_cts $out
+
+write_db      $out/4_cts.odb
+write_def     $out/4_cts.def
+write_verilog $out/4_cts.v
