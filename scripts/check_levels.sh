@@ -4,10 +4,6 @@
 # Flat timing or skew of both levels, per mode and corner
 # =====================================================================
 
-# Usage: scripts/check_levels.sh flat_timing|skew
-# Environment: STA, CELL_LIBS_SS, CELL_LIBS_FF, SRAM_LIBS, and optionally
-# PART_NETLIST, TOP_NETLIST, PART_SPEF_SS, PART_SPEF_FF, TOP_SPEF_SS,
-# TOP_SPEF_FF, CHECK_SDC, CHECK_SKEW_LIMIT, CHECK_TIMEOUT.
 set -u
 
 check=${1:-}

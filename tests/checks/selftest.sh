@@ -4,8 +4,6 @@
 # Every project check on its bad and good inputs
 # =====================================================================
 
-# Usage: tests/checks/selftest.sh [NAME]
-# Environment: as for the checks (STA, CELL_LIBS_SS, CELL_LIBS_FF, SRAM_LIBS).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
