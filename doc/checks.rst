@@ -244,33 +244,34 @@ assertions firing at the first edge, and both were changed in commit 7baadf4.
 5.3 Netlist checks
 ------------------
 
-The netlist checks ran on the flows' placed databases, the partition's of the
-placement run of 05:14 UTC (``3_place``) and the top's of 05:12 UTC
-(``3_2_place``, written to Verilog for the scan check). Neither is final, and
-neither has a clock tree. The results are listed below.
+The netlist checks ran on the flows' placed databases, which are neither final
+nor built with a clock tree. The top's database is written to Verilog for the
+scan check. The results are listed below, the partition's placement run of
+05:14 UTC against that of 05:27 UTC, whose RTL includes commit 43906d4.
 
 ==========  ==============================================  =====================================  =======
 Check       Run                                             Result                                 Verdict
 ==========  ==============================================  =====================================  =======
-vt_mix      both placed DEFs                                SLVT 7.9% (partition), 10.3% (top),    PASS
+scan_shift  partition 05:14, chains of 11,197 and 11,198    every shifted bit unknown              FAIL
+scan_shift  partition 05:27, chains of 11,161 and 11,162    every bit correct                      PASS
+scan_shift  top 05:18 with partition 05:27, eight chains    every bit correct                      PASS
+            of 11,776 or 11,778 cells
+vt_mix      partition 05:14, top 05:12                      SLVT 7.9% (partition), 10.3% (top),    PASS
                                                             8.1% overall
-scan_shift  partition, two chains of 11,197 and 11,198      every shifted bit unknown              FAIL
-scan_shift  partition, 21 test enables moved to             every bit correct                      PASS
-            ``scan_en`` in a copy
-scan_shift  top with that copy, eight chains of 11,812      every bit correct                      PASS
-            or 11,814 cells
+vt_mix      partition 05:27, top 05:18                      SLVT 17.6% (partition), 10.3% (top),   PASS
+                                                            17.1% overall
 ir_sum      none                                            no sign-off report exists              not run
 ==========  ==============================================  =====================================  =======
 
-The 21 clock gates of ``u_combiner``, ``u_kernel`` and ``u_pair_front`` have
-their test enable tied low in the partition netlist, because ``sph_part`` does
-not connect ``scan_en`` to those units. Their registers receive no clock in
-shift, so both chains break. The copy shows that the stitching of both levels
-is right once those pins reach ``scan_en``.
+In the partition of 05:14 the 21 clock gates of ``u_combiner``, ``u_kernel``
+and ``u_pair_front`` had their test enable tied low, because ``sph_part`` did
+not connect ``scan_en`` to those units. Their registers received no clock in
+shift, so both chains broke. Commit 43906d4 connects them, and every chain of
+both levels shifts correctly in the runs that follow it.
 
-The placed counts were 94,440 cells in the partition and 31,272 of the top's
-own, 409,032 in all, against the 122,000 planned in the Retezat-SPH
-Specification, section 14.
+The placed counts of the later runs were 93,387 cells in the partition and
+31,272 of the top's own, 404,820 in all, against the 122,000 planned in the
+Retezat-SPH Specification, section 14.
 
 5.4 Timing checks
 -----------------
