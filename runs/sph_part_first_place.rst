@@ -76,7 +76,33 @@ select. The next twenty paths share the start point and end in ``out_vdotr``
 and ``dot_q``, so this stage of the pair front end sets the clock of the
 partition. The target before detailed routing, -62 ps, is met.
 
-4. Checks
+4. Clock tree
+=============
+
+Run ``part-cts-0662db4`` built the clock tree on the same placement with
+``make part-cts`` (flow of commit 631ba81). The SRAM clock pins were taken off
+the clock before the tree and hung on the nearest leaf buffer after it, the
+SDC was read again behind the tree so that port budgets count from the mean
+arrival, and setup was repaired at SS and hold at FF with a margin of 10 ps.
+
+The table below gives the figures of the tree step.
+
+=======================  ===========================================
+Figure                   Run ``part-cts-0662db4``
+=======================  ===========================================
+Latency                  272.6 to 290.4 ps, skew 17.8 ps
+Clock buffers            815, 10 levels, 660 at the leaves
+Hold buffers             6,530 for 4,329 failing endpoints
+WNS at SS                +28.1 ps (TNS 0)
+Worst hold               +8.6 ps
+Cells                    100,199 (12.0% SLVT), utilization 55.3%
+=======================  ===========================================
+
+Most hold buffers sit on the short scan paths from QN to SI, which the flow
+times because it leaves ``scan_en`` free. The wires are still estimated from
+placement, and the FF figures rest on the typical SRAM views.
+
+5. Checks
 =========
 
 The placed netlist was proved equal to the RTL with scan held off (mode
@@ -84,11 +110,11 @@ replace, 5 SRAMs compared at their pins). The floorplan check passed all six
 of its items, and the early sign-off run gave SIGNOFF PARTIAL with lock,
 placement (taps), exceptions, constrained and sdc passing in both modes.
 
-5. Not run
+6. Not run
 ==========
 
-Clock tree, routing and the timing views after the tree were not run, so hold
-and the port budgets against the mean clock arrival are not judged yet. The
+Routing was not run. The equivalence check, the floorplan check and early
+sign-off were run on the placed design, not on the tree step's netlist. The
 earlier synthesis of the working tree showed ``scan_en`` left open at
 ``u_pair_front``, ``u_kernel`` and ``u_combiner``, which breaks the scan chains
 there in shift mode. The floorplan check does not see that, because it traces

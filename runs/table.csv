@@ -13,3 +13,4 @@ top-return-144-d050,sph_top,global route,-0.0178,-0.1167,not run,0,not run,4590,
 part-synth-20bc440,sph_part,synthesis,-0.3720,-138.1934,not run,not run,not run,20335.4,runs/sph_part_first_place.rst,87785
 part-place-0662db4,sph_part,synthesis,-0.1610,-63.0344,not run,not run,not run,20321.7,runs/sph_part_first_place.rst,88487
 part-place-0662db4,sph_part,global placement,0.0343,0.0000,-0.0088,not run,not run,22443.7,runs/sph_part_first_place.rst,93387
+part-cts-0662db4,sph_part,clock tree,0.0281,0.0000,0.0086,not run,not run,23244.8,runs/sph_part_first_place.rst,100199
