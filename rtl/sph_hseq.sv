@@ -295,7 +295,11 @@ module sph_hseq (
   logic [4:0] member_index;
   logic [2:0] member_repeats;
   logic       load_go;
+  logic       load_ready;
+  logic       load_urgent;
+  logic       load_in_next;
   logic       fetch_go;
+  logic [1:0] prep_gap;
   logic       load_read_q;
   logic [2:0] load_ctx_q;
 
@@ -307,8 +311,13 @@ module sph_hseq (
   assign load_ctx       = load_base + load_m[2:0];
   assign member_index   = load_from_queue ? queue_head_index : load_index;
   assign member_repeats = load_from_queue ? queue_head_repeats : 3'd0;
-  // A j fetch takes the preparation input first, and the load waits a cycle
-  assign load_go        = load_active && !busy[load_ctx] && !fetch_go;
+  // The record preparation takes one record every FOLD cycles. While the group
+  // being loaded waits behind the running one, its loads take the slots that
+  // j fetches leave free. Once it runs, its loads go first, so no pair reads a
+  // context before the context is loaded.
+  assign load_ready     = load_active && !busy[load_ctx] && prep_gap == '0;
+  assign load_urgent    = load_active && !load_in_next;
+  assign load_go        = load_ready && (load_urgent || !fetch_go);
   assign queue_pop      = load_go && load_from_queue;
 
   assign load_read = load_go;
@@ -330,6 +339,25 @@ module sph_hseq (
       if (batch_finish && spec_active)
         load_spec <= 1'b0;
     end
+  end
+
+  // The group being loaded still waits in the next-group registers
+  always_ff @(posedge clk) begin
+    if (rst)
+      load_in_next <= 1'b0;
+    else if (form || form_spec)
+      load_in_next <= 1'b1;
+    else if ((fetch_go && last_fetch) || !cur_valid)
+      load_in_next <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      prep_gap <= '0;
+    else if (fetch_go || load_go)
+      prep_gap <= 2'(FOLD - 1);
+    else if (prep_gap != '0)
+      prep_gap <= prep_gap - 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -395,7 +423,8 @@ module sph_hseq (
 
   // The last j record of a group reserves room for its sums, so no
   // pair is issued without a place for its result.
-  assign fetch_go = cur_valid && fetch_wait == '0 &&
+  assign fetch_go = cur_valid && fetch_wait == '0 && prep_gap == '0 &&
+                    !(load_ready && load_urgent) &&
                     (!last_fetch || ({1'b0, reserved} + cur_k <= SUMS_SLOTS && !cur_spec));
 
   assign bank_read      = fetch_go;

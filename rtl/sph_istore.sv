@@ -59,11 +59,12 @@ module sph_istore (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst) begin
       assert (!(update_read && update_write))
         else $error("update read and write in one cycle");
       assert (!(load_read && (update_access || fill_done)) && !(update_access && fill_done))
         else $error("two i-store accesses in one cycle");
+    end
   end
 
 endmodule

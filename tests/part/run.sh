@@ -23,6 +23,11 @@ python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in jso
 printf '%s\n' "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/fakeram7_64x256.sv" \
   "$root/tests/part/icg_model.sv" "$root/tests/part/tb_part.sv" >> "$out/files.f"
 
+# A run passes on the bench's PASS line with no assertion or error report
+passed() {
+  grep -q '^PASS' "$1" && ! grep -q -i -E '^error|%error|assertion failed' "$1"
+}
+
 # Runs, each a case of the top testbench cut to partition 0
 status=0
 for run in $runs; do
@@ -50,7 +55,7 @@ for run in $runs; do
   fi
 
   "$out/obj/tb_part" +dir="$out/$vectors" $options > "$out/$run.log" 2>&1
-  if grep -q '^PASS' "$out/$run.log"; then
+  if passed "$out/$run.log"; then
     result=PASS
   else
     result=FAIL
@@ -58,7 +63,7 @@ for run in $runs; do
   if [ "${FOUR_STATE:-0}" = 1 ]; then
     "$root/tools/sim_four_state.sh" "$out/files.f" tb_part "$out/$run.four.log" \
       +dir="$out/$vectors" $options
-    if grep -q '^PASS' "$out/$run.four.log"; then
+    if passed "$out/$run.four.log"; then
       result="$result, four-state PASS"
     else
       result="$result, four-state FAIL"
