@@ -1,6 +1,6 @@
 # =====================================================================
 # check_common.py
-# Shared helpers of the project's own checks
+# Common functions of the project's own checks
 # =====================================================================
 
 import os
