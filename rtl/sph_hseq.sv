@@ -311,6 +311,7 @@ module sph_hseq (
   assign load_ctx       = load_base + load_m[2:0];
   assign member_index   = load_from_queue ? queue_head_index : load_index;
   assign member_repeats = load_from_queue ? queue_head_repeats : 3'd0;
+
   // The record preparation takes one record every FOLD cycles. While the group
   // being loaded waits behind the running one, its loads take the slots that
   // j fetches leave free. Once it runs, its loads go first, so no pair reads a
