@@ -56,6 +56,8 @@ $(call stamp,$(PART_BUILD)/place.inputs,$(PART_SETUP) $(PART_FLOW)/place.tcl \
     $(COMMON_FLOW)/scan_stitch.tcl)
 $(call stamp,$(PART_BUILD)/cts.inputs,$(PART_SETUP) $(PART_FLOW)/cts.tcl \
     $(call setting,$(CELL_LIBS_FF)))
+$(call stamp,$(PART_BUILD)/route.inputs,$(PART_SETUP) $(PART_FLOW)/route.tcl \
+    $(call setting,$(CELL_LIBS_FF) $(RCX_RULES)))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -100,6 +102,18 @@ $(PART_BUILD)/cts.done: $(PART_BUILD)/cts.inputs $(PART_BUILD)/place.sum
 	touch $@
 
 $(PART_BUILD)/cts.sum: $(PART_BUILD)/cts.done ;
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(PART_BUILD)/route.done: $(PART_BUILD)/route.inputs $(PART_BUILD)/cts.sum
+	PART_CORNERS="SS FF" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" \
+	    RCX_RULES=$(RCX_RULES) $(call layout,$(PART_FLOW)/route.tcl,$(PART_BUILD)/5_route.log)
+	flow/common/stamp.sh $(PART_BUILD)/route.sum $(PART_BUILD)/final.def $(PART_BUILD)/final.v
+	touch $@
+
+$(PART_BUILD)/route.sum: $(PART_BUILD)/route.done ;
 
 # -----------------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -152,12 +166,13 @@ $(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-cts part-equiv part-early part-check part-picture part-views
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-equiv part-early part-check part-picture part-views
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum
 part-place:     $(PART_BUILD)/place.sum
 part-cts:       $(PART_BUILD)/cts.sum
+part-route:     $(PART_BUILD)/route.sum
 part-equiv:     $(PART_BUILD)/equiv.done
 part-early:     $(PART_BUILD)/early.done
 part-check:     $(PART_BUILD)/check.done

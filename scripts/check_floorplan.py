@@ -168,8 +168,9 @@ def check_macros(boxes, die, settings, units):
         gap = second[2] - first[4]
         if abs(gap - channel) > 0.2:
             problems.append("a bank channel is %.2f um, not %.1f" % (gap, channel))
-    if banks[2][2] - banks[1][4] > 0.2:
-        problems.append("the bank pairs do not stand back to back")
+    back = banks[2][2] - banks[1][4]
+    if back > float(settings["back_gap"][0]) + 0.11:
+        problems.append("the bank pairs stand %.2f um apart, not back to back" % back)
     ok = not problems
     return ok, "macro placement and orientation" + (": " + "; ".join(problems) if problems else "")
 

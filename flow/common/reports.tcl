@@ -20,7 +20,7 @@ proc stage_figures {stage folder} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match DECAP* [$master getName]]} {
             incr cells
             if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
             set cell_area [expr {$cell_area + $area}]

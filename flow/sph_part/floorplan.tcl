@@ -72,7 +72,7 @@ foreach {first second} $banks {
     place_macro -macro_name $first -orientation MY -location [list $x $bank_y]
     set x [snap_up [expr {$x + $bank_width + $channel_width}] 0.108]
     place_macro -macro_name $second -orientation R0 -location [list $x $bank_y]
-    set x [snap_up [expr {$x + $bank_width}] 0.108]
+    set x [snap_up [expr {$x + $bank_width + $back_gap}] 0.108]
 }
 
 foreach name [concat $istore $banks] {

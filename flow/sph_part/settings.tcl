@@ -24,6 +24,10 @@ set macro_halo       2.0
 set channel_width    12.0
 set istore_channel   12.0
 
+# The bank pairs stand back to back with this gap, since M4 of the two
+# SRAMs' edges closer than a spacing rule gave the router a violation.
+set back_gap         0.2
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
@@ -59,3 +63,15 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
 set hold_margin        10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set fill_cells         {}
+foreach flavour {L SL R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,61 @@
+# =============================================================================
+# route.tcl
+# Global and detailed routing, fill and extraction
+# =============================================================================
+
+set start_db $::env(PART_OUT)/4_cts.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# -----------------------------------------------------------------------------
+# Global route and repair
+# -----------------------------------------------------------------------------
+
+global_route -congestion_report_file $out/5_global_route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+stage_timing  5_global_route $out
+stage_figures 5_global_route $out
+write_db $out/5_global_route.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $out/5_route.drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Extraction and results
+# -----------------------------------------------------------------------------
+
+write_db      $out/final.odb
+write_def     $out/final.def
+write_verilog $out/final.v
+
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+foreach corner $::env(PART_CORNERS) {
+    write_spef $out/final_[string tolower $corner].spef
+}
+
+check_constraints $out
+check_macros
+check_supplies
+stage_timing  final $out
+stage_figures final $out
