@@ -14,3 +14,8 @@ part-synth-20bc440,sph_part,synthesis,-0.3720,-138.1934,not run,not run,not run,
 part-place-0662db4,sph_part,synthesis,-0.1610,-63.0344,not run,not run,not run,20321.7,runs/sph_part_first_place.rst,88487
 part-place-0662db4,sph_part,global placement,0.0343,0.0000,-0.0088,not run,not run,22443.7,runs/sph_part_first_place.rst,93387
 part-cts-0662db4,sph_part,clock tree,0.0281,0.0000,0.0086,not run,not run,23244.8,runs/sph_part_first_place.rst,100199
+part-route-abutted,sph_part,detailed route,0.0263,0.0000,0.0037,0,1,not recorded,runs/sph_part_route.rst,not recorded
+part-route-gap,sph_part,global placement,0.0344,0.0000,not run,not run,not run,22542.5,runs/sph_part_route.rst,94169
+part-route-gap,sph_part,clock tree,0.0258,0.0000,0.0091,not run,not run,23353.6,runs/sph_part_route.rst,101583
+part-route-gap,sph_part,global route,0.0128,0.0000,0.0100,0,not run,not recorded,runs/sph_part_route.rst,not recorded
+part-route-gap,sph_part,detailed route,0.0163,0.0000,0.0079,0,0,23540.7,runs/sph_part_route.rst,103924
