@@ -40,8 +40,8 @@ The new height is 700 rows, which is 35 pitches of the M6 straps. The width
 follows from W = 1.2 H - 4.2 um, which keeps the top at 1.2:1 around a 30 um
 trunk, a 6 um channel and a 12 um foot. Each bank channel is 12 um between the pin edges of its pair, which leaves
 8 um of rows inside the 2 um keep-outs, 672 um2 along the 84 um banks. The
-pair has 278 inputs, and five hold buffers each (BUFx2, 0.087 um2) take
-121 um2, so the rest holds the banks' port registers.
+pair has 276 data inputs, and five hold buffers each (BUFx2, 0.073 um2) take
+101 um2, so the rest holds the banks' port registers.
 
 The synthesized count lies above the
 limit of 1.5 times the planned 54,000 cells. The RTL is being folded to bring
