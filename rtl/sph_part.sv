@@ -322,6 +322,7 @@ module sph_part (
   sph_rec_prep u_rec_prep (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (prep_valid),
     .in_tag     (prep_tag),
     .in_record  (prep_record),

@@ -362,6 +362,23 @@ def test_pair_back_to_back(rng):
     return 0, stream.vectors(always_mask=0)
 
 
+def test_rec_prep_close(rng):
+    stream = Stream(idle=0)
+    config = Config()
+    for _ in range(4):
+        stream.drive(0)
+    # Second record one cycle short of the fold
+    for index in range(2):
+        particle = physical_particle(rng, [0, 0, 0], 2.0)
+        stream.drive(1 | (particle.pack() << 9) | (config.gamma << 265))
+        if index == 0:
+            for _ in range(FOLD - 2):
+                stream.drive(0)
+    for _ in range(PREP_LATENCY + 4):
+        stream.drive(0)
+    return 0, stream.vectors(always_mask=1)
+
+
 def test_accum_same_context(rng):
     stream = Stream(idle=0)
     for _ in range(4):
@@ -380,5 +397,6 @@ TESTS = {
     "pair_chain_random": test_pair_chain_random,
     "accum": test_accum,
     "pair_back_to_back": test_pair_back_to_back,
+    "rec_prep_close": test_rec_prep_close,
     "accum_same_context": test_accum_same_context,
 }

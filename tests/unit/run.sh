@@ -48,6 +48,7 @@ tests=(
   "pair_chain pair_chain"
   "pair_chain_random pair_chain"
   "pair_back_to_back  pair_chain assert"
+  "rec_prep_close     rec_prep   assert"
   "accum_same_context accum      assert"
 )
 

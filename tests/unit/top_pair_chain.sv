@@ -63,6 +63,7 @@ module unit_top (
   sph_rec_prep u_prep_i (
     .clk        (clk),
     .rst_n      (unit_rst_n),
+    .scan_en    (1'b0),
     .in_valid   (pair_valid),
     .in_tag     (pair_tag),
     .in_record  (i_record),
@@ -80,6 +81,7 @@ module unit_top (
   sph_rec_prep u_prep_j (
     .clk        (clk),
     .rst_n      (unit_rst_n),
+    .scan_en    (1'b0),
     .in_valid   (pair_valid),
     .in_tag     (pair_tag),
     .in_record  (j_record),

@@ -22,6 +22,7 @@ module unit_top (
   sph_rec_prep u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .in_valid   (stimulus[0]),
     .in_tag     (stimulus[8:1]),
     .in_record  (stimulus[264:9]),
