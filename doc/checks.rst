@@ -284,7 +284,10 @@ the clock tree is built (setup WNS of -28 ns and skew of 4.4 ns at SS). Every
 driver was annotated, and all 94,544 clock sinks were timed in the ``func``
 mode. In the ``shift`` mode only 66,390 were timed, because the 28,154
 registers behind clock gates whose test enable is held at 1 get no clock
-arrival, and the check failed on that count as intended.
+arrival, and the check failed on that count as intended. With a scratch copy
+of the top's SDC that holds only the scan cells' ``SE`` pins at 1 in the
+``shift`` mode and leaves the clock gates' test enables free, all 94,256 clock
+sinks of the partition of 05:27 and the top of 05:18 were timed at SS.
 
 6. Limits
 =========
