@@ -260,7 +260,8 @@ vt_mix      partition 05:14, top 05:12                      SLVT 7.9% (partition
                                                             8.1% overall
 vt_mix      partition 05:27, top 05:18                      SLVT 17.6% (partition), 10.3% (top),   PASS
                                                             17.1% overall
-ir_sum      none                                            no sign-off report exists              not run
+ir_sum      the partition's function run and an early run   no ir check in either report           FAIL
+            of the top
 ==========  ==============================================  =====================================  =======
 
 In the partition of 05:14 the 21 clock gates of ``u_combiner``, ``u_kernel``
@@ -268,6 +269,9 @@ and ``u_pair_front`` had their test enable tied low, because ``sph_part`` did
 not connect ``scan_en`` to those units. Their registers received no clock in
 shift, so both chains broke. Commit 43906d4 connects them, and every chain of
 both levels shifts correctly in the runs that follow it.
+
+No sign-off run has yet judged the drop, so ``ir_sum`` has only been seen to
+read real reports and fail because they hold no ir check.
 
 The placed counts of the later runs were 93,387 cells in the partition and
 31,272 of the top's own, 404,820 in all, against the 122,000 planned in the
