@@ -283,8 +283,9 @@ Retezat-SPH Specification, section 14.
 No routed layout or SPEF exists, so ``flat_timing`` and ``skew`` have not run on
 the design. As a trial at full size they ran on the partition of 05:14 and the
 top of 05:12, with one lumped capacitance of 1 fF a net from
-``lumped_spef.py``, in about nine minutes a session. The slack and skew figures of that trial mean nothing before
-the clock tree is built (setup WNS of -28 ns and skew of 4.4 ns at SS). Every
+``lumped_spef.py``, in about nine minutes a session. The slack and skew
+figures of that trial mean nothing before the clock tree is built (setup WNS of
+-28 ns and skew of 4.4 ns at SS). Every
 driver was annotated, and all 94,544 clock sinks were timed in the ``func``
 mode. In the ``shift`` mode only 66,390 were timed, because the 28,154
 registers behind clock gates whose test enable is held at 1 get no clock
