@@ -13,6 +13,9 @@
     "rtl/sph_fp_recip.sv",
     "rtl/sph_fp_rsqrt.sv",
     "rtl/sph_clock_gate.sv",
+    "rtl/sph_add_lane.sv",
+    "rtl/sph_mul_lane.sv",
+    "rtl/sph_stage_hold.sv",
     "rtl/sph_sram_256x128.sv",
     "rtl/sph_sram_64x256.sv",
     "rtl/sph_rec_prep.sv",
