@@ -6,7 +6,7 @@
 package sph_pkg;
 
   // Datapath fold, cycles per pair
-  localparam int FOLD = 2;
+  localparam int FOLD = 4;
 
   // Record kinds
   localparam logic [1:0] KIND_J      = 2'd0;
