@@ -44,8 +44,8 @@ Fold parameter                 ``FOLD`` in package ``sph_pkg``
 
 Partition numbers follow the instance names: 0 is ``sw``, 1 is ``nw``, 2 is
 ``se`` and 3 is ``ne``. ``FOLD`` is the number of cycles a partition spends
-on one pair. It is 2 in the first cut, may be set from 2 to 4 (section 14),
-and is never overridden per instance.
+on one pair. It is 4 (section 14). The RTL also works at 2 and 3, and the
+value is never overridden per instance.
 
 The RTL holds one module per file in ``rtl/``. The modules fall into five
 groups.
@@ -56,9 +56,12 @@ Group                   Modules
 Shared                  ``sph_pkg``, the floating-point primitives
                         (``sph_fp_mul``, ``sph_fp_add``, ``sph_fp_align``,
                         ``sph_fp_norm``, ``sph_fp_half``, ``sph_fp_cmp``,
-                        ``sph_fp_recip``, ``sph_fp_rsqrt``, ``sph_fix_to_fp``)
+                        ``sph_fp_recip``, ``sph_fp_recip_seed``,
+                        ``sph_fp_rsqrt``, ``sph_fix_to_fp``)
 Partition datapath      ``sph_rec_prep``, ``sph_pair_front``, ``sph_kernel``,
-                        ``sph_combiner``, ``sph_accum``
+                        ``sph_combiner``, ``sph_accum``, and the operator
+                        lanes ``sph_mul_lane``, ``sph_add_lane`` and
+                        ``sph_stage_hold``
 Partition control       ``sph_part``, ``sph_in_buf``, ``sph_fill``,
                         ``sph_jbank``, ``sph_istore``, ``sph_hseq``,
                         ``sph_hseq_test``, ``sph_res_buf``, ``sph_part_cfg``
@@ -354,19 +357,34 @@ sqrt(x) is +0 when ex = 0 and mul(x, rsqrt(x)) otherwise.
 
 A partition holds the units below, its memories and its port registers. Every
 port is registered inside the partition with no logic between the pin and the
-flip-flop.
+flip-flop. The latency of each datapath unit is listed in cycles from its
+input to its output.
 
-======================  ================================================================
-Unit                    Work
-======================  ================================================================
-``sph_rec_prep``        per-record values, once for each record (section 5.3)
-``sph_pair_front``      position and velocity differences, r^2, v.r (section 5.4)
-``sph_kernel``          q^2, segment select, W and F as cubics in q^2 (section 5.5)
-``sph_combiner``        density and force addends (section 5.6)
-``sph_accum``           eight contexts of four FP32 sums (section 5.7)
-``sph_hseq``            sweeps, density test, Newton update, repeat queue, release
-                        (section 5.8)
-======================  ================================================================
+======================  =======================================================  ========
+Unit                    Work                                                     Latency
+======================  =======================================================  ========
+``sph_rec_prep``        per-record values, once for each record (section 5.3)    6
+``sph_pair_front``      position and velocity differences, r^2, v.r              6
+                        (section 5.4)
+``sph_kernel``          q^2, segment select, W and F as cubics in q^2            9
+                        (section 5.5)
+``sph_combiner``        density and force addends (section 5.6)                  19
+``sph_accum``           eight contexts of four FP32 sums (section 5.7)           2
+``sph_hseq``            groups, context loads, j fetches, pair issue, repeat
+                        queue (section 5.8)
+``sph_hseq_test``       density test, Newton update, i-record write-back,
+                        release (section 5.8)
+======================  =======================================================  ========
+
+Every floating-point multiplier and adder of the record preparation and of the
+three pair units is shared by FOLD neighbouring pipeline stages. Each operator
+stands in a lane (``sph_mul_lane``, ``sph_add_lane``) that selects the operands
+of the stage it serves in that cycle, and a value that a shared window carries
+waits in one clock-gated hold register (``sph_stage_hold``) for every FOLD
+stages. The schedules are fixed, so the latencies above hold for every FOLD and
+only the number of operators changes. A shared operator serves one token every
+FOLD cycles, so the record preparation and the pair units take inputs at least
+FOLD cycles apart, and each of them asserts it. The accumulator is not shared.
 
 5.2 Memories
 ------------
@@ -375,8 +393,8 @@ A j bank is two ``sph_sram_256x128`` macros that are read and written together,
 one for record bits [127:0] and one for bits [255:128]. There are two banks. The
 i store is one ``sph_sram_64x256`` macro split into two halves of 32 entries.
 Batch n is swept from one bank and one half while batch n+1 fills the other
-bank and half. A batch holds its bank until its last sweep has read its last j
-record, and its half until its last result has been released. Every macro is
+bank and half. A batch holds both its bank and its half until its last result
+has been released into the result buffer. Every macro is
 single-ported and does at most one access a cycle. The 64x256 macro has no
 write mask, so every i-store write carries a whole record. The outcome of every
 access conflict is given in the Retezat-SPH Interface, section 6.
@@ -514,10 +532,14 @@ one j record serves every live context in turn.
 
     (i0, j0), (i1, j0) ... (ik-1, j0), (i0, j1), (i1, j1) ... (ik-1, jn-1)
 
-One pair is issued every FOLD cycles while a pair is ready and the result
-buffer has room. A full result buffer stalls the sweep and never drops a
-result. The next group starts while the previous group's sums drain and are
-tested.
+A group of k contexts fetches a j record every k x FOLD cycles and issues one
+pair every FOLD cycles. Context loads and j fetches share the record
+preparation, so each one starts at least FOLD cycles after the one before it.
+The running group's loads go ahead of its fetches, and the loads of the group
+that waits behind it take the slots that the fetches leave free. The last j
+record of a group is fetched only when the test unit has room for the group's
+sums, so a full result buffer stalls the sweep and never drops a result. The
+next group starts while the previous group's sums drain and are tested.
 
 In the force pass every group is swept once, and each context's four sums are
 its result. In the density pass the sums of each context go to the test unit
@@ -548,14 +570,26 @@ dN/dh is not positive (D >= 0). No update divides by zero or changes the sign
 of h. An isolated particle whose only pair is its self pair has dN/dh = 0, so
 its h doubles until it converges or reaches the repeat limit.
 
-After every group of the batch's first sweep has been tested, the queued
-particles are packed in index order into groups of up to eight and swept
-again. The queue is formed afresh after each round until it is empty. A
-particle is swept at most five times (the first sweep and four repeats), and
-one that misses tolerance after its fourth repeat is released with the h of
-that sweep and the unconverged flag. A particle's sums do not depend on the
-group it is swept in, so the grouping of repeats affects only the timing and
-the release order, never a result.
+A particle that misses tolerance joins the repeat queue once its i record has
+been written back, in the order in which the tests finish. Groups are formed
+one at a time, each as soon as the group before it has started and loaded its
+contexts. The first sweep's groups come first, in index order. After them each
+group takes up to eight particles from the head of the repeat queue, so a
+repeat group holds the particles queued at that moment, from one to eight, and
+runs at the full pair rate (section 5.7). A particle is swept at most five
+times (the first sweep and four repeats), and one that misses tolerance after
+its fourth repeat is released with the h of that sweep and the unconverged
+flag. A particle's sums do not depend on the group it is swept in, so the
+grouping of repeats affects only the timing and the release order, never a
+result.
+
+While a density batch has no group left to form but tests still pending, the
+first group of the partition's next loaded batch is swept ahead. Its last j
+record is held back until every result of the earlier batch has been released.
+A particle of the earlier batch that joins the repeat queue first cancels that
+group, whose pairs are discarded, and the group is swept again from its first
+j record later. A force batch hands over to the next batch as soon as its last
+group has loaded its contexts.
 
 Results are released in the order in which the test unit finishes them, so the
 results of one batch can leave in any order and the header's index identifies
@@ -575,7 +609,7 @@ along the south edge. Its ingress stages are listed below.
 Cycle   Stage                                                    Place
 ======  =======================================================  ===============================
 1       ingress capture, skid buffer, ``ing_ready``              trunk, south end
-2       parse (kind, partition, configuration barrier)           trunk, south end
+2       parse (kind, partition, pending configuration)           trunk, south end
 3       south station, drives ``u_part_sw`` and ``u_part_se``    trunk, south pair's pin height
 3       north station, drives ``u_part_nw`` and ``u_part_ne``    trunk, north pair's pin height
 ======  =======================================================  ===============================
@@ -583,8 +617,11 @@ Cycle   Stage                                                    Place
 The record bus is shared by the two partitions of a pair, and each partition
 has its own valid. The return path is the arbiter, the equation-of-state unit
 ``sph_eos`` and the egress ``sph_egress``. The arbiter stands in the trunk at the
-height of the south pair's result pins, and the north pair's results reach it
-through one trunk station.
+height of the south pair's result pins. The north pair's results reach it
+through a trunk station, and the south pair's pass a matching station beside
+it. The return path carries only the header and bits [127:0] of a partition
+result, because bits [175:128] are zero in both passes (section 3.4). The
+egress buffer holds four results.
 
 6.2 Equation of state
 ---------------------
@@ -623,28 +660,36 @@ The ingress is a standard valid/ready stream with ``ing_ready`` driven from a
 flip-flop. The spine pushes records to a partition with no ready in the same
 cycle. It forwards a beat to a partition only while its registered copy of
 that partition's ``rec_ready`` is high, and a beat that reaches the partition
-with ``rec_valid`` high is always taken. The partition's input buffer holds at
-least four entries, and ``rec_ready`` is high only while the buffer has room for
-every beat that can still be in flight, four beats after ``rec_ready`` falls at
-the port. A configuration beat goes to all four partitions in the same cycle,
+with ``rec_valid`` high is always taken. After ``rec_ready`` falls at the port,
+at most two more beats arrive (Retezat-SPH Interface, section 4.2). The
+partition's input buffer holds eight entries, and ``rec_ready`` is high only
+while the buffer can take six more beats, so it never overflows and keeps a
+margin. A configuration beat goes to all four partitions in the same cycle,
 so the spine sends one only when all four copies of ``rec_ready`` are high.
 
 7.2 Results
 -----------
 
 Results leave a partition by request and grant. ``res_req`` is high while the
-result buffer (at least eight entries) holds a result that has not been
-granted. The spine answers with a one-cycle ``res_grant``, and the partition
+result buffer (eight entries) holds a result that has not been granted. The spine answers with a one-cycle ``res_grant``, and the partition
 drives ``res_valid`` and ``res_data`` exactly two cycles after the grant is at
 its port. A grant that finds no waiting result is ignored.
 
 The grant and result paths have the same latency for all four partitions,
 because the south pair gets registers that match the north pair's trunk
 station. Results therefore reach the arbiter in grant order. The arbiter grants
-at most one partition every second cycle, round robin, and only when the
-equation-of-state unit and the egress have room for every result in flight, so
-a granted result never waits and egress backpressure only delays grants.
-Results that wait, wait inside the partition.
+at most one partition every second cycle, round robin, and only while fewer
+than four results are reserved between a grant and the egress, because the
+egress buffer holds four. A granted result therefore never waits, and egress
+backpressure only delays grants. Results that wait, wait inside the partition.
+The request that the arbiter sees reflects a grant only four cycles after it,
+so the arbiter does not grant the same partition again in those four cycles.
+
+A reservation lasts from the grant to the load of the result's second beat,
+13 cycles with ``egr_ready`` high, so the return path carries at most four
+results in 13 cycles against one in two at the egress pins. A partition
+returns 32 results for a batch of 32,768 cycles at FOLD = 4, so this limit
+does not touch the pair rate.
 
 7.3 Batches and bank credits
 ----------------------------
@@ -657,18 +702,26 @@ records never wait behind another's.
 7.4 Configuration barrier
 -------------------------
 
-A configuration record is a barrier. The spine holds it in its parse stage
-until every batch whose command was forwarded before it has returned its
-batch-end result through the egress and the return path is empty. It then
-applies gamma to its own registers and broadcasts the record to all four
-partitions. Configuration therefore never changes under a running batch or a
-result in flight.
+A configuration record is a barrier. The parse stage takes it into a pending
+store with one entry for each address from 0 to 8. A later record for an
+address replaces the pending one, which leaves the same registers because no
+batch runs between them, and a record for an address above 8 is dropped. While
+any record is pending, the spine keeps forwarding the records of open batches
+and stalls the first command in the parse stage, together with every beat
+behind it. A batch is open from its command to its record marked last.
 
-While the record is held, the spine keeps forwarding records of batches that
-are open, and stalls the first record that would open a new batch (a command).
-A batch is open from its command to its record marked last. A configuration
-record that arrives inside an open batch therefore waits for that batch
-instead of blocking it, and the subsystem cannot hang on it.
+The store is released once every batch already forwarded has returned its
+batch-end result through the egress and the return path is empty. The spine then broadcasts the pending records to all four partitions,
+lowest address first and one a cycle, and applies gamma to its own registers
+as address 8 passes. Configuration therefore never changes under a running
+batch or a result in flight, and every batch runs under the configuration in
+force when its command passed the parse stage.
+
+Any number of configuration records may stand inside an open batch, but the
+sender must then send the remaining records of every open batch before the
+next command. A command sent ahead of them stalls the parse stage in front of
+the records that would close the open batch, so the barrier never opens and
+the ingress stalls until a reset.
 
 A barrier drains every partition and refills it. Partition p loses C_p cycles
 of pair issue.
@@ -683,18 +736,19 @@ Term        Meaning
 I_p         cycle of partition p's last pair issue before the barrier
 I_max       the latest I_p of the four partitions
 D_res       cycles from a last pair issue to its result at the output port,
-            plus 2 cycles for each result still waiting for a grant
-L_egr       egress latency, 10 cycles planned and 12 at most (section 13)
-L_cfg       about 3 cycles to release the record, broadcast it and forward
-            the next command to the partition
+            plus about 3.25 cycles for each result still waiting for a grant
+            (section 7.2)
+L_egr       egress latency, 10 cycles (section 13)
+L_cfg       one cycle for each pending address, 9 at most, and about 3 more
+            to forward the next command to the partition
 F           ingress cycles that carry p's next batch and every batch sent
             ahead of it, 1 + n_i + n_j for each
 S           cycles from p's last record written to its first pair issued
 ==========  ===================================================================
 
 With equal batches of 32 x 256 that end together, four refilling partitions
-give F up to 4 x 289 = 1,156 cycles, and C_p is about 1,250 cycles, some 8% of
-the 16,384 cycles of one batch at FOLD = 2. A configuration change is therefore
+give F up to 4 x 289 = 1,156 cycles, and C_p is about 1,300 cycles, some 4% of
+the 32,768 cycles of one batch at FOLD = 4. A configuration change is therefore
 best placed between the passes, where the chip scheduler re-streams the j
 records anyway.
 
@@ -712,18 +766,18 @@ known limitation, and the bank credits of section 7.3 avoid it.
 
 ``core_rst_n`` is synchronous and active low. The spine registers it once and
 carries it to each partition through the stations, and each partition
-registers it again before its own fan-out. No flip-flop has an asynchronous
+registers it twice more before its own fan-out. No flip-flop has an asynchronous
 reset, because the kit's scan flip-flops have none. The spine's internal reset
 is stretched over the partitions' reset pipeline, so the spine leaves reset
 only after every partition has, whatever the pulse width.
 
 Each handshake output register takes its reset from one stage earlier than the
-logic behind it. ``ing_ready`` and ``egr_valid`` take it from the pin's
-register path, and ``rec_ready`` and ``res_req`` from the partition's station
-copy. No port therefore accepts or offers a transfer while the logic behind it
-is in reset, and ``ing_ready`` stays low until every partition has left reset.
-The reset values and release of each port are given in the Retezat-SPH
-Interface, section 3.
+logic behind it. ``ing_ready`` and ``egr_valid`` take it from the pin itself,
+and ``rec_ready``, ``res_req`` and ``res_valid`` from the partition's first
+reset register. No port therefore accepts or offers a transfer while the logic
+behind it is in reset, and ``ing_ready`` stays low until every partition has
+left reset. ``egr_side`` resets to 0. The reset values and the exact release of
+each port are given in the Retezat-SPH Interface, section 3.
 
 A reset drops every record and result in flight and returns every configuration
 register to 0. SRAM contents are not reset, but the bank and i-store valid
@@ -741,10 +795,11 @@ the bank credits and the configuration after it.
 
 ``core_clk`` is the only clock. It enters at the centre of the south edge, runs
 up the trunk to a tap at the centre of the plain channel between the partition
-rows (y = 149.4 um in the first cut), and branches with equal lengths to the four partition clock pins, which
-sit at the middle of each partition's port edge. The spine's registers are
-balanced to the partitions' registers, so the top tree delays them by the
-partition's own insertion delay. The skew limit is 100 ps across both levels.
+rows (section 10.2), and branches with equal lengths to the four partition
+clock pins, which sit at the middle of each partition's port edge. The spine's
+registers are balanced to the partitions' registers, so the top tree delays
+them by the partition's own insertion delay, 272.6 to 290.4 ps in run
+``part-cts-0662db4``. The skew limit is 100 ps across both levels.
 The SRAM clock pins join the register tree, not a separate macro tree. SRAM
 input hold (50 ps in the typical-only Liberty) is met with as few buffers as
 the placement of the driving flip-flops allows.
@@ -754,8 +809,10 @@ the placement of the driving flip-flops allows.
 
 ``sph_clock_gate`` (ports ``clk``, ``en``, ``test_en``, ``gclk``) wraps the
 kit's ICG cell ``ICGx1_ASAP7_75t_L``, and ``test_en`` is ``scan_en``. Gates
-cover the accumulator sums, the configuration registers, the bank write data
-and the pipeline registers of idle units where the enable is simple. Every
+cover the accumulator sums, the configuration registers and the spine's
+pending configuration, the entries of the input, result and egress buffers,
+the bank write data, the hold registers of the shared operators and the
+pipeline registers of idle units where the enable is simple. Every
 gate's enable includes its register group's reset, so a synchronous reset
 reaches the gated registers. Valid bits and control state are never gated.
 
@@ -784,61 +841,105 @@ checks that the number of timed registers equals the register count.
 10. Floorplan
 =============
 
-The figures in this section are first-cut estimates derived here from a mean
-cell area. The first synthesis replaces them, and the outline is fixed at RTL
-freeze, which has not been declared yet.
+The partition outline that the flow uses was derived from run
+``part-synth-20bc440``, before the datapath was folded, and run
+``part-place-0662db4`` was placed in it. It has not yet been derived again from
+a synthesis at FOLD = 4, which needs about a third fewer cells (section 14), so
+the figures below are larger than the design now needs. The outline is fixed
+at RTL freeze, which has not been declared.
 
 10.1 Partition
 --------------
 
-The mean cell area is taken as 0.14 um^2 (18% scan flip-flops at 0.36 um^2
-and 82% logic at 0.09 um^2). Utilization is standard cells plus macros over
-the core area, with the scan netlist. The partition core follows from these
-figures.
+Utilization is standard cells plus macros over the core area, with the scan
+netlist. The outline in ``flow/sph_part/settings.tcl`` and the figures of run
+``part-place-0662db4`` are listed below.
 
 =====================================  ==========================================
-Item                                   First cut
+Item                                   Value
 =====================================  ==========================================
-Standard cells                         27,000 x 0.14 = 3,780 um^2
+Synthesized cells                      88,487 (22,323 registers)
+Standard cells, scan netlist           14,928 um^2
 Bank macros (``fakeram_256x128``)      4 x 16.72 x 84.0 = 5,618 um^2
 I-store macro (``fakeram7_64x256``)    33.25 x 46.8 = 1,556 um^2
-Core at 52%                            10,954 / 0.52 = 21,065 um^2
-Outline                                157 x 134.46 um (498 rows of 0.27 um)
+Target utilization                     52%
+Outline                                222.588 x 189.0 um (4,122 sites of
+                                       0.054 um, 700 rows of 0.27 um)
+Utilization                            52.5% at floorplan, 53.3% placed
 =====================================  ==========================================
 
+The height of 700 rows is 35 pitches of the M6 straps (5.4 um). The width
+follows from W = 1.2 H - 4.2 um, which keeps the die at 1.2:1 around a 30 um
+trunk, a 6 um channel and a 12 um foot (section 10.2).
+
 The port edge faces the trunk. It is the east edge as drawn and the west edge
-in the mirrored copies. Mirroring about the trunk axis keeps each pin's height, so one
-pin plan and one budget serve all four copies. The 463 partition pins stand on
-M4 along the 134.46 um port edge, one pin in about six M4 tracks (48 nm pitch),
-and the ``res_*`` pins are grouped so that the arbiter can stand at their
-height. The four bank macros stand along the north edge in two facing pairs,
-with each pair's pins on one channel. Each channel is sized for the bank's port
-logic and its SRAM hold buffers. The i store stands at the west end of that
-row, and the datapath fills the south and east of the partition and flows
-toward the port edge.
+in the mirrored copies. Mirroring about the trunk axis keeps each pin's height,
+so one pin plan and one budget serve all four copies. The 463 partition pins
+stand on M4 along the port edge in the groups below, with the clock at the
+middle of the edge (y = 94.5 um).
+
+==================  ==================  ===============================================
+Group               Span of y (um)      Pins
+==================  ==================  ===============================================
+results             4.0 to 88.0         ``res_data``, ``res_valid``, ``res_req``,
+                                        ``res_grant``
+controls            89.5 to 99.5        ``core_rst_n``, ``scan_en``, ``scan_in``,
+                                        ``scan_out``
+records             101.0 to 185.0      ``rec_data``, ``rec_kind``, ``rec_last``,
+                                        ``rec_valid``, ``rec_ready``
+==================  ==================  ===============================================
+
+The ``res_*`` pins are grouped so that the arbiter can stand at their height.
+The macros stand along the north edge. The i store is at the west end with its
+pins to the east, and the four bank macros follow in two facing pairs, each
+pair's pins on a channel of 12 um between their pin edges. The pairs stand back
+to back with a gap of 0.2 um, because M4 spacing between abutted SRAM
+obstructions failed in routing (runs ``part-route-abutted`` and
+``part-route-gap``). Each channel leaves 8 um of rows inside the 2 um
+keep-outs for the banks' port registers and their SRAM hold buffers, about
+five BUFx2 cells for each of the pair's 276 data inputs. The datapath fills the
+south and east of the partition and flows toward the port edge.
 
 10.2 Die
 --------
 
-The die places the partitions in two columns of two around a 30 um trunk, with
-a 12 um foot strip along the south edge. The columns and rows are listed below.
+The die places the partitions in two columns of two around a trunk of about
+30 um, with a foot strip of 12 um along the south edge and a plain channel of
+at most 10 um between the partition rows. The rows stand on a 2.16 um grid, so
+every partition pin falls on a top M4 track, and a whole number of 10.8 um
+apart, so the M6 straps of both rows share one pitch. The trunk is a whole
+number of the router's 0.57 um gcells wide, so both port edges fall on gcell
+boundaries (run record "sph_top: route overflow at the partitions' port
+edges", section 2).
 
-==============  ===============================================================
-Direction       First cut (um)
-==============  ===============================================================
-x               margin 0 to 1, west column 1 to 158, trunk 158 to 188,
-                east column 188 to 345, margin 345 to 346
-y               foot 0 to 12, south row 12 to 146.5, channel 146.5 to 152.5,
-                north row 152.5 to 287, margin 287 to 288
-Die             346 x 288, ratio 1.20:1
-==============  ===============================================================
+The committed top flow still uses the first-cut die of 346 x 288 um, sized for
+a first-cut partition of 156.978 x 134.46 um. Every top run in ``runs/table.csv``
+placed a stand-in abstract of that outline, and the top's floorplan step stops
+on the current outline because it does not fit. The table below gives the die
+of those runs and the die that the same construction gives for the current
+outline, which has not been built.
 
-The placements are snapped to the rows, the M4 tracks and the M6 strap pitch,
-which moves the channel by a fraction of a micron. The channel between the
-partition rows is plain and must stay at or below 10 um. The trunk holds the
-spine's stations and arbiter, so it is not a plain channel. The spine's 14,000
-cells take about 1,960 um^2 of the 12,400 um^2 in the trunk and foot, so
-most of that area serves the buses.
+==============  ======================================  ======================================
+Item (um)       Top runs, first-cut partition           Current partition, not built
+==============  ======================================  ======================================
+Partition       156.978 x 134.46                        222.588 x 189.0
+West column     x = 0.972 to 157.950                    x = 0.972 to 223.560
+Trunk           x = 157.950 to 187.590 (29.64)          x = 223.560 to 254.340 (30.78)
+East column     x = 187.590 to 344.568                  x = 254.340 to 476.928
+South row       y = 12.96 to 147.42                     y = 12.96 to 201.96
+Channel         y = 147.42 to 153.36 (5.94)             y = 201.96 to 207.36 (5.40)
+North row       y = 153.36 to 287.82                    y = 207.36 to 396.36
+Die             346 x 288, 1.20:1                       478 x 398, 1.20:1
+==============  ======================================  ======================================
+
+The channel between the partition rows is plain, and its rows are cut back to
+the trunk. The trunk holds the spine's stations and arbiter, so it is not a
+plain channel. The spine's own cells take 4,590 um^2 in run
+``top-return-144-d050``, more than a third of the 12,400 um^2 of trunk and
+foot in the first-cut die. The record stations, the arbiter and the return
+stations are each held to a box across the trunk at the height of the pins
+they serve, sized to their cells (run record "sph_top: spine guide boxes that
+closed the trunk", section 3).
 
 10.3 Pins
 ---------
@@ -849,30 +950,45 @@ for k = 0 to 15, with bit 0 of each byte westmost. Clock, reset and scan stand
 at the centre, and the braid continues on their east side. Valid, ready and
 sideband stand at the east end. The top has 416 pins (256 + 128 data, 5 + 4
 sideband, 4 valid and ready, clock, reset, and 17 scan). They stand on M5 at
-a 0.72 um pitch (every 15th track of 48 nm), which takes 299.5 um of the
-346 um edge, and the clock pin sits on the track nearest the centre line. The
-pin order is generated into the file ``constraints/sph_top.pins``.
+a 0.72 um pitch (every 15th track of 48 nm), which takes 299.5 um of the edge,
+and the clock pin sits on the track nearest the centre line. The pin order is
+generated into the file ``constraints/sph_top.pins`` for the committed die, so
+the offsets move when the die changes.
 
 10.4 Trunk wiring
 -----------------
 
-The foot strip carries the braided bits to the trunk on M2, M4 and M6, about
-200 wires on each side of the centre against about 770 horizontal tracks in
-12 um. The trunk's vertical tracks in 30 um are 833 on M3, 625 on M5 and 468 on
-M7, about 1,900 in all and about 1,600 after the top's straps. The load is
-counted at every cut, since the bottom is the busiest.
+The foot strip carries the braided bits to the trunk on M2, M4 and M6. The
+buses that cross the trunk's cuts are listed below. A result bus is 144 data
+bits with its valid and partition bits.
 
 ====================================  =========  ==================================
 Cut                                   Wires      Content
 ====================================  =========  ==================================
-foot to arbiter                       about 490  ingress 263 (256 data, 2 kind,
-                                                 1 last, 4 valid), one result bus
-                                                 192, controls and scan
-arbiter to north station              about 680  ingress 261 (2 valid), two north
-                                                 result buses 388, controls and
-                                                 scan
+foot to arbiter                       about 440  ingress 263 (256 data, 2 kind,
+                                                 1 last, 4 valid), one result bus,
+                                                 controls and scan
+arbiter to north station              about 580  ingress 261 (2 valid), two north
+                                                 result buses, controls and scan
 above the north station               local      port wiring only
 ====================================  =========  ==================================
+
+The global route of run ``top-return-144-d050`` counted every net that crosses
+a cut, the spine's own nets included, against the free vertical tracks on M3,
+M5 and M7 after the supply straps. Its counts are listed below.
+
+==========================  ========  ====  ===========
+Cut                         y (um)    Nets  Free tracks
+==========================  ========  ====  ===========
+foot to arbiter             13.46     799   1,811
+arbiter to south station    94.22     880   1,793
+channel                     150.39    924   1,786
+north return to station     232.89    673   1,811
+above the north station     269.76    520   1,811
+==========================  ========  ====  ===========
+
+The busiest cut uses about half the free tracks, and the route had no
+overflow.
 
 11. Power
 =========
@@ -884,7 +1000,7 @@ partition's M6 pins, with the M8 and M9 mesh above. The partitions are placed
 so that the M6 straps of the north and south rows fall on one pitch. The spine's
 rows get M5 and M6 straps of their own. Supply enters through bumps at a 40 um
 pitch on each rail, with VDD and VSS offset by half a pitch, each a 16 um square
-on the M9 straps, about 8 by 7 on each rail over the die. The bumps are the
+on the M9 straps, 56 on each rail over the first-cut die. The bumps are the
 sources of the top's static analysis, and the partition's own drop is judged
 with its feeds where the top's M7 straps cross its M6 pins.
 
@@ -927,6 +1043,12 @@ First placed timing at SS              within 5% of the period (62.5 ps)
                                        before routing starts
 =====================================  =====================================
 
+The partition met the placed target in run ``part-place-0662db4`` (+34.3 ps
+at SS after repair) and routed in run ``part-route-gap`` with +16.3 ps at SS
+and a worst hold slack of +7.9 ps. The top's placed slack in run
+``top-return-144-d050`` is -11.6 ps at SS, inside the target, with the worst
+path in the equation of state.
+
 The top's delays are tight because the router is adjacent, and they count from
 the mean clock arrival at the registers. A top input then has
 1.25 - 0.56 - 0.04 = 0.65 ns to its capture flip-flop, and a top output has
@@ -939,60 +1061,105 @@ inside the partition for a pin-to-flip-flop or flip-flop-to-pin path, and
 ==========================
 
 A partition completes one pair every FOLD cycles, so the subsystem completes
-4/FOLD pairs a cycle, 2 at FOLD = 2 (1.6 x 10^9 pairs a second). A pair is one
+4/FOLD pairs a cycle, one at FOLD = 4 (8 x 10^8 pairs a second). A pair is one
 live context against one j record, so padding does not count.
 
-The workload run of the top testbench prints ``FIGURE pair_rate_pct X``. X is
-the pairs completed per cycle over the steady window as a percentage of
-4/FOLD, averaged over the four partitions. In each partition the window runs
-from the first result of its second batch to the first result of its last
-batch, and it includes batch changes and repeat sweeps but no configuration.
-The workload uses unequal batch sizes across partitions, partly filled last
-groups and a stated fraction of particles that miss tolerance on the first
-sweep. The locked goal is at least 98.
+The workload run of the top testbench prints ``FIGURE pair_rate_pct X``. In
+each partition the window runs from the first result of its second batch to
+the first result of its last batch. The pairs counted are those of the second
+to the last but one batch, each batch counting its j count times the sum of
+1 + repeats (header bits 183:181) over its results. A partition's rate is
+pairs x FOLD / window cycles in percent, and X is the mean of the four rates.
+The window includes batch changes and repeat sweeps but no configuration. The
+workload uses unequal batch sizes across partitions, partly filled last groups
+and a stated fraction of particles that miss tolerance on the first sweep. The
+locked goal is at least 98. The window is biased upward when the second
+batch's first result comes later after its start than the last batch's does,
+so a partition can show more than 100.
 
-In the density pass a repeat group and the next batch wait for tests that are
-still in the pipeline. Each such wait costs a drain of some 40 cycles,
-estimated from the units' latencies, against 16,384 cycles for a full batch at
-FOLD = 2. A full result buffer under egress backpressure also stalls the
-sweep. A short group and a repeat sweep run at the full pair rate
-(section 5.7).
+The table below gives the figure from ``tests/bench/run.sh`` on commit
+b5fb64c at FOLD = 4.
 
-The latency limits and the planned figures are listed below. Ingress latency
-runs from a beat's transfer at the pins in cycle 0 to ``rec_valid`` at every
-partition's input port. Egress latency runs from ``res_valid`` at a partition's
-output port in cycle 0 to the last beat at the egress pins, with ``egr_ready``
-high.
+=========  ===========  ==============  ==============
+Partition  Pairs        Window cycles   Rate (%)
+=========  ===========  ==============  ==============
+``sw``     11,312       43,936          102.99
+``nw``     11,096       44,504          99.73
+``se``     10,544       42,070          100.25
+``ne``     11,392       45,488          100.18
+Mean                                    100.79
+=========  ===========  ==============  ==============
 
-==================  ========  =======  =====================================
-Path                Planned   Limit    Stages
-==================  ========  =======  =====================================
-Ingress             3         5        capture, parse, station
-Egress              10        12       station or matching register,
-                                       arbiter, six EOS stages, two beats
-==================  ========  =======  =====================================
+In the density pass a repeat group waits for tests that are still in the
+pipeline, 36 cycles from a pair's issue to its sums and then the test. The
+first group of the next batch is swept meanwhile (section 5.8), so a batch
+change costs no drain unless a late repeat cancels that group. A full batch of
+32 x 256 takes 32,768 cycles at FOLD = 4. A full result buffer under egress
+backpressure also stalls the sweep. A short group and a repeat sweep run at
+the full pair rate (section 5.7).
+
+Ingress latency runs from a beat's transfer at the pins in cycle 0 to
+``rec_valid`` at every partition's input port. Egress latency runs from
+``res_valid`` at a partition's output port in cycle 0 to the last beat at the
+egress pins, with ``egr_ready`` high. The limits and the figures that the
+project's latency check measured on commit b5fb64c (case ``basic``) are listed
+below. The same figures hold in the six cases of the Retezat-SPH Checks,
+section 5.2.
+
+==================  ========  =========  =======  =====================================
+Path                Planned   Measured   Limit    Stages
+==================  ========  =========  =======  =====================================
+Ingress             3         3          5        capture, parse, station
+Egress              10        10         12       station or matching register,
+                                                  arbiter, six EOS stages, two beats
+==================  ========  =========  =======  =====================================
 
 14. Sizes and fold
 ==================
 
-The planned sizes are 27,000 cells for a partition and 14,000 for the spine's
-own logic, 4 x 27,000 + 14,000 = 122,000 placed cells in all. They are
-estimates until the first synthesis. The target counts placed cells, so the
-clock tree, hold buffers and repair add to the synthesized count. A partition
-has 816 SRAM inputs (4 x 138 on the bank macros and 264 on the i store). About
-5 hold buffers for each of them, 0.28 buffers per
-flip-flop and 8 to 24% growth in the tree and repair add about 28,000 cells to
-the subsystem.
+The planned sizes were 27,000 cells for a partition and 14,000 for the spine's
+own logic, 4 x 27,000 + 14,000 = 122,000 placed cells in all. They were
+estimates, and the RTL does not reach them. The spine alone synthesizes to
+26,276 cells (run record "Choice of the datapath fold", section 2). The target counts placed cells, so the clock tree, hold buffers
+and repair add to the synthesized count. Run ``part-cts-0662db4`` grew the
+partition from 88,487 synthesized cells to 100,199 after the clock tree, a
+factor of 1.132, and 6,530 of the added cells are hold buffers for 4,329
+endpoints, most of them on the scan paths from QN to SI.
 
-Synthesis at FOLD = 2 counts the cells first. FOLD is then set within 2 to 4 so
-that the placed count, with the hold and tree cells that the first clock-tree
-run measures, comes nearest 122,000. Logic is never added or cut to reach a
-size.
+``FOLD`` sets the datapath's size, because every shared operator serves FOLD
+stages. It is chosen so that the placed total, with the growth that the first
+clock-tree run measured, comes nearest 122,000 (run record "Choice of the
+datapath fold"). The synthesized counts of the whole partition at each fold
+and the placed totals estimated with that factor are listed below.
+
+======  ===================  =====================  ======================
+FOLD    Partition, synth.    Partition, placed      Subsystem, placed
+======  ===================  =====================  ======================
+2       74,234               84,000                 366,000
+3       65,540               74,200                 326,000
+4       58,793               66,600                 296,000
+======  ===================  =====================  ======================
+
+FOLD = 4 gives the total nearest 122,000, and it is the only fold with margin
+under the sign-off bar of 81,000 synthesized partition cells (1.5 times
+54,000). The subsystem is still about 2.4 times the planned size, so the size
+target stays open. Logic is never added or cut to reach a size. The partition
+has not yet been placed at FOLD = 4.
 
 15. Status
 ==========
 
-No figure in this document comes from a run. Sections 10 to 14 are first-cut
-estimates derived from the mean cell area and the macro outlines, and the
-first synthesis, placement and clock-tree runs replace them in the run records.
-RTL freeze has not been declared, so the outline is not yet fixed.
+Every measured figure in sections 9 to 14 names the run that made it, and
+the others are derived in the text. The runs are listed in ``runs/table.csv``
+and their records, and the checks' results in the Retezat-SPH Checks,
+section 5. Every figure on an SRAM path rests on the
+kit's typical-only SRAM views and is an estimate.
+
+On commit b5fb64c, at FOLD = 4, all 12 runs of the top testbench pass
+(18.4 s in all), the reference model's 80 tests pass, and the project's
+latency and four-state reset checks pass. The partition's placement, clock
+tree and routing ran on the RTL of commit 0662db4, before the datapath was
+folded, and synthesis at FOLD = 4 ran only in scratch trees. The top has run
+to global routing with a stand-in partition of the first-cut outline. No top
+clock tree, detailed top route, GDS, drop analysis or full sign-off run exists
+yet, and RTL freeze has not been declared.
