@@ -36,7 +36,7 @@ Port             Dir    Width  Timing           Reset       Meaning
 ``ing_valid``    in     1      0.56 ns input    none        ingress beat offered
 ``ing_ready``    out    1      0.50 ns output   0           ingress beat can be taken, from a flip-flop
 ``egr_data``     out    128    0.50 ns output   not reset   egress beat
-``egr_side``     out    4      0.50 ns output   not reset   {part[1:0], kind, beat}
+``egr_side``     out    4      0.50 ns output   0           {part[1:0], kind, beat}
 ``egr_valid``    out    1      0.50 ns output   0           egress beat offered, from a flip-flop
 ``egr_ready``    in     1      0.56 ns input    none        egress beat can be taken
 ``scan_en``      in     1      0.56 ns input    none        scan shift enable, held 0 in the ``func`` mode
@@ -99,34 +99,41 @@ Port             Dir    Width  Timing           Reset       Meaning
 3. Reset
 ========
 
-``core_rst_n`` is sampled at the rising edge of ``core_clk``. Let cycle r be the
-first cycle in which it is low at the top's pin, and cycle p the first cycle in
-which a partition's own ``core_rst_n`` input (the spine's station copy) is low.
-Each handshake output takes its reset one register stage earlier than the logic
-behind it, so it is already inactive in the first cycle in which that logic is
-held in reset. A partition input must go straight into a flip-flop, so the
-partition's handshake outputs fall one cycle later than the top's, counted from
-their own reset input. The behaviour of every handshake port is given below.
+``core_rst_n`` is sampled at the rising edge of ``core_clk``. Let edge R be the
+first edge at which the top's pin is sampled low, and edge H the first edge
+after it at which the pin is sampled high again. Each partition's own
+``core_rst_n`` input is the spine's station copy, which follows the pin by two
+edges. For a partition, edge P is the first edge at which that input is
+sampled low and edge Q the first at which it is sampled high again, so
+P = R + 2 and Q = H + 2. Each handshake output takes its reset one register
+stage earlier than the logic behind it, so it is already inactive in the first
+cycle in which that logic is held in reset. A partition input must go straight
+into a flip-flop, so the partition's handshake outputs fall one edge later than
+the top's, counted from their own reset input. The behaviour of every
+handshake port is given below. An output that changes after edge X is sampled
+with its new value from edge X+1 on.
 
 ===============  =========================================  ===============================================
 Port             During reset                               Leaving reset
 ===============  =========================================  ===============================================
-``ing_ready``    low from cycle r+1                         stays low until every partition has left
-                                                            reset, then high within 8 cycles of
-                                                            ``core_rst_n`` rising
-``egr_valid``    low from cycle r+1                         low until a result reaches the egress
-``rec_ready``    low from cycle p+2                         high once the partition's logic has left
-                                                            reset
-``res_req``      low from cycle p+2                         low until a result is released
-``res_valid``    low from cycle p+2                         low until a grant is answered
+``ing_ready``    low after edge R                           high after edge H+3, so the first beat can
+                                                            transfer at edge H+4, for every pulse width
+``egr_valid``    low after edge R                           low until a result reaches the egress
+``rec_ready``    low after edge P+1                         high after edge Q+1, when the partition's
+                                                            logic leaves reset
+``res_req``      low after edge P+1                         low until a result is released
+``res_valid``    low after edge P+1                         low until a grant is answered
 ===============  =========================================  ===============================================
 
-A reset drops every record and result in flight, including a beat transferred
-at the ingress in cycle r. It returns every configuration register to its
-reset value, clears the bank and i-store valid flags, and leaves the SRAM
-contents as they were. A grant or record that reaches a partition while it is
-in reset is ignored. Any pulse width works, since the spine's internal reset is
-stretched until every partition has left reset.
+A beat can still transfer at edge R, because ``ing_ready`` was high before it,
+and the reset drops it. A reset drops every record and result in flight. It
+returns every configuration register to its reset value, empties the spine's
+pending configuration, clears the bank and i-store valid flags, and leaves the
+SRAM contents as they were. A grant or record that reaches a partition while
+it is in reset is ignored. Any pulse width works, including one cycle, since
+the spine's internal reset is stretched over every cycle in which a partition
+is entering or leaving reset. ``ing_ready`` therefore rises only after every
+partition has left reset.
 
 A reset can fall between the two beats of an egress result. The receiver then
 holds a first beat (``egr_side[0]`` = 0) that no second beat follows. The
@@ -167,9 +174,10 @@ parse register                       B
 =====================  =====  =====  =====  =====
 
 A beat accepted at the pins in cycle 0 is at its partition's input port in
-cycle 3 as planned, and must be there by cycle 5. Later stalls (a full partition buffer, a held
-configuration record) add cycles in the spine, and the limit applies to an
-unstalled path. Records keep their order per partition. Records of different
+cycle 3, as the project's latency check measured (Retezat-SPH Specification,
+section 13), and must be there by cycle 5. Stalls (a full partition buffer, a
+command held behind pending configuration) add cycles in the spine, and the
+limit applies to an unstalled path. Records keep their order per partition. Records of different
 partitions may interleave in any order.
 
 4.2 Partition input
@@ -181,19 +189,20 @@ always taken, so ``rec_ready`` is a room signal, not a handshake. The spine
 forwards a beat only while its registered copy of the partition's ``rec_ready``
 is high.
 
-Let cycle t be the first cycle in which ``rec_ready`` is low at the port. Beats
-can still arrive in cycles t to t+3, four at most, and no beat arrives from
-cycle t+4 until ``rec_ready`` has been high again. The partition's input buffer
-holds at least four entries, and ``rec_ready`` is high only while the buffer has
-room for every such beat. The example below shows the largest burst after
-``rec_ready`` falls.
+Let cycle t be the first cycle in which ``rec_ready`` is low at the port. The
+spine acts on a registered copy of ``rec_ready``, so beats can still arrive in
+cycles t and t+1, two at most, and no beat arrives from cycle t+2 until
+``rec_ready`` has been high again. The partition's input buffer holds eight
+entries, and ``rec_ready`` is high only while the buffer can take six more
+beats, which covers those two beats with a margin. The example below shows the
+largest burst after ``rec_ready`` falls.
 
-=====================  =====  =====  =====  =====  =====  =====
-Signal                 t-1    t      t+1    t+2    t+3    t+4
-=====================  =====  =====  =====  =====  =====  =====
-``rec_ready``          1      0      0      0      0      0
-``rec_valid``          1      1      1      1      1      0
-=====================  =====  =====  =====  =====  =====  =====
+=====================  =====  =====  =====  =====
+Signal                 t-1    t      t+1    t+2
+=====================  =====  =====  =====  =====
+``rec_ready``          1      0      0      0
+``rec_valid``          1      1      1      0
+=====================  =====  =====  =====  =====
 
 A configuration record is pushed to all four partitions in the same cycle, with
 ``rec_kind`` = 2, and the spine sends it only when all four copies of
@@ -203,8 +212,8 @@ A configuration record is pushed to all four partitions in the same cycle, with
 --------------------
 
 Results leave a partition by request and grant. ``res_req`` comes from a
-flip-flop and is high while the result buffer (at least eight entries) holds a
-result that has not been granted. The spine drives ``res_grant`` high for one
+flip-flop and is high while the result buffer (eight entries) holds a result
+that has not been granted. The spine drives ``res_grant`` high for one
 cycle. A grant at the partition's port in cycle t makes the partition drive
 ``res_valid`` high and ``res_data`` in cycle t+2, exactly, for one cycle. The
 example below shows a single waiting result.
@@ -220,19 +229,22 @@ Signal                 t-1    t      t+1    t+2    t+3
 
 ``res_req`` takes a grant into account from cycle t+2, and stays high if more
 results wait. A grant that reaches the partition while no ungranted result waits
-is ignored, and no ``res_valid`` follows it. Until a grant has passed the
-partition, the request that the arbiter sees does not reflect it, so the
-arbiter does not grant a partition again while a grant to it is in flight.
+is ignored, and no ``res_valid`` follows it. The request that the arbiter sees
+reflects a grant only four cycles after the grant, so the arbiter does not
+grant the same partition again in those four cycles.
 
 The arbiter grants at most one partition every second cycle. It takes the
 requesting partitions in round-robin order (0, 1, 2, 3, starting after the last
-one granted) and grants only when the equation-of-state unit and the egress have
-room for every result in flight. The grant and result paths have equal latency
-for all four partitions, so results reach the arbiter in grant order and at
-least two cycles apart. A granted result never waits. From ``res_valid`` at a
-partition's port in cycle 0, the last beat of its egress result is planned at
-the pins in cycle 10 and must be there by cycle 12, while ``egr_ready`` stays
-high.
+one granted) and grants only while fewer than four results are reserved
+between a grant and the egress, whose buffer holds four. The grant and result
+paths have equal latency for all four partitions, so results reach the arbiter
+in grant order and at least two cycles apart. A granted result never waits.
+From ``res_valid`` at a partition's port in cycle 0, the last beat of its
+egress result is at the pins in cycle 10, as the project's latency check
+measured, and must be there by cycle 12, while ``egr_ready`` stays high. The
+return path carries only the header and bits [127:0] of ``res_data``. Bits
+[175:128] are 0 in both passes (Retezat-SPH Specification, section 3.4) and do
+not reach the egress.
 
 4.4 Egress
 ----------
@@ -292,8 +304,8 @@ Address    Field    Record bits   Register            Reset   Meaning
 8          6        [167:144]     ``nscale``          0       neighbour number scale
 =========  =======  ============  ==================  ======  =============================
 
-Field 8 of every address, fields 7 and 8 of address 8, and every address above 8
-are ignored. The partitions hold every register. The spine holds ``gamma`` and
+Field 8 of every address and fields 7 and 8 of address 8 are ignored, and the
+spine drops a record for an address above 8. The partitions hold every register. The spine holds ``gamma`` and
 the two values derived from it when a record of address 8 is applied, gm1 and
 ggm1 (Retezat-SPH Specification, section 6.2). After a reset they equal the
 values derived from a gamma of 0 (gm1 = -1.0, ggm1 = +0), so the equation of
@@ -313,37 +325,36 @@ listed below with their outcome, or with a statement that their order is free.
 -----------
 
 The i store is one single-ported 64x256 macro, with the current batch in one
-half and the next batch in the other. Three kinds of access share it: the fill
-write of an i record, the sweep read that loads a context, and the write-back of
-an i record with its new h.
+half and the next batch in the other. Three kinds of access share it: the
+context load (a read), the h write-back (a read of the i record, then a write
+of it with the new h) and the fill write of an i record. In any cycle the
+context load goes first, then the write-back, then the fill write.
 
-* Sweep read against fill write. They address different halves, so no data
-  passes between them. When both fall in one cycle the read wins and the write
-  waits one cycle in its write register. ``rec_ready`` allows for the extra
-  entry that the input buffer holds meanwhile.
-* Sweep read against h write-back. Both address the current half. A repeat
-  round reads its particles only after the last write-back of the round before
-  has been written, so every read sees its own particle's new h. When a
-  write-back and a read of another entry fall in one cycle, the read wins and
-  the write-back waits one cycle in its register.
-* Fill write against h write-back. They address different halves, and their
-  order is free.
+* Context load against fill write. They address different halves, so no data
+  passes between them. The fill write waits in its write register, and the
+  input buffer holds the beats that arrive meanwhile within its ``rec_ready``
+  rule.
+* Context load against h write-back. Both address the current half. A particle
+  joins the repeat queue only after its write-back has been written, so its
+  next context load reads its new h. When a context load takes the cycle of
+  the write-back's write, the write-back starts again from its read.
+* H write-back against fill write. They address different halves, and the
+  fill write waits.
 
 6.2 J banks
 -----------
 
 Each j bank is two single-ported 256x128 macros, read and written together.
 
-* Bank fill against swap. A batch is swept only after its last j record has
-  been written, and the sweep then moves to its bank. A new batch fills a bank
-  only after the bank's previous batch has read its last j record in its last
-  sweep. Its i records wait until the i-store half is free, which is when the
-  half's previous batch has released its last result. A batch that arrives
-  before its bank or half is free waits in the input buffer with ``rec_ready``
-  low (Retezat-SPH Specification, section 7.5).
+* Bank fill against swap. A batch holds its bank and its i-store half until
+  its last result has been released into the result buffer, and a new batch
+  starts to fill them only then. A batch is swept only after its last j record
+  has been written. A batch that arrives before a bank and a half are free
+  waits in the input buffer with ``rec_ready`` low (Retezat-SPH Specification,
+  section 7.5).
 * Fill write against sweep read. By the rule above they never address the same
-  bank. Where a fill write and a sweep read meet on one macro, the read wins
-  and the write waits one cycle in its write register, as in the i store.
+  bank, which the partition asserts. The two banks are separate macros, so
+  neither access waits.
 
 6.3 Results at the arbiter
 --------------------------
@@ -357,15 +368,25 @@ leave is therefore set by the arbiter and is free for the receiver.
 6.4 Configuration against running batches
 -----------------------------------------
 
-A configuration record is a barrier. The spine holds it in its parse stage until
-every batch whose command was forwarded before it has returned its batch-end
-result through the egress and the return path is empty. It then applies gamma
-in the spine and pushes the record to all four partitions. While the record is
-held, records of open batches (from a command to its record marked last) pass
-it, and the first command behind it stalls the ingress. Every batch therefore
-runs wholly under the configuration in force when its command passed the parse
-stage, including a batch that was open when the configuration record arrived.
-Configuration records take effect in stream order.
+A configuration record is a barrier. The spine's parse stage takes it into a
+pending store with one entry for each address from 0 to 8. A later record for
+an address replaces the pending one, and a record for an address above 8 is
+dropped. While any record is pending, records of open batches (from a command
+to its record marked last) pass it, and the first command stalls the parse
+stage and the ingress behind it. Once every batch already forwarded has
+returned its batch-end result through the egress and the return path is
+empty, the spine pushes the pending records to all four partitions, lowest
+address first and one a cycle, and applies gamma in the spine as address 8
+passes. Every batch therefore runs wholly under the configuration in force
+when its command passed the parse stage, including a batch that was open when
+the configuration arrived. The registers end as if the records had been
+applied in stream order, because no batch runs between them.
+
+The sender must follow one rule. After a configuration record, the remaining
+records of every open batch must come before the next command. A command sent
+ahead of them stalls in front of the records that would close the open batch,
+so the barrier never opens and the ingress stalls until a reset. Any number of
+configuration records may stand inside an open batch.
 
 6.5 Results of one partition
 ----------------------------
@@ -378,6 +399,26 @@ batch.
 7. Status
 =========
 
-This interface is written from the design, not from the RTL, and no run has
-checked it yet. The testbench runs that cover each rule are listed in the
-Retezat-SPH Design Review, section 2.
+The RTL of commit b5fb64c, at FOLD = 4, was checked against this interface in
+the runs listed below. Every run passed.
+
+==================================  ==================================================
+Run                                 Rules checked
+==================================  ==================================================
+top testbench, 12 runs              the top's ports, reset entry and exit within 8
+(``tests/bench/run.sh``)            cycles, egress beats and stalls, results against
+                                    the reference model
+partition testbench, 13 runs        the partition's ports, reset, results against the
+(``tests/part/run.sh``)             reference model
+spine testbench                     the top's reset release (``ing_ready`` high 4 edges
+(``tests/spine/run.sh``)            after edge H for pulse widths of 1, 2, 5 and 8
+                                    cycles), grant to arrival, latency, with stand-in
+                                    partitions
+latency check, case ``basic``       ingress 3 cycles, egress 10 cycles in every
+                                    partition
+four-state reset check              every handshake output known after reset
+==================================  ==================================================
+
+The partition's own assertions guard the input buffer, the result buffer and
+the order of its memory accesses in every run. The rules that each finding of the design review rests on
+are listed with their runs in the Retezat-SPH Design Review, section 2.
