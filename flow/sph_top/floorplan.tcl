@@ -8,25 +8,19 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc snap_up {value grid} {
-    expr {ceil($value / $grid - 1e-9) * $grid}
-}
-
 # ---------------------------------------------------------------------
 # Die and core
 # ---------------------------------------------------------------------
 
-# 1.2:1, with the pins along the south edge. The core starts 18 sites
-# in from the west edge and two rows up from the south edge.
-set die_width   346.0
-set die_height  288.0
-set site_width  0.054
-set row_height  0.270
+# The die follows from the partition's outline, which its LEF gives.
+source $::env(FLOW_DIR)/die.tcl
 
-set core_left   0.972
-set core_bottom 0.540
-set core_right  [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width + 1e-6) * $site_width}]
-set core_top    [expr {$core_bottom + floor(($die_height - $core_bottom - 0.18) / $row_height + 1e-6) * $row_height}]
+set part_master [[ord::get_db] findMaster sph_part]
+set part_width  [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+
+set plan [die_plan $part_width $part_height]
+dict with plan {}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -38,33 +32,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Partitions
 # ---------------------------------------------------------------------
 
-set part_master [[ord::get_db] findMaster sph_part]
-set part_width  [expr {[$part_master getWidth] / double($dbu)}]
-set part_height [expr {[$part_master getHeight] / double($dbu)}]
-
-# Rows stand on 2.16 um (a whole number of rows and of M4 tracks), so
-# each partition's M4 pins land on the top's tracks. The north row is a
-# whole number of 10.8 um steps above the south row, so both rows'
-# M6 straps (5.4 um pitch) share one pitch.
-set foot_height   12.0
-set least_channel 4.0
-set south_y [snap_up $foot_height 2.16]
-set north_y [expr {$south_y + [snap_up [expr {$part_height + $least_channel}] 10.8]}]
-set channel [expr {$north_y - $south_y - $part_height}]
-
-# Both port edges fall on the router's 0.57 um gcell grid, whose origin
-# the route moves onto the west edge. A gcell cut by a partition edge
-# has no horizontal room, and the pins there overflowed.
-set gcell 0.57
-set west_x $core_left
-set trunk_left  [expr {$west_x + $part_width}]
-set east_x [expr {$trunk_left + floor(($core_right - $part_width - $trunk_left) / $gcell + 1e-6) * $gcell}]
-set trunk_right $east_x
-
-if {$north_y + $part_height > $core_top + 1e-6 || $channel > 10.0 || $trunk_right - $trunk_left < 29.5} {
-    error "floorplan: a partition of $part_width x $part_height um does not fit the die, so the die and pin order must change"
-}
-
 # Port edges face the trunk: east as drawn, west in the mirrored pair.
 foreach {name x y orient} [list \
         u_part_sw $west_x $south_y R0 \
@@ -75,8 +42,8 @@ foreach {name x y orient} [list \
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-puts [format "floorplan: partition %.3f x %.3f, trunk %.3f to %.3f, channel %.3f" \
-    $part_width $part_height $trunk_left $trunk_right $channel]
+puts [format "floorplan: die %s x %s, partition %.3f x %.3f, trunk %s to %s, channel %s" \
+    $die_width $die_height $part_width $part_height $trunk_left $trunk_right $channel]
 
 # ---------------------------------------------------------------------
 # Scan cells

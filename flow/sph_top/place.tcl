@@ -39,6 +39,7 @@ write_def $build_dir/3_1_place_gp.def
 # ---------------------------------------------------------------------
 
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 
 set pin_file $::env(TOP_PINS)
 set pin_layer ""
+set pin_width ""
 set placed {}
 
 set stream [open $pin_file]
@@ -13,8 +14,15 @@ while {[gets $stream line] >= 0} {
         set pin_layer $layer
         continue
     }
+    if {[regexp {^#\s+die_width\s+(\S+)} $line -> width]} {
+        set pin_width $width
+        continue
+    }
     if {[regexp {^\s*(#|$)} $line]} {
         continue
+    }
+    if {$pin_width eq "" || abs($pin_width - $die_width) > 1e-3} {
+        error "place_pins: $pin_file was written for a die $pin_width um wide, not $die_width, so write it again"
     }
     if {[scan $line "%d %s %s %f" order name side offset] != 4 || $side ne "S" || $pin_layer eq ""} {
         error "place_pins: line not understood in $pin_file: $line"

@@ -1,9 +1,9 @@
 # =============================================================================
 # top.mk
-# Top-level flow of sph_top through global routing
+# Top-level flow of sph_top
 # =============================================================================
 
-TOP_BUILD    := build/flowtop
+TOP_BUILD    ?= build/flowtop
 TOP_FLOW     := flow/sph_top
 TOP_SDC      := constraints/sph_top.sdc
 TOP_PINS     := constraints/sph_top.pins
@@ -21,11 +21,6 @@ TOP_RTL      ?= $(wildcard rtl/sph_pkg.sv rtl/sph_fp_*.sv rtl/sph_fix_to_fp.sv \
 TOP_PART_VIEWS ?= build/sph_part/abstract
 TOP_PART_LEF   ?= $(TOP_PART_VIEWS)/sph_part.lef
 TOP_PART_LIB   ?= $(TOP_PART_VIEWS)/sph_part_SS.lib
-
-# The partition flow writes the views (part-views); another folder may be
-# named for a trial.
-$(TOP_PART_LEF) $(TOP_PART_LIB):
-	$(MAKE) part-views
 
 top_env = PLATFORM_DIR=$(KIT_DIR) FLOW_DIR=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) \
           TOP_THREADS=$(THREADS) TOP_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
@@ -49,7 +44,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) $(SYNTH_SCRIPT) to
 # -----------------------------------------------------------------------------
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_PART_LEF) $(TOP_PINS) $(TOP_SETUP) \
-        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/place_pins.tcl $(TOP_FLOW)/guidance.tcl \
+        $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/die.tcl $(TOP_FLOW)/place_pins.tcl $(TOP_FLOW)/guidance.tcl \
         flow/common/scan_swap.tcl
 	$(top_env) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/2_1_floorplan.log)
 
@@ -77,7 +72,7 @@ top-bumps: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/write_bumps.tcl
 # The committed pin order must equal what its generator writes.
 top-pins-check:
 	mkdir -p $(TOP_BUILD)
-	tclsh $(TOP_FLOW)/write_pins.tcl > $(TOP_BUILD)/sph_top.pins
+	tclsh $(TOP_FLOW)/write_pins.tcl $(PART_FLOW)/settings.tcl > $(TOP_BUILD)/sph_top.pins
 	diff -u $(TOP_PINS) $(TOP_BUILD)/sph_top.pins
 
 # Constraints and taps on the placed top, before routing.
