@@ -113,8 +113,9 @@ east end               ``ing_side[4:0]``, ``ing_valid``, ``ing_ready``,
                        ``egr_side[3:0]``, ``egr_valid``, ``egr_ready``
 =====================  =========================================================
 
-The committed file is written for the first-cut die, 346 um wide. The router
-team checks the pin order against its hardened layout. That check has not been
+The committed file is written for the die of the current partition outline,
+478 um wide, and the floorplan refuses a file written for another width. The
+router team checks the pin order against its hardened layout. That check has not been
 made yet, and a change to the die width moves every offset, so the file must
 be checked again whenever the outline changes before RTL freeze.
 
@@ -187,7 +188,8 @@ Liberty come from its placed database. The top has run to global routing only
 outline. No GDS exists at either level, and the top's LEF, Liberty, routed
 netlist and SPEF are not built.
 
-The top's flow holds the first-cut die of 346 x 288 um. The current partition
-outline needs about 478 x 398 um, and that outline will shrink once it is
-derived from a synthesis at FOLD = 4 (Retezat-SPH Specification, section 10).
-The die is fixed only at RTL freeze, which has not been declared.
+The top's flow derives the die from the partition outline, 478 x 398 um for
+the current one, and no top run on that die is recorded yet. The partition
+outline will shrink once it is derived from a synthesis at FOLD = 4
+(Retezat-SPH Specification, section 10), and the die and the pin offsets with
+it. Both are fixed only at RTL freeze, which has not been declared.

@@ -845,8 +845,9 @@ The partition outline that the flow uses was derived from run
 ``part-synth-20bc440``, before the datapath was folded, and run
 ``part-place-0662db4`` was placed in it. It has not yet been derived again from
 a synthesis at FOLD = 4, which needs about a third fewer cells (section 14), so
-the figures below are larger than the design now needs. The outline is fixed
-at RTL freeze, which has not been declared.
+the figures below are larger than the design now needs. The top's die follows
+from the partition outline. Both are fixed at RTL freeze, which has not been
+declared.
 
 10.1 Partition
 --------------
@@ -912,15 +913,15 @@ number of the router's 0.57 um gcells wide, so both port edges fall on gcell
 boundaries (run record "sph_top: route overflow at the partitions' port
 edges", section 2).
 
-The committed top flow still uses the first-cut die of 346 x 288 um, sized for
-a first-cut partition of 156.978 x 134.46 um. Every top run in ``runs/table.csv``
-placed a stand-in abstract of that outline, and the top's floorplan step stops
-on the current outline because it does not fit. The table below gives the die
-of those runs and the die that the same construction gives for the current
-outline, which has not been built.
+The die is the smallest 1.2:1 die in whole microns that holds these, and the
+top's floorplan step derives it from the partition's LEF. Every top run in
+``runs/table.csv`` placed a stand-in abstract of the first-cut partition
+outline, 156.978 x 134.46 um, in a die of 346 x 288 um. No top run on the
+current outline is recorded yet. The table below gives the die of those runs
+and the die that the flow now derives for the current outline.
 
 ==============  ======================================  ======================================
-Item (um)       Top runs, first-cut partition           Current partition, not built
+Item (um)       Top runs, first-cut partition           Current partition, no run yet
 ==============  ======================================  ======================================
 Partition       156.978 x 134.46                        222.588 x 189.0
 West column     x = 0.972 to 157.950                    x = 0.972 to 223.560
@@ -952,8 +953,9 @@ sideband stand at the east end. The top has 416 pins (256 + 128 data, 5 + 4
 sideband, 4 valid and ready, clock, reset, and 17 scan). They stand on M5 at
 a 0.72 um pitch (every 15th track of 48 nm), which takes 299.5 um of the edge,
 and the clock pin sits on the track nearest the centre line. The pin order is
-generated into the file ``constraints/sph_top.pins`` for the committed die, so
-the offsets move when the die changes.
+generated from the partition's settings into the file
+``constraints/sph_top.pins``, now for the 478 um die, so the offsets move
+whenever the die changes.
 
 10.4 Trunk wiring
 -----------------
