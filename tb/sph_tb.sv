@@ -703,6 +703,8 @@ module sph_tb;
             (reset_split == 0 || (egr_valid && egr_ready && !egr_side[0]))) begin
           $display("cycle %0d: reset for %0d cycles after %0d results and %0d of %0d beats",
                    run_cycle, reset_len, results_received, beat_index, beat_total);
+          if (beat_index >= beat_total)
+            fail("the reset came after the last ingress beat, so it was not in mid-traffic");
           core_rst_n <= 1'b0;
           phase = PHASE_CUT;
           low_edges = 0;

@@ -49,7 +49,7 @@ if [ $rebuild -eq 1 ]; then
   files="$files $build/icg_lvt.sv $platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   files="$files $root/tb/sph_tb.sv"
 
-  rm -rf "$build/obj"
+  rm -rf "$build/obj" "$build"/logs/*.log
   echo "building sph_tb"
   if ! verilator --binary --timing -j 4 --top-module sph_tb --timescale 1ns/1ps \
        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
