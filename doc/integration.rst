@@ -159,12 +159,12 @@ a reset (Retezat-SPH Interface, section 6.4).
 A reset of the subsystem drops every record and result in flight. After it the
 scheduler must restore two credits per partition, send the configuration again,
 and resend every batch whose batch-end result had not arrived, discarding the
-results of those batches that arrived before the reset. The receiver
-discards a first egress beat that no second beat follows. ``ing_ready`` stays
-low until every partition has left reset, so the router may offer a beat from
-the first cycle after ``core_rst_n`` rises. The first beat transfers at the
-earliest four edges after the edge that first samples ``core_rst_n`` high,
-whatever the pulse width (Retezat-SPH Interface, section 3). A reset of the router alone that cuts
+results of those batches that arrived before the reset. The receiver discards a
+first egress beat that no second beat follows. ``ing_ready`` stays low until
+every partition has left reset, so the router may offer a beat from the first
+cycle after ``core_rst_n`` rises. The first beat transfers at the earliest four
+edges after the edge that first samples ``core_rst_n`` high, whatever the pulse
+width (Retezat-SPH Interface, section 3). A reset of the router alone that cuts
 a batch short must be followed by a reset of the subsystem.
 
 6. Abutment

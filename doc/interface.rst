@@ -177,8 +177,8 @@ A beat accepted at the pins in cycle 0 is at its partition's input port in
 cycle 3, as the project's latency check measured (Retezat-SPH Specification,
 section 13), and must be there by cycle 5. Stalls (a full partition buffer, a
 command held behind pending configuration) add cycles in the spine, and the
-limit applies to an unstalled path. Records keep their order per partition. Records of different
-partitions may interleave in any order.
+limit applies to an unstalled path. Records keep their order per partition.
+Records of different partitions may interleave in any order.
 
 4.2 Partition input
 -------------------
@@ -305,11 +305,12 @@ Address    Field    Record bits   Register            Reset   Meaning
 =========  =======  ============  ==================  ======  =============================
 
 Field 8 of every address and fields 7 and 8 of address 8 are ignored, and the
-spine drops a record for an address above 8. The partitions hold every register. The spine holds ``gamma`` and
-the two values derived from it when a record of address 8 is applied, gm1 and
-ggm1 (Retezat-SPH Specification, section 6.2). After a reset they equal the
-values derived from a gamma of 0 (gm1 = -1.0, ggm1 = +0), so the equation of
-state always matches its gamma register.
+spine drops a record for an address above 8. The partitions hold every
+register. The spine holds ``gamma`` and the two values derived from it when a
+record of address 8 is applied, gm1 and ggm1 (Retezat-SPH Specification,
+section 6.2). After a reset they equal the values derived from a gamma of 0
+(gm1 = -1.0, ggm1 = +0), so the equation of state always matches its gamma
+register.
 
 Batches sent before any configuration run with all registers at 0. Their
 results are defined and reproducible, but meaningless. The chip must send the
@@ -420,5 +421,6 @@ four-state reset check              every handshake output known after reset
 ==================================  ==================================================
 
 The partition's own assertions guard the input buffer, the result buffer and
-the order of its memory accesses in every run. The rules that each finding of the design review rests on
-are listed with their runs in the Retezat-SPH Design Review, section 2.
+the order of its memory accesses in every run. The rules that each finding of
+the design review rests on are listed with their runs in the Retezat-SPH Design
+Review, section 2.

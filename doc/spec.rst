@@ -671,9 +671,10 @@ so the spine sends one only when all four copies of ``rec_ready`` are high.
 -----------
 
 Results leave a partition by request and grant. ``res_req`` is high while the
-result buffer (eight entries) holds a result that has not been granted. The spine answers with a one-cycle ``res_grant``, and the partition
-drives ``res_valid`` and ``res_data`` exactly two cycles after the grant is at
-its port. A grant that finds no waiting result is ignored.
+result buffer (eight entries) holds a result that has not been granted. The
+spine answers with a one-cycle ``res_grant``, and the partition drives
+``res_valid`` and ``res_data`` exactly two cycles after the grant is at its
+port. A grant that finds no waiting result is ignored.
 
 The grant and result paths have the same latency for all four partitions,
 because the south pair gets registers that match the north pair's trunk
@@ -711,11 +712,12 @@ and stalls the first command in the parse stage, together with every beat
 behind it. A batch is open from its command to its record marked last.
 
 The store is released once every batch already forwarded has returned its
-batch-end result through the egress and the return path is empty. The spine then broadcasts the pending records to all four partitions,
-lowest address first and one a cycle, and applies gamma to its own registers
-as address 8 passes. Configuration therefore never changes under a running
-batch or a result in flight, and every batch runs under the configuration in
-force when its command passed the parse stage.
+batch-end result through the egress and the return path is empty. The spine
+then broadcasts the pending records to all four partitions, lowest address
+first and one a cycle, and applies gamma to its own registers as address 8
+passes. Configuration therefore never changes under a running batch or a result
+in flight, and every batch runs under the configuration in force when its
+command passed the parse stage.
 
 Any number of configuration records may stand inside an open batch, but the
 sender must then send the remaining records of every open batch before the
@@ -1122,11 +1124,12 @@ Egress              10        10         12       station or matching register,
 The planned sizes were 27,000 cells for a partition and 14,000 for the spine's
 own logic, 4 x 27,000 + 14,000 = 122,000 placed cells in all. They were
 estimates, and the RTL does not reach them. The spine alone synthesizes to
-26,276 cells (run record "Choice of the datapath fold", section 2). The target counts placed cells, so the clock tree, hold buffers
-and repair add to the synthesized count. Run ``part-cts-0662db4`` grew the
-partition from 88,487 synthesized cells to 100,199 after the clock tree, a
-factor of 1.132, and 6,530 of the added cells are hold buffers for 4,329
-endpoints, most of them on the scan paths from QN to SI.
+26,276 cells (run record "Choice of the datapath fold", section 2). The target
+counts placed cells, so the clock tree, hold buffers and repair add to the
+synthesized count. Run ``part-cts-0662db4`` grew the partition from 88,487
+synthesized cells to 100,199 after the clock tree, a factor of 1.132, and 6,530
+of the added cells are hold buffers for 4,329 endpoints, most of them on the
+scan paths from QN to SI.
 
 ``FOLD`` sets the datapath's size, because every shared operator serves FOLD
 stages. It is chosen so that the placed total, with the growth that the first
