@@ -18,7 +18,8 @@ and the plan was fixed. The specification carries the fixes.
 The findings are listed below with the runs that cover them. The status is
 "passed" where every named run has run and passed on the current design,
 "partly run" where some have, and "open" where none has. The testbench runs are
-those of section 4, and they passed on commit b5fb64c at FOLD = 4.
+those of section 4, and they passed on the RTL of commit b5fb64c at
+FOLD = 4.
 
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
 | ID     | Failing case                                   | Severity  | Fix                                            | Covered by                         | Status     |
@@ -40,9 +41,9 @@ those of section 4, and they passed on commit b5fb64c at FOLD = 4.
 |        | fourth result of a burst also leaves the       |           | partition's result buffer.                     |                                    |            |
 |        | egress at cycle 16, against 12.                |           |                                                |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
-| DR-3   | Head-of-line blocking. SW gets 256 j records a | major     | The chip scheduler holds two bank credits per  | testbench runs workload and all-   | passed     |
-|        | batch and the other partitions 240. With one   |           | partition and sends a batch only against a     | release, with unequal batch sizes  |            |
-|        | batch of slack every round takes SW's batch    |           | credit, and each batch-end result returns one. |                                    |            |
+| DR-3   | Head-of-line blocking. SW gets 256 j records a | major     | The chip scheduler holds two bank credits per  | testbench run workload, with       | passed     |
+|        | batch and the other partitions 240. With one   |           | partition and sends a batch only against a     | unequal batch sizes and batches    |            |
+|        | batch of slack every round takes SW's batch    |           | credit, and each batch-end result returns one. | that wait for a free bank          |            |
 |        | time, and the mean rate falls to 95.3%, or to  |           | The blocking that remains without credits is   |                                    |            |
 |        | 62.5% with 128 j records for the others.       |           | stated as a limitation.                        |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
@@ -83,11 +84,11 @@ those of section 4, and they passed on commit b5fb64c at FOLD = 4.
 | DR-8   | Clock gates. A configuration register behind a | major     | Every gate's enable includes its group's       | testbench run reset_mid            | partly run |
 |        | gate enabled only by its write strobe is never |           | reset, and valid bits are never gated. The     | (configuration written before the  |            |
 |        | clocked during reset and keeps its old value.  |           | flow's SDC leaves scan_en free so shift paths  | reset), the scan shift check       |            |
-|        | In the shift mode an ICG with its test enable  |           | get hold repair, and the shift timing checks   | through every chain, and shift-    |            |
-|        | held at 1 passes no edge in the timer, so      |           | that every register is timed.                  | mode flat timing with its register |            |
-|        | gated registers go untimed and hold misses of  |           |                                                | count                              |            |
-|        | about 20 ps from QN to SI appear only at sign- |           |                                                |                                    |            |
-|        | off.                                           |           |                                                |                                    |            |
+|        | In the shift mode an ICG with its test enable  |           | get hold repair, and the shift timing checks   | through every chain, and           |            |
+|        | held at 1 passes no edge in the timer, so      |           | that every register is timed.                  | shift-mode flat timing with its    |            |
+|        | gated registers go untimed and hold misses of  |           |                                                | register count                     |            |
+|        | about 20 ps from QN to SI appear only at       |           |                                                |                                    |            |
+|        | sign-off.                                      |           |                                                |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
 | DR-9   | The trunk's busiest cut. With the arbiter at   | major     | The res pins are grouped on the port edge and  | the top-level global route of run  | partly run |
 |        | the trunk's south end, about 1,060 wires cross |           | the arbiter stands at the height of the south  | top-return-144-d050, with its      |            |
@@ -106,8 +107,8 @@ those of section 4, and they passed on commit b5fb64c at FOLD = 4.
 | DR-11  | FOLD chosen on synthesized cells while the     | major     | FOLD is set on the placed count, with the      | the record of the fold choice,     | partly run |
 |        | target counts placed cells. About 5 hold       |           | growth that the first clock-tree run measures. | with the growth and hold buffers   |            |
 |        | buffers for each of 816 SRAM inputs a          |           | The bank channels are sized for the hold       | of run part-cts-0662db4, and the   |            |
-|        | partition, 0.28 per flip-flop and 8 to 24%     |           | buffers.                                       | channel derivation of run part-    |            |
-|        | growth in the tree and repair add about 28,000 |           |                                                | place-0662db4                      |            |
+|        | partition, 0.28 per flip-flop and 8 to 24%     |           | buffers.                                       | channel derivation of run          |            |
+|        | growth in the tree and repair add about 28,000 |           |                                                | part-place-0662db4                 |            |
 |        | cells, so a design that synthesizes to 122,000 |           |                                                |                                    |            |
 |        | places at about 150,000, and the choice        |           |                                                |                                    |            |
 |        | between FOLD 2 and 3 can flip late.            |           |                                                |                                    |            |
@@ -186,11 +187,11 @@ register, and barrier_open passes.
 4. Runs
 =======
 
-The testbench runs named above are lines of the top testbench's run list. They
-are listed below with the cycles of each run on commit b5fb64c at FOLD = 4,
-where all 12 lines passed in 18.4 s. The model's 80 tests, the partition
-testbench's 13 runs, the spine testbench, the latency check and the four-state
-reset check passed on the same commit.
+The testbench runs named above are lines of the top testbench's run list of
+commit 76887b1. They are listed below with the cycles of each run on the RTL
+of commit b5fb64c at FOLD = 4, where all 12 lines passed in 15.1 s. The
+model's 80 tests, the partition testbench's 13 runs, the spine testbench, the
+latency check and the four-state reset check passed on the same RTL.
 
 ================  ====  =========  ================================================
 Run               Line  Cycles     Traffic
@@ -203,9 +204,10 @@ backpressure      3     1,163      basic traffic with random ingress gaps and
                                    egress stalls
 barrier           4     3,805      a configuration change between batches, with
                                    ingress gaps and egress stalls
-all-release       5     69,320     workload traffic with the egress blocked for
-                                   6,000 cycles, so that all four partitions hold
-                                   results and release them together
+all-release       5     6,720      the reset case's traffic without a reset and
+                                   with the egress blocked for 6,000 cycles, so
+                                   that all four partitions fill their result
+                                   buffers and release them together
 barrier           6     3,754      a configuration change between batches in
                                    mid-traffic
 barrier_open      7     2,536      configuration records inside open batches
@@ -214,9 +216,9 @@ repeat_limit      8     15,736     h iterations that reach the fourth repeat
 edge              9     5,808      an isolated particle, u = 0, self pairs, and
                                    pairs with h_i and h_j on either side of the
                                    support
-reset_mid         10    2,614      a reset of 8 cycles in mid-traffic, then
+reset_mid         10    2,961      a reset of 8 cycles in mid-traffic, then
                                    traffic from the first cycle after it
-reset_pulse       11    2,601      a reset of one cycle in mid-traffic
-reset_beats       12    2,602      a reset that falls between the two beats of an
+reset_pulse       11    2,938      a reset of one cycle in mid-traffic
+reset_beats       12    3,001      a reset that falls between the two beats of an
                                    egress result
 ================  ====  =========  ================================================

@@ -401,7 +401,8 @@ batch.
 =========
 
 The RTL of commit b5fb64c, at FOLD = 4, was checked against this interface in
-the runs listed below. Every run passed.
+the runs listed below, the top testbench with its run list of commit 76887b1.
+Every run passed.
 
 ==================================  ==================================================
 Run                                 Rules checked

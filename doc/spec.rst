@@ -1160,9 +1160,9 @@ and their records, and the checks' results in the Retezat-SPH Checks,
 section 5. Every figure on an SRAM path rests on the
 kit's typical-only SRAM views and is an estimate.
 
-On commit b5fb64c, at FOLD = 4, all 12 runs of the top testbench pass
-(18.4 s in all), the reference model's 80 tests pass, and the project's
-latency and four-state reset checks pass. The partition's placement, clock
+On the RTL of commit b5fb64c, at FOLD = 4, all 12 runs of the top
+testbench's list of commit 76887b1 pass (15.1 s in all), the reference model's
+80 tests pass, and the project's latency and four-state reset checks pass. The partition's placement, clock
 tree and routing ran on the RTL of commit 0662db4, before the datapath was
 folded, and synthesis at FOLD = 4 ran only in scratch trees. The top has run
 to global routing with a stand-in partition of the first-cut outline. No top
