@@ -26,7 +26,7 @@ unset_dont_touch $scan_nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement
-report_wns -digits 1 > $report_dir/3_1_wns.rpt
+report_worst_slack -max -digits 1 > $report_dir/3_1_wns.rpt
 report_tns -digits 1 >> $report_dir/3_1_wns.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/3_1_setup.rpt
@@ -44,7 +44,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_wns -digits 1 > $report_dir/3_2_wns.rpt
+report_worst_slack -max -digits 1 > $report_dir/3_2_wns.rpt
 report_tns -digits 1 >> $report_dir/3_2_wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/3_2_wns.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -63,7 +63,7 @@ set gcell_origin [expr {[[[$block findInst u_part_sw] getBBox] xMax] % round(0.5
 global_route -grid_origin [list $gcell_origin 0] \
     -congestion_report_file $report_dir/3_3_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
-report_wns -digits 1 > $report_dir/3_3_wns.rpt
+report_worst_slack -max -digits 1 > $report_dir/3_3_wns.rpt
 report_tns -digits 1 >> $report_dir/3_3_wns.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/3_3_setup.rpt

@@ -12,10 +12,21 @@ set_thread_count $::env(TOP_THREADS)
 # Timing views
 # ---------------------------------------------------------------------
 
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
+# From the clock tree on, hold is repaired at FF beside setup at SS,
+# each corner with the partition's view of its own.
+if {[info exists ::env(TOP_CORNERS)]} {
+    define_corners {*}$::env(TOP_CORNERS)
+    foreach corner $::env(TOP_CORNERS) {
+        foreach lib [concat $::env(TOP_LIBS_$corner) $::env(PART_LIB_$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(TOP_LIBS) {
+        read_liberty $lib
+    }
+    read_liberty $::env(PART_LIB)
 }
-read_liberty $::env(PART_LIB)
 
 # ---------------------------------------------------------------------
 # Design

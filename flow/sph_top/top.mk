@@ -55,6 +55,30 @@ $(TOP_BUILD)/3_3_groute.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/place.tcl \
         $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/trunk_cuts.tcl
 	$(top_env) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/3_place.log)
 
+# -----------------------------------------------------------------------------
+# Clock tree, routing and layout
+# -----------------------------------------------------------------------------
+
+# From the clock tree on, hold is repaired at FF beside setup at SS.
+top_corners = TOP_CORNERS="SS FF" TOP_LIBS_SS="$(CELL_LIBS_SS)" TOP_LIBS_FF="$(CELL_LIBS_FF)" \
+              PART_LIB_SS=$(TOP_PART_VIEWS)/sph_part_SS.lib PART_LIB_FF=$(TOP_PART_VIEWS)/sph_part_FF.lib \
+              RCX_RULES=$(RCX_RULES)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl
+	$(top_env) $(top_corners) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/4_cts.log)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl
+	$(top_env) $(top_corners) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/5_route.log)
+
+# The partition's layout comes from its own GDS.
+TOP_PART_GDS ?= build/sph_part/final.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_PART_GDS) $(TOP_FLOW)/gds.py
+	$(or $(PYTHON_EXE),python3) $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/final.def \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_PART_LEF)) \
+	    --gds $(CELL_GDS) $(TOP_PART_GDS) --top sph_top --out $@ > $(TOP_BUILD)/6_gds.log 2>&1 \
+	    || { tail -5 $(TOP_BUILD)/6_gds.log; exit 1; }
+
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
 	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/3_2_place.def) IMAGE_PNG=$(abspath $@) \
 	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
@@ -84,10 +108,14 @@ top-early: $(TOP_BUILD)/3_3_groute.odb
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-bumps top-pins-check top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-image top-bumps \
+        top-pins-check top-early
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-pdn:       $(TOP_BUILD)/2_2_pdn.odb
 top-place:     $(TOP_BUILD)/3_3_groute.odb
+top-cts:       $(TOP_BUILD)/4_cts.odb
+top-route:     $(TOP_BUILD)/final.odb
+top-gds:       $(TOP_BUILD)/final.gds
 top-image:     $(TOP_BUILD)/place.png
