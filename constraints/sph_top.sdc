@@ -66,6 +66,14 @@ set_input_delay  {*}$outside -min 0              $data_inputs
 set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0              $data_outputs
 
+# The flow leaves scan_en free but times it at the functional clock,
+# where it never changes. Its late budget is zero in the flow, so that
+# repair spends nothing on it. Sign-off times it in shift mode with the
+# shift budget.
+if {!$sdc_signoff} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------------
 # Variation
 # ---------------------------------------------------------------------
