@@ -133,8 +133,8 @@ pins are on M4 and each placement snaps to the top's tracks. The partition
 height is a whole number of rows (700 rows in the current outline). The
 partition's floorplan check passed all six of its items on run
 ``part-place-0662db4``, and the top's floorplan places the rows on a grid of
-whole rows and M4 tracks. The clock tap waits for the top's clock tree, which
-has not run.
+whole rows and M4 tracks. The top's clock tree step places the tap at the
+channel centre, and no run of it is recorded yet.
 
 3. Findings of the second review
 ================================

@@ -19,15 +19,15 @@ Retezat-SPH Specification, sections 10 to 12.
 
 The subsystem is handed over as the views of the top below. The partition's
 views are needed only to time the top flat or to rebuild it. No single make
-target builds the hand-off yet, and most views are not built. The table gives
-each view, the target that writes it where one exists, and its state on the
-current flow.
+target builds the hand-off yet, and no top view has been built in a recorded
+run. The table gives each view, the target that writes it where one exists,
+and its state.
 
 =========  ============  ============================================  ==============================================
 View       Level         Target and file                               State
 =========  ============  ============================================  ==============================================
-GDS        ``sph_top``   none                                          not built, and no GDS is written at either
-                                                                       level
+GDS        ``sph_top``   ``make top-gds``,                             not built, because it merges the partition's
+                         ``build/flowtop/final.gds``                   GDS, which no target writes yet
 LEF        ``sph_part``  ``make part-views``,                          built from the placed database
                          ``build/sph_part/abstract/sph_part.lef``
 LEF        ``sph_top``   none                                          not built
@@ -36,10 +36,12 @@ Liberty    ``sph_part``  ``make part-views``, ``sph_part_SS.lib``,     built fro
 Liberty    ``sph_top``   none                                          not built
 Netlist    ``sph_part``  ``make part-route``,                          routed netlist
                          ``build/sph_part/final.v``
-Netlist    ``sph_top``   ``make top-place``                            placed and globally routed database only
+Netlist    ``sph_top``   ``make top-route``,                           step exists, no recorded run
+                         ``build/flowtop/final.v``
 SPEF       ``sph_part``  ``make part-route``, ``final_ss.spef`` and    extracted from the routed layout, one RC rule
                          ``final_ff.spef``                             set for both corners
-SPEF       ``sph_top``   none                                          not built
+SPEF       ``sph_top``   ``make top-route``,                           step exists, no recorded run
+                         ``build/flowtop/final.spef``
 SDC        both          ``constraints/sph_part.sdc``,                 committed, ``func`` and ``shift`` modes
                          ``constraints/sph_top.sdc``
 =========  ============  ============================================  ==============================================
@@ -56,8 +58,8 @@ estimate.
 ===============
 
 The targets below exist in the ``Makefile`` and in ``flow/sph_top/top.mk``. The
-partition builds into ``build/sph_part/`` and the top into ``build/flowtop/``,
-and every stage restarts only when its inputs change.
+partition builds into ``build/sph_part/`` and the top into ``build/flowtop/``.
+A partition stage runs again only when the content of its inputs changes.
 
 =====================  ==================================================================
 Target                 Work
@@ -79,6 +81,9 @@ Target                 Work
 ``top-floorplan``      die, partition placements, pins, rows and spine guidance
 ``top-pdn``            the top's grid
 ``top-place``          placement and global routing
+``top-cts``            clock trunk and tree, setup repair at SS and hold repair at FF
+``top-route``          detailed routing, fill and extraction
+``top-gds``            GDS stream of the routed top, merged with the partition's GDS
 ``top-image``          picture of the top's placement
 ``top-bumps``          bump feed points from the grid, written beside the sign-off
                        configuration
@@ -88,8 +93,7 @@ Target                 Work
                        with a verdict for each
 =====================  ==================================================================
 
-The top's flow stops after global routing. It has no clock tree, detailed
-routing, extraction, view or GDS step yet.
+No target writes the partition's GDS or the top's LEF and Liberty yet.
 
 4. Pin order
 ============
@@ -183,10 +187,11 @@ assume that the router's port registers stand next to the south edge.
 
 The partition has been routed (run ``part-route-gap``), on the RTL of commit
 0662db4 from before the datapath was folded to FOLD = 4, and its LEF and
-Liberty come from its placed database. The top has run to global routing only
-(run ``top-return-144-d050``), with a stand-in partition of the first-cut
-outline. No GDS exists at either level, and the top's LEF, Liberty, routed
-netlist and SPEF are not built.
+Liberty come from its placed database. The recorded top runs reach global
+routing (run ``top-return-144-d050``), with a stand-in partition of the
+first-cut outline. The top's clock tree, routing and GDS steps exist, but no
+run of them is recorded. No GDS exists at either level, and the top's LEF and
+Liberty are not built.
 
 The top's flow derives the die from the partition outline, 478 x 398 um for
 the current one, and no top run on that die is recorded yet. The partition

@@ -1164,7 +1164,8 @@ On the RTL of commit b5fb64c, at FOLD = 4, all 12 runs of the top
 testbench's list of commit 76887b1 pass (15.1 s in all), the reference model's
 80 tests pass, and the project's latency and four-state reset checks pass. The partition's placement, clock
 tree and routing ran on the RTL of commit 0662db4, before the datapath was
-folded, and synthesis at FOLD = 4 ran only in scratch trees. The top has run
-to global routing with a stand-in partition of the first-cut outline. No top
-clock tree, detailed top route, GDS, drop analysis or full sign-off run exists
-yet, and RTL freeze has not been declared.
+folded, and synthesis at FOLD = 4 ran only in scratch trees. The recorded top
+runs reach global routing, with a stand-in partition of the first-cut outline.
+The top's clock tree, routing and GDS steps exist, but no run of them is
+recorded. No GDS, drop analysis or full sign-off run exists yet, and RTL
+freeze has not been declared.
