@@ -1107,8 +1107,8 @@ Ingress latency runs from a beat's transfer at the pins in cycle 0 to
 ``res_valid`` at a partition's output port in cycle 0 to the last beat at the
 egress pins, with ``egr_ready`` high. The limits and the figures that the
 project's latency check measured on commit b5fb64c (case ``basic``) are listed
-below. The same figures hold in the six cases of the Retezat-SPH Checks,
-section 5.2.
+below. The check gave the same figures in six cases on the RTL of commit
+a45d335, at FOLD = 2 (Retezat-SPH Checks, section 5.2).
 
 ==================  ========  =========  =======  =====================================
 Path                Planned   Measured   Limit    Stages
