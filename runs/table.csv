@@ -19,3 +19,5 @@ part-route-gap,sph_part,global placement,0.0344,0.0000,not run,not run,not run,2
 part-route-gap,sph_part,clock tree,0.0258,0.0000,0.0091,not run,not run,23353.6,runs/sph_part_route.rst,101583
 part-route-gap,sph_part,global route,0.0128,0.0000,0.0100,0,not run,not recorded,runs/sph_part_route.rst,not recorded
 part-route-gap,sph_part,detailed route,0.0163,0.0000,0.0079,0,0,23540.7,runs/sph_part_route.rst,103924
+ci-2c99c7b,sph_part,synthesis,-0.1842,not recorded,not run,not run,not run,19022.5,runs/sph_part_ci.rst,74861
+ci-2c99c7b,sph_part,global placement,0.0347,0.0000,not run,not run,not run,21174.4,runs/sph_part_ci.rst,79618
