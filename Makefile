@@ -147,7 +147,7 @@ $(PART_VIEWS)/sph_part.lef: $(PART_VIEWS)/sph_part_SS.lib
 # -----------------------------------------------------------------------------
 
 $(PART_BUILD)/early.done: $(PART_BUILD)/place.sum signoff/sph_part.toml
-	$(SIGNOFF) run signoff/sph_part.toml -j $(THREADS) --early $(PART_BUILD)/3_place.def \
+	$(SIGNOFF) run signoff/sph_part.toml -j $(SIGNOFF_JOBS) --early $(PART_BUILD)/3_place.def \
 	    --out build/signoff/sph_part.early | tee $(PART_BUILD)/early.log | tail -3
 	grep -q "^SIGNOFF PARTIAL" $(PART_BUILD)/early.log
 	touch $@
@@ -186,12 +186,13 @@ part-views:     $(foreach corner,SS TT FF,$(PART_VIEWS)/sph_part_$(corner).lib) 
 # A check that fails but stands on the pending list leaves the run open,
 # which passes here.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS    ?= $(THREADS)
 
 .PHONY: part-function top-function
 
 part-function top-function: %-function:
 	mkdir -p build/signoff
-	status=0; $(SIGNOFF) run signoff/sph_$*.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	status=0; $(SIGNOFF) run signoff/sph_$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/sph_$*.function > build/signoff/sph_$*.function.log 2>&1 || status=$$?; \
 	tail -3 build/signoff/sph_$*.function.log; \
 	grep -Eq "^SIGNOFF (PARTIAL|OPEN)" build/signoff/sph_$*.function.log && [ $$status -eq 0 ]
