@@ -9,8 +9,8 @@
 
 # Core equals die. Width in sites of 0.054 um, height in rows of 0.27 um.
 set site_name        asap7sc7p5t
-set core_sites       4122
-set core_rows        700
+set core_sites       3762
+set core_rows        640
 set target_util      0.52
 
 # -----------------------------------------------------------------------------
@@ -34,9 +34,9 @@ set back_gap         0.2
 
 # Spans of the east edge in um from the south corner.
 set pin_layer        M4
-set result_span      {4.0 88.0}
-set control_span     {89.5 99.5}
-set record_span      {101.0 185.0}
+set result_span      {4.0 80.0}
+set control_span     {81.5 91.5}
+set record_span      {93.0 169.0}
 
 # -----------------------------------------------------------------------------
 # Taps and grid
