@@ -70,14 +70,14 @@
       "+case=workload",
       "+case=basic +ing_gap_pct=40 +egr_stall_pct=50 +seed=11",
       "+case=barrier +ing_gap_pct=25 +egr_stall_pct=35 +seed=12",
-      "+case=workload +egr_block_at=2000 +egr_block_len=6000",
+      "+case=reset +egr_block_at=100 +egr_block_len=6000",
       "+case=barrier",
       "+case=barrier_open",
       "+case=repeat_limit",
       "+case=edge",
-      "+case=reset +ing_gap_pct=60 +reset_at=200 +reset_after=4 +reset_len=8 +seed=3",
-      "+case=reset +ing_gap_pct=60 +reset_at=200 +reset_after=4 +reset_len=1 +seed=4",
-      "+case=reset +ing_gap_pct=60 +reset_at=200 +reset_after=4 +reset_len=3 +reset_split=1 +seed=5"
+      "+case=reset +ing_gap_pct=80 +reset_at=200 +reset_after=4 +reset_len=8 +seed=3",
+      "+case=reset +ing_gap_pct=80 +reset_at=200 +reset_after=4 +reset_len=1 +seed=4",
+      "+case=reset +ing_gap_pct=80 +reset_at=200 +reset_after=4 +reset_len=3 +reset_split=1 +seed=5"
     ]
   },
   "spec": "doc/spec.rst",
