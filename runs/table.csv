@@ -21,3 +21,5 @@ part-route-gap,sph_part,global route,0.0128,0.0000,0.0100,0,not run,not recorded
 part-route-gap,sph_part,detailed route,0.0163,0.0000,0.0079,0,0,23540.7,runs/sph_part_route.rst,103924
 ci-2c99c7b,sph_part,synthesis,-0.1842,not recorded,not run,not run,not run,19022.5,runs/sph_part_ci.rst,74861
 ci-2c99c7b,sph_part,global placement,0.0347,0.0000,not run,not run,not run,21174.4,runs/sph_part_ci.rst,79618
+part-fold4-ff2ce6c,sph_part,synthesis,-0.1421,not recorded,not run,not run,not run,16885.5,runs/sph_part_fold4_outline.rst,58725
+part-fold4-ff2ce6c,sph_part,global placement,0.0604,0.0000,not run,not run,not run,18841.8,runs/sph_part_fold4_outline.rst,63172
