@@ -45,3 +45,8 @@ On the new outline the floorplan check passed all six items (two chains of
 sign-off gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained
 and sdc passing in 5 minutes 44 seconds on six cores. The clock tree and
 routing steps were not run on this outline.
+
+The picture of this placement (``runs/sph_part_place.png``, written by
+``make part-picture``) shows the i store at the west end, the two bank pairs
+along the north edge with their pin channels, and the logic in the south and
+east toward the port edge.
