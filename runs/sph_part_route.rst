@@ -53,7 +53,21 @@ with free tracks left, and no overflow. Detailed routing took 22 s on four
 threads. The worst routed path runs inside ``u_rec_prep`` from
 ``sound_square_1[9]`` to ``u_recip_sound.a_1[13]``.
 
-4. Not run
+4. Sign-off timing
+==================
+
+``signoff run --only slack,clocks,electrical`` on the routed database of run
+``part-route-gap`` passed slack (36 items, setup +24.5 ps and hold +7.9 ps at
+the worst corner) and electrical, and failed clocks on the slew at register
+clock pins::
+
+    fail slew/func/TT: 120.67 ps (at most 60), u_in_buf.data_array[2][236]$_DFFE_PP_/CLK; 36 of 22323 pins over
+
+The 36 pins sit in the input buffer behind a clock gate, so the branch behind
+that gate needs buffering of its own in the clock tree step. This is not fixed
+yet.
+
+5. Not run
 ==========
 
 The GDS was not written, so neither DRC nor LVS of the kit's decks was run.
