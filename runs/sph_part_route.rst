@@ -63,9 +63,10 @@ clock pins::
 
     fail slew/func/TT: 120.67 ps (at most 60), u_in_buf.data_array[2][236]$_DFFE_PP_/CLK; 36 of 22323 pins over
 
-The 36 pins sit in the input buffer behind a clock gate, so the branch behind
-that gate needs buffering of its own in the clock tree step. This is not fixed
-yet.
+The worst pin hangs on the leaf net ``clknet_leaf_159_core_clk`` of the
+register tree, not behind a clock gate. The cause (a leaf that also took an
+SRAM clock pin, or a long leaf wire) is not diagnosed yet, and the miss stays
+open.
 
 5. Not run
 ==========
