@@ -25,6 +25,10 @@ global_placement -timing_driven -routability_driven -density 0.50
 unset_dont_touch $scan_nets
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Every port gets a buffer of its own. Without them, ports that meet a
+# partition pin or a wide fanout went unbuffered.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $report_dir/3_1_wns.rpt
 report_tns -digits 1 >> $report_dir/3_1_wns.rpt

@@ -83,6 +83,10 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
 	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/3_2_place.def) IMAGE_PNG=$(abspath $@) \
 	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
+# The committed picture is the placed top, scaled down to 800 pixels.
+top-picture: $(TOP_BUILD)/place.png
+	convert $< -resize 800x -colors 64 runs/sph_top_place.png
+
 # The bump feed points follow the M9 straps, so they are written from the grid
 # and committed beside the sign-off configuration.
 top-bumps: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/write_bumps.tcl
@@ -108,7 +112,7 @@ top-early: $(TOP_BUILD)/3_3_groute.odb
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-image top-bumps \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-image top-picture top-bumps \
         top-pins-check top-early
 
 top-synth:     $(TOP_BUILD)/1_synth.v
