@@ -6,15 +6,17 @@
 include = ["signoff/sph_top.limits.toml", "signoff/sph_top.bumps.toml"]
 design  = "design.json"
 
-# The partition's views, which a run before the partition is hardened
-# can point elsewhere with -D part_views=FOLDER.
+# The top's build folder and the partition's views and GDS. A trial
+# can point elsewhere with -D NAME=FOLDER.
 [vars]
+top_build  = "build/flowtop"
 part_views = "build/sph_part/abstract"
+part_gds   = "build/sph_part/final.gds"
 
 [files]
-synth = "build/flowtop/1_synth.v"
-def   = "build/flowtop/final.def"
-gds   = "build/flowtop/final.gds"
+synth = "$top_build/1_synth.v"
+def   = "$top_build/final.def"
+gds   = "$top_build/final.gds"
 
 # ---------------------------------------------------------------------
 # Modes
@@ -37,7 +39,7 @@ sdc  = ["constraints/sph_top.sdc"]
 [[macro]]
 name = "sph_part"
 lef  = "$part_views/sph_part.lef"
-gds  = "build/sph_part/final.gds"
+gds  = "$part_gds"
 lib  = { slow = "$part_views/sph_part_SS.lib", typical = "$part_views/sph_part_TT.lib", fast = "$part_views/sph_part_FF.lib" }
 
 # ---------------------------------------------------------------------
