@@ -75,9 +75,9 @@
       "+case=barrier_open",
       "+case=repeat_limit",
       "+case=edge",
-      "+case=reset +ing_gap_pct=80 +reset_at=200 +reset_after=4 +reset_len=8 +seed=3",
-      "+case=reset +ing_gap_pct=80 +reset_at=200 +reset_after=4 +reset_len=1 +seed=4",
-      "+case=reset +ing_gap_pct=80 +reset_at=200 +reset_after=4 +reset_len=3 +reset_split=1 +seed=5"
+      "+case=reset +ing_gap_pct=30 +reset_beat=200 +reset_after=4 +reset_len=8 +seed=3",
+      "+case=reset +ing_gap_pct=30 +reset_beat=200 +reset_after=1 +reset_len=1 +seed=4",
+      "+case=reset +ing_gap_pct=30 +reset_beat=200 +reset_len=3 +reset_split=1 +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

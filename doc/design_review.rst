@@ -25,7 +25,7 @@ FOLD = 4.
 | ID     | Failing case                                   | Severity  | Fix                                            | Covered by                         | Status     |
 +========+================================================+===========+================================================+====================================+============+
 | DR-1   | FOLD = 2 and a batch of 32 x 256 in which one  | critical  | Unconverged particles join a repeat queue and  | testbench runs workload (pair rate | passed     |
-|        | particle misses tolerance. Sweeping its whole  |           | are swept again in groups of up to eight, each | 100.79, at least 99.73 in every    |            |
+|        | particle misses tolerance. Sweeping its whole  |           | are swept again in groups of up to eight, each | 99.55, at least 99.44 in every     |            |
 |        | group of eight again leaves seven contexts     |           | formed as soon as the group before it has      | partition) and repeat_limit        |            |
 |        | idle, so the batch takes 20,480 cycles for     |           | started. The next group starts while the       |                                    |            |
 |        | 8,448 pairs, 82.5% of the peak against the 98% |           | previous one drains. The accumulator loop is 2 |                                    |            |
@@ -170,7 +170,7 @@ stand in the specification.
 |        | i particle a result belongs to.                |           | in order.                                      |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
 | SR-4   | One repeated particle per batch takes          | major     | The accumulator loop is 2 cycles, at most      | testbench runs workload (pair rate | passed     |
-|        | throughput below 98%. With an accumulator loop |           | FOLD, so a one-particle group runs at the full | 100.79) and repeat_limit           |            |
+|        | throughput below 98%. With an accumulator loop |           | FOLD, so a one-particle group runs at the full | 99.55) and repeat_limit            |            |
 |        | of up to 8 cycles, a one-particle repeat group |           | pair rate and no context needs to be split.    |                                    |            |
 |        | at FOLD = 2 touches its context every 8        |           |                                                |                                    |            |
 |        | cycles, not every 2. A batch of 32 x 256 then  |           |                                                |                                    |            |

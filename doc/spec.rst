@@ -1072,26 +1072,27 @@ The workload run of the top testbench prints ``FIGURE pair_rate_pct X``. In
 each partition the window runs from the first result of its second batch to
 the first result of its last batch. The pairs counted are those of the second
 to the last but one batch, each batch counting its j count times the sum of
-1 + repeats (header bits 183:181) over its results. A partition's rate is
+1 + repeats (header bits 183:181) over its results, plus the pairs of the
+last batch's first group of up to eight i records, less those of the second
+batch's first group, since each first result follows the sweep of its first
+group. A partition's rate is
 pairs x FOLD / window cycles in percent, and X is the mean of the four rates.
 The window includes batch changes and repeat sweeps but no configuration. The
 workload uses unequal batch sizes across partitions, partly filled last groups
 and a stated fraction of particles that miss tolerance on the first sweep. The
-locked goal is at least 98. The window is biased upward when the second
-batch's first result comes later after its start than the last batch's does,
-so a partition can show more than 100.
+locked goal is at least 98.
 
 The table below gives the figure from ``tests/bench/run.sh`` on commit
-b5fb64c at FOLD = 4.
+76ab51a at FOLD = 4, with the first groups counted as above.
 
 =========  ===========  ==============  ==============
 Partition  Pairs        Window cycles   Rate (%)
 =========  ===========  ==============  ==============
-``sw``     11,312       43,936          102.99
-``nw``     11,096       44,504          99.73
-``se``     10,544       42,070          100.25
-``ne``     11,392       45,488          100.18
-Mean                                    100.79
+``sw``     10,928       43,936          99.49
+``nw``     11,064       44,504          99.44
+``se``     10,480       42,070          99.64
+``ne``     11,328       45,488          99.61
+Mean                                    99.55
 =========  ===========  ==============  ==============
 
 In the density pass a repeat group waits for tests that are still in the

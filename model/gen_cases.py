@@ -257,6 +257,13 @@ def case_reset():
     for k in range(2):
         for part in range(4):
             beats += density_plan(rng, part, 10 + k, 40, side=4.0).beats()
+
+    # A third batch finds both banks busy and holds the ingress until the
+    # partition's first batch ends, so traffic is still waiting when the
+    # first results leave. With one i record the ingress skid then holds
+    # a j record.
+    for part, i_count in enumerate((1, 2, 1, 3)):
+        beats += density_plan(rng, part, i_count, 16, side=3.0).beats()
     after = config_beats()
     for part in range(4):
         after += density_plan(rng, part, 6, 20, side=3.0).beats()

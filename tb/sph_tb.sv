@@ -89,7 +89,7 @@ module sph_tb;
   int    egr_stall_pct;
   int    egr_block_at;
   int    egr_block_len;
-  int    reset_at;
+  int    reset_beat;
   int    reset_after;
   int    reset_len;
   int    reset_split;
@@ -300,7 +300,7 @@ module sph_tb;
     egr_stall_pct = 0;
     egr_block_at = 0;
     egr_block_len = 0;
-    reset_at = 0;
+    reset_beat = 0;
     reset_after = 0;
     reset_len = 8;
     reset_split = 0;
@@ -316,7 +316,7 @@ module sph_tb;
     void'($value$plusargs("reset_len=%d", reset_len));
     void'($value$plusargs("reset_split=%d", reset_split));
     void'($value$plusargs("max_cycles=%d", max_cycles));
-    reset_run = $value$plusargs("reset_at=%d", reset_at);
+    reset_run = $value$plusargs("reset_beat=%d", reset_beat);
     void'($urandom(seed));
 
     cycle = 0;
@@ -548,6 +548,13 @@ module sph_tb;
       $display("%0d expected results missing", shown);
   endtask
 
+  // Pairs of a batch's first group, which are swept before its first result
+  function automatic longint first_group_pairs(int part, int batch);
+    int group;
+    group = batch_icount[part][batch] < CONTEXTS ? batch_icount[part][batch] : CONTEXTS;
+    return longint'(group) * batch_jcount[part][batch];
+  endfunction
+
   task automatic report_pair_rate();
     real    rate;
     real    sum;
@@ -563,13 +570,17 @@ module sph_tb;
         return;
       end
       window = batch_first_cycle[p][last] - batch_first_cycle[p][1];
-      pairs = 0;
-      for (int b = 1; b < last; b++)
-        pairs += longint'(batch_jcount[p][b]) * batch_weight[p][b];
       if (window <= 0) begin
         fail($sformatf("pair rate: partition %s has an empty window", part_name(p)));
         return;
       end
+
+      // Pairs inside the window
+      pairs = 0;
+      for (int b = 1; b < last; b++)
+        pairs += longint'(batch_jcount[p][b]) * batch_weight[p][b];
+      pairs += first_group_pairs(p, last) - first_group_pairs(p, 1);
+
       rate = 100.0 * real'(pairs) * FOLD / real'(window);
       sum += rate;
       $display("pair rate %s: %0d pairs in %0d cycles, %0.2f%%", part_name(p), pairs, window, rate);
@@ -699,7 +710,7 @@ module sph_tb;
       // Traffic, with an optional reset inside it
       PHASE_TRAFFIC: begin
         drive_ingress();
-        if (reset_run && run_cycle >= reset_at && results_received >= reset_after &&
+        if (reset_run && beat_index >= reset_beat && results_received >= reset_after &&
             (reset_split == 0 || (egr_valid && egr_ready && !egr_side[0]))) begin
           $display("cycle %0d: reset for %0d cycles after %0d results and %0d of %0d beats",
                    run_cycle, reset_len, results_received, beat_index, beat_total);
