@@ -54,6 +54,9 @@ SIGNOFF       := signoff
 SIM           := poppy
 SIM_FOUR_STATE := tools/sim_four_state.sh
 
+# Python with the layout module, for streaming GDS
+PYTHON        ?= $(or $(PYTHON_EXE),python3)
+
 # Synthesis of one level: $(call synthesize,TOP,OUT,FILES,SDC,MACRO_LIBS)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
              SYNTH_SDC_DIR=/opt/signoff SYNTH_MACRO_LIBS="$(5)" \
