@@ -128,12 +128,14 @@ $(PART_BUILD)/equiv.done: $(PART_BUILD)/place.sum
 # Views for the top
 # -----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own, from the last stage built.
+# Each corner is written in a session of its own, from the placed partition
+# (3_place, enough for the top's placement) or the routed one (final).
 PART_VIEW_STAGE ?= 3_place
 PART_VIEWS      := $(PART_BUILD)/abstract
+PART_VIEW_FROM  := $(PART_BUILD)/$(if $(filter final,$(PART_VIEW_STAGE)),route,place).sum
 
 define part_view
-$(PART_VIEWS)/sph_part_$(1).lib: $(PART_BUILD)/place.sum $(PART_FLOW)/views.tcl
+$(PART_VIEWS)/sph_part_$(1).lib: $(PART_VIEW_FROM) $(PART_FLOW)/views.tcl $(PART_SDC)
 	VIEW_CORNER=$(1) VIEW_STAGE=$(PART_VIEW_STAGE) VIEW_DIR=$(PART_VIEWS) CELL_LIBS="$(CELL_LIBS_$(1))" \
 	    $$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD)/views_$(1).log)
 endef
@@ -141,6 +143,17 @@ $(foreach corner,SS TT FF,$(eval $(call part_view,$(corner))))
 
 $(PART_VIEWS)/sph_part.lef: $(PART_VIEWS)/sph_part_SS.lib
 	test -f $@
+
+# -----------------------------------------------------------------------------
+# Layout stream
+# -----------------------------------------------------------------------------
+
+# The kit's SRAMs have no layout and stay black boxes, as sign-off reads them.
+$(PART_BUILD)/final.gds: $(PART_BUILD)/route.sum $(PART_FLOW)/gds.py
+	$(PYTHON) $(PART_FLOW)/gds.py --def $(PART_BUILD)/final.def \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(abspath $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)) \
+	    --gds $(CELL_GDS) --black-box $(SRAMS) --top sph_part --out $@ > $(PART_BUILD)/6_gds.log 2>&1 \
+	    || { tail -5 $(PART_BUILD)/6_gds.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Early sign-off, floorplan check and picture
@@ -166,7 +179,7 @@ $(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-equiv part-early part-check part-picture part-views
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-gds part-equiv part-early part-check part-picture part-views
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum
@@ -177,6 +190,7 @@ part-equiv:     $(PART_BUILD)/equiv.done
 part-early:     $(PART_BUILD)/early.done
 part-check:     $(PART_BUILD)/check.done
 part-picture:   $(PART_BUILD)/3_place.png
+part-gds:       $(PART_BUILD)/final.gds
 part-views:     $(foreach corner,SS TT FF,$(PART_VIEWS)/sph_part_$(corner).lib) $(PART_VIEWS)/sph_part.lef
 
 # =============================================================================

@@ -60,31 +60,66 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-proc nearest_leaf {inst root} {
-    set box [[$inst findITerm clk] getBBox]
+proc pin_centre {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_leaf_buffer {inst root} {
+    lassign [pin_centre [$inst findITerm clk]] pin_x pin_y
     set best ""
     set best_distance 1e18
     foreach net [tree_leaves $root] {
-        foreach term [$net getITerms] {
-            if {![$term isOutputSignal]} continue
-            set place [[$term getInst] getBBox]
-            set distance [expr {abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $net
-            }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set place [[$driver getInst] getBBox]
+        set x [$place xMin]
+        set y [$place yMin]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$driver getInst]
         }
     }
     return $best
 }
 
+# Each SRAM gets a clock buffer of its own beside its pin, driven from the
+# parent net of the nearest leaf, so it is clocked with that leaf's cells.
+# Hung straight on a leaf, three SRAMs once shared one leaf, whose 93 um of
+# wire then gave its flip-flops 120 ps of clock slew at TT.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+set index 0
 foreach {inst net} $sram_clocks {
-    set leaf [nearest_leaf $inst $net]
-    if {$leaf eq ""} {
+    set leaf_buffer [nearest_leaf_buffer $inst $net]
+    if {$leaf_buffer eq ""} {
         error "cts: no leaf of the tree for [$inst getName]"
     }
-    [$inst findITerm clk] connect $leaf
+    set parent [[$leaf_buffer findITerm A] getNet]
+
+    set name sram_clock_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
+    set clock_net [odb::dbNet_create $block $name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $clock_net
+    [$inst findITerm clk] connect $clock_net
+
+    # The pin edge faces the channel, on whichever side of the SRAM it lies.
+    lassign [pin_centre [$inst findITerm clk]] pin_x pin_y
+    set box [$inst getBBox]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - $offset}]
+    } else {
+        set x [expr {[$box xMax] + $offset}]
+    }
+    set y [expr {min($pin_y, [[$block getDieArea] yMax] - 2 * $offset)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
 }
+global_connect
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree

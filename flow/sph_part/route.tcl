@@ -28,15 +28,18 @@ stage_figures 5_global_route $out
 write_db $out/5_global_route.odb
 
 # -----------------------------------------------------------------------------
-# Detailed route and fill
+# Fill and detailed route
 # -----------------------------------------------------------------------------
+
+# Fill and decap go in ahead of the router, which then keeps its wires clear
+# of their metal. Added after it, decap cells can break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 detailed_route -output_drc $out/5_route.drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1]
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 # -----------------------------------------------------------------------------
 # Extraction and results

@@ -8,9 +8,12 @@
 # -----------------------------------------------------------------------------
 
 # Core equals die. Width in sites of 0.054 um, height in rows of 0.27 um.
+# The height is an odd number of M6 strap pitches (33), because the top
+# stacks its partition rows on a 10.8 um grid and an even number would
+# leave a 10.8 um channel, over the 10 um limit.
 set site_name        asap7sc7p5t
-set core_sites       3762
-set core_rows        640
+set core_sites       3648
+set core_rows        660
 set target_util      0.52
 
 # -----------------------------------------------------------------------------
@@ -34,9 +37,9 @@ set back_gap         0.2
 
 # Spans of the east edge in um from the south corner.
 set pin_layer        M4
-set result_span      {4.0 80.0}
-set control_span     {81.5 91.5}
-set record_span      {93.0 169.0}
+set result_span      {4.0 82.5}
+set control_span     {84.1 94.1}
+set record_span      {95.7 174.2}
 
 # -----------------------------------------------------------------------------
 # Taps and grid
@@ -62,6 +65,7 @@ set scan_chains      2
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
+set sram_clock_buffer  BUFx4_ASAP7_75t_L
 set hold_margin        10
 
 # -----------------------------------------------------------------------------

@@ -14,11 +14,21 @@ foreach lib [concat $::env(CELL_LIBS) $::env(SRAM_LIBS)] {
 read_db $out/$::env(VIEW_STAGE).odb
 
 # The constraints are read without port drivers, because the model would add
-# the driver's delay to every arc.
+# the driver's delay to every arc. Once the tree is built, its latency
+# enters the arcs and the port budgets count from it.
 set ::env(PART_VIEWS) 1
+if {$::env(VIEW_STAGE) ne "3_place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PART_SDC)
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+# The kit has one set of extraction rules, so the routed partition's
+# parasitics are the same file at every corner.
+if {$::env(VIEW_STAGE) eq "final"} {
+    read_spef $out/final_ss.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set views $::env(VIEW_DIR)
 file mkdir $views
