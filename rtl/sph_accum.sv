@@ -119,9 +119,19 @@ module sph_accum (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // The sum written at the end of stage 2 is read again two cycles after
   // it was read, so one context takes at most one addend every 2 cycles.
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid |-> !(in_valid && (in_ctx == stage_ctx)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stage_valid |-> !(in_valid && (in_ctx == stage_ctx)));
+`endif
 
   // ------------------------------------------------------------------
   // Stage 2: add, normalize, write back

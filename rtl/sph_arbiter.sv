@@ -152,25 +152,33 @@ module sph_arbiter #(
   // Checks
   // -------------------------------------------------------------------
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   one_arrival_per_cycle : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(south_valid && north_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(south_valid && north_valid)
   );
 
   arrival_when_expected : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       arrival_valid |-> expect_valid[ARRIVAL-1] && arrival_part == expect_part[ARRIVAL-1]
   );
 
   grants_two_cycles_apart : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) grant_issue |-> !expect_valid[0]
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) grant_issue |-> !expect_valid[0]
   );
 
   reservation_in_range : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) reserved <= COUNT_BITS'(ROOM)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) reserved <= COUNT_BITS'(ROOM)
   );
 
   pop_was_reserved : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) egress_pop |-> reserved != '0
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) egress_pop |-> reserved != '0
   );
 `endif
 

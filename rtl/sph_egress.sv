@@ -153,8 +153,16 @@ module sph_egress #(
   // Checks
   // -------------------------------------------------------------------
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   buffer_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < COUNT_BITS'(DEPTH) || pop
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) in_valid |-> count < COUNT_BITS'(DEPTH) || pop
   );
 `endif
 

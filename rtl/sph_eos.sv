@@ -334,8 +334,16 @@ module sph_eos (
   // Checks
   // -------------------------------------------------------------------
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   no_result_during_gamma_update : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (gamma_load | derive_first | derive_second) |-> !(|valid)
   );
 `endif

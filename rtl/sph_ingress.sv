@@ -93,8 +93,16 @@ module sph_ingress (
   // Checks
   // -------------------------------------------------------------------
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   skid_never_overwritten : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> !accept
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) skid_valid |-> !accept
   );
 `endif
 

@@ -60,8 +60,16 @@ module sph_return (
   // Checks
   // -------------------------------------------------------------------
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   one_result_per_pair : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(&res_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(&res_valid)
   );
 `endif
 
