@@ -173,8 +173,17 @@ module sph_fill (
   end
 
   // Protocol checks
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(take_config && (occupied != 2'b00)))
         else $error("configuration record while a batch is held");
       assert (!(take_command && batch_open))
@@ -192,5 +201,6 @@ module sph_fill (
         else $error("last mark does not match the j count");
     end
   end
+`endif
 
 endmodule

@@ -790,8 +790,17 @@ module sph_hseq (
   // Checks
   // =================================================================
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(pair_issue && !loaded[issue_ctx]))
         else $error("pair issued from a context that is not loaded");
       assert (!(prep_is_j && issuing))
@@ -806,5 +815,6 @@ module sph_hseq (
         else $error("sums reservation underflow");
     end
   end
+`endif
 
 endmodule

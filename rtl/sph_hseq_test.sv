@@ -565,8 +565,17 @@ module sph_hseq_test (
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(sums_valid && sums_count == 4'(DEPTH)))
         else $error("sums queue overflow");
       assert (!(info_valid && info_count == 4'(DEPTH)))
@@ -575,5 +584,6 @@ module sph_hseq_test (
         else $error("sums without context information");
     end
   end
+`endif
 
 endmodule

@@ -88,13 +88,23 @@ module sph_in_buf #(
   end
 
   // Protocol checks
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(push && count == DEPTH && !pop))
         else $error("input buffer overflow");
       assert (!(pop && count == '0))
         else $error("input buffer underflow");
     end
   end
+`endif
 
 endmodule

@@ -58,13 +58,23 @@ module sph_istore (
     .rdata (read_data)
   );
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(update_read && update_write))
         else $error("update read and write in one cycle");
       assert (!(load_read && (update_access || fill_done)) && !(update_access && fill_done))
         else $error("two i-store accesses in one cycle");
     end
   end
+`endif
 
 endmodule

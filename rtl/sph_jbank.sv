@@ -64,10 +64,20 @@ module sph_jbank (
   assign read_data = bank_data[read_bank_q];
 
   // One access per macro per cycle
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen)
       assert (!(write && read && read_bank == write_bank))
         else $error("bank read and write in one cycle");
   end
+`endif
 
 endmodule

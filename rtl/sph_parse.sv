@@ -201,16 +201,24 @@ module sph_parse
   // Checks
   // -------------------------------------------------------------------
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   open_count_no_overflow : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) batch_start |-> open_count != 6'h3f
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) batch_start |-> open_count != 6'h3f
   );
 
   batch_end_was_opened : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) batch_done & ~batch_start |-> open_count != '0
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) batch_done & ~batch_start |-> open_count != '0
   );
 
   config_after_return_drained : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) release_config |-> return_idle && open_count == '0
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) release_config |-> return_idle && open_count == '0
   );
 `endif
 

@@ -29,11 +29,21 @@ module sph_rec_prep
 
   localparam logic [23:0] TWO = 24'h400000;
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   // Each shared operator serves FOLD neighbouring stages, which needs
   // records at least FOLD cycles apart.
   for (genvar gap = 1; gap < FOLD; gap++) begin : g_spacing
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !$past(in_valid, gap));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) in_valid |-> !$past(in_valid, gap));
   end
+`endif
 
   // Last stage a hold from FROM to TO can be read in
   function automatic int reach(input int from, input int to);

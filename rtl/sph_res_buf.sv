@@ -92,10 +92,20 @@ module sph_res_buf #(
   end
 
   // Protocol checks
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen)
       assert (!(write && count == DEPTH))
         else $error("result buffer overflow");
   end
+`endif
 
 endmodule
