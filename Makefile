@@ -144,6 +144,9 @@ $(foreach corner,SS TT FF,$(eval $(call part_view,$(corner))))
 $(PART_VIEWS)/sph_part.lef: $(PART_VIEWS)/sph_part_SS.lib
 	test -f $@
 
+$(PART_VIEWS)/sph_part_SS.latency: $(PART_VIEWS)/sph_part_SS.lib
+	test -f $@
+
 # -----------------------------------------------------------------------------
 # Layout stream
 # -----------------------------------------------------------------------------
@@ -191,7 +194,8 @@ part-early:     $(PART_BUILD)/early.done
 part-check:     $(PART_BUILD)/check.done
 part-picture:   $(PART_BUILD)/3_place.png
 part-gds:       $(PART_BUILD)/final.gds
-part-views:     $(foreach corner,SS TT FF,$(PART_VIEWS)/sph_part_$(corner).lib) $(PART_VIEWS)/sph_part.lef
+part-views:     $(foreach corner,SS TT FF,$(PART_VIEWS)/sph_part_$(corner).lib) $(PART_VIEWS)/sph_part.lef \
+                $(PART_VIEWS)/sph_part_SS.latency
 
 # =============================================================================
 # Function checks of both levels
@@ -210,6 +214,36 @@ part-function top-function: %-function:
 	    --out build/signoff/sph_$*.function > build/signoff/sph_$*.function.log 2>&1 || status=$$?; \
 	tail -3 build/signoff/sph_$*.function.log; \
 	grep -Eq "^SIGNOFF (PARTIAL|OPEN)" build/signoff/sph_$*.function.log && [ $$status -eq 0 ]
+
+# =============================================================================
+# Own checks of both routed levels
+# =============================================================================
+
+# Flat timing and skew link the partition's and the top's final netlists with
+# their parasitics; the summaries go to build/checks/.
+level_check_env = STA="$(STA)" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" SRAM_LIBS="$(SRAM_LIBS)"
+
+.PHONY: check-flat-timing check-skew check-vt-mix check-scan-shift check-selftest
+
+# Every own check on its bad and good inputs; CHECK_ONLY picks by name.
+check-selftest:
+	$(level_check_env) tests/checks/selftest.sh $(CHECK_ONLY)
+
+check-flat-timing check-skew: check-%: $(PART_BUILD)/route.sum
+	mkdir -p build/checks
+	$(level_check_env) scripts/check_levels.sh $(subst -,_,$*) | tee build/checks/$(subst -,_,$*).txt
+
+check-vt-mix: $(PART_BUILD)/route.sum
+	mkdir -p build/checks
+	python3 scripts/check_vt_mix.py --part $(PART_BUILD)/final.def --top $(TOP_BUILD)/final.def \
+	    | tee build/checks/vt_mix.txt
+
+check-scan-shift: $(PART_BUILD)/route.sum
+	mkdir -p build/checks
+	python3 scripts/check_scan_shift.py $(PART_BUILD)/final.v --top sph_part --chains 2 \
+	    | tee build/checks/scan_shift_part.txt
+	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
+	    --part $(PART_BUILD)/final.v | tee build/checks/scan_shift_top.txt
 
 # =============================================================================
 # Model tests

@@ -36,3 +36,25 @@ write_timing_model -library_name sph_part_$corner $views/sph_part_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/sph_part.lef
 }
+
+# The mean clock arrival at the partition's registers, in ps from its clock
+# pin. The top's tree adds the difference to the spine's registers ahead of
+# each partition clock pin, which the tree builder does not see in the view.
+if {$corner eq "SS"} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "views: no register of the partition has a clock arrival"
+    }
+    set stream [open $views/sph_part_$corner.latency w]
+    puts $stream [format "%.1f" [expr {$total / $count}]]
+    close $stream
+    puts "views: mean register clock arrival [format %.1f [expr {$total / $count}]] ps over $count registers"
+}

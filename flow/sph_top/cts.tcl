@@ -124,6 +124,93 @@ clock_tree_synthesis -clk_nets [list [$tap_net getName]] -root_buf BUFx12f_ASAP7
     -buf_list $clock_buffers -max_skew 30
 
 # ---------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------
+
+# The tree builder takes each partition clock pin for a sink with nothing
+# behind it, so the partitions' registers came out about 110 ps ahead of
+# the spine's. A chain of buffers ahead of each clock pin delays it until
+# the pin's arrival plus the partition's own mean register latency, which
+# its views give, meets the mean arrival at the spine's registers.
+set stream [open $::env(PART_LATENCY)]
+set part_latency [string trim [read $stream]]
+close $stream
+if {![string is double -strict $part_latency]} {
+    error "cts: $::env(PART_LATENCY) holds no latency"
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+
+proc mean_register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "cts: no register of the top has a clock arrival"
+    }
+    return [expr {$total / $count}]
+}
+
+set spine_mean [mean_register_arrival]
+set pin_target [expr {$spine_mean - $part_latency}]
+set balance_lines [list [format "spine registers' mean arrival %.1f ps, partition latency %.1f ps, pin target %.1f ps" \
+    $spine_mean $part_latency $pin_target]]
+
+foreach name {u_part_sw u_part_nw u_part_se u_part_ne} {
+    set inst  [$block findInst $name]
+    set iterm [$inst findITerm core_clk]
+    set box   [$iterm getBBox]
+    set inst_box [$inst getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # The buffers stand just outside the partition, on the side of its pin.
+    if {$pin_x - [$inst_box xMin] < [$inst_box xMax] - $pin_x} {
+        set x [expr {[$inst_box xMin] - round(3.0 * $dbu)}]
+    } else {
+        set x [expr {[$inst_box xMax] + round(1.0 * $dbu)}]
+    }
+    set start [get_property [get_pins $name/core_clk] arrival_max_rise]
+    set arrival $start
+    set step 0.0
+    set count 0
+    while {$arrival + $step / 2 < $pin_target} {
+        if {$count == 12} {
+            error "cts: twelve buffers did not bring $name/core_clk to $pin_target ps"
+        }
+        set buffer [odb::dbInst_create $block $delay_master clock_delay_${name}_$count]
+        [$buffer findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        set net [odb::dbNet_create $block clock_delay_${name}_${count}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $pin_y
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [get_cells clock_delay_${name}_$count]
+        estimate_parasitics -placement
+        set before $arrival
+        set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
+        set step [expr {$arrival - $before}]
+        incr count
+    }
+    lappend balance_lines [format "%-10s clock pin %.1f ps, %d buffers, then %.1f ps" $name $start $count $arrival]
+}
+set stream [open $report_dir/4_1_balance.rpt w]
+foreach line $balance_lines {
+    puts $stream $line
+    puts "cts: $line"
+}
+close $stream
+
+# ---------------------------------------------------------------------
 # Constraints behind the tree
 # ---------------------------------------------------------------------
 

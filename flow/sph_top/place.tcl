@@ -29,6 +29,14 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # partition pin or a wide fanout went unbuffered.
 buffer_ports -inputs -outputs
 
+# Setup repair then took the buffer of egr_ready out again, so the nets
+# between the ports and their buffers are held.
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    lappend port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $report_dir/3_1_wns.rpt
 report_tns -digits 1 >> $report_dir/3_1_wns.rpt

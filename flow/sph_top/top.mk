@@ -64,8 +64,11 @@ top_corners = TOP_CORNERS="SS FF" TOP_LIBS_SS="$(CELL_LIBS_SS)" TOP_LIBS_FF="$(C
               PART_LIB_SS=$(TOP_PART_VIEWS)/sph_part_SS.lib PART_LIB_FF=$(TOP_PART_VIEWS)/sph_part_FF.lib \
               RCX_RULES=$(RCX_RULES)
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl
-	$(top_env) $(top_corners) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/4_cts.log)
+# The partition's mean register latency sets the delay ahead of its clock pins.
+TOP_PART_LATENCY ?= $(TOP_PART_VIEWS)/sph_part_SS.latency
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl $(TOP_PART_LATENCY)
+	$(top_env) $(top_corners) PART_LATENCY=$(TOP_PART_LATENCY) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/4_cts.log)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl
 	$(top_env) $(top_corners) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/5_route.log)
