@@ -140,11 +140,20 @@ propagated clock, as in sign-off. The corners are SS with maximum RC and FF
 with minimum RC.
 
 ``flat_timing`` runs both modes at both corners. It fails on negative setup or
-hold slack, on a driver without parasitics, and when fewer clock sinks are
-timed than exist. A clock sink is a flip-flop's or an SRAM's clock pin, and it
-is timed when the clock reaches it. Case analysis can stop a clock gate whose
-test enable is held at 1, and the registers behind it then drop out of timing
-without a violation, which this count exposes.
+hold slack, on a driver without parasitics whose net has a load, and when
+fewer clock sinks are timed than exist. A clock sink is a flip-flop's or an
+SRAM's clock pin, and it is timed when the clock reaches it. A driver whose
+net has no load, such as an adder's unused carry output, has no wire and is
+counted apart; a driver that misses the parasitics of only some of its loads
+is not counted.
+
+The open timer passes no clock edge through the kit's clock gate while its
+test enable is held at 1, so in the ``shift`` mode the registers behind every
+clock gate would drop out of timing. The check therefore replaces the SDC's
+case analysis on the ``scan_en`` port, in the ``shift`` mode only, by a value
+of 1 on the ``SE`` pin of every scan cell, and leaves the clock gates' test
+enables free. A clock that is stopped for another reason still shows in the
+count of timed sinks.
 
 ``skew`` runs the ``func`` mode at both corners and takes the spread of clock
 arrival over every clock sink of both levels. It bounds every pair of
@@ -169,8 +178,10 @@ the hook ``tools/sim_four_state.sh``. Outputs go to ``build/checks/``.
     scripts/check_levels.sh flat_timing
     scripts/check_levels.sh skew
 
-The timing checks read ``build/sph_part/final.v`` and ``build/sph_top/final.v``,
-with SPEF files ``final_ss.spef`` and ``final_ff.spef`` beside them, unless
+The timing checks read ``build/sph_part/final.v`` with the SPEF files
+``final_ss.spef`` and ``final_ff.spef`` beside it, and ``build/flowtop/final.v``
+with ``final.spef``, which serves both corners since the kit has one set of
+extraction rules, unless
 ``PART_NETLIST``, ``TOP_NETLIST``, ``PART_SPEF_SS``, ``PART_SPEF_FF``,
 ``TOP_SPEF_SS`` and ``TOP_SPEF_FF`` name others.
 
@@ -195,8 +206,10 @@ ir_sum            VSS at 3.04% in all, a net without a value, reports of the
                   wrong levels
 scan_shift        one scan enable tied off, one scan cell on no chain, a chain
                   count of 8 for a partition
-flat_timing       input hold violations and a stopped clock gate in the ``shift``
-                  mode (``tiny_part.v``, ``tiny_top.v``), missing inputs
+flat_timing       input hold violations (``tiny_part.v``, ``tiny_top.v``); the same
+                  partition with its clock gate's test enable tied high, which
+                  stops the clock behind it; the top's SPEF without the loaded
+                  net ``rst_delay[2]``; missing inputs
 skew              a skew limit of 10 ps on the test netlists (41.8 ps at SS)
 ================  ===============================================================
 

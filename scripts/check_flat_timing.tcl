@@ -21,7 +21,7 @@ file mkdir $out
 set stem [file join $out "${check_mode}_${check_corner}"]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stem.setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stem.hold.rpt
-report_parasitic_annotation > $stem.parasitics.rpt
+report_parasitic_annotation -report_unannotated > $stem.parasitics.rpt
 
 # ---------------------------------------------------------------------
 # Timed registers
@@ -39,11 +39,58 @@ foreach pin $clock_sinks {
 set registers [llength $clock_sinks]
 set timed     [expr {$registers - [llength $untimed]}]
 
+# A driver without parasitics counts when its net has a load. An adder's
+# unused carry or sum output drives a net with nothing on it, which the
+# extraction leaves out. Drivers that miss only some loads' parasitics are
+# not counted.
 set stream [open $stem.parasitics.rpt]
-set annotation [read $stream]
+set annotation [split [read $stream] "\n"]
 close $stream
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} [join $annotation "\n"] -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} [join $annotation "\n"] -> partial]} {
     check_fail "the parasitic annotation report was not read, see $stem.parasitics.rpt"
+}
+set unannotated 0
+set unannotated_pins {}
+set dangling 0
+set read 0
+set section ""
+foreach line $annotation {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+        set section whole
+        continue
+    }
+    if {[regexp {^Found \d+ partially} $line]} {
+        set section partial
+        continue
+    }
+    # Drivers stand one space in; a partial driver's loads stand deeper.
+    if {$section ne "whole" || ![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        check_fail "the parasitic annotation report names $name, which is not found"
+    }
+    incr read
+    set loads {}
+    if {[llength $net]} {
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                          [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {[llength $loads]} {
+        incr unannotated
+        lappend unannotated_pins $name
+    } else {
+        incr dangling
+    }
+}
+if {$read != $listed} {
+    check_fail "the parasitic annotation report lists $listed drivers without parasitics, of which $read were read"
 }
 
 # ---------------------------------------------------------------------
@@ -71,7 +118,12 @@ foreach pin [lrange $untimed 0 4] {
 }
 set good [expr {$unannotated == 0}]
 set passed [expr {$passed && $good}]
-lappend lines [format "unannotated drivers %d%s" $unannotated [expr {$good ? "" : "  FAIL"}]]
+lappend lines [format "unannotated drivers %d, and %d without a load%s" $unannotated $dangling [expr {$good ? "" : "  FAIL"}]]
+if {$unannotated} {
+    foreach name [lrange $unannotated_pins 0 4] {
+        lappend lines "unannotated: $name"
+    }
+}
 lappend lines "reports $stem.*.rpt"
 
 foreach line $lines {

@@ -29,7 +29,7 @@ fail() {
 # ---------------------------------------------------------------------
 
 export PART_NETLIST=${PART_NETLIST:-build/sph_part/final.v}
-export TOP_NETLIST=${TOP_NETLIST:-build/sph_top/final.v}
+export TOP_NETLIST=${TOP_NETLIST:-build/flowtop/final.v}
 export CHECK_SDC=${CHECK_SDC:-constraints/sph_top.sdc}
 export CHECK_OUT=${CHECK_OUT:-build/checks/$check}
 mkdir -p "$CHECK_OUT"
@@ -37,7 +37,8 @@ mkdir -p "$CHECK_OUT"
 # Slow corner with maximum RC, fast corner with minimum RC
 declare -A libs=([ss]="${CELL_LIBS_SS:-} ${SRAM_LIBS:-}" [ff]="${CELL_LIBS_FF:-} ${SRAM_LIBS:-}")
 declare -A part_spef=([ss]=${PART_SPEF_SS:-build/sph_part/final_ss.spef} [ff]=${PART_SPEF_FF:-build/sph_part/final_ff.spef})
-declare -A top_spef=([ss]=${TOP_SPEF_SS:-build/sph_top/final_ss.spef} [ff]=${TOP_SPEF_FF:-build/sph_top/final_ff.spef})
+# The top is extracted once, since the kit has one set of extraction rules.
+declare -A top_spef=([ss]=${TOP_SPEF_SS:-build/flowtop/final.spef} [ff]=${TOP_SPEF_FF:-build/flowtop/final.spef})
 
 # ---------------------------------------------------------------------
 # Sessions

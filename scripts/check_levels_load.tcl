@@ -108,6 +108,20 @@ if {![llength [all_clocks]]} {
     check_fail "$check_sdc defines no clock"
 }
 
+# The timer passes no clock edge through the kit's clock gate while its
+# test enable is held at 1, and the registers behind it would drop out of
+# timing. In the shift mode, scan_en is therefore held at the scan cells'
+# enables alone, and the clock gates' test enables stay free.
+if {$check_mode eq "shift"} {
+    set scan_enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] \
+                          -filter "direction == input && name == SE"]
+    if {![llength $scan_enables]} {
+        check_fail "no scan cell's SE pin was found for the shift mode"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+}
+
 # ---------------------------------------------------------------------
 # Clock sinks
 # ---------------------------------------------------------------------

@@ -131,6 +131,18 @@ for design in scan/tiny_part:sph_part scan/tiny_top:sph_top timing/clean_part:sp
         --output "$spef/$(basename "${design%%:*}").spef"
 done
 
+# Bad inputs made at run time: the top's SPEF without one loaded net, and
+# the small partition with its clock gate's test enable tied high, which
+# stops the clock behind it in every mode.
+python3 $here/timing/lumped_spef.py $here/timing/clean_top.v --top sph_top --drop "rst_delay[2]" \
+    --output $spef/clean_top_dropped.spef
+sed -e 's/ICGx1_ASAP7_75t_L u_gate (.CLK(core_clk), .ENA(enable), .SE(scan_en)/TIEHIx1_ASAP7_75t_L u_tie (.H(tied_high));\n  &/' \
+    -e 's/\(ICGx1_ASAP7_75t_L u_gate (.CLK(core_clk), .ENA(enable), .SE(\)scan_en/\1tied_high/' \
+    -e 's/gclk, bclk, enable;/gclk, bclk, enable, tied_high;/' \
+    $here/scan/tiny_part.v > $out/tiny_part_tied.v
+grep -q "SE(tied_high)" $out/tiny_part_tied.v || echo "selftest: the tied clock gate was not made"
+python3 $here/timing/lumped_spef.py $out/tiny_part_tied.v --top sph_part --output $spef/tiny_part_tied.spef
+
 levels() {
     local part=$1 top=$2
     shift 2
@@ -144,8 +156,14 @@ expect PASS flat_timing_clean    levels $here/timing/clean_part $here/timing/cle
                                      env CHECK_OUT=$out/flat_clean scripts/check_levels.sh flat_timing
 expect FAIL flat_timing_tiny     levels $here/scan/tiny_part $here/scan/tiny_top \
                                      env CHECK_OUT=$out/flat_tiny scripts/check_levels.sh flat_timing
-because flat_timing_tiny "untimed: u_part_sw/f4/CLK"
 because flat_timing_tiny "hold .*FAIL"
+expect FAIL flat_timing_gate_tied levels $out/tiny_part_tied $here/scan/tiny_top \
+                                     env CHECK_OUT=$out/flat_tied scripts/check_levels.sh flat_timing
+because flat_timing_gate_tied "untimed: u_part_sw/f4/CLK"
+expect FAIL flat_timing_unannotated levels $here/timing/clean_part $here/timing/clean_top \
+                                     env TOP_SPEF_SS=$spef/clean_top_dropped.spef TOP_SPEF_FF=$spef/clean_top_dropped.spef \
+                                     CHECK_OUT=$out/flat_dropped scripts/check_levels.sh flat_timing
+because flat_timing_unannotated "unannotated drivers 1,.*FAIL"
 expect FAIL flat_timing_missing  env PART_NETLIST=$out/none.v CHECK_OUT=$out/flat_missing \
                                      scripts/check_levels.sh flat_timing
 expect PASS skew_clean           levels $here/timing/clean_part $here/timing/clean_top \

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--cap-ff", type=float, default=1.0)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--drop", action="append", default=[],
+                        help="leave this net out, as a bad input for the annotation count")
     arguments = parser.parse_args()
 
     modules = read_netlist(pathlib.Path(arguments.netlist))
@@ -55,7 +57,12 @@ def main():
              '*PROGRAM "lumped_spef.py"', '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /",
              "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM",
              "*L_UNIT 1 HENRY", "", "*PORTS"] + ports + [""]
+    for dropped in arguments.drop:
+        if dropped not in nets:
+            sys.exit(f"lumped_spef.py: no net {dropped} to leave out")
     for net, connections in nets.items():
+        if net in arguments.drop:
+            continue
         name = escaped(net)
         lines += [f"*D_NET {name} {arguments.cap_ff}", "*CONN"] + connections
         lines += ["*CAP", f"1 {name} {arguments.cap_ff}", "*END", ""]
