@@ -60,6 +60,6 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
 stage  = "layout"
-reason = "the spine's scan cells are swapped in after the floorplan and stitched ahead of the partition chains after global placement"
+reason = "the spine's scan cells are swapped in after the floorplan and stitched ahead of the partition chains after global placement, so each partition's scan inputs are rewired from the top's scan inputs to the end of a spine chain"
