@@ -178,11 +178,19 @@ $(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
 	PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
 	    > $(PART_BUILD)/picture.log 2>&1
 
+# The committed pictures are scaled down to 800 pixels.
+$(PART_BUILD)/final.png: $(PART_BUILD)/route.sum $(COMMON_FLOW)/picture.tcl
+	PICTURE_DEF=$(PART_BUILD)/final.def PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
+	    > $(PART_BUILD)/picture_final.log 2>&1
+
+part-route-picture: $(PART_BUILD)/final.png
+	convert $< -resize 800x -colors 64 runs/sph_part_route.png
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-gds part-equiv part-early part-check part-picture part-views
+.PHONY: part-route-picture part-synth part-floorplan part-place part-cts part-route part-gds part-equiv part-early part-check part-picture part-views
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum

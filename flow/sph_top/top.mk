@@ -86,6 +86,13 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
 	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/3_2_place.def) IMAGE_PNG=$(abspath $@) \
 	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/image.tcl
+	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/final.def) IMAGE_PNG=$(abspath $@) \
+	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image_final.log 2>&1
+
+top-route-picture: $(TOP_BUILD)/final.png
+	convert $< -resize 800x -colors 64 runs/sph_top_route.png
+
 # The committed picture is the placed top, scaled down to 800 pixels.
 top-picture: $(TOP_BUILD)/place.png
 	convert $< -resize 800x -colors 64 runs/sph_top_place.png
