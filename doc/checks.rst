@@ -228,84 +228,65 @@ results it stalls are counted as obstructed.
 5.2 Simulation checks
 ---------------------
 
-The simulation checks ran on the RTL of commit a45d335, in which every RTL file
-was committed, with the latency testbench of commit 3650ed3. The results are
-listed below.
+The simulation checks ran on the RTL of commit 616b106, the RTL of freeze. The
+results are listed below.
 
 ==========  ==============================================  =====================================  =======
 Check       Run                                             Result                                 Verdict
 ==========  ==============================================  =====================================  =======
-latency     case ``basic``                                  ingress 3 cycles, egress 10            PASS
-latency     cases ``workload``, ``barrier``,                ingress 3 cycles, egress 10            PASS
-            ``barrier_open``, ``edge``, ``reset``
-latency     case ``repeat_limit``                           two partitions receive no traffic      FAIL
-reset_x     reset held 16 cycles                            every control signal known, an         FAIL
-                                                            assertion fires during reset
+latency     cases ``basic``, ``workload``, ``barrier``,     ingress 3 cycles, egress 10 in every   PASS
+            ``barrier_open``, ``edge``, ``reset``           case
+reset_x     reset held 16 cycles                            30 of 31 signals unknown at the        PASS
+                                                            start, every one known after release
 ==========  ==============================================  =====================================  =======
 
 Every beat and result that met no backpressure took exactly the planned 3 and
-10 cycles. The case ``repeat_limit`` sends traffic to two partitions only, so it
-cannot meet the rule that every partition is exercised, and it is not one of
-the check's runs.
-
-The reset check fails on an assertion in ``sph_istore``. Its second assertion
-stands outside the ``if (!rst)`` that guards the first, so it is judged while
-the i-store's controls are still unknown during reset. At commit 9ca37f7 the
-check had also found ``egr_side`` unknown after reset and the spine's
-assertions firing at the first edge, and both were changed in commit 7baadf4.
+10 cycles. In the case ``workload`` 124 of 2,870 ingress beats were obstructed
+and left out, and no result was. The case ``repeat_limit`` sends traffic to two
+partitions only, so it cannot meet the rule that every partition is
+exercised, and it is not one of the check's runs. Earlier, on commit a45d335,
+the reset check had failed on an i-store assertion that was judged during
+reset, which was corrected before freeze.
 
 5.3 Netlist checks
 ------------------
 
-The netlist checks ran on the flows' placed databases, which are neither final
-nor built with a clock tree. The top's database is written to Verilog for the
-scan check. The results are listed below, the partition's placement run of
-05:14 UTC against that of 05:27 UTC, whose RTL includes commit 43906d4.
+The netlist checks ran on the routed netlists of runs ``part-route-316e84d``
+and ``top-route-4281e4d``. The results are listed below.
 
 ==========  ==============================================  =====================================  =======
 Check       Run                                             Result                                 Verdict
 ==========  ==============================================  =====================================  =======
-scan_shift  partition 05:14, chains of 11,197 and 11,198    every shifted bit unknown              FAIL
-scan_shift  partition 05:27, chains of 11,161 and 11,162    every bit correct                      PASS
-scan_shift  top 05:18 with partition 05:27, eight chains    every bit correct                      PASS
-            of 11,776 or 11,778 cells
-vt_mix      partition 05:14, top 05:12                      SLVT 7.9% (partition), 10.3% (top),    PASS
-                                                            8.1% overall
-vt_mix      partition 05:27, top 05:18                      SLVT 17.6% (partition), 10.3% (top),   PASS
-                                                            17.1% overall
-ir_sum      the partition's function run and an early run   no ir check in either report           FAIL
-            of the top
+scan_shift  partition, two chains of 9,652 cells            9,716 bits compared a chain, none      PASS
+                                                            wrong or unknown
+scan_shift  top, eight chains of 10,452 or 10,453 cells     10,517 or 10,518 bits compared a       PASS
+                                                            chain, none wrong or unknown
+vt_mix      partition and top                               SLVT 9.24% (partition), 10.55% (top),  PASS
+                                                            9.39% overall of 330,564 cells
+ir_sum      whole sign-off runs of both levels              see below                              see below
 ==========  ==============================================  =====================================  =======
 
-In the partition of 05:14 the 21 clock gates of ``u_combiner``, ``u_kernel``
-and ``u_pair_front`` had their test enable tied low, because ``sph_part`` did
-not connect ``scan_en`` to those units. Their registers received no clock in
-shift, so both chains broke. Commit 43906d4 connects them, and every chain of
-both levels shifts correctly in the runs that follow it.
-
-No sign-off run has yet judged the drop, so ``ir_sum`` has only been seen to
-read real reports and fail because they hold no ir check.
-
-The placed counts of the later runs were 93,387 cells in the partition and
-31,272 of the top's own, 404,820 in all, against the 122,000 planned in the
-Retezat-SPH Specification, section 14.
+Each top chain holds an eighth of the spine's 6,404 scan cells followed by one
+partition chain, and the chains with an odd number of cells invert. On the
+earlier top of run ``top-route-64113c7`` the top's own cells numbered 37,859
+with 9.96% SLVT, and vt_mix passed as well.
 
 5.4 Timing checks
 -----------------
 
-No routed layout or SPEF exists, so ``flat_timing`` and ``skew`` have not run on
-the design. As a trial at full size they ran on the partition of 05:14 and the
-top of 05:12, with one lumped capacitance of 1 fF a net from
-``lumped_spef.py``, in about nine minutes a session. The slack and skew
-figures of that trial mean nothing before the clock tree is built (setup WNS of
--28 ns and skew of 4.4 ns at SS). Every
-driver was annotated, and all 94,544 clock sinks were timed in the ``func``
-mode. In the ``shift`` mode only 66,390 were timed, because the 28,154
-registers behind clock gates whose test enable is held at 1 get no clock
-arrival, and the check failed on that count as intended. With a scratch copy
-of the top's SDC that holds only the scan cells' ``SE`` pins at 1 in the
-``shift`` mode and leaves the clock gates' test enables free, all 94,256 clock
-sinks of the partition of 05:27 and the top of 05:18 were timed at SS.
+``flat_timing`` and ``skew`` ran on the same routed runs and are recorded in
+the run record "First flat timing and skew of both routed levels". Both
+passed. The worst flat setup slack is +21.8 ps at SS and the worst hold slack
++4.8 ps at FF, inside a partition on a bank SRAM's input, which is an
+estimate. All 83,660 clock sinks were timed in both modes, and no loaded net
+lacks parasitics. The skew across both levels is 85.5 ps at SS and 53.2 ps at
+FF.
+
+On the earlier top of run ``top-route-64113c7`` the check failed on hold at
+the top's input ports (-8.1 ps at SS, -10.5 ps at FF), on 78 unused adder
+outputs counted as unannotated and on the shift mode's stopped clock gates.
+The clock balance at the partitions' clock pins removed the first, and the
+check was corrected for the other two.
 
 6. Limits
 =========
@@ -315,6 +296,6 @@ backpressure is left out of the bounds. The reset check judges one reset
 length from one unknown start. The scan shift runs without delays, so it shows
 the chain's logic and not its hold timing, which the timing checks cover. The
 IR sum has been tested only on hand-made reports shaped after the sign-off
-report. The timing and skew checks have run only on hand-made netlists with
-lumped parasitics, since no routed layout exists yet. Their figures rest on the
-SRAMs' typical-only views, so any figure on an SRAM path is an estimate.
+report. The timing and skew checks read the router's SPEF, not the sign-off
+command's extraction. Their figures rest on the SRAMs' typical-only views, so
+any figure on an SRAM path is an estimate.

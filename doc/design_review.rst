@@ -18,7 +18,7 @@ and the plan was fixed. The specification carries the fixes.
 The findings are listed below with the runs that cover them. The status is
 "passed" where every named run has run and passed on the current design,
 "partly run" where some have, and "open" where none has. The testbench runs are
-those of section 4, and they passed on the RTL of commit b5fb64c at
+those of section 4, and they passed on the RTL of commit 616b106 at
 FOLD = 4.
 
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
@@ -81,7 +81,7 @@ FOLD = 4.
 |        | and 0 x inf = NaN, which a re-streamed j       |           | returns exact zeros for u = 0 and a flag for   |                                    |            |
 |        | record spreads into every sum of a batch.      |           | rho = 0.                                       |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
-| DR-8   | Clock gates. A configuration register behind a | major     | Every gate's enable includes its group's       | testbench run reset_mid            | partly run |
+| DR-8   | Clock gates. A configuration register behind a | major     | Every gate's enable includes its group's       | testbench run reset_mid            | passed     |
 |        | gate enabled only by its write strobe is never |           | reset, and valid bits are never gated. The     | (configuration written before the  |            |
 |        | clocked during reset and keeps its old value.  |           | flow's SDC leaves scan_en free so shift paths  | reset), the scan shift check       |            |
 |        | In the shift mode an ICG with its test enable  |           | get hold repair, and the shift timing checks   | through every chain, and           |            |
@@ -90,51 +90,54 @@ FOLD = 4.
 |        | about 20 ps from QN to SI appear only at       |           |                                                |                                    |            |
 |        | sign-off.                                      |           |                                                |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
-| DR-9   | The trunk's busiest cut. With the arbiter at   | major     | The res pins are grouped on the port edge and  | the top-level global route of run  | partly run |
-|        | the trunk's south end, about 1,060 wires cross |           | the arbiter stands at the height of the south  | top-return-144-d050, with its      |            |
+| DR-9   | The trunk's busiest cut. With the arbiter at   | major     | The res pins are grouped on the port edge and  | the top-level global route of run  | passed     |
+|        | the trunk's south end, about 1,060 wires cross |           | the arbiter stands at the height of the south  | top-route-4281e4d, with its        |            |
 |        | the cut above the foot (ingress 263, four      |           | pair's result pins, so one result bus runs     | routed load counted at each cut    |            |
 |        | result buses 776, controls), against about 740 |           | below it. The cuts carry about 440 bus wires   |                                    |            |
 |        | usable tracks on M5 and M7, so about 320 must  |           | at the bottom and 580 above the arbiter, and   |                                    |            |
 |        | use M3 where the spine's densest logic stands. |           | every cut is counted.                          |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
-| DR-10  | The top's grid misses one row of partitions.   | major     | Vertical M7 straps over the partitions cross   | sign-off grid and IR checks at     | open       |
+| DR-10  | The top's grid misses one row of partitions.   | major     | Vertical M7 straps over the partitions cross   | sign-off grid and IR checks at     | passed     |
 |        | M6 and M8 both run east to west, and the north |           | every M6 supply pin, and the rows are placed   | both levels, and the project's IR  |            |
 |        | row stands 32.5 M6 strap pitches above the     |           | on one strap pitch. The partition's drop is    | sum of both levels' drops          |            |
 |        | south row, so an M8 strap on the south row's   |           | judged with its feeds where the M7 straps      |                                    |            |
 |        | VDD straps misses the north row's by half a    |           | cross its pins.                                |                                    |            |
 |        | pitch and that row gets no supply join.        |           |                                                |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
-| DR-11  | FOLD chosen on synthesized cells while the     | major     | FOLD is set on the placed count, with the      | the record of the fold choice,     | partly run |
+| DR-11  | FOLD chosen on synthesized cells while the     | major     | FOLD is set on the placed count, with the      | the record of the fold choice,     | passed     |
 |        | target counts placed cells. About 5 hold       |           | growth that the first clock-tree run measures. | with the growth and hold buffers   |            |
 |        | buffers for each of 816 SRAM inputs a          |           | The bank channels are sized for the hold       | of run part-cts-0662db4, and the   |            |
-|        | partition, 0.28 per flip-flop and 8 to 24%     |           | buffers.                                       | channel derivation of run          |            |
-|        | growth in the tree and repair add about 28,000 |           |                                                | part-place-0662db4                 |            |
+|        | partition, 0.28 per flip-flop and 8 to 24%     |           | buffers.                                       | routed partition of run            |            |
+|        | growth in the tree and repair add about 28,000 |           |                                                | part-route-316e84d                 |            |
 |        | cells, so a design that synthesizes to 122,000 |           |                                                |                                    |            |
 |        | places at about 150,000, and the choice        |           |                                                |                                    |            |
 |        | between FOLD 2 and 3 can flip late.            |           |                                                |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
 
-DR-8 is partly run. The scan shift passed through every chain of both levels'
-placed netlists, but the shift-mode timing trial with the committed SDC timed
-only 66,390 of 94,544 clock sinks, because the constant on ``scan_en`` leaves
-the registers behind clock gates without a clock. A variant of the SDC that
-holds only the scan cells' ``SE`` pins timed every sink, and it is not
-committed yet (Retezat-SPH Checks, sections 5.3 and 5.4). DR-9 routed without
-overflow, with the busiest cut at 924 nets against 1,786 free tracks, but on a
-stand-in partition of the first-cut outline. DR-11's choice of FOLD = 4 stands
-in the run record "Choice of the datapath fold", and the partition has not yet
-been placed at that fold. DR-10 waits for the first drop analysis, and the IR
-sum has so far only read reports that hold no ir check.
+DR-8 passed on the routed netlists of runs ``part-route-316e84d`` and
+``top-route-4281e4d``. The scan shift passed through every chain of both
+levels, and flat timing in the ``shift`` mode timed all 83,660 clock sinks,
+because the check holds only the scan cells' ``SE`` pins in that mode
+(Retezat-SPH Checks, sections 2.6 and 5.4). DR-9's global route of run
+``top-route-4281e4d`` had no overflow, and its busiest cut, at the channel,
+carries 1,086 nets against 3,241 free tracks on M3, M5 and M7. DR-10 passed
+the sign-off grid and drop checks at both levels, with static drops of
+0.233% in the partition and 0.316% at the top (whole sign-off runs of RTL
+64113c7), and the project's IR sum. DR-11's choice of FOLD = 4 stands in the
+run record "Choice of the datapath fold". At that fold the routed partition
+grew by a factor of 1.251 from synthesis, with 2,147 hold buffers (run record
+"Partition at FOLD 4: routing, GDS and full sign-off", section 2), and the
+subsystem is 2.7 times the planned size, which stays open.
 
 Three minor corrections from the budget pass were applied to the plan. The
 clock tap stands at the centre of the plain channel between the partition
 rows, not at the die's mid-height, so the four branches are equal. Partition
 pins are on M4 and each placement snaps to the top's tracks. The partition
-height is a whole number of rows (700 rows in the current outline). The
-partition's floorplan check passed all six of its items on run
-``part-place-0662db4``, and the top's floorplan places the rows on a grid of
-whole rows and M4 tracks. The top's clock tree step places the tap at the
-channel centre, and no run of it is recorded yet.
+height is a whole number of rows (660 rows in the frozen outline). The
+partition's floorplan check passes on every CI run, and the top's floorplan
+places the rows on a grid of whole rows and M4 tracks. The top's clock tree
+step places the tap at the channel centre, as in runs ``top-route-64113c7``
+and ``top-route-4281e4d``.
 
 3. Findings of the second review
 ================================
@@ -188,10 +191,11 @@ register, and barrier_open passes.
 =======
 
 The testbench runs named above are lines of the top testbench's run list of
-commit 76887b1. They are listed below with the cycles of each run on the RTL
-of commit b5fb64c at FOLD = 4, where all 12 lines passed in 15.1 s. The
-model's 80 tests, the partition testbench's 13 runs, the spine testbench, the
-latency check and the four-state reset check passed on the same RTL.
+commit 722d6fe. They are listed below with the cycles of each run on the RTL
+of commit 616b106 at FOLD = 4, where all 12 lines passed in 8.8 s. The
+latency check and the four-state reset check passed on the same RTL. The
+model's 80 tests, the partition testbench's 13 runs and the spine testbench
+last ran on the RTL of commit b5fb64c.
 
 ================  ====  =========  ================================================
 Run               Line  Cycles     Traffic
@@ -204,7 +208,7 @@ backpressure      3     1,163      basic traffic with random ingress gaps and
                                    egress stalls
 barrier           4     3,805      a configuration change between batches, with
                                    ingress gaps and egress stalls
-all-release       5     6,720      the reset case's traffic without a reset and
+all-release       5     6,908      the reset case's traffic without a reset and
                                    with the egress blocked for 6,000 cycles, so
                                    that all four partitions fill their result
                                    buffers and release them together
@@ -216,9 +220,9 @@ repeat_limit      8     15,736     h iterations that reach the fourth repeat
 edge              9     5,808      an isolated particle, u = 0, self pairs, and
                                    pairs with h_i and h_j on either side of the
                                    support
-reset_mid         10    2,961      a reset of 8 cycles in mid-traffic, then
+reset_mid         10    2,462      a reset of 8 cycles in mid-traffic, then
                                    traffic from the first cycle after it
-reset_pulse       11    2,938      a reset of one cycle in mid-traffic
-reset_beats       12    3,001      a reset that falls between the two beats of an
+reset_pulse       11    2,412      a reset of one cycle in mid-traffic
+reset_beats       12    2,418      a reset that falls between the two beats of an
                                    egress result
 ================  ====  =========  ================================================

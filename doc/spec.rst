@@ -843,52 +843,51 @@ checks that the number of timed registers equals the register count.
 10. Floorplan
 =============
 
-The partition outline that the flow uses was derived from run
-``part-synth-20bc440``, before the datapath was folded, and run
-``part-place-0662db4`` was placed in it. It has not yet been derived again from
-a synthesis at FOLD = 4, which needs about a third fewer cells (section 14), so
-the figures below are larger than the design now needs. The top's die follows
-from the partition outline. Both are fixed at RTL freeze, which has not been
-declared.
+The outlines below are derived from the netlists of RTL freeze (section 15).
+The partition's comes from the synthesis of run ``part-route-316e84d`` at
+FOLD = 4, and the top's die follows from the partition outline.
 
 10.1 Partition
 --------------
 
 Utilization is standard cells plus macros over the core area, with the scan
 netlist. The outline in ``flow/sph_part/settings.tcl`` and the figures of run
-``part-place-0662db4`` are listed below.
+``part-route-316e84d`` are listed below.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Synthesized cells                      88,487 (22,323 registers)
-Standard cells, scan netlist           14,928 um^2
+Synthesized cells                      58,720 (19,304 registers)
+Standard cells, scan netlist           11,272 um^2
 Bank macros (``fakeram_256x128``)      4 x 16.72 x 84.0 = 5,618 um^2
 I-store macro (``fakeram7_64x256``)    33.25 x 46.8 = 1,556 um^2
 Target utilization                     52%
-Outline                                222.588 x 189.0 um (4,122 sites of
-                                       0.054 um, 700 rows of 0.27 um)
-Utilization                            52.5% at floorplan, 53.3% placed
+Core needed at 52%                     (11,272 + 7,174) / 0.52 = 35,473 um^2
+Outline                                196.992 x 178.2 um (3,648 sites of
+                                       0.054 um, 660 rows of 0.27 um)
+Utilization                            52.5% at floorplan, 53.7% placed,
+                                       56.4% routed
 =====================================  ==========================================
 
-The height of 700 rows is 35 pitches of the M6 straps (5.4 um). The width
-follows from W = 1.2 H - 4.2 um, which keeps the die at 1.2:1 around a 30 um
-trunk, a 6 um channel and a 12 um foot (section 10.2).
+The height of 660 rows is 33 pitches of the M6 straps (5.4 um). An odd
+number of pitches is needed because the top stacks the partition rows on a
+10.8 um grid, and an even one would leave a channel of 10.8 um. The width then
+gives the core for 52%, 0.4% short of it, which the first run accepted.
 
 The port edge faces the trunk. It is the east edge as drawn and the west edge
 in the mirrored copies. Mirroring about the trunk axis keeps each pin's height,
 so one pin plan and one budget serve all four copies. The 463 partition pins
 stand on M4 along the port edge in the groups below, with the clock at the
-middle of the edge (y = 94.5 um).
+middle of the edge (y = 89.1 um).
 
 ==================  ==================  ===============================================
 Group               Span of y (um)      Pins
 ==================  ==================  ===============================================
-results             4.0 to 88.0         ``res_data``, ``res_valid``, ``res_req``,
+results             4.0 to 82.5         ``res_data``, ``res_valid``, ``res_req``,
                                         ``res_grant``
-controls            89.5 to 99.5        ``core_rst_n``, ``scan_en``, ``scan_in``,
+controls            84.1 to 94.1        ``core_rst_n``, ``scan_en``, ``scan_in``,
                                         ``scan_out``
-records             101.0 to 185.0      ``rec_data``, ``rec_kind``, ``rec_last``,
+records             95.7 to 174.2       ``rec_data``, ``rec_kind``, ``rec_last``,
                                         ``rec_valid``, ``rec_ready``
 ==================  ==================  ===============================================
 
@@ -906,8 +905,8 @@ south and east of the partition and flows toward the port edge.
 10.2 Die
 --------
 
-The die places the partitions in two columns of two around a trunk of about
-30 um, with a foot strip of 12 um along the south edge and a plain channel of
+The die places the partitions in two columns of two around a trunk of at
+least 29.64 um, with a foot strip of 12 um along the south edge and a plain channel of
 at most 10 um between the partition rows. The rows stand on a 2.16 um grid, so
 every partition pin falls on a top M4 track, and a whole number of 10.8 um
 apart, so the M6 straps of both rows share one pitch. The trunk is a whole
@@ -916,23 +915,24 @@ boundaries (run record "sph_top: route overflow at the partitions' port
 edges", section 2).
 
 The die is the smallest 1.2:1 die in whole microns that holds these, and the
-top's floorplan step derives it from the partition's LEF. Every top run in
+top's floorplan step derives it from the partition's LEF. For the frozen
+partition the height sets the die. The foot, two partition rows and the
+channel reach 374.76 um, so the die is 375 um tall and 450 um wide, and the
+trunk takes the 53.58 um that the columns leave. The early top runs in
 ``runs/table.csv`` placed a stand-in abstract of the first-cut partition
-outline, 156.978 x 134.46 um, in a die of 346 x 288 um. No top run on the
-current outline is recorded yet. The table below gives the die of those runs
-and the die that the flow now derives for the current outline.
+outline in a smaller die. The table below gives both.
 
 ==============  ======================================  ======================================
-Item (um)       Top runs, first-cut partition           Current partition, no run yet
+Item (um)       Early top runs, first-cut partition     Frozen partition, runs ``top-route-*``
 ==============  ======================================  ======================================
-Partition       156.978 x 134.46                        222.588 x 189.0
-West column     x = 0.972 to 157.950                    x = 0.972 to 223.560
-Trunk           x = 157.950 to 187.590 (29.64)          x = 223.560 to 254.340 (30.78)
-East column     x = 187.590 to 344.568                  x = 254.340 to 476.928
-South row       y = 12.96 to 147.42                     y = 12.96 to 201.96
-Channel         y = 147.42 to 153.36 (5.94)             y = 201.96 to 207.36 (5.40)
-North row       y = 153.36 to 287.82                    y = 207.36 to 396.36
-Die             346 x 288, 1.20:1                       478 x 398, 1.20:1
+Partition       156.978 x 134.46                        196.992 x 178.2
+West column     x = 0.972 to 157.950                    x = 0.972 to 197.964
+Trunk           x = 157.950 to 187.590 (29.64)          x = 197.964 to 251.544 (53.58)
+East column     x = 187.590 to 344.568                  x = 251.544 to 448.536
+South row       y = 12.96 to 147.42                     y = 12.96 to 191.16
+Channel         y = 147.42 to 153.36 (5.94)             y = 191.16 to 196.56 (5.40)
+North row       y = 153.36 to 287.82                    y = 196.56 to 374.76
+Die             346 x 288, 1.20:1                       450 x 375, 1.20:1
 ==============  ======================================  ======================================
 
 The channel between the partition rows is plain, and its rows are cut back to
@@ -956,7 +956,7 @@ sideband, 4 valid and ready, clock, reset, and 17 scan). They stand on M5 at
 a 0.72 um pitch (every 15th track of 48 nm), which takes 299.5 um of the edge,
 and the clock pin sits on the track nearest the centre line. The pin order is
 generated from the partition's settings into the file
-``constraints/sph_top.pins``, now for the 478 um die, so the offsets move
+``constraints/sph_top.pins``, now for the 450 um die, so the offsets move
 whenever the die changes.
 
 10.4 Trunk wiring
@@ -1149,8 +1149,22 @@ FOLD    Partition, synth.    Partition, placed      Subsystem, placed
 FOLD = 4 gives the total nearest 122,000, and it is the only fold with margin
 under the sign-off bar of 81,000 synthesized partition cells (1.5 times
 54,000). The subsystem is still about 2.4 times the planned size, so the size
-target stays open. Logic is never added or cut to reach a size. The partition
-has not yet been placed at FOLD = 4.
+target stays open. Logic is never added or cut to reach a size.
+
+The routed counts at FOLD = 4 are listed below, taps, fill and decap cells
+left out.
+
+=====================  ==========  ==========  ==============================
+Level                  Synth.      Routed      Run
+=====================  ==========  ==========  ==============================
+Partition              58,720      73,481      ``part-route-316e84d``
+Top's own cells        29,849      36,640      ``top-route-4281e4d``
+Subsystem              264,729     330,564     4 partitions and the top
+=====================  ==========  ==========  ==============================
+
+The routed subsystem is 2.7 times the planned 122,000 cells. The partition
+grew by a factor of 1.251 from synthesis to routing, more than the 1.132 that
+the first clock-tree run measured, mostly through 2,147 hold buffers.
 
 15. Status
 ==========
