@@ -799,9 +799,12 @@ the bank credits and the configuration after it.
 up the trunk to a tap at the centre of the plain channel between the partition
 rows (section 10.2), and branches with equal lengths to the four partition
 clock pins, which sit at the middle of each partition's port edge. The spine's
-registers are balanced to the partitions' registers, so the top tree delays
-them by the partition's own insertion delay, 272.6 to 290.4 ps in run
-``part-cts-0662db4``. The skew limit is 100 ps across both levels.
+registers are balanced to the partitions' registers. The tree builder does not
+see the partition's own insertion delay behind its clock pin, so the top's
+clock step adds buffers ahead of each partition clock pin until the pin's
+arrival plus the partition's mean register latency (225.9 ps at SS in run
+``part-route-316e84d``) meets the spine registers' mean arrival. The skew
+limit is 100 ps across both levels.
 The SRAM clock pins join the register tree, not a separate macro tree. SRAM
 input hold (50 ps in the typical-only Liberty) is met with as few buffers as
 the placement of the driving flip-flops allows.
@@ -1004,7 +1007,7 @@ partition's M6 pins, with the M8 and M9 mesh above. The partitions are placed
 so that the M6 straps of the north and south rows fall on one pitch. The spine's
 rows get M5 and M6 straps of their own. Supply enters through bumps at a 40 um
 pitch on each rail, with VDD and VSS offset by half a pitch, each a 16 um square
-on the M9 straps, 56 on each rail over the first-cut die. The bumps are the
+on the M9 straps, 99 on each rail over the 450 x 375 um die. The bumps are the
 sources of the top's static analysis, and the partition's own drop is judged
 with its feeds where the top's M7 straps cross its M6 pins.
 
@@ -1047,11 +1050,10 @@ First placed timing at SS              within 5% of the period (62.5 ps)
                                        before routing starts
 =====================================  =====================================
 
-The partition met the placed target in run ``part-place-0662db4`` (+34.3 ps
-at SS after repair) and routed in run ``part-route-gap`` with +16.3 ps at SS
-and a worst hold slack of +7.9 ps. The top's placed slack in run
-``top-return-144-d050`` is -11.6 ps at SS, inside the target, with the worst
-path in the equation of state.
+At FOLD = 4 the partition placed with +59.2 ps at SS and routed with +19.6 ps
+at SS and +4.8 ps of hold at FF (run ``part-route-316e84d``). The top placed
+with +90.5 ps and routed with +76.0 ps at SS and +8.7 ps of hold at FF (run
+``top-route-4281e4d``), timed with the partition's views.
 
 The top's delays are tight because the router is adjacent, and they count from
 the mean clock arrival at the registers. A top input then has
@@ -1175,12 +1177,16 @@ and their records, and the checks' results in the Retezat-SPH Checks,
 section 5. Every figure on an SRAM path rests on the
 kit's typical-only SRAM views and is an estimate.
 
-On the RTL of commit b5fb64c, at FOLD = 4, all 12 runs of the top
-testbench's list of commit 76887b1 pass (15.1 s in all), the reference model's
-80 tests pass, and the project's latency and four-state reset checks pass. The partition's placement, clock
-tree and routing ran on the RTL of commit 0662db4, before the datapath was
-folded, and synthesis at FOLD = 4 ran only in scratch trees. The recorded top
-runs reach global routing, with a stand-in partition of the first-cut outline.
-The top's clock tree, routing and GDS steps exist, but no run of them is
-recorded. No GDS, drop analysis or full sign-off run exists yet, and RTL
-freeze has not been declared.
+The RTL is frozen at commit 616b106, at FOLD = 4. From here on an RTL change
+needs a reason from a report, a review or a failing test. The outlines of
+section 10 are derived from the frozen netlists. All 12 runs of the top
+testbench pass on that RTL (8.8 s in all), as do the project's latency and
+four-state reset checks.
+
+Both levels are routed to GDS (runs ``part-route-316e84d`` and
+``top-route-4281e4d``), and both have run the whole sign-off. The partition
+passed it on the RTL of commit 64113c7. The top's first whole run failed on
+gate-level simulation, equivalence, port buffering and the level check, and
+the fixes are recorded in the run record "Top level: first routing, full
+sign-off and clock balance". Flat timing and skew of both levels pass. The
+design is not signed off, and its open items stand in the pending lists.
