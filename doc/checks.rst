@@ -222,8 +222,8 @@ results it stalls are counted as obstructed.
 5.1 Self-test
 -------------
 
-``tests/checks/selftest.sh`` at commit b1c8443 gave the expected verdict in all
-25 runs, and every failing run reported its planted reason.
+``make check-selftest`` at commit 74f84e5 gave the expected verdict in all 27
+runs, and every failing run reported its planted reason.
 
 5.2 Simulation checks
 ---------------------
