@@ -11,10 +11,12 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from sph_model.fp import FP24  # noqa: E402
+from sph_model.fp import FP24, FP32, to24  # noqa: E402
+from sph_model.partition import (Config, DensityTest, Prepared, accumulate,  # noqa: E402
+                                 density_addends)
 from sph_model.records import (KIND_CONFIG, PARTITIONS, PASS_DENSITY, PASS_FORCE,  # noqa: E402
-                               unpack_header)
-from sph_model.scene import (Body, batch_beats, central, cloud, config_words,  # noqa: E402
+                               unpack_config, unpack_header)
+from sph_model.scene import (DEFAULTS, Body, batch_beats, central, cloud, config_words,  # noqa: E402
                              fit_h)
 from sph_model.spine import System, pack_side  # noqa: E402
 
@@ -22,6 +24,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FOLD = 2
 SIDE = 8.0
 MISS_FACTORS = (0.8, 0.85, 1.15, 1.2)
+CANCEL_TRIES = 500
 
 
 # ---------------------------------------------------------------------
@@ -58,6 +61,37 @@ def density_plan(rng, part, i_count, j_count, miss=0, side=SIDE):
         record = i_records[index]
         i_records[index] = record.copy(h=FP24.from_float(FP24.to_float(record.h) * factor))
     return plan
+
+
+def first_counts(plan, config):
+    prepared_j = [Prepared(record, config) for record in plan.j_records]
+    counts = []
+    for record in plan.i_records:
+        prepared = Prepared(record, config)
+        sums = accumulate(prepared, prepared_j, config, density_addends)
+        counts.append(DensityTest(sums, record, prepared.ih, config, 0).n)
+    return counts
+
+
+def cancelling_plan(rng, part):
+    """A density batch, and an ntarget exactly 32 FP32 ulps from one N of it.
+
+    The test's N - ntarget then leaves a single bit at position 8 of the
+    adder's mantissa sum, with every bit below it 0. N keeps the default
+    exponent, so only ntarget's fraction moves.
+    """
+    config = Config()
+    for word in config_words():
+        config.write(*unpack_config(word))
+    exponent = FP32.from_float(DEFAULTS["ntarget"]) >> 23
+    for _ in range(CANCEL_TRIES):
+        plan = density_plan(rng, part, 4, 40, side=3.0)
+        for count in first_counts(plan, config):
+            if count >> 23 != exponent or count & 0xFF not in (0x20, 0xE0):
+                continue
+            ntarget = count - 0x20 if count & 0xFF == 0x20 else count + 0x20
+            return plan, FP24.to_float(to24(ntarget))
+    raise SystemExit("no N within %d density batches ends in 0x20 or 0xe0" % CANCEL_TRIES)
 
 
 def force_plan(rng, part, i_count, j_count, side=SIDE):
@@ -216,6 +250,11 @@ def case_edge():
     i_records[1] = i_records[1].copy(pt=0)
     i_records += [lonely.record(), absent.record()]
     j_records = [body.record() for body in bodies] + [lonely.record()]
+
+    # pressure beyond FP32
+    heavy = Body(-500.0, -700.0, 300.0, m=1e30, h=1.5, pt=1e38)
+    i_records.append(heavy.record())
+    j_records.append(heavy.record())
     beats += batch_beats(0, PASS_DENSITY, i_records, j_records)
 
     # support on one side only, both ways, and a pair outside both
@@ -248,7 +287,12 @@ def case_edge():
     for body in many[:8]:
         fit_h(body, many[:8])
     beats += batch_beats(3, PASS_FORCE, [b.record() for b in many], [b.record() for b in many[:8]])
-    return {"ingress": beats}
+
+    # density miss of exactly 32 ulps
+    plan, ntarget = cancelling_plan(rng, 1)
+    beats += config_beats(ntarget=ntarget)
+    beats += plan.beats()
+    return {"ingress": beats, "ntarget": ntarget}
 
 
 def case_reset():
@@ -278,7 +322,8 @@ CASES = (
     ("barrier", case_barrier, "Configuration change between batches in mid-traffic"),
     ("barrier_open", case_barrier_open, "Configuration record while two batches are open"),
     ("repeat_limit", case_repeat_limit, "Smoothing-length iterations up to the repeat limit"),
-    ("edge", case_edge, "Isolated particles, u = 0, one-sided supports, wrap, largest counts"),
+    ("edge", case_edge, "Isolated particles, u = 0, one-sided supports, wrap, largest counts, "
+                        "saturated pressure, cancelling density miss"),
     ("reset", case_reset, "Traffic cut by a reset, then fresh traffic"),
 )
 
@@ -357,7 +402,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def readme(summaries, work_rows, repeat_rows):
+def readme(summaries, work_rows, repeat_rows, edge_ntarget):
     density = [row for row in work_rows if row[2] == "density"]
     i_total = sum(row[3] for row in density)
     missed = sum(row[5] for row in density)
@@ -373,6 +418,7 @@ def readme(summaries, work_rows, repeat_rows):
         repeats=table(("part", "index", "h factor", "repeats", "unconverged"), repeat_rows),
         missed=missed, i_total=i_total, percent="%.1f" % (100.0 * missed / i_total),
         factors=", ".join(str(f) for f in MISS_FACTORS), longest=longest, pairs=pairs,
+        edge_ntarget=repr(edge_ntarget),
     )
     return text
 
@@ -452,9 +498,15 @@ repeat_limit
 edge
   On sw, a particle whose only pair is its self pair (D >= 0 on every
   sweep), one with no pair at all (N = 0, rho = 0 and the zero-density
-  flag) and one with u = 0. On nw, force pairs inside the support of h_i
-  only, of h_j only, and outside both. On se, pairs across the wrap of
-  the position word. On ne, a batch of 1 i x 256 j and one of 32 i x 8 j.
+  flag), one with u = 0, and an isolated particle of mass 1e30 and
+  u = 1e38, whose pressure (gamma - 1) rho u exceeds FP32 and saturates.
+  On nw, force pairs inside the support of h_i only, of h_j only, and
+  outside both. On se, pairs across the wrap of the position word. On ne,
+  a batch of 1 i x 256 j and one of 32 i x 8 j. A new configuration then
+  sets ntarget to {edge_ntarget}, exactly 32 FP32 ulps from the first-sweep N of
+  one particle in a following nw density batch of 4 i and 40 j records.
+  The density test's N - ntarget then cancels to a single bit in its
+  adder.
 
 reset
   ingress.hex is cut by a reset in mid-traffic. Its expected.hex lists
@@ -489,6 +541,7 @@ def generate(out):
     summaries = []
     work_rows = []
     repeat_rows = []
+    edge_ntarget = None
     for name, builder, _ in CASES:
         made = builder()
         folder = os.path.join(out, name)
@@ -504,6 +557,8 @@ def generate(out):
             summaries.append(summary(name + " after", after_system, after_lines, made["after"]))
         if name == "workload":
             work_rows = workload_rows(system, made["plans"])
+        if name == "edge":
+            edge_ntarget = made["ntarget"]
         if name == "repeat_limit":
             for part in (0, 3):
                 batch = system.batches[part][0]
@@ -515,7 +570,7 @@ def generate(out):
         print("%-13s %s" % (name, summaries[-1]))
 
     with open(os.path.join(out, "README.rst"), "w") as handle:
-        handle.write(readme(summaries, work_rows, repeat_rows))
+        handle.write(readme(summaries, work_rows, repeat_rows, edge_ntarget))
 
 
 def main():
