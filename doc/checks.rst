@@ -263,7 +263,8 @@ scan_shift  top, eight chains of 10,452 or 10,453 cells     10,517 or 10,518 bit
                                                             chain, none wrong or unknown
 vt_mix      partition and top                               SLVT 9.24% (partition), 10.55% (top),  PASS
                                                             9.39% overall of 330,564 cells
-ir_sum      whole sign-off runs of both levels              see below                              see below
+ir_sum      whole sign-off runs of both levels, RTL         VDD 0.223% + 0.538% = 0.761%, VSS      PASS
+            616b106                                         0.233% + 0.591% = 0.824%
 ==========  ==============================================  =====================================  =======
 
 Each top chain holds an eighth of the spine's 6,404 scan cells followed by one
@@ -295,7 +296,7 @@ The latency check measures only the cases it is given, and traffic that meets
 backpressure is left out of the bounds. The reset check judges one reset
 length from one unknown start. The scan shift runs without delays, so it shows
 the chain's logic and not its hold timing, which the timing checks cover. The
-IR sum has been tested only on hand-made reports shaped after the sign-off
-report. The timing and skew checks read the router's SPEF, not the sign-off
+IR sum was tested on hand-made reports shaped after the sign-off
+report, and ran on the real reports of both levels. The timing and skew checks read the router's SPEF, not the sign-off
 command's extraction. Their figures rest on the SRAMs' typical-only views, so
 any figure on an SRAM path is an estimate.

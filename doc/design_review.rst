@@ -122,8 +122,9 @@ because the check holds only the scan cells' ``SE`` pins in that mode
 ``top-route-4281e4d`` had no overflow, and its busiest cut, at the channel,
 carries 1,086 nets against 3,241 free tracks on M3, M5 and M7. DR-10 passed
 the sign-off grid and drop checks at both levels, with static drops of
-0.233% in the partition and 0.316% at the top (whole sign-off runs of RTL
-64113c7), and the project's IR sum. DR-11's choice of FOLD = 4 stands in the
+0.233% in the partition and 0.591% at the top, the partitions' power included
+(whole sign-off runs of RTL 616b106), and the project's IR sum of 0.824% on
+the worse rail. DR-11's choice of FOLD = 4 stands in the
 run record "Choice of the datapath fold". At that fold the routed partition
 grew by a factor of 1.251 from synthesis, with 2,147 hold buffers (run record
 "Partition at FOLD 4: routing, GDS and full sign-off", section 2), and the

@@ -23,3 +23,21 @@ ci-2c99c7b,sph_part,synthesis,-0.1842,not recorded,not run,not run,not run,19022
 ci-2c99c7b,sph_part,global placement,0.0347,0.0000,not run,not run,not run,21174.4,runs/sph_part_ci.rst,79618
 part-fold4-ff2ce6c,sph_part,synthesis,-0.1421,not recorded,not run,not run,not run,16885.5,runs/sph_part_fold4_outline.rst,58725
 part-fold4-ff2ce6c,sph_part,global placement,0.0604,0.0000,not run,not run,not run,18841.8,runs/sph_part_fold4_outline.rst,63172
+part-route-316e84d,sph_part,synthesis,not run,not run,not run,not run,not run,11271.6,runs/sph_part_route_fold4.rst,58720
+part-route-316e84d,sph_part,global placement,0.0592,0.0000,not run,not run,not run,11675.3,runs/sph_part_route_fold4.rst,62987
+part-route-316e84d,sph_part,clock tree,0.0134,0.0000,0.0099,not run,not run,12473.0,runs/sph_part_route_fold4.rst,71314
+part-route-316e84d,sph_part,global route,0.0155,0.0000,0.0100,0,not run,12631.8,runs/sph_part_route_fold4.rst,73481
+part-route-316e84d,sph_part,detailed route,0.0196,0.0000,0.0048,0,0,12631.8,runs/sph_part_route_fold4.rst,73481
+part-signoff-64113c7,sph_part,sign-off,0.0303,0.0000,0.0025,0,0,12631.8,runs/sph_part_route_fold4.rst,73481
+top-route-64113c7,sph_top,global placement,0.0763,0.0000,not run,not run,not run,not recorded,runs/sph_top_route.rst,not recorded
+top-route-64113c7,sph_top,global route,0.0732,0.0000,not run,0,not run,not recorded,runs/sph_top_route.rst,not recorded
+top-route-64113c7,sph_top,clock tree,0.0290,0.0000,0.0100,not run,not run,not recorded,runs/sph_top_route.rst,not recorded
+top-route-64113c7,sph_top,detailed route,0.0296,0.0000,0.0101,0,0,5704.4,runs/sph_top_route.rst,37859
+top-signoff-64113c7,sph_top,sign-off,0.0422,0.0000,0.0097,0,0,5704.4,runs/sph_top_route.rst,37859
+top-route-4281e4d,sph_top,global placement,0.0905,0.0000,not run,not run,not run,not recorded,runs/sph_top_route.rst,not recorded
+top-route-4281e4d,sph_top,global route,0.0830,0.0000,not run,0,not run,not recorded,runs/sph_top_route.rst,not recorded
+top-route-4281e4d,sph_top,clock tree,0.0683,0.0000,0.0100,not run,not run,not recorded,runs/sph_top_route.rst,not recorded
+top-route-4281e4d,sph_top,detailed route,0.0760,0.0000,0.0087,0,0,not recorded,runs/sph_top_route.rst,36640
+flat-timing-4281e4d,both,flat timing,0.0218,0.0000,0.0048,not run,not run,not recorded,runs/flat_timing.rst,330564
+top-signoff-4281e4d,sph_top,sign-off,0.0892,0.0000,0.0080,0,0,5599.5,runs/sph_top_route.rst,36640
+part-signoff-616b106,sph_part,sign-off,0.0303,0.0000,0.0025,0,0,12631.8,runs/sph_part_route_fold4.rst,73481
