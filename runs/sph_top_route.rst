@@ -63,8 +63,8 @@ electrical   port_buffers: ``egr_ready``             setup repair removed the po
                                                      commit 4281e4d holds the port nets
 levels       ``sph_part``: no run of its own has     the partition's whole run wrote to a folder
              judged this GDS                         of another name; it now writes to the default
-mutants      all: 24 of 30 caught (80%, at least     open, listed in ``tb/pending``
-             85); control 14 of 20 (passes)
+mutants      all: 24 of 30 caught (80%, at least     open; answered by an extended edge
+             85); control 14 of 20 (passes)          case (section 4)
 ===========  ======================================  ============================================
 
 In the top's gate-level simulation the partitions run as RTL beside the
