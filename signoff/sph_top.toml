@@ -41,6 +41,7 @@ name = "sph_part"
 lef  = "$part_views/sph_part.lef"
 gds  = "$part_gds"
 lib  = { slow = "$part_views/sph_part_SS.lib", typical = "$part_views/sph_part_TT.lib", fast = "$part_views/sph_part_FF.lib" }
+report = "build/signoff/sph_part/report.json"
 
 # ---------------------------------------------------------------------
 # Memories
