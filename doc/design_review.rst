@@ -192,8 +192,9 @@ register, and barrier_open passes.
 =======
 
 The testbench runs named above are lines of the top testbench's run list of
-commit 722d6fe. They are listed below with the cycles of each run on the RTL
-of commit 616b106 at FOLD = 4, where all 12 lines passed in 8.8 s. The
+commit 722d6fe, with the edge case of commit fa67963. They are listed below
+with the cycles of each run on the RTL of commit 616b106 at FOLD = 4, where
+all 12 lines passed in 10.5 s. The
 latency check and the four-state reset check passed on the same RTL. The
 model's 80 tests, the partition testbench's 13 runs and the spine testbench
 last ran on the RTL of commit b5fb64c.
@@ -218,9 +219,10 @@ barrier           6     3,754      a configuration change between batches in
 barrier_open      7     2,536      configuration records inside open batches
 repeat_limit      8     15,736     h iterations that reach the fourth repeat
                                    without converging
-edge              9     5,808      an isolated particle, u = 0, self pairs, and
+edge              9     6,613      an isolated particle, u = 0, self pairs,
                                    pairs with h_i and h_j on either side of the
-                                   support
+                                   support, a saturated pressure and a density
+                                   miss that cancels to one adder bit
 reset_mid         10    2,462      a reset of 8 cycles in mid-traffic, then
                                    traffic from the first cycle after it
 reset_pulse       11    2,412      a reset of one cycle in mid-traffic
