@@ -1184,9 +1184,11 @@ testbench pass on that RTL (8.8 s in all), as do the project's latency and
 four-state reset checks.
 
 Both levels are routed to GDS (runs ``part-route-316e84d`` and
-``top-route-4281e4d``), and both have run the whole sign-off. The partition
-passed it on the RTL of commit 64113c7. The top's first whole run failed on
-gate-level simulation, equivalence, port buffering and the level check, and
-the fixes are recorded in the run record "Top level: first routing, full
-sign-off and clock balance". Flat timing and skew of both levels pass. The
-design is not signed off, and its open items stand in the pending lists.
+``top-route-4281e4d``), and the whole sign-off of each gave SIGNOFF PASS on
+the frozen RTL (run record "Whole sign-off runs of both levels"). The top's
+first whole run had failed on gate-level simulation, equivalence, port
+buffering and the level check, and the fixes are recorded in the run record
+"Top level: first routing, full sign-off and clock balance". The project's own
+checks, flat timing and skew of both levels among them, pass. The design is
+not yet declared signed off, since no single run has rebuilt both levels from
+a clean checkout, and the cell count stays open in the pending list.

@@ -138,5 +138,6 @@ DRC                        0 violations; 273,032 markers in 14 stock rules
 The mutants that survived were answered by an extended ``edge`` case (commit
 fa67963), with which the mutant check caught 26 of 30 at the top and 26 of
 30 at the partition. The project's IR sum of both levels' drops is 0.761% on
-VDD and 0.824% on VSS, against 3%. A third whole run of each level on the
-extended case is recorded in ``runs/signoff_excerpts.rst``.
+VDD and 0.824% on VSS, against 3%. The whole runs of both levels on the
+extended case gave SIGNOFF PASS and are recorded in
+``runs/signoff_excerpts.rst``.

@@ -17,9 +17,12 @@ routed partition (run `part-route-316e84d`, standard cells and SRAMs):
 ![Routed top level](runs/sph_top_route.png)
 ![Routed partition](runs/sph_part_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have run
-the whole sign-off; what is still open stands in
-[signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit
+Both levels are routed to GDS, and their whole sign-off runs gave SIGNOFF
+PASS (`runs/signoff_excerpts.rst`). The design is **not yet declared signed
+off**: no single run has rebuilt both levels from a clean checkout and run the
+sign-off and the project's own checks together, and the cell-count target is
+missed. What is still open stands in [signoff/pending](signoff/pending) with
+its figure. The RTL is frozen at commit
 616b106 (see below).
 
 ## Targets and results
@@ -30,7 +33,8 @@ typical-only timing views and are estimates. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 800 MHz at SS, hold at FF | setup +30.3 ps, hold +2.5 ps | whole sign-off of the partition, RTL 616b106 |
+| Whole sign-off | SIGNOFF PASS at each level | PASS (partition 27 checks, top 29) | `runs/signoff_excerpts.rst`, RTL 616b106, cases fa67963 |
+| Clock, partition | 800 MHz at SS, hold at FF | setup +30.3 ps, hold +2.5 ps | whole sign-off of the partition |
 | Clock, top | 800 MHz at SS, hold at FF | setup +89.2 ps, hold +8.0 ps | whole sign-off of the top, run `top-route-4281e4d` |
 | Clock, both levels flat | no violation in func or shift, SS and FF | setup +21.8 ps, hold +4.8 ps, 83,660 of 83,660 sinks timed | `make check-flat-timing` on `part-route-316e84d` and `top-route-4281e4d` |
 | Clock skew, both levels | at most 100 ps | 85.5 ps at SS, 53.2 ps at FF | `make check-skew`, same runs |
@@ -44,7 +48,7 @@ typical-only timing views and are estimates. Runs are described in `runs/`.
 | Static IR drop | 1% partition, 2% top, 3% summed | 0.233% partition, 0.591% top, 0.824% summed | whole sign-off runs, RTL 616b106, and `scripts/check_ir_sum.py` |
 | Power, workload at TT | none stated | 158.4 mW subsystem (estimate) | whole sign-off of the top |
 | Coverage | 90% of lines and branches | 99.29% lines, 98.39% branches (top) | whole sign-off of the top |
-| Mutants caught | at least 85% | 26 of 30 at each level | sign-off mutant check with the extended edge case (commit fa67963) |
+| Mutants caught | at least 85% | 26 of 30 at each level | whole sign-off runs with the extended edge case (commit fa67963) |
 | Scan shift | every chain shifts | 2 partition chains, 8 top chains | `make check-scan-shift` on the routed netlists |
 | Reset | no unknown control output | passed | `scripts/check_reset_x.py`, RTL 616b106 |
 
@@ -61,9 +65,9 @@ partition at 196.992 x 178.2 um (52.5% at floorplan), the top at 450 x 375 um
 Closed at this commit:
 
 * Both levels are routed to GDS with no router violation and no overflow, and
-  both have run the whole sign-off. The partition gave SIGNOFF PASS on the
-  frozen RTL. The top gave SIGNOFF OPEN with only its mutant check short (24
-  of 30 caught), and the extended edge case then brought it to 26 of 30.
+  both gave SIGNOFF PASS in their whole sign-off runs on the frozen RTL. The
+  top's first whole run had failed five checks, and its second fell short on
+  mutants (24 of 30), which the extended edge case brought to 26 of 30.
 * The project's own checks pass on the routed levels: flat timing in both
   modes at SS and FF with every clock sink timed, skew across both levels,
   the Vt mix, the IR sum, the scan shift through all ten chains, the
