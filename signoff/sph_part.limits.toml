@@ -46,3 +46,13 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# ---------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------
+
+# Fixed at RTL freeze: 196.992 x 178.2 um, the frozen netlist and its
+# five SRAMs at 52.5% utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 35104

@@ -77,3 +77,13 @@ against   = "mean"
 [[goal]]
 figure = "bench_pair_rate_pct"
 min    = 98
+
+# ---------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------
+
+# Fixed at RTL freeze: 450 x 375 um, 1.2:1, around four partitions at
+# 52.5% utilization, a 5.4 um channel between the rows and the spine.
+[[goal]]
+figure = "die_area_um2"
+max    = 168750
