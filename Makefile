@@ -134,8 +134,12 @@ PART_VIEW_STAGE ?= 3_place
 PART_VIEWS      := $(PART_BUILD)/abstract
 PART_VIEW_FROM  := $(PART_BUILD)/$(if $(filter final,$(PART_VIEW_STAGE)),route,place).sum
 
+# The stage enters the stamp, so views of the placed partition are replaced
+# once the routed one is asked for.
+$(call stamp,$(PART_BUILD)/views.inputs,$(PART_FLOW)/views.tcl $(PART_SDC) $(call setting,$(PART_VIEW_STAGE)))
+
 define part_view
-$(PART_VIEWS)/sph_part_$(1).lib: $(PART_VIEW_FROM) $(PART_FLOW)/views.tcl $(PART_SDC)
+$(PART_VIEWS)/sph_part_$(1).lib: $(PART_VIEW_FROM) $(PART_BUILD)/views.inputs
 	VIEW_CORNER=$(1) VIEW_STAGE=$(PART_VIEW_STAGE) VIEW_DIR=$(PART_VIEWS) CELL_LIBS="$(CELL_LIBS_$(1))" \
 	    $$(call layout,$(PART_FLOW)/views.tcl,$(PART_BUILD)/views_$(1).log)
 endef
@@ -252,6 +256,97 @@ check-scan-shift: $(PART_BUILD)/route.sum
 	    | tee build/checks/scan_shift_part.txt
 	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
 	    --part $(PART_BUILD)/final.v | tee build/checks/scan_shift_top.txt
+
+# Simulation checks of the RTL and the IR sum of both sign-off reports
+LATENCY_CASES ?= basic workload barrier barrier_open edge reset
+
+.PHONY: check-latency check-reset-x check-ir-sum
+
+check-latency:
+	mkdir -p build/checks
+	for case in $(LATENCY_CASES); do \
+	    python3 scripts/check_latency.py --case tests/cases/$$case --out build/checks/latency/$$case || exit 1; \
+	done | tee build/checks/latency.txt
+
+check-reset-x:
+	mkdir -p build/checks
+	python3 scripts/check_reset_x.py | tee build/checks/reset_x.txt
+
+check-ir-sum:
+	mkdir -p build/checks
+	python3 scripts/check_ir_sum.py | tee build/checks/ir_sum.txt
+
+# =============================================================================
+# Whole sign-off of both levels
+# =============================================================================
+
+# Each level's whole run writes build/signoff/sph_LEVEL/. Only SIGNOFF PASS
+# counts here; an open run is a miss.
+SIGNOFF_WHOLE_JOBS ?= 8
+SIGNOFF_FLAGS      ?=
+
+.PHONY: part-signoff top-signoff
+
+part-signoff top-signoff: %-signoff:
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/sph_$*.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) \
+	    > build/signoff/sph_$*.log 2>&1 || true
+	tail -3 build/signoff/sph_$*.log
+	grep -q "^SIGNOFF PASS" build/signoff/sph_$*.log
+
+# -----------------------------------------------------------------------------
+# Clean rebuild, sign-off and own checks
+# -----------------------------------------------------------------------------
+
+# Steps run in order of their inputs. The partition's sign-off runs beside
+# the top's layout, and the own checks beside the top's sign-off. A failed
+# layout step leaves every later step not run; any miss fails the target.
+SIGNOFF_RUN   := build/signoff-run
+SIGNOFF_BUILD := part-gds part-views
+SIGNOFF_TOP   := part-signoff top-gds
+SIGNOFF_LAST  := top-signoff own-checks
+OWN_CHECKS    := check-flat-timing check-skew check-vt-mix check-scan-shift check-reset-x check-latency \
+                 part-check top-pins-check
+SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_TOP) top-signoff $(OWN_CHECKS) check-ir-sum
+
+signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
+
+$(SIGNOFF_RUN)/%.result:
+	@mkdir -p $(SIGNOFF_RUN)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory PART_VIEW_STAGE=final $* > $(SIGNOFF_RUN)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" | tee $@; \
+	[ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$*.log | sed 's/^/    /'
+
+$(SIGNOFF_RUN)/own-checks.result:
+	@$(MAKE) --no-print-directory -k $(call signoff_results,$(OWN_CHECKS)) || true
+	@touch $@
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SIGNOFF_RUN)
+	@mkdir -p $(SIGNOFF_RUN); date -u +%s > $(SIGNOFF_RUN)/start; git rev-parse --short HEAD > $(SIGNOFF_RUN)/commit
+	@for step in $(SIGNOFF_BUILD); do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/$$step.result; \
+	    grep -q '^PASS' $(SIGNOFF_RUN)/$$step.result || break; \
+	done
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/part-views.result 2>/dev/null; then \
+	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,$(SIGNOFF_TOP)) || true; \
+	fi
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/top-gds.result 2>/dev/null; then \
+	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,$(SIGNOFF_LAST)) || true; \
+	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/check-ir-sum.result || true; \
+	fi
+	@for step in $(SIGNOFF_STEPS); do \
+	    [ -f $(SIGNOFF_RUN)/$$step.result ] || echo "FAIL $$step (not run)" | tee $(SIGNOFF_RUN)/$$step.result; \
+	done
+	@passed=$$(cat $(call signoff_results,$(SIGNOFF_STEPS)) | grep -c '^PASS' || true); \
+	failed=$$(cat $(call signoff_results,$(SIGNOFF_STEPS)) | grep -c '^FAIL' || true); \
+	minutes=$$(( ($$(date -u +%s) - $$(cat $(SIGNOFF_RUN)/start)) / 60 )); \
+	if [ $$failed -eq 0 ]; then verdict="SIGNED OFF"; else verdict="NOT SIGNED OFF"; fi; \
+	echo "$$verdict at $$(cat $(SIGNOFF_RUN)/commit): $$passed passed, $$failed failed, $$minutes minutes" \
+	    | tee $(SIGNOFF_RUN)/verdict; \
+	[ $$failed -eq 0 ]
 
 # =============================================================================
 # Model tests
