@@ -126,9 +126,11 @@ the sign-off grid and drop checks at both levels, with static drops of
 (whole sign-off runs of RTL 616b106), and the project's IR sum of 0.824% on
 the worse rail. DR-11's choice of FOLD = 4 stands in the
 run record "Choice of the datapath fold". At that fold the routed partition
-grew by a factor of 1.251 from synthesis, with 2,147 hold buffers (run record
-"Partition at FOLD 4: routing, GDS and full sign-off", section 2), and the
-subsystem is 2.7 times the planned size, which stays open.
+grew by a factor of 1.251 from synthesis, with 9,982 hold buffers over all
+repair passes (Retezat-SPH Specification, section 14.4). The subsystem routes
+at 330,564 cells, 2.7 times the first estimate of 122,000, and the planned
+size is corrected to 333,000 routed cells, derived from the frozen netlists in
+the same section.
 
 Three minor corrections from the budget pass were applied to the plan. The
 clock tap stands at the centre of the plain channel between the partition

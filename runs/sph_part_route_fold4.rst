@@ -41,9 +41,11 @@ Routed            +19.6       0           +4.8        73,481     56.4%
 
 Global routing ended with no overflow, and detailed routing with no
 violation. The SLVT share of the routed cells is 9.2%. The clock tree and
-hold repair added 10,494 cells between placement and global routing, of
-which 2,147 are hold buffers. From synthesis to the routed layout the
-synthesis-to-placed factor is 1.251.
+hold repair added 10,494 cells between placement and global routing. The
+last hold repair, at global routing, reported 2,147 buffers; counted over
+every pass from the routed netlist, the hold buffers number 9,982, most of
+them on scan paths (Retezat-SPH Specification, section 14.4). From synthesis
+to the routed layout the cell count grew by a factor of 1.251.
 
 3. Sign-off
 ===========
