@@ -215,7 +215,7 @@ part-views:     $(foreach corner,SS TT FF,$(PART_VIEWS)/sph_part_$(corner).lib) 
 
 # A check that fails but stands on the pending list leaves the run open,
 # which passes here.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS    ?= $(THREADS)
 
 .PHONY: part-function top-function
