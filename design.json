@@ -70,7 +70,7 @@
       "+case=workload",
       "+case=basic +ing_gap_pct=40 +egr_stall_pct=50 +seed=11",
       "+case=barrier +ing_gap_pct=25 +egr_stall_pct=35 +seed=12",
-      "+case=reset +egr_block_at=100 +egr_block_len=6000",
+      "+case=reset +egr_block_at=100 +egr_block_len=6000 +egr_stall_pct=30 +seed=6",
       "+case=barrier",
       "+case=barrier_open",
       "+case=repeat_limit",

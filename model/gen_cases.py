@@ -15,7 +15,7 @@ from sph_model.fp import FP24, FP32, to24  # noqa: E402
 from sph_model.partition import (Config, DensityTest, Prepared, accumulate,  # noqa: E402
                                  density_addends)
 from sph_model.records import (KIND_CONFIG, PARTITIONS, PASS_DENSITY, PASS_FORCE,  # noqa: E402
-                               unpack_config, unpack_header)
+                               pack_config, unpack_config, unpack_header)
 from sph_model.scene import (DEFAULTS, Body, batch_beats, central, cloud, config_words,  # noqa: E402
                              fit_h)
 from sph_model.spine import System, pack_side  # noqa: E402
@@ -279,6 +279,15 @@ def case_edge():
     beats += batch_beats(2, PASS_DENSITY, [b.record() for b in near_edge],
                          [b.record() for b in near_edge + wrapped])
 
+    # Three force batches on se, drawn apart so the batches after them keep
+    # their draws. The last one finishes its issue while the one before it
+    # still sweeps its one-particle last group, so the sequencer points at a
+    # started batch that it must not start again.
+    se_rng = random.Random("edge se")
+    beats += force_plan(se_rng, 2, 2, 8, side=3.0).beats()
+    beats += force_plan(se_rng, 2, 9, 64, side=4.0).beats()
+    beats += force_plan(se_rng, 2, 4, 16, side=3.0).beats()
+
     # largest counts
     wide = cloud(rng, 256, 8.0)
     beats += batch_beats(3, PASS_DENSITY, [central(wide, 8.0, 1)[0].record()],
@@ -292,7 +301,42 @@ def case_edge():
     plan, ntarget = cancelling_plan(rng, 1)
     beats += config_beats(ntarget=ntarget)
     beats += plan.beats()
+    beats += zero_limit_beats(se_rng)
     return {"ingress": beats, "ntarget": ntarget}
+
+
+def zero_limit_beats(rng):
+    """Zero alpha, zero ntarget and a tolerance of -0, then two se batches.
+
+    The particle with no pair has N = 0, which meets ntarget exactly, so a
+    tolerance of -0 must read as zero. The cold pair closes with c = 0.5,
+    and the heavy particle's two approaching neighbours give addends of
+    MAXF in the sum of lane 3, whose total must saturate.
+    """
+    words = config_words(alpha=0.0, ntarget=0.0)
+    address, values = unpack_config(words[8])
+    values[5] = 0x800000
+    words[8] = pack_config(address, values)
+    beats = [(pack_side(0, 0, KIND_CONFIG), word) for word in words]
+
+    bodies = cloud(rng, 12, 3.0)
+    absent = Body(-900.0, 900.0, 900.0, m=1.0, h=1.2, pt=0.4)
+    beats += batch_beats(2, PASS_DENSITY, [absent.record(), bodies[0].record()],
+                         [body.record() for body in bodies])
+
+    cold_i = Body(0.0, 0.0, 0.0, vx=0.5, h=1.0, pt=0.3, c=0.5)
+    cold_j = Body(1.0, 0.2, 0.1, vx=-0.5, h=1.0, pt=0.3, c=0.5)
+    heavy_i = Body(20.0, 20.0, 20.0, m=1e30, h=0.5, pt=1e38, c=0.5)
+    heavy_x = Body(20.3, 20.0, 20.0, vx=-1.0, m=1e30, h=0.5, pt=1e38, c=0.5)
+    heavy_y = Body(20.0, 20.3, 20.0, vy=-1.0, m=1e30, h=0.5, pt=1e38, c=0.5)
+    beats += batch_beats(2, PASS_FORCE, [cold_i.record(), heavy_i.record()],
+                         [b.record() for b in (cold_j, cold_i, heavy_x, heavy_y, heavy_i)])
+    return beats
+
+
+# Extra i records in each partition's second batch, which set the input
+# buffer entry where the waiting third batch starts (0, 4, 2 and 6)
+RESET_SHIFT = (0, 4, 2, 6)
 
 
 def case_reset():
@@ -300,7 +344,7 @@ def case_reset():
     beats = config_beats(gamma=1.2)
     for k in range(2):
         for part in range(4):
-            beats += density_plan(rng, part, 10 + k, 40, side=4.0).beats()
+            beats += density_plan(rng, part, 10 + k + k * RESET_SHIFT[part], 40, side=4.0).beats()
 
     # A third batch finds both banks busy and holds the ingress until the
     # partition's first batch ends, so traffic is still waiting when the
@@ -501,19 +545,31 @@ edge
   flag), one with u = 0, and an isolated particle of mass 1e30 and
   u = 1e38, whose pressure (gamma - 1) rho u exceeds FP32 and saturates.
   On nw, force pairs inside the support of h_i only, of h_j only, and
-  outside both. On se, pairs across the wrap of the position word. On ne,
+  outside both. On se, pairs across the wrap of the position word, then
+  force batches of 2 x 8, 9 x 64 and 4 x 16, so that the last one ends its
+  issue while the 9 x 64 batch still sweeps its last group of one. On ne,
   a batch of 1 i x 256 j and one of 32 i x 8 j. A new configuration then
   sets ntarget to {edge_ntarget}, exactly 32 FP32 ulps from the first-sweep N of
   one particle in a following nw density batch of 4 i and 40 j records.
   The density test's N - ntarget then cancels to a single bit in its
-  adder.
+  adder. A last configuration sets alpha and ntarget to 0 and ntol to -0.
+  An se density batch then holds a particle with no pair, whose N = 0
+  meets the target within a tolerance of -0, and one that misses on every
+  sweep. An se force batch follows with a closing pair at c = 0.5, whose
+  alpha x c product has a zero operand, and a particle of mass 1e30 and
+  u = 1e38 with two closing neighbours, whose lane-3 sum saturates.
 
 reset
-  ingress.hex is cut by a reset in mid-traffic. Its expected.hex lists
-  every result of the uncut traffic, so a result that leaves before the
-  reset can be checked, but the list is not complete once the reset
-  falls. after.hex starts with the full configuration, because a reset
-  returns it to zero, and every result in after_expected.hex must leave.
+  Two density batches a partition and a third that waits for a free
+  bank. The second batches carry 0, 4, 2 and 6 extra i records in sw, nw,
+  se and ne, so each third batch starts at a different entry of its
+  partition's input buffer and the records that wait behind it fill
+  other entries. ingress.hex is cut by a reset in mid-traffic. Its
+  expected.hex lists every result of the uncut traffic, so a result that
+  leaves before the reset can be checked, but the list is not complete
+  once the reset falls. after.hex starts with the full configuration,
+  because a reset returns it to zero, and every result in
+  after_expected.hex must leave.
 
 3. Workload batches
 ===================

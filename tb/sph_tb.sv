@@ -22,6 +22,17 @@ module sph_tb;
   localparam int PROGRESS_LIMIT = 40000;
   localparam int MISSING_SHOWN  = 16;
 
+  // After the egress block every partition holds a full result buffer of
+  // eight behind the four results that wait in the egress, so results 5 to
+  // 36 are granted while all four request.
+  localparam int ROTATION_FIRST = 4;
+  localparam int ROTATION_LAST  = 36;
+
+  // Workload window and pairs of each partition in the specification's
+  // throughput table, sw to ne
+  localparam int WORKLOAD_WINDOW [4] = '{43936, 44504, 42070, 45488};
+  localparam int WORKLOAD_PAIRS  [4] = '{10928, 11064, 10480, 11328};
+
   localparam logic [263:0] BEAT_END   = {264{1'b1}};
   localparam logic [199:0] RESULT_END = {200{1'b1}};
 
@@ -151,8 +162,10 @@ module sph_tb;
   int  batch_weight [4][MAX_BATCHES];
 
   // Release after the egress block
-  int  release_seen;
-  bit  release_parts [4];
+  int         release_seen;
+  bit         release_parts [4];
+  logic [1:0] release_last;
+  string      release_order;
 
   // Random draws for the next edge
   int           gap_draw;
@@ -347,6 +360,8 @@ module sph_tb;
     results_received = 0;
     results_checked = 0;
     release_seen = 0;
+    release_last = '0;
+    release_order = "";
     for (int p = 0; p < 4; p++)
       release_parts[p] = 1'b0;
 
@@ -489,9 +504,16 @@ module sph_tb;
       pending_valid = 1'b1;
       pending_side = egr_side;
       pending_data = egr_data;
-      if (release_seen < 16 && egr_block_len > 0 && run_cycle >= egr_block_at + egr_block_len) begin
-        release_parts[part] = 1'b1;
+      if (egr_block_len > 0 && run_cycle >= egr_block_at + egr_block_len) begin
         release_seen++;
+        if (release_seen <= 16)
+          release_parts[part] = 1'b1;
+        if (release_seen > ROTATION_FIRST && release_seen <= ROTATION_LAST && part != release_last + 2'd1)
+          fail($sformatf("result %0d after the egress block is from %s, after one from %s, out of round-robin order",
+                         release_seen, part_name(part), part_name(release_last)));
+        release_last = part;
+        if (release_seen <= ROTATION_LAST)
+          release_order = {release_order, part_name(part), release_seen < ROTATION_LAST ? " " : ""};
       end
       return;
     end
@@ -584,6 +606,15 @@ module sph_tb;
       rate = 100.0 * real'(pairs) * FOLD / real'(window);
       sum += rate;
       $display("pair rate %s: %0d pairs in %0d cycles, %0.2f%%", part_name(p), pairs, window, rate);
+
+      // The batch change sweeps ahead and costs no drain, so the window may
+      // not grow beyond the specification's figure.
+      if (pairs != WORKLOAD_PAIRS[p])
+        fail($sformatf("pair rate: partition %s counts %0d pairs, the specification %0d",
+                       part_name(p), pairs, WORKLOAD_PAIRS[p]));
+      if (window > WORKLOAD_WINDOW[p])
+        fail($sformatf("pair rate: partition %s window of %0d cycles exceeds the specification's %0d",
+                       part_name(p), window, WORKLOAD_WINDOW[p]));
     end
     $display("FIGURE pair_rate_pct %0.2f", sum / 4.0);
   endtask
@@ -597,6 +628,11 @@ module sph_tb;
       for (int p = 0; p < 4; p++)
         if (!release_parts[p])
           fail($sformatf("partition %s sent nothing in the first results after the egress block", part_name(p)));
+    if (egr_block_len > 0)
+      $display("release order after the egress block: %s", release_order);
+    if (egr_block_len > 0 && release_seen < ROTATION_LAST)
+      fail($sformatf("only %0d results after the egress block, %0d needed for the round-robin check",
+                     release_seen, ROTATION_LAST));
     if (reset_run && reset_split != 0 && discarded == 0)
       fail("the reset cut no result between its beats");
     if (case_name == "workload" && ing_gap_pct == 0 && egr_stall_pct == 0 && egr_block_len == 0 && error_count == 0)

@@ -8,7 +8,8 @@
 #   -n       reuse the last build
 #   PATTERN  runs whose plusargs contain it (all runs by default)
 # BENCH_EXTRA holds simulator options added to every run, and BENCH_RTL
-# another folder of RTL to build against.
+# another folder of RTL to build against. FOUR_STATE=1 repeats every run
+# in the four-state simulator.
 
 set -u
 
@@ -49,6 +50,16 @@ if [ $rebuild -eq 1 ]; then
   files="$files $build/icg_lvt.sv $platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   files="$files $root/tb/sph_tb.sv"
 
+  # Four-state list, with the behavioural clock gate in place of the kit's
+  {
+    echo "$rtl/sph_pkg.sv"
+    for file in "$rtl"/*.sv "$root"/tb/models/*.sv; do
+      [ "$file" = "$rtl/sph_pkg.sv" ] || echo "$file"
+    done
+    echo "$root/tests/part/icg_model.sv"
+    echo "$root/tb/sph_tb.sv"
+  } > "$build/four_state.f"
+
   rm -rf "$build/obj" "$build"/logs/*.log
   echo "building sph_tb"
   if ! verilator --binary --timing -j 4 --top-module sph_tb --timescale 1ns/1ps \
@@ -87,6 +98,18 @@ while IFS= read -r plusargs; do
     result=PASS
   else
     failed=$((failed + 1))
+  fi
+  if [ "${FOUR_STATE:-0}" = 1 ]; then
+    # shellcheck disable=SC2086
+    "$root/tools/sim_four_state.sh" "$build/four_state.f" sph_tb "$build/logs/$name.four.log" \
+      $plusargs +period_ns=1.25
+    if [ "$(grep -v "^- " "$build/logs/$name.four.log" | tail -n 1)" = "BENCH PASS" ] &&
+       ! grep -q -e 'BENCH FAIL' -e 'rror' "$build/logs/$name.four.log"; then
+      result="$result, four-state PASS"
+    else
+      result="$result, four-state FAIL"
+      case $result in PASS*) failed=$((failed + 1)) ;; esac
+    fi
   fi
   cycles=$(sed -n 's/^FIGURE cycles //p' "$log" | tail -n 1)
   figures=$(sed -n 's/^FIGURE \(pair_rate_pct\) /\1 /p' "$log" | tail -n 1)
