@@ -194,9 +194,10 @@ register, and barrier_open passes.
 =======
 
 The testbench runs named above are lines of the top testbench's run list of
-commit 722d6fe, with the edge case of commit fa67963. They are listed below
-with the cycles of each run on the RTL of commit 616b106 at FOLD = 4, where
-all 12 lines passed in 10.5 s. The
+commit 722d6fe, with the round-robin and workload-window checks and the edge
+and reset cases of the testbench commit that followed the corrected plan of
+sizes. They are listed below with the cycles of each run on the RTL of commit
+616b106 at FOLD = 4, where all 12 lines passed in 11.6 s. The
 latency check and the four-state reset check passed on the same RTL. The
 model's 80 tests, the partition testbench's 13 runs and the spine testbench
 last ran on the RTL of commit b5fb64c.
@@ -212,19 +213,22 @@ backpressure      3     1,163      basic traffic with random ingress gaps and
                                    egress stalls
 barrier           4     3,805      a configuration change between batches, with
                                    ingress gaps and egress stalls
-all-release       5     6,908      the reset case's traffic without a reset and
+all-release       5     7,881      the reset case's traffic without a reset and
                                    with the egress blocked for 6,000 cycles, so
                                    that all four partitions fill their result
-                                   buffers and release them together
+                                   buffers and release them together in
+                                   round-robin order, with 30% egress stalls
 barrier           6     3,754      a configuration change between batches in
                                    mid-traffic
 barrier_open      7     2,536      configuration records inside open batches
 repeat_limit      8     15,736     h iterations that reach the fourth repeat
                                    without converging
-edge              9     6,613      an isolated particle, u = 0, self pairs,
+edge              9     7,881      an isolated particle, u = 0, self pairs,
                                    pairs with h_i and h_j on either side of the
-                                   support, a saturated pressure and a density
-                                   miss that cancels to one adder bit
+                                   support, a saturated pressure, a density
+                                   miss that cancels to one adder bit, a
+                                   zero-tolerance configuration, an unpaired
+                                   particle and a saturating force sum
 reset_mid         10    2,462      a reset of 8 cycles in mid-traffic, then
                                    traffic from the first cycle after it
 reset_pulse       11    2,412      a reset of one cycle in mid-traffic
