@@ -121,6 +121,47 @@ expect FAIL scan_chain_count     python3 scripts/check_scan_shift.py $here/scan/
                                      --out $out/scan_chain_count
 
 # ---------------------------------------------------------------------
+# Pin order
+# ---------------------------------------------------------------------
+
+# Small DEFs are written from the committed pin table at run time, each
+# with one planted fault. The rule case gets a table of its own swapped
+# DEF, so that only the rule order can catch it.
+pins=$out/pins
+mkdir -p "$pins"
+table=constraints/sph_top_pin_table.csv
+make_def() {
+    local name=$1
+    shift
+    python3 $here/pins/make_def.py $table --output "$pins/$name.def" "$@" \
+        || echo "selftest: $pins/$name.def was not made"
+}
+make_def good
+make_def swapped   --swap "ing_data[3]" "ing_data[4]"
+make_def within    --move egr_valid 0.0005
+make_def moved     --move egr_valid 0.002
+make_def layer     --layer core_clk M4
+make_def dropped   --drop scan_en
+make_def unplaced  --unplaced core_rst_n
+python3 scripts/pin_table.py "$pins/swapped.def" --run selftest --output "$pins/swapped.csv"
+
+expect PASS pin_order_good       python3 scripts/check_pin_order.py "$pins/good.def"
+expect PASS pin_order_within_1nm python3 scripts/check_pin_order.py "$pins/within.def"
+expect FAIL pin_order_swapped    python3 scripts/check_pin_order.py "$pins/swapped.def"
+because pin_order_swapped "position 4: ing_data\[4\] in the DEF, ing_data\[3\] in the table"
+expect FAIL pin_order_moved_2nm  python3 scripts/check_pin_order.py "$pins/moved.def"
+because pin_order_moved_2nm "egr_valid centre \(378.3500, 0.0420\) in the DEF"
+expect FAIL pin_order_layer      python3 scripts/check_pin_order.py "$pins/layer.def"
+because pin_order_layer "core_clk is on M4 in the DEF, M5 in the table"
+expect FAIL pin_order_dropped    python3 scripts/check_pin_order.py "$pins/dropped.def"
+because pin_order_dropped "scan_en is missing from the DEF"
+expect FAIL pin_order_rule       python3 scripts/check_pin_order.py "$pins/swapped.def" --table "$pins/swapped.csv"
+because pin_order_rule "position 4: ing_data\[4\] in the DEF, ing_data\[3\] in the pin order"
+expect FAIL pin_order_unplaced   python3 scripts/check_pin_order.py "$pins/unplaced.def"
+because pin_order_unplaced "cannot run: .*core_rst_n"
+expect FAIL pin_order_no_def     python3 scripts/check_pin_order.py "$pins/none.def"
+
+# ---------------------------------------------------------------------
 # Flat timing and skew
 # ---------------------------------------------------------------------
 

@@ -1,0 +1,40 @@
+# =============================================================================
+# reports.mk
+# Timing reports and the pin table of both routed levels
+# =============================================================================
+
+# Read after the Makefile, whose level_check_env, THREADS, PART_BUILD and
+# TOP_BUILD it uses.
+
+PIN_TABLE       := constraints/sph_top_pin_table.csv
+PIN_ORDER_DEF   ?= $(TOP_BUILD)/final.def
+REPORT_JOBS     ?= $(THREADS)
+
+.PHONY: pin-table check-pin-order report-port-budgets report-worst-paths
+
+# -----------------------------------------------------------------------------
+# Pin table and pin order
+# -----------------------------------------------------------------------------
+
+# The header names the run that routed the DEF, which make cannot know.
+pin-table:
+	$(if $(PIN_TABLE_RUN),,$(error name the routed top's run, for example PIN_TABLE_RUN=top-route-b965827))
+	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --run $(PIN_TABLE_RUN) --output $(PIN_TABLE)
+
+# The placed top has the routed top's pins, so CI can pass
+# PIN_ORDER_DEF=$(TOP_BUILD)/3_2_place.def.
+check-pin-order:
+	mkdir -p build/checks
+	python3 scripts/check_pin_order.py $(PIN_ORDER_DEF) --table $(PIN_TABLE) --pins $(TOP_PINS) \
+	    | tee build/checks/pin_order.txt
+
+# -----------------------------------------------------------------------------
+# Timing reports
+# -----------------------------------------------------------------------------
+
+# The routed levels are read as they stand and never rebuilt from here;
+# a missing input fails the report.
+report-port-budgets report-worst-paths: report-%:
+	mkdir -p build/reports
+	$(level_check_env) REPORT_JOBS=$(REPORT_JOBS) scripts/report_timing.sh $(subst -,_,$*) \
+	    | tee build/reports/$(subst -,_,$*).txt
