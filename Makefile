@@ -128,9 +128,9 @@ $(PART_BUILD)/equiv.done: $(PART_BUILD)/place.sum
 # Views for the top
 # -----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own, from the placed partition
-# (3_place, enough for the top's placement) or the routed one (final).
-PART_VIEW_STAGE ?= 3_place
+# Each corner is written in a session of its own, from the routed partition
+# (final) or the placed one (3_place, enough for the top's placement in CI).
+PART_VIEW_STAGE ?= final
 PART_VIEWS      := $(PART_BUILD)/abstract
 PART_VIEW_FROM  := $(PART_BUILD)/$(if $(filter final,$(PART_VIEW_STAGE)),route,place).sum
 
@@ -306,7 +306,7 @@ SIGNOFF_BUILD := part-gds part-views
 SIGNOFF_TOP   := part-signoff top-gds
 SIGNOFF_LAST  := top-signoff own-checks
 OWN_CHECKS    := check-flat-timing check-skew check-vt-mix check-scan-shift check-reset-x check-latency \
-                 part-check top-pins-check
+                 part-check top-pins-check check-pin-order report-worst-paths report-port-budgets
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_TOP) top-signoff $(OWN_CHECKS) check-ir-sum
 
 signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
@@ -319,7 +319,7 @@ $(SIGNOFF_RUN)/%.result:
 	[ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$*.log | sed 's/^/    /'
 
 $(SIGNOFF_RUN)/own-checks.result:
-	@$(MAKE) --no-print-directory -k $(call signoff_results,$(OWN_CHECKS)) || true
+	@$(MAKE) --no-print-directory -j 2 -k $(call signoff_results,$(OWN_CHECKS)) || true
 	@touch $@
 
 .PHONY: signoff
@@ -348,6 +348,11 @@ signoff:
 	    | tee $(SIGNOFF_RUN)/verdict; \
 	[ $$failed -eq 0 ]
 
+# The cell counts of section 14 of the specification
+.PHONY: size-table
+size-table:
+	python3 scripts/size_table.py
+
 # =============================================================================
 # Model tests
 # =============================================================================
@@ -368,14 +373,18 @@ CI_BUILD  := build/ci
 CI_JOBS   ?= 4
 CI_FIRST  := model-test part-function top-function part-place
 CI_SECOND := part-views
-CI_THIRD  := part-equiv part-early part-check top-early top-pins-check
+CI_THIRD  := part-equiv part-early part-check top-early top-pins-check check-pin-order
 
 ci_results = $(addprefix $(CI_BUILD)/,$(addsuffix .result,$(1)))
+
+# CI places the partition but does not route it, so the top is placed on the
+# placed partition's views, and the pin order is checked on the placed top.
+CI_SETTINGS := PART_VIEW_STAGE=3_place PIN_ORDER_DEF=$(TOP_BUILD)/3_2_place.def
 
 $(CI_BUILD)/%.result:
 	@mkdir -p $(CI_BUILD)
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > $(CI_BUILD)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	if $(MAKE) --no-print-directory $(CI_SETTINGS) $* > $(CI_BUILD)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" | tee $@; \
 	[ $$verdict = PASS ] || tail -15 $(CI_BUILD)/$*.log | sed 's/^/    /'
 
@@ -389,3 +398,9 @@ ci:
 	failed=$$(cat $(CI_BUILD)/*.result | grep -c '^FAIL' || true); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# =============================================================================
+# Reports and hand-off
+# =============================================================================
+
+include scripts/reports.mk
