@@ -1063,6 +1063,215 @@ placements, mirrored ones included. It leaves 1.25 - 0.70 - 0.04 = 0.51 ns
 inside the partition for a pin-to-flip-flop or flip-flop-to-pin path, and
 0.70 ns outside for the trunk wire and the station.
 
+12.1 Port budgets
+-----------------
+
+The partition is timed alone with one SDC for all four placements. Every port
+except the clock carries a budget for the spine's side of its path, counted
+from the mean clock arrival at the partition's registers, and the partition
+closes its own side against that budget. Mirroring keeps every pin's height
+(section 10.1), so the as-drawn and mirrored placements share one budget. The
+port groups are the buses of ``sph_part`` and their budgets are listed below.
+
+==============  ====  =====  ===========  ===========  ==========================================
+Group           Dir   Pins   Outside max  Outside min  Spine's side
+==============  ====  =====  ===========  ===========  ==========================================
+``core_rst_n``  in    1      700 ps       0 ps         station copy of the reset
+``rec_data``    in    256    700 ps       0 ps         record station of the pair
+``rec_kind``    in    2      700 ps       0 ps         record station of the pair
+``rec_last``    in    1      700 ps       0 ps         record station of the pair
+``rec_valid``   in    1      700 ps       0 ps         record station, one valid a partition
+``rec_ready``   out   1      700 ps       0 ps         ready copy in the record station
+``res_data``    out   192    700 ps       0 ps         result register of the pair's return station
+``res_valid``   out   1      700 ps       0 ps         select and enable of that result register
+``res_req``     out   1      700 ps       0 ps         request copy in the return station
+``res_grant``   in    1      700 ps       0 ps         grant register of the return station
+``scan_en``     in    1      700 ps       0 ps         held at 0 in the ``func`` mode
+``scan_in``     in    2      700 ps       0 ps         end of a spine chain
+``scan_out``    out   2      700 ps       0 ps         a top ``scan_out`` pin
+==============  ====  =====  ===========  ===========  ==========================================
+
+In the budgeted view an input is driven by a BUFx4 cell and an output drives
+7 fF. Because the minimum is 0 ps, the partition must hold its own inputs for
+hold, and in its routed netlist every functional input pin drives a chain of
+hold buffers first (five buffers and 161 ps at SS on ``rec_data[20]``).
+
+12.1.1 Derivation
+~~~~~~~~~~~~~~~~~
+
+A port path has the period of 1,250 ps less the setup uncertainty of 40 ps,
+which is 1,210 ps. The budget gives 700 ps of it to the spine's side and
+leaves 510 ps to the partition's side, as in section 12. The spine's side of
+an input holds the offset of the station's clock from the partition's mean
+arrival, the station register's clock-to-output time and the trunk wire to
+the pin. For an output it holds the wire from the pin, any logic in front of
+the spine's register and that register's setup time.
+
+The lengths follow from the stations' boxes across the trunk (section 10.2)
+and from the pin spans of the routed partition, placed in the rows of the
+die. The figures of run ``top-route-b965827`` are listed below (um, die
+coordinates).
+
+====================================  =======================================
+Item                                  Value
+====================================  =======================================
+Trunk                                 x = 197.964 to 251.544 (53.58)
+Station boxes                         x = 199.964 to 249.544 (2 um in from
+                                      each port edge)
+South record station                  y = 146.65 to 152.22
+North record station                  y = 330.25 to 335.82
+Arbiter (south pair's results)        y = 75.42 to 82.14
+North return station                  y = 259.68 to 265.08
+Record pins, south pair               y = 136.96 to 161.92
+Record pins, north pair               y = 320.56 to 345.52
+Result pins, south pair               y = 69.47 to 88.09
+Result pins, north pair               y = 253.07 to 271.69
+====================================  =======================================
+
+A record bus is shared by the two partitions of a pair, so each of its nets
+spans the trunk from one port edge to the other, 53.58 um. Along the trunk a
+station register lies at most 161.92 - 146.65 = 15.27 um from the farthest
+record pin, in either row. The longest record net is therefore about
+53.58 + 15.27 = 68.85 um. A result net runs from one port edge to a register
+in the arbiter's box, at most 249.544 - 197.964 = 51.58 um across and
+88.09 - 75.42 = 12.67 um along the trunk, 64.25 um in all. The north pair's
+results reach the north return station over at most 51.58 + 12.01 = 63.59 um.
+
+The kit's average signal wire has 32.3 ohm and 0.173 fF per um. The longest
+net of 68.85 um then has 2.22 kohm and 11.9 fF, and its distributed delay is
+0.5 x 2.22 kohm x 11.9 fF = 13.2 ps. The wire takes only about 2% of the
+700 ps, so the spine's side is set by its cells and by the offset between the
+levels' clocks, which the skew limit of 100 ps bounds.
+
+The slowest record bit of ``u_part_nw`` in flat timing shows the sum. Its
+parts are listed below.
+
+======================================================  ========
+Part of the path (``rec_data[239]``, SS)                 Time
+======================================================  ========
+Station's clock ahead of the partition's mean arrival     -8.2 ps
+Station register, clock to output                        103.5 ps
+Inverter                                                  53.0 ps
+Repeater (BUFx2)                                          88.1 ps
+Trunk wire to the first cell inside                       15.0 ps
+Spine's side                                             251.4 ps
+======================================================  ========
+
+A register, one inverter and one repeater take about a third of the budget,
+so 700 ps leaves room for a select or enable with a large fanout at the
+spine's register. ``res_valid`` is such a signal (section 12.1.3).
+
+12.1.2 Measured slack
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were timed flat in the ``func`` mode with the router's SPEF, and
+the partition was also timed alone with its own SDC (the budgeted view). The
+worst setup slack at SS through each port group is listed below for the
+budgeted view and for each placement.
+
+==============  ===  ========  =========  =========  =========  =========
+Group           Dir  Budgeted  u_part_sw  u_part_nw  u_part_se  u_part_ne
+==============  ===  ========  =========  =========  =========  =========
+``core_rst_n``  in   +300.3    +822.4     +753.7     +808.7     +748.1
+``rec_data``    in   +296.7    +771.8     +756.7     +783.7     +773.4
+``rec_kind``    in   +329.1    +818.0     +832.4     +822.4     +834.5
+``rec_last``    in   +328.6    +816.1     +842.9     +823.5     +845.0
+``rec_valid``   in   +329.2    +852.6     +860.9     +882.9     +864.2
+``rec_ready``   out  +336.7    +888.7     +914.9     +930.5     +851.5
+``res_data``    out  +294.9    +813.9     +820.0     +794.8     +787.7
+``res_valid``   out  +310.9    +531.2     +430.6     +473.0     +382.1
+``res_req``     out  +335.9    +893.5     +902.4     +926.2     +922.8
+``res_grant``   in   +317.7    +809.7     +813.1     +852.7     +817.6
+``scan_en``     in   none      none       none       none       none
+``scan_in``     in   +218.9    +686.6     +586.4     +675.8     +667.7
+``scan_out``    out  +249.1    +325.6     +251.8     +311.4     +225.5
+==============  ===  ========  =========  =========  =========  =========
+
+The worst hold slack at FF is listed below in the same way.
+
+==============  ===  ========  =========  =========  =========  =========
+Group           Dir  Budgeted  u_part_sw  u_part_nw  u_part_se  u_part_ne
+==============  ===  ========  =========  =========  =========  =========
+``core_rst_n``  in   +20.0     +89.1      +109.0     +92.1      +112.0
+``rec_data``    in   +10.2     +77.0      +75.5      +70.7      +72.2
+``rec_kind``    in   +11.8     +88.4      +81.2      +85.2      +80.3
+``rec_last``    in   +12.6     +96.2      +80.5      +89.3      +78.6
+``rec_valid``   in   +11.8     +74.6      +70.4      +66.2      +68.8
+``rec_ready``   out  +59.7     +67.0      +55.3      +51.0      +84.2
+``res_data``    out  +53.5     +53.4      +50.3      +58.4      +51.1
+``res_valid``   out  +69.2     +103.1     +94.9      +99.4      +98.7
+``res_req``     out  +61.5     +64.7      +54.6      +48.6      +45.0
+``res_grant``   in   +16.6     +93.2      +84.5      +74.3      +83.8
+``scan_en``     in   none      none       none       none       none
+``scan_in``     in   +18.7     +110.9     +146.2     +131.5     +91.1
+``scan_out``    out  +68.1     +124.0     +168.9     +124.9     +191.0
+==============  ===  ========  =========  =========  =========  =========
+
+Every group meets setup and hold in every placement. ``scan_en`` is held at 0
+by case analysis in the ``func`` mode, so no path runs through it. In flat
+timing a port path runs from register to register across the level, and its
+slack is larger than in the budgeted view wherever the spine's side takes
+less than its 700 ps.
+
+12.1.3 Time taken outside
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time the spine's side took in flat timing is listed below, from the
+placement's mean clock arrival over its registers (497.4, 490.6, 497.1 and
+490.4 ps at SS, 264.2, 259.3, 264.0 and 259.2 ps at FF for ``u_part_sw``,
+``u_part_nw``, ``u_part_se`` and ``u_part_ne``). An input counts to the first
+cell inside the partition, as its latest arrival at SS and its earliest at
+FF. An output counts from its driver's required time at SS, so the short
+wire inside from the driver to the pin is counted outside as well.
+
+==============  ===  =======  =========  =========  =========  =========
+Group           Dir  Limit    u_part_sw  u_part_nw  u_part_se  u_part_ne
+==============  ===  =======  =========  =========  =========  =========
+``core_rst_n``  in   max 700  164.9      223.5      172.5      231.4
+\                    min 0    66.3       90.0       68.2       94.0
+``rec_data``    in   max 700  243.9      251.4      203.4      206.3
+\                    min 0    61.3       65.3       58.7       63.8
+``rec_kind``    in   max 700  182.8      171.2      179.6      169.3
+\                    min 0    70.7       69.4       67.8       68.7
+``rec_last``    in   max 700  185.0      166.8      178.3      165.2
+\                    min 0    77.0       69.8       71.6       68.5
+``rec_valid``   in   max 700  161.5      150.3      137.6      148.2
+\                    min 0    63.1       61.7       57.1       61.3
+``rec_ready``   out  max 700  115.1      121.4      103.2      203.8
+``res_data``    out  max 700  210.7      199.2      222.1      213.4
+``res_valid``   out  max 700  518.6      625.9      590.0      681.2
+``res_req``     out  max 700  132.9      132.2      115.8      118.9
+``res_grant``   in   max 700  192.1      183.2      151.0      180.3
+\                    min 0    78.2       72.7       60.1       72.5
+``scan_in``     in   max 700  223.9      316.8      277.5      239.1
+\                    min 0    97.0       136.3      101.9      81.1
+``scan_out``    out  max 700  635.7      710.7      647.3      774.1
+==============  ===  =======  =========  =========  =========  =========
+
+The functional inputs take 138 to 251 ps of their 700 ps, and every input
+arrives at least 57 ps after the mean clock arrival at FF, against a minimum
+of 0 ps. ``res_valid`` comes closest to its budget, with 681.2 ps in
+``u_part_ne``, 18.8 ps inside it, because it selects the west or east result
+bus and enables the 145 registers of the return station. On that path the
+spine's buffers, select and enable logic take 592.6 ps, the capturing
+register's setup 35.7 ps, and the return station's clock arrives 68.9 ps
+ahead of the partition's mean, less 16.1 ps of common clock path. ``scan_out`` exceeds
+the budget in ``u_part_nw`` (710.7 ps) and ``u_part_ne`` (774.1 ps), because
+the last partition of a chain drives a top ``scan_out`` pin, whose output
+budget of 500 ps is counted in the ``func`` mode. That path shifts only in the
+``shift`` mode, at 10 ns, and it still has +225.5 ps of setup slack flat.
+
+12.1.4 Runs
+~~~~~~~~~~~
+
+The figures come from ``make report-port-budgets`` on the routed partition
+of run ``part-route-316e84d`` and the routed top of run
+``top-route-b965827``, in the ``func`` mode, with the router's SPEF of each
+level. No port path passes an SRAM, so none rests on the typical-only SRAM
+views. The ``shift`` mode and the sign-off command's extraction were not
+timed here. The tables are written by ``scripts/port_budget_table.py`` from
+the sessions of ``scripts/report_port_budgets.tcl``.
+
 13. Throughput and latency
 ==========================
 
