@@ -404,3 +404,4 @@ ci:
 # =============================================================================
 
 include scripts/reports.mk
+-include flow/handoff/handoff.mk

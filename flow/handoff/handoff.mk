@@ -1,0 +1,161 @@
+# =============================================================================
+# handoff.mk
+# Hand-off views of both routed levels
+# =============================================================================
+
+HANDOFF      := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_FLOW := flow/handoff
+HANDOFF_PART := $(HANDOFF_WORK)/sph_part
+HANDOFF_TOP  := $(HANDOFF_WORK)/sph_top
+
+# The Makefile stamps the partition's views by stage while it is read, and a
+# stamp of another stage makes the next build write the views and the top
+# again. A hand-off therefore runs only at the routed stage.
+ifneq ($(filter handoff handoff-%,$(MAKECMDGOALS)),)
+ifneq ($(PART_VIEW_STAGE),final)
+$(error handoff: PART_VIEW_STAGE is $(PART_VIEW_STAGE), not final; run make once with final to restore the views stamp)
+endif
+endif
+
+# Routed data are named by absolute path, so make never reaches the rules
+# that rebuild them. A hand-off only reads both levels.
+part_routed = $(abspath $(PART_BUILD)/$(1))
+top_routed  = $(abspath $(TOP_BUILD)/$(1))
+
+# =============================================================================
+# Partition views
+# =============================================================================
+
+# Each corner is written in a session of its own from the routed database
+# and its parasitics, by the partition's own views script.
+$(HANDOFF_PART)/sph_part_%.lib: $(call part_routed,final.odb) $(call part_routed,final_ss.spef) \
+        $(PART_FLOW)/views.tcl $(PART_SDC)
+	mkdir -p $(HANDOFF_PART)
+	VIEW_CORNER=$* VIEW_STAGE=final VIEW_DIR=$(HANDOFF_PART) CELL_LIBS="$(CELL_LIBS_$*)" \
+	    $(call layout,$(PART_FLOW)/views.tcl,$(HANDOFF_PART)/views_$*.log)
+
+$(HANDOFF_PART)/sph_part.lef: $(HANDOFF_PART)/sph_part_SS.lib
+	test -f $@
+
+# =============================================================================
+# Top views
+# =============================================================================
+
+$(HANDOFF_TOP)/sph_top_%.lib: $(HANDOFF_PART)/sph_part_%.lib $(call top_routed,final.odb) \
+        $(call top_routed,final.spef) $(HANDOFF_FLOW)/top_views.tcl $(TOP_SDC)
+	mkdir -p $(HANDOFF_TOP)
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) CELL_LIBS="$(CELL_LIBS_$*)" PART_LIB=$(HANDOFF_PART)/sph_part_$*.lib \
+	    TOP_DB=$(TOP_BUILD)/final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_BUILD)/final.spef \
+	    $(call layout,$(HANDOFF_FLOW)/top_views.tcl,$(HANDOFF_TOP)/views_$*.log)
+
+$(HANDOFF_TOP)/sph_top.lef: $(HANDOFF_TOP)/sph_top_SS.lib
+	test -f $@
+
+# =============================================================================
+# Hand-off folder
+# =============================================================================
+
+HANDOFF_CORNERS := SS TT FF
+
+# The top's extraction serves SS and FF, since the kit has one set of
+# extraction rules.
+$(HANDOFF)/sph_part.gds:      $(call part_routed,final.gds)
+$(HANDOFF)/sph_part.v:        $(call part_routed,final.v)
+$(HANDOFF)/sph_part_SS.spef:  $(call part_routed,final_ss.spef)
+$(HANDOFF)/sph_part_FF.spef:  $(call part_routed,final_ff.spef)
+$(HANDOFF)/sph_part.lef:      $(HANDOFF_PART)/sph_part.lef
+$(HANDOFF)/sph_top.gds:       $(call top_routed,final.gds)
+$(HANDOFF)/sph_top.v:         $(call top_routed,final.v)
+$(HANDOFF)/sph_top_SS.spef:   $(call top_routed,final.spef)
+$(HANDOFF)/sph_top_FF.spef:   $(call top_routed,final.spef)
+$(HANDOFF)/sph_top.lef:       $(HANDOFF_TOP)/sph_top.lef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/sph_part_$(corner).lib: $(HANDOFF_PART)/sph_part_$(corner).lib))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/sph_top_$(corner).lib: $(HANDOFF_TOP)/sph_top_$(corner).lib))
+
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,sph_part.gds sph_part.v sph_part_SS.spef sph_part_FF.spef sph_part.lef \
+                    sph_top.gds sph_top.v sph_top_SS.spef sph_top_FF.spef sph_top.lef \
+                    $(foreach corner,$(HANDOFF_CORNERS),sph_part_$(corner).lib sph_top_$(corner).lib))
+
+$(HANDOFF_COPIES):
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# =============================================================================
+# Stand-alone SDC
+# =============================================================================
+
+HANDOFF_LEVELS := sph_part sph_top
+HANDOFF_MODES  := func shift
+
+handoff_sdc_sph_part     = $(PART_SDC)
+handoff_sdc_sph_top      = $(TOP_SDC)
+handoff_routed_sph_part  = $(PART_BUILD)/final.v
+handoff_routed_sph_top   = $(TOP_BUILD)/final.v
+handoff_libs_sph_part_SS = $(CELL_LIBS_SS) $(SRAM_LIBS)
+handoff_libs_sph_part_FF = $(CELL_LIBS_FF) $(SRAM_LIBS)
+handoff_libs_sph_top_SS  = $(CELL_LIBS_SS) $(HANDOFF)/sph_part_SS.lib
+handoff_libs_sph_top_FF  = $(CELL_LIBS_FF) $(HANDOFF)/sph_part_FF.lib
+
+# A level's session reads the hand-off netlist, SPEF and Liberty by
+# absolute path, since the check runs in a folder of its own.
+handoff_level = HANDOFF_LEVEL=$(1) HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(1).v) \
+                HANDOFF_SPEF_SS=$(abspath $(HANDOFF)/$(1)_SS.spef) HANDOFF_SPEF_FF=$(abspath $(HANDOFF)/$(1)_FF.spef) \
+                HANDOFF_LIBS_SS="$(abspath $(handoff_libs_$(1)_SS))" HANDOFF_LIBS_FF="$(abspath $(handoff_libs_$(1)_FF))" \
+                HANDOFF_APPLIED=$(abspath $(HANDOFF_WORK)/sdc/$(1)_$(2).applied.sdc) STA="$(STA)"
+
+handoff_inputs = $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_SS.spef $(HANDOFF)/$(1)_FF.spef \
+                 $(filter $(HANDOFF)/%,$(handoff_libs_$(1)_SS) $(handoff_libs_$(1)_FF)) \
+                 $(HANDOFF_FLOW)/load_level.tcl
+
+# Pick, stand-alone file, its check and its copy, for level $(1) and mode $(2).
+# The SDC enters the hand-off folder only once its check has passed.
+define handoff_sdc
+$(HANDOFF_WORK)/sdc/$(1)_$(2).pick: $(call handoff_inputs,$(1)) $(handoff_sdc_$(1)) $(HANDOFF_FLOW)/reference_pin.tcl
+	mkdir -p $(HANDOFF_WORK)/sdc
+	$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(2) HANDOFF_SDC=$(handoff_sdc_$(1)) HANDOFF_PICK=$$@ \
+	    $(STA) $(HANDOFF_FLOW)/reference_pin.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
+	test -s $$@ && grep "^reference_pin: " $(HANDOFF_WORK)/sdc/$(1)_$(2).log
+
+$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2).pick $(handoff_sdc_$(1)) $(HANDOFF_FLOW)/resolve_sdc.tcl \
+        $(HANDOFF_FLOW)/manifest.py
+	tclsh $(HANDOFF_FLOW)/resolve_sdc.tcl $(handoff_sdc_$(1)) $(2) $$< $$@ \
+	    "$$$$(python3 $(HANDOFF_FLOW)/manifest.py --run-of $(handoff_routed_$(1))), hand-off at commit $$$$(git rev-parse --short HEAD)"
+
+$(HANDOFF_WORK)/sdc_check/$(1)_$(2).txt: $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc $(call handoff_inputs,$(1)) \
+        $(HANDOFF_FLOW)/check_sdc.sh $(HANDOFF_FLOW)/check_sdc.tcl
+	mkdir -p $(HANDOFF_WORK)/sdc_check
+	$(call handoff_level,$(1),$(2)) $(HANDOFF_FLOW)/check_sdc.sh $$< $(HANDOFF_WORK)/sdc_check/$(1)_$(2) | tee $$@
+
+$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc $(HANDOFF_WORK)/sdc_check/$(1)_$(2).txt
+	mkdir -p $(HANDOFF)
+	cp $$< $$@
+
+handoff-sdc-check-$(1)_$(2): $(HANDOFF)/$(1)_$(2).sdc
+	$(call handoff_level,$(1),$(2)) $(HANDOFF_FLOW)/check_sdc.sh $$< $(HANDOFF_WORK)/sdc_recheck/$(1)_$(2)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+
+# =============================================================================
+# Manifest and targets
+# =============================================================================
+
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_FLOW)/manifest.py
+	python3 $(HANDOFF_FLOW)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
+	    --part-build $(PART_BUILD) --top-build $(TOP_BUILD) --signoff-run $(SIGNOFF_RUN)
+
+.PHONY: handoff handoff-sdc-check handoff-sdc-selftest \
+        $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(level)_$(mode)))
+
+handoff: $(HANDOFF)/MANIFEST.csv
+
+# Checks the hand-off SDCs again as they stand in the folder.
+handoff-sdc-check: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(level)_$(mode)))
+
+# The check on planted faults in the top's functional SDC
+handoff-sdc-selftest: $(HANDOFF)/sph_top_func.sdc
+	$(call handoff_level,sph_top,func) HANDOFF_SDC=$< tests/checks/handoff_sdc.sh
