@@ -6,60 +6,144 @@ Retezat-SPH Integration Notes
 =========
 
 Retezat-SPH is handed over as the hardened top ``sph_top``, which holds four
-placements of the hardened partition ``sph_part`` around the spine. The
-accelerator places 16 copies. Each copy's south edge abuts its port on the
-on-die network router, and its north, east and west edges abut sibling
-subsystems. The subsystem runs on the router's clock domain, ``core_clk`` at
-800 MHz, with no clock crossing at its boundary. The ports and protocols are
-defined in the Retezat-SPH Interface, and the outline and budgets in the
+placements of the hardened partition ``sph_part`` around the spine, the east
+pair mirrored. The die is 450 x 375 um, and the accelerator places 16 copies.
+Each copy's south edge abuts its port on the on-die network router, and its
+north, east and west edges abut sibling subsystems. The subsystem runs on the
+router's clock domain, ``core_clk`` at 800 MHz, with no clock crossing at its
+boundary, and has one synchronous reset. The ports and protocols are defined
+in the Retezat-SPH Interface, and the outline, grid and budgets in the
 Retezat-SPH Specification, sections 10 to 12.
 
 2. Hand-off views
 =================
 
-The subsystem is handed over as the views of the top below. The partition's
-views are needed only to time the top flat or to rebuild it. No single make
-target builds the hand-off yet, and no top view has been built in a recorded
-run. The table gives each view, the target that writes it where one exists,
-and its state.
+The subsystem is handed over as one folder, ``build/handoff/``, which
+``make handoff`` builds from the routed partition in ``build/sph_part/`` and
+the routed top in ``build/flowtop/``. The target only reads those folders and
+keeps its sessions and logs in ``build/handoff_work/``. The partition's views
+are included for flat timing of the top and for a rebuild of it. The target
+runs only with ``PART_VIEW_STAGE=final``, the default, and stops otherwise.
 
-=========  ============  ============================================  ==============================================
-View       Level         Target and file                               State
-=========  ============  ============================================  ==============================================
-GDS        ``sph_top``   ``make top-gds``,                             not built, because it merges the partition's
-                         ``build/flowtop/final.gds``                   GDS, which no target writes yet
-LEF        ``sph_part``  ``make part-views``,                          built from the placed database
-                         ``build/sph_part/abstract/sph_part.lef``
-LEF        ``sph_top``   none                                          not built
-Liberty    ``sph_part``  ``make part-views``, ``sph_part_SS.lib``,     built from the placed database, each corner
-                         ``sph_part_TT.lib`` and ``sph_part_FF.lib``   in a session of its own
-Liberty    ``sph_top``   none                                          not built
-Netlist    ``sph_part``  ``make part-route``,                          routed netlist
-                         ``build/sph_part/final.v``
-Netlist    ``sph_top``   ``make top-route``,                           step exists, no recorded run
-                         ``build/flowtop/final.v``
-SPEF       ``sph_part``  ``make part-route``, ``final_ss.spef`` and    extracted from the routed layout, one RC rule
-                         ``final_ff.spef``                             set for both corners
-SPEF       ``sph_top``   ``make top-route``,                           step exists, no recorded run
-                         ``build/flowtop/final.spef``
-SDC        both          ``constraints/sph_part.sdc``,                 committed, ``func`` and ``shift`` modes
-                         ``constraints/sph_top.sdc``
-=========  ============  ============================================  ==============================================
+2.1 Files
+---------
 
-The partition's views are taken from the placed database unless
-``PART_VIEW_STAGE=4_cts`` names the clock tree step, so by default their arcs
-hold no clock latency. The partition's Liberty and LEF are written from an SDC
-without the driving-cell lines, so that they do not depend on the cell that
-drives them at the top. The SRAM macros have typical-only timing views, so
-every Liberty arc through an SRAM and every figure built on one is an
-estimate.
+The folder contains the files below, one set for each level. The Liberty
+views are written with one corner a session, and the LEF with the SS session.
+
+=====================  ========  ==========================================================
+File                   View      Made from
+=====================  ========  ==========================================================
+``LEVEL.gds``          GDS       the level's GDS, the top's with the four partitions merged
+``LEVEL.lef``          LEF       ``write_abstract_lef`` on the routed database
+``LEVEL_SS.lib``,      Liberty   ``write_timing_model`` on the routed database with its
+``LEVEL_TT.lib``,                SPEF and built clock tree, from an SDC without port
+``LEVEL_FF.lib``                 drivers; the top with the partition's view of the same
+                                 corner
+``LEVEL.v``            netlist   the routed netlist
+``LEVEL_SS.spef``,     SPEF      the routed level's extraction
+``LEVEL_FF.spef``
+``LEVEL_func.sdc``,    SDC       the committed SDC, made stand-alone (section 2.3)
+``LEVEL_shift.sdc``
+``MANIFEST.csv``,      manifest  ``flow/handoff/manifest.py`` (section 2.2)
+``MANIFEST.txt``
+=====================  ========  ==========================================================
+
+The partition's views are written afresh from its routed database by the same
+script as ``make part-views``, and the manifest states whether they equal the
+views in ``build/sph_part/abstract/`` that the top was built on. Every pin of
+the top is checked to stand on the south edge before its LEF is written.
+
+2.2 Manifest
+------------
+
+``MANIFEST.csv`` holds one row per file with the columns below.
+``MANIFEST.txt`` repeats the commit, the routed runs, the verdict of each SDC
+check and the comparison of the partition's views. The target fails if a file
+is missing or extra, or if an SDC check has not passed.
+
+==========  ===============================================================
+Column      Content
+==========  ===============================================================
+file        name in the hand-off folder
+level       ``sph_part`` or ``sph_top``
+view        GDS, LEF, Liberty, netlist, SPEF or SDC
+corner      SS, TT or FF, or ``all`` for a view without corner
+commit      ``git rev-parse --short HEAD`` of the checkout
+run         the run that wrote the file: the whole ``make signoff`` run by
+            its commit, the partition's routing stamp, or ``make handoff``
+            with the run of its routed source
+source      the routed or scratch file it was copied or written from
+sha256      checksum of the file
+note        estimate, SRAM abstract, one extraction, or the SDC verdict
+==========  ===============================================================
+
+2.3 Stand-alone constraints
+---------------------------
+
+The committed SDC counts the port budgets from the register clock pin nearest
+the mean clock arrival, which the sign-off helper's ``at_mean_arrival`` finds
+in the session. Chip integration has no such helper, so the hand-off SDC
+names the pin. For each level and mode, ``flow/handoff/reference_pin.tcl``
+reads the hand-off netlist and SPEF at SS and FF in the static timer, reads
+the committed SDC after them with the mode set and the tree built, and records
+the pin that was picked. ``flow/handoff/resolve_sdc.tcl`` then writes the SDC
+with that pin as ``reference_pin``, the mode fixed and nothing sourced. A
+comment beside the pin gives the mean arrival and the routed run it came
+from. The partition's SDC keeps its port drivers, which only the views leave
+out.
+
+The timer passes no clock edge through the kit's clock gate while its test
+enable is held at 1. The shift-mode SDCs therefore hold ``scan_en`` at the scan
+cells' enables rather than at the port, as the flat timing check of both
+levels does. This is the only constraint in which a hand-off SDC departs from
+the committed one.
+
+Each SDC is checked in a session of its own before it enters the folder. The
+session reads a copy of the SDC in an empty folder, with the hand-off netlist,
+SPEF and Liberty (the SRAMs' for the partition, the partition's for the top),
+and with the sign-off helper's folder hidden. The check fails on any of the
+following:
+
+* a line outside comments that sources a file or names the sign-off flow,
+* a warning or error once the SDC is read, such as a name that matches nothing,
+* an error while loading, or a read of the SDC that stops,
+* an unclean ``check_setup``, unconstrained endpoints included,
+* constraints as applied that differ from the committed SDC's as the
+  generator read it,
+* a session that ends without its verdict line.
+
+``make handoff-sdc-check`` checks the four SDCs in the folder again.
+``make handoff-sdc-selftest`` runs the check on the top's functional SDC and on
+six bad inputs made from it: a misspelt port, the source line left in, the
+output delays removed, a misspelt reference pin, the committed SDC itself and
+a timer that does not start. Each bad input must fail for its own reason.
+
+2.4 Limits
+----------
+
+The SRAMs stand in both GDS files as abstracts (black boxes), because the kit
+gives them no layout. Every Liberty view rests on the SRAMs' typical-only
+timing view, derated by 10%, and is an estimate. The kit has one set of
+extraction rules, so the SS and FF SPEF of a level are the same extraction.
+The top's Liberty models the spine's port paths with the partitions as their
+own models, so a path through a partition is a model read inside a model.
+
+The reference pin is picked with SS and FF loaded in one session, where the
+helper takes the register nearest the mean at both corners. Sign-off reads
+one corner a session and may pick another register at each. The SDC names a
+pin of the routed netlist, so it must be generated again after every routing
+run.
 
 3. Make targets
 ===============
 
 The targets below exist in the ``Makefile`` and in ``flow/sph_top/top.mk``. The
-partition builds into ``build/sph_part/`` and the top into ``build/flowtop/``.
-A partition stage runs again only when the content of its inputs changes.
+partition builds into ``build/sph_part/``, the top into ``build/flowtop/``, the
+own checks into ``build/checks/`` and the whole sign-off of each level into
+``build/signoff/``. A stage runs again only when the content of its inputs
+changes, so in a clean checkout every target builds what it needs from
+synthesis on.
 
 =====================  ==================================================================
 Target                 Work
@@ -68,88 +152,467 @@ Target                 Work
 ``part-floorplan``     outline, macros, taps, scan cells, pins and grid
 ``part-place``         global placement, scan stitching and repair
 ``part-cts``           clock tree, setup repair at SS and hold repair at FF
-``part-route``         global and detailed routing and extraction
+``part-route``         global and detailed routing, fill and extraction at SS and FF
+``part-gds``           GDS stream of the routed partition
+``part-views``         the partition's LEF, one Liberty view per corner and its mean
+                       register latency, from the stage that ``PART_VIEW_STAGE``
+                       names (section 2)
 ``part-equiv``         equivalence of the placed netlist with the RTL, scan held off
-``part-views``         the partition's LEF and Liberty (section 2)
 ``part-early``         early sign-off of the placed partition
 ``part-check``         the project's floorplan check
-``part-picture``       picture of the placement
-``part-function``,     sign-off's lock, design, testbench and mutant checks at each level
-``top-function``
-``model-test``         the reference model's tests
+``part-picture``       picture of the partition's placement
 ``top-synth``          top synthesis with the partition as a black box
 ``top-floorplan``      die, partition placements, pins, rows and spine guidance
 ``top-pdn``            the top's grid
 ``top-place``          placement and global routing
-``top-cts``            clock trunk and tree, setup repair at SS and hold repair at FF
+``top-cts``            clock trunk and tree, partition clock balance, setup repair at
+                       SS and hold repair at FF
 ``top-route``          detailed routing, fill and extraction
 ``top-gds``            GDS stream of the routed top, merged with the partition's GDS
 ``top-image``          picture of the top's placement
-``top-bumps``          bump feed points from the grid, written beside the sign-off
-                       configuration
+``top-bumps``          bump feed points from the grid, written to
+                       ``signoff/sph_top.bumps.toml``
 ``top-pins-check``     the committed pin order against its generator
 ``top-early``          early sign-off of the placed top
-``ci``                 the checks above that run from a clean checkout, in three steps,
-                       with a verdict for each
+``part-function``,     the sign-off command's function checks (``FUNCTION_CHECKS``) at
+``top-function``       each level
+``part-signoff``,      whole sign-off of one level, which prints the last three lines
+``top-signoff``        of its log and passes only on ``SIGNOFF PASS``
+``check-flat-timing``  timing of both routed levels together, both modes, SS and FF
+``check-skew``         clock skew over every clock sink of both routed levels
+``check-vt-mix``       SLVT share of each level and of the subsystem
+``check-scan-shift``   scan shift through every chain of both routed netlists
+``check-reset-x``      four-state reset simulation of the RTL
+``check-latency``      ingress and egress latency on six testbench cases
+``check-ir-sum``       sum of both levels' static drop on each rail
+``check-selftest``     every own check on its bad and good inputs
+``model-test``         the reference model's tests
+``ci``                 model tests, function checks, the partition through placement
+                       and its equivalence, early sign-off of both levels, floorplan
+                       and pin-order checks
+``signoff``            clean rebuild of both levels, whole sign-off of each and every
+                       own check, with one verdict
+``handoff``            the hand-off folder of section 2
 =====================  ==================================================================
 
-No target writes the partition's GDS or the top's LEF and Liberty yet.
+Each own check ends with ``CHECK PASS NAME`` or ``CHECK FAIL NAME`` and exits
+with status 0 only on a pass. ``make ci`` prints ``PASS STEP (N s)`` or
+``FAIL STEP (N s)`` for each of its steps and ends with ``N passed, N failed``.
+
+``make signoff`` rebuilds both levels and signs the subsystem off. It empties
+``build/signoff-run/``, builds the partition to GDS and writes its views from
+the routed database, then runs the partition's whole sign-off beside the top's
+layout to GDS, then the top's whole sign-off beside the own checks, and last
+the IR sum of both levels. Its 14 steps are ``part-gds``, ``part-views``,
+``part-signoff``, ``top-gds``, ``top-signoff``, ``check-flat-timing``,
+``check-skew``, ``check-vt-mix``, ``check-scan-shift``, ``check-reset-x``,
+``check-latency``, ``part-check``, ``top-pins-check`` and ``check-ir-sum``. A
+layout step that fails leaves every later step not run, and a step that did not
+run counts as failed.
+
+Each step prints one line, ``PASS STEP (N s)`` or ``FAIL STEP (N s)``, and a
+failed step adds the last 15 lines of its log, which is kept as
+``build/signoff-run/STEP.log``. A step that did not run prints
+``FAIL STEP (not run)``. The last line is
+``SIGNED OFF at COMMIT: N passed, N failed, M minutes``, or
+``NOT SIGNED OFF at ...`` when any step failed, and it is also written to
+``build/signoff-run/verdict``. The target exits with status 0 only when the
+subsystem is signed off.
+
+Every step of ``make signoff`` runs with ``PART_VIEW_STAGE=final``. A target
+that depends on the partition's views and runs without that setting writes
+the views again from the placed database, so no other target may run in the
+same ``build/`` folder while ``make signoff`` runs.
+
+``make handoff`` builds the hand-off folder from the routed levels with the
+views of section 2. It writes a stand-alone SDC of each level for the
+``func`` and ``shift`` modes and reads each one alone in the static timer,
+which prints ``CHECK PASS handoff_sdc NAME`` or ``CHECK FAIL handoff_sdc NAME``
+for it.
 
 4. Pin order
 ============
 
-Every top pin is on the south edge in the order of the router's port. The
-order is written by the generator ``flow/sph_top/write_pins.tcl`` into
-``constraints/sph_top.pins``, which is committed with it and never edited by
-hand. The file gives each pin's order, side and offset from the die's west
-edge. The pins stand on M5 at a 0.72 um pitch with the clock pin on the track
-nearest the centre line. The groups are listed below from west to east.
+Every top pin stands on the south edge in the order of the router's port.
+From the west end, two ingress bytes alternate with one egress byte, ingress
+bytes 2k and 2k+1 followed by egress byte k for k = 0 to 15, with bit 0 of
+each byte westmost. Clock, reset and scan stand at the centre, between the
+groups for k = 7 and k = 8, and valid, ready and sideband stand at the east
+end. The groups are listed below from west to east, with the offsets of their
+first and last pin centres from the die's west edge.
 
-=====================  =========================================================
-Group                  Pins
-=====================  =========================================================
-west braid             for k = 0 to 7: ingress bytes 2k and 2k+1, egress byte k,
-                       bit 0 of each byte westmost
-centre                 ``scan_in[7:0]``, ``scan_en``, ``core_clk``,
-                       ``core_rst_n``, ``scan_out[7:0]``
-east braid             the same groups for k = 8 to 15
-east end               ``ing_side[4:0]``, ``ing_valid``, ``ing_ready``,
-                       ``egr_side[3:0]``, ``egr_valid``, ``egr_ready``
-=====================  =========================================================
+===========  ===========  ======================================================  ===================
+Group        Order        Pins                                                    Offsets (um)
+===========  ===========  ======================================================  ===================
+west braid   1 to 192     ``ing_data`` bytes 2k and 2k+1, then ``egr_data`` byte  80.268 to 217.788
+                          k, for k = 0 to 7
+centre       193 to 211   ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,          218.508 to 231.468
+                          ``core_clk``, ``core_rst_n``, ``scan_out[0]`` to
+                          ``scan_out[7]``
+east braid   212 to 403   the same groups for k = 8 to 15                         232.188 to 369.708
+east end     404 to 416   ``ing_side[0]`` to ``ing_side[4]``, ``ing_valid``,      370.428 to 379.068
+                          ``ing_ready``, ``egr_side[0]`` to ``egr_side[3]``,
+                          ``egr_valid``, ``egr_ready``
+===========  ===========  ======================================================  ===================
 
-The committed file is written for the die of the current partition outline,
-478 um wide, and the floorplan refuses a file written for another width. The
-router team checks the pin order against its hardened layout. That check has not been
-made yet, and a change to the die width moves every offset, so the file must
-be checked again whenever the outline changes before RTL freeze.
+The pins stand on M5 at a pitch of 0.72 um, every 15th track of the 48 nm M5
+grid, whose first track is 0.012 um from the west edge. Each pin is 0.024 um
+wide and 0.084 um deep and touches the south edge, so its centre lies 0.042 um
+above it. The clock pin is on the track nearest the die's centre line, at
+224.988 um.
 
-5. Chip scheduler
-=================
+The committed order is ``constraints/sph_top.pins``, which the generator
+``flow/sph_top/write_pins.tcl`` writes from the partition's settings through
+the die plan. It is never edited by hand. It gives each pin's order, side and
+offset, and its header gives the die width, layer, pitch and pin count. The
+top's floorplan places the pins from it and refuses a file written for another
+die width, and ``make top-pins-check`` writes it again and compares the two.
 
-5.1 Batches and credits
------------------------
+The pin table ``constraints/sph_top_pin_table.csv`` gives the same pins as
+placed in the routed layout, one row per signal pin from west to east, with the
+columns ``order``, ``name``, ``direction``, ``layer``, ``x_um`` and ``y_um``
+for the centre and ``width_um`` and ``height_um`` for the size. The supply
+pins are left out. ``scripts/pin_table.py`` writes it from the routed top's
+DEF, and its header names the run and the DEF's checksum. The current table
+comes from run ``top-route-b965827``. ``scripts/check_pin_order.py`` holds a
+top DEF to both files. The DEF must carry the table's pins in the table's
+order with the same direction, layer, size and centre (within 1 nm), and each
+pin must lie on the layer and at the offset that the order file gives, on a
+die of the file's width and touching the south edge. The check ends with
+``CHECK PASS pin_order`` or ``CHECK FAIL pin_order``.
 
-The chip scheduler holds two bank credits for each partition. It sends a batch
-to a partition only against a credit, and the batch-end result (header bit 190
-on the egress beat with ``egr_side[0]`` = 1, partition in ``egr_side[3:2]``)
-returns it. With the credits a batch always finds a free bank, and one
-partition never stalls the ingress for the others. A third batch sent to a
-partition that holds two stalls the whole ingress stream until a bank frees
-(Retezat-SPH Specification, section 7.5). The force pass needs every
-neighbour's density, so the scheduler re-streams the j records between the
-passes.
+The offsets hold for the 450 um die only. A change of the partition outline
+changes the die and moves every offset, so the order file and the pin table
+must then be written again and the router's port must follow them.
 
-5.2 Configuration
------------------
+5. Abutment
+===========
+
+The die is 450 x 375 um (Retezat-SPH Specification, section 10.2). Its south
+edge abuts the router's port and carries all 416 signal pins. The north, east
+and west edges abut sibling subsystems and carry no pin, so no signal crosses
+them. What stands inside each edge is listed below, from the die plan in
+``flow/sph_top/die.tcl`` and the floorplan in ``flow/sph_top/floorplan.tcl``.
+
+======  ===============  ====================================================================
+Edge    Neighbour        Inside the edge
+======  ===============  ====================================================================
+South   router port      pins on M5 from x = 80.268 to 379.068 um, cell rows from 0.54 um,
+                         and the spine's foot strip, which carries the port wiring to the
+                         trunk, up to the south partitions at 12.96 um
+West    sibling          cell rows and the west partitions from 0.972 um (18 sites)
+East    sibling          cell rows to 0.990 um from the edge and the east partitions to
+                         1.464 um from it
+North   sibling          cell rows and the north partitions to 0.24 um from the edge
+======  ===============  ====================================================================
+
+Each partition has a halo of 2 um in which no cell row or tap stands. The
+partition columns stand at x = 0.972 to 197.964 um and 251.544 to 448.536 um,
+with the spine's trunk of 53.58 um between them, and the rows at y = 12.96 to
+191.16 um and 196.56 to 374.76 um. The channel of 5.4 um between the rows holds
+cell rows only inside the trunk.
+
+The top routes signals on M2 to M7 and the partitions on M2 to M6, with M1 for
+cell pins at both levels. M8 and M9 carry only the supply mesh, over the whole
+die. The layout assumes that no chip wiring crosses the die on M1 to M9. The
+supply straps end inside the die, so no supply is shared with a neighbour, and
+the supply enters only through the bumps of section 6.2. The port budgets of
+section 7.3 assume that the router's port registers stand next to the south
+edge.
+
+6. Power
+========
+
+6.1 Grid
+--------
+
+The subsystem has one supply pair, VDD and VSS, with no power domain and no
+switch. The grid of each level is listed below, from ``flow/sph_part/pdn.tcl``
+and ``flow/sph_top/pdn.tcl``. Widths and pitches are in um, and a pitch is that
+of one VDD and VSS pair.
+
+======  ==========  ======================================  ======================================
+Layer   Direction   Partition                               Top
+======  ==========  ======================================  ======================================
+M1, M2  horizontal  rails of 0.018 along the cell rows      the same in the spine's rows
+M5      vertical    straps of 0.12 at 5.4, and at 2.7 over  straps of 0.12 at 5.4 in the spine
+                    the SRAMs' M4 rails
+M6      horizontal  straps of 0.288 at 5.4, which are the   straps of 0.288 at 5.4 in the spine,
+                    partition's supply pins                 on the partitions' pitch
+M7      vertical    none                                    straps of 0.544 at 10.8, which cross
+                                                            every M6 supply pin of the partitions
+M8      horizontal  none                                    straps of 1.6 at 8.0 over the die
+M9      vertical    none                                    straps of 1.6 at 8.0 over the die,
+                                                            which are the top's supply pins
+======  ==========  ======================================  ======================================
+
+6.2 Bumps
+---------
+
+The top's drop analysis feeds the M9 straps from the bumps listed below.
+``flow/sph_top/write_bumps.tcl`` writes them from the top's grid into
+``signoff/sph_top.bumps.toml`` (``make top-bumps``). Every drop figure of
+section 6.3 assumes these bumps, so the chip must provide them at these places,
+or a feed of the M9 straps that is at least as strong. The drop is counted from
+the bumps down, so the chip's own drop above them is not in these figures.
+
+====================  ======================================  ======================================
+Item                  VDD                                     VSS
+====================  ======================================  ======================================
+Bump                  16 x 16 um on the M9 straps             16 x 16 um on the M9 straps
+Pitch                 40 um in x and in y                     40 um in x and in y, 20 um east of VDD
+Centres in x          20 to 420 um, 11 columns                40 to 440 um, 11 columns
+Centres in y          20 to 340 um, 9 rows                    20 to 340 um, 9 rows
+Bumps                 99                                      99
+Feed points           594, three on each of the two M9        594, the same
+                      straps under a bump
+====================  ======================================  ======================================
+
+6.3 Drop and power
+------------------
+
+The specification's static drop limit of 3% per rail is shared between the
+levels, because their drops add. The partition takes 1% and the top 2%, and
+each level's sign-off holds its own share. The measured drops are listed below.
+The figures of each level come from its whole sign-off run on the layouts of
+runs ``part-route-316e84d`` and ``top-route-4281e4d`` (run record "Whole
+sign-off runs of both levels", sections 2 and 3), and the sums from the IR-sum
+check of those runs (Retezat-SPH Checks, section 5.3).
+
+======  ====================  ====================  ====================
+Rail    Partition, limit 1%   Top, limit 2%         Sum, limit 3%
+======  ====================  ====================  ====================
+VDD     0.223%                0.538% (3.76 mV)      0.761%
+VSS     0.233% (1.63 mV)      0.591% (4.14 mV)      0.824%
+======  ====================  ====================  ====================
+
+The partition's worst VSS drop lies at an SRAM clock buffer, the top's worst
+VDD drop in ``u_part_nw`` and its worst VSS drop at a clock buffer of the
+spine's tree. The whole sign-off of the top gave 158.4 mW for the subsystem on
+the workload run in the ``func`` mode at TT, the four partitions included, and
+that of the partition 38.2 mW for one partition. Both power figures are
+estimates, because the SRAM power rests on the typical-only SRAM views.
+
+7. Clock entry
+==============
+
+7.1 Tree
+--------
+
+``core_clk`` enters at position 202 of the pin order, on M5, centred at x =
+224.988 um and y = 0.042 um on the track nearest the die's centre line (pin
+table of run ``top-route-b965827``). A trunk of three BUFx12f buffers carries
+it up the middle of the spine's trunk to a tap at (224.75, 193.86) um in the
+channel between the partition rows, and a tree below the tap drives the spine's
+registers and the four partition clock pins (clock step's log of the same run).
+
+The tree builder takes each partition clock pin for a sink with nothing behind
+it. The top's clock step therefore adds BUFx4 buffers ahead of each partition
+clock pin until the pin's arrival plus the partition's mean register latency
+meets the mean arrival at the spine's registers. That latency, from the
+partition's clock pin to its registers, is 225.9 ps at SS (the partition's SS
+view session, run ``part-route-316e84d``). The balance of run
+``top-route-4281e4d`` is listed below, at SS with placement parasitics (run
+record "Top level: first routing, full sign-off and clock balance",
+section 3). Run ``top-route-b965827`` wrote the same report. The last column
+adds the 225.9 ps to the pin's arrival.
+
+================  ==============  =======  ==============  ====================
+Sink              Pin before      Buffers  Pin after       Register arrival
+================  ==============  =======  ==============  ====================
+spine registers                                            495.8 ps (mean)
+``u_part_sw``     207.6 ps        2        268.1 ps        494.0 ps
+``u_part_nw``     204.1 ps        2        264.8 ps        490.7 ps
+``u_part_se``     207.3 ps        2        268.3 ps        494.2 ps
+``u_part_ne``     204.2 ps        2        265.1 ps        491.0 ps
+================  ==============  =======  ==============  ====================
+
+7.2 Insertion delay and skew
+----------------------------
+
+The clock arrival at every clock sink of both routed levels, timed flat, is
+listed below. It comes from ``make check-skew`` on runs ``part-route-316e84d``
+and ``top-route-4281e4d`` (Retezat-SPH Checks, section 5.4, and run record
+"First flat timing and skew of both routed levels", section 3). The arrival is
+counted from the ``core_clk`` pin, and all 83,660 sinks have one.
+
+======  ==========================  ==============================  ========  ======
+Corner  Earliest sink               Latest sink                     Skew      Limit
+======  ==========================  ==============================  ========  ======
+SS      475.1 ps, spine register    560.5 ps, SRAM clock pin in     85.5 ps   100 ps
+                                    ``u_part_sw``
+FF      288.2 ps, register in       341.4 ps, SRAM clock pin in     53.2 ps   100 ps
+        ``u_part_ne``               ``u_part_sw``
+======  ==========================  ==============================  ========  ======
+
+The whole sign-off of the top counts only the top's own registers. It gave a
+clock latency of 465 ps and a skew of 21.8 ps among them (run record "Top level:
+first routing, full sign-off and clock balance", section 4), and a skew of
+4.9 ps among its 681 port registers against at most 62.5 ps (run record "Whole
+sign-off runs of both levels", section 3). The router's skew report of the top
+alone (``build/flowtop/reports/final_skew.rpt``, run ``top-route-b965827``)
+reads 282.1 ps between a spine register at 484.9 ps and ``u_part_nw/core_clk``
+at 226.7 ps. It counts the partition clock pin as a sink, so the figure is the
+partition's insertion delay behind its pin, not a skew, and the flat figures
+above replace it.
+
+7.3 Chip clock tree and port budgets
+------------------------------------
+
+The port budgets count from the mean clock arrival at the subsystem's
+registers, so the router's port registers must be clocked at that arrival. The
+chip's clock tree must therefore balance the router's port registers against
+about 496 ps behind the ``core_clk`` pin at SS, the spine registers' mean of
+495.8 ps to which the partitions' registers are balanced (section 7.1). The
+mean arrival after routing and the mean at FF are not yet recorded.
+
+The specification's skew limit of 100 ps holds across both levels, and the
+subsystem's own spread leaves 14.5 ps of it at SS and 46.8 ps at FF. If the
+router's port registers are held to the same limit, their clock must arrive
+between 460.5 and 575.1 ps after the ``core_clk`` pin at SS, and between 241.4
+and 388.2 ps at FF, which follows from the skew check's figures in section
+7.2. Any offset of the router's registers from the mean arrival comes out of
+the port budgets, which already hold a setup uncertainty of 40 ps and a hold
+uncertainty of 10 ps.
+
+The port budgets of the ``func`` mode are listed below (Retezat-SPH Interface,
+section 2.1, and Retezat-SPH Specification, section 12).
+``constraints/sph_top.sdc`` sets them against the mean clock arrival, with a
+BUFx4 driving every input and a load of 5 fF on every output. In the ``shift``
+mode every port except the clock has a budget of 4.0 ns.
+
+=======================================  =========  =========  ===============================
+Ports                                    Max delay  Min delay  Left inside the subsystem
+=======================================  =========  =========  ===============================
+``ing_data``, ``ing_side``,              560 ps     0 ps       650 ps to the capture flip-flop
+``ing_valid``, ``egr_ready``,
+``core_rst_n``, ``scan_en``,
+``scan_in``
+``ing_ready``, ``egr_data``,             500 ps     0 ps       710 ps from the launch
+``egr_side``, ``egr_valid``,
+``scan_out``
+=======================================  =========  =========  ===============================
+
+The port paths are timed in the top's whole sign-off, whose worst slacks were
++89.2 ps for setup at SS and +8.0 ps for hold at FF over all paths (run record
+"Whole sign-off runs of both levels", section 3), and in flat timing of both
+levels (+21.8 ps and +4.8 ps). The slack of the port paths alone is not yet
+recorded.
+
+8. Reset
+========
+
+``core_rst_n`` is synchronous and active low. It is sampled at the rising
+edge of ``core_clk`` with the input budget of 560 ps, and no flip-flop has an
+asynchronous reset. The spine registers the pin and carries it to each
+partition through its stations, so the reset at a partition's input follows
+the pin by two edges, and each partition registers it twice more before its
+own logic. The spine's own reset is stretched over the partitions' reset
+pipeline, so any pulse width works, one cycle included (Retezat-SPH
+Interface, section 3).
+
+Let edge R be the first edge that samples the pin low and edge H the first
+edge after it that samples it high. The handshake outputs of the top behave as
+listed below (Retezat-SPH Interface, section 3), and ``egr_side`` resets to 0.
+
+===============  =========================  ===================================================
+Port             During reset               Leaving reset
+===============  =========================  ===================================================
+``ing_ready``    low after edge R           high after edge H+3, so the first beat can transfer
+                                            at edge H+4 for every pulse width
+``egr_valid``    low after edge R           low until a result reaches the egress
+===============  =========================  ===================================================
+
+No port accepts or offers a transfer while the logic behind it is in reset,
+and ``ing_ready`` stays low until every partition has left reset, so the
+router may offer a beat from the first cycle after ``core_rst_n`` rises. A
+beat can still transfer at edge R itself, because ``ing_ready`` was high
+before it, and the reset drops that beat.
+
+A reset drops every record and result in flight, returns every configuration
+register to 0, empties the spine's pending configuration and clears the bank
+and i-store valid flags. The SRAM contents are not reset. A reset that falls
+between the two beats of an egress result leaves a first beat without its
+second, which the receiver must discard. What the chip scheduler must do after
+a reset is given in section 10.4.
+
+On the RTL of commit b5fb64c the top testbench checked reset entry and exit
+within 8 cycles, and the spine's testbench the rise of ``ing_ready`` 4 edges
+after edge H for pulse widths of 1, 2, 5 and 8 cycles (Retezat-SPH Interface,
+section 7). The four-state reset check passed on the RTL of commit 616b106,
+with the reset held for 16 cycles (Retezat-SPH Checks, section 5.2).
+
+9. Scan
+=======
+
+Scan is full. The flow swaps every flip-flop for the kit's scan flip-flop after
+the floorplan and stitches the chains by location after global placement, with
+a lockup latch where a hand-over between the spine and a partition needs one.
+Shift runs in the ``shift`` mode at 100 MHz (10 ns) with ``scan_en`` high.
+``scan_en`` also drives the test enable of every clock gate, so every gated
+register shifts, and it must be held low in the ``func`` mode. Each chain runs
+from its own ``scan_in`` pin to its own ``scan_out`` pin, with no compression.
+
+The eight chains of the top are listed below with the offsets of their pins
+from the die's west edge. Chain 2p+k holds an eighth of the spine's 6,404 scan
+cells and then chain k of partition p (0 ``sw``, 1 ``nw``, 2 ``se``,
+3 ``ne``), whose 9,652 cells end at the top's ``scan_out``. The lengths and
+inversions come from ``make check-scan-shift`` on the routed netlists of runs
+``part-route-316e84d`` and ``top-route-4281e4d`` (Retezat-SPH Checks,
+section 5.3). The kit's scan cells drive only QN, so every cell inverts and a
+chain with an odd number of cells delivers its data inverted.
+
+=====  ====================  ====================  ===============  ======  =======
+Chain  ``scan_in`` (um)      ``scan_out`` (um)     Partition chain  Cells   Inverts
+=====  ====================  ====================  ===============  ======  =======
+0      218.508               226.428               ``sw``, 0        10,452  no
+1      219.228               227.148               ``sw``, 1        10,453  yes
+2      219.948               227.868               ``nw``, 0        10,452  no
+3      220.668               228.588               ``nw``, 1        10,453  yes
+4      221.388               229.308               ``se``, 0        10,452  no
+5      222.108               230.028               ``se``, 1        10,453  yes
+6      222.828               230.748               ``ne``, 0        10,452  no
+7      223.548               231.468               ``ne``, 1        10,453  yes
+=====  ====================  ====================  ===============  ======  =======
+
+The check shifted a pseudo-random pattern through all eight chains at once for
+20,970 cycles, twice the longest chain plus 64, in the four-state simulator
+with the kit's cell models. Every chain delivered 10,517 or 10,518 bits, none
+wrong or unknown. The simulation has no delays, so the shift's timing rests on
+flat timing of the ``shift`` mode, which gave +5,130.7 ps of setup slack at SS
+and +4.8 ps of hold slack at FF with all 83,660 clock sinks timed (run record
+"First flat timing and skew of both routed levels", section 3).
+
+10. Chip scheduler
+==================
+
+10.1 Batches and credits
+------------------------
+
+The chip scheduler holds two bank credits for each partition and sends a batch
+to a partition only against a credit (Retezat-SPH Specification, section 7.3).
+The batch-end result returns the credit. It is the result whose header bit 190
+is set, which arrives in the second egress beat (``egr_side[0]`` = 1) as bit 62
+of ``egr_data``, with the partition in ``egr_side[3:2]`` (Retezat-SPH
+Interface, section 4.4). With the credits a batch always finds a free bank and
+i-store half. A batch sent without a credit waits in its partition's input
+buffer with ``rec_ready`` low, and the whole ingress stream stalls behind it
+until a bank frees (Retezat-SPH Interface, section 6.2, and Retezat-SPH
+Specification, section 7.5). The force pass needs every neighbour's density, so
+the scheduler streams the j records again between the passes.
+
+10.2 Configuration
+------------------
 
 A configuration record applies to the batches whose commands follow it in the
 stream, in all four partitions. It is a barrier, and the subsystem drains every
-earlier batch before it takes effect, which costs each partition about one
-batch's fill time, some 1,300 cycles with full batches (Retezat-SPH
-Specification, section 7.4). Configuration records are best sent between the
-density and force passes, where the stream changes anyway. The full
-configuration (addresses 0 to 8) must be sent after every reset and before the
-first batch, because every register resets to 0.
+earlier batch before it takes effect (Retezat-SPH Interface, section 6.4). That
+costs each partition about one batch's fill time, some 1,300 cycles with full
+batches (Retezat-SPH Specification, section 7.4), so configuration records are
+best sent between the density and force passes, where the stream changes
+anyway. Every register resets to 0, so the full configuration (addresses 0 to
+8) must be sent after every reset and before the first batch (Retezat-SPH
+Interface, section 5).
 
 Any number of configuration records may be sent inside an open batch, and a
 later record for an address replaces an earlier one that is still pending.
@@ -157,44 +620,111 @@ After them the scheduler must send the remaining records of every open batch
 before the next command. A command sent ahead of them stalls the ingress until
 a reset (Retezat-SPH Interface, section 6.4).
 
-5.3 Reset
----------
+10.3 Result order
+-----------------
 
-A reset of the subsystem drops every record and result in flight. After it the
-scheduler must restore two credits per partition, send the configuration again,
-and resend every batch whose batch-end result had not arrived, discarding the
-results of those batches that arrived before the reset. The receiver discards a
-first egress beat that no second beat follows. ``ing_ready`` stays low until
-every partition has left reset, so the router may offer a beat from the first
-cycle after ``core_rst_n`` rises. The first beat transfers at the earliest four
-edges after the edge that first samples ``core_rst_n`` high, whatever the pulse
-width (Retezat-SPH Interface, section 3). A reset of the router alone that cuts
-a batch short must be followed by a reset of the subsystem.
+The results of one batch may leave in any order, and the index in the header
+(bits 189 to 185) identifies each one. The last result of a batch to leave
+carries batch end, and every result of a batch leaves before any result of the
+same partition's next batch (Retezat-SPH Interface, section 6.5). Results of
+different partitions leave in an order that the spine's arbiter sets, which is
+free for the receiver (Retezat-SPH Interface, section 6.3). The two beats of a
+result leave back to back while ``egr_ready`` is high, and beats of different
+results never interleave (Retezat-SPH Interface, section 4.4).
 
-6. Abutment
-===========
+10.4 Reset
+----------
 
-The south edge abuts the router's port, and all 416 pins stand on it. The north,
-east and west edges abut sibling subsystems and carry no pins, so no signal
-crosses them. Supply enters through bumps at a 40 um pitch on each rail over the
-die, on the M8 and M9 mesh, and needs no strap from a neighbour. The clock and
-reset enter at the centre of the south edge. The port budgets (560 ps input
-and 500 ps output delay, counted from the mean clock arrival at the registers)
-assume that the router's port registers stand next to the south edge.
+A reset of the subsystem drops every record and result in flight. After it
+the scheduler must restore two credits per partition, send the configuration
+again, and resend every batch whose batch-end result had not arrived,
+discarding the results of those batches that arrived before the reset. A reset
+of the router alone that cuts a batch short must be followed by a reset of the
+subsystem, because an incomplete batch is never finished (Retezat-SPH
+Interface, section 3).
 
-7. Status
-=========
+11. Estimates and limitations
+=============================
 
-The partition has been routed (run ``part-route-gap``), on the RTL of commit
-0662db4 from before the datapath was folded to FOLD = 4, and its LEF and
-Liberty come from its placed database. The recorded top runs reach global
-routing (run ``top-return-144-d050``), with a stand-in partition of the
-first-cut outline. The top's clock tree, routing and GDS steps exist, but no
-run of them is recorded. No GDS exists at either level, and the top's LEF and
-Liberty are not built.
+The estimates and limits below apply to the figures of these notes.
 
-The top's flow derives the die from the partition outline, 478 x 398 um for
-the current one, and no top run on that die is recorded yet. The partition
-outline will shrink once it is derived from a synthesis at FOLD = 4
-(Retezat-SPH Specification, section 10), and the die and the pin offsets with
-it. Both are fixed only at RTL freeze, which has not been declared.
+* The SRAM macros have typical-only timing views, which the SDC derates by 10%
+  at every corner. Every figure on an SRAM path is therefore an estimate,
+  among them the flat hold slack of +4.8 ps at FF on a bank SRAM's input and
+  the power at TT.
+* The GDS holds the 20 SRAM macros, five in each partition, as black boxes,
+  since the kit gives them no layout. DRC and LVS do not see inside them.
+* The kit has no sign-off DRC deck. The sign-off command runs the flow's deck
+  on a sample of the 10 um windows, 36 of them or a fifth, whichever is more.
+  It found no violation on 72 of the partition's 360 windows and on 342 of the
+  top's 1,710 (run record "Whole sign-off runs of both levels"). Markers of
+  rules that stock blocks break too are counted apart, 33,305 in 13 rules at
+  the partition and 273,032 in 14 at the top. The other windows have not been
+  checked.
+* The partition's LVS traced the metal without device extraction (run record
+  "Partition at FOLD 4: routing, GDS and full sign-off", section 3).
+* The kit has one set of extraction rules. The top's SPEF
+  (``build/flowtop/final.spef``) is one extraction that serves both SS and FF,
+  and the partition's two SPEF files come from the same rules. Flat timing and
+  the skew check read these SPEF files from the router, not the sign-off
+  command's extraction.
+* The top's sign-off times the partitions through their Liberty views, so its
+  slacks leave out the paths inside them. Only flat timing times both levels
+  together.
+* Hold margins are thin. The partition's sign-off gave +2.5 ps at FF, less
+  than the 4 to 6 ps by which flat timing of two levels can read worse, and
+  flat timing gave +4.8 ps.
+* Power comes from the workload's activity at TT only, taken from a
+  simulation without cell delays, so glitch power is left out. The SRAM power
+  is only what their views state, so the drop figures are estimates as well.
+  Only static drop was analysed, and no dynamic drop or electromigration
+  figure is recorded.
+* The scan shift was simulated without delays. No test pattern has been
+  generated, and the sign-off command's antenna and fault checks were not
+  applicable to these runs, so neither an antenna check nor a fault coverage
+  is recorded.
+* The pin order has not been compared with the router's port layout.
+
+12. Status
+==========
+
+The RTL is frozen at commit 616b106, at FOLD = 4. The runs that built and
+checked the subsystem are listed below.
+
+===========================  ==========================================  ===========================================
+Item                         Run or record                               Result
+===========================  ==========================================  ===========================================
+Partition, routed to GDS     ``part-route-316e84d``                      +19.6 ps setup at SS, +4.8 ps hold at FF,
+                                                                         no router violation
+Partition, whole sign-off    "Whole sign-off runs of both levels",       SIGNOFF PASS, 27 checks
+                             section 2
+Top, routed to GDS           ``top-route-4281e4d``                       +76.0 ps setup at SS, +8.7 ps hold at FF,
+                                                                         no router violation
+Top, whole sign-off          "Whole sign-off runs of both levels",       SIGNOFF PASS, 29 checks
+                             section 3
+Flat timing                  ``make check-flat-timing``, Retezat-SPH     +21.8 ps setup at SS, +4.8 ps hold at FF,
+                             Checks, section 5.4                         83,660 of 83,660 clock sinks timed
+Skew                         ``make check-skew``, same section           85.5 ps at SS, 53.2 ps at FF
+IR sum                       ``make check-ir-sum``, Retezat-SPH          0.761% on VDD, 0.824% on VSS
+                             Checks, section 5.3
+Scan shift                   ``make check-scan-shift``, same section     2 partition chains and 8 top chains shift
+Vt mix                       ``make check-vt-mix``, same section         9.39% SLVT over the subsystem
+Latency and reset            ``make check-latency``,                     3 and 10 cycles, no unknown control
+                             ``make check-reset-x``, RTL 616b106         output after reset
+Clean rebuild and sign-off   ``make signoff`` at commit b965827          ``part-gds``, ``part-views``,
+                                                                         ``top-gds`` and ``part-signoff``
+                                                                         (SIGNOFF PASS, 29 checks) passed,
+                                                                         verdict not yet recorded
+Pin table                    ``scripts/pin_table.py``,                   written, ``check_pin_order.py`` run not
+                             ``top-route-b965827``                       yet recorded
+Hand-off folder              ``make handoff``                            not yet recorded
+===========================  ==========================================  ===========================================
+
+The rebuild at commit b965827 gave the same clock balance and the same routed
+slacks of the top as run ``top-route-4281e4d``. The design is not yet
+declared signed off, since no ``make signoff`` run has recorded its verdict.
+The routed subsystem holds 330,564 cells, 2.7 times the planned 122,000,
+which stays open in ``signoff/pending`` (Retezat-SPH Specification, section
+14). The mean clock arrival after routing and at FF and the slack of the port
+paths alone are not yet recorded. The state of each hand-off view is given in
+section 2.
