@@ -247,8 +247,12 @@ pin moved by 0.5 nm, which lies within the tolerance.
 5.1 Self-test
 -------------
 
-``make check-selftest`` at commit 74f84e5 gave the expected verdict in all 27
-runs, and every failing run reported its planted reason.
+``make check-selftest`` at commit b945d77 gave the expected verdict in all 36
+runs, nine of them of the pin-order check, in 2.6 minutes, and every failing
+run reported its planted reason. The hand-off constraints' check has a
+self-test of its own, ``make handoff-sdc-selftest``, whose seven runs (one
+good SDC and six bad ones) gave the expected verdicts on commit 05630ca
+(Retezat-SPH Integration Notes, section 2.3).
 
 5.2 Simulation checks
 ---------------------
