@@ -274,7 +274,7 @@ columns ``order``, ``name``, ``direction``, ``layer``, ``x_um`` and ``y_um``
 for the centre and ``width_um`` and ``height_um`` for the size. The supply
 pins are left out. ``scripts/pin_table.py`` writes it from the routed top's
 DEF, and its header names the run and the DEF's checksum. The current table
-comes from run ``top-route-b965827``. ``scripts/check_pin_order.py`` holds a
+comes from run ``signoff-05630ca``. ``scripts/check_pin_order.py`` holds a
 top DEF to both files. The DEF must carry the table's pins in the table's
 order with the same direction, layer, size and centre (within 1 nm), and each
 pin must lie on the layer and at the offset that the order file gives, on a
@@ -401,7 +401,7 @@ estimates, because the SRAM power rests on the typical-only SRAM views.
 
 ``core_clk`` enters at position 202 of the pin order, on M5, centred at x =
 224.988 um and y = 0.042 um on the track nearest the die's centre line (pin
-table of run ``top-route-b965827``). A trunk of three BUFx12f buffers carries
+table of run ``signoff-05630ca``). A trunk of three BUFx12f buffers carries
 it up the middle of the spine's trunk to a tap at (224.75, 193.86) um in the
 channel between the partition rows, and a tree below the tap drives the spine's
 registers and the four partition clock pins (clock step's log of the same run).
@@ -414,7 +414,7 @@ partition's clock pin to its registers, is 225.9 ps at SS (the partition's SS
 view session, run ``part-route-316e84d``). The balance of run
 ``top-route-4281e4d`` is listed below, at SS with placement parasitics (run
 record "Top level: first routing, full sign-off and clock balance",
-section 3). Run ``top-route-b965827`` wrote the same report. The last column
+section 3). Run ``signoff-05630ca`` wrote the same report. The last column
 adds the 225.9 ps to the pin's arrival.
 
 ================  ==============  =======  ==============  ====================
@@ -450,7 +450,7 @@ clock latency of 465 ps and a skew of 21.8 ps among them (run record "Top level:
 first routing, full sign-off and clock balance", section 4), and a skew of
 4.9 ps among its 681 port registers against at most 62.5 ps (run record "Whole
 sign-off runs of both levels", section 3). The router's skew report of the top
-alone (``build/flowtop/reports/final_skew.rpt``, run ``top-route-b965827``)
+alone (``build/flowtop/reports/final_skew.rpt``, run ``signoff-05630ca``)
 reads 282.1 ps between a spine register at 484.9 ps and ``u_part_nw/core_clk``
 at 226.7 ps. It counts the partition clock pin as a sink, so the figure is the
 partition's insertion delay behind its pin, not a skew, and the flat figures
@@ -463,8 +463,11 @@ The port budgets count from the mean clock arrival at the subsystem's
 registers, so the router's port registers must be clocked at that arrival. The
 chip's clock tree must therefore balance the router's port registers against
 about 496 ps behind the ``core_clk`` pin at SS, the spine registers' mean of
-495.8 ps to which the partitions' registers are balanced (section 7.1). The
-mean arrival after routing and the mean at FF are not yet recorded.
+495.8 ps to which the partitions' registers are balanced (section 7.1). After
+routing, the hand-off constraints of the top count from a register whose
+clock arrives at 452.2 ps at SS and 283.0 ps at FF, the register nearest the
+mean arrival of the top's own registers (``make handoff`` on the build of run
+``signoff-05630ca``).
 
 The specification's skew limit of 100 ps holds across both levels, and the
 subsystem's own spread leaves 14.5 ps of it at SS and 46.8 ps at FF. If the
@@ -711,20 +714,18 @@ Scan shift                   ``make check-scan-shift``, same section     2 parti
 Vt mix                       ``make check-vt-mix``, same section         9.39% SLVT over the subsystem
 Latency and reset            ``make check-latency``,                     3 and 10 cycles, no unknown control
                              ``make check-reset-x``, RTL 616b106         output after reset
-Clean rebuild and sign-off   ``make signoff`` at commit b965827          ``part-gds``, ``part-views``,
-                                                                         ``top-gds`` and ``part-signoff``
-                                                                         (SIGNOFF PASS, 29 checks) passed,
-                                                                         verdict not yet recorded
-Pin table                    ``scripts/pin_table.py``,                   written, ``check_pin_order.py`` run not
-                             ``top-route-b965827``                       yet recorded
-Hand-off folder              ``make handoff``                            not yet recorded
+Clean rebuild and sign-off   ``make signoff`` on a fresh clone of        SIGNED OFF, 17 of 17 steps passed in
+                             commit 05630ca (run ``signoff-05630ca``)    68 minutes, both layouts identical to
+                                                                         the stage-by-stage runs
+Pin table                    ``scripts/pin_table.py``, checked by        416 pins equal the table and the order
+                             ``check-pin-order`` in ``signoff-05630ca``
+Hand-off folder              ``make handoff`` on the build of            20 files and the manifest, all four
+                             ``signoff-05630ca``                         stand-alone SDC checks passed
 ===========================  ==========================================  ===========================================
 
-The rebuild at commit b965827 gave the same clock balance and the same routed
-slacks of the top as run ``top-route-4281e4d``. The design is not yet
-declared signed off, since no ``make signoff`` run has recorded its verdict.
-The routed subsystem holds 330,564 cells, 2.7 times the planned 122,000,
-which stays open in ``signoff/pending`` (Retezat-SPH Specification, section
-14). The mean clock arrival after routing and at FF and the slack of the port
-paths alone are not yet recorded. The state of each hand-off view is given in
-section 2.
+The clean rebuild of run ``signoff-05630ca`` reproduced both routed layouts
+byte for byte, and the design is signed off at both levels from that run (run
+record "Clean rebuild and sign-off of both levels"). The routed subsystem
+holds 330,564 cells against the corrected plan of 333,000 (Retezat-SPH
+Specification, section 14). The slack of each port group in all four
+placements is given in the Retezat-SPH Specification, section 12.1.

@@ -1109,7 +1109,7 @@ the spine's register and that register's setup time.
 
 The lengths follow from the stations' boxes across the trunk (section 10.2)
 and from the pin spans of the routed partition, placed in the rows of the
-die. The figures of run ``top-route-b965827`` are listed below (um, die
+die. The figures of run ``signoff-05630ca`` are listed below (um, die
 coordinates).
 
 ====================================  =======================================
@@ -1264,9 +1264,9 @@ budget of 500 ps is counted in the ``func`` mode. That path shifts only in the
 12.1.4 Runs
 ~~~~~~~~~~~
 
-The figures come from ``make report-port-budgets`` on the routed partition
-of run ``part-route-316e84d`` and the routed top of run
-``top-route-b965827``, in the ``func`` mode, with the router's SPEF of each
+The figures come from the ``report-port-budgets`` step of run
+``signoff-05630ca``, the clean rebuild of both levels, whose layouts are
+those of runs ``part-route-316e84d`` and ``top-route-4281e4d``, in the ``func`` mode, with the router's SPEF of each
 level. No port path passes an SRAM, so none rests on the typical-only SRAM
 views. The ``shift`` mode and the sign-off command's extraction were not
 timed here. The tables are written by ``scripts/port_budget_table.py`` from
@@ -1560,7 +1560,7 @@ kit's typical-only SRAM views and is an estimate.
 The RTL is frozen at commit 616b106, at FOLD = 4. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outlines of
 section 10 are derived from the frozen netlists. All 12 runs of the top
-testbench pass on that RTL (8.8 s in all), as do the project's latency and
+testbench pass on that RTL (11.6 s in all), as do the project's latency and
 four-state reset checks.
 
 Both levels are routed to GDS (runs ``part-route-316e84d`` and
@@ -1569,8 +1569,10 @@ the frozen RTL (run record "Whole sign-off runs of both levels"). The top's
 first whole run had failed on gate-level simulation, equivalence, port
 buffering and the level check, and the fixes are recorded in the run record
 "Top level: first routing, full sign-off and clock balance". The project's own
-checks, flat timing and skew of both levels among them, pass. The design is
-not yet declared signed off, since no single run has rebuilt both levels from
-a clean checkout. The planned size is corrected to the frozen netlists, and
+checks, flat timing and skew of both levels among them, pass. Run
+``signoff-05630ca`` rebuilt both levels from a fresh clone, reproduced both
+layouts byte for byte, gave SIGNOFF PASS at each level and passed every own
+check (run record "Clean rebuild and sign-off of both levels"), so the design
+is signed off. The planned size is corrected to the frozen netlists, and
 the routed subsystem's 330,564 cells are within the corrected plan of 333,000
 (section 14).

@@ -18,7 +18,7 @@ REPORT_JOBS     ?= $(THREADS)
 
 # The header names the run that routed the DEF, which make cannot know.
 pin-table:
-	$(if $(PIN_TABLE_RUN),,$(error name the routed top's run, for example PIN_TABLE_RUN=top-route-b965827))
+	$(if $(PIN_TABLE_RUN),,$(error name the routed top's run, for example PIN_TABLE_RUN=signoff-05630ca))
 	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --run $(PIN_TABLE_RUN) --output $(PIN_TABLE)
 
 # The placed top has the routed top's pins, so CI can pass
