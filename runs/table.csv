@@ -43,3 +43,8 @@ top-signoff-4281e4d,sph_top,sign-off,0.0892,0.0000,0.0080,0,0,5599.5,runs/sph_to
 part-signoff-616b106,sph_part,sign-off,0.0303,0.0000,0.0025,0,0,12631.8,runs/sph_part_route_fold4.rst,73481
 part-signoff-fa67963,sph_part,sign-off,0.0303,0.0000,0.0025,0,0,12631.8,runs/signoff_excerpts.rst,73481
 top-signoff-fa67963,sph_top,sign-off,0.0892,0.0000,0.0080,0,0,5599.5,runs/signoff_excerpts.rst,36640
+signoff-05630ca,sph_part,detailed route,0.0196,0.0000,0.0048,0,0,12631.8,runs/make_signoff.rst,73481
+signoff-05630ca,sph_top,detailed route,0.0760,0.0000,0.0087,0,0,not recorded,runs/make_signoff.rst,36640
+signoff-05630ca,sph_part,sign-off,0.0303,0.0000,0.0025,0,0,12631.8,runs/make_signoff.rst,73481
+signoff-05630ca,sph_top,sign-off,0.0892,0.0000,0.0080,0,0,5599.5,runs/make_signoff.rst,36640
+signoff-05630ca,both,flat timing,0.0218,0.0000,0.0048,not run,not run,not recorded,runs/make_signoff.rst,330564
