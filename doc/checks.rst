@@ -318,6 +318,17 @@ outputs counted as unannotated and on the shift mode's stopped clock gates.
 The clock balance at the partitions' clock pins removed the first, and the
 check was corrected for the other two.
 
+5.5 Clean rebuild
+-----------------
+
+Every check above ran again as a step of ``make signoff`` in run
+``signoff-05630ca``, a fresh clone of commit 05630ca, on both levels rebuilt
+from the RTL, and passed with the same figures: flat timing +21.8 ps at SS and
++4.8 ps at FF with 83,660 sinks timed, skew 85.5 and 53.2 ps, SLVT 9.39%, IR
+sum 0.761% and 0.824%, all ten chains, the reset and latency checks, and the
+pin order against the pin table (run record "Clean rebuild and sign-off of
+both levels").
+
 6. Limits
 =========
 
