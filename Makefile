@@ -368,12 +368,14 @@ model-test:
 
 # Each step runs as its own make call, logs to build/ci and counts as passed
 # or failed. The first group shares no build folder; the second starts once
-# the partition is placed and its views are written.
+# the partition is placed and its views are written, and the pin order is
+# checked once the third has placed the top.
 CI_BUILD  := build/ci
 CI_JOBS   ?= 4
 CI_FIRST  := model-test part-function top-function part-place
 CI_SECOND := part-views
-CI_THIRD  := part-equiv part-early part-check top-early top-pins-check check-pin-order
+CI_THIRD  := part-equiv part-early part-check top-early top-pins-check
+CI_FOURTH := check-pin-order
 
 ci_results = $(addprefix $(CI_BUILD)/,$(addsuffix .result,$(1)))
 
@@ -394,6 +396,7 @@ ci:
 	-$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(call ci_results,$(CI_FIRST))
 	-$(MAKE) --no-print-directory -k $(call ci_results,$(CI_SECOND))
 	-$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(call ci_results,$(CI_THIRD))
+	-$(MAKE) --no-print-directory -k $(call ci_results,$(CI_FOURTH))
 	@passed=$$(cat $(CI_BUILD)/*.result | grep -c '^PASS' || true); \
 	failed=$$(cat $(CI_BUILD)/*.result | grep -c '^FAIL' || true); \
 	echo "$$passed passed, $$failed failed"; \
