@@ -129,7 +129,24 @@ as in the stage-by-stage runs, so the flow's hold target and the SRAM input
 paths were not changed. The SRAM margin rests on the typical-only view, with
 its 10% derate.
 
-5. Notes
+5. Release runs
+===============
+
+After the run, the clone was moved to commit c0dfc27, whose changes since
+05630ca are documents, the tools notes and the hand-off scripts, and the
+sign-off command ran with ``--release`` on the same build, the partition
+first. Both ended in SIGNOFF PASS::
+
+    SIGNOFF PASS sph_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sph_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every figure equalled those of the ``make signoff`` run, and the ``record``
+check passed at both levels. ``make handoff`` on the same build wrote the 20
+hand-off files and the manifest, and all four stand-alone SDC checks passed.
+A release trial of the partition in the working checkout at commit b965827,
+where the lock check applies, also gave SIGNOFF PASS (29 checks).
+
+6. Notes
 ========
 
 A trial of the same target at commit b965827, in the working checkout with
