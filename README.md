@@ -59,7 +59,7 @@ views and are estimates.
 | SLVT share | at most 35% of cells | 9.24% partition, 10.55% top, 9.39% overall | `check-vt-mix` |
 | Static IR drop | 1% partition, 2% top, 3% summed | 0.233% partition, 0.591% top, 0.824% summed (VSS) | whole sign-off runs and `check-ir-sum` |
 | Power, workload at TT | none stated | 158.4 mW subsystem (estimate) | whole sign-off of the top |
-| Coverage | 90% of lines and branches | 99.44% lines, 98.57% branches (top); 99.28%, 98.14% (partition) | whole sign-off of the top |
+| Coverage | 90% of lines and branches | 99.44% lines, 98.57% branches (top); 99.28%, 98.14% (partition) | whole sign-off runs |
 | Mutants caught | at least 85% (control 70%) | 28 of 30 at each level; control 17 of 20 (top), 20 of 20 (partition) | whole sign-off runs |
 | Scan shift | every chain shifts | 2 partition chains, 8 top chains | `check-scan-shift` |
 | Reset | no unknown control output | passed | `check-reset-x` |
@@ -85,6 +85,8 @@ Open, none of it a sign-off miss:
   level, three of the top's control draw). Each is argued in
   [tb/README.rst](tb/README.rst): most change only registers behind a clock
   gate during reset, or the timing of a ready that the ports do not fix.
+  The workload-window check that caught two of the others compares with the
+  specification's throughput table, which was measured on this RTL.
 * Margins are thin: hold +2.5 ps at FF inside the partition, and +4.8 ps in
   flat timing on an SRAM input, which rests on the typical-only SRAM view.
 * DRC runs on the sign-off command's sample of windows, since the kit has no
