@@ -1,0 +1,48 @@
+.. =====================================================================
+.. ci_coverage.rst
+.. CI with coverage on a clean clone
+.. =====================================================================
+
+=================================
+CI with coverage on a clean clone
+=================================
+
+1. Runs
+=======
+
+CI's function checks of both levels now run lock, design, bench, mutants and
+coverage, and the pin order is also checked on the placed top against the pin
+table. ``.ci/run`` ran twice on a fresh clone with an empty home folder, on a
+machine that was running a whole sign-off at the same time. The step times
+are listed below.
+
+=====================  ==================  ==================
+Step                   Commit 296520d      Commit aa01a67
+=====================  ==================  ==================
+``model-test``         PASS, 14 s          PASS, 14 s
+``part-place``         PASS, 83 s          PASS, 88 s
+``part-function``      PASS, 457 s         PASS, 332 s
+``top-function``       PASS, 725 s         PASS, 590 s
+``part-views``         PASS, 19 s          PASS, 17 s
+``part-check``         PASS, 3 s           PASS, 3 s
+``top-pins-check``     PASS, 0 s           PASS, 0 s
+``part-equiv``         PASS, 45 s          PASS, 27 s
+``top-early``          PASS, 222 s         PASS, 152 s
+``part-early``         PASS, 238 s         PASS, 162 s
+``check-pin-order``    FAIL, 1 s           PASS, 0 s
+Total                  10 passed, 1 failed 11 passed, 0 failed
+Wall time              16.5 minutes        12.9 minutes
+=====================  ==================  ==================
+
+2. Failure and fix
+==================
+
+At commit 296520d the pin-order check ran in the same group as the top's
+placement and started before the placed DEF existed::
+
+    cannot run: DEF not found: build/flowtop/3_2_place.def
+    CHECK FAIL pin_order
+
+It now runs in a group of its own after the top is placed, and passed at
+commit aa01a67 with no difference against the pin table or the pin order.
+The function checks set CI's time, the top's mutants and coverage the most.
