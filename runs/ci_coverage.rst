@@ -16,23 +16,23 @@ table. ``.ci/run`` ran twice on a fresh clone with an empty home folder, on a
 machine that was running a whole sign-off at the same time. The step times
 are listed below.
 
-=====================  ==================  ==================
-Step                   Commit 296520d      Commit aa01a67
-=====================  ==================  ==================
-``model-test``         PASS, 14 s          PASS, 14 s
-``part-place``         PASS, 83 s          PASS, 88 s
-``part-function``      PASS, 457 s         PASS, 332 s
-``top-function``       PASS, 725 s         PASS, 590 s
-``part-views``         PASS, 19 s          PASS, 17 s
-``part-check``         PASS, 3 s           PASS, 3 s
-``top-pins-check``     PASS, 0 s           PASS, 0 s
-``part-equiv``         PASS, 45 s          PASS, 27 s
-``top-early``          PASS, 222 s         PASS, 152 s
-``part-early``         PASS, 238 s         PASS, 162 s
-``check-pin-order``    FAIL, 1 s           PASS, 0 s
+=====================  ====================  ====================
+Step                   Commit 296520d        Commit aa01a67
+=====================  ====================  ====================
+``model-test``         PASS, 14 s            PASS, 14 s
+``part-place``         PASS, 83 s            PASS, 88 s
+``part-function``      PASS, 457 s           PASS, 332 s
+``top-function``       PASS, 725 s           PASS, 590 s
+``part-views``         PASS, 19 s            PASS, 17 s
+``part-check``         PASS, 3 s             PASS, 3 s
+``top-pins-check``     PASS, 0 s             PASS, 0 s
+``part-equiv``         PASS, 45 s            PASS, 27 s
+``top-early``          PASS, 222 s           PASS, 152 s
+``part-early``         PASS, 238 s           PASS, 162 s
+``check-pin-order``    FAIL, 1 s             PASS, 0 s
 Total                  10 passed, 1 failed 11 passed, 0 failed
-Wall time              16.5 minutes        12.9 minutes
-=====================  ==================  ==================
+Wall time              16.5 minutes          12.9 minutes
+=====================  ====================  ====================
 
 2. Failure and fix
 ==================
