@@ -30,7 +30,7 @@ Step                   Commit 296520d        Commit aa01a67
 ``top-early``          PASS, 222 s           PASS, 152 s
 ``part-early``         PASS, 238 s           PASS, 162 s
 ``check-pin-order``    FAIL, 1 s             PASS, 0 s
-Total                  10 passed, 1 failed 11 passed, 0 failed
+Total                  10 passed, 1 failed   11 passed, 0 failed
 Wall time              16.5 minutes          12.9 minutes
 =====================  ====================  ====================
 
