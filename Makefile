@@ -54,7 +54,7 @@ $(call stamp,$(PART_BUILD)/floorplan.inputs,$(PART_SETUP) $(PART_FLOW)/floorplan
     $(PART_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl)
 $(call stamp,$(PART_BUILD)/place.inputs,$(PART_SETUP) $(PART_FLOW)/place.tcl \
     $(COMMON_FLOW)/scan_stitch.tcl)
-$(call stamp,$(PART_BUILD)/cts.inputs,$(PART_SETUP) $(PART_FLOW)/cts.tcl \
+$(call stamp,$(PART_BUILD)/cts.inputs,$(PART_SETUP) $(PART_FLOW)/cts.tcl $(COMMON_FLOW)/scan_restitch.tcl \
     $(call setting,$(CELL_LIBS_FF)))
 $(call stamp,$(PART_BUILD)/route.inputs,$(PART_SETUP) $(PART_FLOW)/route.tcl \
     $(call setting,$(CELL_LIBS_FF) $(RCX_RULES)))

@@ -57,7 +57,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan cells are swapped in after the floorplan and stitched after global placement"
+reason = "scan cells are swapped in after the floorplan, stitched after global placement and stitched again leaf by leaf once the clock tree stands"
 
 # ---------------------------------------------------------------------
 # Power

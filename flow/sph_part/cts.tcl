@@ -5,6 +5,7 @@
 
 set start_db $::env(PART_OUT)/3_place.odb
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/../common/scan_restitch.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
@@ -122,6 +123,21 @@ foreach {inst net} $sram_clocks {
 global_connect
 
 # -----------------------------------------------------------------------------
+# Scan chains by leaf
+# -----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed; they are
+# rebuilt leaf by leaf now, with the same ports and equal lengths (see
+# scan_restitch for the paths that call for it).
+set scan_heads {}
+set scan_tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_heads [scan_chain_head "scan_in\[$chain\]"]
+    lappend scan_tails [scan_port_tail "scan_out\[$chain\]"]
+}
+scan_restitch $scan_heads $scan_tails
+
+# -----------------------------------------------------------------------------
 # Constraints behind the tree
 # -----------------------------------------------------------------------------
 
@@ -134,6 +150,10 @@ estimate_parasitics -placement
 # Repair
 # -----------------------------------------------------------------------------
 
+# The rebuilt chains' first and last hops run to the scan ports, which can
+# be far from where the tour starts or ends: their slew and load are
+# repaired before timing.
+repair_design
 repair_clock_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

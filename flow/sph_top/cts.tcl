@@ -211,6 +211,27 @@ foreach line $balance_lines {
 close $stream
 
 # ---------------------------------------------------------------------
+# Scan chains by leaf
+# ---------------------------------------------------------------------
+
+# The spine's chains were stitched by location before the tree existed.
+# They are rebuilt leaf by leaf now (see scan_restitch), each still from
+# its scan input port into the same partition chain as before.
+source $::env(FLOW_DIR)/../common/scan_restitch.tcl
+set scan_ends {u_part_sw u_part_sw u_part_nw u_part_nw u_part_se u_part_se u_part_ne u_part_ne}
+set scan_heads {}
+set scan_tails {}
+for {set chain 0} {$chain < [llength $scan_ends]} {incr chain} {
+    lappend scan_heads [scan_chain_head "scan_in\[$chain\]"]
+    set part_in [[$block findInst [lindex $scan_ends $chain]] findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    if {$part_in eq "NULL"} {
+        error "cts: [lindex $scan_ends $chain] has no scan_in\[[expr {$chain % 2}]\]"
+    }
+    lappend scan_tails $part_in
+}
+scan_restitch $scan_heads $scan_tails
+
+# ---------------------------------------------------------------------
 # Constraints behind the tree
 # ---------------------------------------------------------------------
 
@@ -230,6 +251,9 @@ report_worst_slack -min -digits 1 >> $report_dir/4_1_wns.rpt
 # Repair
 # ---------------------------------------------------------------------
 
+# The rebuilt chains end at partition scan inputs, which can lie far
+# from the chain's last spine cell: slew and load are repaired first.
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
