@@ -1,7 +1,7 @@
 #!/bin/bash
 # =====================================================================
 # report_timing.sh
-# Port budget or worst path report of both levels
+# Port budget, worst path or scan hold report of both levels
 # =====================================================================
 
 set -u
@@ -13,7 +13,8 @@ cd "$root"
 case "$report" in
     port_budgets) sessions="flat:ss flat:ff part:ss part:ff" ;;
     worst_paths)  sessions="part:ss part:ff top:ss top:ff flat:ss flat:ff" ;;
-    *)            echo "usage: $0 port_budgets|worst_paths"; exit 2 ;;
+    scan_hold)    sessions="part:ff top:ff" ;;
+    *)            echo "usage: $0 port_budgets|worst_paths|scan_hold"; exit 2 ;;
 esac
 
 fail() {
@@ -76,9 +77,14 @@ wait
 # Sections
 # ---------------------------------------------------------------------
 
-# Flat worst paths have a second table, of the spine and the level crossings.
+# Flat worst paths have a second table, of the spine and the level crossings;
+# the scan hold report has one for SI and one for D.
 tables() {
-    [ "$report" = worst_paths ] && [ "$1" = flat ] && echo 2 || echo 1
+    if [ "$report" = scan_hold ] || { [ "$report" = worst_paths ] && [ "$1" = flat ]; }; then
+        echo 2
+    else
+        echo 1
+    fi
 }
 
 # A section counts only when its session exited cleanly, said so, and
@@ -113,11 +119,11 @@ if [ $passed -eq 1 ]; then
             python3 scripts/port_budget_table.py "$REPORT_OUT" --rtl rtl/sph_part.sv \
                 --output "$REPORT_OUT/port_budgets.rst" || passed=0
             ;;
-        worst_paths)
+        worst_paths|scan_hold)
             for session in $sessions; do
                 cat "$REPORT_OUT/${session%%:*}_${session##*:}.txt"
                 echo
-            done > "$REPORT_OUT/worst_paths.txt"
+            done > "$REPORT_OUT/$report.txt"
             ;;
     esac
 fi
