@@ -67,7 +67,7 @@ top_corners = TOP_CORNERS="SS FF" TOP_LIBS_SS="$(CELL_LIBS_SS)" TOP_LIBS_FF="$(C
 # The partition's mean register latency sets the delay ahead of its clock pins.
 TOP_PART_LATENCY ?= $(TOP_PART_VIEWS)/sph_part_SS.latency
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl $(TOP_PART_LATENCY)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl flow/common/scan_restitch.tcl $(TOP_PART_LATENCY)
 	$(top_env) $(top_corners) PART_LATENCY=$(TOP_PART_LATENCY) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/4_cts.log)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl
@@ -86,12 +86,17 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
 	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/3_2_place.def) IMAGE_PNG=$(abspath $@) \
 	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/image.tcl
-	$(top_env) IMAGE_DEF=$(abspath $(TOP_BUILD)/final.def) IMAGE_PNG=$(abspath $@) \
-	    $(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image_final.log 2>&1
+# The routed top is drawn from both placements, so that the partitions'
+# SRAMs and cells, the spine's cells and the clock trunk can be seen,
+# which a view of the top's own layers hides under its straps.
+TOP_PART_DEF ?= build/sph_part/final.def
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_PART_DEF) $(TOP_FLOW)/picture.py
+	$(PYTHON) $(TOP_FLOW)/picture.py --top-def $(TOP_BUILD)/final.def --part-def $(TOP_PART_DEF) \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(TOP_PART_LEF) --out $@
 
 top-route-picture: $(TOP_BUILD)/final.png
-	convert $< -resize 800x -colors 64 runs/sph_top_route.png
+	convert $< -resize 1000x -colors 64 runs/sph_top_route.png
 
 # The committed picture is the placed top, scaled down to 800 pixels.
 top-picture: $(TOP_BUILD)/place.png
