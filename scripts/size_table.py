@@ -534,10 +534,31 @@ def report(args):
                 ["Cause", "Partition", "Top"],
                 [[label, part_value, top_value] for (label, part_value), (_, top_value)
                  in zip(part["growth"], top["growth"])])
-    endpoints = [label for label in HOLD_ENDPOINTS if label in part["holds"] or label in top["holds"]]
-    print_table("Hold buffers by what the end of their chain drives.", ["Endpoint", "Partition", "Top"],
-                [[label, part["holds"].get(label, 0), top["holds"].get(label, 0)] for label in endpoints]
-                + [["Total", sum(part["holds"].values()), sum(top["holds"].values())]])
+    if args.baseline_part:
+        # The same table for an earlier layout of both levels beside this one
+        base_part = measure_level(f"{args.baseline_part}/1_synth.v", f"{args.baseline_part}/final.v",
+                                  f"{args.baseline_part}/2_floorplan.def", f"{args.baseline_part}/final.def", {})
+        base_top = measure_level(f"{args.baseline_top}/1_synth.v", f"{args.baseline_top}/final.v",
+                                 f"{args.baseline_top}/2_1_floorplan.def", f"{args.baseline_top}/final.def",
+                                 {"sph_part": partition_outputs(f"{args.baseline_part}/1_synth.v")})
+        levels = [base_part["holds"], part["holds"], base_top["holds"], top["holds"]]
+        endpoints = [label for label in HOLD_ENDPOINTS if any(label in level for level in levels)]
+        old, new = args.baseline_label, args.label
+        print_table(f"Hold buffers by what the end of their chain drives, {old} ({args.baseline_run}) "
+                    f"and {new} ({args.part_run}, {args.top_run}).",
+                    ["Endpoint", f"Partition, {old}", f"Partition, {new}", f"Top, {old}", f"Top, {new}"],
+                    [[label] + [level.get(label, 0) for level in levels] for label in endpoints]
+                    + [["Total"] + [sum(level.values()) for level in levels]])
+        print(f"Inputs of {old} and the first 12 digits of their sha256:")
+        print()
+        for path, digest in base_part["inputs"] + base_top["inputs"]:
+            print(f"    {digest}  {path}")
+        print()
+    else:
+        endpoints = [label for label in HOLD_ENDPOINTS if label in part["holds"] or label in top["holds"]]
+        print_table("Hold buffers by what the end of their chain drives.", ["Endpoint", "Partition", "Top"],
+                    [[label, part["holds"].get(label, 0), top["holds"].get(label, 0)] for label in endpoints]
+                    + [["Total", sum(part["holds"].values()), sum(top["holds"].values())]])
 
     # Subsystem
     part_cells = [sum(part["synth_mix"].values()), sum(part["routed_mix"].values())]
@@ -556,7 +577,14 @@ def main():
     parser.add_argument("--part-run", default="part-route-316e84d")
     parser.add_argument("--top-run", default="top-route-4281e4d")
     parser.add_argument("--rtl", default="616b106")
+    parser.add_argument("--baseline-part", help="partition build folder of an earlier layout, for the hold table")
+    parser.add_argument("--baseline-top", help="top build folder of that layout")
+    parser.add_argument("--baseline-run", default="signoff-05630ca", help="the run that made that layout")
+    parser.add_argument("--baseline-label", default="release 1.0")
+    parser.add_argument("--label", default="release 1.1")
     args = parser.parse_args()
+    if bool(args.baseline_part) != bool(args.baseline_top):
+        fail("--baseline-part and --baseline-top go together")
 
     # Nothing is printed unless every input was read and every count adds up.
     output = io.StringIO()
