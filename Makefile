@@ -306,7 +306,8 @@ SIGNOFF_BUILD := part-gds part-views
 SIGNOFF_TOP   := part-signoff top-gds
 SIGNOFF_LAST  := top-signoff own-checks
 OWN_CHECKS    := check-flat-timing check-skew check-vt-mix check-scan-shift check-reset-x check-latency \
-                 part-check top-pins-check check-pin-order report-worst-paths report-port-budgets
+                 part-check top-pins-check check-pin-order report-worst-paths report-port-budgets \
+                 report-scan-hold size-table
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_TOP) top-signoff $(OWN_CHECKS) check-ir-sum
 
 signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
@@ -348,10 +349,17 @@ signoff:
 	    | tee $(SIGNOFF_RUN)/verdict; \
 	[ $$failed -eq 0 ]
 
-# The cell counts of section 14 of the specification
+# The cell counts of section 14 of the specification, named by the run that
+# made the layouts; SIZE_TABLE_ARGS can add an earlier layout's folders.
+SIZE_TABLE_RUN  ?= signoff-$(shell git rev-parse --short HEAD)
+SIZE_TABLE_ARGS ?=
+
 .PHONY: size-table
 size-table:
-	python3 scripts/size_table.py
+	mkdir -p build/reports
+	python3 scripts/size_table.py --part-run $(SIZE_TABLE_RUN) --top-run $(SIZE_TABLE_RUN) $(SIZE_TABLE_ARGS) \
+	    > build/reports/size_table.txt
+	sed -n '/^Subsystem/,$$p' build/reports/size_table.txt
 
 # =============================================================================
 # Model tests
