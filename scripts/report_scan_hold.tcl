@@ -144,7 +144,7 @@ proc report_pin {pin_name section} {
         } else {
             set tree "two gates"
         }
-        lappend rows [list $slack $lateness $holds $tree]
+        lappend rows [list $slack $lateness $holds $tree [expr {$capture - $launch}]]
         puts $csv [join [list $end_inst $launch_inst [format %.2f $slack] [format %.2f $launch] \
             [format %.2f $capture] [format %.2f $credit] [format %.2f $lateness] [format %.2f $margin] \
             [format %.2f [expr {$arrival - $launch}]] [llength $holds] $tree] ,]
@@ -164,9 +164,13 @@ proc report_pin {pin_name section} {
     # A hold buffer that serves several hops counts once, with the first.
     set late_buffered {}
     set late_free {}
+    set late_all {}
+    set skew_all {}
     set counted [dict create]
     foreach row $rows {
-        lassign $row slack lateness holds tree
+        lassign $row slack lateness holds tree skew
+        lappend late_all $lateness
+        lappend skew_all $skew
         incr hops($tree)
         if {[llength $holds]} {
             incr buffered($tree)
@@ -191,6 +195,8 @@ proc report_pin {pin_name section} {
             lappend lines [format "  %-22s %7d %9d %8d" $kind $hops($kind) $buffered($kind) $buffers($kind)]
         }
     }
+    lappend lines "  capture - launch, all:   [quantiles $skew_all]"
+    lappend lines "  lateness, all hops:      [quantiles $late_all]"
     if {[llength $late_buffered]} {
         lappend lines "  lateness, buffered hops: [quantiles $late_buffered]"
     }
@@ -209,7 +215,8 @@ proc report_pin {pin_name section} {
 
 set section [open $out/${report_level}_${report_corner}.txt w]
 puts $section "Hold into scan cells, $design, $report_corner, $report_mode mode"
-puts $section "lateness = capture clock (latest) - launch clock (earliest) - common path credit"
+puts $section "capture - launch = capture clock (latest, derated) - launch clock (earliest, derated)"
+puts $section "lateness = capture - launch - common path credit"
 foreach pin_name {SI D} {
     report_pin $pin_name $section
 }
