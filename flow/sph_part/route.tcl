@@ -17,6 +17,13 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $out/5_global_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+
+# With the scan chains stitched by leaf, the partition's sign-off setup slack
+# rose from +30.3 to +51.8 ps. Slack above 30 ps at global route (about 40 ps
+# at sign-off, against a floor of +20 ps) goes to power: downsizing and
+# slower thresholds. In the trial it resized 4,309 cells, lowered SLVT from
+# 8.5% to 8.1% and the workload's power at TT from 38.206 to 38.183 mW.
+repair_timing -recover_power 100 -setup_margin 30
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
