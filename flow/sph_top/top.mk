@@ -67,10 +67,15 @@ top_corners = TOP_CORNERS="SS FF" TOP_LIBS_SS="$(CELL_LIBS_SS)" TOP_LIBS_FF="$(C
 # The partition's mean register latency sets the delay ahead of its clock pins.
 TOP_PART_LATENCY ?= $(TOP_PART_VIEWS)/sph_part_SS.latency
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl flow/common/scan_restitch.tcl $(TOP_PART_LATENCY)
+# Hold is repaired on the partition's FF view, so both stages need it made
+# from the current partition too, not only the SS view that synthesis reads.
+TOP_PART_LIB_FF ?= $(TOP_PART_VIEWS)/sph_part_FF.lib
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl flow/common/scan_restitch.tcl $(TOP_PART_LATENCY) \
+        $(TOP_PART_LIB_FF)
 	$(top_env) $(top_corners) PART_LATENCY=$(TOP_PART_LATENCY) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/4_cts.log)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_PART_LIB_FF)
 	$(top_env) $(top_corners) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/5_route.log)
 
 # The partition's layout comes from its own GDS.
