@@ -329,6 +329,21 @@ sum 0.761% and 0.824%, all ten chains, the reset and latency checks, and the
 pin order against the pin table (run record "Clean rebuild and sign-off of
 both levels").
 
+5.6 Release 1.1
+---------------
+
+Run ``signoff-4bae37a``, a fresh clone of commit 4bae37a with the scan chains
+stitched again by leaf after the clock tree, ran every check above as a step
+of ``make signoff`` on both levels rebuilt from the RTL, and every one passed:
+flat timing +42.3 ps at SS and +8.5 ps at FF with 83,660 sinks timed in both
+modes, skew 83.7 ps at SS and 56.4 ps at FF, SLVT 8.22% of 303,492 cells, IR
+sum 0.797% on VDD and 0.769% on VSS, all ten chains shifted (2 of 9,652 cells
+in the partition, 8 of 10,452 or 10,453 at the top), the reset and latency
+checks, and the pin order against the pin table (run record "Release 1.1:
+clean rebuild and sign-off"). The scan-shift check read the restitched
+chains, whose cell order differs from release 1.0's while ports, lengths and
+inversions stay.
+
 6. Limits
 =========
 

@@ -825,8 +825,10 @@ reaches the gated registers. Valid bits and control state are never gated.
 --------
 
 Scan is full. The RTL has the scan ports and ties ``scan_out`` to 0. The flow
-swaps every flip-flop to a scan cell after the floorplan and stitches the
-chains by location after global placement. Shift runs at 100 MHz in the
+swaps every flip-flop to a scan cell after the floorplan, stitches the
+chains by location after global placement, and stitches them again leaf by
+leaf of the clock tree once the tree stands, so that consecutive cells share a
+clock leaf and the scan paths need few hold buffers. Shift runs at 100 MHz in the
 ``shift`` mode. The chains are listed below.
 
 ======================  ========  =============================================
@@ -1272,6 +1274,12 @@ views. The ``shift`` mode and the sign-off command's extraction were not
 timed here. The tables are written by ``scripts/port_budget_table.py`` from
 the sessions of ``scripts/report_port_budgets.tcl``.
 
+The tables above are those of release 1.0. The same step of run
+``signoff-4bae37a`` (release 1.1, the scan chains stitched by leaf) passed
+again: every port group met setup and hold in every placement, the least
+setup slack through a port being +231.4 ps (``res_valid`` of ``u_part_nw``)
+and the least hold slack +41.0 ps (``res_data`` of ``u_part_ne``).
+
 13. Throughput and latency
 ==========================
 
@@ -1337,27 +1345,34 @@ Egress              10        10         12       station or matching register,
 -----------------
 
 The planned size is derived from the frozen netlists (RTL of commit 616b106,
-FOLD = 4). Each level's figure in the plan is its measured count in run
-``part-route-316e84d`` or ``top-route-4281e4d`` rounded up to the next
-thousand, and the subsystem's is four partitions and the spine. Counts leave
-out taps, fill, decap cells and the SRAM macros, and the spine's figures are
-the top's own cells. The first estimate, the corrected plan and the measured
-counts are listed below.
+FOLD = 4) and follows the layout. Each level's figure in the plan is its
+measured count rounded up to the next thousand, and the subsystem's is four
+partitions and the spine. Counts leave out taps, fill, decap cells and the
+SRAM macros, and the spine's figures are the top's own cells. The first
+estimate, the plan of release 1.0 (runs ``part-route-316e84d`` and
+``top-route-4281e4d``, rebuilt unchanged in run ``signoff-05630ca``), the plan
+of release 1.1 and the counts of release 1.1 (run ``signoff-4bae37a``) are
+listed below.
 
-======================  ==============  ==============  ====================================
-Item                    First estimate  Corrected plan  Measured
-======================  ==============  ==============  ====================================
-Partition, synthesized  none            59,000          58,720 (``part-route-316e84d``)
-Partition, routed       27,000          74,000          73,481 (``part-route-316e84d``)
-Spine, synthesized      none            30,000          29,849 (``top-route-4281e4d``)
-Spine, routed           14,000          37,000          36,640 (``top-route-4281e4d``)
-Subsystem, synthesized  none            266,000         264,729 (four partitions and the top)
-Subsystem, routed       122,000         333,000         330,564 (four partitions and the top)
-======================  ==============  ==============  ====================================
+======================  ==============  ===========  ===========  =============
+Item                    First estimate  Plan of 1.0  Plan of 1.1  Measured, 1.1
+======================  ==============  ===========  ===========  =============
+Partition, synthesized  none            59,000       59,000       58,720
+Partition, routed       27,000          74,000       68,000       67,209
+Spine, synthesized      none            30,000       31,000       30,043
+Spine, routed           14,000          37,000       35,000       34,656
+Subsystem, synthesized  none            266,000      267,000      264,923
+Subsystem, routed       122,000         333,000      307,000      303,492
+======================  ==============  ===========  ===========  =============
 
 The first estimate counted placed cells. The plan counts the cells of the
 routed layout, because hold repair goes on until global routing. The design is
-neither padded nor cut to reach a size, and the plan follows it.
+neither padded nor cut to reach a size, and the plan follows it. Release 1.1
+changed only the flow: the scan chains are stitched again leaf by leaf once
+the clock tree stands (section 9.3), which took the routed subsystem from
+330,564 to 303,492 cells. The spine's synthesized count moved from 29,849 to
+30,043 because its synthesis reads the timing views of the partition, which the
+new layout changed.
 
 The first estimate of 27,000 cells a partition left out most of what a
 partition holds. Its 19,304 register bits alone are more than two thirds of
@@ -1368,25 +1383,29 @@ and result buffers with the fill unit 7,068. The accumulator's eight contexts
 of four FP32 sums take 4,919 cells. The datapath is pipelined over 42 stages for 800 MHz at
 SS (section 5.1), which puts 5,067 register bits in the record preparation and
 the pair units, 4,335 of them in the hold registers of the shared operators.
-Scan makes every register a scan cell, and the scan paths take 7,680 of the
-9,982 hold buffers of the routed partition. The 137 clock gates and the
-registers need a clock tree of 971 buffers. The spine's estimate of 14,000
-left out the FP32 equation of state, whose RTL holds seven multipliers, an
-adder, a reciprocal and a reciprocal square root, and which takes 19,007 of
-the spine's 29,849 cells. It also left out the 2,005 register bits of the
-parse unit, most of them the pending configuration.
+Scan makes every register a scan cell. In release 1.0 the scan paths took
+7,680 of the 9,982 hold buffers of the routed partition; with the chains
+stitched by leaf they take 567 of 3,734 (section 14.4). The 137 clock gates
+and the registers need a clock tree of 971 buffers. The spine's estimate of
+14,000 left out the FP32 equation of state, whose RTL holds seven
+multipliers, an adder, a reciprocal and a reciprocal square root, and which
+takes 19,007 of the spine's 29,849 cells in release 1.0. It also left out the
+2,005 register bits of the parse unit, most of them the pending
+configuration.
 
 14.2 Partition
 --------------
 
 The tables of sections 14.2 to 14.4 are generated by ``scripts/size_table.py``
-from the netlists of runs ``part-route-316e84d`` and ``top-route-4281e4d``, on
-the RTL of commit 616b106. The netlists are flat. Registers and clock gates
+(``make size-table``, a step of ``make signoff``) from the netlists of run
+``signoff-4bae37a``, release 1.1, on the RTL of commit 616b106. The hold
+buffer table also gives release 1.0 (run ``signoff-05630ca``), from that
+run's netlists. The netlists are flat. Registers and clock gates
 keep their RTL names, so they are grouped by unit directly. A logic cell is
 counted in the unit of the nearest register, clock gate or macro that captures
 its output, so an operand multiplexer counts with the operator behind it.
 
-The synthesized cells of the partition (run ``part-route-316e84d``) are listed
+The synthesized cells of the partition (run ``signoff-4bae37a``) are listed
 below by unit. Registers counts the register vectors of the RTL and Bits their
 flip-flops. Buf/inv counts the buffers and inverters among the logic cells.
 The last row holds the port registers and the inverters that drive the output
@@ -1416,7 +1435,7 @@ The shared FP24 operators are counted from the windows of the operator lanes
 (section 5.1), one operator to a window. Lane cells are the cells that the
 lane's registers capture, the operand selection included, and Hold bits are
 the bits of the unit's stage-hold registers. The operators of run
-``part-route-316e84d`` are listed below.
+``signoff-4bae37a`` are listed below.
 
 =============================  ===========  ======  ==========  =========
 Unit                           Multipliers  Adders  Lane cells  Hold bits
@@ -1435,7 +1454,7 @@ names and are counted with their units.
 14.3 Top
 --------
 
-The synthesized own cells of the top (run ``top-route-4281e4d``) are listed
+The synthesized own cells of the top (run ``signoff-4bae37a``) are listed
 below by unit. The two record stations and the four return stations are each
 counted together. The last row holds the inverters between flip-flops and the
 top's output pins or the partitions' input pins.
@@ -1444,19 +1463,19 @@ top's output pins or the partitions' input pins.
 Unit                         Registers   Bits  Clock gates   Logic  Buf/inv   Cells
 ===========================  =========  =====  ===========  ======  =======  ======
 u_spine (sph_spine)                  3      3            0       3        1       6
-u_arbiter (sph_arbiter)              8    169            0     455      135     624
-u_egress (sph_egress)               15    917            4     895      332   1,816
-u_eos (sph_eos)                     55  1,955            8  17,044    4,554  19,007
-u_ingress (sph_ingress)              7    525            0   1,126      335   1,651
-u_parse (sph_parse)                 16  2,005            9     755      427   2,769
-u_return (4 x sph_return)           10    300            0     889      299   1,189
-u_station (2 x sph_station)         12    530            0   1,593       74   2,123
+u_arbiter (sph_arbiter)              8    169            0     466      136     635
+u_egress (sph_egress)               15    917            4     895      334   1,816
+u_eos (sph_eos)                     55  1,955            8  17,222    4,622  19,185
+u_ingress (sph_ingress)              7    525            0   1,128      337   1,653
+u_parse (sph_parse)                 16  2,005            9     752      428   2,766
+u_return (4 x sph_return)           10    300            0     890      300   1,190
+u_station (2 x sph_station)         12    530            0   1,598       77   2,128
 ports and pins                       0      0            0     664      664     664
-Total                              126  6,404           21  23,424    6,821  29,849
+Total                              126  6,404           21  23,618    6,899  30,043
 ===========================  =========  =====  ===========  ======  =======  ======
 
-Of the equation of state's cells, 2,930 are in the FP32 reciprocal
-(``u_rho_recip``) and 4,144 in the FP32 reciprocal square root
+Of the equation of state's cells, 2,972 are in the FP32 reciprocal
+(``u_rho_recip``) and 4,213 in the FP32 reciprocal square root
 (``u_sound_rsqrt``), the two operators whose registers carry their names.
 The generator checks that each synthesized netlist is the one that its layout
 started from, cell for cell, and stops otherwise.
@@ -1472,11 +1491,11 @@ Class                        Partition, synth.  Partition, routed  Top, synth.  
 ===========================  =================  =================  ===========  ===========
 Registers                               19,304             19,304        6,404        6,404
 Clock gates                                137                137           21           21
-Buffers                                    206             12,632            0        6,722
-Inverters behind a register              5,810              5,818        3,655        3,364
-Other inverters                          5,054              6,571        3,166        3,498
-Other logic                             28,209             29,019       16,603       16,631
-Total                                   58,720             73,481       29,849       36,640
+Buffers                                    206              6,188            0        4,558
+Inverters behind a register              5,810              5,852        3,659        3,436
+Other inverters                          5,054              6,708        3,240        3,463
+Other logic                             28,209             29,020       16,719       16,774
+Total                                   58,720             67,209       30,043       34,656
 ===========================  =================  =================  ===========  ===========
 
 The growth from the synthesized netlist to the routed layout is listed below
@@ -1487,40 +1506,48 @@ count.
 =======================================================  =========  =======
 Cause                                                    Partition      Top
 =======================================================  =========  =======
-Synthesized netlist                                         58,720   29,849
+Synthesized netlist                                         58,720   30,043
 Registers swapped to scan cells (count kept)              (19,304)  (6,404)
-Kept cells resized or changed in threshold (count kept)   (11,970)  (8,019)
-Cells removed by repair                                     -2,369     -274
-Hold buffers                                                 9,982    2,918
-Clock tree buffers                                             971      502
-Repair buffers                                               3,640    3,302
-Logic rebuilt by repair                                      2,042      308
+Kept cells resized or changed in threshold (count kept)   (13,023)  (7,335)
+Cells removed by repair                                     -2,397     -467
+Hold buffers                                                 3,734      846
+Clock tree buffers                                             971      483
+Repair buffers                                               3,572    3,229
+Logic rebuilt by repair                                      2,114      487
 Tie cells split per load                                       495       35
-Routed cells                                                73,481   36,640
-Growth factor                                                1.251    1.228
+Routed cells                                                67,209   34,656
+Growth factor                                                1.145    1.154
 =======================================================  =========  =======
 
-Hold buffers are the largest cause. The table below gives them by what the end
-of each chain drives.
+Hold buffers were by far the largest cause in release 1.0. In release 1.1
+they are still the largest in the partition, just ahead of the repair
+buffers, and the second at the top. The table below gives them by what the end of each chain drives,
+in both releases.
 
-=====================  =========  =====
-Endpoint               Partition    Top
-=====================  =========  =====
-macro inputs                 765      0
-register data (D)          1,420    100
-scan enables (SE)              0      2
-scan inputs (SI)           7,680  2,672
-logic and clock gates        117    144
-Total                      9,982  2,918
-=====================  =========  =====
+=====================  ======================  ======================  ================  ================
+Endpoint               Partition, release 1.0  Partition, release 1.1  Top, release 1.0  Top, release 1.1
+=====================  ======================  ======================  ================  ================
+macro inputs                              765                     822                 0                 0
+register data (D)                       1,420                   2,183               100               514
+scan enables (SE)                           0                       0                 2                 0
+scan inputs (SI)                        7,680                     567             2,672               257
+logic and clock gates                     117                     162               144                75
+Total                                   9,982                   3,734             2,918               846
+=====================  ======================  ======================  ================  ================
 
-Most hold buffers stand on the scan paths from one flip-flop's QN to the next
-one's SI, which have no logic between the flip-flops. The 765 on the
-partition's SRAM inputs rest on the typical-only SRAM views and are an
-estimate. The router's log of run ``part-route-316e84d`` shows hold repair
-adding 5 buffers at placement, 7,687 at the clock tree and 2,290 at global
-routing. The run record "Partition at FOLD 4: routing, GDS and full sign-off"
-(section 2) gives only the last pass, 2,147 buffers.
+In release 1.0 most hold buffers stood on the scan paths from one flip-flop's
+QN to the next one's SI, which have no logic between the flip-flops, because
+the chains, stitched by placement bands, crossed between leaves and clock
+gates of the tree at most hops. Stitched again leaf by leaf once the tree
+stands, the scan paths take 567 buffers in the partition and 257 at the top
+(run record "Hold buffers on the scan paths: cause, fix and result"). The
+buffers on register data rose, most of them added by the hold repair at
+global routing on hops between two clock gates' subtrees (same record,
+section 6). The 822 on the partition's SRAM inputs rest on the typical-only
+SRAM views and are an estimate. The router's log of run ``signoff-4bae37a``
+shows hold repair adding 5 buffers at placement, 2,283 at the clock tree and
+1,446 at global routing in the partition (release 1.0: 5, 7,687 and 2,290),
+and 149 at the clock tree and 697 at global routing at the top.
 
 14.5 Fold
 ---------
@@ -1572,7 +1599,15 @@ buffering and the level check, and the fixes are recorded in the run record
 checks, flat timing and skew of both levels among them, pass. Run
 ``signoff-05630ca`` rebuilt both levels from a fresh clone, reproduced both
 layouts byte for byte, gave SIGNOFF PASS at each level and passed every own
-check (run record "Clean rebuild and sign-off of both levels"), so the design
-is signed off. The planned size is corrected to the frozen netlists, and
-the routed subsystem's 330,564 cells are within the corrected plan of 333,000
-(section 14).
+check (run record "Clean rebuild and sign-off of both levels"), so release
+1.0 was signed off, with the routed subsystem's 330,564 cells within its plan
+of 333,000 (section 14).
+
+Release 1.1 changes only the flow: the scan chains are stitched again leaf by
+leaf once the clock tree stands (section 9.3), and the partition's route
+stage gives setup slack above 30 ps to power (run record "Hold buffers on the
+scan paths: cause, fix and result"). Run ``signoff-4bae37a`` rebuilt both
+levels from a fresh clone of commit 4bae37a and ended @VERDICT@ (run record
+"Release 1.1: clean rebuild and sign-off"). The routed subsystem holds
+303,492 cells, within the plan of 307,000 that follows the new layout
+(section 14.1).

@@ -48,3 +48,8 @@ signoff-05630ca,sph_top,detailed route,0.0760,0.0000,0.0087,0,0,not recorded,run
 signoff-05630ca,sph_part,sign-off,0.0303,0.0000,0.0025,0,0,12631.8,runs/make_signoff.rst,73481
 signoff-05630ca,sph_top,sign-off,0.0892,0.0000,0.0080,0,0,5599.5,runs/make_signoff.rst,36640
 signoff-05630ca,both,flat timing,0.0218,0.0000,0.0048,not run,not run,not recorded,runs/make_signoff.rst,330564
+signoff-4bae37a,sph_part,detailed route,0.0392,0.0000,0.0098,0,0,12201.4,runs/make_signoff_1_1.rst,67209
+signoff-4bae37a,sph_top,detailed route,0.0521,0.0000,0.0100,0,0,not recorded,runs/make_signoff_1_1.rst,34656
+signoff-4bae37a,sph_part,sign-off,0.0526,0.0000,0.0093,0,0,12201.4,runs/make_signoff_1_1.rst,67209
+signoff-4bae37a,sph_top,sign-off,0.0662,0.0000,0.0097,0,0,5430.1,runs/make_signoff_1_1.rst,34656
+signoff-4bae37a,both,flat timing,0.0423,0.0000,0.0085,not run,not run,not recorded,runs/make_signoff_1_1.rst,303492
