@@ -17,27 +17,19 @@ read_sdc $::env(HANDOFF_SDC)
 # Pick of each clock
 # -----------------------------------------------------------------------------
 
-# at_mean_arrival is asked again, which gives the pin that the SDC used,
-# since nothing that moves a clock arrival has changed since.
+# The pin is read back from the constraints as applied (below), which name
+# the pin that the SDC used. Asking at_mean_arrival again gave that pin in
+# release 1.0, but in release 1.1 two registers lay within rounding of the
+# mean and the second ask gave the other one, so the stand-alone file named
+# a pin that sign-off's reading of the SDC had not.
 set clocks {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set words [at_mean_arrival $name]
-    set at [lsearch -exact $words -reference_pin]
-    if {$at < 0} {
-        error "reference_pin: at_mean_arrival gave no reference pin for $name: $words"
-    }
-    set pin [get_full_name [lindex $words [expr {$at + 1}]]]
-    if {[info exists ::clock_arrival::chosen] && ![info exists ::clock_arrival::chosen($name,$pin)]} {
-        error "reference_pin: the SDC used another pin for $name than $pin"
-    }
     set mean {}
     foreach corner {SS FF} {
         lappend mean $corner [mean_clock_arrival $name $corner]
     }
-    dict set clocks $name [dict create pin $pin mean $mean]
-    puts [format "reference_pin: %s %s %s, mean arrival SS %.1f ps, FF %.1f ps" \
-        $::env(HANDOFF_LEVEL) $mode $pin {*}[dict values $mean]]
+    dict set clocks $name [dict create mean $mean]
 }
 if {![dict size $clocks]} {
     error "reference_pin: the SDC creates no clock"
@@ -51,9 +43,39 @@ if {$mode eq "shift"} {
         -filter "direction == input && name == SE"]
 }
 
+# The constraints as applied, for the stand-alone file's check
+write_sdc -no_timestamp $::env(HANDOFF_APPLIED)
+
+# Each clock's reference pin, as the applied constraints name it: exactly
+# one pin a clock, or the pick fails.
+set stream [open $::env(HANDOFF_APPLIED)]
+set applied [read $stream]
+close $stream
+set named [dict create]
+foreach line [split $applied "\n"] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock_name pin]} {
+        if {![dict exists $named $clock_name] || $pin ni [dict get $named $clock_name]} {
+            dict lappend named $clock_name $pin
+        }
+    }
+}
+dict for {name entry} $clocks {
+    set pins [expr {[dict exists $named $name] ? [dict get $named $name] : {}}]
+    if {[llength $pins] != 1} {
+        error "reference_pin: the applied constraints name [llength $pins] reference pins for $name: $pins"
+    }
+    set pin [lindex $pins 0]
+    set words [at_mean_arrival $name]
+    set at [lsearch -exact $words -reference_pin]
+    set asked [expr {$at < 0 ? "none" : [get_full_name [lindex $words [expr {$at + 1}]]]}]
+    if {$asked ne $pin} {
+        puts "reference_pin: at_mean_arrival now gives $asked; the constraints used $pin"
+    }
+    dict set clocks $name pin $pin
+    puts [format "reference_pin: %s %s %s, mean arrival SS %.1f ps, FF %.1f ps" \
+        $::env(HANDOFF_LEVEL) $mode $pin {*}[dict values [dict get $entry mean]]]
+}
+
 set stream [open $::env(HANDOFF_PICK) w]
 puts $stream [list level $::env(HANDOFF_LEVEL) mode $mode clocks $clocks]
 close $stream
-
-# The constraints as applied, for the stand-alone file's check
-write_sdc -no_timestamp $::env(HANDOFF_APPLIED)
