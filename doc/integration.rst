@@ -86,8 +86,13 @@ the mean clock arrival, which the sign-off helper's ``at_mean_arrival`` finds
 in the session. Chip integration has no such helper, so the hand-off SDC
 names the pin. For each level and mode, ``flow/handoff/reference_pin.tcl``
 reads the hand-off netlist and SPEF at SS and FF in the static timer, reads
-the committed SDC after them with the mode set and the tree built, and records
-the pin that was picked. ``flow/handoff/resolve_sdc.tcl`` then writes the SDC
+the committed SDC after them with the mode set and the tree built, writes the
+constraints as applied, and records the pin that they name (exactly one for
+each clock, or the step fails). Asking the helper a second time is not
+enough: on the layouts of release 1.1 two spine registers lay within rounding
+of the mean, the second ask gave the other one, and the stand-alone check
+below failed on 830 differing lines until the pin was read back from the
+applied constraints. ``flow/handoff/resolve_sdc.tcl`` then writes the SDC
 with that pin as ``reference_pin``, the mode fixed and nothing sourced. A
 comment beside the pin gives the mean arrival and the routed run it came
 from. The partition's SDC keeps its port drivers, which only the views leave
@@ -151,7 +156,8 @@ Target                 Work
 ``part-synth``         partition synthesis at SS
 ``part-floorplan``     outline, macros, taps, scan cells, pins and grid
 ``part-place``         global placement, scan stitching and repair
-``part-cts``           clock tree, setup repair at SS and hold repair at FF
+``part-cts``           clock tree, scan chains stitched again by leaf, setup repair at SS
+                       and hold repair at FF
 ``part-route``         global and detailed routing, fill and extraction at SS and FF
 ``part-gds``           GDS stream of the routed partition
 ``part-views``         the partition's LEF, one Liberty view per corner and its mean
@@ -374,24 +380,25 @@ Feed points           594, three on each of the two M9        594, the same
 The specification's static drop limit of 3% per rail is shared between the
 levels, because their drops add. The partition takes 1% and the top 2%, and
 each level's sign-off holds its own share. The measured drops are listed below.
-The figures of each level come from its whole sign-off run on the layouts of
-runs ``part-route-316e84d`` and ``top-route-4281e4d`` (run record "Whole
-sign-off runs of both levels", sections 2 and 3), and the sums from the IR-sum
-check of those runs (Retezat-SPH Checks, section 5.3).
+The figures of each level come from its whole sign-off in run
+``signoff-4bae37a`` (release 1.1, run record "Release 1.1: clean rebuild and
+sign-off"), and the sums from that run's IR-sum check (Retezat-SPH Checks,
+section 5.3).
 
 ======  ====================  ====================  ====================
 Rail    Partition, limit 1%   Top, limit 2%         Sum, limit 3%
 ======  ====================  ====================  ====================
-VDD     0.223%                0.538% (3.76 mV)      0.761%
-VSS     0.233% (1.63 mV)      0.591% (4.14 mV)      0.824%
+VDD     0.222% (1.55 mV)      0.575% (4.02 mV)      0.797%
+VSS     0.233% (1.63 mV)      0.536% (3.75 mV)      0.769%
 ======  ====================  ====================  ====================
 
-The partition's worst VSS drop lies at an SRAM clock buffer, the top's worst
-VDD drop in ``u_part_nw`` and its worst VSS drop at a clock buffer of the
-spine's tree. The whole sign-off of the top gave 158.4 mW for the subsystem on
-the workload run in the ``func`` mode at TT, the four partitions included, and
-that of the partition 38.2 mW for one partition. Both power figures are
-estimates, because the SRAM power rests on the typical-only SRAM views.
+The partition's worst drops lie at an SRAM clock buffer, the top's worst VDD
+drop at a buffer of the clock tree below the tap and its worst VSS drop at a
+cell of the spine. The whole sign-off of the top gave 158.3 mW for the
+subsystem on the workload run in the ``func`` mode at TT, the four partitions
+included, and that of the partition 38.18 mW for one partition. Both power
+figures are estimates, because the SRAM power rests on the typical-only SRAM
+views.
 
 7. Clock entry
 ==============
@@ -410,38 +417,38 @@ The tree builder takes each partition clock pin for a sink with nothing behind
 it. The top's clock step therefore adds BUFx4 buffers ahead of each partition
 clock pin until the pin's arrival plus the partition's mean register latency
 meets the mean arrival at the spine's registers. That latency, from the
-partition's clock pin to its registers, is 225.9 ps at SS (the partition's SS
-view session, run ``part-route-316e84d``). The balance of run
-``top-route-4281e4d`` is listed below, at SS with placement parasitics (run
-record "Top level: first routing, full sign-off and clock balance",
-section 3). Run ``signoff-05630ca`` wrote the same report. The last column
-adds the 225.9 ps to the pin's arrival.
+partition's clock pin to its registers, is 226.4 ps at SS (the partition's SS
+view session, run ``signoff-4bae37a``). The balance of that run is listed
+below, at SS with placement parasitics (the top's clock step report; the
+method is recorded in the run record "Top level: first routing, full sign-off
+and clock balance", section 3). The last column adds the 226.4 ps to the
+pin's arrival.
 
 ================  ==============  =======  ==============  ====================
 Sink              Pin before      Buffers  Pin after       Register arrival
 ================  ==============  =======  ==============  ====================
-spine registers                                            495.8 ps (mean)
-``u_part_sw``     207.6 ps        2        268.1 ps        494.0 ps
-``u_part_nw``     204.1 ps        2        264.8 ps        490.7 ps
-``u_part_se``     207.3 ps        2        268.3 ps        494.2 ps
-``u_part_ne``     204.2 ps        2        265.1 ps        491.0 ps
+spine registers                                            528.1 ps (mean)
+``u_part_sw``     238.8 ps        2        297.2 ps        523.6 ps
+``u_part_nw``     235.8 ps        2        294.3 ps        520.7 ps
+``u_part_se``     236.7 ps        2        295.9 ps        522.3 ps
+``u_part_ne``     236.0 ps        2        294.5 ps        520.9 ps
 ================  ==============  =======  ==============  ====================
 
 7.2 Insertion delay and skew
 ----------------------------
 
 The clock arrival at every clock sink of both routed levels, timed flat, is
-listed below. It comes from ``make check-skew`` on runs ``part-route-316e84d``
-and ``top-route-4281e4d`` (Retezat-SPH Checks, section 5.4, and run record
-"First flat timing and skew of both routed levels", section 3). The arrival is
+listed below. It comes from ``make check-skew`` in run ``signoff-4bae37a``
+(Retezat-SPH Checks, section 5.4; the first such run is recorded in "First
+flat timing and skew of both routed levels", section 3). The arrival is
 counted from the ``core_clk`` pin, and all 83,660 sinks have one.
 
 ======  ==========================  ==============================  ========  ======
 Corner  Earliest sink               Latest sink                     Skew      Limit
 ======  ==========================  ==============================  ========  ======
-SS      475.1 ps, spine register    560.5 ps, SRAM clock pin in     85.5 ps   100 ps
-                                    ``u_part_sw``
-FF      288.2 ps, register in       341.4 ps, SRAM clock pin in     53.2 ps   100 ps
+SS      502.8 ps, register in       586.5 ps, SRAM clock pin in     83.7 ps   100 ps
+        ``u_part_ne``               ``u_part_sw``
+FF      300.0 ps, register in       356.4 ps, SRAM clock pin in     56.4 ps   100 ps
         ``u_part_ne``               ``u_part_sw``
 ======  ==========================  ==============================  ========  ======
 
@@ -497,10 +504,10 @@ Ports                                    Max delay  Min delay  Left inside the s
 =======================================  =========  =========  ===============================
 
 The port paths are timed in the top's whole sign-off, whose worst slacks were
-+89.2 ps for setup at SS and +8.0 ps for hold at FF over all paths (run record
-"Whole sign-off runs of both levels", section 3), and in flat timing of both
-levels (+21.8 ps and +4.8 ps). The slack of the port paths alone is not yet
-recorded.
++66.2 ps for setup at SS and +9.7 ps for hold at FF over all paths in run
+``signoff-4bae37a`` (release 1.0: +89.2 and +8.0 ps), and in flat timing of
+both levels (+42.3 ps and +8.5 ps; the latter on the input ``ing_data[221]``).
+The slack of the port paths alone is not yet recorded.
 
 8. Reset
 ========
@@ -549,8 +556,13 @@ with the reset held for 16 cycles (Retezat-SPH Checks, section 5.2).
 =======
 
 Scan is full. The flow swaps every flip-flop for the kit's scan flip-flop after
-the floorplan and stitches the chains by location after global placement, with
-a lockup latch where a hand-over between the spine and a partition needs one.
+the floorplan, stitches the chains by location after global placement, and
+stitches them again once the clock tree stands, the cells of each leaf of the
+tree in a row and the leaves in a nearest-neighbour tour (run record "Hold
+buffers on the scan paths: cause, fix and result"), with a lockup latch where
+a hand-over between the spine and a partition needs one. The ports, the chain
+count, the chain lengths and the order below are the same in both stitches;
+the order of cells within a chain is not fixed and changes with the layout.
 Shift runs in the ``shift`` mode at 100 MHz (10 ns) with ``scan_en`` high.
 ``scan_en`` also drives the test enable of every clock gate, so every gated
 register shifts, and it must be held low in the ``func`` mode. Each chain runs
@@ -691,41 +703,43 @@ The estimates and limits below apply to the figures of these notes.
 12. Status
 ==========
 
-The RTL is frozen at commit 616b106, at FOLD = 4. The runs that built and
-checked the subsystem are listed below.
+The RTL is frozen at commit 616b106, at FOLD = 4. Release 1.1 changes only
+the flow (the scan chains stitched again by leaf once the clock tree stands,
+and power recovery at the partition's global route). The runs that built and
+checked release 1.1 are listed below; all are steps of run
+``signoff-4bae37a``, one ``make signoff`` on a fresh clone of commit 4bae37a
+(run record "Release 1.1: clean rebuild and sign-off").
 
 ===========================  ==========================================  ===========================================
-Item                         Run or record                               Result
+Item                         Step                                        Result
 ===========================  ==========================================  ===========================================
-Partition, routed to GDS     ``part-route-316e84d``                      +19.6 ps setup at SS, +4.8 ps hold at FF,
-                                                                         no router violation
-Partition, whole sign-off    "Whole sign-off runs of both levels",       SIGNOFF PASS, 27 checks
-                             section 2
-Top, routed to GDS           ``top-route-4281e4d``                       +76.0 ps setup at SS, +8.7 ps hold at FF,
-                                                                         no router violation
-Top, whole sign-off          "Whole sign-off runs of both levels",       SIGNOFF PASS, 29 checks
-                             section 3
-Flat timing                  ``make check-flat-timing``, Retezat-SPH     +21.8 ps setup at SS, +4.8 ps hold at FF,
+Partition, routed to GDS     ``part-gds``                                +39.2 ps setup at SS, +9.8 ps hold at FF
+                                                                         (router), no router violation
+Partition, whole sign-off    ``part-signoff``                            SIGNOFF PASS, 27 checks; +52.6 ps setup,
+                                                                         +9.3 ps hold
+Top, routed to GDS           ``top-gds``                                 +52.1 ps setup at SS, +10.0 ps hold at FF
+                                                                         (router), no router violation
+Top, whole sign-off          ``top-signoff``                             SIGNOFF PASS, 28 checks; +66.2 ps setup,
+                                                                         +9.7 ps hold
+Flat timing                  ``check-flat-timing``, Retezat-SPH          +42.3 ps setup at SS, +8.5 ps hold at FF,
                              Checks, section 5.4                         83,660 of 83,660 clock sinks timed
-Skew                         ``make check-skew``, same section           85.5 ps at SS, 53.2 ps at FF
-IR sum                       ``make check-ir-sum``, Retezat-SPH          0.761% on VDD, 0.824% on VSS
-                             Checks, section 5.3
-Scan shift                   ``make check-scan-shift``, same section     2 partition chains and 8 top chains shift
-Vt mix                       ``make check-vt-mix``, same section         9.39% SLVT over the subsystem
-Latency and reset            ``make check-latency``,                     3 and 10 cycles, no unknown control
-                             ``make check-reset-x``, RTL 616b106         output after reset
-Clean rebuild and sign-off   ``make signoff`` on a fresh clone of        SIGNED OFF, 17 of 17 steps passed in
-                             commit 05630ca (run ``signoff-05630ca``)    68 minutes, both layouts identical to
-                                                                         the stage-by-stage runs
-Pin table                    ``scripts/pin_table.py``, checked by        416 pins equal the table and the order
-                             ``check-pin-order`` in ``signoff-05630ca``
-Hand-off folder              ``make handoff`` on the build of            20 files and the manifest, all four
-                             ``signoff-05630ca``                         stand-alone SDC checks passed
+Skew                         ``check-skew``, same section                83.7 ps at SS, 56.4 ps at FF
+IR sum                       ``check-ir-sum``, Retezat-SPH Checks,       0.797% on VDD, 0.769% on VSS
+                             section 5.3
+Scan shift                   ``check-scan-shift``, same section          2 partition chains and 8 top chains shift
+Vt mix                       ``check-vt-mix``, same section              8.22% SLVT over the subsystem
+Latency and reset            ``check-latency``, ``check-reset-x``        3 and 10 cycles, no unknown control
+                                                                         output after reset
+Clean rebuild and sign-off   ``make signoff``                            SIGNED OFF, 19 of 19 steps passed in
+                                                                         56 minutes
+Pin table                    ``check-pin-order``                         416 pins equal the table and the order
+Hand-off folder              ``make handoff`` at commit 4db55c8 on the   20 files and the manifest, all four
+                             build of the run                            stand-alone SDC checks passed
 ===========================  ==========================================  ===========================================
 
-The clean rebuild of run ``signoff-05630ca`` reproduced both routed layouts
-byte for byte, and the design is signed off at both levels from that run (run
-record "Clean rebuild and sign-off of both levels"). The routed subsystem
-holds 330,564 cells against the corrected plan of 333,000 (Retezat-SPH
-Specification, section 14). The slack of each port group in all four
-placements is given in the Retezat-SPH Specification, section 12.1.
+The routed subsystem holds 303,492 cells against the plan of 307,000
+(Retezat-SPH Specification, section 14). Release 1.0 was signed off from run
+``signoff-05630ca`` (run record "Clean rebuild and sign-off of both levels"),
+whose hand-off folder of 20 files passed all four stand-alone SDC checks. The
+slack of each port group in all four placements is given in the Retezat-SPH
+Specification, section 12.1.

@@ -13,52 +13,77 @@ partitions, the east pair mirrored about the trunk.
 
 ![Routed top level](runs/sph_top_route.png)
 
-The picture shows the routed top level, with the four partitions as blocks
-around the spine's trunk (the routed partition alone is in
-[runs/sph_part_route.png](runs/sph_part_route.png)).
+The picture shows the routed top level of release 1.1, drawn from the
+placements of both levels: the partitions' cells in grey and their SRAMs in
+orange, the spine's cells in blue, the clock trunk (a line through its
+buffers) and the clock tree's buffers in red. The routed partition alone is
+in [runs/sph_part_route.png](runs/sph_part_route.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README. Its figures come from one
-`make signoff` run on a fresh clone of commit 05630ca with an empty build
-folder (run `signoff-05630ca`, [runs/make_signoff.rst](runs/make_signoff.rst)).
-That run rebuilt both levels from the RTL to GDS in under five minutes, gave
-SIGNOFF PASS in the whole sign-off of each level, passed every own check and
-ended `SIGNED OFF at 05630ca: 17 passed, 0 failed, 68 minutes`. The rebuilt
-partition and top are identical, DEF for DEF, to the stage-by-stage layouts
-of runs `part-route-316e84d` and `top-route-4281e4d`. On the same build, with
-the clone moved to commit c0dfc27 (documents and hand-off scripts only),
-`signoff run --release` gave SIGNOFF PASS at the partition (28 checks) and at
-the top (29 checks). The design is signed off at both levels, and no pending
-item stands in `signoff/` or `tb/`. In a clone the sign-off's lock check has
-no locked copy beside it and is not applicable; `signoff lock` passes in the
-working checkout.
+Release 1.1 is the commit that carries this README. It changes only the flow:
+the RTL stays frozen at commit 616b106 and the testbench, its SRAM models and
+its cases equal their locked copies (`signoff lock` passes). The scan chains,
+stitched by placement bands before the clock tree existed, crossed from one
+leaf of the tree to another at most hops, and between two clock gates'
+subtrees the capture clock arrives late once the common path's credit is
+gone: hold repair put 7,677 buffers on the partition's scan inputs and 2,660
+on the top's. The chains are now stitched again leaf by leaf once the tree
+stands, and the partition gives the setup slack this frees above 30 ps to
+power ([runs/scan_hold.rst](runs/scan_hold.rst)).
+
+Its figures come from one `make signoff` run on a fresh clone of commit
+4bae37a with an empty build folder (run `signoff-4bae37a`,
+[runs/make_signoff_1_1.rst](runs/make_signoff_1_1.rst)), which ended
+`SIGNED OFF at 4bae37a: 19 passed, 0 failed, 56 minutes`. On the same build,
+with the clone moved to commit 88b9b03 (the recorded sign-off figures and
+documents), `signoff run --release` gave SIGNOFF PASS at the partition (28
+checks) and at the top (29 checks), its record check finding every figure
+within tolerance of the recorded ones. `make handoff` on that build wrote the
+hand-off folder at commit 4db55c8, and all four stand-alone SDC checks
+passed. Release 1.0 (run `signoff-05630ca`) stays described in
+[runs/make_signoff.rst](runs/make_signoff.rst).
+
+| Figure | Release 1.0 (`signoff-05630ca`) | Release 1.1 (`signoff-4bae37a`) |
+|---|---|---|
+| Partition, routed cells | 73,481 | 67,209 |
+| Top's own cells, routed | 36,640 | 34,656 |
+| Subsystem, routed cells | 330,564 | 303,492 (27,072 fewer) |
+| Hold buffers on scan inputs, partition and top | 7,680 and 2,672 | 567 and 257 |
+| Hold buffers in all, partition and top | 9,982 and 2,918 | 3,734 and 846 |
+| Hold buffers on register data, partition and top | 1,420 and 100 | 2,183 and 514 |
+| Power of the workload at TT, partition | 38.185 mW | 38.183 mW |
+| Power of the workload at TT, subsystem | 158.395 mW | 158.336 mW |
+| Setup at SS, partition, top, flat | +30.3, +89.2, +21.8 ps | +52.6, +66.2, +42.3 ps |
+| Hold at FF, partition, top, flat | +2.5, +8.0, +4.8 ps | +9.3, +9.7, +8.5 ps |
+| Clock skew across both levels, SS and FF | 85.5 and 53.2 ps | 83.7 and 56.4 ps |
+| Wire length, partition and top | 513,861 and 397,936 um | 516,267 and 395,865 um |
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-in run `signoff-05630ca`. Layout figures rest on the SRAMs' typical-only timing
+in run `signoff-4bae37a`. Layout figures rest on the SRAMs' typical-only timing
 views and are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Whole sign-off | SIGNOFF PASS at each level | PASS, partition 28 checks, top 29 | `make signoff`, steps part-signoff and top-signoff |
-| Release sign-off | SIGNOFF PASS with `--release` | PASS at both levels | `signoff run --release` on the same build |
-| Clock, partition | 800 MHz at SS, hold at FF | setup +30.3 ps, hold +2.5 ps | whole sign-off of the partition |
-| Clock, top | 800 MHz at SS, hold at FF | setup +89.2 ps, hold +8.0 ps | whole sign-off of the top |
-| Clock, both levels flat | no violation in func or shift, SS and FF | setup +21.8 ps, hold +4.8 ps, 83,660 of 83,660 sinks timed | `check-flat-timing` |
-| Clock skew, both levels | at most 100 ps | 85.5 ps at SS, 53.2 ps at FF | `check-skew` |
+| Whole sign-off | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 (lock and record not applicable in the clone) | `make signoff`, steps part-signoff and top-signoff |
+| Release sign-off | SIGNOFF PASS with `--release` | PASS, partition 28 checks, top 29 | `signoff run --release` on the same build |
+| Clock, partition | 800 MHz at SS, hold at FF | setup +52.6 ps, hold +9.3 ps | whole sign-off of the partition |
+| Clock, top | 800 MHz at SS, hold at FF | setup +66.2 ps, hold +9.7 ps | whole sign-off of the top |
+| Clock, both levels flat | no violation in func or shift, SS and FF | setup +42.3 ps, hold +8.5 ps, 83,660 of 83,660 sinks timed | `check-flat-timing` |
+| Clock skew, both levels | at most 100 ps | 83.7 ps at SS, 56.4 ps at FF | `check-skew` |
 | Port budgets | one set for all four placements | every port group met in every placement | `report-port-budgets`, specification section 12.1 |
 | Pair rate, workload | at least 98% of 4/FOLD | 99.55% | sign-off bench, run `case=workload` |
 | Ingress latency | at most 5 cycles | 3 cycles | `check-latency`, six cases |
 | Egress latency | at most 12 cycles | 10 cycles | `check-latency`, six cases |
 | Outline | 35,104 um2 partition, 168,750 um2 top | 35,104 and 168,750 um2 | `goals` of both sign-off runs |
-| Partition cells | sign-off bar 81,000 synthesized | 58,720 synthesized, 73,481 routed | part-gds |
-| Spine cells | sign-off bar 42,000 synthesized | 29,849 synthesized, 36,640 routed | top-gds |
-| Subsystem cells | first estimate 122,000; corrected plan 333,000 routed (specification section 14) | 330,564 routed (4 x 73,481 + 36,640) | part-gds and top-gds |
-| SLVT share | at most 35% of cells | 9.24% partition, 10.55% top, 9.39% overall | `check-vt-mix` |
-| Static IR drop | 1% partition, 2% top, 3% summed | 0.233% partition, 0.591% top, 0.824% summed (VSS) | whole sign-off runs and `check-ir-sum` |
-| Power, workload at TT | none stated | 158.4 mW subsystem (estimate) | whole sign-off of the top |
+| Partition cells | sign-off bar 81,000 synthesized | 58,720 synthesized, 67,209 routed | part-gds |
+| Spine cells | sign-off bar 42,000 synthesized | 30,043 synthesized, 34,656 routed | top-gds |
+| Subsystem cells | first estimate 122,000; plan 307,000 routed (specification section 14) | 303,492 routed (4 x 67,209 + 34,656) | part-gds and top-gds |
+| SLVT share | at most 35% of cells | 8.08% partition, 9.31% top, 8.22% overall | `check-vt-mix` |
+| Static IR drop | 1% partition, 2% top, 3% summed | 0.233% partition, 0.575% top, 0.797% summed (VDD) | whole sign-off runs and `check-ir-sum` |
+| Power, workload at TT | none stated | 158.3 mW subsystem, 38.18 mW a partition (estimates) | whole sign-off runs |
 | Coverage | 90% of lines and branches | 99.44% lines, 98.57% branches (top); 99.28%, 98.14% (partition) | whole sign-off runs |
 | Mutants caught | at least 85% (control 70%) | 28 of 30 at each level; control 17 of 20 (top), 20 of 20 (partition) | whole sign-off runs |
 | Scan shift | every chain shifts | 2 partition chains, 8 top chains | `check-scan-shift` |
@@ -67,28 +92,54 @@ views and are estimates.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-* One clean rebuild of both levels reproduces the layouts and the sign-off
-  figures of the stage-by-stage runs, within the sign-off's record tolerance
-  (every recorded figure equal), and `make signoff` signs the subsystem off.
-* Both levels route to GDS with no router violation and no overflow, with
-  scan stitched, their own clock trees and hold closed at FF.
-* The hand-off views, the port budgets and the pin order are built and
-  checked (see below).
-* The planned size is corrected from the frozen netlists in the
-  specification, section 14.
+* The cause of the scan-path hold buffers is shown from the paths: 99.4% of
+  the partition's and 99.3% of the top's stood on hops whose two cells sit on
+  different leaves of the clock tree, most of them between two clock gates'
+  subtrees ([runs/scan_hold.rst](runs/scan_hold.rst), `make report-scan-hold`).
+* The chains are stitched again leaf by leaf once the tree stands
+  (`flow/common/scan_restitch.tcl`), with the same ports, chain count, chain
+  lengths and the top's order of spine chains ahead of partition chains. SI
+  hold buffers fell to 567 in the partition and 257 at the top, and the
+  subsystem has 27,072 fewer routed cells.
+* No margin was given away: setup and hold at each level and flat are at or
+  above release 1.0's, except the top's setup, which fell from +89.2 to
+  +66.2 ps, above the floor of +20 ps.
+* The size tables of the specification, section 14, are regenerated from run
+  `signoff-4bae37a`, with the hold buffers of both releases, and the plan
+  follows the new layout (307,000 routed cells).
+* `runs/signoff.csv` holds the figures of run `signoff-4bae37a`, and the
+  layout pictures are those of release 1.1; the top's picture is drawn from
+  both placements, so that the spine's cells, the trunk and the partitions'
+  SRAMs can be seen.
+* The hand-off folder is rebuilt from the release 1.1 layouts; its SDC
+  generator now reads the reference pin back from the applied constraints,
+  after the stand-alone check caught a pick that differed from sign-off's.
 
 Open, none of it a sign-off miss:
 
+* Power barely moved. The hold buffers drew 0.121 mW of the partition's
+  38.185 mW in the workload, so removing 6,248 of them saved 0.058 mW, and
+  sizing elsewhere gave most of it back. The partition is at 38.183 mW
+  against 38.185 mW in release 1.0, and the subsystem at 158.336 mW against
+  158.395 mW; read as the rounded 38.18 mW, the partition's power target is
+  missed by 0.003 mW. Three attempts are recorded in
+  [runs/scan_hold.rst](runs/scan_hold.rst), section 5.3; what limits it is
+  that the SRAMs, the scan cells' clock pins, logic and the clock tree draw
+  nearly all of the power, and none of them depends on the scan order.
+* Hold buffers on register data rose (partition 1,420 to 2,183, top 100 to
+  514). They stand on functional hops between clock gates' subtrees, and most
+  were added by the hold repair at global routing on hops that release 1.0's
+  routed timing passed without a buffer; what moved the estimate was not
+  found. A tighter skew bound was tried and cost more than it saved.
 * Seven mutants survive at the two levels (two in each draw of 30 at each
   level, three of the top's control draw). Each is argued in
-  [tb/README.rst](tb/README.rst): most change only registers behind a clock
-  gate during reset, or the timing of a ready that the ports do not fix.
-  The workload-window check that caught two of the others compares with the
-  specification's throughput table, which was measured on this RTL.
-* Margins are thin: hold +2.5 ps at FF inside the partition, and +4.8 ps in
-  flat timing on an SRAM input, which rests on the typical-only SRAM view.
+  [tb/README.rst](tb/README.rst). The workload-window check compares with
+  the specification's throughput table, which was measured on this RTL.
+* Hold margins sit at the repair's target: +9.3 ps in the partition and
+  +8.5 ps flat (on a top input port), against the floor of +2.0 ps. Figures on
+  SRAM paths rest on the typical-only SRAM views.
 * DRC runs on the sign-off command's sample of windows, since the kit has no
   sign-off deck, and the SRAMs stand in the GDS as black boxes, since the kit
   gives them no layout.
@@ -142,7 +193,7 @@ Other targets:
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-gds` | the top level in `build/flowtop/`, on the partition's views and GDS |
 | `make part-signoff`, `top-signoff` | the whole sign-off of one level, in `build/signoff/` |
 | `make check-flat-timing`, `check-skew`, `check-vt-mix`, `check-scan-shift`, `check-ir-sum`, `check-reset-x`, `check-latency`, `check-pin-order` | the project's own checks |
-| `make report-worst-paths`, `report-port-budgets` | the ten worst endpoints of each level and flat, and the slack of each port group in all four placements |
+| `make report-worst-paths`, `report-port-budgets`, `report-scan-hold` | the ten worst endpoints of each level and flat, the slack of each port group in all four placements, and the hold paths into every scan cell by place in the clock tree |
 | `make handoff` | the hand-off folder and its manifest |
 | `make check-selftest`, `handoff-sdc-selftest` | every own check on its bad and good inputs |
 | `make size-table` | the cell counts of the specification, section 14 |
@@ -159,7 +210,8 @@ Other targets:
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named with their
 versions in [tools/README.rst](tools/README.rst). Verilator, OpenROAD (for
-pictures), Python 3 with pytest and numpy, and the ASAP7 platform of
+pictures), KLayout's Python module (`$PYTHON_EXE`, for the GDS and the top's
+picture), Python 3 with pytest and numpy, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME` are also used. Nothing of the PDK is
 copied into the repository.
 
