@@ -46,3 +46,15 @@ placement and started before the placed DEF existed::
 It now runs in a group of its own after the top is placed, and passed at
 commit aa01a67 with no difference against the pin table or the pin order.
 The function checks set CI's time, the top's mutants and coverage the most.
+
+3. Release 1.1
+==============
+
+The same trial on a clean clone of commit 2ea688f, after the scan chains were
+stitched by leaf, ended ``11 passed, 0 failed`` in 10.4 minutes with the
+default jobs (``CI_JOBS`` = 4, ``SIGNOFF_JOBS`` = 6) on an otherwise idle
+machine. The longest steps were ``top-function`` (485 s), ``part-function``
+(217 s), ``part-early`` (125 s) and ``top-early`` (118 s). An earlier trial at
+commit 88b9b03 with ``CI_JOBS`` = 2 and ``SIGNOFF_JOBS`` = 3, beside the
+release sign-off runs, also passed all 11 steps, in about 20 minutes. CI
+stops at the top's placement, so the clock-tree stitch does not run in it.

@@ -177,7 +177,7 @@ bench, mutants, coverage) at both levels, the partition's flow through global
 placement, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels, the floorplan check and both pin-order checks, and
 ends with a line `N passed, N failed`. On a clean clone it passed all 11
-steps in 12.9 minutes ([runs/ci_coverage.rst](runs/ci_coverage.rst)).
+steps in 10.4 minutes at commit 2ea688f ([runs/ci_coverage.rst](runs/ci_coverage.rst)).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each level and every own check. It prints one verdict line
