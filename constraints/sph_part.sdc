@@ -17,7 +17,18 @@ if {[info exists ::SIGNOFF_MODE]} {
 # core_clk
 # =============================================================================
 
-set period [expr {$mode eq "shift" ? 10000 : 1250}]
+# Speed grade in MHz: 800, the specification's, or 900. Sign-off names it
+# in each mode of each grade's configuration; the flow leaves it unset and
+# builds the one layout of both grades at the faster one.
+if {[info exists ::SPEED_GRADE]} {
+    set grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+    set grade $::env(SPEED_GRADE)
+} else {
+    set grade 900
+}
+set func_period [dict get {800 1250 900 1111} $grade]
+set period [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
@@ -74,12 +85,15 @@ set_load 7 $data_outputs
 # -----------------------------------------------------------------------------
 
 # One budget serves all four placements. The spine's side of every port path
-# takes 700 ps from the mean clock arrival, which leaves 510 ps inside after
-# the setup uncertainty.
+# takes 56% of the functional period from the mean clock arrival: 700 ps at
+# 800 MHz, which leaves 510 ps inside after the setup uncertainty, and 623 ps
+# at 900 MHz, which leaves 448 ps. In the shift mode the port paths keep the
+# functional budget, which the 10 ns period covers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+set budget  [dict get {800 700 900 623} $grade]
 
-set_input_delay  {*}$outside -max 700 $data_inputs
-set_input_delay  {*}$outside -min 0   $data_inputs
-set_output_delay {*}$outside -max 700 $data_outputs
-set_output_delay {*}$outside -min 0   $data_outputs
+set_input_delay  {*}$outside -max $budget $data_inputs
+set_input_delay  {*}$outside -min 0       $data_inputs
+set_output_delay {*}$outside -max $budget $data_outputs
+set_output_delay {*}$outside -min 0       $data_outputs

@@ -24,7 +24,20 @@ set sdc_signoff [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOF
 # core_clk
 # ---------------------------------------------------------------------
 
-set clock_period [dict get {func 1250 shift 10000} $sdc_mode]
+# Speed grade in MHz: 800, the specification's, or 900. Sign-off names it
+# in each mode of each grade's configuration; the flow leaves it unset and
+# builds the one layout of both grades at the faster one. The router's
+# port budgets below are in ps at both grades, since the router is
+# adjacent and its delays do not scale with the period.
+if {[info exists ::SPEED_GRADE]} {
+    set sdc_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+    set sdc_grade $::env(SPEED_GRADE)
+} else {
+    set sdc_grade 900
+}
+set func_period [dict get {800 1250 900 1111} $sdc_grade]
+set clock_period [dict get [list func $func_period shift 10000] $sdc_mode]
 
 create_clock -name core_clk -period $clock_period [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]

@@ -1,7 +1,7 @@
 #!/bin/bash
 # =====================================================================
 # report_timing.sh
-# Port budget, worst path or scan hold report of both levels
+# Port budget, worst path, scan hold or path class report of both levels
 # =====================================================================
 
 set -u
@@ -14,7 +14,8 @@ case "$report" in
     port_budgets) sessions="flat:ss flat:ff part:ss part:ff" ;;
     worst_paths)  sessions="part:ss part:ff top:ss top:ff flat:ss flat:ff" ;;
     scan_hold)    sessions="part:ff top:ff" ;;
-    *)            echo "usage: $0 port_budgets|worst_paths|scan_hold"; exit 2 ;;
+    path_classes) sessions="part:ss top:ss flat:ss" ;;
+    *)            echo "usage: $0 port_budgets|worst_paths|scan_hold|path_classes"; exit 2 ;;
 esac
 
 fail() {
@@ -103,7 +104,7 @@ for session in $sessions; do
     elif ! tail -n 1 "$stem.txt" 2>/dev/null | grep -q "^END $level $corner$"; then
         echo "  the section $stem.txt is incomplete"
         passed=0
-    elif [ "$(grep -c -E "^(GROUP |1 +-?[0-9]+\.[0-9] )" "$stem.txt")" -lt "$(tables "$level")" ]; then
+    elif [ "$(grep -c -E "^(GROUP |SUMMARY |1 +-?[0-9]+\.[0-9] )" "$stem.txt")" -lt "$(tables "$level")" ]; then
         echo "  the section $stem.txt has an empty table"
         passed=0
     fi
@@ -119,7 +120,7 @@ if [ $passed -eq 1 ]; then
             python3 scripts/port_budget_table.py "$REPORT_OUT" --rtl rtl/sph_part.sv \
                 --output "$REPORT_OUT/port_budgets.rst" || passed=0
             ;;
-        worst_paths|scan_hold)
+        worst_paths|scan_hold|path_classes)
             for session in $sessions; do
                 cat "$REPORT_OUT/${session%%:*}_${session##*:}.txt"
                 echo

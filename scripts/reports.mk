@@ -10,7 +10,7 @@ PIN_TABLE       := constraints/sph_top_pin_table.csv
 PIN_ORDER_DEF   ?= $(TOP_BUILD)/final.def
 REPORT_JOBS     ?= $(THREADS)
 
-.PHONY: pin-table check-pin-order report-port-budgets report-worst-paths report-scan-hold
+.PHONY: pin-table check-pin-order report-port-budgets report-worst-paths report-scan-hold report-path-classes
 
 # -----------------------------------------------------------------------------
 # Pin table and pin order
@@ -34,7 +34,7 @@ check-pin-order:
 
 # The routed levels are read as they stand and never rebuilt from here;
 # a missing input fails the report.
-report-port-budgets report-worst-paths report-scan-hold: report-%:
+report-port-budgets report-worst-paths report-scan-hold report-path-classes: report-%:
 	mkdir -p build/reports
 	$(level_check_env) REPORT_JOBS=$(REPORT_JOBS) scripts/report_timing.sh $(subst -,_,$*) \
 	    | tee build/reports/$(subst -,_,$*).txt

@@ -18,17 +18,20 @@ gds   = "build/sph_part/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sph_part.sdc"]
+vars = { SPEED_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sph_part.sdc"]
+vars = { SPEED_GRADE = "800" }
 
 # ---------------------------------------------------------------------
 # Spine ports
 # ---------------------------------------------------------------------
 
 # One budget for all four placements, counted from the mean clock
-# arrival: the spine's side of each port path takes 0.70 ns.
+# arrival: the spine's side of each port path takes 56% of the period,
+# 0.70 ns at 1.25 ns (0.623 ns at 1.111 ns in sph_part_900.toml).
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.70]

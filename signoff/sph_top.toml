@@ -25,10 +25,12 @@ gds   = "$top_build/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sph_top.sdc"]
+vars = { SPEED_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sph_top.sdc"]
+vars = { SPEED_GRADE = "800" }
 
 # ---------------------------------------------------------------------
 # Partition

@@ -1,0 +1,73 @@
+# =====================================================================
+# sph_part_900.toml
+# Sign-off configuration of the SPH partition, 900 MHz speed grade
+# =====================================================================
+
+include = "signoff/sph_part_900.limits.toml"
+design  = "designs/sph_part.json"
+
+# The same netlists, DEF and GDS as sph_part.toml: one layout serves both
+# grades. The modes name the grade, which sets the period in the SDC.
+
+[files]
+synth = "build/sph_part/1_synth.v"
+def   = "build/sph_part/final.def"
+gds   = "build/sph_part/final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sph_part.sdc"]
+vars = { SPEED_GRADE = "900" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sph_part.sdc"]
+vars = { SPEED_GRADE = "900" }
+
+# ---------------------------------------------------------------------
+# Spine ports
+# ---------------------------------------------------------------------
+
+# One budget for all four placements, counted from the mean clock
+# arrival: the spine's side of each port path takes 56% of the period,
+# 0.623 ns at 1.111 ns (0.70 ns at 1.25 ns in sph_part.toml).
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.623]
+output_ns = [0.0, 0.623]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 7
+against   = "mean"
+
+# ---------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan cells are swapped in after the floorplan, stitched after global placement and stitched again leaf by leaf once the clock tree stands"
+
+# ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+
+[power]
+mode = "func"
