@@ -205,6 +205,74 @@ foreach path_end $ends {
 }
 
 # ---------------------------------------------------------------------
+# Worst path of the classes that nothing failed in
+# ---------------------------------------------------------------------
+
+# Each class is searched on its own pins; the first path of the search
+# that falls in the class is taken apart, whatever its slack.
+proc class_pins {class} {
+    set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+    set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+    set parts [get_cells -quiet u_part_*]
+    switch $class {
+        sram_out {
+            return [list [list -from $srams]]
+        }
+        sram_in {
+            set pins [get_pins -quiet -of_objects $srams -filter "direction == input && name != clk"]
+            return [list [list -to $pins]]
+        }
+        gate_en {
+            set pins [get_pins -quiet -of_objects $gates -filter "direction == input && name != CLK"]
+            return [list [list -to $pins]]
+        }
+        port {
+            set searches [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+            if {$::report_level eq "top" && [llength $parts]} {
+                lappend searches [list -from $parts] [list -to $parts]
+            }
+            if {$::report_level eq "flat"} {
+                set inputs [get_pins -quiet u_part_*/* -filter "direction == input && name != core_clk"]
+                lappend searches [list -through $inputs]
+            }
+            return $searches
+        }
+        reg {
+            return [list {}]
+        }
+    }
+}
+
+foreach {class name} $class_names {
+    if {[dict exists $worst $class]} {
+        continue
+    }
+    set best ""
+    foreach search [class_pins $class] {
+        if {[llength $search] && ![llength [lindex $search 1]]} {
+            continue
+        }
+        set found [find_timing_paths {*}$search -path_delay max -group_path_count 50 \
+                       -endpoint_path_count 1 -sort_by_slack]
+        foreach path_end $found {
+            if {[class_of $path_end] ne $class} {
+                continue
+            }
+            set slack [get_property $path_end slack]
+            if {$best eq "" || $slack < [lindex $best 0]} {
+                set best [list $slack [get_full_name [get_property $path_end startpoint]] \
+                              [get_full_name [get_property $path_end endpoint]] \
+                              [unit_of [get_property $path_end startpoint]] [anatomy $path_end]]
+            }
+            break
+        }
+    }
+    if {$best ne ""} {
+        dict set worst $class $best
+    }
+}
+
+# ---------------------------------------------------------------------
 # Section
 # ---------------------------------------------------------------------
 
@@ -240,7 +308,7 @@ foreach row [lsort -real -index 3 $rows] {
 puts $stream ""
 foreach {class name} $class_names {
     if {![dict exists $worst $class]} {
-        puts $stream "WORST $class: no endpoint below $threshold ps"
+        puts $stream "WORST $class ($name): no path in the level"
         continue
     }
     lassign [dict get $worst $class] slack start finish unit parts
@@ -266,6 +334,6 @@ puts $stream ""
 puts $stream "END $report_level $report_corner"
 close $stream
 
-puts [format "  wns %.1f ps, tns %.1f ps, %d endpoints below %s ps, period %s ps" \
+puts [format "  wns %.1f ps, tns %.1f ps, %d endpoints below %s ps, period %.0f ps" \
           $wns $tns [llength $ends] $threshold $period]
 puts "REPORT WRITTEN $report_name"
