@@ -69,5 +69,7 @@ reason = "scan cells are swapped in after the floorplan, stitched after global p
 # Power
 # ---------------------------------------------------------------------
 
+# The workload runs at the grade's period, as the bench's +period_ns sets it.
 [power]
-mode = "func"
+mode     = "func"
+workload = "case=workload +period_ns=1.111"

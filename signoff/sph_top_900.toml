@@ -71,3 +71,12 @@ hold   = { scan_en = 0, "u_part_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the spine's scan cells are swapped in after the floorplan, stitched ahead of the partition chains after global placement and stitched again leaf by leaf once the clock tree stands, so each partition's scan inputs are rewired from the top's scan inputs to the end of a spine chain; with scan_en low they reach only the partitions' scan cells' SI pins, which the function does not read"
+
+# ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+
+# The workload runs at the grade's period, as the bench's +period_ns sets
+# it; the bump file gives the mode and the feed points.
+[power]
+workload = "case=workload +period_ns=1.111"
