@@ -228,6 +228,15 @@ part-function top-function: %-function:
 	grep -Eq "^SIGNOFF (PARTIAL|OPEN)" build/signoff/sph_$*.function.log && [ $$status -eq 0 ]
 
 # =============================================================================
+# Speed grades
+# =============================================================================
+
+# One layout serves both grades. A step whose result depends on the period
+# or on the SRAMs' power runs once a grade and names it; every other step
+# runs once and counts for both.
+GRADES := 800 900
+
+# =============================================================================
 # Own checks of both routed levels
 # =============================================================================
 
@@ -235,15 +244,24 @@ part-function top-function: %-function:
 # their parasitics; the summaries go to build/checks/.
 level_check_env = STA="$(STA)" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" SRAM_LIBS="$(SRAM_LIBS)"
 
-.PHONY: check-flat-timing check-skew check-vt-mix check-scan-shift check-selftest
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(GRADES)) check-skew check-vt-mix check-scan-shift \
+        check-selftest
 
 # Every own check on its bad and good inputs; CHECK_ONLY picks by name.
 check-selftest:
 	$(level_check_env) tests/checks/selftest.sh $(CHECK_ONLY)
 
-check-flat-timing check-skew: check-%: $(PART_BUILD)/route.sum
+check-flat-timing: $(addprefix check-flat-timing-,$(GRADES))
+
+$(addprefix check-flat-timing-,$(GRADES)): check-flat-timing-%: $(PART_BUILD)/route.sum
 	mkdir -p build/checks
-	$(level_check_env) scripts/check_levels.sh $(subst -,_,$*) | tee build/checks/$(subst -,_,$*).txt
+	$(level_check_env) SPEED_GRADE=$* scripts/check_levels.sh flat_timing | tee build/checks/flat_timing_$*.txt
+
+# Clock arrival does not depend on the period, so skew runs once, with the
+# constraints of the specification's grade.
+check-skew: $(PART_BUILD)/route.sum
+	mkdir -p build/checks
+	$(level_check_env) SPEED_GRADE=800 scripts/check_levels.sh skew | tee build/checks/skew.txt
 
 check-vt-mix: $(PART_BUILD)/route.sum
 	mkdir -p build/checks
@@ -257,10 +275,10 @@ check-scan-shift: $(PART_BUILD)/route.sum
 	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
 	    --part $(PART_BUILD)/final.v | tee build/checks/scan_shift_top.txt
 
-# Simulation checks of the RTL and the IR sum of both sign-off reports
+# Simulation checks of the RTL, counted in cycles
 LATENCY_CASES ?= basic workload barrier barrier_open edge reset
 
-.PHONY: check-latency check-reset-x check-ir-sum
+.PHONY: check-latency check-reset-x check-ir-sum $(addprefix check-ir-sum-,$(GRADES))
 
 check-latency:
 	mkdir -p build/checks
@@ -272,9 +290,13 @@ check-reset-x:
 	mkdir -p build/checks
 	python3 scripts/check_reset_x.py | tee build/checks/reset_x.txt
 
-check-ir-sum:
+# The IR sum of a grade reads both levels' sign-off reports of that grade,
+# since the SRAMs' power scales with the clock.
+check-ir-sum: $(addprefix check-ir-sum-,$(GRADES))
+
+$(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
 	mkdir -p build/checks
-	python3 scripts/check_ir_sum.py | tee build/checks/ir_sum.txt
+	python3 scripts/check_ir_sum.py --grade $* | tee build/checks/ir_sum_$*.txt
 
 # =============================================================================
 # Whole sign-off of both levels

@@ -5,7 +5,7 @@
 
 set check_name "flat_timing"
 source [file join [file dirname [info script]] check_levels_load.tcl]
-set check_name "flat_timing $check_mode $check_corner"
+set check_name "flat_timing $check_mode $check_corner $check_grade MHz"
 
 # ---------------------------------------------------------------------
 # Slack
@@ -16,7 +16,7 @@ set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
 set hold_tns  [expr {[sta::total_negative_slack_cmd min] * 1e12}]
 
-set out [check_env CHECK_OUT build/checks/flat_timing]
+set out [check_env CHECK_OUT build/checks/flat_timing_$check_grade]
 file mkdir $out
 set stem [file join $out "${check_mode}_${check_corner}"]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stem.setup.rpt
@@ -98,7 +98,7 @@ if {$read != $listed} {
 # ---------------------------------------------------------------------
 
 set passed 1
-set lines {}
+set lines [list [format "period %.0f ps" $check_period]]
 foreach {name value} [list setup $setup_wns hold $hold_wns] {
     if {abs($value) > 1e20} {
         set passed 0

@@ -15,8 +15,12 @@ NAME = "ir_sum"
 ITEM = re.compile(r"^drop/(.+)$")
 VALUE = re.compile(r"^\s*([-+]?[0-9.]+(?:[eE][-+]?\d+)?)\s*%")
 
+# Functional period in ns of each speed grade, and the suffix of its
+# configurations' names
+GRADES = {800: (1.25, ""), 900: (1.111, "_900")}
 
-def read_report(path, level):
+
+def read_report(path, level, period):
     path = need_file(ROOT / path, f"the {level} sign-off report")
     try:
         report = json.loads(path.read_text())
@@ -26,6 +30,11 @@ def read_report(path, level):
         raise CheckError(f"{path} is a report of {report.get('top')!r}, not of {level}")
     if report.get("early"):
         raise CheckError(f"{path} comes from an early run, which has no drop figure")
+    timed = report.get("figures", {}).get("period_ns")
+    if not isinstance(timed, (int, float)):
+        raise CheckError(f"{path} has no figure period_ns, so its speed grade is unknown")
+    if abs(timed - period) > 1e-6:
+        raise CheckError(f"{path} was run at a period of {timed:g} ns, not {period:g} ns")
     return path, report
 
 
@@ -54,17 +63,23 @@ def rail_drops(path, report):
     return drops
 
 
-def main():
+def parse_arguments():
     parser = argparse.ArgumentParser(description="Partition plus top static IR drop on each rail")
-    parser.add_argument("--part", default="build/signoff/sph_part/report.json", help="the partition's report.json")
-    parser.add_argument("--top", default="build/signoff/sph_top/report.json", help="the top's report.json")
+    parser.add_argument("--grade", type=int, choices=sorted(GRADES), required=True, help="speed grade in MHz")
+    parser.add_argument("--part", help="the partition's report.json (build/signoff/sph_part[_900]/)")
+    parser.add_argument("--top", help="the top's report.json (build/signoff/sph_top[_900]/)")
     parser.add_argument("--part-level", default="sph_part")
     parser.add_argument("--top-level", default="sph_top")
     parser.add_argument("--limit", type=float, default=3.0, help="sum limit per rail in percent")
-    arguments = parser.parse_args()
+    return parser.parse_args()
 
-    part_path, part_report = read_report(arguments.part, arguments.part_level)
-    top_path, top_report = read_report(arguments.top, arguments.top_level)
+
+def main(arguments):
+    period, suffix = GRADES[arguments.grade]
+    part = arguments.part or f"build/signoff/sph_part{suffix}/report.json"
+    top = arguments.top or f"build/signoff/sph_top{suffix}/report.json"
+    part_path, part_report = read_report(part, arguments.part_level, period)
+    top_path, top_report = read_report(top, arguments.top_level, period)
     part_drops = rail_drops(part_path, part_report)
     top_drops = rail_drops(top_path, top_report)
 
@@ -83,8 +98,9 @@ def main():
                      f"at most {arguments.limit:g}%" + ("" if good else "  FAIL"))
     for path, report in ((part_path, part_report), (top_path, top_report)):
         lines.append(f"{report.get('name')} ({report.get('verdict')}), {path}")
-    return verdict(NAME, passed, lines)
+    return verdict(f"{NAME} {arguments.grade} MHz", passed, lines)
 
 
 if __name__ == "__main__":
-    main_guard(NAME, main)
+    arguments = parse_arguments()
+    main_guard(f"{NAME} {arguments.grade} MHz", lambda: main(arguments))

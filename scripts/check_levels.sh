@@ -7,22 +7,38 @@
 set -u
 
 check=${1:-}
+grade=${SPEED_GRADE:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 case "$check" in
     flat_timing) modes="func shift" ;;
     skew)        modes="func" ;;
-    *)           echo "usage: $0 flat_timing|skew"; exit 2 ;;
+    *)           echo "usage: SPEED_GRADE=800|900 $0 flat_timing|skew"; exit 2 ;;
 esac
+name=$check
 
 fail() {
     echo "  cannot run: $1"
-    echo "CHECK FAIL $check"
+    echo "CHECK FAIL $name"
     exit 1
 }
 
 [ -n "${STA:-}" ] || fail "STA is not set; run the check through make"
+
+# An unset grade would give the SDC's default, so it is never assumed here.
+case "$grade" in
+    800|900) export SPEED_GRADE=$grade ;;
+    *)       fail "SPEED_GRADE is '$grade', not 800 or 900" ;;
+esac
+
+# Clock arrival does not depend on the period, so skew is one check for
+# both grades. Flat timing is named and filed by its grade.
+folder=$check
+if [ "$check" = flat_timing ]; then
+    name="$check $grade MHz"
+    folder=${check}_$grade
+fi
 
 # ---------------------------------------------------------------------
 # Inputs
@@ -31,7 +47,7 @@ fail() {
 export PART_NETLIST=${PART_NETLIST:-build/sph_part/final.v}
 export TOP_NETLIST=${TOP_NETLIST:-build/flowtop/final.v}
 export CHECK_SDC=${CHECK_SDC:-constraints/sph_top.sdc}
-export CHECK_OUT=${CHECK_OUT:-build/checks/$check}
+export CHECK_OUT=${CHECK_OUT:-build/checks/$folder}
 mkdir -p "$CHECK_OUT"
 
 # Slow corner with maximum RC, fast corner with minimum RC
@@ -54,7 +70,7 @@ for mode in $modes; do
             timeout "${CHECK_TIMEOUT:-3600}" $STA "scripts/check_$check.tcl" > "$log" 2>&1
         status=$?
         verdict=$(grep -E "^CHECK (PASS|FAIL) " "$log" | tail -n 1)
-        echo "$mode $corner"
+        echo "$mode $corner, $grade MHz"
         grep -E "^  " "$log"
         if [ -z "$verdict" ]; then
             echo "  the session ended without a verdict (exit $status), see $log"
@@ -66,8 +82,8 @@ for mode in $modes; do
 done
 
 if [ $passed -eq 1 ]; then
-    echo "CHECK PASS $check"
+    echo "CHECK PASS $name"
 else
-    echo "CHECK FAIL $check"
+    echo "CHECK FAIL $name"
     exit 1
 fi

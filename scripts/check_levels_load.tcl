@@ -28,6 +28,7 @@ proc check_env {name {default ""}} {
 
 set check_mode    [check_env CHECK_MODE]
 set check_corner  [check_env CHECK_CORNER]
+set check_grade   [check_env SPEED_GRADE]
 set check_libs    [check_env CHECK_LIBS]
 set part_netlist  [check_env PART_NETLIST]
 set top_netlist   [check_env TOP_NETLIST]
@@ -97,9 +98,10 @@ foreach path $part_paths {
 # Constraints
 # ---------------------------------------------------------------------
 
-# The SDC picks the mode from SIGNOFF_MODE and the propagated clock from
-# clock_tree_built, as in sign-off.
+# The SDC picks the mode from SIGNOFF_MODE, the period from SPEED_GRADE
+# and the propagated clock from clock_tree_built, as in sign-off.
 set ::SIGNOFF_MODE    $check_mode
+set ::SPEED_GRADE     $check_grade
 set ::clock_tree_built 1
 if {[catch {read_sdc $check_sdc} message]} {
     check_fail "$check_sdc was not read: $message"
@@ -107,6 +109,7 @@ if {[catch {read_sdc $check_sdc} message]} {
 if {![llength [all_clocks]]} {
     check_fail "$check_sdc defines no clock"
 }
+set check_period [get_property [lindex [all_clocks] 0] period]
 
 # The timer passes no clock edge through the kit's clock gate while its
 # test enable is held at 1, and the registers behind it would drop out of

@@ -11,7 +11,9 @@ import sys
 
 PLACEMENTS = ("u_part_sw", "u_part_nw", "u_part_se", "u_part_ne")
 SESSIONS = ("part_ss", "part_ff", "flat_ss", "flat_ff")
-BUDGET_PS = 700.0
+
+# Functional period and the spine's side of each port path, in ps, by grade
+GRADES = {800: (1250.0, 700.0), 900: (1111.0, 623.0)}
 
 # Case analysis holds these ports in the func mode, so no path runs through them.
 HELD_IN_FUNC = {"scan_en"}
@@ -42,6 +44,7 @@ def rtl_ports(path):
 def read_section(path):
     rows = {}
     means = {}
+    period = None
     lines = pathlib.Path(path).read_text().splitlines()
     if not lines or not re.match(r"END \w+ \w+$", lines[-1]):
         raise TableError(f"{path}: no end line")
@@ -51,6 +54,8 @@ def read_section(path):
         words = line.split()
         if words[:1] == ["MEAN"] and len(words) == 3:
             means[words[1]] = float(words[2])
+        elif words[:1] == ["PERIOD"] and len(words) == 2:
+            period = float(words[1])
         elif words[:1] == ["GROUP"] and len(words) == 9:
             placement, group, direction, pins, slack, outside, start, end = words[1:]
             rows[(placement, group)] = {
@@ -60,16 +65,20 @@ def read_section(path):
             }
         else:
             raise TableError(f"{path}: unread line: {line}")
-    return rows, means
+    if period is None:
+        raise TableError(f"{path}: no period")
+    return rows, means, period
 
 
 # -----------------------------------------------------------------------------
 # Checks of the sections
 # -----------------------------------------------------------------------------
 
-def check_sections(sections, ports):
+def check_sections(sections, ports, period, grade):
     problems = []
-    for session, (rows, _) in sections.items():
+    for session, (rows, _, timed) in sections.items():
+        if abs(timed - period) > 0.5:
+            problems.append(f"{session} was timed at a period of {timed:.1f} ps, not the {period:.0f} ps of {grade} MHz")
         placements = ("-",) if session.startswith("part") else PLACEMENTS
         for placement in placements:
             for group, (direction, width) in ports.items():
@@ -121,7 +130,7 @@ def slack_table(sections, ports, corner):
     return simple_table(header, rows)
 
 
-def outside_table(sections, ports):
+def outside_table(sections, ports, budget):
     setup = sections["flat_ss"][0]
     hold = sections["flat_ff"][0]
     header = ["Group", "Dir", "Limit"] + list(PLACEMENTS)
@@ -129,7 +138,7 @@ def outside_table(sections, ports):
     for group, (direction, _) in ports.items():
         if group in HELD_IN_FUNC:
             continue
-        rows.append([group_label(group), "in" if direction == "input" else "out", f"max {BUDGET_PS:.0f}"]
+        rows.append([group_label(group), "in" if direction == "input" else "out", f"max {budget:.0f}"]
                     + [f"{setup[(placement, group)]['outside']:.1f}"
                        if setup[(placement, group)]["outside"] is not None else "none"
                        for placement in PLACEMENTS])
@@ -141,13 +150,13 @@ def outside_table(sections, ports):
     return simple_table(header, rows)
 
 
-def over_budget(sections, ports):
+def over_budget(sections, ports, budget):
     found = []
     for placement in PLACEMENTS:
         for group, (direction, _) in ports.items():
             setup = sections["flat_ss"][0][(placement, group)]["outside"]
-            if setup is not None and setup > BUDGET_PS:
-                found.append(f"{placement} {group} takes {setup:.1f} ps outside at SS, over {BUDGET_PS:.0f}")
+            if setup is not None and setup > budget:
+                found.append(f"{placement} {group} takes {setup:.1f} ps outside at SS, over {budget:.0f}")
             if direction == "input":
                 hold = sections["flat_ff"][0][(placement, group)]["outside"]
                 if hold is not None and hold < 0:
@@ -163,14 +172,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder of the port budget sessions")
     parser.add_argument("--rtl", default="rtl/sph_part.sv")
+    parser.add_argument("--grade", type=int, choices=sorted(GRADES), required=True, help="speed grade in MHz")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    period, budget = GRADES[args.grade]
 
     folder = pathlib.Path(args.folder)
     try:
         ports = rtl_ports(args.rtl)
         sections = {session: read_section(folder / f"{session}.txt") for session in SESSIONS}
-        problems = check_sections(sections, ports)
+        problems = check_sections(sections, ports, period, args.grade)
         if problems:
             raise TableError("; ".join(problems[:10]))
         means = sections["flat_ss"][1]
@@ -180,17 +191,18 @@ def main():
         print(f"port_budget_table: {error}", file=sys.stderr)
         return 1
 
-    lines = ["Worst setup slack at SS (ps)", ""]
+    lines = [f"{args.grade} MHz: period {period:.0f} ps, {budget:.0f} ps outside the partition", ""]
+    lines += ["Worst setup slack at SS (ps)", ""]
     lines += slack_table(sections, ports, "ss")
     lines += ["", "Worst hold slack at FF (ps)", ""]
     lines += slack_table(sections, ports, "ff")
     lines += ["", "Time outside the partition from its mean clock arrival (ps)", ""]
-    lines += outside_table(sections, ports)
+    lines += outside_table(sections, ports, budget)
     lines += ["", "Mean clock arrival at the partition's registers (ps)", ""]
     lines += simple_table(["Corner"] + list(PLACEMENTS),
                           [[corner.upper()] + [f"{sections[f'flat_{corner}'][1][placement]:.1f}"
                                                for placement in PLACEMENTS] for corner in ("ss", "ff")])
-    found = over_budget(sections, ports)
+    found = over_budget(sections, ports, budget)
     lines += ["", "Outside the budget: " + ("; ".join(found) if found else "none")]
 
     text = "\n".join(lines) + "\n"

@@ -26,6 +26,7 @@ proc report_env {name {default ""}} {
 set report_level  [report_env REPORT_LEVEL]
 set report_corner [report_env CHECK_CORNER]
 set report_mode   [report_env CHECK_MODE func]
+set report_grade  [report_env SPEED_GRADE]
 set report_name   "$report_name $report_level $report_corner"
 
 # ---------------------------------------------------------------------
@@ -35,6 +36,7 @@ set report_name   "$report_name $report_level $report_corner"
 if {$report_level eq "flat"} {
     set check_name $report_name
     source [file join [file dirname [info script]] check_levels_load.tcl]
+    set report_period $check_period
     return
 }
 
@@ -105,6 +107,7 @@ if {[catch {read_spef $spef} message] || !$message} {
 # as for writing the views, so it is cleared to time the partition alone.
 unset -nocomplain ::env(PART_VIEWS)
 set ::SIGNOFF_MODE     $report_mode
+set ::SPEED_GRADE      $report_grade
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
     report_fail "$sdc was not read: $message"
@@ -112,3 +115,4 @@ if {[catch {read_sdc $sdc} message]} {
 if {![llength [all_clocks]]} {
     report_fail "$sdc defines no clock"
 }
+set report_period [get_property [lindex [all_clocks] 0] period]

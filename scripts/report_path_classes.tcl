@@ -13,7 +13,7 @@
 set report_name path_classes
 source [file join [file dirname [info script]] report_load.tcl]
 
-set out       [report_env REPORT_OUT build/reports/path_classes]
+set out       [report_env REPORT_OUT build/reports/path_classes_$report_grade]
 set threshold [report_env REPORT_SLACK_PS 0]
 file mkdir $out
 
@@ -212,7 +212,8 @@ set titles [dict create part "partition alone" top "top alone, partitions as the
                         flat "both levels flat"]
 set stream [open [file join $out "${report_level}_${report_corner}.txt"] w]
 puts $stream "Setup endpoints below $threshold ps, [dict get $titles $report_level],\
-    [string toupper $report_corner], $report_mode mode, period [format %.0f $period] ps, propagated clock"
+    [string toupper $report_corner], $report_mode mode, $report_grade MHz (period [format %.0f $period] ps),\
+    propagated clock"
 puts $stream ""
 puts $stream [format "SUMMARY %s wns %.1f tns %.1f failing %d" $report_level $wns $tns [llength $ends]]
 puts $stream ""

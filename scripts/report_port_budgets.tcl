@@ -7,7 +7,7 @@ set report_name port_budgets
 source [file join [file dirname [info script]] report_load.tcl]
 
 set delay [dict get {ss max ff min} $report_corner]
-set out   [report_env REPORT_OUT build/reports/port_budgets]
+set out   [report_env REPORT_OUT build/reports/port_budgets_$report_grade]
 file mkdir $out
 
 # Both SDC files take 40 ps of setup uncertainty, which the spine's side of
@@ -198,7 +198,8 @@ foreach placement $placements {
 
 set stream [open [file join $out "${report_level}_${report_corner}.txt"] w]
 puts $stream "# port budgets, $report_level, [string toupper $report_corner], $report_mode mode,\
-    [dict get {max setup min hold} $delay]"
+    $report_grade MHz, [dict get {max setup min hold} $delay]"
+puts $stream [format "PERIOD %.1f" $period]
 foreach placement $placements {
     if {[dict exists $means $placement]} {
         puts $stream [format "MEAN %s %.1f" $placement [dict get $means $placement]]

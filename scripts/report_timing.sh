@@ -7,6 +7,7 @@
 set -u
 
 report=${1:-}
+grade=${SPEED_GRADE:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -15,16 +16,31 @@ case "$report" in
     worst_paths)  sessions="part:ss part:ff top:ss top:ff flat:ss flat:ff" ;;
     scan_hold)    sessions="part:ff top:ff" ;;
     path_classes) sessions="part:ss top:ss flat:ss" ;;
-    *)            echo "usage: $0 port_budgets|worst_paths|scan_hold|path_classes"; exit 2 ;;
+    *)            echo "usage: SPEED_GRADE=800|900 $0 port_budgets|worst_paths|scan_hold|path_classes"; exit 2 ;;
 esac
+name=$report
 
 fail() {
     echo "  cannot run: $1"
-    echo "REPORT FAIL $report"
+    echo "REPORT FAIL $name"
     exit 1
 }
 
 [ -n "${STA:-}" ] || fail "STA is not set; run the report through make"
+
+# An unset grade would give the SDC's default, so it is never assumed here.
+case "$grade" in
+    800|900) export SPEED_GRADE=$grade ;;
+    *)       fail "SPEED_GRADE is '$grade', not 800 or 900" ;;
+esac
+
+# Hold does not depend on the period, so the scan hold report serves both
+# grades. The others are named and filed by their grade.
+folder=$report
+if [ "$report" != scan_hold ]; then
+    name="$report $grade MHz"
+    folder=${report}_$grade
+fi
 
 # ---------------------------------------------------------------------
 # Inputs
@@ -32,7 +48,7 @@ fail() {
 
 export PART_NETLIST=${PART_NETLIST:-build/sph_part/final.v}
 export TOP_NETLIST=${TOP_NETLIST:-build/flowtop/final.v}
-export REPORT_OUT=${REPORT_OUT:-build/reports/$report}
+export REPORT_OUT=${REPORT_OUT:-build/reports/$folder}
 jobs=${REPORT_JOBS:-4}
 rm -rf "$REPORT_OUT"
 mkdir -p "$REPORT_OUT"
@@ -96,7 +112,7 @@ for session in $sessions; do
     corner=${session##*:}
     stem=$REPORT_OUT/${level}_$corner
     read -r status seconds < "$stem.status" 2>/dev/null || { status=missing; seconds=0; }
-    echo "$level $corner ($seconds s)"
+    echo "$level $corner, $grade MHz ($seconds s)"
     grep -E "^  " "$stem.log"
     if [ "$status" != 0 ] || ! grep -q "^REPORT WRITTEN $report $level $corner$" "$stem.log"; then
         echo "  the session failed (exit $status), see $stem.log"
@@ -117,7 +133,7 @@ done
 if [ $passed -eq 1 ]; then
     case "$report" in
         port_budgets)
-            python3 scripts/port_budget_table.py "$REPORT_OUT" --rtl rtl/sph_part.sv \
+            python3 scripts/port_budget_table.py "$REPORT_OUT" --rtl rtl/sph_part.sv --grade "$grade" \
                 --output "$REPORT_OUT/port_budgets.rst" || passed=0
             ;;
         worst_paths|scan_hold|path_classes)
@@ -131,8 +147,8 @@ fi
 
 echo "$(( $(date +%s) - start )) s in all, reports in $REPORT_OUT"
 if [ $passed -eq 1 ]; then
-    echo "REPORT WRITTEN $report"
+    echo "REPORT WRITTEN $name"
 else
-    echo "REPORT FAIL $report"
+    echo "REPORT FAIL $name"
     exit 1
 fi

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] report_load.tcl]
 set delay [dict get {ss max ff min} $report_corner]
 set check [dict get {max setup min hold} $delay]
 set count [report_env REPORT_COUNT 10]
-set out   [report_env REPORT_OUT build/reports/worst_paths]
+set out   [report_env REPORT_OUT build/reports/worst_paths_$report_grade]
 file mkdir $out
 
 # ---------------------------------------------------------------------
@@ -189,7 +189,8 @@ set titles [dict create part "partition alone" top "top alone, partitions as the
                         flat "both levels flat"]
 set stream [open [file join $out "${report_level}_${report_corner}.txt"] w]
 write_table $stream "[llength $rows] worst $check endpoints, [dict get $titles $report_level],\
-    [string toupper $report_corner], $report_mode mode, propagated clock" $rows
+    [string toupper $report_corner], $report_mode mode, $report_grade MHz (period [format %.0f $report_period] ps),\
+    propagated clock" $rows
 if {[llength $spine_rows]} {
     write_table $stream "[llength $spine_rows] worst $check endpoints of paths that end in the spine or\
     enter a partition, both levels flat, [string toupper $report_corner]" $spine_rows

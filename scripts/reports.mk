@@ -10,7 +10,10 @@ PIN_TABLE       := constraints/sph_top_pin_table.csv
 PIN_ORDER_DEF   ?= $(TOP_BUILD)/final.def
 REPORT_JOBS     ?= $(THREADS)
 
-.PHONY: pin-table check-pin-order report-port-budgets report-worst-paths report-scan-hold report-path-classes
+GRADE_REPORTS   := port-budgets worst-paths path-classes
+
+.PHONY: pin-table check-pin-order report-scan-hold $(addprefix report-,$(GRADE_REPORTS)) \
+        $(foreach report,$(GRADE_REPORTS),$(addprefix report-$(report)-,$(GRADES)))
 
 # -----------------------------------------------------------------------------
 # Pin table and pin order
@@ -33,8 +36,21 @@ check-pin-order:
 # -----------------------------------------------------------------------------
 
 # The routed levels are read as they stand and never rebuilt from here;
-# a missing input fails the report.
-report-port-budgets report-worst-paths report-scan-hold report-path-classes: report-%:
+# a missing input fails the report. REPORT-GRADE runs a report at one
+# grade, and REPORT at both.
+define grade_report
+report-$(1): $(addprefix report-$(1)-,$(GRADES))
+
+$(addprefix report-$(1)-,$(GRADES)): report-$(1)-%:
 	mkdir -p build/reports
-	$(level_check_env) REPORT_JOBS=$(REPORT_JOBS) scripts/report_timing.sh $(subst -,_,$*) \
-	    | tee build/reports/$(subst -,_,$*).txt
+	$$(level_check_env) SPEED_GRADE=$$* REPORT_JOBS=$$(REPORT_JOBS) scripts/report_timing.sh $(subst -,_,$(1)) \
+	    | tee build/reports/$(subst -,_,$(1))_$$*.txt
+endef
+$(foreach report,$(GRADE_REPORTS),$(eval $(call grade_report,$(report))))
+
+# Hold does not depend on the period, so the scan hold report runs once,
+# with the constraints of the specification's grade.
+report-scan-hold:
+	mkdir -p build/reports
+	$(level_check_env) SPEED_GRADE=800 REPORT_JOBS=$(REPORT_JOBS) scripts/report_timing.sh scan_hold \
+	    | tee build/reports/scan_hold.txt

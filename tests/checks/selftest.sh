@@ -36,7 +36,7 @@ expect() {
     printf '%-28s expected %-4s got %-22s %s\n' "$name" "$want" "$got" "$mark"
 }
 
-# A failing run must also fail for the planted reason.
+# A run must also report its planted reason, or the figure it is run for.
 because() {
     local name=$1 pattern=$2
     case "$name" in *"$only"*) ;; *) return ;; esac
@@ -97,11 +97,29 @@ expect FAIL vt_mix_unparsed      python3 scripts/check_vt_mix.py --part $here/vt
 # IR sum
 # ---------------------------------------------------------------------
 
-expect PASS ir_sum_ok            python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_ok.json
-expect FAIL ir_sum_high          python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_high.json
+# The 900 MHz reports are the good ones at the faster grade's period,
+# written at run time.
+ir_900=$out/ir_900
+mkdir -p "$ir_900"
+for report in part_ok top_ok; do
+    sed 's/"period_ns": 1.25,/"period_ns": 1.111,/' $here/ir/$report.json > "$ir_900/$report.json"
+    grep -q '"period_ns": 1.111,' "$ir_900/$report.json" || echo "selftest: $ir_900/$report.json was not made"
+done
+
+expect PASS ir_sum_ok            python3 scripts/check_ir_sum.py --grade 800 --part $here/ir/part_ok.json \
+                                     --top $here/ir/top_ok.json
+expect PASS ir_sum_ok_900        python3 scripts/check_ir_sum.py --grade 900 --part $ir_900/part_ok.json \
+                                     --top $ir_900/top_ok.json
+expect FAIL ir_sum_high          python3 scripts/check_ir_sum.py --grade 800 --part $here/ir/part_ok.json \
+                                     --top $here/ir/top_high.json
 because ir_sum_high "VSS .*3.040%.*FAIL"
-expect FAIL ir_sum_missing       python3 scripts/check_ir_sum.py --part $here/ir/part_ok.json --top $here/ir/top_missing.json
-expect FAIL ir_sum_swapped       python3 scripts/check_ir_sum.py --part $here/ir/top_ok.json --top $here/ir/part_ok.json
+expect FAIL ir_sum_missing       python3 scripts/check_ir_sum.py --grade 800 --part $here/ir/part_ok.json \
+                                     --top $here/ir/top_missing.json
+expect FAIL ir_sum_swapped       python3 scripts/check_ir_sum.py --grade 800 --part $here/ir/top_ok.json \
+                                     --top $here/ir/part_ok.json
+expect FAIL ir_sum_wrong_grade   python3 scripts/check_ir_sum.py --grade 900 --part $here/ir/part_ok.json \
+                                     --top $ir_900/top_ok.json
+because ir_sum_wrong_grade "part_ok.json was run at a period of 1.25 ns, not 1.111 ns"
 
 # ---------------------------------------------------------------------
 # Scan shift
@@ -193,24 +211,34 @@ levels() {
         "$@"
 }
 
-expect PASS flat_timing_clean    levels $here/timing/clean_part $here/timing/clean_top \
-                                     env CHECK_OUT=$out/flat_clean scripts/check_levels.sh flat_timing
+# The bad inputs are timed at the faster grade. Both clean runs must show
+# the period of their grade.
+expect PASS flat_timing_clean_800 levels $here/timing/clean_part $here/timing/clean_top \
+                                     env SPEED_GRADE=800 CHECK_OUT=$out/flat_clean_800 scripts/check_levels.sh flat_timing
+because flat_timing_clean_800 "^  period 1250 ps"
+expect PASS flat_timing_clean_900 levels $here/timing/clean_part $here/timing/clean_top \
+                                     env SPEED_GRADE=900 CHECK_OUT=$out/flat_clean_900 scripts/check_levels.sh flat_timing
+because flat_timing_clean_900 "^  period 1111 ps"
 expect FAIL flat_timing_tiny     levels $here/scan/tiny_part $here/scan/tiny_top \
-                                     env CHECK_OUT=$out/flat_tiny scripts/check_levels.sh flat_timing
+                                     env SPEED_GRADE=900 CHECK_OUT=$out/flat_tiny scripts/check_levels.sh flat_timing
 because flat_timing_tiny "hold .*FAIL"
 expect FAIL flat_timing_gate_tied levels $out/tiny_part_tied $here/scan/tiny_top \
-                                     env CHECK_OUT=$out/flat_tied scripts/check_levels.sh flat_timing
+                                     env SPEED_GRADE=900 CHECK_OUT=$out/flat_tied scripts/check_levels.sh flat_timing
 because flat_timing_gate_tied "untimed: u_part_sw/f4/CLK"
 expect FAIL flat_timing_unannotated levels $here/timing/clean_part $here/timing/clean_top \
                                      env TOP_SPEF_SS=$spef/clean_top_dropped.spef TOP_SPEF_FF=$spef/clean_top_dropped.spef \
-                                     CHECK_OUT=$out/flat_dropped scripts/check_levels.sh flat_timing
+                                     SPEED_GRADE=900 CHECK_OUT=$out/flat_dropped scripts/check_levels.sh flat_timing
 because flat_timing_unannotated "unannotated drivers 1,.*FAIL"
-expect FAIL flat_timing_missing  env PART_NETLIST=$out/none.v CHECK_OUT=$out/flat_missing \
+expect FAIL flat_timing_missing  env SPEED_GRADE=900 PART_NETLIST=$out/none.v CHECK_OUT=$out/flat_missing \
                                      scripts/check_levels.sh flat_timing
+expect FAIL flat_timing_no_grade levels $here/timing/clean_part $here/timing/clean_top \
+                                     env -u SPEED_GRADE CHECK_OUT=$out/flat_no_grade scripts/check_levels.sh flat_timing
+because flat_timing_no_grade "cannot run: SPEED_GRADE is '', not 800 or 900"
 expect PASS skew_clean           levels $here/timing/clean_part $here/timing/clean_top \
-                                     env CHECK_OUT=$out/skew_clean scripts/check_levels.sh skew
+                                     env SPEED_GRADE=800 CHECK_OUT=$out/skew_clean scripts/check_levels.sh skew
 expect FAIL skew_tiny_limit_10   levels $here/scan/tiny_part $here/scan/tiny_top \
-                                     env CHECK_OUT=$out/skew_tiny CHECK_SKEW_LIMIT=10 scripts/check_levels.sh skew
+                                     env SPEED_GRADE=800 CHECK_OUT=$out/skew_tiny CHECK_SKEW_LIMIT=10 \
+                                     scripts/check_levels.sh skew
 because skew_tiny_limit_10 "skew .*at most 10 ps.*FAIL"
 
 echo "$count runs, $failed with the wrong verdict, logs in $out"
