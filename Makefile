@@ -299,40 +299,71 @@ $(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
 	python3 scripts/check_ir_sum.py --grade $* | tee build/checks/ir_sum_$*.txt
 
 # =============================================================================
-# Whole sign-off of both levels
+# Whole sign-off of both levels at both grades
 # =============================================================================
 
-# Each level's whole run writes build/signoff/sph_LEVEL/. Only SIGNOFF PASS
-# counts here; an open run is a miss.
-SIGNOFF_WHOLE_JOBS ?= 8
-SIGNOFF_FLAGS      ?=
+# Configuration NAME writes build/signoff/NAME/ and build/signoff/NAME.log:
+# part is sph_part, part-900 is sph_part_900, and so on. Only SIGNOFF PASS
+# counts here; an open run is a miss. The 900 MHz top reads the 900 MHz
+# partition's report, so it runs after it.
+SIGNOFF_CONFIGS   := part part-900 top top-900
+SIGNOFF_PART_JOBS ?= 6
+SIGNOFF_TOP_JOBS  ?= 8
+SIGNOFF_FLAGS     ?=
 
-.PHONY: part-signoff top-signoff
+signoff_config = sph_$(subst -,_,$(1))
+signoff_jobs   = $(if $(filter part%,$(1)),$(SIGNOFF_PART_JOBS),$(SIGNOFF_TOP_JOBS))
 
-part-signoff top-signoff: %-signoff:
+.PHONY: $(addsuffix -signoff,$(SIGNOFF_CONFIGS)) signoff-validate
+
+$(addsuffix -signoff,$(SIGNOFF_CONFIGS)): %-signoff:
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/sph_$*.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) \
-	    > build/signoff/sph_$*.log 2>&1 || true
-	tail -3 build/signoff/sph_$*.log
-	grep -q "^SIGNOFF PASS" build/signoff/sph_$*.log
+	$(SIGNOFF) run signoff/$(call signoff_config,$*).toml -j $(call signoff_jobs,$*) $(SIGNOFF_FLAGS) \
+	    > build/signoff/$(call signoff_config,$*).log 2>&1 || true
+	tail -3 build/signoff/$(call signoff_config,$*).log
+	grep -q "^SIGNOFF PASS" build/signoff/$(call signoff_config,$*).log
+
+# Reads every configuration with its limits and runs nothing.
+signoff-validate:
+	$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF) validate signoff/$(call signoff_config,$(config)).toml;)
 
 # -----------------------------------------------------------------------------
 # Clean rebuild, sign-off and own checks
 # -----------------------------------------------------------------------------
 
-# Steps run in order of their inputs. The partition's sign-off runs beside
-# the top's layout, and the own checks beside the top's sign-off. A failed
-# layout step leaves every later step not run; any miss fails the target.
-SIGNOFF_RUN   := build/signoff-run
-SIGNOFF_BUILD := part-gds part-views
-SIGNOFF_TOP   := part-signoff top-gds
-SIGNOFF_LAST  := top-signoff own-checks
-OWN_CHECKS    := check-flat-timing check-skew check-vt-mix check-scan-shift check-reset-x check-latency \
-                 part-check top-pins-check check-pin-order report-worst-paths report-port-budgets \
-                 report-scan-hold size-table
-SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_TOP) top-signoff $(OWN_CHECKS) check-ir-sum
+# Each level is built once. The two partition sign-offs then run side by
+# side beside the top's layout, and the two top sign-offs one after the
+# other beside the own checks; last come the IR sums. A failed layout step
+# leaves every later step not run; any miss fails the target. A top
+# sign-off has taken 30 minutes and more than 20 GB, so SIGNOFF_TOPS_AT_ONCE
+# must stay at 1 on a 47 GB machine.
+SIGNOFF_RUN          := build/signoff-run
+SIGNOFF_TOPS_AT_ONCE ?= 1
+OWN_CHECK_JOBS       ?= 2
+
+SIGNOFF_BUILD  := part-gds part-views
+SIGNOFF_BESIDE := part-signoff part-900-signoff top-gds
+SIGNOFF_TOPS   := top-signoff top-900-signoff
+SIGNOFF_IR     := $(addprefix check-ir-sum-,$(GRADES))
+
+# Own checks that hold at both grades, and those of each grade
+OWN_CHECKS_BOTH := check-skew check-vt-mix check-scan-shift check-reset-x check-latency part-check \
+                   top-pins-check check-pin-order report-scan-hold size-table
+OWN_CHECKS_800  := check-flat-timing-800 report-worst-paths-800 report-port-budgets-800
+OWN_CHECKS_900  := check-flat-timing-900 report-worst-paths-900 report-port-budgets-900 report-path-classes-900
+OWN_CHECKS      := $(OWN_CHECKS_BOTH) $(foreach grade,$(GRADES),$(OWN_CHECKS_$(grade)))
+
+SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) top-gds $(OWN_CHECKS_BOTH)
+SIGNOFF_STEPS_800  := part-signoff top-signoff $(OWN_CHECKS_800) check-ir-sum-800
+SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff $(OWN_CHECKS_900) check-ir-sum-900
+SIGNOFF_STEPS      := $(SIGNOFF_STEPS_BOTH) $(foreach grade,$(GRADES),$(SIGNOFF_STEPS_$(grade)))
 
 signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
+
+# Counts of passed and failed steps among $(1), and the verdict they give
+signoff_tally = passed=$$(cat $(call signoff_results,$(1)) | grep -c '^PASS' || true); \
+                failed=$$(cat $(call signoff_results,$(1)) | grep -c '^FAIL' || true); \
+                verdict=$$([ $$failed -eq 0 ] && echo "SIGNED OFF" || echo "NOT SIGNED OFF")
 
 $(SIGNOFF_RUN)/%.result:
 	@mkdir -p $(SIGNOFF_RUN)
@@ -341,8 +372,12 @@ $(SIGNOFF_RUN)/%.result:
 	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" | tee $@; \
 	[ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$*.log | sed 's/^/    /'
 
+$(SIGNOFF_RUN)/top-signoffs.result:
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_TOPS_AT_ONCE) -k $(call signoff_results,$(SIGNOFF_TOPS)) || true
+	@touch $@
+
 $(SIGNOFF_RUN)/own-checks.result:
-	@$(MAKE) --no-print-directory -j 2 -k $(call signoff_results,$(OWN_CHECKS)) || true
+	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS)) || true
 	@touch $@
 
 .PHONY: signoff
@@ -354,21 +389,21 @@ signoff:
 	    grep -q '^PASS' $(SIGNOFF_RUN)/$$step.result || break; \
 	done
 	@if grep -q '^PASS' $(SIGNOFF_RUN)/part-views.result 2>/dev/null; then \
-	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,$(SIGNOFF_TOP)) || true; \
+	    $(MAKE) --no-print-directory -j $(words $(SIGNOFF_BESIDE)) -k $(call signoff_results,$(SIGNOFF_BESIDE)) || true; \
 	fi
 	@if grep -q '^PASS' $(SIGNOFF_RUN)/top-gds.result 2>/dev/null; then \
-	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,$(SIGNOFF_LAST)) || true; \
-	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/check-ir-sum.result || true; \
+	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,top-signoffs own-checks) || true; \
+	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR)) || true; \
 	fi
 	@for step in $(SIGNOFF_STEPS); do \
 	    [ -f $(SIGNOFF_RUN)/$$step.result ] || echo "FAIL $$step (not run)" | tee $(SIGNOFF_RUN)/$$step.result; \
 	done
-	@passed=$$(cat $(call signoff_results,$(SIGNOFF_STEPS)) | grep -c '^PASS' || true); \
-	failed=$$(cat $(call signoff_results,$(SIGNOFF_STEPS)) | grep -c '^FAIL' || true); \
+	@commit=$$(cat $(SIGNOFF_RUN)/commit); \
 	minutes=$$(( ($$(date -u +%s) - $$(cat $(SIGNOFF_RUN)/start)) / 60 )); \
-	if [ $$failed -eq 0 ]; then verdict="SIGNED OFF"; else verdict="NOT SIGNED OFF"; fi; \
-	echo "$$verdict at $$(cat $(SIGNOFF_RUN)/commit): $$passed passed, $$failed failed, $$minutes minutes" \
-	    | tee $(SIGNOFF_RUN)/verdict; \
+	$(foreach grade,$(GRADES),$(call signoff_tally,$(SIGNOFF_STEPS_BOTH) $(SIGNOFF_STEPS_$(grade))); \
+	echo "$(grade) MHz: $$verdict at $$commit: $$passed passed, $$failed failed" | tee -a $(SIGNOFF_RUN)/verdict;) \
+	$(call signoff_tally,$(SIGNOFF_STEPS)); \
+	echo "$$verdict at $$commit: $$passed passed, $$failed failed, $$minutes minutes" | tee -a $(SIGNOFF_RUN)/verdict; \
 	[ $$failed -eq 0 ]
 
 # The cell counts of section 14 of the specification, named by the run that
@@ -402,7 +437,7 @@ model-test:
 # checked once the third has placed the top.
 CI_BUILD  := build/ci
 CI_JOBS   ?= 4
-CI_FIRST  := model-test part-function top-function part-place
+CI_FIRST  := model-test part-function top-function part-place signoff-validate
 CI_SECOND := part-views
 CI_THIRD  := part-equiv part-early part-check top-early top-pins-check
 CI_FOURTH := check-pin-order
