@@ -40,7 +40,7 @@ failures=()
 while IFS= read -r line; do
     failures+=("refers to the sign-off flow: $line")
 done < <(grep -v '^\s*#' "$out/sdc/$name.sdc" \
-         | grep -E '(^|[^[:alnum:]_])source([^[:alnum:]_]|$)|/opt/signoff|at_mean_arrival|mean_clock_arrival|SIGNOFF_MODE|::env|clock_tree_built')
+         | grep -E '(^|[^[:alnum:]_])source([^[:alnum:]_]|$)|/opt/signoff|at_mean_arrival|mean_clock_arrival|SIGNOFF_MODE|SPEED_GRADE|::env|clock_tree_built')
 
 hide=""
 if [ -e /opt/signoff ]; then
@@ -52,7 +52,7 @@ fi
 # -----------------------------------------------------------------------------
 
 log=$out/session.log
-(cd "$out/sdc" && env -u SIGNOFF_MODE -u PART_VIEWS HANDOFF_SDC="$out/sdc/$name.sdc" \
+(cd "$out/sdc" && env -u SIGNOFF_MODE -u SPEED_GRADE -u PART_VIEWS HANDOFF_SDC="$out/sdc/$name.sdc" \
     timeout "${CHECK_TIMEOUT:-1800}" unshare --map-root-user --mount \
     sh -c "$hide exec \"\$@\"" check $STA "$flow/check_sdc.tcl") > "$log" 2>&1
 status=$?

@@ -85,8 +85,13 @@ $(HANDOFF_COPIES):
 # Stand-alone SDC
 # =============================================================================
 
+# One SDC for each level, speed grade and mode, named LEVEL_GRADE_MODE (for
+# example sph_top_900_func.sdc).
 HANDOFF_LEVELS := sph_part sph_top
+HANDOFF_GRADES := $(GRADES)
 HANDOFF_MODES  := func shift
+HANDOFF_STEMS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),\
+                    $(foreach mode,$(HANDOFF_MODES),$(level)_$(grade)_$(mode))))
 
 handoff_sdc_sph_part     = $(PART_SDC)
 handoff_sdc_sph_top      = $(TOP_SDC)
@@ -98,47 +103,50 @@ handoff_libs_sph_top_SS  = $(CELL_LIBS_SS) $(HANDOFF)/sph_part_SS.lib
 handoff_libs_sph_top_FF  = $(CELL_LIBS_FF) $(HANDOFF)/sph_part_FF.lib
 
 # A level's session reads the hand-off netlist, SPEF and Liberty by
-# absolute path, since the check runs in a folder of its own.
+# absolute path, since the check runs in a folder of its own. $(2) is the
+# SDC's stem.
 handoff_level = HANDOFF_LEVEL=$(1) HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(1).v) \
                 HANDOFF_SPEF_SS=$(abspath $(HANDOFF)/$(1)_SS.spef) HANDOFF_SPEF_FF=$(abspath $(HANDOFF)/$(1)_FF.spef) \
                 HANDOFF_LIBS_SS="$(abspath $(handoff_libs_$(1)_SS))" HANDOFF_LIBS_FF="$(abspath $(handoff_libs_$(1)_FF))" \
-                HANDOFF_APPLIED=$(abspath $(HANDOFF_WORK)/sdc/$(1)_$(2).applied.sdc) STA="$(STA)"
+                HANDOFF_APPLIED=$(abspath $(HANDOFF_WORK)/sdc/$(2).applied.sdc) STA="$(STA)"
 
 handoff_inputs = $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_SS.spef $(HANDOFF)/$(1)_FF.spef \
                  $(filter $(HANDOFF)/%,$(handoff_libs_$(1)_SS) $(handoff_libs_$(1)_FF)) \
                  $(HANDOFF_FLOW)/load_level.tcl
 
-# Pick, stand-alone file, its check and its copy, for level $(1) and mode $(2).
-# The SDC enters the hand-off folder only once its check has passed.
+# Pick, stand-alone file, its check and its copy, for level $(1), grade $(2)
+# and mode $(3). The SDC enters the hand-off folder only once its check has
+# passed.
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1)_$(2).pick: $(call handoff_inputs,$(1)) $(handoff_sdc_$(1)) $(HANDOFF_FLOW)/reference_pin.tcl
+$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).pick: $(call handoff_inputs,$(1)) $(handoff_sdc_$(1)) $(HANDOFF_FLOW)/reference_pin.tcl
 	mkdir -p $(HANDOFF_WORK)/sdc
-	$(call handoff_level,$(1),$(2)) HANDOFF_MODE=$(2) HANDOFF_SDC=$(handoff_sdc_$(1)) HANDOFF_PICK=$$@ \
-	    $(STA) $(HANDOFF_FLOW)/reference_pin.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
-	test -s $$@ && grep "^reference_pin: " $(HANDOFF_WORK)/sdc/$(1)_$(2).log
+	$(call handoff_level,$(1),$(1)_$(2)_$(3)) HANDOFF_MODE=$(3) HANDOFF_GRADE=$(2) HANDOFF_SDC=$(handoff_sdc_$(1)) \
+	    HANDOFF_PICK=$$@ $(STA) $(HANDOFF_FLOW)/reference_pin.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log; exit 1; }
+	test -s $$@ && grep "^reference_pin: " $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log
 
-$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2).pick $(handoff_sdc_$(1)) $(HANDOFF_FLOW)/resolve_sdc.tcl \
-        $(HANDOFF_FLOW)/manifest.py
-	tclsh $(HANDOFF_FLOW)/resolve_sdc.tcl $(handoff_sdc_$(1)) $(2) $$< $$@ \
+$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).pick $(handoff_sdc_$(1)) \
+        $(HANDOFF_FLOW)/resolve_sdc.tcl $(HANDOFF_FLOW)/manifest.py
+	tclsh $(HANDOFF_FLOW)/resolve_sdc.tcl $(handoff_sdc_$(1)) $(3) $$< $$@ \
 	    "$$$$(python3 $(HANDOFF_FLOW)/manifest.py --run-of $(handoff_routed_$(1))), hand-off at commit $$$$(git rev-parse --short HEAD)"
 
-$(HANDOFF_WORK)/sdc_check/$(1)_$(2).txt: $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc $(call handoff_inputs,$(1)) \
+$(HANDOFF_WORK)/sdc_check/$(1)_$(2)_$(3).txt: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc $(call handoff_inputs,$(1)) \
         $(HANDOFF_FLOW)/check_sdc.sh $(HANDOFF_FLOW)/check_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)/sdc_check
-	$(call handoff_level,$(1),$(2)) $(HANDOFF_FLOW)/check_sdc.sh $$< $(HANDOFF_WORK)/sdc_check/$(1)_$(2) | tee $$@
+	$(call handoff_level,$(1),$(1)_$(2)_$(3)) $(HANDOFF_FLOW)/check_sdc.sh $$< $(HANDOFF_WORK)/sdc_check/$(1)_$(2)_$(3) | tee $$@
 
-$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc $(HANDOFF_WORK)/sdc_check/$(1)_$(2).txt
+$(HANDOFF)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/sdc_check/$(1)_$(2)_$(3).txt
 	mkdir -p $(HANDOFF)
 	cp $$< $$@
 
-handoff-sdc-check-$(1)_$(2): $(HANDOFF)/$(1)_$(2).sdc
-	$(call handoff_level,$(1),$(2)) $(HANDOFF_FLOW)/check_sdc.sh $$< $(HANDOFF_WORK)/sdc_recheck/$(1)_$(2)
+handoff-sdc-check-$(1)_$(2)_$(3): $(HANDOFF)/$(1)_$(2)_$(3).sdc
+	$(call handoff_level,$(1),$(1)_$(2)_$(3)) $(HANDOFF_FLOW)/check_sdc.sh $$< $(HANDOFF_WORK)/sdc_recheck/$(1)_$(2)_$(3)
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_sdc,$(level),$(grade),$(mode))))))
 
-HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+HANDOFF_SDCS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF)/$(stem).sdc)
 
 # =============================================================================
 # Manifest and targets
@@ -148,14 +156,15 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_FLOW)/manif
 	python3 $(HANDOFF_FLOW)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
 	    --part-build $(PART_BUILD) --top-build $(TOP_BUILD) --signoff-run $(SIGNOFF_RUN)
 
-.PHONY: handoff handoff-sdc-check handoff-sdc-selftest \
-        $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(level)_$(mode)))
+.PHONY: handoff handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-sdc-check-,$(HANDOFF_STEMS))
 
 handoff: $(HANDOFF)/MANIFEST.csv
 
 # Checks the hand-off SDCs again as they stand in the folder.
-handoff-sdc-check: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(level)_$(mode)))
+handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_STEMS))
 
-# The check on planted faults in the top's functional SDC
-handoff-sdc-selftest: $(HANDOFF)/sph_top_func.sdc
-	$(call handoff_level,sph_top,func) HANDOFF_SDC=$< tests/checks/handoff_sdc.sh
+# The check on planted faults in the top's 900 MHz functional SDC, one of
+# them the 800 MHz file in its place
+handoff-sdc-selftest: $(HANDOFF)/sph_top_900_func.sdc $(HANDOFF)/sph_top_800_func.sdc
+	$(call handoff_level,sph_top,sph_top_900_func) HANDOFF_SDC=$< HANDOFF_OTHER_GRADE_SDC=$(word 2,$^) \
+	    tests/checks/handoff_sdc.sh

@@ -17,32 +17,42 @@ SRAM_ABSTRACT = f"SRAM abstract: {SRAMS} stand as empty cells (black boxes), sin
 ESTIMATE = "estimate: arcs through the SRAMs rest on their typical-only view, derated 10% at every corner"
 ONE_EXTRACTION = "one extraction with the kit's single rule set, the same file at SS and FF"
 
-# File, level, view, corner, source in the routed build or the work folder, note
+# Speed grades in MHz and modes of the stand-alone SDCs, one file of each
+# level for each pair
+GRADES = ("800", "900")
+MODES = ("func", "shift")
+
+
+def sdc_files(level):
+    return [(f"{level}_{grade}_{mode}.sdc", level, "SDC", "all", grade, f"work:sdc/{level}_{grade}_{mode}.sdc", "")
+            for grade in GRADES for mode in MODES]
+
+
+# File, level, view, corner, grade, source in the routed build or the work
+# folder, note
 FILES = [
-    ("sph_part.gds",       "sph_part", "GDS",     "all", "part:final.gds",          SRAM_ABSTRACT),
-    ("sph_part.lef",       "sph_part", "LEF",     "all", "work:sph_part/sph_part.lef", ""),
-    ("sph_part_SS.lib",    "sph_part", "Liberty", "SS",  "work:sph_part/sph_part_SS.lib", ESTIMATE),
-    ("sph_part_TT.lib",    "sph_part", "Liberty", "TT",  "work:sph_part/sph_part_TT.lib", ESTIMATE),
-    ("sph_part_FF.lib",    "sph_part", "Liberty", "FF",  "work:sph_part/sph_part_FF.lib", ESTIMATE),
-    ("sph_part.v",         "sph_part", "netlist", "all", "part:final.v",            ""),
-    ("sph_part_SS.spef",   "sph_part", "SPEF",    "SS",  "part:final_ss.spef",      ONE_EXTRACTION),
-    ("sph_part_FF.spef",   "sph_part", "SPEF",    "FF",  "part:final_ff.spef",      ONE_EXTRACTION),
-    ("sph_part_func.sdc",  "sph_part", "SDC",     "all", "work:sdc/sph_part_func.sdc", ""),
-    ("sph_part_shift.sdc", "sph_part", "SDC",     "all", "work:sdc/sph_part_shift.sdc", ""),
-    ("sph_top.gds",        "sph_top",  "GDS",     "all", "top:final.gds",
+    ("sph_part.gds",       "sph_part", "GDS",     "all", "all", "part:final.gds",          SRAM_ABSTRACT),
+    ("sph_part.lef",       "sph_part", "LEF",     "all", "all", "work:sph_part/sph_part.lef", ""),
+    ("sph_part_SS.lib",    "sph_part", "Liberty", "SS",  "all", "work:sph_part/sph_part_SS.lib", ESTIMATE),
+    ("sph_part_TT.lib",    "sph_part", "Liberty", "TT",  "all", "work:sph_part/sph_part_TT.lib", ESTIMATE),
+    ("sph_part_FF.lib",    "sph_part", "Liberty", "FF",  "all", "work:sph_part/sph_part_FF.lib", ESTIMATE),
+    ("sph_part.v",         "sph_part", "netlist", "all", "all", "part:final.v",            ""),
+    ("sph_part_SS.spef",   "sph_part", "SPEF",    "SS",  "all", "part:final_ss.spef",      ONE_EXTRACTION),
+    ("sph_part_FF.spef",   "sph_part", "SPEF",    "FF",  "all", "part:final_ff.spef",      ONE_EXTRACTION),
+    *sdc_files("sph_part"),
+    ("sph_top.gds",        "sph_top",  "GDS",     "all", "all", "top:final.gds",
      "partitions merged from sph_part.gds; " + SRAM_ABSTRACT),
-    ("sph_top.lef",        "sph_top",  "LEF",     "all", "work:sph_top/sph_top.lef", ""),
-    ("sph_top_SS.lib",     "sph_top",  "Liberty", "SS",  "work:sph_top/sph_top_SS.lib",
+    ("sph_top.lef",        "sph_top",  "LEF",     "all", "all", "work:sph_top/sph_top.lef", ""),
+    ("sph_top_SS.lib",     "sph_top",  "Liberty", "SS",  "all", "work:sph_top/sph_top_SS.lib",
      "estimate: partitions as their SS model, which rests on the typical-only SRAM view"),
-    ("sph_top_TT.lib",     "sph_top",  "Liberty", "TT",  "work:sph_top/sph_top_TT.lib",
+    ("sph_top_TT.lib",     "sph_top",  "Liberty", "TT",  "all", "work:sph_top/sph_top_TT.lib",
      "estimate: partitions as their TT model, which rests on the typical-only SRAM view"),
-    ("sph_top_FF.lib",     "sph_top",  "Liberty", "FF",  "work:sph_top/sph_top_FF.lib",
+    ("sph_top_FF.lib",     "sph_top",  "Liberty", "FF",  "all", "work:sph_top/sph_top_FF.lib",
      "estimate: partitions as their FF model, which rests on the typical-only SRAM view"),
-    ("sph_top.v",          "sph_top",  "netlist", "all", "top:final.v",             "partitions as instances of sph_part"),
-    ("sph_top_SS.spef",    "sph_top",  "SPEF",    "SS",  "top:final.spef",          ONE_EXTRACTION),
-    ("sph_top_FF.spef",    "sph_top",  "SPEF",    "FF",  "top:final.spef",          ONE_EXTRACTION),
-    ("sph_top_func.sdc",   "sph_top",  "SDC",     "all", "work:sdc/sph_top_func.sdc", ""),
-    ("sph_top_shift.sdc",  "sph_top",  "SDC",     "all", "work:sdc/sph_top_shift.sdc", ""),
+    ("sph_top.v",          "sph_top",  "netlist", "all", "all", "top:final.v",             "partitions as instances of sph_part"),
+    ("sph_top_SS.spef",    "sph_top",  "SPEF",    "SS",  "all", "top:final.spef",          ONE_EXTRACTION),
+    ("sph_top_FF.spef",    "sph_top",  "SPEF",    "FF",  "all", "top:final.spef",          ONE_EXTRACTION),
+    *sdc_files("sph_top"),
 ]
 
 # The routed build each session of the hand-off read
@@ -120,14 +130,13 @@ def main():
     problems += [f"not in the manifest: {name}" for name in sorted(present - expected)]
 
     verdicts = {}
-    for level in ("sph_part", "sph_top"):
-        for mode in ("func", "shift"):
-            report = args.work / "sdc_check" / f"{level}_{mode}.txt"
-            lines = report.read_text().splitlines() if report.is_file() else []
-            verdict = lines[-1] if lines and lines[-1].startswith("CHECK ") else "no verdict"
-            verdicts[f"{level}_{mode}.sdc"] = verdict
-            if not verdict.startswith("CHECK PASS"):
-                problems.append(f"{level}_{mode}.sdc: stand-alone check {verdict}")
+    for name in (row[0] for row in FILES if row[2] == "SDC"):
+        report = args.work / "sdc_check" / name.replace(".sdc", ".txt")
+        lines = report.read_text().splitlines() if report.is_file() else []
+        verdict = lines[-1] if lines and lines[-1].startswith("CHECK ") else "no verdict"
+        verdicts[name] = verdict
+        if not verdict.startswith("CHECK PASS"):
+            problems.append(f"{name}: stand-alone check {verdict}")
     if problems:
         sys.exit("manifest: " + "; ".join(problems))
 
@@ -141,13 +150,13 @@ def main():
     handoff_run = f"make handoff at {commit} of {utc(now)}"
 
     rows = []
-    for name, level, view, corner, source, note in FILES:
+    for name, level, view, corner, grade, source, note in FILES:
         path = locate(source)
         if source.startswith("work:"):
             if view == "SDC":
                 made_from = locate(SDC_SOURCES[level])
                 pick = (args.work / "sdc" / name).with_suffix(".pick")
-                note = f"stand-alone, {verdicts[name]}; reference pin from at_mean_arrival ({pick.name})"
+                note = f"stand-alone at {grade} MHz, {verdicts[name]}; reference pin from at_mean_arrival ({pick.name})"
             else:
                 made_from = locate(VIEW_SOURCES[level][0])
             run = f"{handoff_run}, from {run_of(made_from, args.signoff_run)}"
@@ -156,7 +165,7 @@ def main():
             run = run_of(path, args.signoff_run)
             origin = str(path)
         rows.append({
-            "file": name, "level": level, "view": view, "corner": corner, "commit": commit,
+            "file": name, "level": level, "view": view, "corner": corner, "grade": grade, "commit": commit,
             "run": run, "source": origin, "sha256": sha256(args.handoff / name), "note": note,
         })
 
@@ -184,7 +193,8 @@ def main():
         "Retezat-SPH hand-off views",
         "",
         "Written by flow/handoff/manifest.py from the hand-off folder; MANIFEST.csv",
-        "gives every file with its level, view, corner, run and sha256 checksum.",
+        "gives every file with its level, view, corner, speed grade, run and sha256",
+        "checksum. Only the SDC files differ by grade (800 or 900 MHz).",
         "",
         f"Commit:           {commit}" + (f" with {len(local)} uncommitted changes in the checkout" if local else ""),
         f"Hand-off run:     {handoff_run}",
@@ -193,7 +203,7 @@ def main():
         "",
         "SDC checks (stand-alone read in the static timer, sign-off helper hidden):",
     ]
-    lines += [f"  {name:<20} {verdict}" for name, verdict in verdicts.items()]
+    lines += [f"  {name:<24} {verdict}" for name, verdict in verdicts.items()]
     lines += [""] + textwrap.wrap(
         f"Partition Liberty against build/sph_part/abstract: {', '.join(same)}.", 76)
     lines += [""] + textwrap.wrap(

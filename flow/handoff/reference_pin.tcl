@@ -5,12 +5,14 @@
 
 source [file join [file dirname [info script]] load_level.tcl]
 
-# The SDC is read as sign-off reads it: after the parasitics, in one mode,
-# with the tree built and no view being written.
+# The SDC is read as sign-off reads it: after the parasitics, in one mode
+# and speed grade, with the tree built and no view being written.
 set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
 set ::SIGNOFF_MODE $mode
+set ::SPEED_GRADE $grade
 set ::clock_tree_built 1
-unset -nocomplain ::env(SIGNOFF_MODE) ::env(PART_VIEWS)
+unset -nocomplain ::env(SIGNOFF_MODE) ::env(SPEED_GRADE) ::env(PART_VIEWS)
 read_sdc $::env(HANDOFF_SDC)
 
 # -----------------------------------------------------------------------------
@@ -72,10 +74,10 @@ dict for {name entry} $clocks {
         puts "reference_pin: at_mean_arrival now gives $asked; the constraints used $pin"
     }
     dict set clocks $name pin $pin
-    puts [format "reference_pin: %s %s %s, mean arrival SS %.1f ps, FF %.1f ps" \
-        $::env(HANDOFF_LEVEL) $mode $pin {*}[dict values [dict get $entry mean]]]
+    puts [format "reference_pin: %s %s MHz %s %s, mean arrival SS %.1f ps, FF %.1f ps" \
+        $::env(HANDOFF_LEVEL) $grade $mode $pin {*}[dict values [dict get $entry mean]]]
 }
 
 set stream [open $::env(HANDOFF_PICK) w]
-puts $stream [list level $::env(HANDOFF_LEVEL) mode $mode clocks $clocks]
+puts $stream [list level $::env(HANDOFF_LEVEL) mode $mode grade $grade clocks $clocks]
 close $stream

@@ -10,14 +10,17 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/handoff_work/sdc_selftest
 check=flow/handoff/check_sdc.sh
-good=${HANDOFF_SDC:-build/handoff/sph_top_func.sdc}
+good=${HANDOFF_SDC:-build/handoff/sph_top_900_func.sdc}
+other_grade=${HANDOFF_OTHER_GRADE_SDC:-build/handoff/sph_top_800_func.sdc}
 rm -rf "$out"
 mkdir -p "$out/inputs"
 
-if [ ! -f "$good" ]; then
-    echo "handoff_sdc: no $good; run make handoff first"
-    exit 1
-fi
+for sdc in "$good" "$other_grade"; do
+    if [ ! -f "$sdc" ]; then
+        echo "handoff_sdc: no $sdc; run make handoff first"
+        exit 1
+    fi
+done
 
 # -----------------------------------------------------------------------------
 # Planted faults
@@ -38,13 +41,14 @@ plant no_output_delay  '/^set_output_delay/d'
 plant reference_pin    's/\(set reference_pin \[get_pins {[^}]*\)\/CLK}/\1\/CK}/'
 cp "$good" "$out/inputs/good.sdc"
 cp constraints/sph_top.sdc "$out/inputs/committed.sdc"
+cp "$other_grade" "$out/inputs/other_grade.sdc"
 
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
 
 # Four sessions at a time; each reads the whole routed top.
-runs="good misspelt_port source_left no_output_delay reference_pin committed"
+runs="good misspelt_port source_left no_output_delay reference_pin committed other_grade"
 for name in $runs; do
     "$check" "$out/inputs/$name.sdc" "$out/$name" > "$out/$name.log" 2>&1 &
     while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
@@ -80,6 +84,7 @@ expect FAIL source_left      "refers to the sign-off flow: source /opt/signoff/s
 expect FAIL no_output_delay  "unconstrained"
 expect FAIL reference_pin    "not found"
 expect FAIL committed        "refers to the sign-off flow: .*SIGNOFF_MODE"
+expect FAIL other_grade      "applied constraint (missing|added): create_clock .*-period"
 expect FAIL no_verdict       "without a verdict"
 
 echo "$count runs, $failed with the wrong verdict, logs in $out"
