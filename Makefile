@@ -336,10 +336,12 @@ signoff-validate:
 # other beside the own checks; last come the IR sums. A failed layout step
 # leaves every later step not run; any miss fails the target. A top
 # sign-off has taken 30 minutes and more than 20 GB, so SIGNOFF_TOPS_AT_ONCE
-# must stay at 1 on a 47 GB machine.
+# must stay at 1 on a 47 GB machine. A flat timing session takes about 4 GB,
+# so the reports beside it run two sessions each.
 SIGNOFF_RUN          := build/signoff-run
 SIGNOFF_TOPS_AT_ONCE ?= 1
 OWN_CHECK_JOBS       ?= 2
+SIGNOFF_REPORT_JOBS  ?= 2
 
 SIGNOFF_BUILD  := part-gds part-views
 SIGNOFF_BESIDE := part-signoff part-900-signoff top-gds
@@ -368,7 +370,8 @@ signoff_tally = passed=$$(cat $(call signoff_results,$(1)) | grep -c '^PASS' || 
 $(SIGNOFF_RUN)/%.result:
 	@mkdir -p $(SIGNOFF_RUN)
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory PART_VIEW_STAGE=final $* > $(SIGNOFF_RUN)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	if $(MAKE) --no-print-directory PART_VIEW_STAGE=final REPORT_JOBS=$(SIGNOFF_REPORT_JOBS) $* > $(SIGNOFF_RUN)/$*.log 2>&1; \
+	then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" | tee $@; \
 	[ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$*.log | sed 's/^/    /'
 
