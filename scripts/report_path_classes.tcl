@@ -267,6 +267,6 @@ puts $stream ""
 puts $stream "END $report_level $report_corner"
 close $stream
 
-puts [format "  wns %.1f ps, tns %.1f ps, %d endpoints below %s ps, period %s ps" \
+puts [format "  wns %.1f ps, tns %.1f ps, %d endpoints below %s ps, period %.0f ps" \
           $wns $tns [llength $ends] $threshold $period]
 puts "REPORT WRITTEN $report_name"
