@@ -34,6 +34,29 @@ eight at the top) are those of the Retezat-SPH Specification, sections 9.1,
 9.3, 11 and 13. The SLVT share is limited to 35% of the standard cells, at each
 level and over the whole subsystem.
 
+One layout serves two speed grades, 800 MHz (period 1250 ps, the
+specification's) and 900 MHz (1111 ps). A check whose result depends on the
+period or on the SRAMs' power runs at each grade, with ``SPEED_GRADE`` set to
+800 or 900, and names the grade in its verdict line and in its outputs.
+Every other check runs once and counts for both grades. The timing scripts
+never assume a grade, and an unset ``SPEED_GRADE`` fails them, because the
+SDC would fall back to 900 MHz without saying so. The grades and the outputs
+of each check are listed below, with the outputs under ``build/checks/``.
+
+==============  ===================  ==================================================
+Check           Grades               Output
+==============  ===================  ==================================================
+latency         once, in cycles      ``latency.txt``, ``latency/CASE/``
+reset_x         once                 ``reset_x.txt``, ``reset_x/``
+vt_mix          once                 ``vt_mix.txt``
+ir_sum          800 and 900          ``ir_sum_800.txt``, ``ir_sum_900.txt``
+scan_shift      once, 10 ns shift    ``scan_shift_part.txt``, ``scan_shift_top.txt``,
+                                     ``scan_shift/LEVEL/``
+flat_timing     800 and 900          ``flat_timing_GRADE.txt``, ``flat_timing_GRADE/``
+skew            once, SDC at 800     ``skew.txt``, ``skew/``
+pin_order       once                 ``pin_order.txt``
+==============  ===================  ==================================================
+
 2. Checks
 =========
 
@@ -65,6 +88,11 @@ no unobstructed beat or result, when a beat or result is lost, reordered or
 never delivered, or when a maximum exceeds its limit. The testbench is built
 with Verilator and runs the case ``basic`` by default.
 
+The bounds are counted in cycles, so the check runs once for both grades.
+``make check-latency`` runs the six cases listed in section 5.2 into
+``build/checks/latency/CASE/`` and writes their summaries to
+``build/checks/latency.txt``.
+
 2.2 Four-state reset
 --------------------
 
@@ -86,7 +114,8 @@ any bit of ``scan_out``                          top pins
 
 The check also fails when no judged signal is unknown before the first edge,
 which shows that the run was not four-state, and when the simulator stops on an
-assertion or error.
+assertion or error. It runs once for both grades, in ``build/checks/reset_x/``,
+and ``make check-reset-x`` writes its summary to ``build/checks/reset_x.txt``.
 
 2.3 Vt mix
 ----------
@@ -98,18 +127,30 @@ out, and SRAM macros are counted apart. A hierarchical netlist is flattened
 from its top module. The top's own cells are judged alone, and the overall
 figure adds the partition's count once for each ``sph_part`` instance in the
 top, which must be four. An unread statement, an unknown master or a level
-without a single cell fails the check.
+without a single cell fails the check. The cells are the same at both grades,
+so ``make check-vt-mix`` runs once and writes ``build/checks/vt_mix.txt``.
 
 2.4 IR sum
 ----------
 
-The check reads each level's sign-off ``report.json``
-(``build/signoff/sph_part/`` and ``build/signoff/sph_top/``). It takes the
-drop of every supply net from the items ``drop/NET`` of the ir check and
-requires the figure ``ir_drop_pct`` to equal the worst of them. The drops of
-the same net at both levels are added and must stay within 3%. A report of the
-wrong level, an early run, a missing ir check, a net without a value or a net
-found at one level only fails the check.
+The check reads each level's sign-off ``report.json`` of one grade. The
+drop follows the SRAMs' power, which rises with the clock, so the check runs
+at both grades, each on its own reports.
+
+=====  ===================================  ================================
+Grade  Reports in ``build/signoff/``        Output
+=====  ===================================  ================================
+800    ``sph_part/``, ``sph_top/``          ``build/checks/ir_sum_800.txt``
+900    ``sph_part_900/``, ``sph_top_900/``  ``build/checks/ir_sum_900.txt``
+=====  ===================================  ================================
+
+It takes the drop of every supply net from the items ``drop/NET`` of the ir
+check and requires the figure ``ir_drop_pct`` to equal the worst of them. The
+drops of the same net at both levels are added and must stay within 3%. Each
+report's figure ``period_ns`` must be that of the grade (1.25 or 1.111 ns), so
+a report of the other grade fails the check. A report of the wrong level, an
+early run, a missing ir check, a net without a value or a net found at one
+level only fails it too.
 
 2.5 Scan shift
 --------------
@@ -128,7 +169,10 @@ high at the shift period of 10 ns and shifts a pseudo-random pattern through
 all chains at once, for twice the longest chain plus 64 cycles, in the
 four-state simulator with the kit's cell models. Every bit that reaches a scan
 output after the chain's length must equal the bit sent, inverted by the
-chain's parity. The functional inputs are held at 0.
+chain's parity. The functional inputs are held at 0. The shift clock is the
+same at both grades, so the check runs once, in ``build/checks/scan_shift/``,
+and ``make check-scan-shift`` writes ``build/checks/scan_shift_part.txt`` and
+``build/checks/scan_shift_top.txt``.
 
 2.6 Flat timing and skew
 ------------------------
@@ -136,13 +180,18 @@ chain's parity. The functional inputs are held at 0.
 Both checks run the open static timer once for each mode and corner: the
 partition's and the top's final netlists are linked as one design, the top's
 SPEF is read, and the partition's SPEF is read into each of the four
-instances. The top's SDC sets the mode (``func`` or ``shift``) and the
-propagated clock, as in sign-off. The corners are SS with maximum RC and FF
-with minimum RC.
+instances. The top's SDC sets the mode (``func`` or ``shift``), the period of
+the grade in ``SPEED_GRADE`` and the propagated clock, as in sign-off. The
+corners are SS with maximum RC and FF with minimum RC.
 
-``flat_timing`` runs both modes at both corners. It fails on negative setup or
-hold slack, on a driver without parasitics whose net has a load, and when
-fewer clock sinks are timed than exist. A clock sink is a flip-flop's or an
+``flat_timing`` runs both modes at both corners, once for each grade, and
+every session prints the period it timed. ``make check-flat-timing-800`` and
+``check-flat-timing-900`` write the summary to
+``build/checks/flat_timing_GRADE.txt`` and the path and annotation reports to
+``build/checks/flat_timing_GRADE/``, and the verdict line reads, for example,
+``CHECK PASS flat_timing 900 MHz``. ``make check-flat-timing`` runs both. The
+check fails on negative setup or hold slack, on a driver without parasitics
+whose net has a load, and when fewer clock sinks are timed than exist. A clock sink is a flip-flop's or an
 SRAM's clock pin, and it is timed when the clock reaches it. A driver whose
 net has no load, such as an adder's unused carry output, has no wire and is
 counted apart; a driver that misses the parasitics of only some of its loads
@@ -158,7 +207,10 @@ count of timed sinks.
 
 ``skew`` runs the ``func`` mode at both corners and takes the spread of clock
 arrival over every clock sink of both levels. It bounds every pair of
-registers, related by a path or not, and must stay within 100 ps.
+registers, related by a path or not, and must stay within 100 ps. Clock
+arrival does not depend on the period, so ``make check-skew`` runs once, with
+the SDC at 800 MHz, and writes ``build/checks/skew.txt`` and
+``build/checks/skew/``.
 
 2.7 Pin order
 -------------
@@ -175,26 +227,28 @@ pin order's layer and touch its edge, and its centre must lie within 1 nm of
 its offset from the die's west edge. The die width must also be the one the
 pin order was written for. A pin without exactly one shape and one placement
 cannot be read and fails the check. The placed top has the routed top's pins,
-so the check can run before routing.
+so the check can run before routing. It runs once for both grades, and
+``make check-pin-order`` writes ``build/checks/pin_order.txt``.
 
 3. Running
 ==========
 
 The checks run from the repository root. The timing checks need ``STA``,
 ``CELL_LIBS_SS``, ``CELL_LIBS_FF`` and ``SRAM_LIBS`` in the environment, which
-the make include of ``tools/`` sets. The four-state simulations run through
-the hook ``tools/sim_four_state.sh``. Outputs go to ``build/checks/``.
+the make include of ``tools/`` sets, and ``SPEED_GRADE``, which the make
+targets set. The four-state simulations run through the hook
+``tools/sim_four_state.sh``. Outputs go to ``build/checks/``.
 
 ::
 
     scripts/check_latency.py [--case tests/cases/NAME]
     scripts/check_reset_x.py
     scripts/check_vt_mix.py --part PART.v|PART.def --top TOP.v|TOP.def
-    scripts/check_ir_sum.py
+    scripts/check_ir_sum.py --grade 800|900 [--part REPORT.json --top REPORT.json]
     scripts/check_scan_shift.py PART.v --top sph_part --chains 2
     scripts/check_scan_shift.py TOP.v --top sph_top --chains 8 --part PART.v
-    scripts/check_levels.sh flat_timing
-    scripts/check_levels.sh skew
+    SPEED_GRADE=800|900 scripts/check_levels.sh flat_timing
+    SPEED_GRADE=800 scripts/check_levels.sh skew
     scripts/check_pin_order.py TOP.def [--table TABLE.csv] [--pins ORDER.pins]
 
 The timing checks read ``build/sph_part/final.v`` with the SPEF files
@@ -203,6 +257,27 @@ with ``final.spef``, which serves both corners since the kit has one set of
 extraction rules, unless
 ``PART_NETLIST``, ``TOP_NETLIST``, ``PART_SPEF_SS``, ``PART_SPEF_FF``,
 ``TOP_SPEF_SS`` and ``TOP_SPEF_FF`` name others.
+
+The timing reports of ``make signoff`` read the same netlists and SPEF
+through ``scripts/report_timing.sh`` and are no checks: they end with
+``REPORT WRITTEN`` and fail only when a session or section is missing. They
+run at the grades below and write to ``build/reports/``. Hold does not depend
+on the period, so the scan hold report runs once.
+
+=========================  ===========  ==================================================
+Target                     Grades       Output
+=========================  ===========  ==================================================
+``report-worst-paths-G``   800 and 900  ``worst_paths_G.txt``, ``worst_paths_G/``
+``report-port-budgets-G``  800 and 900  ``port_budgets_G.txt``,
+                                        ``port_budgets_G/port_budgets.rst``
+``report-path-classes-G``  900          ``path_classes_900.txt``, ``path_classes_900/``
+``report-scan-hold``       once         ``scan_hold.txt``, ``scan_hold/``
+=========================  ===========  ==================================================
+
+The port budget table takes the period and the budget of its grade (1250 and
+700 ps at 800 MHz, 1111 and 623 ps at 900 MHz) and fails when a section was
+timed at another period. ``make report-path-classes`` runs both grades, while
+``make signoff`` runs only the 900 MHz one, since the layout meets 800 MHz.
 
 4. Self-test
 ============
@@ -222,18 +297,28 @@ reset_x           copy of the RTL without the reset of the egress buffer's count
 vt_mix            partition at 40% SLVT, a netlist without cells, an unread
                   statement
 ir_sum            VSS at 3.04% in all, a net without a value, reports of the
-                  wrong levels
+                  wrong levels, 800 MHz reports read at 900 MHz
 scan_shift        one scan enable tied off, one scan cell on no chain, a chain
                   count of 8 for a partition
 flat_timing       input hold violations (``tiny_part.v``, ``tiny_top.v``); the same
                   partition with its clock gate's test enable tied high, which
                   stops the clock behind it; the top's SPEF without the loaded
-                  net ``rst_delay[2]``; missing inputs
+                  net ``rst_delay[2]``; missing inputs; no speed grade
+port budgets      sections timed at 1250 ps read as 900 MHz
 skew              a skew limit of 10 ps on the test netlists (41.8 ps at SS)
 pin_order         two pins swapped, a pin moved by 2 nm, a pin on M4, a pin left
                   out, a pin without a placement, a table written from the
                   swapped DEF (caught by the pin order alone), a missing DEF
 ================  ===============================================================
+
+The IR sum and the flat timing check each have a good input at both grades,
+and each flat timing run must print the period of its grade (1250 or
+1111 ps). The 900 MHz reports are the good ones with ``period_ns`` set to
+1.111, written at run time. The port budget table is run through a wrapper that
+turns its exit status into a verdict line. It reads four sections of a
+stand-in partition (``tests/checks/budgets/``), written at run time at each
+period, whose ``res_valid`` takes 650 ps outside, so the table must find it
+over the budget at 900 MHz and within it at 800 MHz.
 
 The run with ``egr_ready`` held low for 40 cycles must pass, because the
 results it stalls are counted as obstructed. The pin order's DEFs are written
@@ -253,6 +338,14 @@ run reported its planted reason. The hand-off constraints' check has a
 self-test of its own, ``make handoff-sdc-selftest``, whose seven runs (one
 good SDC and six bad ones) gave the expected verdicts on commit 05630ca
 (Retezat-SPH Integration Notes, section 2.3).
+
+With the cases of both speed grades, ``make check-selftest`` at commit ac2e21e
+gave the expected verdict in all 43 runs in 2.8 minutes, and every run with a
+planted reason or a period to show reported it. ``make handoff-sdc-selftest``
+at the same commit gave the expected verdict in all eight runs, the 800 MHz
+file in place of the 900 MHz one failing on its clock period. It read the
+hand-off SDCs that ``make handoff`` wrote from copies of the routed levels and
+views of release 1.1 (section 5.7).
 
 5.2 Simulation checks
 ---------------------
@@ -344,6 +437,42 @@ clean rebuild and sign-off"). The scan-shift check read the restitched
 chains, whose cell order differs from release 1.0's while ports, lengths and
 inversions stay.
 
+5.7 Second speed grade
+----------------------
+
+The layout of release 1.1 (run ``signoff-4bae37a``) was built with the
+800 MHz constraints. The grade-dependent checks and reports were run on its
+routed netlists and SPEF with the scripts of commit 09e498b, from the
+command line rather than through make, with outputs in a scratch build
+folder. The results are listed below.
+
+===================  ====================================================  ===========
+Run                  Result                                                Verdict
+===================  ====================================================  ===========
+flat_timing, 900     func SS setup -96.7 ps (TNS -231,100.2 ps), func FF   FAIL
+                     setup +230.8 ps, hold +27.4 ps (SS) and +8.5 ps
+                     (FF), shift met, 83,660 of 83,660 sinks timed
+skew, SDC at 900     83.7 ps at SS, 56.4 ps at FF, as with the SDC at 800  PASS
+path classes, 900    4,848 failing flat endpoints, all register to         written
+                     register; 1,100 in the partition alone (worst
+                     -96.7 ps) and 448 in the top alone (-84.3 ps)
+port budgets, 900    setup slack of every port group positive in every     written
+                     placement, least +92.4 ps (``res_valid``,
+                     ``u_part_nw``)
+port budgets, 800    the table of release 1.1, line for line               written
+ir_sum, 800          0.797% on VDD, 0.769% on VSS, as in section 5.6       PASS
+ir_sum, 900          no 900 MHz report exists; the 800 MHz reports fail    FAIL
+                     on their period of 1.25 ns
+===================  ====================================================  ===========
+
+The layout of release 1.1 therefore does not meet 900 MHz, which is expected
+of a layout built for 800 MHz. The time outside the partition does not depend
+on the period, so the port budget table lists the same spine paths at both
+grades: ``res_valid`` of ``u_part_nw`` and ``u_part_ne`` (825.6 and 819.4 ps)
+and ``scan_out`` of all four placements (639.1 to 729.9 ps) exceed 623 ps,
+and all but the two ``scan_out`` figures below 700 ps exceed 700 ps. The skew run at 900 MHz gave the figures of
+the 800 MHz run to the tenth of a ps, which supports running skew once.
+
 6. Limits
 =========
 
@@ -355,3 +484,10 @@ IR sum was tested on hand-made reports shaped after the sign-off
 report, and ran on the real reports of both levels. The timing and skew checks read the router's SPEF, not the sign-off
 command's extraction. Their figures rest on the SRAMs' typical-only views, so
 any figure on an SRAM path is an estimate.
+
+The 900 MHz grade has not been signed off. No whole sign-off of its two
+configurations has run, so the IR sum at 900 MHz has run only on hand-made
+reports, and no layout built for 900 MHz has been checked. The scan hold
+report and the skew check run once, on the reasoning that hold and clock
+arrival do not depend on the period. For skew this was confirmed on release
+1.1 (section 5.7), and for the scan hold report it was not.

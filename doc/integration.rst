@@ -11,9 +11,11 @@ pair mirrored. The die is 450 x 375 um, and the accelerator places 16 copies.
 Each copy's south edge abuts its port on the on-die network router, and its
 north, east and west edges abut sibling subsystems. The subsystem runs on the
 router's clock domain, ``core_clk`` at 800 MHz, with no clock crossing at its
-boundary, and has one synchronous reset. The ports and protocols are defined
-in the Retezat-SPH Interface, and the outline, grid and budgets in the
-Retezat-SPH Specification, sections 10 to 12.
+boundary, and has one synchronous reset. A second speed grade of the same
+layout runs ``core_clk`` at 900 MHz, and every view of this document serves
+both grades except the SDC, which comes in one file for each. The ports and
+protocols are defined in the Retezat-SPH Interface, and the outline, grid and
+budgets in the Retezat-SPH Specification, sections 10 to 12.
 
 2. Hand-off views
 =================
@@ -43,8 +45,8 @@ File                   View      Made from
 ``LEVEL.v``            netlist   the routed netlist
 ``LEVEL_SS.spef``,     SPEF      the routed level's extraction
 ``LEVEL_FF.spef``
-``LEVEL_func.sdc``,    SDC       the committed SDC, made stand-alone (section 2.3)
-``LEVEL_shift.sdc``
+``LEVEL_G_func.sdc``,  SDC       the committed SDC, made stand-alone for speed grade G
+``LEVEL_G_shift.sdc``            (800 or 900) and one mode (section 2.3)
 ``MANIFEST.csv``,      manifest  ``flow/handoff/manifest.py`` (section 2.2)
 ``MANIFEST.txt``
 =====================  ========  ==========================================================
@@ -52,7 +54,10 @@ File                   View      Made from
 The partition's views are written afresh from its routed database by the same
 script as ``make part-views``, and the manifest states whether they equal the
 views in ``build/sph_part/abstract/`` that the top was built on. Every pin of
-the top is checked to stand on the south edge before its LEF is written.
+the top is checked to stand on the south edge before its LEF is written. One
+layout serves both speed grades, so only the SDC files come in one set for
+each grade (``sph_top_900_func.sdc``, for example). The Liberty views hold
+arcs and checks, which do not depend on the period.
 
 2.2 Manifest
 ------------
@@ -69,6 +74,7 @@ file        name in the hand-off folder
 level       ``sph_part`` or ``sph_top``
 view        GDS, LEF, Liberty, netlist, SPEF or SDC
 corner      SS, TT or FF, or ``all`` for a view without corner
+grade       800 or 900 for an SDC, ``all`` for every other view
 commit      ``git rev-parse --short HEAD`` of the checkout
 run         the run that wrote the file: the whole ``make signoff`` run by
             its commit, the partition's routing stamp, or ``make handoff``
@@ -84,16 +90,19 @@ note        estimate, SRAM abstract, one extraction, or the SDC verdict
 The committed SDC counts the port budgets from the register clock pin nearest
 the mean clock arrival, which the sign-off helper's ``at_mean_arrival`` finds
 in the session. Chip integration has no such helper, so the hand-off SDC
-names the pin. For each level and mode, ``flow/handoff/reference_pin.tcl``
-reads the hand-off netlist and SPEF at SS and FF in the static timer, reads
-the committed SDC after them with the mode set and the tree built, writes the
-constraints as applied, and records the pin that they name (exactly one for
-each clock, or the step fails). Asking the helper a second time is not
+names the pin. For each level, speed grade and mode,
+``flow/handoff/reference_pin.tcl`` reads the hand-off netlist and SPEF at SS
+and FF in the static timer, reads the committed SDC after them with the grade
+and mode set and the tree built, writes the constraints as applied, and
+records the pin that they name (exactly one for each clock, or the step
+fails). Asking the helper a second time is not
 enough: on the layouts of release 1.1 two spine registers lay within rounding
 of the mean, the second ask gave the other one, and the stand-alone check
 below failed on 830 differing lines until the pin was read back from the
 applied constraints. ``flow/handoff/resolve_sdc.tcl`` then writes the SDC
-with that pin as ``reference_pin``, the mode fixed and nothing sourced. A
+with that pin as ``reference_pin``, the grade and mode fixed and nothing
+sourced. The grades differ in the clock period and, for the partition, in the
+port budget (700 or 623 ps). A
 comment beside the pin gives the mean arrival and the routed run it came
 from. The partition's SDC keeps its port drivers, which only the views leave
 out.
@@ -110,7 +119,8 @@ SPEF and Liberty (the SRAMs' for the partition, the partition's for the top),
 and with the sign-off helper's folder hidden. The check fails on any of the
 following:
 
-* a line outside comments that sources a file or names the sign-off flow,
+* a line outside comments that sources a file or names the sign-off flow or
+  ``SPEED_GRADE``,
 * a warning or error once the SDC is read, such as a name that matches nothing,
 * an error while loading, or a read of the SDC that stops,
 * an unclean ``check_setup``, unconstrained endpoints included,
@@ -118,11 +128,12 @@ following:
   generator read it,
 * a session that ends without its verdict line.
 
-``make handoff-sdc-check`` checks the four SDCs in the folder again.
-``make handoff-sdc-selftest`` runs the check on the top's functional SDC and on
-six bad inputs made from it: a misspelt port, the source line left in, the
-output delays removed, a misspelt reference pin, the committed SDC itself and
-a timer that does not start. Each bad input must fail for its own reason.
+``make handoff-sdc-check`` checks the eight SDCs in the folder again.
+``make handoff-sdc-selftest`` runs the check on the top's 900 MHz functional
+SDC and on seven bad inputs: a misspelt port, the source line left in, the
+output delays removed, a misspelt reference pin, the committed SDC itself, the
+800 MHz file in its place and a timer that does not start. Each bad input must
+fail for its own reason, the 800 MHz file on its clock period.
 
 2.4 Limits
 ----------
@@ -136,9 +147,11 @@ own models, so a path through a partition is a model read inside a model.
 
 The reference pin is picked with SS and FF loaded in one session, where the
 helper takes the register nearest the mean at both corners. Sign-off reads
-one corner a session and may pick another register at each. The SDC names a
-pin of the routed netlist, so it must be generated again after every routing
-run.
+one corner a session and may pick another register at each. The pin is picked
+again for each grade, so where two registers lie within rounding of the mean,
+the two grades' files of one level and mode may name different pins. The SDC
+names a pin of the routed netlist, so it must be generated again after every
+routing run.
 
 3. Make targets
 ===============
@@ -182,22 +195,27 @@ Target                 Work
 ``top-early``          early sign-off of the placed top
 ``part-function``,     the sign-off command's function checks (``FUNCTION_CHECKS``) at
 ``top-function``       each level
-``part-signoff``,      whole sign-off of one level, which prints the last three lines
-``top-signoff``        of its log and passes only on ``SIGNOFF PASS``
-``check-flat-timing``  timing of both routed levels together, both modes, SS and FF
+``part-signoff``,      whole sign-off of one level at 800 MHz, which prints the last three
+``top-signoff``        lines of its log and passes only on ``SIGNOFF PASS``
+``part-900-signoff``,  the same at 900 MHz; the top reads the partition's 900 MHz
+``top-900-signoff``    report
+``signoff-validate``   reads the four sign-off configurations and their limits
+``check-flat-timing``  timing of both routed levels together, both modes, SS and FF, at
+                       both grades (``check-flat-timing-800``, ``-900`` for one)
 ``check-skew``         clock skew over every clock sink of both routed levels
 ``check-vt-mix``       SLVT share of each level and of the subsystem
 ``check-scan-shift``   scan shift through every chain of both routed netlists
 ``check-reset-x``      four-state reset simulation of the RTL
 ``check-latency``      ingress and egress latency on six testbench cases
-``check-ir-sum``       sum of both levels' static drop on each rail
+``check-ir-sum``       sum of both levels' static drop on each rail, at both grades
+                       (``check-ir-sum-800``, ``-900`` for one)
 ``check-selftest``     every own check on its bad and good inputs
 ``model-test``         the reference model's tests
-``ci``                 model tests, function checks, the partition through placement
-                       and its equivalence, early sign-off of both levels, floorplan
-                       and pin-order checks
-``signoff``            clean rebuild of both levels, whole sign-off of each and every
-                       own check, with one verdict
+``ci``                 model tests, validation of the sign-off configurations, function
+                       checks, the partition through placement and its equivalence,
+                       early sign-off of both levels, floorplan and pin-order checks
+``signoff``            clean rebuild of both levels, whole sign-off of each at both
+                       grades and every own check, with a verdict for each grade
 ``handoff``            the hand-off folder of section 2
 =====================  ==================================================================
 
@@ -205,25 +223,65 @@ Each own check ends with ``CHECK PASS NAME`` or ``CHECK FAIL NAME`` and exits
 with status 0 only on a pass. ``make ci`` prints ``PASS STEP (N s)`` or
 ``FAIL STEP (N s)`` for each of its steps and ends with ``N passed, N failed``.
 
-``make signoff`` rebuilds both levels and signs the subsystem off. It empties
-``build/signoff-run/``, builds the partition to GDS and writes its views from
-the routed database, then runs the partition's whole sign-off beside the top's
-layout to GDS, then the top's whole sign-off beside the own checks, and last
-the IR sum of both levels. Its 14 steps are ``part-gds``, ``part-views``,
-``part-signoff``, ``top-gds``, ``top-signoff``, ``check-flat-timing``,
-``check-skew``, ``check-vt-mix``, ``check-scan-shift``, ``check-reset-x``,
-``check-latency``, ``part-check``, ``top-pins-check`` and ``check-ir-sum``. A
-layout step that fails leaves every later step not run, and a step that did not
-run counts as failed.
+``make signoff`` rebuilds both levels once and signs the subsystem off at
+both speed grades. It empties ``build/signoff-run/``, builds the partition to
+GDS and writes its views from the routed database. The partition's whole
+sign-offs of both grades then run side by side, with ``-j 6`` each, beside the
+top's layout to GDS. The top's whole sign-offs follow one after the other, the
+800 MHz one first, with ``-j 8``, while the own checks run two at a time
+beside them. The IR sums of both grades come last. A top sign-off has taken
+30 minutes and more than 20 GB, so two never run at once. The make variables
+below set this schedule.
+
+========================  =======  ==================================================
+Variable                  Default  Effect
+========================  =======  ==================================================
+``SIGNOFF_PART_JOBS``     6        cores of each partition sign-off
+``SIGNOFF_TOP_JOBS``      8        cores of each top sign-off
+``SIGNOFF_TOPS_AT_ONCE``  1        top sign-offs run at the same time
+``OWN_CHECK_JOBS``        2        own checks run at the same time
+``SIGNOFF_REPORT_JOBS``   2        timer sessions of each timing report
+``SIGNOFF_FLAGS``         none     passed to all four sign-offs, for example
+                                   ``--record``
+========================  =======  ==================================================
+
+The steps are listed below by grade. A step of both grades counts under each.
+
+=====  ==========================================================================
+Grade  Steps
+=====  ==========================================================================
+both   ``part-gds``, ``part-views``, ``top-gds``, ``check-skew``, ``check-vt-mix``,
+       ``check-scan-shift``, ``check-reset-x``, ``check-latency``, ``part-check``,
+       ``top-pins-check``, ``check-pin-order``, ``report-scan-hold``,
+       ``size-table``
+800    ``part-signoff``, ``top-signoff``, ``check-flat-timing-800``,
+       ``report-worst-paths-800``, ``report-port-budgets-800``, ``check-ir-sum-800``
+900    ``part-900-signoff``, ``top-900-signoff``, ``check-flat-timing-900``,
+       ``report-worst-paths-900``, ``report-port-budgets-900``,
+       ``report-path-classes-900``, ``check-ir-sum-900``
+=====  ==========================================================================
+
+A layout step that fails leaves every later step not run, and a step that did
+not run counts as failed.
 
 Each step prints one line, ``PASS STEP (N s)`` or ``FAIL STEP (N s)``, and a
 failed step adds the last 15 lines of its log, which is kept as
 ``build/signoff-run/STEP.log``. A step that did not run prints
-``FAIL STEP (not run)``. The last line is
-``SIGNED OFF at COMMIT: N passed, N failed, M minutes``, or
-``NOT SIGNED OFF at ...`` when any step failed, and it is also written to
-``build/signoff-run/verdict``. The target exits with status 0 only when the
-subsystem is signed off.
+``FAIL STEP (not run)``. Three lines close the run, and are also written to
+``build/signoff-run/verdict``:
+
+::
+
+    800 MHz: SIGNED OFF at COMMIT: 19 passed, 0 failed
+    900 MHz: SIGNED OFF at COMMIT: 20 passed, 0 failed
+    SIGNED OFF at COMMIT: 26 passed, 0 failed, M minutes
+
+A grade reads ``NOT SIGNED OFF`` when any of its steps failed, and so does the
+last line when any step failed. The target exits with status 0 only when the
+subsystem is signed off at both grades. The first whole sign-off of each
+900 MHz configuration must run with ``SIGNOFF_FLAGS=--record``, because the
+sign-off command's record check needs rows of that name in
+``runs/signoff.csv``.
 
 Every step of ``make signoff`` runs with ``PART_VIEW_STAGE=final``. A target
 that depends on the partition's views and runs without that setting writes
@@ -231,10 +289,10 @@ the views again from the placed database, so no other target may run in the
 same ``build/`` folder while ``make signoff`` runs.
 
 ``make handoff`` builds the hand-off folder from the routed levels with the
-views of section 2. It writes a stand-alone SDC of each level for the
-``func`` and ``shift`` modes and reads each one alone in the static timer,
-which prints ``CHECK PASS handoff_sdc NAME`` or ``CHECK FAIL handoff_sdc NAME``
-for it.
+views of section 2. It writes a stand-alone SDC of each level for both speed
+grades and the ``func`` and ``shift`` modes and reads each one alone in the
+static timer, which prints ``CHECK PASS handoff_sdc NAME`` or
+``CHECK FAIL handoff_sdc NAME`` for it.
 
 4. Pin order
 ============

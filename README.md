@@ -9,7 +9,11 @@ front end, a cubic-spline kernel, a density or force combiner, eight FP32
 accumulator contexts and a smoothing-length sequencer. The spine converts
 densities to pressure and sound speed and returns 192-bit results over a
 128-bit egress stream. The top level (`sph_top`) holds the spine and the four
-partitions, the east pair mirrored about the trunk.
+partitions, the east pair mirrored about the trunk. A 900 MHz speed grade of
+the same layout has sign-off configurations of its own
+([signoff/sph_part_900.toml](signoff/sph_part_900.toml),
+[signoff/sph_top_900.toml](signoff/sph_top_900.toml)); its whole sign-off has
+not been run yet.
 
 ![Routed top level](runs/sph_top_route.png)
 
@@ -150,8 +154,9 @@ Open, none of it a sign-off miss:
 
 `make handoff` builds `build/handoff/` from the signed-off databases: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and a stand-alone
-SDC for the `func` and `shift` modes of each level, with a manifest of file,
-level, view, corner, commit, run and checksum. Each SDC is read alone with its
+SDC for each speed grade (800 and 900 MHz) and each of the `func` and `shift`
+modes of each level, with a manifest of file, level, view, corner, grade,
+commit, run and checksum. Each SDC is read alone with its
 netlist and SPEF, without the sign-off command's install, and must show no
 unmatched object and no unconstrained endpoint. The port budgets stand in the
 specification, section 12.1, and the pin order in
@@ -172,16 +177,21 @@ partition at 196.992 x 178.2 um (52.5% at floorplan), the top at 450 x 375 um
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model tests, the sign-off function checks (lock, design,
+needs. It runs the model tests, reads the four sign-off configurations
+(`signoff validate`), runs the sign-off function checks (lock, design,
 bench, mutants, coverage) at both levels, the partition's flow through global
 placement, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels, the floorplan check and both pin-order checks, and
 ends with a line `N passed, N failed`. On a clean clone it passed all 11
 steps in 10.4 minutes at commit 2ea688f ([runs/ci_coverage.rst](runs/ci_coverage.rst)).
+The configuration read was added later as a twelfth step, which takes about
+3 s and runs beside the function checks.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-whole sign-off of each level and every own check. It prints one verdict line
-a step and ends with `SIGNED OFF` or `NOT SIGNED OFF`. Thread counts are
+whole sign-off of each level at both speed grades, 800 and 900 MHz, and every
+own check. It prints one verdict line a step, one line for each grade, and
+ends with `SIGNED OFF` or `NOT SIGNED OFF`. The schedule and the steps of each
+grade are given in the integration notes, section 3. Thread counts are
 pinned (`THREADS` = 4), so a second run repeats the first.
 
 Other targets:
@@ -191,9 +201,9 @@ Other targets:
 | `make part-synth`, `part-place`, `part-cts`, `part-route`, `part-gds` | the partition, stage by stage, in `build/sph_part/` |
 | `make part-views` | the routed partition's LEF, one Liberty view per corner and its mean clock latency |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-gds` | the top level in `build/flowtop/`, on the partition's views and GDS |
-| `make part-signoff`, `top-signoff` | the whole sign-off of one level, in `build/signoff/` |
-| `make check-flat-timing`, `check-skew`, `check-vt-mix`, `check-scan-shift`, `check-ir-sum`, `check-reset-x`, `check-latency`, `check-pin-order` | the project's own checks |
-| `make report-worst-paths`, `report-port-budgets`, `report-scan-hold` | the ten worst endpoints of each level and flat, the slack of each port group in all four placements, and the hold paths into every scan cell by place in the clock tree |
+| `make part-signoff`, `top-signoff`, `part-900-signoff`, `top-900-signoff` | the whole sign-off of one level at 800 or 900 MHz, in `build/signoff/` |
+| `make check-flat-timing`, `check-skew`, `check-vt-mix`, `check-scan-shift`, `check-ir-sum`, `check-reset-x`, `check-latency`, `check-pin-order` | the project's own checks; flat timing and the IR sum run at both grades (`check-flat-timing-900` for one) |
+| `make report-worst-paths`, `report-port-budgets`, `report-path-classes`, `report-scan-hold` | the ten worst endpoints of each level and flat, the slack of each port group in all four placements, the failing setup paths by unit and class, and the hold paths into every scan cell by place in the clock tree; all but the last at both grades (`report-port-budgets-900` for one) |
 | `make handoff` | the hand-off folder and its manifest |
 | `make check-selftest`, `handoff-sdc-selftest` | every own check on its bad and good inputs |
 | `make size-table` | the cell counts of the specification, section 14 |
