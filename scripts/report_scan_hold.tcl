@@ -115,12 +115,17 @@ proc report_pin {pin_name section} {
     puts $csv "endpoint,launch,slack_ps,launch_clock_ps,capture_clock_ps,credit_ps,lateness_ps,hold_constraint_ps,data_delay_ps,hold_buffers,tree"
     set rows {}
     set elsewhere 0
+    set elsewhere_buffers [dict create]
     foreach hop $found {
         lassign $hop end_inst start holds capture margin required arrival slack
         set start_pin [get_pins -quiet $start]
         if {![llength $start_pin] || [get_property $start_pin is_port]
             || ![string match SDFH* [get_property [get_cells -of_objects $start_pin] ref_name]]} {
+            # A chain's first hop from a port still counts its hold buffers.
             incr elsewhere
+            foreach name $holds {
+                dict set elsewhere_buffers $name 1
+            }
             continue
         }
         set launch_inst [file dirname $start]
@@ -185,10 +190,16 @@ proc report_pin {pin_name section} {
             lappend late_free $lateness
         }
     }
-    set all_buffers [dict size $counted]
+    set scan_buffers [dict size $counted]
+    set other_buffers 0
+    foreach name [dict keys $elsewhere_buffers] {
+        if {![dict exists $counted $name]} {
+            incr other_buffers
+        }
+    }
 
-    lappend lines [format "GROUP %s: %d hops from scan cells (%d from ports, macros or other cells), %d hold buffers" \
-        $pin_name [llength $rows] $elsewhere $all_buffers]
+    lappend lines [format "GROUP %s: %d hold buffers, %d on %d hops from scan cells and %d on %d hops from ports, macros or other cells" \
+        $pin_name [expr {$scan_buffers + $other_buffers}] $scan_buffers [llength $rows] $other_buffers $elsewhere]
     lappend lines [format "  %-22s %7s %9s %8s" "clock pins" hops buffered buffers]
     foreach kind $kinds {
         if {$hops($kind)} {
