@@ -45,10 +45,6 @@ DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* S
 # -----------------------------------------------------------------------------
 
 SYNTH_SCRIPT  := tools/synth.tcl
-
-# Procedures that the layout scripts call where the router goes beyond
-# OpenROAD's commands
-export LAYOUT_HOOKS := tools/hooks.tcl
 SYNTH         := gatesyn
 PNR           := laypnr -threads $(THREADS) -no_splash -exit
 VIEWER        := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_splash -exit
