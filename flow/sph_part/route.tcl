@@ -18,12 +18,17 @@ global_route -congestion_report_file $out/5_global_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 
-# With the scan chains stitched by leaf, the partition's sign-off setup slack
-# rose from +30.3 to +51.8 ps. Slack above 30 ps at global route (about 40 ps
-# at sign-off, against a floor of +20 ps) goes to power: downsizing and
-# slower thresholds. In the trial it resized 4,309 cells, lowered SLVT from
-# 8.5% to 8.1% and the workload's power at TT from 38.206 to 38.183 mW.
+# Slack above 30 ps at global route goes to power: downsizing and slower
+# thresholds. At 1.25 ns it resized 4,309 cells and lowered the workload's
+# power at TT from 38.206 to 38.183 mW. At 1.111 ns it changed no cell, so
+# the slack that the faster grade needs stays.
 repair_timing -recover_power 100 -setup_margin 30
+
+# The repair also pads ends that already meet the margin, and 1,009 of the
+# 2,183 register-data hold buffers of release 1.1 came so, on hops with 215 ps
+# or more of setup slack. The padding stays: with the missed ends alone
+# repaired, sign-off's hold into the i-store SRAM's write data fell from +6.1
+# to +0.2 ps at FF, since the SRAM's typical-only view reads lower there.
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental

@@ -28,6 +28,11 @@ report_tns -digits 1 >> $report_dir/5_1_wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/5_1_wns.rpt
 
 repair_timing -setup
+
+# The repair also pads ends that already meet the margin: 504 of the 514
+# register-data hold buffers of release 1.1 came so. The padding stays,
+# because with the missed ends alone repaired the ingress inputs' hold fell
+# from +9.9 to -1.2 ps at FF after detailed routing (ing_data[149]).
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
