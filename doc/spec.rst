@@ -17,7 +17,8 @@ within tolerance. Results return through the spine, which converts densities
 to pressure and sound speed for an ideal gas, and leave as two beats on a
 128-bit valid/ready egress stream.
 
-The subsystem is built in ASAP7 for 800 MHz (1.25 ns) as two levels. The
+The subsystem is built in ASAP7 for 800 MHz (1.25 ns) as two levels, and the
+same layout is also signed off as a 900 MHz grade (1.111 ns, section 12.2). The
 partition ``sph_part`` is hardened once and placed four times, twice as drawn
 and twice mirrored about the spine axis. The top ``sph_top`` holds the spine
 logic and the four partition instances. The accelerator holds 16 copies of the
@@ -38,7 +39,10 @@ Partition instances            ``u_part_sw``, ``u_part_nw`` (as drawn),
 Spine module and instance      ``sph_spine``, ``u_spine``
 Clock (port and SDC clock)     ``core_clk``
 Reset                          ``core_rst_n``, active low, synchronous
-Modes                          ``func`` (1.25 ns), ``shift`` (10 ns)
+Modes                          ``func`` (1.25 ns, or 1.111 ns at 900 MHz),
+                               ``shift`` (10 ns)
+Speed grades                   800 MHz (``sph_part``, ``sph_top``),
+                               900 MHz (``sph_part_900``, ``sph_top_900``)
 Fold parameter                 ``FOLD`` in package ``sph_pkg``
 =============================  ================================================
 
@@ -1033,9 +1037,9 @@ here.
 12. Timing budgets
 ==================
 
-The clock targets are 800 MHz at SS (0.63 V, 100 C) in the ``func`` mode and
-100 MHz in the ``shift`` mode, with hold also closed at FF. The budgets are
-listed below.
+The clock targets are 800 MHz at SS (0.63 V, 100 C) in the ``func`` mode, and
+900 MHz for the faster grade of the same layout, with 100 MHz in the ``shift``
+mode and hold also closed at FF at both grades. The budgets are listed below.
 
 =====================================  =====================================
 Item                                   Value
@@ -1047,7 +1051,9 @@ Derate, SRAM paths                     10% (typical-only views)
 Skew across both levels                100 ps
 Top input delay (ingress, reset)       560 ps
 Top output delay (egress)              500 ps
-Partition input and output delay       0.70 ns, every port, all placements
+Partition input and output delay       56% of the period, every port, all
+                                       placements: 0.70 ns at 800 MHz,
+                                       0.623 ns at 900 MHz
 First placed timing at SS              within 5% of the period (62.5 ps)
                                        before routing starts
 =====================================  =====================================
@@ -1058,12 +1064,15 @@ with +90.5 ps and routed with +76.0 ps at SS and +8.7 ps of hold at FF (run
 ``top-route-4281e4d``), timed with the partition's views.
 
 The top's delays are tight because the router is adjacent, and they count from
-the mean clock arrival at the registers. A top input then has
-1.25 - 0.56 - 0.04 = 0.65 ns to its capture flip-flop, and a top output has
-0.71 ns from its launch. The partition's budget is one SDC for all four
+the mean clock arrival at the registers. They stay in ps at both grades,
+because the router's own delays do not scale with the period. A top input
+then has 1.25 - 0.56 - 0.04 = 0.65 ns to its capture flip-flop at 800 MHz and
+1.111 - 0.56 - 0.04 = 0.511 ns at 900 MHz, and a top output has 0.71 and
+0.571 ns from its launch. The partition's budget is one SDC for all four
 placements, mirrored ones included. It leaves 1.25 - 0.70 - 0.04 = 0.51 ns
-inside the partition for a pin-to-flip-flop or flip-flop-to-pin path, and
-0.70 ns outside for the trunk wire and the station.
+inside the partition for a pin-to-flip-flop or flip-flop-to-pin path at
+800 MHz and 1.111 - 0.623 - 0.04 = 0.448 ns at 900 MHz, and 0.70 or 0.623 ns
+outside for the trunk wire and the station.
 
 12.1 Port budgets
 -----------------
@@ -1280,12 +1289,48 @@ again: every port group met setup and hold in every placement, the least
 setup slack through a port being +231.4 ps (``res_valid`` of ``u_part_nw``)
 and the least hold slack +41.0 ps (``res_data`` of ``u_part_ne``).
 
+12.2 Speed grades
+-----------------
+
+One layout of each level serves two speed grades, and each grade is signed
+off on it by a configuration of its own. The grades differ only in the
+functional period and in what follows from it, as listed below.
+
+=================================  ======================  ======================
+Item                               800 MHz                 900 MHz
+=================================  ======================  ======================
+``func`` period                    1.25 ns                 1.111 ns
+Sign-off configurations            ``sph_part``,           ``sph_part_900``,
+                                   ``sph_top``             ``sph_top_900``
+SRAM power at full load            3.0 and 2.0 mW          3.375 and 2.25 mW
+(``fakeram_256x128``,
+``fakeram7_64x256``)
+Partition port budget              0.70 ns                 0.623 ns
+Workload's clock in the bench      1.25 ns                 1.111 ns (``+period_ns``)
+Pair rate at FOLD = 4              8 x 10^8 a second       9 x 10^8 a second
+=================================  ======================  ======================
+
+Everything else is the same at both grades: the uncertainty of 40 ps for
+setup and 10 ps for hold, the derates, the corners and the hold target, the
+router's budgets of 560 and 500 ps, the ``shift`` mode at 100 MHz, the
+outlines, places, channels and pin order, FOLD, the latency limits in cycles,
+the skew limit of 100 ps, the SLVT ceiling of 35% and the IR drop limits.
+
+The constraints of both levels read the grade from ``SPEED_GRADE``, which each
+sign-off configuration sets in each mode. The flow leaves it unset and builds
+at the faster grade, so synthesis maps the logic for 1.111 ns and every repair
+works to that period. The 800 MHz grade then has the same hold slack and
+139 ps more setup slack on every register-to-register path. Power, IR drop and the
+port-budget tables are given for each grade at its own period.
+
 13. Throughput and latency
 ==========================
 
 A partition completes one pair every FOLD cycles, so the subsystem completes
-4/FOLD pairs a cycle, one at FOLD = 4 (8 x 10^8 pairs a second). A pair is one
-live context against one j record, so padding does not count.
+4/FOLD pairs a cycle, one at FOLD = 4 (8 x 10^8 pairs a second at 800 MHz and
+9 x 10^8 at 900 MHz). A pair is one live context against one j record, so
+padding does not count. The pair rate and the latencies below are counted in
+cycles and are the same at both grades.
 
 The workload run of the top testbench prints ``FIGURE pair_rate_pct X``. In
 each partition the window runs from the first result of its second batch to
@@ -1337,6 +1382,16 @@ Ingress             3         3          5        capture, parse, station
 Egress              10        10         12       station or matching register,
                                                   arbiter, six EOS stages, two beats
 ==================  ========  =========  =======  =====================================
+
+In time, the measured latencies and their limits are listed below for each
+grade.
+
+==========  ====================  ====================
+Path        800 MHz (1.25 ns)     900 MHz (1.111 ns)
+==========  ====================  ====================
+Ingress     3.75 ns, limit 6.25   3.33 ns, limit 5.56
+Egress      12.5 ns, limit 15.0   11.1 ns, limit 13.3
+==========  ====================  ====================
 
 14. Sizes and fold
 ==================

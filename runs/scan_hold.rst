@@ -80,8 +80,11 @@ level::
       lateness, free hops:     min -3.3  p5 -0.0  median 0.6  p95 10.2  max 19.2 ps
 
 The report counts 7,677 hold buffers on the partition's SI paths and 2,660 on
-the top's, against 7,680 and 2,672 in the size table, which also counts
-buffers whose chain ends on SI behind another buffer's branch.
+the top's, against 7,680 and 2,672 in the size table. The difference is the
+buffers on each chain's first hop, from a ``scan_in`` port (3 in the partition,
+``hold12164`` to ``hold12166``, and 12 at the top), which the report left out
+with the hop. Since release 1.2 the report counts them beside the hops from
+scan cells, and its totals equal the size table's.
 
 3.2 Reading
 -----------
@@ -367,7 +370,10 @@ the registers' data inputs. In the partition they went from 1,420 to 2,183
   without one in release 1.0's routed timing: the hold repair at global
   route added them where release 1.0's routed layout needed none. Which part
   of the estimate at global route put these hops under the target was not
-  found.
+  found in release 1.1. It was found for release 1.2 (run record "Paths at
+  1.111 ns: classes, fixes and result", section 4.3): the hops did not move,
+  and the hold repair pads ends that already meet its margin, which moved from
+  the scan hops to register data once the chains were stitched by leaf.
 - A tighter skew bound, the clock-tree fix that this lateness would call for,
   cost more than it saved (section 4.2). No other change was made for D.
 
