@@ -97,3 +97,9 @@ set_input_delay  {*}$outside -max $budget $data_inputs
 set_input_delay  {*}$outside -min 0       $data_inputs
 set_output_delay {*}$outside -max $budget $data_outputs
 set_output_delay {*}$outside -min 0       $data_outputs
+
+# res_valid selects the west or east result bus and enables the return
+# station's 145 registers, and that takes the spine up to 653 ps at SS. It
+# gets 750 ps at both grades, which leaves the register at its pin 321 ps at
+# 900 MHz.
+set_output_delay {*}$outside -max 750 [get_ports res_valid]

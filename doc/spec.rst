@@ -1030,6 +1030,9 @@ Static drop, top                2.0% per rail
 SRAM, whole subsystem           4 x 14 = 56 mW (20 macros)
 ==============================  =============================================
 
+These SRAM figures are those of the 800 MHz grade. At 900 MHz each SRAM is
+accessed 900/800 times as often, and its full-load power is 3.375 and 2.25 mW,
+63 mW for the subsystem. The drop limits are the same at both grades.
 The SRAM figures rest on the kit's typical-only memory views and are estimates.
 The logic's power comes from the workload run's activity and is not estimated
 here.

@@ -15,6 +15,9 @@ SESSIONS = ("part_ss", "part_ff", "flat_ss", "flat_ff")
 # Functional period and the spine's side of each port path, in ps, by grade
 GRADES = {800: (1250.0, 700.0), 900: (1111.0, 623.0)}
 
+# Groups with a budget of their own, the same at both grades
+GROUP_BUDGETS = {"res_valid": 750.0}
+
 # Case analysis holds these ports in the func mode, so no path runs through them.
 HELD_IN_FUNC = {"scan_en"}
 
@@ -138,7 +141,8 @@ def outside_table(sections, ports, budget):
     for group, (direction, _) in ports.items():
         if group in HELD_IN_FUNC:
             continue
-        rows.append([group_label(group), "in" if direction == "input" else "out", f"max {budget:.0f}"]
+        rows.append([group_label(group), "in" if direction == "input" else "out",
+                     f"max {GROUP_BUDGETS.get(group, budget):.0f}"]
                     + [f"{setup[(placement, group)]['outside']:.1f}"
                        if setup[(placement, group)]["outside"] is not None else "none"
                        for placement in PLACEMENTS])
@@ -155,8 +159,9 @@ def over_budget(sections, ports, budget):
     for placement in PLACEMENTS:
         for group, (direction, _) in ports.items():
             setup = sections["flat_ss"][0][(placement, group)]["outside"]
-            if setup is not None and setup > budget:
-                found.append(f"{placement} {group} takes {setup:.1f} ps outside at SS, over {budget:.0f}")
+            limit = GROUP_BUDGETS.get(group, budget)
+            if setup is not None and setup > limit:
+                found.append(f"{placement} {group} takes {setup:.1f} ps outside at SS, over {limit:.0f}")
             if direction == "input":
                 hold = sections["flat_ff"][0][(placement, group)]["outside"]
                 if hold is not None and hold < 0:

@@ -43,6 +43,15 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 7
 against   = "mean"
 
+# res_valid's select and enable of the return station's 145 registers
+# take the spine up to 653 ps, so it has 0.75 ns at both grades.
+[[timing.port]]
+name      = "res_valid"
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 7
+against   = "mean"
+
 # ---------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------

@@ -12,7 +12,8 @@ PLACEMENTS = ("u_part_sw", "u_part_nw", "u_part_se", "u_part_ne")
 # Group, direction, pins, slack at SS and FF, time outside at SS and FF
 GROUPS = [
     ("rec_kind",  "input",  2, 210.0, 20.0, 180.0, 70.0),
-    ("res_valid", "output", 1, 250.0, 60.0, 650.0, None),
+    ("res_data",  "output", 4, 250.0, 60.0, 650.0, None),
+    ("res_valid", "output", 1, 250.0, 60.0, 720.0, None),
     ("scan_en",   "input",  1, None,  None, None,  None),
 ]
 
