@@ -317,8 +317,9 @@ and each flat timing run must print the period of its grade (1250 or
 1.111, written at run time. The port budget table is run through a wrapper that
 turns its exit status into a verdict line. It reads four sections of a
 stand-in partition (``tests/checks/budgets/``), written at run time at each
-period, whose ``res_valid`` takes 650 ps outside, so the table must find it
-over the budget at 900 MHz and within it at 800 MHz.
+period, whose ``res_data`` takes 650 ps outside, so the table must find it
+over the budget at 900 MHz and within it at 800 MHz. Its ``res_valid`` takes
+720 ps, within the 750 ps of that group's own budget at both grades.
 
 The run with ``egr_ready`` held low for 40 cycles must pass, because the
 results it stalls are counted as obstructed. The pin order's DEFs are written
