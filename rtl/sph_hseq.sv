@@ -791,11 +791,21 @@ module sph_hseq (
   // =================================================================
 
 `ifndef SYNTHESIS
-  // Checks start at the first reset, since the state before it is arbitrary
-  logic reset_seen = 1'b0;
+  // Checks start once a reset has been held for four cycles. The state
+  // before it is arbitrary, and so are the reset pipeline's first cycles,
+  // which can pass a shorter pulse.
+  logic       reset_seen = 1'b0;
+  logic [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk) begin
-    if (rst === 1'b1)
+    if (rst !== 1'b1)
+      reset_cycles <= '0;
+    else if (reset_cycles != 3'd4)
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4)
       reset_seen <= 1'b1;
   end
 
