@@ -1056,7 +1056,8 @@ Top input delay (ingress, reset)       560 ps
 Top output delay (egress)              500 ps
 Partition input and output delay       56% of the period, every port, all
                                        placements: 0.70 ns at 800 MHz,
-                                       0.623 ns at 900 MHz
+                                       0.623 ns at 900 MHz; ``res_valid``
+                                       0.75 ns at both (section 12.1.1)
 First placed timing at SS              within 5% of the period (62.5 ps)
                                        before routing starts
 =====================================  =====================================
@@ -1085,25 +1086,26 @@ except the clock carries a budget for the spine's side of its path, counted
 from the mean clock arrival at the partition's registers, and the partition
 closes its own side against that budget. Mirroring keeps every pin's height
 (section 10.1), so the as-drawn and mirrored placements share one budget. The
-port groups are the buses of ``sph_part`` and their budgets are listed below.
+port groups are the buses of ``sph_part`` and their budgets are listed below,
+at 800 and 900 MHz.
 
-==============  ====  =====  ===========  ===========  ==========================================
-Group           Dir   Pins   Outside max  Outside min  Spine's side
-==============  ====  =====  ===========  ===========  ==========================================
-``core_rst_n``  in    1      700 ps       0 ps         station copy of the reset
-``rec_data``    in    256    700 ps       0 ps         record station of the pair
-``rec_kind``    in    2      700 ps       0 ps         record station of the pair
-``rec_last``    in    1      700 ps       0 ps         record station of the pair
-``rec_valid``   in    1      700 ps       0 ps         record station, one valid a partition
-``rec_ready``   out   1      700 ps       0 ps         ready copy in the record station
-``res_data``    out   192    700 ps       0 ps         result register of the pair's return station
-``res_valid``   out   1      700 ps       0 ps         select and enable of that result register
-``res_req``     out   1      700 ps       0 ps         request copy in the return station
-``res_grant``   in    1      700 ps       0 ps         grant register of the return station
-``scan_en``     in    1      700 ps       0 ps         held at 0 in the ``func`` mode
-``scan_in``     in    2      700 ps       0 ps         end of a spine chain
-``scan_out``    out   2      700 ps       0 ps         a top ``scan_out`` pin
-==============  ====  =====  ===========  ===========  ==========================================
+==============  ====  =====  =================  ===========  ==========================================
+Group           Dir   Pins   Outside max        Outside min  Spine's side
+==============  ====  =====  =================  ===========  ==========================================
+``core_rst_n``  in    1      700 / 623 ps       0 ps         station copy of the reset
+``rec_data``    in    256    700 / 623 ps       0 ps         record station of the pair
+``rec_kind``    in    2      700 / 623 ps       0 ps         record station of the pair
+``rec_last``    in    1      700 / 623 ps       0 ps         record station of the pair
+``rec_valid``   in    1      700 / 623 ps       0 ps         record station, one valid a partition
+``rec_ready``   out   1      700 / 623 ps       0 ps         ready copy in the record station
+``res_data``    out   192    700 / 623 ps       0 ps         result register of the pair's return station
+``res_valid``   out   1      750 / 750 ps       0 ps         select and enable of that result register
+``res_req``     out   1      700 / 623 ps       0 ps         request copy in the return station
+``res_grant``   in    1      700 / 623 ps       0 ps         grant register of the return station
+``scan_en``     in    1      700 / 623 ps       0 ps         held at 0 in the ``func`` mode
+``scan_in``     in    2      700 / 623 ps       0 ps         end of a spine chain
+``scan_out``    out   2      700 / 623 ps       0 ps         a top ``scan_out`` pin
+==============  ====  =====  =================  ===========  ==========================================
 
 In the budgeted view an input is driven by a BUFx4 cell and an output drives
 7 fF. Because the minimum is 0 ps, the partition must hold its own inputs for
@@ -1115,7 +1117,15 @@ hold buffers first (five buffers and 161 ps at SS on ``rec_data[20]``).
 
 A port path has the period of 1,250 ps less the setup uncertainty of 40 ps,
 which is 1,210 ps. The budget gives 700 ps of it to the spine's side and
-leaves 510 ps to the partition's side, as in section 12. The spine's side of
+leaves 510 ps to the partition's side, as in section 12. At 900 MHz the path
+has 1,111 - 40 = 1,071 ps, and the same share of 56% of the period gives
+623 ps to the spine's side and leaves 448 ps inside. ``res_valid`` is the one
+exception. Its spine's side selects the west or east result bus and enables
+the return station's 145 registers, which took 653.2 ps in ``u_part_sw`` on
+the first layout built at 900 MHz, and that time does not shrink with the
+period. Inside the partition it leaves a register at the pin, which took
+193 ps. It therefore has 750 ps at both grades, which leaves its register
+460 ps at 800 MHz and 321 ps at 900 MHz. The spine's side of
 an input holds the offset of the station's clock from the partition's mean
 arrival, the station register's clock-to-output time and the trunk wire to
 the pin. For an output it holds the wire from the pin, any logic in front of
@@ -1180,117 +1190,114 @@ spine's register. ``res_valid`` is such a signal (section 12.1.3).
 
 Both levels were timed flat in the ``func`` mode with the router's SPEF, and
 the partition was also timed alone with its own SDC (the budgeted view). The
-worst setup slack at SS through each port group is listed below for the
-budgeted view and for each placement.
+worst setup slack at SS through each port group at 900 MHz, the grade that
+binds, is listed below for the budgeted view and for each placement.
 
 ==============  ===  ========  =========  =========  =========  =========
 Group           Dir  Budgeted  u_part_sw  u_part_nw  u_part_se  u_part_ne
 ==============  ===  ========  =========  =========  =========  =========
-``core_rst_n``  in   +300.3    +822.4     +753.7     +808.7     +748.1
-``rec_data``    in   +296.7    +771.8     +756.7     +783.7     +773.4
-``rec_kind``    in   +329.1    +818.0     +832.4     +822.4     +834.5
-``rec_last``    in   +328.6    +816.1     +842.9     +823.5     +845.0
-``rec_valid``   in   +329.2    +852.6     +860.9     +882.9     +864.2
-``rec_ready``   out  +336.7    +888.7     +914.9     +930.5     +851.5
-``res_data``    out  +294.9    +813.9     +820.0     +794.8     +787.7
-``res_valid``   out  +310.9    +531.2     +430.6     +473.0     +382.1
-``res_req``     out  +335.9    +893.5     +902.4     +926.2     +922.8
-``res_grant``   in   +317.7    +809.7     +813.1     +852.7     +817.6
+``core_rst_n``  in   +273.1    +649.8     +629.1     +693.1     +700.5
+``rec_data``    in   +229.4    +591.8     +613.1     +587.8     +609.0
+``rec_kind``    in   +233.0    +646.8     +654.3     +652.7     +659.2
+``rec_last``    in   +259.7    +678.6     +684.8     +682.5     +689.6
+``rec_valid``   in   +234.8    +672.1     +674.0     +707.4     +689.3
+``rec_ready``   out  +265.3    +732.4     +748.4     +783.7     +706.9
+``res_data``    out  +233.2    +626.9     +626.9     +650.0     +602.8
+``res_valid``   out  +152.6    +324.9     +296.8     +301.4     +196.0
+``res_req``     out  +255.3    +734.8     +752.7     +685.9     +695.4
+``res_grant``   in   +229.2    +633.3     +653.1     +664.1     +650.2
 ``scan_en``     in   none      none       none       none       none
-``scan_in``     in   +218.9    +686.6     +586.4     +675.8     +667.7
-``scan_out``    out  +249.1    +325.6     +251.8     +311.4     +225.5
+``scan_in``     in   +241.0    +574.9     +640.6     +550.6     +434.9
+``scan_out``    out  +214.5    +224.4     +188.9     +233.1     +155.1
 ==============  ===  ========  =========  =========  =========  =========
 
-The worst hold slack at FF is listed below in the same way.
+The worst hold slack at FF is listed below in the same way. It is the same at
+both grades.
 
 ==============  ===  ========  =========  =========  =========  =========
 Group           Dir  Budgeted  u_part_sw  u_part_nw  u_part_se  u_part_ne
 ==============  ===  ========  =========  =========  =========  =========
-``core_rst_n``  in   +20.0     +89.1      +109.0     +92.1      +112.0
-``rec_data``    in   +10.2     +77.0      +75.5      +70.7      +72.2
-``rec_kind``    in   +11.8     +88.4      +81.2      +85.2      +80.3
-``rec_last``    in   +12.6     +96.2      +80.5      +89.3      +78.6
-``rec_valid``   in   +11.8     +74.6      +70.4      +66.2      +68.8
-``rec_ready``   out  +59.7     +67.0      +55.3      +51.0      +84.2
-``res_data``    out  +53.5     +53.4      +50.3      +58.4      +51.1
-``res_valid``   out  +69.2     +103.1     +94.9      +99.4      +98.7
-``res_req``     out  +61.5     +64.7      +54.6      +48.6      +45.0
-``res_grant``   in   +16.6     +93.2      +84.5      +74.3      +83.8
+``core_rst_n``  in   +8.9      +90.8      +107.4     +75.0      +80.4
+``rec_data``    in   +12.7     +74.9      +82.7      +63.7      +69.8
+``rec_kind``    in   +15.9     +82.0      +87.1      +78.1      +84.8
+``rec_last``    in   +17.1     +84.9      +90.6      +80.9      +85.9
+``rec_valid``   in   +25.2     +84.7      +89.9      +72.0      +83.5
+``rec_ready``   out  +60.7     +63.0      +55.6      +42.5      +77.4
+``res_data``    out  +54.0     +52.5      +43.3      +50.5      +44.0
+``res_valid``   out  +57.7     +79.1      +71.1      +79.3      +62.1
+``res_req``     out  +64.5     +56.8      +48.8      +82.5      +74.5
+``res_grant``   in   +27.7     +100.5     +96.4      +86.5      +98.6
 ``scan_en``     in   none      none       none       none       none
-``scan_in``     in   +18.7     +110.9     +146.2     +131.5     +91.1
-``scan_out``    out  +68.1     +124.0     +168.9     +124.9     +191.0
+``scan_in``     in   +12.0     +96.9      +95.4      +77.6      +92.6
+``scan_out``    out  +58.1     +119.2     +162.1     +116.1     +156.8
 ==============  ===  ========  =========  =========  =========  =========
 
-Every group meets setup and hold in every placement. ``scan_en`` is held at 0
-by case analysis in the ``func`` mode, so no path runs through it. In flat
-timing a port path runs from register to register across the level, and its
-slack is larger than in the budgeted view wherever the spine's side takes
-less than its 700 ps.
+Every group meets setup and hold in every placement at both grades. At
+800 MHz each group has more setup slack, and the least is +276.5 ps.
+``scan_en`` is held at 0 by case analysis in the ``func`` mode, so no path
+runs through it. In flat timing a port path runs from register to register
+across the level, and its slack is larger than in the budgeted view wherever
+the spine's side takes less than its budget.
 
 12.1.3 Time taken outside
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The time the spine's side took in flat timing is listed below, from the
-placement's mean clock arrival over its registers (497.4, 490.6, 497.1 and
-490.4 ps at SS, 264.2, 259.3, 264.0 and 259.2 ps at FF for ``u_part_sw``,
+placement's mean clock arrival over its registers (502.2, 498.1, 501.8 and
+497.9 ps at SS, 270.4, 267.2, 270.2 and 267.1 ps at FF for ``u_part_sw``,
 ``u_part_nw``, ``u_part_se`` and ``u_part_ne``). An input counts to the first
 cell inside the partition, as its latest arrival at SS and its earliest at
 FF. An output counts from its driver's required time at SS, so the short
-wire inside from the driver to the pin is counted outside as well.
+wire inside from the driver to the pin is counted outside as well. The limits
+are those of the 900 MHz grade; the times do not depend on the period.
 
 ==============  ===  =======  =========  =========  =========  =========
 Group           Dir  Limit    u_part_sw  u_part_nw  u_part_se  u_part_ne
 ==============  ===  =======  =========  =========  =========  =========
-``core_rst_n``  in   max 700  164.9      223.5      172.5      231.4
-\                    min 0    66.3       90.0       68.2       94.0
-``rec_data``    in   max 700  243.9      251.4      203.4      206.3
-\                    min 0    61.3       65.3       58.7       63.8
-``rec_kind``    in   max 700  182.8      171.2      179.6      169.3
-\                    min 0    70.7       69.4       67.8       68.7
-``rec_last``    in   max 700  185.0      166.8      178.3      165.2
-\                    min 0    77.0       69.8       71.6       68.5
-``rec_valid``   in   max 700  161.5      150.3      137.6      148.2
-\                    min 0    63.1       61.7       57.1       61.3
-``rec_ready``   out  max 700  115.1      121.4      103.2      203.8
-``res_data``    out  max 700  210.7      199.2      222.1      213.4
-``res_valid``   out  max 700  518.6      625.9      590.0      681.2
-``res_req``     out  max 700  132.9      132.2      115.8      118.9
-``res_grant``   in   max 700  192.1      183.2      151.0      180.3
-\                    min 0    78.2       72.7       60.1       72.5
-``scan_in``     in   max 700  223.9      316.8      277.5      239.1
-\                    min 0    97.0       136.3      101.9      81.1
-``scan_out``    out  max 700  635.7      710.7      647.3      774.1
+``core_rst_n``  in   max 623  212.6      240.3      172.5      171.9
+\                    min 0    80.8       100.5      66.8       73.2
+``rec_data``    in   max 623  240.8      243.3      237.5      222.8
+\                    min 0    60.2       69.0       59.5       66.8
+``rec_kind``    in   max 623  186.3      185.8      181.3      181.8
+\                    min 0    67.2       73.0       64.5       71.5
+``rec_last``    in   max 623  177.1      175.8      173.7      172.0
+\                    min 0    68.5       75.2       65.7       72.1
+``rec_valid``   in   max 623  165.2      164.5      135.6      152.3
+\                    min 0    64.9       68.8       53.7       64.1
+``rec_ready``   out  max 623  131.5      129.3      119.5      191.7
+``res_data``    out  max 623  278.4      278.9      262.8      292.0
+``res_valid``   out  max 750  619.7      640.6      638.7      740.7
+``res_req``     out  max 623  125.8      120.6      208.9      194.2
+``res_grant``   in   max 623  200.3      179.3      172.0      185.3
+\                    min 0    78.7       73.7       65.7       76.9
+``scan_in``     in   max 623  294.0      233.8      320.2      436.0
+\                    min 0    99.5       101.2      77.8       96.3
+``scan_out``    out  max 623  641.1      708.5      639.6      702.9
 ==============  ===  =======  =========  =========  =========  =========
 
-The functional inputs take 138 to 251 ps of their 700 ps, and every input
-arrives at least 57 ps after the mean clock arrival at FF, against a minimum
-of 0 ps. ``res_valid`` comes closest to its budget, with 681.2 ps in
-``u_part_ne``, 18.8 ps inside it, because it selects the west or east result
-bus and enables the 145 registers of the return station. On that path the
-spine's buffers, select and enable logic take 592.6 ps, the capturing
-register's setup 35.7 ps, and the return station's clock arrives 68.9 ps
-ahead of the partition's mean, less 16.1 ps of common clock path. ``scan_out`` exceeds
-the budget in ``u_part_nw`` (710.7 ps) and ``u_part_ne`` (774.1 ps), because
-the last partition of a chain drives a top ``scan_out`` pin, whose output
-budget of 500 ps is counted in the ``func`` mode. That path shifts only in the
-``shift`` mode, at 10 ns, and it still has +225.5 ps of setup slack flat.
+The functional inputs take 135 to 279 ps of their 623 ps, and every input
+arrives at least 53 ps after the mean clock arrival at FF, against a minimum
+of 0 ps. ``res_valid`` comes closest to its budget, with 740.7 ps of its
+750 ps in ``u_part_ne``, because it selects the west or east result bus and
+enables the 145 registers of the return station. ``scan_out`` exceeds the
+share in all four placements (639.6 to 708.5 ps), because the last partition
+of a chain drives a top ``scan_out`` pin, whose output budget of 500 ps is
+counted in the ``func`` mode. That path shifts only in the ``shift`` mode, at
+10 ns, and it keeps +155.1 ps of setup slack flat at 900 MHz.
 
 12.1.4 Runs
 ~~~~~~~~~~~
 
-The figures come from the ``report-port-budgets`` step of run
-``signoff-05630ca``, the clean rebuild of both levels, whose layouts are
-those of runs ``part-route-316e84d`` and ``top-route-4281e4d``, in the ``func`` mode, with the router's SPEF of each
-level. No port path passes an SRAM, so none rests on the typical-only SRAM
-views. The ``shift`` mode and the sign-off command's extraction were not
-timed here. The tables are written by ``scripts/port_budget_table.py`` from
-the sessions of ``scripts/report_port_budgets.tcl``.
-
-The tables above are those of release 1.0. The same step of run
-``signoff-4bae37a`` (release 1.1, the scan chains stitched by leaf) passed
-again: every port group met setup and hold in every placement, the least
-setup slack through a port being +231.4 ps (``res_valid`` of ``u_part_nw``)
-and the least hold slack +41.0 ps (``res_data`` of ``u_part_ne``).
+The figures come from the ``report-port-budgets-900`` step of run
+``signoff-fbce337``, the clean rebuild of release 1.2, in the ``func`` mode,
+with the router's SPEF of each level. The ``report-port-budgets-800`` step of
+the same run gave the same hold and outside times and passed as well. No port
+path passes an SRAM, so none rests on the typical-only SRAM views. The
+``shift`` mode and the sign-off command's extraction were not timed here. The
+tables are written by ``scripts/port_budget_table.py`` from the sessions of
+``scripts/report_port_budgets.tcl``. Release 1.0's tables (run
+``signoff-05630ca``) had every group met as well, with ``res_valid`` at
+681.2 ps of its then 700 ps.
 
 12.2 Speed grades
 -----------------
@@ -1409,19 +1416,20 @@ partitions and the spine. Counts leave out taps, fill, decap cells and the
 SRAM macros, and the spine's figures are the top's own cells. The first
 estimate, the plan of release 1.0 (runs ``part-route-316e84d`` and
 ``top-route-4281e4d``, rebuilt unchanged in run ``signoff-05630ca``), the plan
-of release 1.1 and the counts of release 1.1 (run ``signoff-4bae37a``) are
+of release 1.1 (run ``signoff-4bae37a``, whose counts it rounds), the plan of
+release 1.2 and the counts of release 1.2 (run ``signoff-fbce337``) are
 listed below.
 
-======================  ==============  ===========  ===========  =============
-Item                    First estimate  Plan of 1.0  Plan of 1.1  Measured, 1.1
-======================  ==============  ===========  ===========  =============
-Partition, synthesized  none            59,000       59,000       58,720
-Partition, routed       27,000          74,000       68,000       67,209
-Spine, synthesized      none            30,000       31,000       30,043
-Spine, routed           14,000          37,000       35,000       34,656
-Subsystem, synthesized  none            266,000      267,000      264,923
-Subsystem, routed       122,000         333,000      307,000      303,492
-======================  ==============  ===========  ===========  =============
+======================  ==============  ===========  ===========  ===========  =============
+Item                    First estimate  Plan of 1.0  Plan of 1.1  Plan of 1.2  Measured, 1.2
+======================  ==============  ===========  ===========  ===========  =============
+Partition, synthesized  none            59,000       59,000       59,000       58,716
+Partition, routed       27,000          74,000       68,000       69,000       68,582
+Spine, synthesized      none            30,000       31,000       32,000       31,143
+Spine, routed           14,000          37,000       35,000       36,000       35,707
+Subsystem, synthesized  none            266,000      267,000      268,000      266,007
+Subsystem, routed       122,000         333,000      307,000      312,000      310,035
+======================  ==============  ===========  ===========  ===========  =============
 
 The first estimate counted placed cells. The plan counts the cells of the
 routed layout, because hold repair goes on until global routing. The design is
@@ -1430,21 +1438,23 @@ changed only the flow: the scan chains are stitched again leaf by leaf once
 the clock tree stands (section 9.3), which took the routed subsystem from
 330,564 to 303,492 cells. The spine's synthesized count moved from 29,849 to
 30,043 because its synthesis reads the timing views of the partition, which the
-new layout changed.
+new layout changed. Release 1.2 synthesizes and lays out both levels at the
+900 MHz grade's period (section 12.2). The faster mapping and the repair at
+1.111 ns took the routed subsystem from 303,492 to 310,035 cells.
 
 The first estimate of 27,000 cells a partition left out most of what a
 partition holds. Its 19,304 register bits alone are more than two thirds of
-that figure, and 5,810 inverters stand behind them, because the kit's
+that figure, and 5,751 inverters stand behind them, because the kit's
 flip-flop has only an inverted output and synthesis keeps each register's
-polarity. The sequencer and its test unit take 14,814 cells, and the input
-and result buffers with the fill unit 7,068. The accumulator's eight contexts
-of four FP32 sums take 4,919 cells. The datapath is pipelined over 42 stages for 800 MHz at
+polarity. The sequencer and its test unit take 14,812 cells, and the input
+and result buffers with the fill unit 7,007. The accumulator's eight contexts
+of four FP32 sums take 5,051 cells. The datapath is pipelined over 42 stages for 800 MHz at
 SS (section 5.1), which puts 5,067 register bits in the record preparation and
 the pair units, 4,335 of them in the hold registers of the shared operators.
 Scan makes every register a scan cell. In release 1.0 the scan paths took
 7,680 of the 9,982 hold buffers of the routed partition; with the chains
-stitched by leaf they take 567 of 3,734 (section 14.4). The 137 clock gates
-and the registers need a clock tree of 971 buffers. The spine's estimate of
+stitched by leaf they take 642 of 4,169 in release 1.2 (section 14.4). The
+137 clock gates and the registers need a clock tree of 898 buffers. The spine's estimate of
 14,000 left out the FP32 equation of state, whose RTL holds seven
 multipliers, an adder, a reciprocal and a reciprocal square root, and which
 takes 19,007 of the spine's 29,849 cells in release 1.0. It also left out the
@@ -1456,14 +1466,15 @@ configuration.
 
 The tables of sections 14.2 to 14.4 are generated by ``scripts/size_table.py``
 (``make size-table``, a step of ``make signoff``) from the netlists of run
-``signoff-4bae37a``, release 1.1, on the RTL of commit 616b106. The hold
-buffer table also gives release 1.0 (run ``signoff-05630ca``), from that
-run's netlists. The netlists are flat. Registers and clock gates
+``signoff-fbce337``, release 1.2, on the RTL of commit fbce337, whose
+synthesized netlists equal those of commit 616b106's RTL. The hold buffer
+table also gives release 1.1 (run ``signoff-4bae37a``), from that run's
+netlists. The netlists are flat. Registers and clock gates
 keep their RTL names, so they are grouped by unit directly. A logic cell is
 counted in the unit of the nearest register, clock gate or macro that captures
 its output, so an operand multiplexer counts with the operator behind it.
 
-The synthesized cells of the partition (run ``signoff-4bae37a``) are listed
+The synthesized cells of the partition (run ``signoff-fbce337``) are listed
 below by unit. Registers counts the register vectors of the RTL and Bits their
 flip-flops. Buf/inv counts the buffers and inverters among the logic cells.
 The last row holds the port registers and the inverters that drive the output
@@ -1472,37 +1483,37 @@ pins.
 =============================  =========  ======  ===========  ======  =======  ======
 Unit                           Registers    Bits  Clock gates   Logic  Buf/inv   Cells
 =============================  =========  ======  ===========  ======  =======  ======
-u_accum (sph_accum)                   32   1,421            8   3,490      521   4,919
-u_cfg (sph_part_cfg)                  23   1,704            9     212        3   1,925
-u_combiner (sph_combiner)             74   1,835           17   8,813    3,059  10,665
-u_fill (sph_fill)                     14     318            1   1,331      177   1,650
-u_hseq (sph_hseq)                    183   4,292           43   3,164      638   7,499
-u_in_buf (sph_in_buf)                 12   2,083            8     311      272   2,402
-u_istore (sph_istore)                  0       0            0     297       29     297
-u_jbank (sph_jbank)                    1       1            0     294      262     295
-u_kernel (sph_kernel)                 26   1,353            7   5,096    1,788   6,456
-u_pair_front (sph_pair_front)         27   1,037            5   6,172    1,938   7,214
-u_rec_prep (sph_rec_prep)             21     842            4   3,760    1,272   4,606
-u_res_buf (sph_res_buf)               14   1,740            8   1,268      119   3,016
-u_test (sph_hseq_test)                56   2,415           27   4,873      794   7,315
+u_accum (sph_accum)                   32   1,421            8   3,622      585   5,051
+u_cfg (sph_part_cfg)                  23   1,704            9     218        4   1,931
+u_combiner (sph_combiner)             74   1,835           17   8,747    3,001  10,599
+u_fill (sph_fill)                     14     318            1   1,291      145   1,610
+u_hseq (sph_hseq)                    183   4,292           43   3,111      578   7,446
+u_in_buf (sph_in_buf)                 12   2,083            8     319      276   2,410
+u_istore (sph_istore)                  0       0            0     299       30     299
+u_jbank (sph_jbank)                    1       1            0     294      264     295
+u_kernel (sph_kernel)                 26   1,353            7   5,111    1,817   6,471
+u_pair_front (sph_pair_front)         27   1,037            5   6,279    1,895   7,321
+u_rec_prep (sph_rec_prep)             21     842            4   3,623    1,199   4,469
+u_res_buf (sph_res_buf)               14   1,740            8   1,239       82   2,987
+u_test (sph_hseq_test)                56   2,415           27   4,924      786   7,366
 ports and pins                         7     263            0     198      198     461
-Total                                490  19,304          137  39,279   11,070  58,720
+Total                                490  19,304          137  39,275   10,860  58,716
 =============================  =========  ======  ===========  ======  =======  ======
 
 The shared FP24 operators are counted from the windows of the operator lanes
 (section 5.1), one operator to a window. Lane cells are the cells that the
 lane's registers capture, the operand selection included, and Hold bits are
 the bits of the unit's stage-hold registers. The operators of run
-``signoff-4bae37a`` are listed below.
+``signoff-fbce337`` are listed below.
 
 =============================  ===========  ======  ==========  =========
 Unit                           Multipliers  Adders  Lane cells  Hold bits
 =============================  ===========  ======  ==========  =========
-u_combiner (sph_combiner)                7       2       7,424      1,563
-u_kernel (sph_kernel)                    2       2       3,135      1,140
-u_pair_front (sph_pair_front)            2       3       4,244        900
-u_rec_prep (sph_rec_prep)                3       1       2,958        732
-Total                                   14       8      17,761      4,335
+u_combiner (sph_combiner)                7       2       7,368      1,563
+u_kernel (sph_kernel)                    2       2       3,153      1,140
+u_pair_front (sph_pair_front)            2       3       4,252        900
+u_rec_prep (sph_rec_prep)                3       1       2,829        732
+Total                                   14       8      17,602      4,335
 =============================  ===========  ======  ==========  =========
 
 The 22 operators and their lanes take 30% of the partition. The FP32
@@ -1512,7 +1523,7 @@ names and are counted with their units.
 14.3 Top
 --------
 
-The synthesized own cells of the top (run ``signoff-4bae37a``) are listed
+The synthesized own cells of the top (run ``signoff-fbce337``) are listed
 below by unit. The two record stations and the four return stations are each
 counted together. The last row holds the inverters between flip-flops and the
 top's output pins or the partitions' input pins.
@@ -1521,19 +1532,19 @@ top's output pins or the partitions' input pins.
 Unit                         Registers   Bits  Clock gates   Logic  Buf/inv   Cells
 ===========================  =========  =====  ===========  ======  =======  ======
 u_spine (sph_spine)                  3      3            0       3        1       6
-u_arbiter (sph_arbiter)              8    169            0     466      136     635
-u_egress (sph_egress)               15    917            4     895      334   1,816
-u_eos (sph_eos)                     55  1,955            8  17,222    4,622  19,185
-u_ingress (sph_ingress)              7    525            0   1,128      337   1,653
-u_parse (sph_parse)                 16  2,005            9     752      428   2,766
+u_arbiter (sph_arbiter)              8    169            0     464      135     633
+u_egress (sph_egress)               15    917            4     891      328   1,812
+u_eos (sph_eos)                     55  1,955            8  18,422    5,097  20,385
+u_ingress (sph_ingress)              7    525            0   1,096      307   1,621
+u_parse (sph_parse)                 16  2,005            9     682      357   2,696
 u_return (4 x sph_return)           10    300            0     890      300   1,190
-u_station (2 x sph_station)         12    530            0   1,598       77   2,128
+u_station (2 x sph_station)         12    530            0   1,606       83   2,136
 ports and pins                       0      0            0     664      664     664
-Total                              126  6,404           21  23,618    6,899  30,043
+Total                              126  6,404           21  24,718    7,272  31,143
 ===========================  =========  =====  ===========  ======  =======  ======
 
-Of the equation of state's cells, 2,972 are in the FP32 reciprocal
-(``u_rho_recip``) and 4,213 in the FP32 reciprocal square root
+Of the equation of state's cells, 3,085 are in the FP32 reciprocal
+(``u_rho_recip``) and 4,472 in the FP32 reciprocal square root
 (``u_sound_rsqrt``), the two operators whose registers carry their names.
 The generator checks that each synthesized netlist is the one that its layout
 started from, cell for cell, and stops otherwise.
@@ -1549,11 +1560,11 @@ Class                        Partition, synth.  Partition, routed  Top, synth.  
 ===========================  =================  =================  ===========  ===========
 Registers                               19,304             19,304        6,404        6,404
 Clock gates                                137                137           21           21
-Buffers                                    206              6,188            0        4,558
-Inverters behind a register              5,810              5,852        3,659        3,436
-Other inverters                          5,054              6,708        3,240        3,463
-Other logic                             28,209             29,020       16,719       16,774
-Total                                   58,720             67,209       30,043       34,656
+Buffers                                    118              7,128            0        3,907
+Inverters behind a register              5,751              5,814        3,552        3,531
+Other inverters                          4,991              6,926        3,720        4,276
+Other logic                             28,415             29,273       17,446       17,568
+Total                                   58,716             68,582       31,143       35,707
 ===========================  =================  =================  ===========  ===========
 
 The growth from the synthesized netlist to the routed layout is listed below
@@ -1564,48 +1575,52 @@ count.
 =======================================================  =========  =======
 Cause                                                    Partition      Top
 =======================================================  =========  =======
-Synthesized netlist                                         58,720   30,043
+Synthesized netlist                                         58,716   31,143
 Registers swapped to scan cells (count kept)              (19,304)  (6,404)
-Kept cells resized or changed in threshold (count kept)   (13,023)  (7,335)
-Cells removed by repair                                     -2,397     -467
-Hold buffers                                                 3,734      846
-Clock tree buffers                                             971      483
-Repair buffers                                               3,572    3,229
-Logic rebuilt by repair                                      2,114      487
+Kept cells resized or changed in threshold (count kept)   (11,439)  (9,134)
+Cells removed by repair                                     -1,789     -848
+Hold buffers                                                 4,169      295
+Clock tree buffers                                             898      408
+Repair buffers                                               4,595    3,204
+Logic rebuilt by repair                                      1,498    1,470
 Tie cells split per load                                       495       35
-Routed cells                                                67,209   34,656
-Growth factor                                                1.145    1.154
+Routed cells                                                68,582   35,707
+Growth factor                                                1.168    1.147
 =======================================================  =========  =======
 
-Hold buffers were by far the largest cause in release 1.0. In release 1.1
-they are still the largest in the partition, just ahead of the repair
-buffers, and the second at the top. The table below gives them by what the end of each chain drives,
-in both releases.
+Hold buffers and repair buffers are the largest causes at both levels. The
+table below gives the hold buffers by what the end of each chain drives, in
+releases 1.1 and 1.2.
 
 =====================  ======================  ======================  ================  ================
-Endpoint               Partition, release 1.0  Partition, release 1.1  Top, release 1.0  Top, release 1.1
+Endpoint               Partition, release 1.1  Partition, release 1.2  Top, release 1.1  Top, release 1.2
 =====================  ======================  ======================  ================  ================
-macro inputs                              765                     822                 0                 0
-register data (D)                       1,420                   2,183               100               514
-scan enables (SE)                           0                       0                 2                 0
-scan inputs (SI)                        7,680                     567             2,672               257
-logic and clock gates                     117                     162               144                75
-Total                                   9,982                   3,734             2,918               846
+macro inputs                              822                   1,251                 0                 0
+register data (D)                       2,183                   1,979               514                67
+scan enables (SE)                           0                       0                 0                 3
+scan inputs (SI)                          567                     642               257               218
+logic and clock gates                     162                     297                75                 7
+Total                                   3,734                   4,169               846               295
 =====================  ======================  ======================  ================  ================
 
-In release 1.0 most hold buffers stood on the scan paths from one flip-flop's
-QN to the next one's SI, which have no logic between the flip-flops, because
-the chains, stitched by placement bands, crossed between leaves and clock
-gates of the tree at most hops. Stitched again leaf by leaf once the tree
-stands, the scan paths take 567 buffers in the partition and 257 at the top
-(run record "Hold buffers on the scan paths: cause, fix and result"). The
-buffers on register data rose, most of them added by the hold repair at
-global routing on hops between two clock gates' subtrees (same record,
-section 6). The 822 on the partition's SRAM inputs rest on the typical-only
-SRAM views and are an estimate. The router's log of run ``signoff-4bae37a``
-shows hold repair adding 5 buffers at placement, 2,283 at the clock tree and
-1,446 at global routing in the partition (release 1.0: 5, 7,687 and 2,290),
-and 149 at the clock tree and 697 at global routing at the top.
+The scan paths take 642 buffers in the partition and 218 at the top, with
+the chains stitched by leaf (section 9.3). The repair at global routing also
+pads ends that already meet its margin of 10 ps. In release 1.1 most of the
+partition's buffers on register data came from that padding, on hops with at
+least 215 ps of setup slack (run record "Paths at 1.111 ns: classes, fixes and
+result", section 4.3). At the top the padding step of run ``signoff-fbce337``
+padded 129 ends, against 658 in release 1.1, and the buffers on register data
+fell from 514 to 67. The 1,251 buffers on the partition's SRAM inputs rest on
+the typical-only SRAM views and are an estimate. The router's log of run
+``signoff-fbce337`` shows hold repair adding 2,523 buffers at the clock tree
+and 1,646 at global routing in the partition, and 137 and 158 at the top.
+The scan hold report counts the buffers on the worst hold path into each pin,
+and the table puts each buffer under one end of its chain, in the order of
+the table's rows. On scan inputs the two agree (642 and 218). On register
+data the report gives 1,996 in the partition and 70 at the top, against
+1,979 and 67 here. The table puts a buffer whose chain also drives an SRAM
+input or a scan enable under that end, while the report counts it on every
+worst path that it lies on.
 
 14.5 Fold
 ---------
@@ -1642,11 +1657,15 @@ and their records, and the checks' results in the Retezat-SPH Checks,
 section 5. Every figure on an SRAM path rests on the
 kit's typical-only SRAM views and is an estimate.
 
-The RTL is frozen at commit 616b106, at FOLD = 4. From here on an RTL change
+The RTL was frozen at commit 616b106, at FOLD = 4. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outlines of
 section 10 are derived from the frozen netlists. All 12 runs of the top
 testbench pass on that RTL (11.6 s in all), as do the project's latency and
-four-state reset checks.
+four-state reset checks. The one change since, commit fbce337, arms the
+assertions only once a reset has been held for four cycles, after a random
+start of the gate-level runs had armed them on an arbitrary pulse. It is not
+synthesized, and both synthesized netlists are those of commit 616b106's RTL,
+byte for byte.
 
 Both levels are routed to GDS (runs ``part-route-316e84d`` and
 ``top-route-4281e4d``), and the whole sign-off of each gave SIGNOFF PASS on
@@ -1665,7 +1684,19 @@ Release 1.1 changes only the flow: the scan chains are stitched again leaf by
 leaf once the clock tree stands (section 9.3), and the partition's route
 stage gives setup slack above 30 ps to power (run record "Hold buffers on the
 scan paths: cause, fix and result"). Run ``signoff-4bae37a`` rebuilt both
-levels from a fresh clone of commit 4bae37a and ended @VERDICT@ (run record
+levels from a fresh clone of commit 4bae37a and ended ``SIGNED OFF at
+4bae37a: 19 passed, 0 failed, 56 minutes`` (run record
 "Release 1.1: clean rebuild and sign-off"). The routed subsystem holds
 303,492 cells, within the plan of 307,000 that follows the new layout
 (section 14.1).
+
+Release 1.2 adds the 900 MHz grade (section 12.2). Both levels are synthesized
+and laid out at 1.111 ns, and ``res_valid`` has a port budget of its own
+(section 12.1.1). Run ``signoff-fbce337`` rebuilt both levels from a fresh
+clone of commit fbce337 and ended ``SIGNED OFF at fbce337: 26 passed,
+0 failed, 76 minutes``, with both grades signed off on the one layout of each
+level: SIGNOFF PASS for ``sph_part``, ``sph_part_900``, ``sph_top`` and
+``sph_top_900`` and every own check passing at each grade (run records
+"Release 1.2: clean rebuild and sign-off of both grades" and "Paths at
+1.111 ns: classes, fixes and result"). The routed subsystem holds 310,035
+cells, within the plan of 312,000 (section 14.1).

@@ -50,13 +50,13 @@ corners are those of both grades.
 
 The failing endpoints of each level are listed below.
 
-==========================  =========  ============  =========
-Level                       WNS        TNS           Failing
-==========================  =========  ============  =========
-Partition alone             -86.4 ps   -43,685.8 ps  980
-Top alone, partition views  -72.8 ps   -15,674.1 ps  427
-Both levels flat            -86.4 ps   -190,420.6 ps 4,347
-==========================  =========  ============  =========
+==========================  =========  =============  =========
+Level                       WNS        TNS            Failing
+==========================  =========  =============  =========
+Partition alone             -86.4 ps   -43,685.8 ps   980
+Top alone, partition views  -72.8 ps   -15,674.1 ps   427
+Both levels flat            -86.4 ps   -190,420.6 ps  4,347
+==========================  =========  =============  =========
 
 Flat timing counts each partition four times (980 x 4 + 427 = 4,347). No path
 that crosses a level fails.
@@ -227,4 +227,80 @@ straight from a register, which took 193 ps of its 448 ps. ``res_valid``
 therefore has a budget of its own, 750 ps at both grades, in the constraints
 and in both partition configurations, which leaves the register 321 ps at
 900 MHz.
+
+5. Result
+=========
+
+5.1 Sign-off
+------------
+
+Run ``signoff-fbce337`` (run record "Release 1.2: clean rebuild and sign-off
+of both grades") rebuilt both levels at 1.111 ns from a fresh clone and signed
+the one layout of each level off at both grades. The setup and hold slack of
+release 1.1 and of release 1.2 at each grade are listed below. The levels
+alone are the sign-off command's figures, and flat timing is the project's own
+check with the router's SPEF.
+
+==========================  ================  ================  ================
+Figure                      Release 1.1,      Release 1.2,      Release 1.2,
+                            800 MHz           800 MHz           900 MHz
+==========================  ================  ================  ================
+Partition setup, SS         +52.6 ps          +164.9 ps         +25.9 ps
+Partition hold, FF          +9.3 ps           +8.5 ps           +8.5 ps
+Top setup, SS               +66.2 ps          +185.5 ps         +46.5 ps
+Top hold, FF                +9.7 ps           +9.2 ps           +9.2 ps
+Flat setup, SS              +42.3 ps          +156.4 ps         +17.4 ps
+Flat hold, FF               +8.5 ps           +9.4 ps           +9.4 ps
+SLVT share, subsystem       8.22%             14.47%            14.47%
+Routed cells, subsystem     303,492           310,035           310,035
+==========================  ================  ================  ================
+
+5.2 Path classes after the fixes
+--------------------------------
+
+``make report-path-classes-900`` of the same run, with the router's SPEF of
+the new layouts, found no failing endpoint at any level. The worst path of
+each class is listed below (flat timing for the ports and trunk class).
+
+===================  =========  =====  =============  ===================  ===================
+Class                Slack      Depth  Cells, wires   SLVT, LVT, RVT       Launch, capture
+===================  =========  =====  =============  ===================  ===================
+Register, partition  +17.4 ps   26     922.9, 4.5     10, 15, 1            251.3, 211.2 ps
+Register, top        +40.1 ps   25     910.1, 5.5     7, 16, 2             492.8, 425.0 ps
+SRAM output          +534.9 ps  1      113.4, 21.0    0, 0, 1              324.0, 210.8 ps
+SRAM input           +151.9 ps  16     762.7, 42.3    4, 2, 10             255.7, 276.6 ps
+Clock-gate enable    +157.3 ps  11     586.5, 18.5    0, 5, 6              254.3, 129.7 ps
+Ports and trunk      +43.5 ps   12     332.8, 26.0    8, 3, 1              input, 423.6 ps
+===================  =========  =====  =============  ===================  ===================
+
+The partition's worst register path now runs in ``u_pair_front``
+(``u_dvz.g_hops.g_hop[0].value[6]`` to ``u_mul_1...product_q[14]``), and the
+top's from the equation of state's delay line into its arithmetic. Synthesis
+at 1.111 ns took the depth of the worst paths from 33 and 29 cells to 26 and
+25, and the thresholds did the rest: SLVT rose from 8.22% to 14.47% of the
+subsystem's cells, against a ceiling of 35%. The ports and trunk class keeps
++43.5 ps on ``egr_ready``, whose egress budget of 500 ps is the same at both
+grades. The worst endpoints of both grades are listed in the run record of
+the clean rebuild, section 4.
+
+5.3 Gains
+---------
+
+Each fix and its gain at 900 MHz is listed below, from the runs named in
+sections 3, 4 and 5.1.
+
+=================================================  ==============================================
+Fix                                                Gain
+=================================================  ==============================================
+Synthesis and layout at 1.111 ns                   partition sign-off setup -86.4 to +25.9 ps,
+                                                   top -72.8 to +46.5 ps, flat -86.4 to +17.4 ps;
+                                                   980 + 427 failing endpoints to none
+Power recovery kept at a 30 ps margin              no cell changed at 1.111 ns, no slack given back
+Hold repair of missed ends alone (tried)           not kept: partition hold +0.2 ps, top -1.2 ps
+``res_valid`` budget of 750 ps                     spine's side within its budget in all four
+                                                   placements (up to 740.7 ps)
+=================================================  ==============================================
+
+No RTL change was needed for timing. The one RTL change of release 1.2
+(commit fbce337) arms the assertions later and is not synthesized.
 

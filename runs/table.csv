@@ -53,3 +53,9 @@ signoff-4bae37a,sph_top,detailed route,0.0521,0.0000,0.0100,0,0,not recorded,run
 signoff-4bae37a,sph_part,sign-off,0.0526,0.0000,0.0093,0,0,12201.4,runs/make_signoff_1_1.rst,67209
 signoff-4bae37a,sph_top,sign-off,0.0662,0.0000,0.0097,0,0,5430.1,runs/make_signoff_1_1.rst,34656
 signoff-4bae37a,both,flat timing,0.0423,0.0000,0.0085,not run,not run,not recorded,runs/make_signoff_1_1.rst,303492
+signoff-fbce337,sph_part,sign-off 800 MHz,0.1649,0.0000,0.0085,0,0,12337.4,runs/make_signoff_1_2.rst,68582
+signoff-fbce337,sph_part,sign-off 900 MHz,0.0259,0.0000,0.0085,0,0,12337.4,runs/make_signoff_1_2.rst,68582
+signoff-fbce337,sph_top,sign-off 800 MHz,0.1855,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707
+signoff-fbce337,sph_top,sign-off 900 MHz,0.0465,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707
+signoff-fbce337,both,flat timing 800 MHz,0.1564,0.0000,0.0094,not run,not run,not recorded,runs/make_signoff_1_2.rst,310035
+signoff-fbce337,both,flat timing 900 MHz,0.0174,0.0000,0.0094,not run,not run,not recorded,runs/make_signoff_1_2.rst,310035

@@ -147,7 +147,8 @@ def outside_table(sections, ports, budget):
                        if setup[(placement, group)]["outside"] is not None else "none"
                        for placement in PLACEMENTS])
         if direction == "input":
-            rows.append(["", "", "min 0"]
+            # An empty first cell would continue the row above in a simple table.
+            rows.append(["\\", "", "min 0"]
                         + [f"{hold[(placement, group)]['outside']:.1f}"
                            if hold[(placement, group)]["outside"] is not None else "none"
                            for placement in PLACEMENTS])
