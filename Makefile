@@ -334,10 +334,11 @@ signoff-validate:
 # Each level is built once. The two partition sign-offs then run side by
 # side beside the top's layout, and the two top sign-offs one after the
 # other beside the own checks; last come the IR sums. A failed layout step
-# leaves every later step not run; any miss fails the target. A top
-# sign-off has taken 30 minutes and more than 20 GB, so SIGNOFF_TOPS_AT_ONCE
-# must stay at 1 on a 47 GB machine. A flat timing session takes about 4 GB,
-# so the reports beside it run two sessions each.
+# leaves every later step not run; any miss fails the target. One top
+# sign-off at a time is the default. Two side by side with six jobs each
+# (SIGNOFF_TOPS_AT_ONCE=2 SIGNOFF_TOP_JOBS=6) took 44 minutes and about
+# 34 GB with the own checks beside them. A flat timing session takes about
+# 4 GB, so the reports beside it run two sessions each.
 SIGNOFF_RUN          := build/signoff-run
 SIGNOFF_TOPS_AT_ONCE ?= 1
 OWN_CHECK_JOBS       ?= 2
@@ -417,7 +418,8 @@ SIZE_TABLE_ARGS ?=
 .PHONY: size-table
 size-table:
 	mkdir -p build/reports
-	python3 scripts/size_table.py --part-run $(SIZE_TABLE_RUN) --top-run $(SIZE_TABLE_RUN) $(SIZE_TABLE_ARGS) \
+	python3 scripts/size_table.py --part-run $(SIZE_TABLE_RUN) --top-run $(SIZE_TABLE_RUN) \
+	    --rtl $(shell git log -1 --format=%h -- rtl) $(SIZE_TABLE_ARGS) \
 	    > build/reports/size_table.txt
 	sed -n '/^Subsystem/,$$p' build/reports/size_table.txt
 

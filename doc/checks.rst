@@ -474,6 +474,93 @@ and ``scan_out`` of all four placements (639.1 to 729.9 ps) exceed 623 ps,
 and all but the two ``scan_out`` figures below 700 ps exceed 700 ps. The skew run at 900 MHz gave the figures of
 the 800 MHz run to the tenth of a ps, which supports running skew once.
 
+5.8 Release 1.2
+---------------
+
+Run ``signoff-fbce337``, a fresh clone of commit fbce337 with an empty build
+folder, rebuilt both levels at 1.111 ns, the 900 MHz period, and ran every
+check as a step of ``make signoff``. The timing checks read the router's SPEF
+of that one layout, and the checks that depend on the grade ran at each grade.
+Every check passed, with the results listed below.
+
+===========  =====  ====================================================  =======
+Check        Grade  Result                                                Verdict
+===========  =====  ====================================================  =======
+latency      both   ingress 3 cycles, egress 10, in each of the six       PASS
+                    cases of section 5.2
+reset_x      both   reset held 16 cycles, 30 of 31 signals unknown at     PASS
+                    the start, every one known after release
+vt_mix       both   SLVT 14.20% (partition, 68,582 cells), 16.55% (top,   PASS
+                    35,707 own cells), 14.47% overall of 310,035 cells
+scan_shift   both   partition, two chains of 9,652 cells, 9,716 bits      PASS
+                    compared a chain, none wrong or unknown
+scan_shift   both   top, eight chains of 10,452 or 10,453 cells, 10,517   PASS
+                    or 10,518 bits compared a chain, none wrong or
+                    unknown
+skew         both   96.6 ps at SS, 66.8 ps at FF, SDC at 800 MHz          PASS
+pin_order    both   416 pins, no difference from the pin table or the     PASS
+                    pin order
+flat_timing  800    ``func`` setup +156.4 ps at SS, hold +9.4 ps at FF,   PASS
+                    ``shift`` met, 83,660 of 83,660 sinks timed
+flat_timing  900    ``func`` setup +17.4 ps at SS, hold +9.4 ps at FF,    PASS
+                    ``shift`` met, 83,660 of 83,660 sinks timed
+ir_sum       800    VDD 0.264% + 0.590% = 0.854%, VSS 0.287% + 0.609% =   PASS
+                    0.895%
+ir_sum       900    VDD 0.297% + 0.663% = 0.960%, VSS 0.322% + 0.684% =   PASS
+                    1.006%
+===========  =====  ====================================================  =======
+
+The worst flat setup path lies inside a partition and the worst hold path in
+the spine's ingress. Both run between registers, so neither rests on the
+SRAM views. The hold slack is the same at both grades, in both modes. The IR
+sums rest on the typical-only SRAM views and are estimates. The skew leaves
+3.4 ps of its limit at SS.
+
+The timing reports of the same run read the same netlists and SPEF. Their
+results are listed below.
+
+===========================  =====  ==================================================
+Report                       Grade  Result
+===========================  =====  ==================================================
+``report-worst-paths-800``   800    partition alone +156.4 ps setup at SS and +8.9 ps
+                                    hold at FF, top alone +179.1 and +9.4 ps
+``report-worst-paths-900``   900    partition alone +17.4 ps setup at SS and +8.9 ps
+                                    hold at FF, top alone +40.1 and +9.4 ps
+``report-port-budgets-800``  800    every group met setup and hold in all four
+                                    placements, least setup +276.5 ps (``scan_out``,
+                                    budgeted view)
+``report-port-budgets-900``  900    every group met setup and hold in all four
+                                    placements, least setup +152.6 ps
+                                    (``res_valid``, budgeted view)
+``report-path-classes-900``  900    no failing endpoint in the partition, the top
+                                    or both levels flat
+``report-scan-hold``         once   642 hold buffers on scan inputs in the
+                                    partition and 218 at the top
+===========================  =====  ==================================================
+
+The least hold slack of the port groups is +8.9 ps at both grades, on
+``core_rst_n`` in the budgeted view. ``res_valid`` took up to 740.7 ps outside
+the partition (``u_part_ne``) of its own budget of 750 ps. ``scan_out`` takes
+more than the share of the other groups, up to 708.5 ps (``u_part_nw``),
+because the last partition of a chain drives a top ``scan_out`` pin, which is
+counted against the top's output budget of 500 ps in the ``func`` mode. That
+path shifts only in the ``shift`` mode. The mean clock arrival at the
+partitions' registers is listed below, from the same reports.
+
+======  =========  =========  =========  =========
+Corner  u_part_sw  u_part_nw  u_part_se  u_part_ne
+======  =========  =========  =========  =========
+SS      502.2 ps   498.1 ps   501.8 ps   497.9 ps
+FF      270.4 ps   267.2 ps   270.2 ps   267.1 ps
+======  =========  =========  =========  =========
+
+The scan hold report's counts on scan inputs equal those of the size table of
+the same run (Retezat-SPH Specification, section 14.4). Ports, chain lengths
+and inversions are those of release 1.1, while the cells within each chain
+follow the new layout. The run is recorded in the run record "Release 1.2:
+clean rebuild and sign-off of both grades", and the paths at 1.111 ns in "Paths
+at 1.111 ns: classes, fixes and result".
+
 6. Limits
 =========
 
@@ -481,14 +568,17 @@ The latency check measures only the cases it is given, and traffic that meets
 backpressure is left out of the bounds. The reset check judges one reset
 length from one unknown start. The scan shift runs without delays, so it shows
 the chain's logic and not its hold timing, which the timing checks cover. The
-IR sum was tested on hand-made reports shaped after the sign-off
-report, and ran on the real reports of both levels. The timing and skew checks read the router's SPEF, not the sign-off
-command's extraction. Their figures rest on the SRAMs' typical-only views, so
-any figure on an SRAM path is an estimate.
+IR sum was tested on hand-made reports shaped after the sign-off report, and
+ran on the real reports of both levels at both grades. The timing and skew
+checks read the router's SPEF, not the sign-off command's extraction. Their
+figures rest on the SRAMs' typical-only views, so any figure on an SRAM path
+is an estimate.
 
-The 900 MHz grade has not been signed off. No whole sign-off of its two
-configurations has run, so the IR sum at 900 MHz has run only on hand-made
-reports, and no layout built for 900 MHz has been checked. The scan hold
-report and the skew check run once, on the reasoning that hold and clock
-arrival do not depend on the period. For skew this was confirmed on release
-1.1 (section 5.7), and for the scan hold report it was not.
+Both grades were signed off in run ``signoff-fbce337`` on one layout, built
+at the 900 MHz period, and every check ran on it (section 5.8). The layout of release 1.1, built at 800 MHz, did not meet 900 MHz, and
+section 5.7 records it. The scan hold report and the skew check run once, on
+the reasoning that hold and clock arrival do not depend on the period. For
+skew this was confirmed on release 1.1 (section 5.7). The scan hold report
+ran only with the 800 MHz constraints. Flat timing of release 1.2 gave the
+same hold slack at both grades, which supports the reasoning, but the scan
+hold report itself has not been run at 900 MHz.

@@ -10,12 +10,15 @@ placements of the hardened partition ``sph_part`` around the spine, the east
 pair mirrored. The die is 450 x 375 um, and the accelerator places 16 copies.
 Each copy's south edge abuts its port on the on-die network router, and its
 north, east and west edges abut sibling subsystems. The subsystem runs on the
-router's clock domain, ``core_clk`` at 800 MHz, with no clock crossing at its
-boundary, and has one synchronous reset. A second speed grade of the same
-layout runs ``core_clk`` at 900 MHz, and every view of this document serves
-both grades except the SDC, which comes in one file for each. The ports and
-protocols are defined in the Retezat-SPH Interface, and the outline, grid and
-budgets in the Retezat-SPH Specification, sections 10 to 12.
+router's clock domain, ``core_clk``, with no clock crossing at its boundary,
+and has one synchronous reset. It comes in two speed grades, 800 MHz
+(1.25 ns) and 900 MHz (1.111 ns), which share one layout. Both levels are
+synthesized and laid out at the 900 MHz period, and the layout is signed off
+at each grade. The GDS, LEF, Liberty, netlist and SPEF views of this document
+therefore serve both grades, and only the SDC comes in one file for each. The
+ports and protocols are defined in the Retezat-SPH Interface, and the
+outline, grid and budgets in the Retezat-SPH Specification, sections 10 to
+12.
 
 2. Hand-off views
 =================
@@ -88,7 +91,7 @@ note        estimate, SRAM abstract, one extraction, or the SDC verdict
 ---------------------------
 
 The committed SDC counts the port budgets from the register clock pin nearest
-the mean clock arrival, which the sign-off helper's ``at_mean_arrival`` finds
+the mean clock arrival, which the sign-off command's procedure ``at_mean_arrival`` finds
 in the session. Chip integration has no such helper, so the hand-off SDC
 names the pin. For each level, speed grade and mode,
 ``flow/handoff/reference_pin.tcl`` reads the hand-off netlist and SPEF at SS
@@ -102,10 +105,10 @@ below failed on 830 differing lines until the pin was read back from the
 applied constraints. ``flow/handoff/resolve_sdc.tcl`` then writes the SDC
 with that pin as ``reference_pin``, the grade and mode fixed and nothing
 sourced. The grades differ in the clock period and, for the partition, in the
-port budget (700 or 623 ps). A
-comment beside the pin gives the mean arrival and the routed run it came
-from. The partition's SDC keeps its port drivers, which only the views leave
-out.
+port budget of every group but ``res_valid`` (700 or 623 ps). ``res_valid``
+has a budget of its own, 750 ps at both grades. A comment beside the pin
+gives the mean arrival and the routed run it came from. The partition's SDC
+keeps its port drivers, which only the views leave out.
 
 The timer passes no clock edge through the kit's clock gate while its test
 enable is held at 1. The shift-mode SDCs therefore hold ``scan_en`` at the scan
@@ -116,7 +119,7 @@ the committed one.
 Each SDC is checked in a session of its own before it enters the folder. The
 session reads a copy of the SDC in an empty folder, with the hand-off netlist,
 SPEF and Liberty (the SRAMs' for the partition, the partition's for the top),
-and with the sign-off helper's folder hidden. The check fails on any of the
+and with the sign-off command's install folder hidden. The check fails on any of the
 following:
 
 * a line outside comments that sources a file or names the sign-off flow or
@@ -227,11 +230,14 @@ with status 0 only on a pass. ``make ci`` prints ``PASS STEP (N s)`` or
 both speed grades. It empties ``build/signoff-run/``, builds the partition to
 GDS and writes its views from the routed database. The partition's whole
 sign-offs of both grades then run side by side, with ``-j 6`` each, beside the
-top's layout to GDS. The top's whole sign-offs follow one after the other, the
-800 MHz one first, with ``-j 8``, while the own checks run two at a time
-beside them. The IR sums of both grades come last. A top sign-off has taken
-30 minutes and more than 20 GB, so two never run at once. The make variables
-below set this schedule.
+top's layout to GDS. By default the top's whole sign-offs follow one after
+the other, the 800 MHz one first, with ``-j 8``, while the own checks run two
+at a time beside them. The IR sums of both grades come last. A top sign-off
+has taken 30 minutes and more than 20 GB, so the default runs one at a time.
+The make variables below set this schedule. Run ``signoff-fbce337`` ran the
+two top sign-offs side by side with six jobs each
+(``SIGNOFF_TOPS_AT_ONCE=2``, ``SIGNOFF_TOP_JOBS=6``), and each took about
+44 minutes.
 
 ========================  =======  ==================================================
 Variable                  Default  Effect
@@ -278,10 +284,10 @@ failed step adds the last 15 lines of its log, which is kept as
 
 A grade reads ``NOT SIGNED OFF`` when any of its steps failed, and so does the
 last line when any step failed. The target exits with status 0 only when the
-subsystem is signed off at both grades. The first whole sign-off of each
-900 MHz configuration must run with ``SIGNOFF_FLAGS=--record``, because the
-sign-off command's record check needs rows of that name in
-``runs/signoff.csv``.
+subsystem is signed off at both grades. The sign-off command's record check
+compares each run's figures with the rows of its configuration in
+``runs/signoff.csv``. Run ``signoff-fbce337`` wrote the rows of all four
+configurations, since it ran with ``SIGNOFF_FLAGS=--record``.
 
 Every step of ``make signoff`` runs with ``PART_VIEW_STAGE=final``. A target
 that depends on the partition's views and runs without that setting writes
@@ -338,11 +344,13 @@ columns ``order``, ``name``, ``direction``, ``layer``, ``x_um`` and ``y_um``
 for the centre and ``width_um`` and ``height_um`` for the size. The supply
 pins are left out. ``scripts/pin_table.py`` writes it from the routed top's
 DEF, and its header names the run and the DEF's checksum. The current table
-comes from run ``signoff-05630ca``. ``scripts/check_pin_order.py`` holds a
-top DEF to both files. The DEF must carry the table's pins in the table's
-order with the same direction, layer, size and centre (within 1 nm), and each
-pin must lie on the layer and at the offset that the order file gives, on a
-die of the file's width and touching the south edge. The check ends with
+comes from run ``signoff-05630ca``, and the routed top of run
+``signoff-fbce337`` matches it pin for pin (Retezat-SPH Checks, section 5.8).
+``scripts/check_pin_order.py`` holds a top DEF to both files. The DEF must
+carry the table's pins in the table's order with the same direction, layer,
+size and centre (within 1 nm), and each pin must lie on the layer and at the
+offset that the order file gives, on a die of the file's width and touching
+the south edge. The check ends with
 ``CHECK PASS pin_order`` or ``CHECK FAIL pin_order``.
 
 The offsets hold for the 450 um die only. A change of the partition outline
@@ -437,26 +445,43 @@ Feed points           594, three on each of the two M9        594, the same
 
 The specification's static drop limit of 3% per rail is shared between the
 levels, because their drops add. The partition takes 1% and the top 2%, and
-each level's sign-off holds its own share. The measured drops are listed below.
-The figures of each level come from its whole sign-off in run
-``signoff-4bae37a`` (release 1.1, run record "Release 1.1: clean rebuild and
-sign-off"), and the sums from that run's IR-sum check (Retezat-SPH Checks,
-section 5.3).
+each level's sign-off holds its own share at both grades. The drop follows
+the SRAMs' power, which rises with the clock, so it is given for each grade.
+The measured drops are listed below. The figures of each level come from its
+whole sign-offs in run ``signoff-fbce337`` (release 1.2, run record "Release
+1.2: clean rebuild and sign-off of both grades"), and the sums from that run's
+IR-sum checks (Retezat-SPH Checks, section 5.8).
 
-======  ====================  ====================  ====================
-Rail    Partition, limit 1%   Top, limit 2%         Sum, limit 3%
-======  ====================  ====================  ====================
-VDD     0.222% (1.55 mV)      0.575% (4.02 mV)      0.797%
-VSS     0.233% (1.63 mV)      0.536% (3.75 mV)      0.769%
-======  ====================  ====================  ====================
+=====  ======  ====================  ====================  ==============
+Grade  Rail    Partition, limit 1%   Top, limit 2%         Sum, limit 3%
+=====  ======  ====================  ====================  ==============
+800    VDD     0.264% (1.85 mV)      0.590% (4.13 mV)      0.854%
+800    VSS     0.287% (2.01 mV)      0.609% (4.26 mV)      0.895%
+900    VDD     0.297% (2.08 mV)      0.663% (4.64 mV)      0.960%
+900    VSS     0.322% (2.25 mV)      0.684% (4.79 mV)      1.006%
+=====  ======  ====================  ====================  ==============
 
-The partition's worst drops lie at an SRAM clock buffer, the top's worst VDD
-drop at a buffer of the clock tree below the tap and its worst VSS drop at a
-cell of the spine. The whole sign-off of the top gave 158.3 mW for the
-subsystem on the workload run in the ``func`` mode at TT, the four partitions
-included, and that of the partition 38.18 mW for one partition. Both power
-figures are estimates, because the SRAM power rests on the typical-only SRAM
-views.
+The worst drops lie at the same cells at both grades. In the partition the
+worst VDD drop is at a leaf buffer of the clock tree and the worst VSS drop at
+a repair buffer. At the top the worst VDD drop is at a buffer of the clock
+tree below the tap and the worst VSS drop at a cell of the spine.
+
+The power on the workload run in the ``func`` mode at TT is listed below, from
+the same whole sign-offs. The subsystem's figure is the top's, with the four
+partitions included, and the energy is the top's over the workload's 66,400
+pairs.
+
+===========================  ============  ============
+Figure                       800 MHz       900 MHz
+===========================  ============  ============
+Partition, one copy          38.474 mW     43.162 mW
+Subsystem                    159.675 mW    179.133 mW
+Workload energy, subsystem   13,918.8 nJ   13,891.0 nJ
+Energy a pair                209.6 pJ      209.2 pJ
+===========================  ============  ============
+
+The power, energy and drop figures are estimates, because the SRAM power
+rests on the typical-only SRAM views.
 
 7. Clock entry
 ==============
@@ -469,76 +494,79 @@ views.
 table of run ``signoff-05630ca``). A trunk of three BUFx12f buffers carries
 it up the middle of the spine's trunk to a tap at (224.75, 193.86) um in the
 channel between the partition rows, and a tree below the tap drives the spine's
-registers and the four partition clock pins (clock step's log of the same run).
+registers and the four partition clock pins (clock step's log of run
+``signoff-fbce337``).
 
 The tree builder takes each partition clock pin for a sink with nothing behind
 it. The top's clock step therefore adds BUFx4 buffers ahead of each partition
 clock pin until the pin's arrival plus the partition's mean register latency
 meets the mean arrival at the spine's registers. That latency, from the
-partition's clock pin to its registers, is 226.4 ps at SS (the partition's SS
-view session, run ``signoff-4bae37a``). The balance of that run is listed
-below, at SS with placement parasitics (the top's clock step report; the
+partition's clock pin to its registers, is 237.6 ps at SS (the partition's SS
+view session, run ``signoff-fbce337``). The balance of that run is listed
+below, at SS with placement parasitics, from the top's clock step report. The
 method is recorded in the run record "Top level: first routing, full sign-off
-and clock balance", section 3). The last column adds the 226.4 ps to the
+and clock balance", section 3. The last column adds the 237.6 ps to the
 pin's arrival.
 
 ================  ==============  =======  ==============  ====================
 Sink              Pin before      Buffers  Pin after       Register arrival
 ================  ==============  =======  ==============  ====================
-spine registers                                            528.1 ps (mean)
-``u_part_sw``     238.8 ps        2        297.2 ps        523.6 ps
-``u_part_nw``     235.8 ps        2        294.3 ps        520.7 ps
-``u_part_se``     236.7 ps        2        295.9 ps        522.3 ps
-``u_part_ne``     236.0 ps        2        294.5 ps        520.9 ps
+spine registers                                            499.2 ps (mean)
+``u_part_sw``     184.5 ps        3        265.5 ps        503.1 ps
+``u_part_nw``     184.3 ps        3        267.4 ps        505.0 ps
+``u_part_se``     183.6 ps        3        262.6 ps        500.2 ps
+``u_part_ne``     183.1 ps        3        262.0 ps        499.6 ps
 ================  ==============  =======  ==============  ====================
 
 7.2 Insertion delay and skew
 ----------------------------
 
 The clock arrival at every clock sink of both routed levels, timed flat, is
-listed below. It comes from ``make check-skew`` in run ``signoff-4bae37a``
-(Retezat-SPH Checks, section 5.4; the first such run is recorded in "First
-flat timing and skew of both routed levels", section 3). The arrival is
-counted from the ``core_clk`` pin, and all 83,660 sinks have one.
+listed below. It comes from ``make check-skew`` in run ``signoff-fbce337``
+(Retezat-SPH Checks, section 5.8). The first such run is recorded in the run
+record "First flat timing and skew of both routed levels", section 3. The
+arrival is
+counted from the ``core_clk`` pin, and all 83,660 sinks have one. Clock
+arrival does not depend on the period, so the figures hold at both grades.
 
 ======  ==========================  ==============================  ========  ======
 Corner  Earliest sink               Latest sink                     Skew      Limit
 ======  ==========================  ==============================  ========  ======
-SS      502.8 ps, register in       586.5 ps, SRAM clock pin in     83.7 ps   100 ps
+SS      483.0 ps, register in       579.6 ps, SRAM clock pin in     96.6 ps   100 ps
         ``u_part_ne``               ``u_part_sw``
-FF      300.0 ps, register in       356.4 ps, SRAM clock pin in     56.4 ps   100 ps
+FF      294.5 ps, register in       361.3 ps, SRAM clock pin in     66.8 ps   100 ps
         ``u_part_ne``               ``u_part_sw``
 ======  ==========================  ==============================  ========  ======
 
-The whole sign-off of the top counts only the top's own registers. It gave a
-clock latency of 465 ps and a skew of 21.8 ps among them (run record "Top level:
-first routing, full sign-off and clock balance", section 4), and a skew of
-4.9 ps among its 681 port registers against at most 62.5 ps (run record "Whole
-sign-off runs of both levels", section 3). The router's skew report of the top
-alone (``build/flowtop/reports/final_skew.rpt``, run ``signoff-05630ca``)
-reads 282.1 ps between a spine register at 484.9 ps and ``u_part_nw/core_clk``
-at 226.7 ps. It counts the partition clock pin as a sink, so the figure is the
-partition's insertion delay behind its pin, not a skew, and the flat figures
-above replace it.
+The whole sign-off of the top counts only the top's own registers. In run
+``signoff-fbce337`` it gave a clock latency of 471.2 ps at SS and a skew of
+15.7 ps among them, and a skew of at most 8.9 ps among its 681 port registers
+at SS, TT and FF, against a limit of 62.5 ps at 800 MHz and 55.6 ps at
+900 MHz. The router's skew report of the top alone
+(``build/flowtop/reports/final_skew.rpt``, same run) reads 295.2 ps between a
+spine register at 496.1 ps and ``u_part_ne/core_clk`` at 224.5 ps. It counts
+the partition clock pin as a sink, so the figure is the partition's insertion
+delay behind its pin, not a skew, and the flat figures above replace it.
 
 7.3 Chip clock tree and port budgets
 ------------------------------------
 
 The port budgets count from the mean clock arrival at the subsystem's
-registers, so the router's port registers must be clocked at that arrival. The
-chip's clock tree must therefore balance the router's port registers against
-about 496 ps behind the ``core_clk`` pin at SS, the spine registers' mean of
-495.8 ps to which the partitions' registers are balanced (section 7.1). After
-routing, the hand-off constraints of the top count from a register whose
-clock arrives at 452.2 ps at SS and 283.0 ps at FF, the register nearest the
-mean arrival of the top's own registers (``make handoff`` on the build of run
-``signoff-05630ca``).
+registers, so the router's port registers must be clocked at that arrival.
+The partitions' registers are balanced to the spine registers' mean of
+499.2 ps at SS (section 7.1). Timed flat after routing, the mean arrival at
+each partition's registers is 497.9 to 502.2 ps at SS and 267.1 to 270.4 ps
+at FF (port budget reports of run ``signoff-fbce337``, Retezat-SPH
+Specification, section 12.1.3). The chip's clock tree must therefore clock the
+router's port registers about 500 ps behind the ``core_clk`` pin at SS. The
+hand-off constraints of the top name the register nearest the mean arrival of
+the top's own registers (section 2.3).
 
 The specification's skew limit of 100 ps holds across both levels, and the
-subsystem's own spread leaves 14.5 ps of it at SS and 46.8 ps at FF. If the
+subsystem's own spread leaves 3.4 ps of it at SS and 33.2 ps at FF. If the
 router's port registers are held to the same limit, their clock must arrive
-between 460.5 and 575.1 ps after the ``core_clk`` pin at SS, and between 241.4
-and 388.2 ps at FF, which follows from the skew check's figures in section
+between 479.6 and 583.0 ps after the ``core_clk`` pin at SS, and between 261.3
+and 394.5 ps at FF, which follows from the skew check's figures in section
 7.2. Any offset of the router's registers from the mean arrival comes out of
 the port budgets, which already hold a setup uncertainty of 40 ps and a hold
 uncertainty of 10 ps.
@@ -546,26 +574,31 @@ uncertainty of 10 ps.
 The port budgets of the ``func`` mode are listed below (Retezat-SPH Interface,
 section 2.1, and Retezat-SPH Specification, section 12).
 ``constraints/sph_top.sdc`` sets them against the mean clock arrival, with a
-BUFx4 driving every input and a load of 5 fF on every output. In the ``shift``
-mode every port except the clock has a budget of 4.0 ns.
+BUFx4 driving every input and a load of 5 fF on every output. The budgets are
+the same at both grades, since the router's own delays do not scale with the
+period, so the time left inside the subsystem is shorter at 900 MHz. In the
+``shift`` mode every port except the clock has a budget of 4.0 ns.
 
-=======================================  =========  =========  ===============================
-Ports                                    Max delay  Min delay  Left inside the subsystem
-=======================================  =========  =========  ===============================
-``ing_data``, ``ing_side``,              560 ps     0 ps       650 ps to the capture flip-flop
-``ing_valid``, ``egr_ready``,
+=======================================  =========  =========  =============================  =============
+Ports                                    Max delay  Min delay  Left inside, 800 MHz           900 MHz
+=======================================  =========  =========  =============================  =============
+``ing_data``, ``ing_side``,              560 ps     0 ps       650 ps to the capture          511 ps
+``ing_valid``, ``egr_ready``,                                  flip-flop
 ``core_rst_n``, ``scan_en``,
 ``scan_in``
-``ing_ready``, ``egr_data``,             500 ps     0 ps       710 ps from the launch
+``ing_ready``, ``egr_data``,             500 ps     0 ps       710 ps from the launch         571 ps
 ``egr_side``, ``egr_valid``,
 ``scan_out``
-=======================================  =========  =========  ===============================
+=======================================  =========  =========  =============================  =============
 
-The port paths are timed in the top's whole sign-off, whose worst slacks were
-+66.2 ps for setup at SS and +9.7 ps for hold at FF over all paths in run
-``signoff-4bae37a`` (release 1.0: +89.2 and +8.0 ps), and in flat timing of
-both levels (+42.3 ps and +8.5 ps; the latter on the input ``ing_data[221]``).
-The slack of the port paths alone is not yet recorded.
+The port paths are timed in the top's whole sign-offs and in flat timing of
+both levels. In run ``signoff-fbce337`` the top's sign-offs gave worst setup
+slacks over all paths of +185.5 ps at 800 MHz and +46.5 ps at 900 MHz at SS,
+and +9.2 ps of hold at FF. Flat timing gave +156.4 and +17.4 ps of setup and
++9.4 ps of hold. At 900 MHz the worst port or trunk path of the top, timed
+flat, keeps +43.5 ps of setup slack from ``egr_ready`` into the arbiter (run
+record "Paths at 1.111 ns: classes, fixes and result", section 5.2). The slack
+of the top's port paths alone at 800 MHz is not recorded.
 
 8. Reset
 ========
@@ -607,8 +640,14 @@ a reset is given in section 10.4.
 On the RTL of commit b5fb64c the top testbench checked reset entry and exit
 within 8 cycles, and the spine's testbench the rise of ``ing_ready`` 4 edges
 after edge H for pulse widths of 1, 2, 5 and 8 cycles (Retezat-SPH Interface,
-section 7). The four-state reset check passed on the RTL of commit 616b106,
-with the reset held for 16 cycles (Retezat-SPH Checks, section 5.2).
+section 7). The four-state reset check passed on the RTL of commit fbce337 in
+run ``signoff-fbce337``, with the reset held for 16 cycles (Retezat-SPH
+Checks, section 5.8).
+
+The RTL's assertions are left out of synthesis. Each unit's assertions start
+checking once its reset input has been held low for four cycles, because the
+state before a reset and the first cycles of the reset pipeline are arbitrary
+and can pass a shorter pulse.
 
 9. Scan
 =======
@@ -619,8 +658,8 @@ stitches them again once the clock tree stands, the cells of each leaf of the
 tree in a row and the leaves in a nearest-neighbour tour (run record "Hold
 buffers on the scan paths: cause, fix and result"), with a lockup latch where
 a hand-over between the spine and a partition needs one. The ports, the chain
-count, the chain lengths and the order below are the same in both stitches;
-the order of cells within a chain is not fixed and changes with the layout.
+count, the chain lengths and the order below are the same in both stitches.
+The order of cells within a chain is not fixed and changes with the layout.
 Shift runs in the ``shift`` mode at 100 MHz (10 ns) with ``scan_en`` high.
 ``scan_en`` also drives the test enable of every clock gate, so every gated
 register shifts, and it must be held low in the ``func`` mode. Each chain runs
@@ -630,9 +669,8 @@ The eight chains of the top are listed below with the offsets of their pins
 from the die's west edge. Chain 2p+k holds an eighth of the spine's 6,404 scan
 cells and then chain k of partition p (0 ``sw``, 1 ``nw``, 2 ``se``,
 3 ``ne``), whose 9,652 cells end at the top's ``scan_out``. The lengths and
-inversions come from ``make check-scan-shift`` on the routed netlists of runs
-``part-route-316e84d`` and ``top-route-4281e4d`` (Retezat-SPH Checks,
-section 5.3). The kit's scan cells drive only QN, so every cell inverts and a
+inversions come from ``make check-scan-shift`` on the routed netlists of run
+``signoff-fbce337`` (Retezat-SPH Checks, section 5.8). The kit's scan cells drive only QN, so every cell inverts and a
 chain with an odd number of cells delivers its data inverted.
 
 =====  ====================  ====================  ===============  ======  =======
@@ -652,9 +690,10 @@ The check shifted a pseudo-random pattern through all eight chains at once for
 20,970 cycles, twice the longest chain plus 64, in the four-state simulator
 with the kit's cell models. Every chain delivered 10,517 or 10,518 bits, none
 wrong or unknown. The simulation has no delays, so the shift's timing rests on
-flat timing of the ``shift`` mode, which gave +5,130.7 ps of setup slack at SS
-and +4.8 ps of hold slack at FF with all 83,660 clock sinks timed (run record
-"First flat timing and skew of both routed levels", section 3).
+flat timing of the ``shift`` mode. The shift period is 10 ns at both grades,
+and in run ``signoff-fbce337`` flat timing gave the ``shift`` mode +5,049.0 ps
+of setup slack at SS and +9.4 ps of hold slack at FF at both grades, with all
+83,660 clock sinks timed (Retezat-SPH Checks, section 5.8).
 
 10. Chip scheduler
 ==================
@@ -722,20 +761,22 @@ Interface, section 3).
 The estimates and limits below apply to the figures of these notes.
 
 * The SRAM macros have typical-only timing views, which the SDC derates by 10%
-  at every corner. Every figure on an SRAM path is therefore an estimate,
-  among them the flat hold slack of +4.8 ps at FF on a bank SRAM's input and
-  the power at TT.
+  at every corner. Every figure on an SRAM path is therefore an estimate, and
+  so are the power, energy and drop figures of section 6.3 at both grades.
+  The worst flat setup and hold paths of run ``signoff-fbce337`` run between
+  registers and pass no SRAM.
 * The GDS holds the 20 SRAM macros, five in each partition, as black boxes,
   since the kit gives them no layout. DRC and LVS do not see inside them.
 * The kit has no sign-off DRC deck. The sign-off command runs the flow's deck
   on a sample of the 10 um windows, 36 of them or a fifth, whichever is more.
-  It found no violation on 72 of the partition's 360 windows and on 342 of the
-  top's 1,710 (run record "Whole sign-off runs of both levels"). Markers of
-  rules that stock blocks break too are counted apart, 33,305 in 13 rules at
-  the partition and 273,032 in 14 at the top. The other windows have not been
+  In run ``signoff-fbce337`` it found no violation on 72 of the partition's
+  360 windows and on 342 of the top's 1,710, at each grade. Markers of rules
+  that stock blocks break too are counted apart, 34,193 in 11 rules at the
+  partition and 274,138 in 14 at the top. The other windows have not been
   checked.
-* The partition's LVS traced the metal without device extraction (run record
-  "Partition at FOLD 4: routing, GDS and full sign-off", section 3).
+* The kit has no LVS deck. The LVS of both levels traced the GDS's metal and
+  vias to the cells' pins without device extraction, and the top's LVS took
+  the partitions as traced to their pins (run ``signoff-fbce337``).
 * The kit has one set of extraction rules. The top's SPEF
   (``build/flowtop/final.spef``) is one extraction that serves both SS and FF,
   and the partition's two SPEF files come from the same rules. Flat timing and
@@ -744,9 +785,13 @@ The estimates and limits below apply to the figures of these notes.
 * The top's sign-off times the partitions through their Liberty views, so its
   slacks leave out the paths inside them. Only flat timing times both levels
   together.
-* Hold margins are thin. The partition's sign-off gave +2.5 ps at FF, less
-  than the 4 to 6 ps by which flat timing of two levels can read worse, and
-  flat timing gave +4.8 ps.
+* Margins are thin at 900 MHz and in hold. At 900 MHz the partition's
+  sign-off gave +25.9 ps of setup at SS and flat timing +17.4 ps. The
+  sign-off gave +8.5 ps of hold at FF in the partition and +9.2 ps at the top,
+  and flat timing +9.4 ps, at both grades.
+* The skew across both levels is 96.6 ps at SS against the limit of 100 ps,
+  so little of the limit is left for the router's port registers
+  (section 7.3).
 * Power comes from the workload's activity at TT only, taken from a
   simulation without cell delays, so glitch power is left out. The SRAM power
   is only what their views state, so the drop figures are estimates as well.
@@ -761,43 +806,75 @@ The estimates and limits below apply to the figures of these notes.
 12. Status
 ==========
 
-The RTL is frozen at commit 616b106, at FOLD = 4. Release 1.1 changes only
-the flow (the scan chains stitched again by leaf once the clock tree stands,
-and power recovery at the partition's global route). The runs that built and
-checked release 1.1 are listed below; all are steps of run
-``signoff-4bae37a``, one ``make signoff`` on a fresh clone of commit 4bae37a
-(run record "Release 1.1: clean rebuild and sign-off").
+The RTL is frozen at commit fbce337, at FOLD = 4. Its one change from the RTL
+of commit 616b106, on which release 1.1 was built, is the arming of the
+assertions (section 8). That code is not synthesized, and both
+synthesized netlists equal those of the RTL of commit 616b106 byte for byte.
+Release 1.2 synthesizes and lays out both levels at 1.111 ns, the period of
+the 900 MHz grade, and signs the one layout off at both grades (run record
+"Paths at 1.111 ns: classes, fixes and result"). It also gives ``res_valid``
+a partition port budget of its own, 750 ps at both grades, where every other
+group has 56% of the period (700 ps at 800 MHz, 623 ps at 900 MHz).
+
+Release 1.2 was built and checked by run ``signoff-fbce337``, one
+``make signoff`` on a fresh clone of commit fbce337 with an empty build
+folder (run record "Release 1.2: clean rebuild and sign-off of both grades").
+It ended with the lines below.
+
+::
+
+    800 MHz: SIGNED OFF at fbce337: 19 passed, 0 failed
+    900 MHz: SIGNED OFF at fbce337: 20 passed, 0 failed
+    SIGNED OFF at fbce337: 26 passed, 0 failed, 76 minutes
+
+The results of its steps are listed below. The router's figures are those of
+the layout at 1.111 ns, and the sign-off figures are the sign-off command's
+own.
 
 ===========================  ==========================================  ===========================================
 Item                         Step                                        Result
 ===========================  ==========================================  ===========================================
-Partition, routed to GDS     ``part-gds``                                +39.2 ps setup at SS, +9.8 ps hold at FF
-                                                                         (router), no router violation
-Partition, whole sign-off    ``part-signoff``                            SIGNOFF PASS, 27 checks; +52.6 ps setup,
-                                                                         +9.3 ps hold
-Top, routed to GDS           ``top-gds``                                 +52.1 ps setup at SS, +10.0 ps hold at FF
-                                                                         (router), no router violation
-Top, whole sign-off          ``top-signoff``                             SIGNOFF PASS, 28 checks; +66.2 ps setup,
-                                                                         +9.7 ps hold
-Flat timing                  ``check-flat-timing``, Retezat-SPH          +42.3 ps setup at SS, +8.5 ps hold at FF,
-                             Checks, section 5.4                         83,660 of 83,660 clock sinks timed
-Skew                         ``check-skew``, same section                83.7 ps at SS, 56.4 ps at FF
-IR sum                       ``check-ir-sum``, Retezat-SPH Checks,       0.797% on VDD, 0.769% on VSS
-                             section 5.3
+Partition, routed to GDS     ``part-gds``                                +16.9 ps setup at SS, +9.4 ps hold at FF
+                                                                         (router, 1.111 ns), no router violation
+Partition, whole sign-off    ``part-signoff``, ``part-900-signoff``      SIGNOFF PASS with 27 checks at each grade,
+                                                                         setup +164.9 ps (800 MHz) and +25.9 ps
+                                                                         (900 MHz), hold +8.5 ps
+Top, routed to GDS           ``top-gds``                                 +36.9 ps setup at SS, +9.4 ps hold at FF
+                                                                         (router, 1.111 ns), no router violation
+Top, whole sign-off          ``top-signoff``, ``top-900-signoff``        SIGNOFF PASS with 28 checks at each grade,
+                                                                         setup +185.5 ps (800 MHz) and +46.5 ps
+                                                                         (900 MHz), hold +9.2 ps
+Flat timing                  ``check-flat-timing-800``, ``-900``,        setup at SS +156.4 ps (800 MHz) and
+                             Retezat-SPH Checks, section 5.8             +17.4 ps (900 MHz), hold at FF +9.4 ps,
+                                                                         83,660 of 83,660 clock sinks timed
+Skew                         ``check-skew``, same section                96.6 ps at SS, 66.8 ps at FF
+IR sum                       ``check-ir-sum-800``, ``-900``, same        0.854% on VDD and 0.895% on VSS
+                             section                                     (800 MHz), 0.960% and 1.006% (900 MHz)
+Port budgets                 ``report-port-budgets-800``, ``-900``       every group met in all four placements
+                                                                         at both grades
 Scan shift                   ``check-scan-shift``, same section          2 partition chains and 8 top chains shift
-Vt mix                       ``check-vt-mix``, same section              8.22% SLVT over the subsystem
+Vt mix                       ``check-vt-mix``, same section              14.47% SLVT over the subsystem
 Latency and reset            ``check-latency``, ``check-reset-x``        3 and 10 cycles, no unknown control
                                                                          output after reset
-Clean rebuild and sign-off   ``make signoff``                            SIGNED OFF, 19 of 19 steps passed in
-                                                                         56 minutes
 Pin table                    ``check-pin-order``                         416 pins equal the table and the order
-Hand-off folder              ``make handoff`` at commit 4db55c8 on the   20 files and the manifest, all four
-                             build of the run                            stand-alone SDC checks passed
 ===========================  ==========================================  ===========================================
 
-The routed subsystem holds 303,492 cells against the plan of 307,000
-(Retezat-SPH Specification, section 14). Release 1.0 was signed off from run
+The routed subsystem holds 310,035 cells against the plan of 312,000
+(Retezat-SPH Specification, section 14). ``make handoff`` on the same build,
+at commit 7861851, wrote the 24 files of section 2 and the manifest, and all
+eight stand-alone SDC checks (two levels, two grades, two modes) passed;
+``make handoff-sdc-selftest`` gave the expected verdict in all 8 runs.
+
+A first ``make signoff`` at commit 6e212bd built the same layouts but failed
+the top's gate-level runs of the synthesized netlist from one random start.
+An assertion had been armed by a one-cycle pulse from the arbitrary first
+cycles of the reset pipeline, and commit fbce337 arms the assertions only
+after four cycles of reset.
+
+Release 1.1 was signed off from run ``signoff-4bae37a`` (run record "Release
+1.1: clean rebuild and sign-off"), on the RTL of commit 616b106 with the
+layout built at 800 MHz. Release 1.0 was signed off from run
 ``signoff-05630ca`` (run record "Clean rebuild and sign-off of both levels"),
 whose hand-off folder of 20 files passed all four stand-alone SDC checks. The
 slack of each port group in all four placements is given in the Retezat-SPH
-Specification, section 12.1.
+Specification, section 12.1.2.
