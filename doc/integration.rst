@@ -92,13 +92,13 @@ note        estimate, SRAM abstract, one extraction, or the SDC verdict
 
 The committed SDC counts the port budgets from the register clock pin nearest
 the mean clock arrival, which the sign-off command's procedure ``at_mean_arrival`` finds
-in the session. Chip integration has no such helper, so the hand-off SDC
+in the session. Chip integration has no such procedure, so the hand-off SDC
 names the pin. For each level, speed grade and mode,
 ``flow/handoff/reference_pin.tcl`` reads the hand-off netlist and SPEF at SS
 and FF in the static timer, reads the committed SDC after them with the grade
 and mode set and the tree built, writes the constraints as applied, and
 records the pin that they name (exactly one for each clock, or the step
-fails). Asking the helper a second time is not
+fails). Asking the procedure a second time is not
 enough: on the layouts of release 1.1 two spine registers lay within rounding
 of the mean, the second ask gave the other one, and the stand-alone check
 below failed on 830 differing lines until the pin was read back from the
@@ -149,7 +149,7 @@ The top's Liberty models the spine's port paths with the partitions as their
 own models, so a path through a partition is a model read inside a model.
 
 The reference pin is picked with SS and FF loaded in one session, where the
-helper takes the register nearest the mean at both corners. Sign-off reads
+procedure takes the register nearest the mean at both corners. Sign-off reads
 one corner a session and may pick another register at each. The pin is picked
 again for each grade, so where two registers lie within rounding of the mean,
 the two grades' files of one level and mode may name different pins. The SDC
