@@ -346,7 +346,12 @@ planted reason or a period to show reported it. ``make handoff-sdc-selftest``
 at the same commit gave the expected verdict in all eight runs, the 800 MHz
 file in place of the 900 MHz one failing on its clock period. It read the
 hand-off SDCs that ``make handoff`` wrote from copies of the routed levels and
-views of release 1.1 (section 5.7).
+views of release 1.1 (section 5.7). With the budget table's stand-in changed
+so that ``res_data`` crosses the 900 MHz share and ``res_valid`` stays within
+its own budget, ``make check-selftest`` at commit e0be846 again gave the
+expected verdict in all 43 runs. ``make handoff-sdc-selftest`` on the hand-off
+folder of release 1.2 (run ``signoff-fbce337``, commit 7861851) gave the
+expected verdict in all 8 runs.
 
 5.2 Simulation checks
 ---------------------

@@ -58,3 +58,16 @@ machine. The longest steps were ``top-function`` (485 s), ``part-function``
 commit 88b9b03 with ``CI_JOBS`` = 2 and ``SIGNOFF_JOBS`` = 3, beside the
 release sign-off runs, also passed all 11 steps, in about 20 minutes. CI
 stops at the top's placement, so the clock-tree stitch does not run in it.
+
+4. Release 1.2
+==============
+
+The trial on a clean clone of commit 19d0040, with the empty home folder and
+the default jobs, ended ``12 passed, 0 failed`` in 13.2 minutes while the two
+top release runs of section 6 of the record "Release 1.2: clean rebuild and
+sign-off of both grades" shared the machine. The new step,
+``signoff-validate``, reads the four sign-off configurations with their limits
+in 6 s. The longest steps were ``top-function`` (629 s), ``part-function``
+(317 s), ``part-early`` (142 s) and ``top-early`` (134 s). The layout steps in
+CI run at the 900 MHz grade's period, as every build does, and the function
+checks ran on the RTL of commit fbce337.

@@ -190,4 +190,5 @@ started from a fresh clone.
 6. Release runs
 ===============
 
-@RELEASE@
+The release runs of the four configurations on this run's build had not
+ended when this record was written.

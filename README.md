@@ -1,154 +1,160 @@
 # Retezat-SPH
 
 Retezat-SPH is the smoothed-particle hydrodynamics density and force
-subsystem of a galaxy-simulation accelerator, in ASAP7 at 800 MHz. Particle
-records and configuration packets arrive on a 256-bit ingress stream, a spine
-routes them to four copies of one hardened partition (`sph_part`), and each
-partition pairs its particles against neighbour records held in SRAM: a pair
-front end, a cubic-spline kernel, a density or force combiner, eight FP32
-accumulator contexts and a smoothing-length sequencer. The spine converts
-densities to pressure and sound speed and returns 192-bit results over a
-128-bit egress stream. The top level (`sph_top`) holds the spine and the four
-partitions, the east pair mirrored about the trunk. A 900 MHz speed grade of
-the same layout has sign-off configurations of its own
-([signoff/sph_part_900.toml](signoff/sph_part_900.toml),
-[signoff/sph_top_900.toml](signoff/sph_top_900.toml)); its whole sign-off has
-not been run yet.
+subsystem of a galaxy-simulation accelerator, in ASAP7 at 800 MHz, with a
+900 MHz speed grade of the same layout. Particle records and configuration
+packets arrive on a 256-bit ingress stream, a spine routes them to four
+copies of one hardened partition (`sph_part`), and each partition pairs its
+particles against neighbour records held in SRAM: a pair front end, a
+cubic-spline kernel, a density or force combiner, eight FP32 accumulator
+contexts and a smoothing-length sequencer. The spine converts densities to
+pressure and sound speed and returns 192-bit results over a 128-bit egress
+stream. The top level (`sph_top`) holds the spine and the four partitions,
+the east pair mirrored about the trunk.
 
 ![Routed top level](runs/sph_top_route.png)
 
-The picture shows the routed top level of release 1.1, drawn from the
+The picture shows the routed top level of release 1.2, drawn from the
 placements of both levels: the partitions' cells in grey and their SRAMs in
 orange, the spine's cells in blue, the clock trunk (a line through its
 buffers) and the clock tree's buffers in red. The routed partition alone is
 in [runs/sph_part_route.png](runs/sph_part_route.png).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that carries this README. It changes only the flow:
-the RTL stays frozen at commit 616b106 and the testbench, its SRAM models and
-its cases equal their locked copies (`signoff lock` passes). The scan chains,
-stitched by placement bands before the clock tree existed, crossed from one
-leaf of the tree to another at most hops, and between two clock gates'
-subtrees the capture clock arrives late once the common path's credit is
-gone: hold repair put 7,677 buffers on the partition's scan inputs and 2,660
-on the top's. The chains are now stitched again leaf by leaf once the tree
-stands, and the partition gives the setup slack this frees above 30 ps to
-power ([runs/scan_hold.rst](runs/scan_hold.rst)).
+Release 1.2 is the commit that carries this README. One layout of each level
+is signed off at two speed grades: 800 MHz, the specification's, and 900 MHz
+(1.111 ns), each by sign-off configurations of its own
+([signoff/sph_part.toml](signoff/sph_part.toml) and
+[signoff/sph_top.toml](signoff/sph_top.toml),
+[signoff/sph_part_900.toml](signoff/sph_part_900.toml) and
+[signoff/sph_top_900.toml](signoff/sph_top_900.toml)). The grades differ in
+the period, the SRAMs' full-load power and the partition's port budget
+(specification, section 12.2).
+
+Timed at 1.111 ns, release 1.1's layouts failed setup on 980 endpoints in the
+partition and 427 at the top, all of them register to register in deep
+floating-point logic (29 to 33 cells, wires under 1% of the delay), and no
+SRAM, clock-gate or port path failed. The flow closes them: both levels are
+now synthesized and laid out at the 900 MHz grade's period, and nothing else
+in the flow changed for timing
+([runs/grade_900_paths.rst](runs/grade_900_paths.rst)). No RTL change was
+needed for timing. `res_valid` has a port budget of its own (750 ps), since
+its select and enable of the return station take the spine more than the
+900 MHz share. The one RTL change, commit fbce337, arms the assertions only
+once a reset has been held for four cycles, after a random start had armed
+them on an arbitrary pulse of the reset pipeline; it is not synthesized, and
+both synthesized netlists equal those of the RTL of commit 616b106.
 
 Its figures come from one `make signoff` run on a fresh clone of commit
-4bae37a with an empty build folder (run `signoff-4bae37a`,
-[runs/make_signoff_1_1.rst](runs/make_signoff_1_1.rst)), which ended
-`SIGNED OFF at 4bae37a: 19 passed, 0 failed, 56 minutes`. On the same build,
-with the clone moved to commit 88b9b03 (the recorded sign-off figures and
-documents), `signoff run --release` gave SIGNOFF PASS at the partition (28
-checks) and at the top (29 checks), its record check finding every figure
-within tolerance of the recorded ones. `make handoff` on that build wrote the
-hand-off folder at commit 4db55c8, and all four stand-alone SDC checks
-passed. Release 1.0 (run `signoff-05630ca`) stays described in
-[runs/make_signoff.rst](runs/make_signoff.rst).
+fbce337 with an empty build folder (run `signoff-fbce337`,
+[runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst)), which ended
 
-| Figure | Release 1.0 (`signoff-05630ca`) | Release 1.1 (`signoff-4bae37a`) |
-|---|---|---|
-| Partition, routed cells | 73,481 | 67,209 |
-| Top's own cells, routed | 36,640 | 34,656 |
-| Subsystem, routed cells | 330,564 | 303,492 (27,072 fewer) |
-| Hold buffers on scan inputs, partition and top | 7,680 and 2,672 | 567 and 257 |
-| Hold buffers in all, partition and top | 9,982 and 2,918 | 3,734 and 846 |
-| Hold buffers on register data, partition and top | 1,420 and 100 | 2,183 and 514 |
-| Power of the workload at TT, partition | 38.185 mW | 38.183 mW |
-| Power of the workload at TT, subsystem | 158.395 mW | 158.336 mW |
-| Setup at SS, partition, top, flat | +30.3, +89.2, +21.8 ps | +52.6, +66.2, +42.3 ps |
-| Hold at FF, partition, top, flat | +2.5, +8.0, +4.8 ps | +9.3, +9.7, +8.5 ps |
-| Clock skew across both levels, SS and FF | 85.5 and 53.2 ps | 83.7 and 56.4 ps |
-| Wire length, partition and top | 513,861 and 397,936 um | 516,267 and 395,865 um |
+    800 MHz: SIGNED OFF at fbce337: 19 passed, 0 failed
+    900 MHz: SIGNED OFF at fbce337: 20 passed, 0 failed
+    SIGNED OFF at fbce337: 26 passed, 0 failed, 76 minutes
+
+The release runs of the four configurations (`signoff run --release` on that
+build) are recorded in [runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst),
+section 6.
+
+| Figure | Release 1.1, 800 MHz (`signoff-4bae37a`) | Release 1.2, 800 MHz (`signoff-fbce337`) | Release 1.2, 900 MHz (`signoff-fbce337`) |
+|---|---|---|---|
+| Setup at SS, partition, top, flat | +52.6, +66.2, +42.3 ps | +164.9, +185.5, +156.4 ps | +25.9, +46.5, +17.4 ps |
+| Hold at FF, partition, top, flat | +9.3, +9.7, +8.5 ps | +8.5, +9.2, +9.4 ps | +8.5, +9.2, +9.4 ps |
+| Power of the workload at TT, partition | 38.183 mW | 38.474 mW | 43.162 mW |
+| Power of the workload at TT, subsystem | 158.336 mW | 159.675 mW | 179.133 mW |
+| Energy a pair interaction, subsystem (66,400 pairs) | 207.9 pJ | 209.6 pJ | 209.2 pJ |
+| Routed cells, partition, top, subsystem | 67,209, 34,656, 303,492 | 68,582, 35,707, 310,035 | same layout |
+| SLVT share, partition, top, all | 8.08, 9.31, 8.22% | 14.20, 16.55, 14.47% | same layout |
+| Wire length, partition and top | 516,267 and 395,865 um | 522,691 and 394,957 um | same layout |
+| Clock skew across both levels, SS and FF | 83.7 and 56.4 ps | 96.6 and 66.8 ps | same layout |
+| IR drop summed, VDD and VSS | 0.797 and 0.769% | 0.854 and 0.895% | 0.960 and 1.006% |
+| Hold buffers, partition and top | 3,734 and 846 | 4,169 and 295 | same layout |
+
+Power, energy and IR drop rest on the SRAMs' typical-only views and are
+estimates. Release 1.1 (run `signoff-4bae37a`) and release 1.0 (run
+`signoff-05630ca`) stay described in
+[runs/make_signoff_1_1.rst](runs/make_signoff_1_1.rst) and
+[runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured
-in run `signoff-4bae37a`. Layout figures rest on the SRAMs' typical-only timing
-views and are estimates.
+The table gives each target of the specification against the figures
+measured in run `signoff-fbce337`, at both grades where they differ. Layout
+figures rest on the SRAMs' typical-only timing views and are estimates.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 (lock and record not applicable in the clone) | `make signoff`, steps part-signoff and top-signoff |
-| Release sign-off | SIGNOFF PASS with `--release` | PASS, partition 28 checks, top 29 | `signoff run --release` on the same build |
-| Clock, partition | 800 MHz at SS, hold at FF | setup +52.6 ps, hold +9.3 ps | whole sign-off of the partition |
-| Clock, top | 800 MHz at SS, hold at FF | setup +66.2 ps, hold +9.7 ps | whole sign-off of the top |
-| Clock, both levels flat | no violation in func or shift, SS and FF | setup +42.3 ps, hold +8.5 ps, 83,660 of 83,660 sinks timed | `check-flat-timing` |
-| Clock skew, both levels | at most 100 ps | 83.7 ps at SS, 56.4 ps at FF | `check-skew` |
-| Port budgets | one set for all four placements | every port group met in every placement | `report-port-budgets`, specification section 12.1 |
-| Pair rate, workload | at least 98% of 4/FOLD | 99.55% | sign-off bench, run `case=workload` |
-| Ingress latency | at most 5 cycles | 3 cycles | `check-latency`, six cases |
-| Egress latency | at most 12 cycles | 10 cycles | `check-latency`, six cases |
-| Outline | 35,104 um2 partition, 168,750 um2 top | 35,104 and 168,750 um2 | `goals` of both sign-off runs |
-| Partition cells | sign-off bar 81,000 synthesized | 58,720 synthesized, 67,209 routed | part-gds |
-| Spine cells | sign-off bar 42,000 synthesized | 30,043 synthesized, 34,656 routed | top-gds |
-| Subsystem cells | first estimate 122,000; plan 307,000 routed (specification section 14) | 303,492 routed (4 x 67,209 + 34,656) | part-gds and top-gds |
-| SLVT share | at most 35% of cells | 8.08% partition, 9.31% top, 8.22% overall | `check-vt-mix` |
-| Static IR drop | 1% partition, 2% top, 3% summed | 0.233% partition, 0.575% top, 0.797% summed (VDD) | whole sign-off runs and `check-ir-sum` |
-| Power, workload at TT | none stated | 158.3 mW subsystem, 38.18 mW a partition (estimates) | whole sign-off runs |
-| Coverage | 90% of lines and branches | 99.44% lines, 98.57% branches (top); 99.28%, 98.14% (partition) | whole sign-off runs |
-| Mutants caught | at least 85% (control 70%) | 28 of 30 at each level; control 17 of 20 (top), 20 of 20 (partition) | whole sign-off runs |
-| Scan shift | every chain shifts | 2 partition chains, 8 top chains | `check-scan-shift` |
-| Reset | no unknown control output | passed | `check-reset-x` |
-| Pin order | the router's order on the south edge | 416 pins as in the order and the pin table | `top-pins-check`, `check-pin-order` |
+| Target | Limit | 800 MHz | 900 MHz | Where |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 | PASS, partition 27 checks, top 28 | `make signoff`, the four sign-off steps (lock and record not applicable in the clone) |
+| Release sign-off | SIGNOFF PASS with `--release` | see the run record, section 6 | see the run record, section 6 | `signoff run --release` on the same build |
+| Clock, partition | setup at SS, hold at FF | +164.9 ps, +8.5 ps | +25.9 ps, +8.5 ps | whole sign-off of the partition |
+| Clock, top | setup at SS, hold at FF | +185.5 ps, +9.2 ps | +46.5 ps, +9.2 ps | whole sign-off of the top |
+| Clock, both levels flat | no violation in func or shift, SS and FF; hold at least +2.0 ps | setup +156.4 ps, hold +9.4 ps | setup +17.4 ps, hold +9.4 ps | `check-flat-timing-800`, `-900`, 83,660 of 83,660 sinks timed |
+| Clock skew, both levels | at most 100 ps | 96.6 ps at SS, 66.8 ps at FF | same | `check-skew` |
+| Port budgets | one set for all four placements | every group met | every group met, `res_valid` 740.7 of 750 ps | `report-port-budgets-800`, `-900`, specification section 12.1 |
+| Pair rate, workload | at least 98% of 4/FOLD | 99.55% | 99.55% | sign-off bench, run `case=workload` |
+| Ingress latency | at most 5 cycles | 3 cycles | 3 cycles | `check-latency`, six cases |
+| Egress latency | at most 12 cycles | 10 cycles | 10 cycles | `check-latency`, six cases |
+| Outline | 35,104 um2 partition, 168,750 um2 top | 35,104 and 168,750 um2 | same | `goals` of the sign-off runs |
+| Subsystem cells | first estimate 122,000; plan 312,000 routed (specification section 14) | 310,035 routed (4 x 68,582 + 35,707) | same layout | part-gds and top-gds |
+| SLVT share | at most 35% of cells | 14.20% partition, 16.55% top, 14.47% overall | same layout | `check-vt-mix` |
+| Static IR drop | 1% partition, 2% top, 3% summed | 0.287%, 0.609%, 0.895% summed (VSS) | 0.322%, 0.684%, 1.006% summed (VSS) | whole sign-off runs and `check-ir-sum-800`, `-900` |
+| Power, workload at TT | none stated | 159.7 mW subsystem, 38.47 mW a partition (estimates) | 179.1 mW, 43.16 mW (estimates) | whole sign-off runs |
+| Coverage | 90% of lines and branches | 99.47% lines, 98.69% branches (top); 99.33%, 98.29% (partition) | same | whole sign-off runs |
+| Mutants caught | at least 85% (control 70%) | 28 of 30 at each level; control 17 of 20 (top), 20 of 20 (partition) | same | whole sign-off runs |
+| Scan shift | every chain shifts | 2 partition chains, 8 top chains | same layout | `check-scan-shift` |
+| Reset | no unknown control output | passed | same | `check-reset-x` |
+| Pin order | the router's order on the south edge | 416 pins as in the order and the pin table | same layout | `top-pins-check`, `check-pin-order` |
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-* The cause of the scan-path hold buffers is shown from the paths: 99.4% of
-  the partition's and 99.3% of the top's stood on hops whose two cells sit on
-  different leaves of the clock tree, most of them between two clock gates'
-  subtrees ([runs/scan_hold.rst](runs/scan_hold.rst), `make report-scan-hold`).
-* The chains are stitched again leaf by leaf once the tree stands
-  (`flow/common/scan_restitch.tcl`), with the same ports, chain count, chain
-  lengths and the top's order of spine chains ahead of partition chains. SI
-  hold buffers fell to 567 in the partition and 257 at the top, and the
-  subsystem has 27,072 fewer routed cells.
-* No margin was given away: setup and hold at each level and flat are at or
-  above release 1.0's, except the top's setup, which fell from +89.2 to
-  +66.2 ps, above the floor of +20 ps.
-* The size tables of the specification, section 14, are regenerated from run
-  `signoff-4bae37a`, with the hold buffers of both releases, and the plan
-  follows the new layout (307,000 routed cells).
-* `runs/signoff.csv` holds the figures of run `signoff-4bae37a`, and the
-  layout pictures are those of release 1.1; the top's picture is drawn from
-  both placements, so that the spine's cells, the trunk and the partitions'
-  SRAMs can be seen.
-* The hand-off folder is rebuilt from the release 1.1 layouts; its SDC
-  generator now reads the reference pin back from the applied constraints,
-  after the stand-alone check caught a pick that differed from sign-off's.
+* The paths at 1.111 ns are recorded by class before any change, on release
+  1.1's layouts with the sign-off command's extraction, with the worst path
+  of each class taken apart (`make report-path-classes-900`,
+  [runs/grade_900_paths.rst](runs/grade_900_paths.rst)).
+* Both grades are signed off on one layout of each level: SIGNOFF PASS for all
+  four configurations in run `signoff-fbce337`, flat timing met at both
+  grades in both modes, and every own check passing at each grade.
+* The cause of release 1.1's rise in hold buffers on register data is found:
+  the hold repair at global routing pads ends that already meet its margin,
+  and with the scan chains stitched by leaf that padding moved from scan
+  hops to register data, on hops with at least 215 ps of setup slack.
+  Repairing only the missed ends was tried and left too little hold at both
+  levels, so the padding stays; at 900 MHz it costs no setup.
+* The scan hold report and the size table now give the same SI counts (642
+  and 218); release 1.1's 563 and 247 left out the buffers on each chain's
+  first hop from a scan port.
+* The assertions no longer arm on an arbitrary reset pulse after a random
+  start, which had failed the top's gate-level runs of the synthesized netlist
+  in a first attempt at commit 6e212bd.
+* `make signoff` runs the four configurations and every own check and prints
+  a verdict for each grade; `make handoff` writes the stand-alone SDCs of both
+  grades with the grade in the manifest.
 
 Open, none of it a sign-off miss:
 
-* Power barely moved. The hold buffers drew 0.121 mW of the partition's
-  38.185 mW in the workload, so removing 6,248 of them saved 0.058 mW, and
-  sizing elsewhere gave most of it back. The partition is at 38.183 mW
-  against 38.185 mW in release 1.0, and the subsystem at 158.336 mW against
-  158.395 mW; read as the rounded 38.18 mW, the partition's power target is
-  missed by 0.003 mW. Three attempts are recorded in
-  [runs/scan_hold.rst](runs/scan_hold.rst), section 5.3; what limits it is
-  that the SRAMs, the scan cells' clock pins, logic and the clock tree draw
-  nearly all of the power, and none of them depends on the scan order.
-* Hold buffers on register data rose (partition 1,420 to 2,183, top 100 to
-  514). They stand on functional hops between clock gates' subtrees, and most
-  were added by the hold repair at global routing on hops that release 1.0's
-  routed timing passed without a buffer; what moved the estimate was not
-  found. A tighter skew bound was tried and cost more than it saved.
-* Seven mutants survive at the two levels (two in each draw of 30 at each
-  level, three of the top's control draw). Each is argued in
-  [tb/README.rst](tb/README.rst). The workload-window check compares with
-  the specification's throughput table, which was measured on this RTL.
-* Hold margins sit at the repair's target: +9.3 ps in the partition and
-  +8.5 ps flat (on a top input port), against the floor of +2.0 ps. Figures on
-  SRAM paths rest on the typical-only SRAM views.
-* DRC runs on the sign-off command's sample of windows, since the kit has no
-  sign-off deck, and the SRAMs stand in the GDS as black boxes, since the kit
-  gives them no layout.
-* The pin order has not been compared with the router's own layout, which
-  this repository does not hold.
+* The skew across both levels is 96.6 ps at SS against its limit of 100 ps
+  (release 1.1: 83.7 ps), between an early register of `u_part_ne` and the
+  i-store SRAM's clock pin in `u_part_sw`.
+* `res_valid` takes 740.7 ps of its 750 ps outside the partition in
+  `u_part_ne`, and `scan_out` takes up to 708.5 ps against the 623 ps share
+  (it shifts only in the shift mode, and keeps +155.1 ps flat).
+* Power rose with the faster mapping and the SLVT share: 159.675 mW at
+  800 MHz against release 1.1's 158.336 mW; the workload's energy a pair is
+  209.6 pJ at 800 MHz and 209.2 pJ at 900 MHz.
+* Hold buffers on the partition's register data stay high at 1,979 (release
+  1.1: 2,183). In release 1.1 most of them were padding on hops far from
+  critical, and the padding is kept.
+* As before: the same seven mutants survive (top 21, 25, 96, 98, 100;
+  partition 14, 24), each argued in [tb/README.rst](tb/README.rst);
+  DRC runs on the sign-off command's sample of windows; the SRAMs are black
+  boxes in the GDS; both SPEF corners are one extraction; in a clone the lock
+  check is not applicable (`signoff lock` passes in the working checkout); the
+  pin order has not been compared with the router's own layout, which this
+  repository does not hold.
 
 ## Hand-off
 
@@ -168,8 +174,10 @@ must obey.
 
 ## RTL freeze
 
-The RTL is frozen at commit 616b106. From here on an RTL change needs a reason
-from a report, a review or a failing test. The outlines derived from the
+The RTL was frozen at commit 616b106. From there on an RTL change needs a
+reason from a report, a review or a failing test. The one change since, commit
+fbce337, arms the assertions later after reset and is not synthesized, so the
+netlists are those of the frozen RTL. The outlines derived from the
 frozen netlists are given in the Retezat-SPH Specification, section 10: the
 partition at 196.992 x 178.2 um (52.5% at floorplan), the top at 450 x 375 um
 (1.2:1) with a plain channel of 5.4 um between the partition rows.
@@ -182,10 +190,10 @@ needs. It runs the model tests, reads the four sign-off configurations
 bench, mutants, coverage) at both levels, the partition's flow through global
 placement, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels, the floorplan check and both pin-order checks, and
-ends with a line `N passed, N failed`. On a clean clone it passed all 11
-steps in 10.4 minutes at commit 2ea688f ([runs/ci_coverage.rst](runs/ci_coverage.rst)).
-The configuration read was added later as a twelfth step, which takes about
-3 s and runs beside the function checks.
+ends with a line `N passed, N failed`. On a clean clone of commit 19d0040,
+with an empty home folder, it passed all 12 steps in 13.2 minutes while two
+top sign-off runs shared the machine
+([runs/ci_coverage.rst](runs/ci_coverage.rst), section 4).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each level at both speed grades, 800 and 900 MHz, and every
