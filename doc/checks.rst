@@ -350,8 +350,9 @@ views of release 1.1 (section 5.7). With the budget table's stand-in changed
 so that ``res_data`` crosses the 900 MHz share and ``res_valid`` stays within
 its own budget, ``make check-selftest`` at commit e0be846 again gave the
 expected verdict in all 43 runs. ``make handoff-sdc-selftest`` on the hand-off
-folder of release 1.2 (run ``signoff-fbce337``, commit 7861851) gave the
-expected verdict in all 8 runs.
+folder of release 1.2 (run ``signoff-fbce337``) gave the expected verdict in
+all 8 runs, at commit 7861851 and again at commit 6bfbb84 on the run's second
+build.
 
 5.2 Simulation checks
 ---------------------

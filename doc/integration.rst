@@ -863,7 +863,10 @@ The routed subsystem holds 310,035 cells against the plan of 312,000
 (Retezat-SPH Specification, section 14). ``make handoff`` on the same build,
 at commit 7861851, wrote the 24 files of section 2 and the manifest, and all
 eight stand-alone SDC checks (two levels, two grades, two modes) passed;
-``make handoff-sdc-selftest`` gave the expected verdict in all 8 runs.
+``make handoff-sdc-selftest`` gave the expected verdict in all 8 runs. Both
+gave the same results at commit 6bfbb84 on the second build of the run, on
+which the release runs were made (record "Release 1.2: clean rebuild and
+sign-off of both grades", section 6).
 
 A first ``make signoff`` at commit 6e212bd built the same layouts but failed
 the top's gate-level runs of the synthesized netlist from one random start.

@@ -190,5 +190,40 @@ started from a fresh clone.
 6. Release runs
 ===============
 
-The release runs of the four configurations on this run's build had not
-ended when this record was written.
+The first build of this run was lost with its machine while its release
+runs were under way: the two partition configurations had passed
+``signoff run --release`` at commit 7861851 (28 passed each), and the two top
+runs had not ended. The same ``make signoff`` at commit fbce337 was therefore
+run a second time, on a fresh clone with an empty build folder, the same
+environment and the same settings. It ended::
+
+    800 MHz: SIGNED OFF at fbce337: 19 passed, 0 failed
+    900 MHz: SIGNED OFF at fbce337: 20 passed, 0 failed
+    SIGNED OFF at fbce337: 26 passed, 0 failed, 69 minutes
+
+The ``runs/signoff.csv`` that its four sign-off runs recorded is byte for byte
+the file committed from the first build, so every figure of this record
+stands for both builds. The clone was then moved to commit 6bfbb84, whose
+changes since fbce337 are the recorded figures, the documents, a comment and
+the size table's arguments in the ``Makefile``, and one cell of the budget
+table's output, none of them an input of a layout step; each configuration was
+signed off with ``signoff run --release`` on that second build, the two
+partitions side by side with six jobs each and then the two tops in the
+same way (run ``release-6bfbb84`` in the run table). The partitions took 26
+minutes and the tops 38::
+
+    SIGNOFF PASS sph_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sph_part_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sph_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sph_top_900: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars nothing may be open, and the ``record`` check compared
+each run's figures with ``runs/signoff.csv``, 16 of 16 items passing in each
+run. The ``lock``
+check was not applicable in the clone, as in section 2, and ``signoff lock``
+passed in the working checkout (``LOCK PASS``, 0 of 23 locked files missing
+or changed).
+
+``make handoff`` on the second build at commit 6bfbb84 wrote the 24 hand-off
+files and the manifest, and all eight stand-alone SDC checks passed;
+``make handoff-sdc-selftest`` then gave the expected verdict in all 8 runs.

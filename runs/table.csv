@@ -59,3 +59,7 @@ signoff-fbce337,sph_top,sign-off 800 MHz,0.1855,0.0000,0.0092,0,0,5543.9,runs/ma
 signoff-fbce337,sph_top,sign-off 900 MHz,0.0465,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707
 signoff-fbce337,both,flat timing 800 MHz,0.1564,0.0000,0.0094,not run,not run,not recorded,runs/make_signoff_1_2.rst,310035
 signoff-fbce337,both,flat timing 900 MHz,0.0174,0.0000,0.0094,not run,not run,not recorded,runs/make_signoff_1_2.rst,310035
+release-6bfbb84,sph_part,release sign-off 800 MHz,0.1649,0.0000,0.0085,0,0,12337.4,runs/make_signoff_1_2.rst,68582
+release-6bfbb84,sph_part,release sign-off 900 MHz,0.0259,0.0000,0.0085,0,0,12337.4,runs/make_signoff_1_2.rst,68582
+release-6bfbb84,sph_top,release sign-off 800 MHz,0.1855,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707
+release-6bfbb84,sph_top,release sign-off 900 MHz,0.0465,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707

@@ -54,9 +54,17 @@ fbce337 with an empty build folder (run `signoff-fbce337`,
     900 MHz: SIGNED OFF at fbce337: 20 passed, 0 failed
     SIGNED OFF at fbce337: 26 passed, 0 failed, 76 minutes
 
-The release runs of the four configurations (`signoff run --release` on that
-build) are recorded in [runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst),
-section 6.
+Its first build was lost with its machine before the top's release runs had
+ended, so the same `make signoff` at commit fbce337 ran again on a fresh clone
+with an empty build. It ended with the same verdicts in 69 minutes and
+recorded the same figures, byte for byte. On that second build, at commit
+6bfbb84, `signoff run --release` gave SIGNOFF PASS for all four
+configurations: 28 checks passed for each partition configuration and 29 for
+each top configuration ([runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst),
+section 6).
+`make handoff` on that build wrote the 24 hand-off files and the manifest,
+and all eight stand-alone SDCs (two levels, two grades, two modes) passed
+their check.
 
 | Figure | Release 1.1, 800 MHz (`signoff-4bae37a`) | Release 1.2, 800 MHz (`signoff-fbce337`) | Release 1.2, 900 MHz (`signoff-fbce337`) |
 |---|---|---|---|
@@ -87,7 +95,7 @@ figures rest on the SRAMs' typical-only timing views and are estimates.
 | Target | Limit | 800 MHz | 900 MHz | Where |
 |---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 | PASS, partition 27 checks, top 28 | `make signoff`, the four sign-off steps (lock and record not applicable in the clone) |
-| Release sign-off | SIGNOFF PASS with `--release` | see the run record, section 6 | see the run record, section 6 | `signoff run --release` on the same build |
+| Release sign-off | SIGNOFF PASS with `--release` | PASS, partition 28 checks, top 29 | PASS, partition 28 checks, top 29 | `signoff run --release` on the same build |
 | Clock, partition | setup at SS, hold at FF | +164.9 ps, +8.5 ps | +25.9 ps, +8.5 ps | whole sign-off of the partition |
 | Clock, top | setup at SS, hold at FF | +185.5 ps, +9.2 ps | +46.5 ps, +9.2 ps | whole sign-off of the top |
 | Clock, both levels flat | no violation in func or shift, SS and FF; hold at least +2.0 ps | setup +156.4 ps, hold +9.4 ps | setup +17.4 ps, hold +9.4 ps | `check-flat-timing-800`, `-900`, 83,660 of 83,660 sinks timed |
@@ -117,7 +125,9 @@ Closed in release 1.2:
   [runs/grade_900_paths.rst](runs/grade_900_paths.rst)).
 * Both grades are signed off on one layout of each level: SIGNOFF PASS for all
   four configurations in run `signoff-fbce337`, flat timing met at both
-  grades in both modes, and every own check passing at each grade.
+  grades in both modes, and every own check passing at each grade; each of
+  the four configurations also passes `signoff run --release` on the same
+  build.
 * The cause of release 1.1's rise in hold buffers on register data is found:
   the hold repair at global routing pads ends that already meet its margin,
   and with the scan chains stitched by leaf that padding moved from scan
@@ -142,6 +152,14 @@ Open, none of it a sign-off miss:
 * `res_valid` takes 740.7 ps of its 750 ps outside the partition in
   `u_part_ne`, and `scan_out` takes up to 708.5 ps against the 623 ps share
   (it shifts only in the shift mode, and keeps +155.1 ps flat).
+* At 900 MHz the top's least margin is the partition's own: its timing view,
+  written from the router's extraction, gives a minimum period 16.9 ps
+  shorter than 1.111 ns at SS (`min_period/func/SS` of the top's sign-off, on
+  `u_part_ne/core_clk`), where the partition's own sign-off, on the sign-off
+  command's extraction, gives +25.9 ps.
+* The bench's time step of 1 ps rounds the half period at 900 MHz, so the
+  workload runs the clock at 1.112 ns and its power at that grade is at most
+  0.1% low (the sign-off command's power check reads and passes it).
 * Power rose with the faster mapping and the SLVT share: 159.675 mW at
   800 MHz against release 1.1's 158.336 mW; the workload's energy a pair is
   209.6 pJ at 800 MHz and 209.2 pJ at 900 MHz.
