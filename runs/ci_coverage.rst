@@ -71,3 +71,7 @@ in 6 s. The longest steps were ``top-function`` (629 s), ``part-function``
 (317 s), ``part-early`` (142 s) and ``top-early`` (134 s). The layout steps in
 CI run at the 900 MHz grade's period, as every build does, and the function
 checks ran on the RTL of commit fbce337.
+
+A second trial, on a clean clone of commit 8f3e952 with the machine otherwise
+idle, ended ``12 passed, 0 failed`` in about 10.5 minutes; its longest steps
+were ``top-function`` (465 s) and ``part-function`` (185 s).
