@@ -478,3 +478,11 @@ ci:
 
 include scripts/reports.mk
 -include flow/handoff/handoff.mk
+
+# =============================================================================
+# ECO 1
+# =============================================================================
+
+# The change's copy of the sources, and its layout on the base's database
+-include eco/eco.mk
+-include flow/sph_top/eco.mk
