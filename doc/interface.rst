@@ -276,6 +276,11 @@ Signal                 e      e+1    e+2    e+3
 ``egr_side[0]``        0      0      1
 =====================  =====  =====  =====  =====
 
+Bit 52 of beat 1 (result bit 180) is set on a density result whose rho is not
+positive, and P, c_s and P/rho^2 in beat 0 are then +0. From ECO 1 on, a
+negative rho sets it too. The base of release 1.3 sets it for a zero rho alone
+(Retezat-SPH Specification, section 6.2).
+
 5. Registers
 ============
 

@@ -183,12 +183,14 @@ Bits           Field           Meaning
 [189:185]      index           position of the i record in its batch, 0 to 31
 [184]          unconverged     density only: the fourth repeat missed tolerance
 [183:181]      repeats         density only: repeats done, 0 to 4
-[180]          zero density    set by the spine when rho is 0, driven 0 by the
-                               partition
+[180]          density not     set by the spine when rho is not positive
+               positive        (section 6.2), driven 0 by the partition
 [179:176]      zero
 =============  ==============  ================================================
 
-Bits 184 to 180 are 0 in force results.
+Bits 184 to 180 are 0 in force results. In the base of release 1.3 bit 180 is
+named zero density and is set for a zero rho alone. From ECO 1 on, it is set
+for a negative rho as well.
 
 3.5 Egress result
 -----------------
@@ -641,10 +643,12 @@ a configuration record is applied.
     ggm1 = mul32(to32(gamma), gm1)
 
 For rho = result[31:0] and u = result[63:32] the outputs are the following.
+Here rho <= 0 holds when the exponent field of rho is 0, whatever its fraction
+and sign, or when its sign bit is set.
 
 ::
 
-    if rho == 0:   P = c_s = pr = +0, header bit 180 set
+    if rho <= 0:   P = c_s = pr = +0, header bit 180 set
     elif u == 0:   P = c_s = pr = +0
     else:
         P   = mul32(mul32(gm1, rho), u)
@@ -653,6 +657,14 @@ For rho = result[31:0] and u = result[63:32] the outputs are the following.
         pr  = mul32(mul32(gm1, u), recip32(rho))
 
 Gamma must exceed 1, because the sound speed takes the magnitude of x.
+
+From ECO 1 on, the first test is rho <= 0 as above. The base of release 1.3
+tests rho == 0 (an exponent field of 0) instead, so a negative rho passes
+through the conversions and returns a negative P and pr. Such a rho comes from
+negative masses or from a kernel table with a negative segment, and the
+specification was changed to return +0 and flag it. The test takes the sign
+bit from the stage that already holds rho, so the change adds no register and
+no port.
 
 7. Protocols
 ============
