@@ -53,9 +53,9 @@ $(call stamp,$(PART_BUILD)/synth.inputs,$(PART_FILES) $(SYNTH_SETUP))
 $(call stamp,$(PART_BUILD)/floorplan.inputs,$(PART_SETUP) $(PART_FLOW)/floorplan.tcl \
     $(PART_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl)
 $(call stamp,$(PART_BUILD)/place.inputs,$(PART_SETUP) $(PART_FLOW)/place.tcl \
-    $(COMMON_FLOW)/scan_stitch.tcl)
+    $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/spares.tcl)
 $(call stamp,$(PART_BUILD)/cts.inputs,$(PART_SETUP) $(PART_FLOW)/cts.tcl $(COMMON_FLOW)/scan_restitch.tcl \
-    $(call setting,$(CELL_LIBS_FF)))
+    $(COMMON_FLOW)/spares.tcl $(call setting,$(CELL_LIBS_FF)))
 $(call stamp,$(PART_BUILD)/route.inputs,$(PART_SETUP) $(PART_FLOW)/route.tcl \
     $(call setting,$(CELL_LIBS_FF) $(RCX_RULES)))
 
@@ -274,6 +274,30 @@ check-scan-shift: $(PART_BUILD)/route.sum
 	    | tee build/checks/scan_shift_part.txt
 	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
 	    --part $(PART_BUILD)/final.v | tee build/checks/scan_shift_top.txt
+
+# Spare cells of both routed levels: share of the standard cells, and the
+# farthest logic cell from its nearest group.
+.PHONY: spare-report
+spare-report: $(PART_BUILD)/route.sum
+	mkdir -p build/checks
+	python3 scripts/spare_report.py --level sph_part --def $(PART_BUILD)/final.def \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) | tee build/checks/spares.txt
+	python3 scripts/spare_report.py --level sph_top --def $(TOP_BUILD)/final.def \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(TOP_PART_LEF) | tee -a build/checks/spares.txt
+
+# The base layout of both levels against the committed digest of its placed
+# components; base-digest writes that digest anew after a deliberate change.
+BASE_DIGEST := flow/base_components.digest
+base_levels  = --level sph_part $(PART_BUILD)/final.def --level sph_top $(TOP_BUILD)/final.def
+
+.PHONY: base-digest base-digest-check
+base-digest: $(PART_BUILD)/route.sum $(TOP_BUILD)/final.odb
+	python3 scripts/base_digest.py --digest $(BASE_DIGEST) $(base_levels) --write
+
+base-digest-check: $(PART_BUILD)/route.sum
+	mkdir -p build/checks
+	python3 scripts/base_digest.py --digest $(BASE_DIGEST) $(base_levels) --listing build/checks \
+	    | tee build/checks/base_digest.txt
 
 # Simulation checks of the RTL, counted in cycles
 LATENCY_CASES ?= basic workload barrier barrier_open edge reset

@@ -140,10 +140,11 @@ proc scan_tour {groups} {
 }
 
 # The net that feeds a chain's first SI, found from its scan input port
-# through port and repair buffers.
+# through port and repair buffers and inverter pairs.
 proc scan_chain_head {port} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
+    set inverted 0
     for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
         set next "NULL"
         foreach iterm [$net getITerms] {
@@ -151,11 +152,21 @@ proc scan_chain_head {port} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                if {$inverted} {
+                    error "scan_restitch: the scan input behind $port is inverted"
+                }
                 return $net
             }
             if {[string match BUF* $master] || [string match HB* $master]} {
                 set next [[$inst findITerm Y] getNet]
+                set step 0
+            } elseif {[string match INV* $master]} {
+                set next [[$inst findITerm Y] getNet]
+                set step 1
             }
+        }
+        if {$next ne "NULL"} {
+            set inverted [expr {$inverted ^ $step}]
         }
         set net $next
     }
@@ -163,7 +174,8 @@ proc scan_chain_head {port} {
 }
 
 # Buffers whose output reaches no pin and no port go, until none is left.
-# Stitching anew leaves the old hops' repair buffers so.
+# Stitching anew leaves the old hops' repair buffers so. Held cells, such as
+# spare buffers, stay.
 proc scan_remove_dead_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -173,6 +185,7 @@ proc scan_remove_dead_buffers {} {
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
             if {![string match BUF* $master] && ![string match HB* $master]} continue
+            if {[$inst isDoNotTouch]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 if {[$output getSigType] eq "CLOCK"} continue

@@ -6,6 +6,7 @@
 set start_db $::env(PART_OUT)/3_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../common/scan_restitch.tcl
+source $flow_dir/../common/spares.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
@@ -136,6 +137,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend scan_tails [scan_port_tail "scan_out\[$chain\]"]
 }
 scan_restitch $scan_heads $scan_tails
+spare_hold_flops
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -6,6 +6,7 @@
 set start_db $::env(PART_OUT)/2_floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../common/scan_stitch.tcl
+source $flow_dir/../common/spares.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -14,6 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # -----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+spare_groups $spare_pitch $spare_origin $spare_dense_patterns $spare_dense_count \
+    [[$block findBTerm core_clk] getNet] [[$block findBTerm scan_en] getNet]
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -29,6 +38,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+spare_fix
 
 estimate_parasitics -placement
 repair_timing -setup

@@ -59,13 +59,31 @@ set place_density    0.60
 set scan_chains      2
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# A group in every 27 um square that holds logic (five strap pitches), so
+# no logic cell lies more than about 19 um from one. The squares with the
+# most registers of the sequencer, the fill and the configuration get a
+# second group.
+set spare_pitch          27.0
+set spare_origin         {0.0 0.0}
+set spare_dense_patterns {u_hseq.* u_test.* u_fill.* u_cfg.*}
+set spare_dense_count    6
+
+# -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew     30
-set sram_clock_buffer  BUFx4_ASAP7_75t_L
+
+# A BUFx4 took 100 ps at SS to drive an SRAM's clock pin, so the SRAMs were
+# clocked up to 80 ps after the mean register and set the skew across both
+# levels (96.6 ps in release 1.2, to the i-store's pin). A BUFx12f there
+# brought the SRAMs to within 55 ps.
+set sram_clock_buffer  BUFx12f_ASAP7_75t_L
 set hold_margin        10
 
 # -----------------------------------------------------------------------------

@@ -230,6 +230,8 @@ for {set chain 0} {$chain < [llength $scan_ends]} {incr chain} {
     lappend scan_tails $part_in
 }
 scan_restitch $scan_heads $scan_tails
+source $::env(FLOW_DIR)/../common/spares.tcl
+spare_hold_flops
 
 # ---------------------------------------------------------------------
 # Constraints behind the tree

@@ -23,6 +23,23 @@ set_dont_touch $scan_nets
 global_placement -timing_driven -routability_driven -density 0.50
 
 unset_dont_touch $scan_nets
+
+# ---------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------
+
+# A group in every 27 um square that holds logic, on a grid that starts at
+# the west partitions' edge, so that two columns of squares span the spine.
+# The squares with the most registers of the return path (stations'
+# returns, arbiter, equation of state, egress) and of the parser, where
+# changes are likeliest, get a second group.
+source $::env(FLOW_DIR)/../common/spares.tcl
+set spare_origin [list [expr {[[[$block findInst u_part_sw] getBBox] xMax] / double($dbu)}] \
+                      [expr {[[$block getCoreArea] yMin] / double($dbu)}]]
+set spare_dense_patterns {u_spine.g_return* u_spine.u_arbiter.* u_spine.u_eos.* u_spine.u_egress.* u_spine.u_parse.*}
+spare_groups 27.0 $spare_origin $spare_dense_patterns 6 \
+    [[$block findBTerm core_clk] getNet] [[$block findBTerm scan_en] getNet]
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Every port gets a buffer of its own. Without them, ports that meet a
@@ -54,6 +71,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+spare_fix
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $report_dir/3_2_wns.rpt

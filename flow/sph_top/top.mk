@@ -52,7 +52,7 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pdn.tcl
 	$(top_env) $(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/2_2_pdn.log)
 
 $(TOP_BUILD)/3_3_groute.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/place.tcl \
-        $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/trunk_cuts.tcl
+        $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/trunk_cuts.tcl flow/common/spares.tcl
 	$(top_env) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/3_place.log)
 
 # -----------------------------------------------------------------------------
@@ -71,7 +71,8 @@ TOP_PART_LATENCY ?= $(TOP_PART_VIEWS)/sph_part_SS.latency
 # from the current partition too, not only the SS view that synthesis reads.
 TOP_PART_LIB_FF ?= $(TOP_PART_VIEWS)/sph_part_FF.lib
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl flow/common/scan_restitch.tcl $(TOP_PART_LATENCY) \
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/cts.tcl flow/common/scan_restitch.tcl flow/common/spares.tcl \
+        $(TOP_PART_LATENCY) \
         $(TOP_PART_LIB_FF)
 	$(top_env) $(top_corners) PART_LATENCY=$(TOP_PART_LATENCY) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/4_cts.log)
 
