@@ -61,7 +61,7 @@ $(ECO1_EQUIV).done: $(ECO1_FLOWTOP)/route.sum $(ECO1_EQUIV_FROM)
 	test -d $(ECO1_EQUIV_STAGES) || { echo "no synthesis stages in $(ECO1_EQUIV_STAGES)"; exit 1; }
 	mkdir -p $(ECO1_EQUIV)
 	$(call scan_ports_as_rtl,$(ECO1_FLOWTOP)/final.v,$(ECO1_EQUIV)/candidate.v)
-	$(call equivalence,sph_top,$(ECO1_EQUIV),$(ECO1_EQUIV)/candidate.v,$(ECO1_EQUIV_STAGES),$(ECO1_EQUIV_RTL),$(TOP_PART_LIB),core_clk,scan_en=0,scan_out)
+	$(call equivalence,sph_top,$(ECO1_EQUIV),$(ECO1_EQUIV)/candidate.v,$(ECO1_EQUIV_STAGES),$(ECO1_EQUIV_RTL),$(abspath $(TOP_PART_LIB)),core_clk,scan_en=0,scan_out)
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -184,14 +184,16 @@ puts "eco1: [dict size $boundary] boundary nets in a cone of [llength $cone] cel
 # ---------------------------------------------------------------------
 
 set load_pins {}
+set edited_nets [list [get_nets [$sign_net getName]]]
 dict for {net loads} $boundary {
+    lappend edited_nets [get_nets [$net getName]]
     foreach iterm $loads {
         lappend load_pins [get_pins [eco_pin_name $iterm]]
     }
 }
 
-proc worst_path {kind corner args} {
-    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args]
+proc worst_path {kind corner throughs} {
+    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$throughs]
     if {![llength $paths]} {
         return [list - - -]
     }
@@ -201,9 +203,11 @@ proc worst_path {kind corner args} {
 }
 
 # Each grade is timed as sign-off times its functional mode, on the
-# extracted parasitics, and the flow's constraints come back after.
-proc changed_path_timing {label spef from_sign} {
-    global grades load_pins sign_pin report_dir
+# extracted parasitics, and the flow's constraints come back after. The
+# groups are paths through any edited net, through the moved loads, and
+# from the sign through the moved loads.
+proc changed_path_timing {label spef groups} {
+    global grades report_dir
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
@@ -213,12 +217,11 @@ proc changed_path_timing {label spef from_sign} {
         set ::SIGNOFF_MODE func
         read_sdc $::env(TOP_SDC)
         foreach {kind corner} {max SS min FF} {
-            report_checks -path_delay $kind -corner $corner -through $load_pins -format full_clock_expanded \
-                -fields {slew cap fanout} -digits 1 > $report_dir/eco1_${label}_${grade}_$corner.rpt
-            lappend rows [list $grade $corner $kind all {*}[worst_path $kind $corner -through $load_pins]]
-            if {$from_sign} {
-                lappend rows [list $grade $corner $kind sign \
-                    {*}[worst_path $kind $corner -through [get_pins [eco_pin_name $sign_pin]] -through $load_pins]]
+            report_checks -path_delay $kind -corner $corner {*}[dict get $groups nets] \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+                > $report_dir/eco1_${label}_${grade}_$corner.rpt
+            dict for {group throughs} $groups {
+                lappend rows [list $grade $corner $kind $group {*}[worst_path $kind $corner $throughs]]
             }
         }
     }
@@ -228,7 +231,8 @@ proc changed_path_timing {label spef from_sign} {
     return $rows
 }
 
-set timing_before [changed_path_timing before $::env(TOP_BUILD)/final.spef 0]
+set timing_before [changed_path_timing before $::env(TOP_BUILD)/final.spef \
+    [dict create nets [list -through $edited_nets] loads [list -through $load_pins]]]
 
 # ---------------------------------------------------------------------
 # Patch
@@ -249,6 +253,7 @@ eco_route_begin
 
 set patch 0
 set patch_lines {}
+set patch_nets {}
 dict for {net loads} $boundary {
     set value [dict get $net_value $net]
     set x 0
@@ -269,6 +274,7 @@ dict for {net loads} $boundary {
             eco_connect_input $spare $pin [dict get $roles $source]
         }
         dict set roles $role [eco_connect_output $spare Y eco1_zero_${patch}$suffix]
+        lappend patch_nets [dict get $roles $role]
         lassign [eco_centre $spare] spare_x spare_y
         lappend patch_lines [format "  %-24s %-22s %5.1f um, for %s" [$spare getName] \
             [[$spare getMaster] getName] [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double($dbu)}] \
@@ -302,7 +308,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/final.spef
 
-set timing_after [changed_path_timing after $eco_dir/final.spef 1]
+foreach net $patch_nets {
+    lappend edited_nets [get_nets [$net getName]]
+}
+set timing_after [changed_path_timing after $eco_dir/final.spef \
+    [dict create nets [list -through $edited_nets] loads [list -through $load_pins] \
+        sign [list -through [get_pins [eco_pin_name $sign_pin]] -through $load_pins]]]
 
 # ---------------------------------------------------------------------
 # Report
@@ -317,12 +328,12 @@ puts $stream [join $patch_lines \n]
 puts $stream ""
 eco_report $stream
 
-puts $stream "\nChanged paths, worst slack in ps through the moved loads (all paths, or from the sign)"
+puts $stream "\nChanged paths, worst slack in ps through the edited nets, through the moved loads, and from the sign"
 foreach {label rows} [list before $timing_before after $timing_after] {
     foreach row $rows {
         lassign $row grade corner kind paths slack start end
         set check [expr {$kind eq "max" ? "setup" : "hold"}]
-        puts $stream [format "  %-6s %s MHz %s %-5s %-4s %7s  %s -> %s" $label $grade $corner $check $paths \
+        puts $stream [format "  %-6s %s MHz %s %-5s %-5s %7s  %s -> %s" $label $grade $corner $check $paths \
             [expr {$slack eq "-" ? "-" : [format %.1f $slack]}] $start $end]
         if {$label ne "after"} continue
         if {$slack eq "-"} {
