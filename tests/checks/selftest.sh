@@ -207,6 +207,69 @@ because pin_order_unplaced "cannot run: .*core_rst_n"
 expect FAIL pin_order_no_def     python3 scripts/check_pin_order.py "$pins/none.def"
 
 # ---------------------------------------------------------------------
+# Base digest and spare reach
+# ---------------------------------------------------------------------
+
+# A small DEF is written at run time with its digest, then changed by one
+# cell's place, one cell's master and one cell's orientation, and cut short.
+mkdir -p "$out/digest"
+python3 - "$out/digest" <<'PYTHON'
+import pathlib, sys
+folder = pathlib.Path(sys.argv[1])
+cells = [("spare_0_tie", "TIELOx1_ASAP7_75t_L", 1000, 1080, "N"),
+         ("spare_0_inv_0", "INVx1_ASAP7_75t_L", 1162, 1080, "N"),
+         ("spare_0_inv_1", "INVx1_ASAP7_75t_L", 1324, 1080, "N"),
+         ("spare_0_nand2", "NAND2x1_ASAP7_75t_L", 1486, 1080, "N"),
+         ("spare_0_nor2", "NOR2x1_ASAP7_75t_L", 1810, 1080, "N"),
+         ("spare_0_aoi21", "AOI21x1_ASAP7_75t_L", 2134, 1080, "N"),
+         ("spare_0_oai21", "OAI21x1_ASAP7_75t_L", 2566, 1080, "N"),
+         ("spare_0_xor2", "XOR2x1_ASAP7_75t_L", 2998, 1080, "N"),
+         ("spare_0_buf", "BUFx2_ASAP7_75t_L", 3646, 1080, "N"),
+         ("spare_0_flop", "SDFHx1_ASAP7_75t_L", 3916, 1080, "N"),
+         ("u_logic_a", "NAND2x1_ASAP7_75t_L", 5000, 1350, "FS"),
+         ("u_logic_far", "INVx1_ASAP7_75t_L", 40000, 1350, "FS")]
+def write(name, rows, count=None):
+    lines = ["VERSION 5.8 ;", "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"COMPONENTS {len(rows) if count is None else count} ;"]
+    lines += [f"    - {n} {m} + PLACED ( {x} {y} ) {o} ;" for n, m, x, y, o in rows]
+    lines += ["END COMPONENTS", "END DESIGN"]
+    (folder / name).write_text("\n".join(lines) + "\n")
+write("base.def", cells)
+moved = list(cells); moved[3] = moved[3][:2] + (1540,) + moved[3][3:]
+write("moved.def", moved)
+resized = list(cells); resized[8] = (resized[8][0], "BUFx4_ASAP7_75t_L") + resized[8][2:]
+write("resized.def", resized)
+flipped = list(cells); flipped[10] = flipped[10][:4] + ("N",)
+write("flipped.def", flipped)
+write("short.def", cells, count=len(cells) + 1)
+PYTHON
+digest_folder=$out/digest
+python3 scripts/base_digest.py --digest "$digest_folder/base.digest" --level tiny "$digest_folder/base.def" --write \
+    > "$digest_folder/write.log" 2>&1
+expect PASS digest_same          python3 scripts/base_digest.py --digest "$digest_folder/base.digest" \
+                                     --level tiny "$digest_folder/base.def"
+for change in moved resized flipped; do
+    expect FAIL digest_$change        python3 scripts/base_digest.py --digest "$digest_folder/base.digest" \
+                                     --level tiny "$digest_folder/$change.def"
+    because digest_$change "DIFFERENT"
+done
+expect FAIL digest_short         python3 scripts/base_digest.py --digest "$digest_folder/base.digest" \
+                                     --level tiny "$digest_folder/short.def"
+because digest_short "cannot run: .* components read, the header gives"
+expect FAIL digest_no_level      python3 scripts/base_digest.py --digest "$digest_folder/base.digest" \
+                                     --level other "$digest_folder/base.def"
+
+# The far cell lies 35 um from the group, over a reach of 20 um.
+lefs=$(ls ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef)
+expect FAIL spares_far_cell      python3 scripts/spare_report.py --level tiny --def "$digest_folder/base.def" --lef $lefs
+because spares_far_cell "farthest cell +3[0-9]\.[0-9] um  u_logic_far"
+expect PASS spares_reach_40      python3 scripts/spare_report.py --level tiny --def "$digest_folder/base.def" --lef $lefs \
+                                     --reach 40
+expect FAIL spares_group_short   python3 scripts/spare_report.py --level tiny --def "$digest_folder/moved.def" --lef $lefs \
+                                     --kinds 11
+because spares_group_short "groups with other than 11 cells"
+
+# ---------------------------------------------------------------------
 # Flat timing and skew
 # ---------------------------------------------------------------------
 
