@@ -241,49 +241,55 @@ GRADES := 800 900
 # =============================================================================
 
 # Flat timing and skew link the partition's and the top's final netlists with
-# their parasitics; the summaries go to build/checks/.
-level_check_env = STA="$(STA)" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" SRAM_LIBS="$(SRAM_LIBS)"
+# their parasitics; the summaries go to CHECK_DIR and the reports to
+# REPORT_DIR. The ECO'd top is checked with its own TOP_BUILD and folders.
+CHECK_DIR  ?= build/checks
+REPORT_DIR ?= build/reports
+
+level_libs_env  = STA="$(STA)" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" SRAM_LIBS="$(SRAM_LIBS)"
+level_check_env = $(level_libs_env) TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF_SS=$(TOP_BUILD)/final.spef \
+                  TOP_SPEF_FF=$(TOP_BUILD)/final.spef CHECK_ROOT=$(CHECK_DIR) REPORT_ROOT=$(REPORT_DIR)
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(GRADES)) check-skew check-vt-mix check-scan-shift \
         check-selftest
 
 # Every own check on its bad and good inputs; CHECK_ONLY picks by name.
 check-selftest:
-	$(level_check_env) tests/checks/selftest.sh $(CHECK_ONLY)
+	$(level_libs_env) tests/checks/selftest.sh $(CHECK_ONLY)
 
 check-flat-timing: $(addprefix check-flat-timing-,$(GRADES))
 
 $(addprefix check-flat-timing-,$(GRADES)): check-flat-timing-%: $(PART_BUILD)/route.sum
-	mkdir -p build/checks
-	$(level_check_env) SPEED_GRADE=$* scripts/check_levels.sh flat_timing | tee build/checks/flat_timing_$*.txt
+	mkdir -p $(CHECK_DIR)
+	$(level_check_env) SPEED_GRADE=$* scripts/check_levels.sh flat_timing | tee $(CHECK_DIR)/flat_timing_$*.txt
 
 # Clock arrival does not depend on the period, so skew runs once, with the
 # constraints of the specification's grade.
 check-skew: $(PART_BUILD)/route.sum
-	mkdir -p build/checks
-	$(level_check_env) SPEED_GRADE=800 scripts/check_levels.sh skew | tee build/checks/skew.txt
+	mkdir -p $(CHECK_DIR)
+	$(level_check_env) SPEED_GRADE=800 scripts/check_levels.sh skew | tee $(CHECK_DIR)/skew.txt
 
 check-vt-mix: $(PART_BUILD)/route.sum
-	mkdir -p build/checks
+	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_vt_mix.py --part $(PART_BUILD)/final.def --top $(TOP_BUILD)/final.def \
-	    | tee build/checks/vt_mix.txt
+	    | tee $(CHECK_DIR)/vt_mix.txt
 
 check-scan-shift: $(PART_BUILD)/route.sum
-	mkdir -p build/checks
+	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_scan_shift.py $(PART_BUILD)/final.v --top sph_part --chains 2 \
-	    | tee build/checks/scan_shift_part.txt
+	    | tee $(CHECK_DIR)/scan_shift_part.txt
 	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
-	    --part $(PART_BUILD)/final.v | tee build/checks/scan_shift_top.txt
+	    --part $(PART_BUILD)/final.v | tee $(CHECK_DIR)/scan_shift_top.txt
 
 # Spare cells of both routed levels: share of the standard cells, and the
 # farthest logic cell from its nearest group.
 .PHONY: spare-report
 spare-report: $(PART_BUILD)/route.sum
-	mkdir -p build/checks
+	mkdir -p $(CHECK_DIR)
 	python3 scripts/spare_report.py --level sph_part --def $(PART_BUILD)/final.def \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) | tee build/checks/spares.txt
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) | tee $(CHECK_DIR)/spares.txt
 	python3 scripts/spare_report.py --level sph_top --def $(TOP_BUILD)/final.def \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(TOP_PART_LEF) | tee -a build/checks/spares.txt
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(TOP_PART_LEF) | tee -a $(CHECK_DIR)/spares.txt
 
 # The base layout of both levels against the committed digest of its placed
 # components; base-digest writes that digest anew after a deliberate change.
@@ -295,32 +301,40 @@ base-digest: $(PART_BUILD)/route.sum $(TOP_BUILD)/final.odb
 	python3 scripts/base_digest.py --digest $(BASE_DIGEST) $(base_levels) --write
 
 base-digest-check: $(PART_BUILD)/route.sum
-	mkdir -p build/checks
-	python3 scripts/base_digest.py --digest $(BASE_DIGEST) $(base_levels) --listing build/checks \
-	    | tee build/checks/base_digest.txt
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/base_digest.py --digest $(BASE_DIGEST) $(base_levels) --listing $(CHECK_DIR) \
+	    | tee $(CHECK_DIR)/base_digest.txt
 
-# Simulation checks of the RTL, counted in cycles
+# Simulation checks of the RTL, counted in cycles; CHECK_RTL can name the
+# patched copy's RTL.
+CHECK_RTL ?= rtl
+
 LATENCY_CASES ?= basic workload barrier barrier_open edge reset
 
 .PHONY: check-latency check-reset-x check-ir-sum $(addprefix check-ir-sum-,$(GRADES))
 
 check-latency:
-	mkdir -p build/checks
+	mkdir -p $(CHECK_DIR)
 	for case in $(LATENCY_CASES); do \
-	    python3 scripts/check_latency.py --case tests/cases/$$case --out build/checks/latency/$$case || exit 1; \
-	done | tee build/checks/latency.txt
+	    python3 scripts/check_latency.py --rtl $(CHECK_RTL) --case tests/cases/$$case --out $(CHECK_DIR)/latency/$$case \
+	        || exit 1; \
+	done | tee $(CHECK_DIR)/latency.txt
 
 check-reset-x:
-	mkdir -p build/checks
-	python3 scripts/check_reset_x.py | tee build/checks/reset_x.txt
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_reset_x.py --rtl $(CHECK_RTL) --out $(CHECK_DIR)/reset_x | tee $(CHECK_DIR)/reset_x.txt
 
 # The IR sum of a grade reads both levels' sign-off reports of that grade,
-# since the SRAMs' power scales with the clock.
+# since the SRAMs' power scales with the clock. IR_TOP_CONFIG names the top's
+# configuration at 800 MHz.
+IR_TOP_CONFIG ?= sph_top
+
 check-ir-sum: $(addprefix check-ir-sum-,$(GRADES))
 
 $(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
-	mkdir -p build/checks
-	python3 scripts/check_ir_sum.py --grade $* | tee build/checks/ir_sum_$*.txt
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_ir_sum.py --grade $* \
+	    --top build/signoff/$(IR_TOP_CONFIG)$(if $(filter 900,$*),_900)/report.json | tee $(CHECK_DIR)/ir_sum_$*.txt
 
 # =============================================================================
 # Whole sign-off of both levels at both grades
@@ -330,7 +344,7 @@ $(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
 # part is sph_part, part-900 is sph_part_900, and so on. Only SIGNOFF PASS
 # counts here; an open run is a miss. The 900 MHz top reads the 900 MHz
 # partition's report, so it runs after it.
-SIGNOFF_CONFIGS   := part part-900 top top-900
+SIGNOFF_CONFIGS   := part part-900 top top-900 top-eco1 top-eco1-900
 SIGNOFF_PART_JOBS ?= 6
 SIGNOFF_TOP_JOBS  ?= 8
 SIGNOFF_FLAGS     ?=
@@ -355,14 +369,17 @@ signoff-validate:
 # Clean rebuild, sign-off and own checks
 # -----------------------------------------------------------------------------
 
-# Each level is built once. The two partition sign-offs then run side by
-# side beside the top's layout, and the two top sign-offs one after the
-# other beside the own checks; last come the IR sums. A failed layout step
-# leaves every later step not run; any miss fails the target. One top
-# sign-off at a time is the default. Two side by side with six jobs each
-# (SIGNOFF_TOPS_AT_ONCE=2 SIGNOFF_TOP_JOBS=6) took 44 minutes and about
-# 34 GB with the own checks beside them. A flat timing session takes about
-# 4 GB, so the reports beside it run two sessions each.
+# Each level of the base is built once, and the partition sign-offs run side
+# by side beside the top's layout. ECO 1 then follows on the routed top: the
+# patched copy, its case runs, its synthesis, the metal-only change and its
+# proof, beside the base's digest and spare report. Four top sign-offs run
+# last, the base's and the ECO'd top's at both grades, beside the own checks
+# of both tops; then come the IR sums. A failed layout step leaves every
+# later step not run; any miss fails the target. Two top sign-offs side by
+# side with six jobs each (SIGNOFF_TOPS_AT_ONCE=2 SIGNOFF_TOP_JOBS=6) took
+# 44 minutes and about 34 GB with the own checks beside them in release 1.2.
+# A flat timing session takes about 4 GB, so the reports beside it run two
+# sessions each.
 SIGNOFF_RUN          := build/signoff-run
 SIGNOFF_TOPS_AT_ONCE ?= 1
 OWN_CHECK_JOBS       ?= 2
@@ -370,8 +387,13 @@ SIGNOFF_REPORT_JOBS  ?= 2
 
 SIGNOFF_BUILD  := part-gds part-views
 SIGNOFF_BESIDE := part-signoff part-900-signoff top-gds
-SIGNOFF_TOPS   := top-signoff top-900-signoff
+SIGNOFF_TOPS   := top-signoff top-900-signoff top-eco1-signoff top-eco1-900-signoff
 SIGNOFF_IR     := $(addprefix check-ir-sum-,$(GRADES))
+
+# ECO 1: the patched copy first, then its layout steps in order, which stop
+# at the first miss, beside its other steps.
+SIGNOFF_ECO1_LAYOUT := eco1-synth eco1-route eco1-gds
+SIGNOFF_ECO1_BESIDE := eco1-cases-check eco1-model-test eco1-case-base eco1-case-rtl base-digest-check spare-report
 
 # Own checks that hold at both grades, and those of each grade
 OWN_CHECKS_BOTH := check-skew check-vt-mix check-scan-shift check-reset-x check-latency part-check \
@@ -380,9 +402,24 @@ OWN_CHECKS_800  := check-flat-timing-800 report-worst-paths-800 report-port-budg
 OWN_CHECKS_900  := check-flat-timing-900 report-worst-paths-900 report-port-budgets-900 report-path-classes-900
 OWN_CHECKS      := $(OWN_CHECKS_BOTH) $(foreach grade,$(GRADES),$(OWN_CHECKS_$(grade)))
 
-SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) top-gds $(OWN_CHECKS_BOTH)
-SIGNOFF_STEPS_800  := part-signoff top-signoff $(OWN_CHECKS_800) check-ir-sum-800
-SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff $(OWN_CHECKS_900) check-ir-sum-900
+# The ECO'd top's own checks are the same targets on its layout and the
+# patched RTL, filed as eco1.TARGET; its equivalence proof stands beside
+# them.
+ECO1_CHECK_SETTINGS := TOP_BUILD=build/eco1/flowtop CHECK_DIR=build/checks/eco1 REPORT_DIR=build/reports/eco1 \
+                       CHECK_RTL=build/eco1/source/rtl IR_TOP_CONFIG=sph_top_eco1
+ECO1_CHECKS_BOTH    := eco1-equiv $(addprefix eco1.,check-skew check-vt-mix check-scan-shift check-reset-x \
+                       check-latency check-pin-order)
+ECO1_CHECKS_800     := $(addprefix eco1.,check-flat-timing-800 report-port-budgets-800)
+ECO1_CHECKS_900     := $(addprefix eco1.,check-flat-timing-900 report-port-budgets-900)
+ECO1_CHECKS         := $(ECO1_CHECKS_BOTH) $(ECO1_CHECKS_800) $(ECO1_CHECKS_900)
+ECO1_IR             := $(addprefix eco1.,$(SIGNOFF_IR))
+
+SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) top-gds $(OWN_CHECKS_BOTH) eco1-source $(SIGNOFF_ECO1_LAYOUT) $(SIGNOFF_ECO1_BESIDE) \
+                      $(ECO1_CHECKS_BOTH)
+SIGNOFF_STEPS_800  := part-signoff top-signoff top-eco1-signoff $(OWN_CHECKS_800) $(ECO1_CHECKS_800) \
+                      check-ir-sum-800 eco1.check-ir-sum-800
+SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff top-eco1-900-signoff $(OWN_CHECKS_900) \
+                      $(ECO1_CHECKS_900) check-ir-sum-900 eco1.check-ir-sum-900
 SIGNOFF_STEPS      := $(SIGNOFF_STEPS_BOTH) $(foreach grade,$(GRADES),$(SIGNOFF_STEPS_$(grade)))
 
 signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
@@ -392,20 +429,40 @@ signoff_tally = passed=$$(cat $(call signoff_results,$(1)) | grep -c '^PASS' || 
                 failed=$$(cat $(call signoff_results,$(1)) | grep -c '^FAIL' || true); \
                 verdict=$$([ $$failed -eq 0 ] && echo "SIGNED OFF" || echo "NOT SIGNED OFF")
 
+# One step: $(1) is the result's stem, $(2) the make command line.
+define signoff_step
+@mkdir -p $(SIGNOFF_RUN)
+@start=$$(date +%s); \
+if $(MAKE) --no-print-directory PART_VIEW_STAGE=final REPORT_JOBS=$(SIGNOFF_REPORT_JOBS) $(2) > $(SIGNOFF_RUN)/$(1).log 2>&1; \
+then verdict=PASS; else verdict=FAIL; fi; \
+echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee $(SIGNOFF_RUN)/$(1).result; \
+[ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$(1).log | sed 's/^/    /'
+endef
+
+$(SIGNOFF_RUN)/eco1.%.result:
+	$(call signoff_step,eco1.$*,$(ECO1_CHECK_SETTINGS) $*)
+
 $(SIGNOFF_RUN)/%.result:
-	@mkdir -p $(SIGNOFF_RUN)
-	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory PART_VIEW_STAGE=final REPORT_JOBS=$(SIGNOFF_REPORT_JOBS) $* > $(SIGNOFF_RUN)/$*.log 2>&1; \
-	then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$$verdict $* ($$(( $$(date +%s) - start )) s)" | tee $@; \
-	[ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$*.log | sed 's/^/    /'
+	$(call signoff_step,$*,$*)
 
 $(SIGNOFF_RUN)/top-signoffs.result:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_TOPS_AT_ONCE) -k $(call signoff_results,$(SIGNOFF_TOPS)) || true
 	@touch $@
 
 $(SIGNOFF_RUN)/own-checks.result:
-	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS)) || true
+	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS) $(ECO1_CHECKS)) || true
+	@touch $@
+
+# The ECO's layout steps in order, beside its other steps
+$(SIGNOFF_RUN)/eco1-layout.result:
+	@for step in $(SIGNOFF_ECO1_LAYOUT); do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/$$step.result; \
+	    grep -q '^PASS' $(SIGNOFF_RUN)/$$step.result || break; \
+	done
+	@touch $@
+
+$(SIGNOFF_RUN)/eco1-beside.result:
+	@$(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_ECO1_BESIDE)) || true
 	@touch $@
 
 .PHONY: signoff
@@ -420,8 +477,14 @@ signoff:
 	    $(MAKE) --no-print-directory -j $(words $(SIGNOFF_BESIDE)) -k $(call signoff_results,$(SIGNOFF_BESIDE)) || true; \
 	fi
 	@if grep -q '^PASS' $(SIGNOFF_RUN)/top-gds.result 2>/dev/null; then \
+	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/eco1-source.result; \
+	fi
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco1-source.result 2>/dev/null; then \
+	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,eco1-layout eco1-beside) || true; \
+	fi
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco1-gds.result 2>/dev/null; then \
 	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,top-signoffs own-checks) || true; \
-	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR)) || true; \
+	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR) $(ECO1_IR)) || true; \
 	fi
 	@for step in $(SIGNOFF_STEPS); do \
 	    [ -f $(SIGNOFF_RUN)/$$step.result ] || echo "FAIL $$step (not run)" | tee $(SIGNOFF_RUN)/$$step.result; \

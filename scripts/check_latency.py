@@ -15,6 +15,7 @@ PARTS = ("sw", "nw", "se", "ne")
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Ingress and egress latency of sph_top in simulation")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder (the patched copy for an ECO)")
     parser.add_argument("--case", default="tests/cases/basic", help="case folder with ingress.hex and expected.hex")
     parser.add_argument("--ingress-limit", type=int, default=5, help="cycles from the ingress pins to rec_valid")
     parser.add_argument("--egress-limit", type=int, default=12, help="cycles from res_valid to the last egress beat")
@@ -28,15 +29,16 @@ def parse_arguments():
 
 def build(arguments, folder):
     bench = need_file(ROOT / "tests/checks/latency/tb_latency.sv", "the latency bench")
-    sources = [need_file(ROOT / "rtl/sph_pkg.sv", "the shared package")]
+    rtl = ROOT / arguments.rtl
+    sources = [need_file(rtl / "sph_pkg.sv", "the shared package")]
     sources += [need_file(ROOT / path, "a stand-in source") for path in arguments.part]
     sources += icg_wrapper(folder)
-    sources += [need_file(ROOT / "rtl/sph_top.sv", "the top RTL"), bench]
+    sources += [need_file(rtl / "sph_top.sv", "the top RTL"), bench]
 
     command = tool("VERILATOR", "verilator") + [
         "--binary", "--timing", "-j", "4", "--top-module", "tb_latency", "--timescale", "1ns/1ps",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN",
-        "-y", ROOT / "rtl", "-y", ROOT / "tb/models", "+libext+.sv",
+        "-y", rtl, "-y", ROOT / "tb/models", "+libext+.sv",
         "--Mdir", folder / "obj", "-o", "tb_latency"] + sources
     log = folder / "build.log"
     if run(command, log, 900) != 0:

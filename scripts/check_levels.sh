@@ -47,7 +47,7 @@ fi
 export PART_NETLIST=${PART_NETLIST:-build/sph_part/final.v}
 export TOP_NETLIST=${TOP_NETLIST:-build/flowtop/final.v}
 export CHECK_SDC=${CHECK_SDC:-constraints/sph_top.sdc}
-export CHECK_OUT=${CHECK_OUT:-build/checks/$folder}
+export CHECK_OUT=${CHECK_OUT:-${CHECK_ROOT:-build/checks}/$folder}
 mkdir -p "$CHECK_OUT"
 
 # Slow corner with maximum RC, fast corner with minimum RC

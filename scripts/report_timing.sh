@@ -48,7 +48,7 @@ fi
 
 export PART_NETLIST=${PART_NETLIST:-build/sph_part/final.v}
 export TOP_NETLIST=${TOP_NETLIST:-build/flowtop/final.v}
-export REPORT_OUT=${REPORT_OUT:-build/reports/$folder}
+export REPORT_OUT=${REPORT_OUT:-${REPORT_ROOT:-build/reports}/$folder}
 jobs=${REPORT_JOBS:-4}
 rm -rf "$REPORT_OUT"
 mkdir -p "$REPORT_OUT"

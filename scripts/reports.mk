@@ -27,9 +27,9 @@ pin-table:
 # The placed top has the routed top's pins, so CI can pass
 # PIN_ORDER_DEF=$(TOP_BUILD)/3_2_place.def.
 check-pin-order:
-	mkdir -p build/checks
+	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_pin_order.py $(PIN_ORDER_DEF) --table $(PIN_TABLE) --pins $(TOP_PINS) \
-	    | tee build/checks/pin_order.txt
+	    | tee $(CHECK_DIR)/pin_order.txt
 
 # -----------------------------------------------------------------------------
 # Timing reports
@@ -42,15 +42,15 @@ define grade_report
 report-$(1): $(addprefix report-$(1)-,$(GRADES))
 
 $(addprefix report-$(1)-,$(GRADES)): report-$(1)-%:
-	mkdir -p build/reports
+	mkdir -p $(REPORT_DIR)
 	$$(level_check_env) SPEED_GRADE=$$* REPORT_JOBS=$$(REPORT_JOBS) scripts/report_timing.sh $(subst -,_,$(1)) \
-	    | tee build/reports/$(subst -,_,$(1))_$$*.txt
+	    | tee $(REPORT_DIR)/$(subst -,_,$(1))_$$*.txt
 endef
 $(foreach report,$(GRADE_REPORTS),$(eval $(call grade_report,$(report))))
 
 # Hold does not depend on the period, so the scan hold report runs once,
 # with the constraints of the specification's grade.
 report-scan-hold:
-	mkdir -p build/reports
+	mkdir -p $(REPORT_DIR)
 	$(level_check_env) SPEED_GRADE=800 REPORT_JOBS=$(REPORT_JOBS) scripts/report_timing.sh scan_hold \
-	    | tee build/reports/scan_hold.txt
+	    | tee $(REPORT_DIR)/scan_hold.txt
