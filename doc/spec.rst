@@ -1015,6 +1015,73 @@ above the north station     269.76    520   1,811
 The busiest cut uses about half the free tracks, and the route had no
 overflow.
 
+10.5 Spare cells
+----------------
+
+From release 1.3 both levels hold groups of spare cells in their base layers,
+so that a later logic change can be made in metal only, as ECO 1 is (sections
+3.4 and 6.2). A group holds the ten cells listed below, all LVT and of small
+drive. The set covers
+the usual fixes of a metal-only change: an inversion, any two-input function
+in one or two cells, a complex gate of three inputs, a parity or a select
+(XOR2), a buffer for a long or late wire, and a register.
+
+===========  =====================  =======================================
+Cell         Master                 Connection in the base
+===========  =====================  =======================================
+``tie``      ``TIELOx1``            drives the inputs of the group
+``inv_0``    ``INVx1``              input tied low, output open
+``inv_1``    ``INVx1``              input tied low, output open
+``nand2``    ``NAND2x1``            inputs tied low, output open
+``nor2``     ``NOR2x1``             inputs tied low, output open
+``aoi21``    ``AOI21x1``            inputs tied low, output open
+``oai21``    ``OAI21x1``            inputs tied low, output open
+``xor2``     ``XOR2x1``             inputs tied low, output open
+``buf``      ``BUFx2``              input tied low, output open
+``flop``     ``SDFHx1``             D tied low, clock from the nearest leaf,
+                                    SE on ``scan_en``, SI and QN in the
+                                    local scan chain
+===========  =====================  =======================================
+
+Instance N of cell C of group G is named ``spare_G_C``, and the group's tie
+net ``spare_G_low``. Every spare instance is placed in the group's rows after
+global placement, fixed once legalized and held from every repair, resize
+and removal. The flip-flop is a scan cell like any other. It is taken into
+the clock tree, which clocks it from the nearest leaf, and into the scan
+chain that passes it, so that the skew, flat-timing and scan checks take it
+like every register and a later change can use it without touching the
+tree. It is held once the tree is built, because the tree builder stops on a
+held sink.
+
+The groups stand on a grid of 27 um squares, five M6 strap pitches. Each
+square that holds logic gets a group at the logic cell nearest its centre,
+so no logic cell lies more than about 27 / sqrt(2) = 19.1 um from a group.
+The partition's grid starts at its core origin. The top's starts at the west
+partitions' east edge, so that two columns of squares span the 53.58 um of
+the trunk, and its foot strip takes a row of squares of its own. Changes are
+likeliest in control logic and in the spine's return path, so the six squares
+of each level with the most registers of the sequencer, the fill and the
+configuration (partition) or of the stations' returns, arbiter, equation of
+state, egress and parser (top) get a second group. The figures of run
+``base-spares-ecee2bb`` are listed below.
+
+==============================  ==============  ==============
+Item                            Partition       Top
+==============================  ==============  ==============
+Groups                          58 (52 + 6)     45 (39 + 6)
+Spare cells                     580             450
+Share of standard cells         1.00%           1.43%
+Farthest logic cell from group  19.2 um         18.8 um
+==============================  ==============  ==============
+
+The top's share is above 1% because its logic stands in a narrow trunk and a
+foot strip, where 39 squares are needed to keep every cell within reach. A
+spare cell is found by query: the free cells of a master are those whose
+output has no net, and the ECO takes the one nearest the point of change
+(``flow/common/eco.tcl``). The report ``make spare-report`` gives the share
+and reach of both levels, and ``make base-digest-check`` holds the base's
+placed components to their committed digest.
+
 11. Power
 =========
 
