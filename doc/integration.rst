@@ -803,7 +803,51 @@ The estimates and limits below apply to the figures of these notes.
   is recorded.
 * The pin order has not been compared with the router's port layout.
 
-12. Status
+12. Engineering changes
+=======================
+
+Both levels carry spare cells in their base layers (Retezat-SPH
+Specification, section 10.5), so a logic change after tape-out can be made
+in metal only. ECO 1, the not-positive density rule of the equation of state
+(Retezat-SPH Specification, sections 3.4 and 6.2), is made so at the top, and
+release 1.3 ships the ECO'd top beside the base partition. The steps below
+make the next change at either level.
+
+1. The frozen RTL, model, tests and flow scripts stay as they are, so that
+   make rebuilds the base. The RTL, model and test change is one patch in
+   ``eco/``, which make applies to a copy under ``build/`` with its own
+   ``design.json`` (``eco/eco.mk``). A new case comes with the patch, and
+   the patched generator must remake every locked case byte for byte.
+2. The new case is run on the base RTL, where it must fail, and on the
+   patched RTL, where it must pass. The patched copy is synthesized with the
+   base's recipe, and that netlist is the equivalence reference.
+3. The base is rebuilt and compared with the committed digest of its placed
+   components (``make base-digest-check``).
+4. An ECO stage of the level (``flow/sph_top/eco.tcl`` for ECO 1) reads the
+   base's routed database and finds every point of change by query. It takes
+   the free spares of the masters it needs nearest each point with the
+   procedures of ``flow/common/eco.tcl``, cuts and connects pins, and routes
+   only the nets it touched, incrementally. No cell is added, removed, moved
+   or resized. A timing miss is mended in metal only with more spares, such
+   as a buffer or a faster logic form.
+5. The ECO'd netlist is proved equal to the patched RTL with the equivalence
+   check before sign-off (``make eco1-equiv`` for ECO 1).
+6. The ECO has configurations of its own at both grades, which include
+   locked limits equal to the level's, read the copy's ``design.json``, take
+   the patched synthesis as ``files.synth``, and hold a ``[frozen]`` table
+   that starts from the base's routed DEF and keeps the base layers,
+   placement, clock tree, pins, pin order and outline. Goals bound the cells
+   added, removed, moved and resized to zero.
+7. ``make signoff`` builds the base and the ECO and signs off both, with the
+   own checks of the ECO'd level run on its layout and patched RTL, and
+   ``make handoff`` writes the ECO'd level's views with the ECO named in the
+   manifest.
+
+A partition ECO follows the same steps with a stage under ``flow/sph_part/``.
+Since the top reads the partition through its views, those views are written
+again from the ECO'd partition, and the top's sign-offs read them.
+
+13. Status
 ==========
 
 The RTL is frozen at commit fbce337, at FOLD = 4. Its one change from the RTL
