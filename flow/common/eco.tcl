@@ -54,10 +54,11 @@ proc eco_plain {name} {
     string map {\\ {}} $name
 }
 
-# Registers, clock gates, macros and ports end a cone.
+# Registers, clock gates, macros and ports end a cone. Tie cells are
+# logic without inputs, so their nets count as constants.
 proc eco_is_logic {inst} {
     set master [$inst getMaster]
-    expr {[$master getType] eq "CORE" && ![$master isSequential]}
+    expr {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && ![$master isSequential]}
 }
 
 proc eco_fanin_cone {nets} {
