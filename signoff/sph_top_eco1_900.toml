@@ -28,11 +28,14 @@ gds   = "$top_build/final.gds"
 
 # The ECO rewires spare cells of the base and routes only the nets it
 # touched, so every cell, place, clock tree cell, pin and the outline
-# stay the base's, and only wires and vias differ.
+# stay the base's, and only wires and vias differ. The layers listed are
+# held as they are: signal routing ends at M7, so the supply mesh on M8
+# and M9 and the cuts up to it stay the base's, while M1 to M7 and their
+# cuts carry the rerouted nets.
 [frozen]
 start  = "$base_build/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "ECO 1 is made in metal only on the base's spare cells"
 
 [[goal]]

@@ -147,8 +147,7 @@ proc spare_groups {pitch_um origin_um dense_patterns dense_count clock_net scan_
     }
     global_connect
 
-    # The scan stitch connects each flip-flop's SI. The flip-flops stay free
-    # until the tree is built, since the tree builder stops on a held sink.
+    # The flip-flops are held once the scan stitch has connected their SI.
     set_dont_touch [get_cells -quiet {spare_*_inv_* spare_*_nand2 spare_*_nor2 spare_*_aoi21 spare_*_oai21
                                       spare_*_xor2 spare_*_buf spare_*_tie}]
     set_dont_touch [get_nets spare_*_low]
@@ -166,6 +165,15 @@ proc spare_fix {} {
         incr count
     }
     puts "spares: $count cells fixed in place"
+}
+
+# The tree builder stops on a held sink, and the restitch rewires scan
+# pins, so the flip-flops are let go for those two steps alone.
+proc spare_free_flops {} {
+    set flops [get_cells -quiet spare_*_flop]
+    if {[llength $flops]} {
+        unset_dont_touch $flops
+    }
 }
 
 proc spare_hold_flops {} {

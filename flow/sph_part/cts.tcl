@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 # Tree
 # -----------------------------------------------------------------------------
 
+spare_free_flops
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew
 

@@ -29,6 +29,7 @@ spare_groups $spare_pitch $spare_origin $spare_dense_patterns $spare_dense_count
 # -----------------------------------------------------------------------------
 
 scan_stitch $scan_chains $strap_pitch
+spare_hold_flops
 
 # -----------------------------------------------------------------------------
 # Electrical repair and legal placement

@@ -5,6 +5,7 @@
 
 set start_db $::env(TOP_BUILD)/3_2_place.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/../common/spares.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -12,6 +13,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set_wire_rc -clock -layer M5
+spare_free_flops
 
 # ---------------------------------------------------------------------
 # Trunk
@@ -230,7 +232,6 @@ for {set chain 0} {$chain < [llength $scan_ends]} {incr chain} {
     lappend scan_tails $part_in
 }
 scan_restitch $scan_heads $scan_tails
-source $::env(FLOW_DIR)/../common/spares.tcl
 spare_hold_flops
 
 # ---------------------------------------------------------------------

@@ -41,6 +41,7 @@ spare_groups 27.0 $spare_origin $spare_dense_patterns 6 \
     [[$block findBTerm core_clk] getNet] [[$block findBTerm scan_en] getNet]
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+spare_hold_flops
 
 # Every port gets a buffer of its own. Without them, ports that meet a
 # partition pin or a wide fanout went unbuffered.
