@@ -182,19 +182,32 @@ $(PART_BUILD)/3_place.png: $(PART_BUILD)/place.sum $(COMMON_FLOW)/picture.tcl
 	PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
 	    > $(PART_BUILD)/picture.log 2>&1
 
-# The committed pictures are scaled down to 800 pixels.
-$(PART_BUILD)/final.png: $(PART_BUILD)/route.sum $(COMMON_FLOW)/picture.tcl
-	PICTURE_DEF=$(PART_BUILD)/final.def PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
-	    > $(PART_BUILD)/picture_final.log 2>&1
+# The routed partition is read by absolute path, so that a picture never
+# starts a layout stage. The committed pictures are scaled to 800 pixels.
+PICTURE_BUILD ?= build/pictures
 
-part-route-picture: $(PART_BUILD)/final.png
+$(PICTURE_BUILD)/sph_part_route.png: $(abspath $(PART_BUILD)/final.def) $(COMMON_FLOW)/picture.tcl
+	mkdir -p $(PICTURE_BUILD)
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
+	    > $(PICTURE_BUILD)/sph_part_route.log 2>&1 || { tail -5 $(PICTURE_BUILD)/sph_part_route.log; exit 1; }
+
+$(PICTURE_BUILD)/sph_part_spares.png: $(abspath $(PART_BUILD)/final.def) $(COMMON_FLOW)/picture.tcl
+	mkdir -p $(PICTURE_BUILD)
+	PICTURE_SPARES=1 PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) $(VIEWER) $(COMMON_FLOW)/picture.tcl \
+	    > $(PICTURE_BUILD)/sph_part_spares.log 2>&1 || { tail -5 $(PICTURE_BUILD)/sph_part_spares.log; exit 1; }
+	grep "^picture: .* spare groups marked" $(PICTURE_BUILD)/sph_part_spares.log
+
+part-route-picture: $(PICTURE_BUILD)/sph_part_route.png
 	convert $< -resize 800x -colors 64 runs/sph_part_route.png
+
+part-spares-picture: $(PICTURE_BUILD)/sph_part_spares.png
+	convert $< -resize 800x -colors 64 runs/sph_part_spares.png
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-route-picture part-synth part-floorplan part-place part-cts part-route part-gds part-equiv part-early part-check part-picture part-views
+.PHONY: part-route-picture part-spares-picture part-synth part-floorplan part-place part-cts part-route part-gds part-equiv part-early part-check part-picture part-views
 
 part-synth:     $(PART_BUILD)/synth.sum
 part-floorplan: $(PART_BUILD)/floorplan.sum

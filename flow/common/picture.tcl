@@ -9,6 +9,39 @@ foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
+# Spare groups, with PICTURE_SPARES set: each group's cells are highlighted
+# and a yellow square is laid over the group's centre. A group is about
+# 4 um wide and two rows high, a few pixels at this size, so the square is
+# a text glyph, whose size does not scale with the view.
+proc picture_spares {} {
+    select -type Inst -name "spare_*" -highlight 0
+
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {![dict size $groups]} {
+        error "picture: no spare cells in $::env(PICTURE_DEF)"
+    }
+
+    dict for {group corners} $groups {
+        set xs {}
+        set ys {}
+        foreach {x1 y1 x2 y2} $corners {
+            lappend xs $x1 $x2
+            lappend ys $y1 $y2
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $dbu}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / $dbu}]
+        add_label -position [list $x $y] -anchor center -color yellow -size 16 "\u25a1"
+    }
+    puts "picture: [dict size $groups] spare groups marked"
+}
+
 # Cells and macros only; rails and straps would cover them. The detailed view
 # draws cells that are under a pixel at this size.
 proc picture_save {} {
@@ -17,6 +50,10 @@ proc picture_save {} {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Instances/names" visible true
+    if {[info exists ::env(PICTURE_SPARES)]} {
+        gui::set_display_controls "Misc/Labels" visible true
+        picture_spares
+    }
     save_image -width 512 $::env(PICTURE_PNG)
 }
 

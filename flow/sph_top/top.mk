@@ -94,15 +94,33 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_3_groute.odb $(TOP_FLOW)/image.tcl
 
 # The routed top is drawn from both placements, so that the partitions'
 # SRAMs and cells, the spine's cells and the clock trunk can be seen,
-# which a view of the top's own layers hides under its straps.
-TOP_PART_DEF ?= build/sph_part/final.def
+# which a view of the top's own layers hides under its straps. Pictures
+# read the routed DEFs by absolute path, so that none starts a layout stage.
+PICTURE_BUILD ?= build/pictures
+TOP_PART_DEF  ?= build/sph_part/final.def
+ECO1_FLOWTOP  ?= build/eco1/flowtop
+picture_lefs   = --lef $(CELL_LEFS) $(SRAM_LEFS) $(TOP_PART_LEF)
 
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb $(TOP_PART_DEF) $(TOP_FLOW)/picture.py
+$(PICTURE_BUILD)/sph_top_route.png: $(abspath $(TOP_BUILD)/final.def $(TOP_PART_DEF)) $(TOP_FLOW)/picture.py
+	mkdir -p $(PICTURE_BUILD)
 	$(PYTHON) $(TOP_FLOW)/picture.py --top-def $(TOP_BUILD)/final.def --part-def $(TOP_PART_DEF) \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(TOP_PART_LEF) --out $@
+	    $(picture_lefs) --out $@
 
-top-route-picture: $(TOP_BUILD)/final.png
+top-route-picture: $(PICTURE_BUILD)/sph_top_route.png
 	convert $< -resize 1000x -colors 64 runs/sph_top_route.png
+
+# ECO 1 on the routed top, with the spine's spare groups, and the ECO's
+# area drawn once more below the die
+$(PICTURE_BUILD)/sph_top_eco1.png: $(abspath $(ECO1_FLOWTOP)/final.def $(ECO1_FLOWTOP)/eco1.rpt $(TOP_PART_DEF)) \
+        $(TOP_FLOW)/picture.py
+	mkdir -p $(PICTURE_BUILD)
+	$(PYTHON) $(TOP_FLOW)/picture.py --top-def $(ECO1_FLOWTOP)/final.def --part-def $(TOP_PART_DEF) \
+	    $(picture_lefs) --spares --eco-report $(ECO1_FLOWTOP)/eco1.rpt \
+	    --out $@ --eco-out $(PICTURE_BUILD)/sph_top_eco1_area.png --eco-width 1200
+
+top-eco1-picture: $(PICTURE_BUILD)/sph_top_eco1.png
+	convert $< \( $(PICTURE_BUILD)/sph_top_eco1_area.png -background white -splice 0x16 \) -append +repage \
+	    -resize 1000x -colors 64 runs/sph_top_eco1.png
 
 # The committed picture is the placed top, scaled down to 800 pixels.
 top-picture: $(TOP_BUILD)/place.png
@@ -134,7 +152,7 @@ top-early: $(TOP_BUILD)/3_3_groute.odb
 # -----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-gds top-image top-picture top-bumps \
-        top-pins-check top-early
+        top-pins-check top-early top-route-picture top-eco1-picture
 
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
