@@ -41,11 +41,14 @@ spare_groups 27.0 $spare_origin $spare_dense_patterns 6 \
     [[$block findBTerm core_clk] getNet] [[$block findBTerm scan_en] getNet]
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
-spare_hold_flops
 
 # Every port gets a buffer of its own. Without them, ports that meet a
 # partition pin or a wide fanout went unbuffered.
 buffer_ports -inputs -outputs
+
+# Held before the port buffers, a spare flip-flop at a chain's head kept
+# its scan input off the port's buffer.
+spare_hold_flops
 
 # Setup repair then took the buffer of egr_ready out again, so the nets
 # between the ports and their buffers are held.
