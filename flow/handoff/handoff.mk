@@ -3,8 +3,22 @@
 # Hand-off views of both routed levels
 # =============================================================================
 
-HANDOFF      := build/handoff
-HANDOFF_WORK := build/handoff_work
+# The ECO'd top ships. HANDOFF_TOP_FROM=base hands off the base top
+# instead, in folders of its own, since its views would otherwise be
+# older than those they replace and not be written again.
+HANDOFF_TOP_FROM       ?= eco1
+ECO1_FLOWTOP           ?= build/eco1/flowtop
+HANDOFF_TOP_BUILD_eco1 := $(ECO1_FLOWTOP)
+HANDOFF_TOP_BUILD_base := $(TOP_BUILD)
+HANDOFF_ECO_eco1       := ECO 1, metal-only change of the top on the base of release 1.3
+HANDOFF_ECO_base       := none, the base top of release 1.3
+HANDOFF_FOLDER_eco1    := build/handoff
+HANDOFF_FOLDER_base    := build/handoff_base
+HANDOFF_TOP_BUILD      := $(HANDOFF_TOP_BUILD_$(HANDOFF_TOP_FROM))
+HANDOFF_DIGEST         := flow/base_components.digest
+
+HANDOFF      := $(HANDOFF_FOLDER_$(HANDOFF_TOP_FROM))
+HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_FLOW := flow/handoff
 HANDOFF_PART := $(HANDOFF_WORK)/sph_part
 HANDOFF_TOP  := $(HANDOFF_WORK)/sph_top
@@ -16,12 +30,15 @@ ifneq ($(filter handoff handoff-%,$(MAKECMDGOALS)),)
 ifneq ($(PART_VIEW_STAGE),final)
 $(error handoff: PART_VIEW_STAGE is $(PART_VIEW_STAGE), not final; run make once with final to restore the views stamp)
 endif
+ifeq ($(HANDOFF_TOP_BUILD),)
+$(error handoff: HANDOFF_TOP_FROM is $(HANDOFF_TOP_FROM), not eco1 or base)
+endif
 endif
 
 # Routed data are named by absolute path, so make never reaches the rules
 # that rebuild them. A hand-off only reads both levels.
 part_routed = $(abspath $(PART_BUILD)/$(1))
-top_routed  = $(abspath $(TOP_BUILD)/$(1))
+top_routed  = $(abspath $(HANDOFF_TOP_BUILD)/$(1))
 
 # =============================================================================
 # Partition views
@@ -46,7 +63,7 @@ $(HANDOFF_TOP)/sph_top_%.lib: $(HANDOFF_PART)/sph_part_%.lib $(call top_routed,f
         $(call top_routed,final.spef) $(HANDOFF_FLOW)/top_views.tcl $(TOP_SDC)
 	mkdir -p $(HANDOFF_TOP)
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) CELL_LIBS="$(CELL_LIBS_$*)" PART_LIB=$(HANDOFF_PART)/sph_part_$*.lib \
-	    TOP_DB=$(TOP_BUILD)/final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_BUILD)/final.spef \
+	    TOP_DB=$(HANDOFF_TOP_BUILD)/final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
 	    $(call layout,$(HANDOFF_FLOW)/top_views.tcl,$(HANDOFF_TOP)/views_$*.log)
 
 $(HANDOFF_TOP)/sph_top.lef: $(HANDOFF_TOP)/sph_top_SS.lib
@@ -96,7 +113,7 @@ HANDOFF_STEMS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GR
 handoff_sdc_sph_part     = $(PART_SDC)
 handoff_sdc_sph_top      = $(TOP_SDC)
 handoff_routed_sph_part  = $(PART_BUILD)/final.v
-handoff_routed_sph_top   = $(TOP_BUILD)/final.v
+handoff_routed_sph_top   = $(HANDOFF_TOP_BUILD)/final.v
 handoff_libs_sph_part_SS = $(CELL_LIBS_SS) $(SRAM_LIBS)
 handoff_libs_sph_part_FF = $(CELL_LIBS_FF) $(SRAM_LIBS)
 handoff_libs_sph_top_SS  = $(CELL_LIBS_SS) $(HANDOFF)/sph_part_SS.lib
@@ -152,9 +169,19 @@ HANDOFF_SDCS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF)/$(stem).sdc)
 # Manifest and targets
 # =============================================================================
 
-$(HANDOFF)/MANIFEST.csv: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_FLOW)/manifest.py
+# The placed components of both shipped layouts must equal the base's
+# committed digest, which a metal-only change leaves as it was.
+$(HANDOFF_WORK)/base_digest.txt: $(call part_routed,final.def) $(call top_routed,final.def) $(HANDOFF_DIGEST) \
+        scripts/base_digest.py
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/base_digest.py --digest $(HANDOFF_DIGEST) --level sph_part $(PART_BUILD)/final.def \
+	    --level sph_top $(HANDOFF_TOP_BUILD)/final.def | tee $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_WORK)/base_digest.txt $(HANDOFF_FLOW)/manifest.py
 	python3 $(HANDOFF_FLOW)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --part-build $(PART_BUILD) --top-build $(TOP_BUILD) --signoff-run $(SIGNOFF_RUN)
+	    --part-build $(PART_BUILD) --top-build $(HANDOFF_TOP_BUILD) --signoff-run $(SIGNOFF_RUN) \
+	    --eco "$(HANDOFF_ECO_$(HANDOFF_TOP_FROM))" --digest $(HANDOFF_DIGEST) --digest-check $(HANDOFF_WORK)/base_digest.txt
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-sdc-check-,$(HANDOFF_STEMS))
 

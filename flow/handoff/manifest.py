@@ -94,8 +94,8 @@ def run_of(path, signoff_run):
         return f"make signoff at {commit} of {utc(int(start.read_text().split()[0]))}"
     stamp = path.parent / "route.sum"
     if stamp.is_file():
-        return f"{path.parent.name} route stamp {stamp.read_text().strip()[:12]} of {utc(written)}"
-    return f"{path.parent.name}/{path.name} of {utc(written)}"
+        return f"{path.parent} route stamp {stamp.read_text().strip()[:12]} of {utc(written)}"
+    return f"{path} of {utc(written)}"
 
 
 def main():
@@ -106,6 +106,9 @@ def main():
     parser.add_argument("--top-build", type=pathlib.Path, default=pathlib.Path("build/flowtop"))
     parser.add_argument("--signoff-run", type=pathlib.Path, default=pathlib.Path("build/signoff-run"))
     parser.add_argument("--run-of", help="print the run that wrote this routed file and stop")
+    parser.add_argument("--eco", default="none", help="the change the top carries, named before its first comma")
+    parser.add_argument("--digest", type=pathlib.Path, help="committed digest of the base's placed components")
+    parser.add_argument("--digest-check", type=pathlib.Path, help="the shipped layouts against that digest")
     args = parser.parse_args()
 
     if args.run_of:
@@ -137,6 +140,18 @@ def main():
         verdicts[name] = verdict
         if not verdict.startswith("CHECK PASS"):
             problems.append(f"{name}: stand-alone check {verdict}")
+    digests = []
+    if args.digest:
+        try:
+            digests = [line.split() for line in args.digest.read_text().splitlines()
+                       if line.strip() and not line.startswith("#")]
+            lines = args.digest_check.read_text().splitlines() if args.digest_check else []
+        except OSError as error:
+            problems.append(f"cannot read {error.filename}: {error.strerror}")
+            lines = []
+        digest_verdict = lines[-1] if lines and lines[-1].startswith("CHECK ") else "no verdict"
+        if not digest_verdict.startswith("CHECK PASS"):
+            problems.append(f"placed components against {args.digest}: {digest_verdict}")
     if problems:
         sys.exit("manifest: " + "; ".join(problems))
 
@@ -149,6 +164,8 @@ def main():
     now = datetime.datetime.now(datetime.timezone.utc).timestamp()
     handoff_run = f"make handoff at {commit} of {utc(now)}"
 
+    # The change's short name, ECO 1 for example, marks the top's rows.
+    change = args.eco.split(",")[0]
     rows = []
     for name, level, view, corner, grade, source, note in FILES:
         path = locate(source)
@@ -166,6 +183,7 @@ def main():
             origin = str(path)
         rows.append({
             "file": name, "level": level, "view": view, "corner": corner, "grade": grade, "commit": commit,
+            "eco": change if level == "sph_top" else "none",
             "run": run, "source": origin, "sha256": sha256(args.handoff / name), "note": note,
         })
 
@@ -193,13 +211,20 @@ def main():
         "Retezat-SPH hand-off views",
         "",
         "Written by flow/handoff/manifest.py from the hand-off folder; MANIFEST.csv",
-        "gives every file with its level, view, corner, speed grade, run and sha256",
-        "checksum. Only the SDC files differ by grade (800 or 900 MHz).",
+        "gives every file with its level, view, corner, speed grade, ECO, run and",
+        "sha256 checksum. Only the SDC files differ by grade (800 or 900 MHz).",
         "",
         f"Commit:           {commit}" + (f" with {len(local)} uncommitted changes in the checkout" if local else ""),
         f"Hand-off run:     {handoff_run}",
         f"Routed partition: {run_of(locate('part:final.odb'), args.signoff_run)}",
         f"Routed top:       {run_of(locate('top:final.odb'), args.signoff_run)}",
+        f"ECO:              {args.eco}",
+    ]
+    for level, count, value in digests:
+        lines.append(f"Base digest:      {level:<9} {int(count):7d} components  {value}")
+    if digests:
+        lines.append(f"                  placed components of both shipped layouts: {digest_verdict}")
+    lines += [
         "",
         "SDC checks (stand-alone read in the static timer, sign-off helper hidden):",
     ]
