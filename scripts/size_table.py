@@ -18,6 +18,7 @@ MACROS = ("fakeram", "sph_part")
 
 UNIT_MODULES = {
     "ports": "ports and pins",
+    "spares": "spare cells",
     "u_in_buf": "sph_in_buf",
     "u_fill": "sph_fill",
     "u_cfg": "sph_part_cfg",
@@ -111,7 +112,7 @@ class Netlist:
         for name, (cell_type, connections) in self.cells.items():
             if not connections:
                 fail(f"{path}: instance {name} ({cell_type}) has no pins that could be parsed")
-            if not any(self.is_output(cell_type, pin) for pin in connections):
+            if not any(self.is_output(cell_type, pin) for pin in connections) and not name.startswith("spare_"):
                 fail(f"{path}: instance {name} ({cell_type}) has no known output pin")
 
     def is_output(self, cell_type, pin):
@@ -121,6 +122,8 @@ class Netlist:
 
     def kind(self, name):
         cell_type = self.cells[name][0]
+        if name.startswith("spare_"):
+            return "spare"
         if cell_type.startswith(MACROS):
             return "macro"
         if cell_type.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC")):
@@ -253,6 +256,9 @@ def unit_rows(netlist, owner):
         kind = netlist.kind(name)
         if kind == "macro":
             continue
+        if kind == "spare":
+            logic["spares"] += 1
+            continue
         if kind == "logic":
             unit = unit_of(owner[name]) if owner[name] is not None else "unloaded"
             logic[unit] += 1
@@ -265,10 +271,10 @@ def unit_rows(netlist, owner):
             vectors[unit].add(re.sub(r"\[\d+\]$", "", re.sub(r"\$_.*$", "", name)))
         else:
             gates[unit] += 1
-    units = sorted(set(registers) | set(gates) | set(logic), key=lambda unit: (unit in ("ports", "unloaded"), unit != "u_spine", unit))
+    units = sorted(set(registers) | set(gates) | set(logic), key=lambda unit: (unit in ("ports", "unloaded", "spares"), unit != "u_spine", unit))
     rows = []
     for unit in units:
-        label = UNIT_MODULES[unit] if unit == "ports" else f"{unit} ({UNIT_MODULES.get(unit, 'unknown')})"
+        label = UNIT_MODULES[unit] if unit in ("ports", "spares") else f"{unit} ({UNIT_MODULES.get(unit, 'unknown')})"
         total = registers[unit] + gates[unit] + logic[unit]
         rows.append([label, len(vectors[unit]), registers[unit], gates[unit], logic[unit], buffers[unit], total])
     rows.append(["Total", sum(len(v) for v in vectors.values()), sum(registers.values()), sum(gates.values()),
@@ -345,6 +351,7 @@ def mix_rows(netlist):
 # -----------------------------------------------------------------------------
 
 ADDED_CAUSES = [
+    ("spare", re.compile(r"^spare_\d+_"), "spare cells"),
     ("hold", re.compile(r"^hold\d+$"), "hold buffers"),
     ("clock", re.compile(r"^(clkbuf_|clock_|sram_clock_)"), "clock tree buffers"),
     ("repair", re.compile(r"^(rebuffer|load_slew|input|output|split|wire|max_length)\d+$"), "repair buffers"),
@@ -429,7 +436,7 @@ def growth_rows(synthesized, start, routed):
     for name, cell_type in routed_cells.items():
         if name in start:
             continue
-        if cell_type.startswith("TIE"):
+        if cell_type.startswith("TIE") and not name.startswith("spare_"):
             added["tie"] += 1
             continue
         for key, pattern, _ in ADDED_CAUSES:
