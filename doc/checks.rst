@@ -230,6 +230,25 @@ cannot be read and fails the check. The placed top has the routed top's pins,
 so the check can run before routing. It runs once for both grades, and
 ``make check-pin-order`` writes ``build/checks/pin_order.txt``.
 
+2.8 Spare reach and base digest
+-------------------------------
+
+The spare report reads a level's routed DEF and the LEF of its masters. It
+counts the spare groups (cells named ``spare_G_C``), requires ten cells in
+every group, and gives the spare cells' share of the standard cells, taps and
+fill left out. For every logic cell it finds the nearest group centre, and the
+check fails when the farthest lies more than 10% beyond the reach of 20 um
+(Retezat-SPH Specification, section 10.5). ``make spare-report`` runs both
+levels and writes ``build/checks/spares.txt``.
+
+The base digest is a SHA-256 over the sorted lines of every placed component
+of a level (name, master, place and orientation), taken from its routed DEF.
+``make base-digest-check`` compares both levels of a rebuilt base with the
+committed ``flow/base_components.digest`` and fails on any difference, or on
+a component section whose count differs from its header. ``make base-digest``
+writes the digest anew, which is done only after a deliberate change of the
+base.
+
 3. Running
 ==========
 
@@ -309,6 +328,9 @@ skew              a skew limit of 10 ps on the test netlists (41.8 ps at SS)
 pin_order         two pins swapped, a pin moved by 2 nm, a pin on M4, a pin left
                   out, a pin without a placement, a table written from the
                   swapped DEF (caught by the pin order alone), a missing DEF
+base digest       one cell moved, one resized, one flipped, a component
+                  section shorter than its header, a level the digest lacks
+spares            a logic cell 35 um from its group, a group with a cell short
 ================  ===============================================================
 
 The IR sum and the flat timing check each have a good input at both grades,
@@ -325,7 +347,9 @@ The run with ``egr_ready`` held low for 40 cycles must pass, because the
 results it stalls are counted as obstructed. The pin order's DEFs are written
 at run time from the committed pin table by ``tests/checks/pins/make_def.py``,
 one with each fault. The DEF without a fault must pass, and so must one with a
-pin moved by 0.5 nm, which lies within the tolerance.
+pin moved by 0.5 nm, which lies within the tolerance. The digest and spare
+DEFs are written at run time. The unchanged DEF must match its digest, and the
+far cell must pass with a reach of 40 um.
 
 5. Results
 ==========
