@@ -29,6 +29,10 @@ repair_timing -recover_power 100 -setup_margin 30
 # or more of setup slack. The padding stays: with the missed ends alone
 # repaired, sign-off's hold into the i-store SRAM's write data fell from +6.1
 # to +0.2 ps at FF, since the SRAM's typical-only view reads lower there.
+# Input hops are repaired against an input 10 ps earlier than the budget's.
+# The sign-off's extraction read them up to 5.5 ps faster than the global
+# route's estimate, and 194 inputs missed hold at FF by up to 5.5 ps.
+set_input_delay {*}[at_mean_arrival core_clk] -min -10 [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
