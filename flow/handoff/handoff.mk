@@ -47,7 +47,7 @@ top_routed  = $(abspath $(HANDOFF_TOP_BUILD)/$(1))
 # Each corner is written in a session of its own from the routed database
 # and its parasitics, by the partition's own views script.
 $(HANDOFF_PART)/sph_part_%.lib: $(call part_routed,final.odb) $(call part_routed,final_ss.spef) \
-        $(PART_FLOW)/views.tcl $(PART_SDC)
+        $(PART_FLOW)/views.tcl $(PART_SDC) | $(HANDOFF_WORK)/base_digest.txt
 	mkdir -p $(HANDOFF_PART)
 	VIEW_CORNER=$* VIEW_STAGE=final VIEW_DIR=$(HANDOFF_PART) CELL_LIBS="$(CELL_LIBS_$*)" \
 	    $(call layout,$(PART_FLOW)/views.tcl,$(HANDOFF_PART)/views_$*.log)
@@ -94,7 +94,7 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF)/,sph_part.gds sph_part.v sph_part_SS.sp
                     sph_top.gds sph_top.v sph_top_SS.spef sph_top_FF.spef sph_top.lef \
                     $(foreach corner,$(HANDOFF_CORNERS),sph_part_$(corner).lib sph_top_$(corner).lib))
 
-$(HANDOFF_COPIES):
+$(HANDOFF_COPIES): | $(HANDOFF_WORK)/base_digest.txt
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -170,7 +170,9 @@ HANDOFF_SDCS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF)/$(stem).sdc)
 # =============================================================================
 
 # The placed components of both shipped layouts must equal the base's
-# committed digest, which a metal-only change leaves as it was.
+# committed digest, which a metal-only change leaves as it was. Views and
+# copies wait for this check, so a layout of another base stops the
+# hand-off before its sessions start.
 $(HANDOFF_WORK)/base_digest.txt: $(call part_routed,final.def) $(call top_routed,final.def) $(HANDOFF_DIGEST) \
         scripts/base_digest.py
 	mkdir -p $(HANDOFF_WORK)
