@@ -25,10 +25,19 @@ outline, grid and budgets in the Retezat-SPH Specification, sections 10 to
 
 The subsystem is handed over as one folder, ``build/handoff/``, which
 ``make handoff`` builds from the routed partition in ``build/sph_part/`` and
-the routed top in ``build/flowtop/``. The target only reads those folders and
-keeps its sessions and logs in ``build/handoff_work/``. The partition's views
-are included for flat timing of the top and for a rebuild of it. The target
-runs only with ``PART_VIEW_STAGE=final``, the default, and stops otherwise.
+the ECO'd top in ``build/eco1/flowtop/``. The top that ships carries ECO 1, a
+metal-only change made on the routed base top of release 1.3, so its cells
+stand exactly as in the base and only its wiring differs. The target only
+reads those folders and keeps its sessions and logs in
+``build/handoff_work/``. The partition's views are included for flat timing
+of the top and for a rebuild of it. The target runs only with
+``PART_VIEW_STAGE=final``, the default, and stops otherwise.
+
+With ``HANDOFF_TOP_FROM=base`` the same target hands off the base top from
+``build/flowtop/`` instead, into ``build/handoff_base/`` with its sessions in
+``build/handoff_base_work/``. The folders are kept apart because the base's
+routed files are older than the ECO'd views, which make would otherwise
+leave in place.
 
 2.1 Files
 ---------
@@ -56,19 +65,17 @@ File                   View      Made from
 
 The partition's views are written afresh from its routed database by the same
 script as ``make part-views``, and the manifest states whether they equal the
-views in ``build/sph_part/abstract/`` that the top was built on. Every pin of
-the top is checked to stand on the south edge before its LEF is written. One
-layout serves both speed grades, so only the SDC files come in one set for
-each grade (``sph_top_900_func.sdc``, for example). The Liberty views hold
-arcs and checks, which do not depend on the period.
+views in ``build/sph_part/abstract/`` that the top was built on. The top's
+views and stand-alone SDCs are written from the ECO'd database, netlist and
+SPEF. Every pin of the top is checked to stand on the south edge before its
+LEF is written. One layout serves both speed grades, so only the SDC files
+come in one set for each grade (``sph_top_900_func.sdc``, for example). The
+Liberty views hold arcs and checks, which do not depend on the period.
 
 2.2 Manifest
 ------------
 
 ``MANIFEST.csv`` holds one row per file with the columns below.
-``MANIFEST.txt`` repeats the commit, the routed runs, the verdict of each SDC
-check and the comparison of the partition's views. The target fails if a file
-is missing or extra, or if an SDC check has not passed.
 
 ==========  ===============================================================
 Column      Content
@@ -79,13 +86,27 @@ view        GDS, LEF, Liberty, netlist, SPEF or SDC
 corner      SS, TT or FF, or ``all`` for a view without corner
 grade       800 or 900 for an SDC, ``all`` for every other view
 commit      ``git rev-parse --short HEAD`` of the checkout
+eco         ``ECO 1`` for every file of the top, ``none`` for the
+            partition's (and for the top's when the base is handed off)
 run         the run that wrote the file: the whole ``make signoff`` run by
-            its commit, the partition's routing stamp, or ``make handoff``
-            with the run of its routed source
+            its commit, the routing stamp of the level's build folder, or
+            ``make handoff`` with the run of its routed source
 source      the routed or scratch file it was copied or written from
 sha256      checksum of the file
 note        estimate, SRAM abstract, one extraction, or the SDC verdict
 ==========  ===============================================================
+
+``MANIFEST.txt`` repeats the commit and the routed runs, names the change the
+top carries (``ECO 1, metal-only change of the top on the base of release
+1.3``), and gives the base's digest of placed components from
+``flow/base_components.digest`` for each level. It also gives the verdict of
+each SDC check and the comparison of the partition's views.
+
+Before any view is written, the placed components (name, master, place and
+orientation) of the partition's DEF and of the shipped top's DEF are compared
+with that digest, since a metal-only change must leave them as in the base.
+The target fails if a level's components differ from the digest, if a file is
+missing or extra, or if an SDC check has not passed.
 
 2.3 Stand-alone constraints
 ---------------------------
@@ -154,7 +175,7 @@ one corner a session and may pick another register at each. The pin is picked
 again for each grade, so where two registers lie within rounding of the mean,
 the two grades' files of one level and mode may name different pins. The SDC
 names a pin of the routed netlist, so it must be generated again after every
-routing run.
+routing run, an ECO's incremental routing included.
 
 3. Make targets
 ===============
