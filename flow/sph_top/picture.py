@@ -282,33 +282,44 @@ if args.eco_report:
         fail(f"cannot read {args.eco_report}: {error.strerror}")
     used = report_section(report, "Spares used")
     routed = report_section(report, "Nets routed again, wire before and after in um")
-    corners = []
     for name in used:
         if name not in spare_cells:
             fail(f"{name} of the report is not a spare cell of {args.top_def}")
-        sx1, sy1, sx2, sy2 = spare_cells[name][1]
-        draw("ECO spares", (sx1 - 0.3, sy1 - 0.3, sx2 + 0.3, sy2 + 0.3))
-        corners.append((sx1, sy1, sx2, sy2))
-
-    # Wires are drawn 0.2 um wide, about three times their own width, to
-    # stand out from the cells in the area's own picture.
-    half = 0.1
     wires = net_wires(top_text, set(routed), top_dbu)
     for name in routed:
         if not wires.get(name):
             fail(f"{name} of the report has no routed wire in {args.top_def}")
+
+    points = [point for name in routed for _, *ends in wires[name] for point in ends]
+    points += [corner for name in used for corner in (spare_cells[name][1][:2], spare_cells[name][1][2:])]
+    ex1, ey1 = min(x for x, _ in points) - 6.0, min(y for _, y in points) - 6.0
+    ex2, ey2 = max(x for x, _ in points) + 6.0, max(y for _, y in points) + 6.0
+
+    # The area is widened to at least twice its height, so that its picture
+    # below the die stays a strip.
+    widen = max(0.0, 2.0 * (ey2 - ey1) - (ex2 - ex1)) / 2
+    ex1, ex2 = ex1 - widen, ex2 + widen
+    eco_box = (ex1, ey1, ex2, ey2)
+
+    # Wires are drawn 4 pixels wide in the area's picture and used spares
+    # 12 pixels larger all round, far above their own sizes, so that they
+    # stand out from the cells around them.
+    pixel = (ex2 - ex1) / args.eco_width
+    half = max(0.1, 2 * pixel)
+    for name in routed:
         for kind, (ax, ay), (bx, by) in wires[name]:
             if kind == "via":
-                box = (ax - 0.15, ay - 0.15, ax + 0.15, ay + 0.15)
+                box = (ax - 1.5 * half, ay - 1.5 * half, ax + 1.5 * half, ay + 1.5 * half)
             elif kind == "patch":
                 box = (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
             else:
                 box = (min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half)
             draw("ECO wires", box)
-            corners.append(box)
-    eco_box = (min(c[0] for c in corners) - 6.0, min(c[1] for c in corners) - 6.0,
-               max(c[2] for c in corners) + 6.0, max(c[3] for c in corners) + 6.0)
-    ex1, ey1, ex2, ey2 = eco_box
+    grow = max(0.3, 12 * pixel)
+    for name in used:
+        sx1, sy1, sx2, sy2 = spare_cells[name][1]
+        draw("ECO spares", (sx1 - grow, sy1 - grow, sx2 + grow, sy2 + grow))
+
     for edge in ((ex1, ey1, ex2, ey1 + 0.8), (ex1, ey2 - 0.8, ex2, ey2),
                  (ex1, ey1, ex1 + 0.8, ey2), (ex2 - 0.8, ey1, ex2, ey2)):
         draw("ECO area", edge)
