@@ -145,7 +145,7 @@ $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).pick: $(call handoff_inputs,$(1)) $(handoff_s
 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).pick $(handoff_sdc_$(1)) \
         $(HANDOFF_FLOW)/resolve_sdc.tcl $(HANDOFF_FLOW)/manifest.py
 	tclsh $(HANDOFF_FLOW)/resolve_sdc.tcl $(handoff_sdc_$(1)) $(3) $$< $$@ \
-	    "$$$$(python3 $(HANDOFF_FLOW)/manifest.py --run-of $(handoff_routed_$(1))), hand-off at commit $$$$(git rev-parse --short HEAD)"
+	    "$$$$(python3 $(HANDOFF_FLOW)/manifest.py --run-of $(handoff_routed_$(1)) --signoff-run $(SIGNOFF_RUN)), hand-off at commit $$$$(git rev-parse --short HEAD)"
 
 $(HANDOFF_WORK)/sdc_check/$(1)_$(2)_$(3).txt: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc $(call handoff_inputs,$(1)) \
         $(HANDOFF_FLOW)/check_sdc.sh $(HANDOFF_FLOW)/check_sdc.tcl

@@ -230,7 +230,7 @@ def main():
     ]
     lines += [f"  {name:<24} {verdict}" for name, verdict in verdicts.items()]
     lines += [""] + textwrap.wrap(
-        f"Partition Liberty against build/sph_part/abstract: {', '.join(same)}.", 76)
+        f"Partition Liberty against {args.part_build / 'abstract'}: {', '.join(same)}.", 76)
     lines += [""] + textwrap.wrap(
         f"The SRAMs ({SRAMS}) stand in both GDS files as abstracts (black boxes), because the kit "
         "gives them no layout. Every Liberty view rests on their typical-only timing view and is "
