@@ -63,3 +63,10 @@ release-6bfbb84,sph_part,release sign-off 800 MHz,0.1649,0.0000,0.0085,0,0,12337
 release-6bfbb84,sph_part,release sign-off 900 MHz,0.0259,0.0000,0.0085,0,0,12337.4,runs/make_signoff_1_2.rst,68582
 release-6bfbb84,sph_top,release sign-off 800 MHz,0.1855,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707
 release-6bfbb84,sph_top,release sign-off 900 MHz,0.0465,0.0000,0.0092,0,0,5543.9,runs/make_signoff_1_2.rst,35707
+signoff-7812033,sph_part,whole sign-off 800 MHz,0.1645,0.0000,-0.0055,0,0,12300.0,runs/make_signoff_1_3.rst,not recorded
+signoff-0da8922,sph_part,whole sign-off 800 MHz,0.1653,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_3.rst,68956
+signoff-0da8922,sph_part,whole sign-off 900 MHz,0.0263,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_3.rst,68956
+signoff-0da8922,sph_top,whole sign-off 800 MHz,0.1776,0.0000,0.0094,0,0,5517.6,runs/make_signoff_1_3.rst,35211
+signoff-0da8922,sph_top,whole sign-off 900 MHz,0.0386,0.0000,0.0094,0,0,5517.6,runs/make_signoff_1_3.rst,35211
+signoff-0da8922,sph_top_eco1,whole sign-off 800 MHz,0.1777,0.0000,0.0093,0,0,5517.6,runs/eco1.rst,35211
+signoff-0da8922,sph_top_eco1,whole sign-off 900 MHz,0.0387,0.0000,0.0093,0,0,5517.6,runs/eco1.rst,35211
