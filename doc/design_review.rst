@@ -15,10 +15,10 @@ and the plan was fixed. The specification carries the fixes.
 2. Findings of the first review
 ===============================
 
-The findings are listed below with the runs that cover them. The status is
+The findings are listed below with the runs that cover them, all of which passed. The status is
 "passed" where every named run has run and passed on the current design,
 "partly run" where some have, and "open" where none has. The testbench runs are
-those of section 4, and they passed on the RTL of commit 616b106 at
+those of section 5, and they passed on the RTL of commit 616b106 at
 FOLD = 4.
 
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
@@ -190,7 +190,56 @@ batches are open, then hung behind the second record, because the open
 batches' records stood behind it. The pending store replaced the single
 register, and barrier_open passes.
 
-4. Runs
+4. Findings of the release 1.3 review
+=====================================
+
+The plan of release 1.3, spare cells in both levels and the equation-of-state
+change of ECO 1 made in metal only, was reviewed in the same way. The
+findings are listed below with the runs that cover them. Two minor points
+were applied as well. The Interface has no row of its own for bit 180, so
+ECO 1's rule stands in its egress section. The router does the ECO unless it
+is seen to fail, and another tool stands in only then. The review also found
+that no locked case holds a negative density (the edge case has two +0
+densities), and that the rule is defined for every encoding.
+
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| ID     | Failing case                                   | Severity  | Fix                                            | Covered by                         | Status     |
++========+================================================+===========+================================================+====================================+============+
+| ECO-1  | A spare flip-flop with its clock and D tied    | serious   | Each spare flip-flop is a scan cell on the     | the base's sign-off at both grades | passed     |
+|        | and off the chains fails the floorplan check   |           | clock net before the tree is built, so the     | and its own checks (scan shift,    |            |
+|        | (a flip-flop that is not a scan cell), the     |           | tree clocks it from its nearest leaf, and the  | skew, flat timing) in run          |            |
+|        | scan shift check, and the skew and flat-timing |           | stitch takes it into the local chain. D is     | signoff-0da8922                    |            |
+|        | checks, which take every register clock pin    |           | tied low. It is held from repair except for    |                                    |            |
+|        | and find one without an arrival. A tied clock  |           | the tree and the restitch.                     |                                    |            |
+|        | could not be used later either, because the    |           |                                                |                                    |            |
+|        | frozen table keeps the clock tree.             |           |                                                |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| ECO-2  | The plan edited the RTL in place and rebuilt   | serious   | rtl/, the model and the tests stay at the      | make signoff signing off the base  | passed     |
+|        | the base from the history. A clone without the |           | base. The change is one patch in eco/, which   | and the ECO'd top in one run,      |            |
+|        | base commit cannot rebuild the base, and the   |           | make applies to a copy under build/. The       | signoff-0da8922                    |            |
+|        | main configurations would no longer sign off   |           | configurations sph_top_eco1 and                |                                    |            |
+|        | the base.                                      |           | sph_top_eco1_900 have locked limits equal to   |                                    |            |
+|        |                                                |           | the top's, a frozen table and the ECO's goals. |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| ECO-3  | The frozen table compares the ECO'd layout     | serious   | A digest of the base's placed components       | make base-digest-check in run      | passed     |
+|        | with the base rebuilt in the same run, so a    |           | (name, master, place, orientation) is          | signoff-0da8922, and its self-test |            |
+|        | layout step that moves one cell between the    |           | committed with its generator, and make         | on a moved, a resized and a        |            |
+|        | signed-off base and a later rebuild goes       |           | compares the rebuilt base with it.             | flipped cell                       |            |
+|        | unseen.                                        |           |                                                |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| ECO-4  | The claim that the partition's GDS stays the   | serious   | The claim is dropped. The partition takes no   | the partition's sign-off at both   | passed     |
+|        | same byte for byte cannot hold, because the    |           | ECO, and its layout is the base's by           | grades in run signoff-0da8922      |            |
+|        | GDS writer stamps the write time.              |           | construction.                                  |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| ECO-5  | The zero test drives bit 180 and the select    | serious   | The ECO stage searches the cone of all 97      | the ECO's equivalence proof, sign- | passed     |
+|        | that zeroes bits [127:32], and synthesis may   |           | result registers for every net that depends on | off's equiv check, and the new     |            |
+|        | split it. ORing the sign into the flag's net   |           | the exponent alone and enters other logic, and | case negative_rho at RTL and gate  |            |
+|        | alone sets bit 180 but leaves P and pr         |           | adds the sign at each. The ECO'd netlist is    | level, in run signoff-0da8922      |            |
+|        | negative, and equivalence fails on             |           | proved equal to the patched RTL before sign-   |                                    |            |
+|        | out_data[127:32].                              |           | off.                                           |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+
+5. Runs
 =======
 
 The testbench runs named above are lines of the top testbench's run list of

@@ -871,6 +871,16 @@ again from the ECO'd partition, and the top's sign-offs read them.
 13. Status
 ==========
 
+Release 1.3 ships the base partition with its spare cells and the top after
+ECO 1 (section 12). Its base and ECO were built and checked by run
+``signoff-0da8922``, one ``make signoff`` on a fresh clone of commit 0da8922
+with an empty build folder (run record "Release 1.3: clean rebuild, ECO 1 and
+sign-off"), which ended ``SIGNED OFF at 0da8922: 51 passed, 0 failed, 137 minutes``. The skew across both levels is
+55.1 ps at SS and 36.0 ps at FF on the base and on the ECO'd top. The hand-off
+of that build ships the ECO'd top's views. ``signoff run --release`` was not
+run on it. The text below describes release 1.2, whose figures the later
+sections give where release 1.3 does not change them.
+
 The RTL is frozen at commit fbce337, at FOLD = 4. Its one change from the RTL
 of commit 616b106, on which release 1.1 was built, is the arming of the
 assertions (section 8). That code is not synthesized, and both

@@ -1063,19 +1063,21 @@ likeliest in control logic and in the spine's return path, so the six squares
 of each level with the most registers of the sequencer, the fill and the
 configuration (partition) or of the stations' returns, arbiter, equation of
 state, egress and parser (top) get a second group. The figures of run
-``base-spares-ecee2bb`` are listed below.
+``signoff-0da8922`` are listed below.
 
 ==============================  ==============  ==============
 Item                            Partition       Top
 ==============================  ==============  ==============
-Groups                          58 (52 + 6)     45 (39 + 6)
-Spare cells                     580             450
-Share of standard cells         1.00%           1.43%
-Farthest logic cell from group  19.2 um         18.8 um
+Groups                          58 (52 + 6)     43 (37 + 6)
+Spare cells                     580             430
+Share of standard cells         0.99%           1.40%
+Farthest logic cell from group  19.2 um         20.3 um
 ==============================  ==============  ==============
 
 The top's share is above 1% because its logic stands in a narrow trunk and a
-foot strip, where 39 squares are needed to keep every cell within reach. A
+foot strip, where 37 squares are needed to keep every cell within reach. The
+top's farthest cell is a clock delay buffer beside a partition's clock pin,
+placed after the groups. A
 spare cell is found by query: the free cells of a master are those whose
 output has no net, and the ECO takes the one nearest the point of change
 (``flow/common/eco.tcl``). The report ``make spare-report`` gives the share
@@ -1496,19 +1498,19 @@ SRAM macros, and the spine's figures are the top's own cells. The first
 estimate, the plan of release 1.0 (runs ``part-route-316e84d`` and
 ``top-route-4281e4d``, rebuilt unchanged in run ``signoff-05630ca``), the plan
 of release 1.1 (run ``signoff-4bae37a``, whose counts it rounds), the plan of
-release 1.2 and the counts of release 1.2 (run ``signoff-fbce337``) are
-listed below.
+release 1.2 and the counts of release 1.2 (run ``signoff-fbce337``) and of
+release 1.3's base (run ``signoff-0da8922``) are listed below.
 
-======================  ==============  ===========  ===========  ===========  =============
-Item                    First estimate  Plan of 1.0  Plan of 1.1  Plan of 1.2  Measured, 1.2
-======================  ==============  ===========  ===========  ===========  =============
-Partition, synthesized  none            59,000       59,000       59,000       58,716
-Partition, routed       27,000          74,000       68,000       69,000       68,582
-Spine, synthesized      none            30,000       31,000       32,000       31,143
-Spine, routed           14,000          37,000       35,000       36,000       35,707
-Subsystem, synthesized  none            266,000      267,000      268,000      266,007
-Subsystem, routed       122,000         333,000      307,000      312,000      310,035
-======================  ==============  ===========  ===========  ===========  =============
+======================  ==============  ===========  ===========  ===========  =============  =============
+Item                    First estimate  Plan of 1.0  Plan of 1.1  Plan of 1.2  Measured, 1.2  Measured, 1.3
+======================  ==============  ===========  ===========  ===========  =============  =============
+Partition, synthesized  none            59,000       59,000       59,000       58,716         58,716
+Partition, routed       27,000          74,000       68,000       69,000       68,582         68,956
+Spine, synthesized      none            30,000       31,000       32,000       31,143         30,625
+Spine, routed           14,000          37,000       35,000       36,000       35,707         35,211
+Subsystem, synthesized  none            266,000      267,000      268,000      266,007        265,489
+Subsystem, routed       122,000         333,000      307,000      312,000      310,035        311,035
+======================  ==============  ===========  ===========  ===========  =============  =============
 
 The first estimate counted placed cells. The plan counts the cells of the
 routed layout, because hold repair goes on until global routing. The design is
@@ -1519,7 +1521,12 @@ the clock tree stands (section 9.3), which took the routed subsystem from
 30,043 because its synthesis reads the timing views of the partition, which the
 new layout changed. Release 1.2 synthesizes and lays out both levels at the
 900 MHz grade's period (section 12.2). The faster mapping and the repair at
-1.111 ns took the routed subsystem from 303,492 to 310,035 cells.
+1.111 ns took the routed subsystem from 303,492 to 310,035 cells. Release 1.3
+adds 580 spare cells to each partition and 430 to the spine (section 10.5),
+and the partition takes more hold buffers on its inputs, so the routed
+subsystem holds 311,035 cells, within the plan of 312,000. The spine's
+synthesized count moved to 30,625 because the partition's timing views
+changed again. ECO 1 changes no cell.
 
 The first estimate of 27,000 cells a partition left out most of what a
 partition holds. Its 19,304 register bits alone are more than two thirds of
@@ -1779,3 +1786,15 @@ level: SIGNOFF PASS for ``sph_part``, ``sph_part_900``, ``sph_top`` and
 "Release 1.2: clean rebuild and sign-off of both grades" and "Paths at
 1.111 ns: classes, fixes and result"). The routed subsystem holds 310,035
 cells, within the plan of 312,000 (section 14.1).
+
+Release 1.3 adds spare cells to the base layers of both levels (section 10.5)
+and makes ECO 1, the not-positive density rule of sections 3.4 and 6.2, in
+metal only on the top. The frozen RTL stays as it is, and the change is a
+patch that make applies to a copy. Run ``signoff-0da8922`` rebuilt the base
+of both levels and ECO 1 from a fresh clone of commit 0da8922 and ended
+``SIGNED OFF at 0da8922: 51 passed, 0 failed, 137 minutes`` (run record "Release 1.3: clean rebuild, ECO 1 and sign-off"),
+with SIGNOFF PASS for ``sph_part``, ``sph_part_900``, ``sph_top`` and
+``sph_top_900`` on the base and for ``sph_top_eco1`` and
+``sph_top_eco1_900`` on the ECO'd top, and every own check passing on both
+tops. The routed subsystem holds 311,035 cells, within the plan of 312,000
+(section 14.1).
