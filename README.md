@@ -14,169 +14,177 @@ the east pair mirrored about the trunk.
 
 ![Routed top level](runs/sph_top_route.png)
 
-The picture shows the routed top level of release 1.2, drawn from the
+The picture shows the routed top level of release 1.3's base, drawn from the
 placements of both levels: the partitions' cells in grey and their SRAMs in
 orange, the spine's cells in blue, the clock trunk (a line through its
 buffers) and the clock tree's buffers in red. The routed partition alone is
-in [runs/sph_part_route.png](runs/sph_part_route.png).
+in [runs/sph_part_route.png](runs/sph_part_route.png), its spare groups in
+[runs/sph_part_spares.png](runs/sph_part_spares.png), and ECO 1 on the top,
+with the spine's spare groups, the two spares it used and the nets it routed
+again, in [runs/sph_top_eco1.png](runs/sph_top_eco1.png).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit that carries this README. One layout of each level
-is signed off at two speed grades: 800 MHz, the specification's, and 900 MHz
-(1.111 ns), each by sign-off configurations of its own
-([signoff/sph_part.toml](signoff/sph_part.toml) and
-[signoff/sph_top.toml](signoff/sph_top.toml),
-[signoff/sph_part_900.toml](signoff/sph_part_900.toml) and
-[signoff/sph_top_900.toml](signoff/sph_top_900.toml)). The grades differ in
-the period, the SRAMs' full-load power and the partition's port budget
-(specification, section 12.2).
+Release 1.3 is the commit that carries this README. It adds spare cells to
+the base layers of both levels and makes ECO 1, a change of the spine's
+equation of state, in metal only on that base.
 
-Timed at 1.111 ns, release 1.1's layouts failed setup on 980 endpoints in the
-partition and 427 at the top, all of them register to register in deep
-floating-point logic (29 to 33 cells, wires under 1% of the delay), and no
-SRAM, clock-gate or port path failed. The flow closes them: both levels are
-now synthesized and laid out at the 900 MHz grade's period, and nothing else
-in the flow changed for timing
-([runs/grade_900_paths.rst](runs/grade_900_paths.rst)). No RTL change was
-needed for timing. `res_valid` has a port budget of its own (750 ps), since
-its select and enable of the return station take the spine more than the
-900 MHz share. The one RTL change, commit fbce337, arms the assertions only
-once a reset has been held for four cycles, after a random start had armed
-them on an arbitrary pulse of the reset pipeline; it is not synthesized, and
-both synthesized netlists equal those of the RTL of commit 616b106.
+**The base.** Both levels hold groups of ten spare cells (two inverters,
+NAND2, NOR2, AOI21, OAI21, XOR2, a buffer, a scan flip-flop and a tie cell)
+in every 27 um square that holds logic, and a second group in the six squares
+of each level where control registers are densest (specification, section
+10.5). Every spare is named `spare_G_C`, fixed in place and held from repair;
+its inputs are tied low and its output is open. The spare flip-flop is clocked
+from its nearest leaf of the tree and stitched into its local chain, with D
+tied. Outlines, partition places, channels, pin order and the RTL are those
+of release 1.2. The SRAMs' clock buffers are now BUFx12f: a BUFx4 took 100 ps
+at SS to drive an SRAM's clock pin, which set release 1.2's skew. The
+partition's inputs get their hold repaired against an input 10 ps early,
+after a first clean rebuild missed hold on 194 of them by up to 5.5 ps. A
+digest of the base's placed components is committed
+([flow/base_components.digest](flow/base_components.digest)), and `make
+base-digest-check` compares every rebuilt base with it.
+
+**ECO 1.** A density result whose rho is not positive (a zero exponent
+field, or the sign set) now returns P = c_s = pr = +0 and sets header bit 180,
+"density not positive" (specification, sections 3.4 and 6.2; interface,
+section 4.4). The base returned a negative P and pr for a negative rho. The
+RTL, model and test change is one patch in [eco/](eco/README.rst) that make
+applies to a copy under `build/`; `rtl/`, the model and the tests stay as the
+base has them. The layout change is the stage
+[flow/sph_top/eco.tcl](flow/sph_top/eco.tcl), which finds the points where
+the zero test enters the 97 result registers by query, adds the sign there
+with spare cells near them and routes only the nets it touched
+([runs/eco1.rst](runs/eco1.rst)). It is signed off by
+[signoff/sph_top_eco1.toml](signoff/sph_top_eco1.toml) and
+[signoff/sph_top_eco1_900.toml](signoff/sph_top_eco1_900.toml), with the
+top's limits, the patched copy's design, a `[frozen]` table on the base's
+routed DEF and goals of no added, removed, moved or resized cell. The
+partition takes no change. `make handoff` ships the ECO'd top beside the
+base partition, and its manifest names ECO 1.
 
 Its figures come from one `make signoff` run on a fresh clone of commit
-fbce337 with an empty build folder (run `signoff-fbce337`,
-[runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst)), which ended
+0da8922 with an empty build folder (run `signoff-0da8922`,
+[runs/make_signoff_1_3.rst](runs/make_signoff_1_3.rst)), which rebuilt the
+base of both levels and ECO 1 and signed off six configurations. It ended
 
-    800 MHz: SIGNED OFF at fbce337: 19 passed, 0 failed
-    900 MHz: SIGNED OFF at fbce337: 20 passed, 0 failed
-    SIGNED OFF at fbce337: 26 passed, 0 failed, 76 minutes
+    800 MHz: SIGNED OFF at 0da8922: 40 passed, 0 failed
+    900 MHz: SIGNED OFF at 0da8922: 41 passed, 0 failed
+    SIGNED OFF at 0da8922: 51 passed, 0 failed, 137 minutes
 
-Its first build was lost with its machine before the top's release runs had
-ended, so the same `make signoff` at commit fbce337 ran again on a fresh clone
-with an empty build. It ended with the same verdicts in 69 minutes and
-recorded the same figures, byte for byte. On that second build, at commit
-6bfbb84, `signoff run --release` gave SIGNOFF PASS for all four
-configurations: 28 checks passed for each partition configuration and 29 for
-each top configuration ([runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst),
-section 6).
-`make handoff` on that build wrote the 24 hand-off files and the manifest,
-and all eight stand-alone SDCs (two levels, two grades, two modes) passed
-their check.
+All six configurations gave SIGNOFF PASS: `sph_part` and `sph_part_900`
+(27 checks passed each), `sph_top` and `sph_top_900` (28 each) on the base,
+and `sph_top_eco1` and `sph_top_eco1_900` (29 each, `frozen` among them) on
+the ECO'd top beside the base partition. Every own check passed on the base
+and again on the ECO'd top and the patched RTL. `signoff run --release` was
+not run on this build (see "Closed and open").
 
-| Figure | Release 1.1, 800 MHz (`signoff-4bae37a`) | Release 1.2, 800 MHz (`signoff-fbce337`) | Release 1.2, 900 MHz (`signoff-fbce337`) |
+The table gives release 1.3's figures against release 1.2 (run
+`signoff-fbce337`). The partition is the base's in both releases' columns;
+"ECO'd" is the top after ECO 1.
+
+| Figure | Release 1.2 (`signoff-fbce337`) | Release 1.3, 800 MHz (`signoff-0da8922`) | Release 1.3, 900 MHz (`signoff-0da8922`) |
 |---|---|---|---|
-| Setup at SS, partition, top, flat | +52.6, +66.2, +42.3 ps | +164.9, +185.5, +156.4 ps | +25.9, +46.5, +17.4 ps |
-| Hold at FF, partition, top, flat | +9.3, +9.7, +8.5 ps | +8.5, +9.2, +9.4 ps | +8.5, +9.2, +9.4 ps |
-| Power of the workload at TT, partition | 38.183 mW | 38.474 mW | 43.162 mW |
-| Power of the workload at TT, subsystem | 158.336 mW | 159.675 mW | 179.133 mW |
-| Energy a pair interaction, subsystem (66,400 pairs) | 207.9 pJ | 209.6 pJ | 209.2 pJ |
-| Routed cells, partition, top, subsystem | 67,209, 34,656, 303,492 | 68,582, 35,707, 310,035 | same layout |
-| SLVT share, partition, top, all | 8.08, 9.31, 8.22% | 14.20, 16.55, 14.47% | same layout |
-| Wire length, partition and top | 516,267 and 395,865 um | 522,691 and 394,957 um | same layout |
-| Clock skew across both levels, SS and FF | 83.7 and 56.4 ps | 96.6 and 66.8 ps | same layout |
-| IR drop summed, VDD and VSS | 0.797 and 0.769% | 0.854 and 0.895% | 0.960 and 1.006% |
-| Hold buffers, partition and top | 3,734 and 846 | 4,169 and 295 | same layout |
+| Spare cells, partition and top | none | 580 (0.99%) and 430 (1.40%) | same layout |
+| Farthest logic cell from a spare group | none | 19.2 um partition, 20.3 um top | same layout |
+| Setup at SS, partition, top (base, ECO'd), flat | +164.9, +185.5, +156.4 ps (800); +25.9, +46.5, +17.4 ps (900) | +165.3, +177.6, +177.7, +157.6 ps | +26.3, +38.6, +38.7, +18.6 ps |
+| Hold at FF, partition, top (base, ECO'd), flat | +8.5, +9.2, +9.4 ps | +8.9, +9.4, +9.3, +8.5 ps | same |
+| Clock skew across both levels, SS and FF | 96.6 and 66.8 ps | 55.1 and 36.0 ps, base and ECO'd | same |
+| Leakage at TT, partition and top's own | 0.799 and 0.098 mW | 0.845 and 0.105 mW | same |
+| Power of the workload at TT, subsystem | 159.675 (800), 179.133 mW (900) | 160.287 mW, base and ECO'd | 179.797 mW, base and ECO'd |
+| Routed cells, partition, top, subsystem | 68,582, 35,707, 310,035 | 68,956, 35,211, 311,035 | same layout |
+| Wire length, partition and top | 522,691 and 394,957 um | 509,496 and 400,933 um (ECO'd 401,003 um) | same layout |
+| SLVT share, all | 14.47% | 18.74% | same layout |
+| IR drop summed, VDD and VSS | 0.854 and 0.895% (800) | 0.882 and 0.768% | 0.990 and 0.863% |
+| ECO 1: spares used, nets routed, wire added | none | 2 spares, 5 nets, 69.4 um | same layout |
+| ECO 1: slack of the changed paths | none | setup +575.8 to +510.3 ps, hold +20.1 to +45.6 ps | setup +436.8 to +371.3 ps, hold +45.6 ps |
 
-Power, energy and IR drop rest on the SRAMs' typical-only views and are
-estimates. Release 1.1 (run `signoff-4bae37a`) and release 1.0 (run
-`signoff-05630ca`) stay described in
+Power, leakage, energy and IR drop rest on the SRAMs' typical-only views and
+are estimates. Release 1.2 (run `signoff-fbce337`), release 1.1 (run
+`signoff-4bae37a`) and release 1.0 (run `signoff-05630ca`) stay described in
+[runs/make_signoff_1_2.rst](runs/make_signoff_1_2.rst),
 [runs/make_signoff_1_1.rst](runs/make_signoff_1_1.rst) and
 [runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Targets and results
 
 The table gives each target of the specification against the figures
-measured in run `signoff-fbce337`, at both grades where they differ. Layout
-figures rest on the SRAMs' typical-only timing views and are estimates.
+measured in run `signoff-0da8922`, on the base and on the ECO'd top, at both
+grades where they differ. Layout figures rest on the SRAMs' typical-only
+timing views and are estimates.
 
 | Target | Limit | 800 MHz | 900 MHz | Where |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 | PASS, partition 27 checks, top 28 | `make signoff`, the four sign-off steps (lock and record not applicable in the clone) |
-| Release sign-off | SIGNOFF PASS with `--release` | PASS, partition 28 checks, top 29 | PASS, partition 28 checks, top 29 | `signoff run --release` on the same build |
-| Clock, partition | setup at SS, hold at FF | +164.9 ps, +8.5 ps | +25.9 ps, +8.5 ps | whole sign-off of the partition |
-| Clock, top | setup at SS, hold at FF | +185.5 ps, +9.2 ps | +46.5 ps, +9.2 ps | whole sign-off of the top |
-| Clock, both levels flat | no violation in func or shift, SS and FF; hold at least +2.0 ps | setup +156.4 ps, hold +9.4 ps | setup +17.4 ps, hold +9.4 ps | `check-flat-timing-800`, `-900`, 83,660 of 83,660 sinks timed |
-| Clock skew, both levels | at most 100 ps | 96.6 ps at SS, 66.8 ps at FF | same | `check-skew` |
-| Port budgets | one set for all four placements | every group met | every group met, `res_valid` 740.7 of 750 ps | `report-port-budgets-800`, `-900`, specification section 12.1 |
+| Whole sign-off, base | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 | PASS, partition 27 checks, top 28 | `make signoff` (lock and record not applicable in the clone) |
+| Whole sign-off, ECO'd top | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | `make signoff`, `sph_top_eco1` and `sph_top_eco1_900` |
+| Metal only | no cell added, removed, moved or resized | 0 added, 0 removed, 0 moved, 0 resized; 6 nets rerouted | same | `frozen` of the ECO's sign-off |
+| Base identity | equal to the committed digest | equal at both levels | same | `base-digest-check` |
+| Clock, partition | setup at SS, hold at FF | +165.3 ps, +8.9 ps | +26.3 ps, +8.9 ps | whole sign-off of the partition |
+| Clock, top, base and ECO'd | setup at SS, hold at FF | +177.6 and +177.7 ps, +9.4 and +9.3 ps | +38.6 and +38.7 ps, +9.4 and +9.3 ps | whole sign-off of the top |
+| Clock, both levels flat, base | no violation in func or shift, SS and FF; hold at least +2.0 ps | setup +157.6 ps, hold +8.5 ps | setup +18.6 ps, hold +8.5 ps | `check-flat-timing-800`, `-900`, 83,935 of 83,935 sinks timed |
+| Clock, both levels flat, ECO'd | same | setup +157.6 ps, hold +8.5 ps, 83,935 sinks | setup +18.6 ps, hold +8.5 ps, 83,935 sinks | the same checks on the ECO'd top |
+| Clock skew, both levels | at most 100 ps (under 90 ps asked) | 55.1 ps at SS, 36.0 ps at FF; ECO'd the same | same | `check-skew` |
+| Port budgets | one set for all four placements | every group met, base and ECO'd | every group met, base and ECO'd | `report-port-budgets-800`, `-900`, specification section 12.1 |
 | Pair rate, workload | at least 98% of 4/FOLD | 99.55% | 99.55% | sign-off bench, run `case=workload` |
-| Ingress latency | at most 5 cycles | 3 cycles | 3 cycles | `check-latency`, six cases |
-| Egress latency | at most 12 cycles | 10 cycles | 10 cycles | `check-latency`, six cases |
+| New case `negative_rho` | fails on the base, passes after | 17 of 74 results wrong on the base RTL; passes on the patched RTL and the ECO'd netlist | same | `eco1-case-base`, `eco1-case-rtl`, the ECO's bench and gatesim |
+| Ingress and egress latency | at most 5 and 12 cycles | 3 and 10 cycles, base and patched RTL | same | `check-latency` |
 | Outline | 35,104 um2 partition, 168,750 um2 top | 35,104 and 168,750 um2 | same | `goals` of the sign-off runs |
-| Subsystem cells | first estimate 122,000; plan 312,000 routed (specification section 14) | 310,035 routed (4 x 68,582 + 35,707) | same layout | part-gds and top-gds |
-| SLVT share | at most 35% of cells | 14.20% partition, 16.55% top, 14.47% overall | same layout | `check-vt-mix` |
-| Static IR drop | 1% partition, 2% top, 3% summed | 0.287%, 0.609%, 0.895% summed (VSS) | 0.322%, 0.684%, 1.006% summed (VSS) | whole sign-off runs and `check-ir-sum-800`, `-900` |
-| Power, workload at TT | none stated | 159.7 mW subsystem, 38.47 mW a partition (estimates) | 179.1 mW, 43.16 mW (estimates) | whole sign-off runs |
+| Subsystem cells | plan 312,000 routed (specification section 14) | 311,035 routed (4 x 68,956 + 35,211), spares included | same layout | `size-table` |
+| Spare cells | about 1% of each level, a group within about 20 um | partition 580 (0.99%), 19.2 um; top 430 (1.40%), 20.3 um | same layout | `spare-report` |
+| SLVT share | at most 35% of cells | 18.83% partition, 18.00% top, 18.74% overall | same layout | `check-vt-mix` |
+| Static IR drop | 1% partition, 2% top, 3% summed | 0.338%, 0.544%, 0.882% summed (VDD), base and ECO'd | 0.380%, 0.610%, 0.990% summed (VDD), base and ECO'd | whole sign-off runs and `check-ir-sum-800`, `-900` |
 | Coverage | 90% of lines and branches | 99.47% lines, 98.69% branches (top); 99.33%, 98.29% (partition) | same | whole sign-off runs |
 | Mutants caught | at least 85% (control 70%) | 28 of 30 at each level; control 17 of 20 (top), 20 of 20 (partition) | same | whole sign-off runs |
-| Scan shift | every chain shifts | 2 partition chains, 8 top chains | same layout | `check-scan-shift` |
-| Reset | no unknown control output | passed | same | `check-reset-x` |
-| Pin order | the router's order on the south edge | 416 pins as in the order and the pin table | same layout | `top-pins-check`, `check-pin-order` |
+| Scan shift, reset | every chain shifts; no unknown control output | 2 partition and 8 top chains, base and ECO'd; passed | same | `check-scan-shift`, `check-reset-x` |
+| Pin order | the router's order on the south edge | 416 pins as in the order and the pin table, base and ECO'd | same layout | `top-pins-check`, `check-pin-order` |
+
+The figures against release 1.2 that the change asked for are in the table
+under "Release 1.3" above and in
+[runs/make_signoff_1_3.rst](runs/make_signoff_1_3.rst).
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-* The paths at 1.111 ns are recorded by class before any change, on release
-  1.1's layouts with the sign-off command's extraction, with the worst path
-  of each class taken apart (`make report-path-classes-900`,
-  [runs/grade_900_paths.rst](runs/grade_900_paths.rst)).
-* Both grades are signed off on one layout of each level: SIGNOFF PASS for all
-  four configurations in run `signoff-fbce337`, flat timing met at both
-  grades in both modes, and every own check passing at each grade; each of
-  the four configurations also passes `signoff run --release` on the same
-  build.
-* The cause of release 1.1's rise in hold buffers on register data is found:
-  the hold repair at global routing pads ends that already meet its margin,
-  and with the scan chains stitched by leaf that padding moved from scan
-  hops to register data, on hops with at least 215 ps of setup slack.
-  Repairing only the missed ends was tried and left too little hold at both
-  levels, so the padding stays; at 900 MHz it costs no setup.
-* The scan hold report and the size table now give the same SI counts (642
-  and 218); release 1.1's 563 and 247 left out the buffers on each chain's
-  first hop from a scan port.
-* The assertions no longer arm on an arbitrary reset pulse after a random
-  start, which had failed the top's gate-level runs of the synthesized netlist
-  in a first attempt at commit 6e212bd.
-* `make signoff` runs the four configurations and every own check and prints
-  a verdict for each grade; `make handoff` writes the stand-alone SDCs of both
-  grades with the grade in the manifest.
+* Spare cells stand in the base layers of both levels, named `spare_`, fixed
+  and held, inputs tied, outputs open, the flip-flops clocked by the tree and
+  stitched into their chains; every own check takes them as they stand.
+* The skew across both levels fell from 96.6 to 55.1 ps at SS, at its cause:
+  the SRAMs' own clock buffers.
+* ECO 1 is made in metal only on that base with two spares, proved equal to
+  the patched RTL, and signed off at both grades with `frozen` passing and
+  every own check on the ECO'd top passing.
+* The base's placed components equal their committed digest, and the check
+  fails on a moved, resized or flipped cell (`make check-selftest`).
 
-Open, none of it a sign-off miss:
+Open:
 
-* The skew across both levels is 96.6 ps at SS against its limit of 100 ps
-  (release 1.1: 83.7 ps), between an early register of `u_part_ne` and the
-  i-store SRAM's clock pin in `u_part_sw`.
-* `res_valid` takes 740.7 ps of its 750 ps outside the partition in
-  `u_part_ne`, and `scan_out` takes up to 708.5 ps against the 623 ps share
-  (it shifts only in the shift mode, and keeps +155.1 ps flat).
-* At 900 MHz the top's least margin is the partition's own: its timing view,
-  written from the router's extraction, gives a minimum period 16.9 ps
-  shorter than 1.111 ns at SS (`min_period/func/SS` of the top's sign-off, on
-  `u_part_ne/core_clk`), where the partition's own sign-off, on the sign-off
-  command's extraction, gives +25.9 ps.
-* The bench's time step of 1 ps rounds the half period at 900 MHz, so the
-  workload runs the clock at 1.112 ns and its power at that grade is at most
-  0.1% low (the sign-off command's power check reads and passes it).
-* Power rose with the faster mapping and the SLVT share: 159.675 mW at
-  800 MHz against release 1.1's 158.336 mW; the workload's energy a pair is
-  209.6 pJ at 800 MHz and 209.2 pJ at 900 MHz.
-* Hold buffers on the partition's register data stay high at 1,979 (release
-  1.1: 2,183). In release 1.1 most of them were padding on hops far from
-  critical, and the padding is kept.
+* `signoff run --release` was not run for the six configurations on this
+  build. A release run compares its figures with the record that the run
+  before it writes, and the six sign-offs of `signoff-0da8922` took the
+  session's time; one partition release run started beside the ECO's
+  sign-offs was stopped when free memory fell to 7 GB. The signed-off build
+  is that of `make signoff`.
+* The top's spare share is 1.40% against about 1%, because its logic stands
+  in a 53.6 um trunk and a foot strip, where 37 squares are needed to keep
+  every cell within reach. Its farthest logic cell, a clock delay buffer
+  placed after the groups, lies 20.3 um from a group.
+* The ECO's sign-off counts six rerouted nets where the stage routed five;
+  the sixth was not traced.
+* At 900 MHz the partition's setup margin is +26.3 ps and flat +18.6 ps.
+  `res_valid` and `scan_out` keep their release 1.2 port-budget notes.
 * As before: the same seven mutants survive (top 21, 25, 96, 98, 100;
-  partition 14, 24), each argued in [tb/README.rst](tb/README.rst);
-  DRC runs on the sign-off command's sample of windows; the SRAMs are black
-  boxes in the GDS; both SPEF corners are one extraction; in a clone the lock
-  check is not applicable (`signoff lock` passes in the working checkout); the
-  pin order has not been compared with the router's own layout, which this
-  repository does not hold.
+  partition 14, 24), each argued in [tb/README.rst](tb/README.rst); DRC runs
+  on the sign-off command's sample of windows; the SRAMs are black boxes in
+  the GDS; both SPEF corners are one extraction; in a clone the lock check is
+  not applicable (`signoff lock` passes in the working checkout); the pin
+  order has not been compared with the router's own layout.
 
 ## Hand-off
 
-`make handoff` builds `build/handoff/` from the signed-off databases: GDS,
+`make handoff` builds `build/handoff/` from the signed-off databases, the
+base partition and the top after ECO 1, whose manifest names the ECO and the
+base's digest: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, and a stand-alone
 SDC for each speed grade (800 and 900 MHz) and each of the `func` and `shift`
 modes of each level, with a manifest of file, level, view, corner, grade,
@@ -186,6 +194,8 @@ unmatched object and no unconstrained endpoint. The port budgets stand in the
 specification, section 12.1, and the pin order in
 [constraints/sph_top.pins](constraints/sph_top.pins) and
 [constraints/sph_top_pin_table.csv](constraints/sph_top_pin_table.csv). The
+hand-off of run `signoff-0da8922`'s layouts wrote the 24 files and the
+manifest, and all eight stand-alone SDCs passed their check. The
 integration notes ([doc/integration.rst](doc/integration.rst)) describe the
 views, abutment, power, clock entry, reset, scan and what the chip scheduler
 must obey.
@@ -195,7 +205,8 @@ must obey.
 The RTL was frozen at commit 616b106. From there on an RTL change needs a
 reason from a report, a review or a failing test. The one change since, commit
 fbce337, arms the assertions later after reset and is not synthesized, so the
-netlists are those of the frozen RTL. The outlines derived from the
+netlists are those of the frozen RTL. ECO 1 leaves `rtl/` as it is: its change
+is the patch in `eco/`, applied to a copy. The outlines derived from the
 frozen netlists are given in the Retezat-SPH Specification, section 10: the
 partition at 196.992 x 178.2 um (52.5% at floorplan), the top at 450 x 375 um
 (1.2:1) with a plain channel of 5.4 um between the partition rows.
@@ -203,19 +214,20 @@ partition at 196.992 x 178.2 um (52.5% at floorplan), the top at 450 x 375 um
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model tests, reads the four sign-off configurations
+needs. It runs the model tests, reads the six sign-off configurations
 (`signoff validate`), runs the sign-off function checks (lock, design,
 bench, mutants, coverage) at both levels, the partition's flow through global
 placement, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels, the floorplan check and both pin-order checks, and
-ends with a line `N passed, N failed`. On a clean clone of commit 19d0040,
-with an empty home folder, it passed all 12 steps in 13.2 minutes while two
-top sign-off runs shared the machine
-([runs/ci_coverage.rst](runs/ci_coverage.rst), section 4).
+ends with a line `N passed, N failed`. On a clean clone of commit 6540e76,
+with an empty home folder, it passed all 12 steps while a trial build shared
+the machine.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-whole sign-off of each level at both speed grades, 800 and 900 MHz, and every
-own check. It prints one verdict line a step, one line for each grade, and
+`make signoff` rebuilds both levels from a clean checkout to GDS, checks the
+base against its digest, builds ECO 1 on it, and runs the whole sign-off of
+six configurations (the partition and the top at 800 and 900 MHz, and the
+ECO'd top at both) and every own check, on the base and again on the ECO'd
+top and the patched RTL. It prints one verdict line a step, one line for each grade, and
 ends with `SIGNED OFF` or `NOT SIGNED OFF`. The schedule and the steps of each
 grade are given in the integration notes, section 3. Thread counts are
 pinned (`THREADS` = 4), so a second run repeats the first.
@@ -230,10 +242,13 @@ Other targets:
 | `make part-signoff`, `top-signoff`, `part-900-signoff`, `top-900-signoff` | the whole sign-off of one level at 800 or 900 MHz, in `build/signoff/` |
 | `make check-flat-timing`, `check-skew`, `check-vt-mix`, `check-scan-shift`, `check-ir-sum`, `check-reset-x`, `check-latency`, `check-pin-order` | the project's own checks; flat timing and the IR sum run at both grades (`check-flat-timing-900` for one) |
 | `make report-worst-paths`, `report-port-budgets`, `report-path-classes`, `report-scan-hold` | the ten worst endpoints of each level and flat, the slack of each port group in all four placements, the failing setup paths by unit and class, and the hold paths into every scan cell by place in the clock tree; all but the last at both grades (`report-port-budgets-900` for one) |
+| `make eco1-source`, `eco1-cases-check`, `eco1-case-base`, `eco1-case-rtl`, `eco1-synth` | ECO 1's patched copy, the locked cases remade by its model, the new case on base and patched RTL, and its synthesis |
+| `make eco1-route`, `eco1-gds`, `eco1-equiv`, `top-eco1-signoff`, `top-eco1-900-signoff` | ECO 1 on the routed top, its GDS, its proof against the patched RTL, and its sign-off |
+| `make spare-report`, `base-digest-check`, `base-digest` | spare share and reach of both levels; the base against its digest, or the digest written anew |
 | `make handoff` | the hand-off folder and its manifest |
 | `make check-selftest`, `handoff-sdc-selftest` | every own check on its bad and good inputs |
 | `make size-table` | the cell counts of the specification, section 14 |
-| `make part-route-picture`, `top-route-picture` | the committed layout pictures |
+| `make part-route-picture`, `top-route-picture`, `part-spares-picture`, `top-eco1-picture` | the committed layout pictures |
 | `make model-test` | the reference model's tests |
 | `tests/bench/run.sh` | every testbench run, outside sign-off |
 | `python3 model/gen_cases.py` | the testbench cases in `tests/cases/` |
@@ -259,6 +274,7 @@ copied into the repository.
 | `tb/` | the top testbench `sph_tb` and the SRAM models |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | cases, model tests, unit, partition and spine benches, check inputs |
+| `eco/` | ECO 1's patch of RTL, model and tests, and the make file that applies it to a copy |
 | `constraints/` | SDC of both levels, the generated pin order and pin table |
 | `flow/` | floorplan, grid, placement, clock, routing and hand-off scripts |
 | `tools/` | tool command lines, the synthesis script and their versions |
