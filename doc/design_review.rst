@@ -239,6 +239,10 @@ densities), and that the rule is defined for every encoding.
 |        | out_data[127:32].                              |           | off.                                           |                                    |            |
 +--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
 
+Run ``release-f031597``, the same ``make signoff`` with every whole sign-off
+run under the release bars, passed the same checks and tests on a fresh
+clone of commit f031597.
+
 5. Runs
 =======
 

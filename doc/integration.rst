@@ -877,8 +877,11 @@ ECO 1 (section 12). Its base and ECO were built and checked by run
 with an empty build folder (run record "Release 1.3: clean rebuild, ECO 1 and
 sign-off"), which ended ``SIGNED OFF at 0da8922: 51 passed, 0 failed, 137 minutes``. The skew across both levels is
 55.1 ps at SS and 36.0 ps at FF on the base and on the ECO'd top. The hand-off
-of that build ships the ECO'd top's views. ``signoff run --release`` was not
-run on it. The text below describes release 1.2, whose figures the later
+of that build ships the ECO'd top's views. Run ``release-f031597`` repeated
+the same ``make signoff`` on a fresh clone of commit f031597 with every whole
+sign-off run as ``signoff run --release``. All six configurations passed under
+the release bars, and every recorded figure equalled that of
+``signoff-0da8922``. The text below describes release 1.2, whose figures the later
 sections give where release 1.3 does not change them.
 
 The RTL is frozen at commit fbce337, at FOLD = 4. Its one change from the RTL

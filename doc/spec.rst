@@ -1797,4 +1797,6 @@ with SIGNOFF PASS for ``sph_part``, ``sph_part_900``, ``sph_top`` and
 ``sph_top_900`` on the base and for ``sph_top_eco1`` and
 ``sph_top_eco1_900`` on the ECO'd top, and every own check passing on both
 tops. The routed subsystem holds 311,035 cells, within the plan of 312,000
-(section 14.1).
+(section 14.1). Run ``release-f031597`` rebuilt the same layouts from a fresh
+clone of commit f031597 and passed ``signoff run --release`` in all six
+configurations, with every recorded figure unchanged.

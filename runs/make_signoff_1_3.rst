@@ -151,12 +151,52 @@ Three attempts came before this run, and each is given below with its cause.
   beside it. It was stopped and started again on a fresh clone with nothing
   else on the machine's memory.
 
-5. Not run
-==========
+5. Release runs
+===============
 
-``signoff run --release`` was not run on this build. Each release run must
-follow the run that records its figures, and the six whole sign-off runs
-took the session's remaining time; one partition release run started beside
-the ECO's sign-offs was stopped when free memory fell to 7 GB. Release 1.3's
-configurations are signed off by this ``make signoff`` run, and their release
-runs stay open.
+Run ``release-f031597`` is the same ``make signoff`` on a fresh clone of
+commit f031597, whose changes since 0da8922 are the recorded figures, the
+documents, the pictures' script and two lines of the hand-off manifest, none
+of them an input of a layout step. It ran with an empty build folder, the
+same environment and settings, and ``SIGNOFF_FLAGS=--release``, so each of
+the six whole sign-off runs was ``signoff run --release`` on that build. The
+clone stood where the ``lock`` check finds the locked limits, so that check
+ran in every configuration. It ended::
+
+    800 MHz: SIGNED OFF at f031597: 40 passed, 0 failed
+    900 MHz: SIGNED OFF at f031597: 41 passed, 0 failed
+    SIGNED OFF at f031597: 51 passed, 0 failed, 125 minutes
+
+The six release runs are listed below with the sign-off command's last line
+and their time.
+
+====================  ======  =======================================================================  ======
+Configuration         Grade   Verdict                                                                  Time
+====================  ======  =======================================================================  ======
+``sph_part``          800     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,       1674 s
+                              levels, faults
+``sph_part_900``      900     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,       1815 s
+                              levels, faults
+``sph_top``           800     SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt,       2709 s
+                              faults
+``sph_top_900``       900     SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt,       2720 s
+                              faults
+``sph_top_eco1``      800     SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults       2693 s
+``sph_top_eco1_900``  900     SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults       2656 s
+====================  ======  =======================================================================  ======
+
+Under the release bars nothing may be open. The ``record`` check compared
+each run's figures with the committed ``runs/signoff.csv`` of run
+``signoff-0da8922`` and passed 16 of 16 items in each run, and ``lock``
+passed 3 of 3 items in each. The 84 recorded figures of the six
+configurations were also compared with the runs' reports outside the
+sign-off command, and none differs beyond the file's rounding. The base
+equalled its committed digest (partition 169,618 and top 123,474
+components), ECO 1 again took ``spare_15_inv_0`` and ``spare_15_nand2``
+and routed five nets with 69.4 um added, and every own check gave the
+figures of section 3, among them skew 55.1 ps at SS and 36.0 ps at FF, flat
+setup +157.6 ps (800 MHz) and +18.6 ps (900 MHz) and flat hold +8.5 ps on
+83,935 of 83,935 sinks. Every figure of this record therefore stands for
+both runs. The partitions' release runs took 28 and 30 minutes side by
+side, and the four tops 44 to 46 minutes each, two at a time beside the own
+checks.

@@ -76,8 +76,13 @@ All six configurations gave SIGNOFF PASS: `sph_part` and `sph_part_900`
 (27 checks passed each), `sph_top` and `sph_top_900` (28 each) on the base,
 and `sph_top_eco1` and `sph_top_eco1_900` (29 each, `frozen` among them) on
 the ECO'd top beside the base partition. Every own check passed on the base
-and again on the ECO'd top and the patched RTL. `signoff run --release` was
-not run on this build (see "Closed and open").
+and again on the ECO'd top and the patched RTL. The same `make signoff` on a
+fresh clone of commit f031597, whose changes since 0da8922 touch no layout
+step, ran each of the six as `signoff run --release` (run `release-f031597`):
+all six gave SIGNOFF PASS under the release bars, with `lock` and `record`
+passing, every figure equal to the record of `signoff-0da8922`, and
+
+    SIGNED OFF at f031597: 51 passed, 0 failed, 125 minutes
 
 The table gives release 1.3's figures against release 1.2 (run
 `signoff-fbce337`). The partition is the base's in both releases' columns;
@@ -115,8 +120,9 @@ timing views and are estimates.
 
 | Target | Limit | 800 MHz | 900 MHz | Where |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 | PASS, partition 27 checks, top 28 | `make signoff` (lock and record not applicable in the clone) |
+| Whole sign-off, base | SIGNOFF PASS at each level | PASS, partition 27 checks, top 28 | PASS, partition 27 checks, top 28 | `make signoff` |
 | Whole sign-off, ECO'd top | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | `make signoff`, `sph_top_eco1` and `sph_top_eco1_900` |
+| Release runs, six configurations | SIGNOFF PASS with `--release` | PASS, partition 29 checks, top 30, ECO'd top 31 | same | run `release-f031597`, `lock` and `record` included |
 | Metal only | no cell added, removed, moved or resized | 0 added, 0 removed, 0 moved, 0 resized; 6 nets rerouted | same | `frozen` of the ECO's sign-off |
 | Base identity | equal to the committed digest | equal at both levels | same | `base-digest-check` |
 | Clock, partition | setup at SS, hold at FF | +165.3 ps, +8.9 ps | +26.3 ps, +8.9 ps | whole sign-off of the partition |
@@ -156,15 +162,11 @@ Closed in release 1.3:
   every own check on the ECO'd top passing.
 * The base's placed components equal their committed digest, and the check
   fails on a moved, resized or flipped cell (`make check-selftest`).
+* `signoff run --release` passes for all six configurations (run
+  `release-f031597`), with the `lock` check run and passed in the clone.
 
 Open:
 
-* `signoff run --release` was not run for the six configurations on this
-  build. A release run compares its figures with the record that the run
-  before it writes, and the six sign-offs of `signoff-0da8922` took the
-  session's time; one partition release run started beside the ECO's
-  sign-offs was stopped when free memory fell to 7 GB. The signed-off build
-  is that of `make signoff`.
 * The top's spare share is 1.40% against about 1%, because its logic stands
   in a 53.6 um trunk and a foot strip, where 37 squares are needed to keep
   every cell within reach. Its farthest logic cell, a clock delay buffer
@@ -176,9 +178,8 @@ Open:
 * As before: the same seven mutants survive (top 21, 25, 96, 98, 100;
   partition 14, 24), each argued in [tb/README.rst](tb/README.rst); DRC runs
   on the sign-off command's sample of windows; the SRAMs are black boxes in
-  the GDS; both SPEF corners are one extraction; in a clone the lock check is
-  not applicable (`signoff lock` passes in the working checkout); the pin
-  order has not been compared with the router's own layout.
+  the GDS; both SPEF corners are one extraction; the pin order has not been
+  compared with the router's own layout.
 
 ## Hand-off
 
