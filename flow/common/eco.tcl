@@ -304,18 +304,23 @@ proc eco_cell_state {} {
     return $state
 }
 
+# A net's state is its wire length and its whole wire encoding, since the
+# router can move a jog of a neighbour inside its box at the same length.
 proc eco_wire_state {} {
     set state [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} {
-            dict set state [$net getName] {0 0 {}}
-        } else {
-            set box [$wire getBBox]
-            dict set state [$net getName] [list [$wire getLength] [$wire count] \
-                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            dict set state [$net getName] {0 {}}
+            continue
         }
+        set encoding {}
+        set entries [$wire length]
+        for {set index 0} {$index < $entries} {incr index} {
+            lappend encoding [$wire getOpcode $index] [$wire getData $index]
+        }
+        dict set state [$net getName] [list [$wire getLength] $encoding]
     }
     return $state
 }
