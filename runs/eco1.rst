@@ -80,8 +80,10 @@ Spare               Master               Place (um)        Distance
 
 The distance is from the centre of the loads. Three spare inputs left the tie
 net ``spare_15_low``, five load pins left ``_12044_``, and two nets were made.
-The router routed the five edited nets and no other, and added 69.4 um of
-wire, as listed below.
+The router routed the five edited nets and added 69.4 um of wire, as listed
+below. It also moved one jog of a neighbour, ``_16093_``, by one M4 track
+(96 nm) at 223.0, 50.1 um, on the path of the sign net ``_04178_``, with its
+length of 7.632 um unchanged.
 
 =========================  ==========  ==========
 Net                        Before      After
@@ -106,8 +108,18 @@ The sign-off's ``frozen`` check compares the ECO'd DEF with the base's routed
 DEF. It keeps the base layers (every cell and fill in its place), placement,
 clock tree, pins, pin order and outline, and holds the supply mesh layers M8
 and M9 with their cuts V7 and V8. The signal layers M1 to M7 and their cuts
-carry the rerouted nets. The figures are listed below. The check counts six rerouted nets where the stage routed five edited nets
-and reported no neighbour routed again. The sixth was not traced.
+carry the rerouted nets. The figures are listed below. The check counts six
+rerouted nets: the five edited ones and the neighbour ``_16093_`` of section
+3.
+
+A comparison of the base's and the ECO'd DEF net by net, on the build of run
+``release-f031597``, found exactly these six nets changed. The stage's own
+report had listed five and no neighbour, because it compared each net's
+length, shape count and box, and the moved jog changes none of them. Commit
+342a14f compares each net's whole wire encoding instead. The stage, run again
+with it on the same base, wrote a DEF equal to the signed-off one byte for
+byte and reported ``Edited nets 5, neighbours routed again 1, wire added
+69.440 um``.
 
 ==================  ==========  ==========
 Figure              800 MHz     900 MHz

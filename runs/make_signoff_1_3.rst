@@ -170,20 +170,16 @@ ran in every configuration. It ended::
 The six release runs are listed below with the sign-off command's last line
 and their time.
 
-====================  ======  =======================================================================  ======
-Configuration         Grade   Verdict                                                                  Time
-====================  ======  =======================================================================  ======
-``sph_part``          800     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,       1674 s
-                              levels, faults
-``sph_part_900``      900     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,       1815 s
-                              levels, faults
-``sph_top``           800     SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt,       2709 s
-                              faults
-``sph_top_900``       900     SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt,       2720 s
-                              faults
-``sph_top_eco1``      800     SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults       2693 s
-``sph_top_eco1_900``  900     SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults       2656 s
-====================  ======  =======================================================================  ======
+====================  ======  ==================================================================================  ======
+Configuration         Grade   Verdict                                                                             Time
+====================  ======  ==================================================================================  ======
+``sph_part``          800     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   1674 s
+``sph_part_900``      900     SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   1815 s
+``sph_top``           800     SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults           2709 s
+``sph_top_900``       900     SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults           2720 s
+``sph_top_eco1``      800     SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults                   2693 s
+``sph_top_eco1_900``  900     SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults                   2656 s
+====================  ======  ==================================================================================  ======
 
 Under the release bars nothing may be open. The ``record`` check compared
 each run's figures with the committed ``runs/signoff.csv`` of run
@@ -200,3 +196,8 @@ setup +157.6 ps (800 MHz) and +18.6 ps (900 MHz) and flat hold +8.5 ps on
 both runs. The partitions' release runs took 28 and 30 minutes side by
 side, and the four tops 44 to 46 minutes each, two at a time beside the own
 checks.
+
+The partition's timing views are written one corner a session, so that the
+fast view is not given the slow corner's delays. In this build the first
+clock-to-output arc of the views reads 325.8 ps at SS, 233.4 ps at TT and
+180.5 ps at FF (smallest load and slew).

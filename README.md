@@ -162,6 +162,10 @@ Closed in release 1.3:
   every own check on the ECO'd top passing.
 * The base's placed components equal their committed digest, and the check
   fails on a moved, resized or flipped cell (`make check-selftest`).
+* The sixth net that the ECO's sign-off counts as rerouted is `_16093_`, a
+  neighbour whose jog the router moved by one track at the same length. The
+  stage's report now compares whole wires and lists it
+  ([runs/eco1.rst](runs/eco1.rst), section 4).
 * `signoff run --release` passes for all six configurations (run
   `release-f031597`), with the `lock` check run and passed in the clone.
 
@@ -171,8 +175,6 @@ Open:
   in a 53.6 um trunk and a foot strip, where 37 squares are needed to keep
   every cell within reach. Its farthest logic cell, a clock delay buffer
   placed after the groups, lies 20.3 um from a group.
-* The ECO's sign-off counts six rerouted nets where the stage routed five;
-  the sixth was not traced.
 * At 900 MHz the partition's setup margin is +26.3 ps and flat +18.6 ps.
   `res_valid` and `scan_out` keep their release 1.2 port-budget notes.
 * As before: the same seven mutants survive (top 21, 25, 96, 98, 100;
