@@ -201,3 +201,8 @@ The partition's timing views are written one corner a session, so that the
 fast view is not given the slow corner's delays. In this build the first
 clock-to-output arc of the views reads 325.8 ps at SS, 233.4 ps at TT and
 180.5 ps at FF (smallest load and slew).
+
+``make handoff`` on the same build wrote the 24 hand-off files and the
+manifest, which names ECO 1, the base's digest and commit f031597, and all
+eight stand-alone SDC checks passed; ``make handoff-sdc-selftest`` then gave
+the expected verdict in all 8 runs.

@@ -198,7 +198,9 @@ specification, section 12.1, and the pin order in
 [constraints/sph_top.pins](constraints/sph_top.pins) and
 [constraints/sph_top_pin_table.csv](constraints/sph_top_pin_table.csv). The
 hand-off of run `signoff-0da8922`'s layouts wrote the 24 files and the
-manifest, and all eight stand-alone SDCs passed their check. The
+manifest, and all eight stand-alone SDCs passed their check; the hand-off of
+run `release-f031597`'s build gave the same, and `make handoff-sdc-selftest`
+gave the expected verdict in all 8 runs. The
 integration notes ([doc/integration.rst](doc/integration.rst)) describe the
 views, abutment, power, clock entry, reset, scan and what the chip scheduler
 must obey.
@@ -222,9 +224,8 @@ needs. It runs the model tests, reads the six sign-off configurations
 bench, mutants, coverage) at both levels, the partition's flow through global
 placement, the equivalence check of that netlist against the RTL, the early
 sign-off of both levels, the floorplan check and both pin-order checks, and
-ends with a line `N passed, N failed`. On a clean clone of commit 6540e76,
-with an empty home folder, it passed all 12 steps while a trial build shared
-the machine.
+ends with a line `N passed, N failed`. On a clean clone of commit 2c0a732,
+with an empty home folder, it passed all 12 steps in 11 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, checks the
 base against its digest, builds ECO 1 on it, and runs the whole sign-off of
