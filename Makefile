@@ -586,3 +586,12 @@ include scripts/reports.mk
 # The change's copy of the sources, and its layout on the base's database
 -include eco/eco.mk
 -include flow/sph_top/eco.mk
+
+# =============================================================================
+# ECO 2
+# =============================================================================
+
+# The second copy of the sources, and the partition's layout on the base's
+# database
+-include eco/eco2.mk
+-include flow/sph_part/eco.mk

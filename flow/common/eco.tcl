@@ -127,6 +127,85 @@ proc eco_pin_value {iterm values} {
 }
 
 # ---------------------------------------------------------------------
+# Signatures
+# ---------------------------------------------------------------------
+
+# A net's signature holds its value in many random states at once, one
+# bit a state, so a cone is simulated with a few integer operations a cell.
+namespace eval eco {
+    variable functions [dict create]
+    variable signature
+    array set signature {}
+    variable mask 0
+}
+
+# The output's Liberty function as a Tcl expression over the variable
+# v(PIN), with every operator bitwise
+proc eco_function {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set key $master/$pin
+    if {[dict exists $::eco::functions $key]} {
+        return [dict get $::eco::functions $key]
+    }
+    set lib_pin [lindex [get_lib_pins -quiet */$master/$pin] 0]
+    if {$lib_pin eq ""} {
+        error "eco: no Liberty pin $key"
+    }
+    set function [get_property $lib_pin function]
+    set expression {}
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[()!*+^]|\S} $function] {
+        switch -regexp -- $token {
+            {^[A-Za-z_]} { append expression "\$v($token)" }
+            {^0$}        { append expression 0 }
+            {^1$}        { append expression "\$mask" }
+            {^!$}        { append expression "~" }
+            {^\*$}       { append expression " & " }
+            {^\+$}       { append expression " | " }
+            {^\^$}       { append expression " ^ " }
+            {^[()]$}     { append expression $token }
+            default      { error "eco: $key has function '$function', unread at '$token'" }
+        }
+    }
+    if {$expression eq ""} {
+        error "eco: $key has no function"
+    }
+    dict set ::eco::functions $key $expression
+    return $expression
+}
+
+# Starts the signatures: a dict of net and value, each value an integer
+# of as many bits as there are states.
+proc eco_signature_begin {states starts} {
+    array unset ::eco::signature
+    set ::eco::mask [expr {(1 << $states) - 1}]
+    dict for {net value} $starts {
+        set ::eco::signature($net) [expr {$value & $::eco::mask}]
+    }
+}
+
+# Signature of a net, from its driver's function and its inputs'
+# signatures. A net that no logic drives must have been given a start.
+proc eco_signature {net} {
+    if {[info exists ::eco::signature($net)]} {
+        return $::eco::signature($net)
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![eco_is_logic [$driver getInst]]} {
+        error "eco: [$net getName] starts the cone but has no signature"
+    }
+    set mask $::eco::mask
+    foreach iterm [eco_inputs [$driver getInst]] {
+        set v([[$iterm getMTerm] getName]) [eco_signature [$iterm getNet]]
+    }
+    set ::eco::signature($net) [expr "([eco_function $driver]) & \$mask"]
+}
+
+proc eco_signature_end {} {
+    array unset ::eco::signature
+}
+
+# ---------------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------------
 
@@ -155,6 +234,21 @@ proc eco_spare_count {} {
         }
     }
     return $count
+}
+
+# Whether a free spare of a master lies within the limit of a point
+proc eco_spare_near {master x y limit_um} {
+    set block [ord::get_db_block]
+    set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+        if {![eco_spare_free $inst]} continue
+        lassign [eco_centre $inst] spare_x spare_y
+        if {abs($spare_x - $x) + abs($spare_y - $y) <= $limit} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # The free spare of a master nearest a point (database units), taken for
