@@ -259,9 +259,16 @@ GRADES := 800 900
 CHECK_DIR  ?= build/checks
 REPORT_DIR ?= build/reports
 
+# CHECK_PART names the partition's build whose netlist, parasitics and
+# views the checks read, the ECO'd partition's for ECO 2.
+CHECK_PART ?= $(PART_BUILD)
+
 level_libs_env  = STA="$(STA)" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" SRAM_LIBS="$(SRAM_LIBS)"
 level_check_env = $(level_libs_env) TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF_SS=$(TOP_BUILD)/final.spef \
-                  TOP_SPEF_FF=$(TOP_BUILD)/final.spef CHECK_ROOT=$(CHECK_DIR) REPORT_ROOT=$(REPORT_DIR)
+                  TOP_SPEF_FF=$(TOP_BUILD)/final.spef CHECK_ROOT=$(CHECK_DIR) REPORT_ROOT=$(REPORT_DIR) \
+                  PART_NETLIST=$(CHECK_PART)/final.v PART_SPEF_SS=$(CHECK_PART)/final_ss.spef \
+                  PART_SPEF_FF=$(CHECK_PART)/final_ff.spef PART_VIEW_SS=$(CHECK_PART)/abstract/sph_part_SS.lib \
+                  PART_VIEW_FF=$(CHECK_PART)/abstract/sph_part_FF.lib
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(GRADES)) check-skew check-vt-mix check-scan-shift \
         check-selftest
@@ -284,15 +291,15 @@ check-skew: $(PART_BUILD)/route.sum
 
 check-vt-mix: $(PART_BUILD)/route.sum
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_vt_mix.py --part $(PART_BUILD)/final.def --top $(TOP_BUILD)/final.def \
+	python3 scripts/check_vt_mix.py --part $(CHECK_PART)/final.def --top $(TOP_BUILD)/final.def \
 	    | tee $(CHECK_DIR)/vt_mix.txt
 
 check-scan-shift: $(PART_BUILD)/route.sum
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_scan_shift.py $(PART_BUILD)/final.v --top sph_part --chains 2 \
+	python3 scripts/check_scan_shift.py $(CHECK_PART)/final.v --top sph_part --chains 2 \
 	    | tee $(CHECK_DIR)/scan_shift_part.txt
 	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
-	    --part $(PART_BUILD)/final.v | tee $(CHECK_DIR)/scan_shift_top.txt
+	    --part $(CHECK_PART)/final.v | tee $(CHECK_DIR)/scan_shift_top.txt
 
 # Spare cells of both routed levels: share of the standard cells, and the
 # farthest logic cell from its nearest group.
@@ -322,14 +329,15 @@ base-digest-check: $(PART_BUILD)/route.sum
 # patched copy's RTL.
 CHECK_RTL ?= rtl
 
-LATENCY_CASES ?= basic workload barrier barrier_open edge reset
+LATENCY_CASES    ?= basic workload barrier barrier_open edge reset
+LATENCY_CASE_DIR ?= tests/cases
 
 .PHONY: check-latency check-reset-x check-ir-sum $(addprefix check-ir-sum-,$(GRADES))
 
 check-latency:
 	mkdir -p $(CHECK_DIR)
 	for case in $(LATENCY_CASES); do \
-	    python3 scripts/check_latency.py --rtl $(CHECK_RTL) --case tests/cases/$$case --out $(CHECK_DIR)/latency/$$case \
+	    python3 scripts/check_latency.py --rtl $(CHECK_RTL) --case $(LATENCY_CASE_DIR)/$$case --out $(CHECK_DIR)/latency/$$case \
 	        || exit 1; \
 	done | tee $(CHECK_DIR)/latency.txt
 
@@ -340,13 +348,15 @@ check-reset-x:
 # The IR sum of a grade reads both levels' sign-off reports of that grade,
 # since the SRAMs' power scales with the clock. IR_TOP_CONFIG names the top's
 # configuration at 800 MHz.
-IR_TOP_CONFIG ?= sph_top
+IR_TOP_CONFIG  ?= sph_top
+IR_PART_CONFIG ?= sph_part
 
 check-ir-sum: $(addprefix check-ir-sum-,$(GRADES))
 
 $(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_ir_sum.py --grade $* \
+	    --part build/signoff/$(IR_PART_CONFIG)$(if $(filter 900,$*),_900)/report.json \
 	    --top build/signoff/$(IR_TOP_CONFIG)$(if $(filter 900,$*),_900)/report.json | tee $(CHECK_DIR)/ir_sum_$*.txt
 
 # =============================================================================
@@ -357,7 +367,7 @@ $(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
 # part is sph_part, part-900 is sph_part_900, and so on. Only SIGNOFF PASS
 # counts here; an open run is a miss. The 900 MHz top reads the 900 MHz
 # partition's report, so it runs after it.
-SIGNOFF_CONFIGS   := part part-900 top top-900 top-eco1 top-eco1-900
+SIGNOFF_CONFIGS   := part part-900 top top-900 top-eco1 top-eco1-900 part-eco2 part-eco2-900 top-eco2 top-eco2-900
 SIGNOFF_PART_JOBS ?= 6
 SIGNOFF_TOP_JOBS  ?= 8
 SIGNOFF_FLAGS     ?=
@@ -382,64 +392,71 @@ signoff-validate:
 # Clean rebuild, sign-off and own checks
 # -----------------------------------------------------------------------------
 
-# Each level of the base is built once, and the partition sign-offs run side
-# by side beside the top's layout. ECO 1 then follows on the routed top: the
-# patched copy, its case runs, its synthesis, the metal-only change and its
-# proof, beside the base's digest and spare report. Four top sign-offs run
-# last, the base's and the ECO'd top's at both grades, beside the own checks
-# of both tops; then come the IR sums. A failed layout step leaves every
-# later step not run; any miss fails the target. Two top sign-offs side by
-# side with six jobs each (SIGNOFF_TOPS_AT_ONCE=2 SIGNOFF_TOP_JOBS=6) took
-# 44 minutes and about 34 GB with the own checks beside them in release 1.2.
-# A flat timing session takes about 4 GB, so the reports beside it run two
-# sessions each.
+# Each level of the base is built once, and the base partition's sign-offs
+# run beside the top's layout and beside ECO 2's steps in order: ECO 1's
+# layout, which the top after ECO 2 keeps, the second copy, the partition's
+# metal-only change, its views and GDS, and the top's extraction, synthesis
+# and GDS on them. The ECO'd partition's sign-offs run next, beside the
+# base top's at 800 MHz, then the other three tops two at a time, each
+# ECO'd top after its partition. A partition sign-off takes up to 14 GB and
+# a top's up to 17 GB, so no more than two of either run at once. The own
+# checks of both designs run beside the last tops, then come the IR sums. A
+# failed layout step leaves every later step not run; any miss fails the
+# target. The ECO 1 configurations are validated, not signed off again.
 SIGNOFF_RUN          := build/signoff-run
-SIGNOFF_TOPS_AT_ONCE ?= 1
+SIGNOFF_TOPS_AT_ONCE ?= 2
 OWN_CHECK_JOBS       ?= 2
 SIGNOFF_REPORT_JOBS  ?= 2
 
-SIGNOFF_BUILD  := part-gds part-views
-SIGNOFF_BESIDE := part-signoff part-900-signoff top-gds
-SIGNOFF_TOPS   := top-signoff top-900-signoff top-eco1-signoff top-eco1-900-signoff
+SIGNOFF_BUILD  := signoff-needs part-gds part-views
+SIGNOFF_BESIDE := part-signoff part-900-signoff top-gds eco2-layout eco2-function
+SIGNOFF_THIRD  := part-eco2-signoff part-eco2-900-signoff top-signoff
+SIGNOFF_TOPS   := top-900-signoff top-eco2-signoff top-eco2-900-signoff
 SIGNOFF_IR     := $(addprefix check-ir-sum-,$(GRADES))
 
-# ECO 1: the patched copy first, then its layout steps in order, which stop
-# at the first miss, beside its other steps.
-SIGNOFF_ECO1_LAYOUT := eco1-synth eco1-route eco1-gds
-SIGNOFF_ECO1_BESIDE := eco1-cases-check eco1-model-test eco1-case-base eco1-case-rtl base-digest-check spare-report
+# ECO 2: its layout steps in order, which stop at the first miss, and its
+# function steps beside them
+SIGNOFF_ECO2_LAYOUT   := eco1-route eco2-source eco2-part-route eco2-part-synth eco2-part-views eco2-part-gds \
+                         eco2-top-layout eco2-top-synth eco2-top-gds
+SIGNOFF_ECO2_FUNCTION := eco1-source eco2-source eco2-cases-check eco2-model-test eco2-case-base eco2-case-eco1 \
+                         eco2-case-rtl eco2-edge-base eco2-edge-rtl
 
 # Own checks that hold at both grades, and those of each grade
 OWN_CHECKS_BOTH := check-skew check-vt-mix check-scan-shift check-reset-x check-latency part-check \
-                   top-pins-check check-pin-order report-scan-hold size-table
+                   top-pins-check check-pin-order report-scan-hold size-table base-digest-check spare-report
 OWN_CHECKS_800  := check-flat-timing-800 report-worst-paths-800 report-port-budgets-800
 OWN_CHECKS_900  := check-flat-timing-900 report-worst-paths-900 report-port-budgets-900 report-path-classes-900
 OWN_CHECKS      := $(OWN_CHECKS_BOTH) $(foreach grade,$(GRADES),$(OWN_CHECKS_$(grade)))
 
-# The ECO'd top's own checks are the same targets on its layout and the
-# patched RTL, filed as eco1.TARGET; its equivalence proof stands beside
-# them.
-ECO1_CHECK_SETTINGS := TOP_BUILD=build/eco1/flowtop CHECK_DIR=build/checks/eco1 REPORT_DIR=build/reports/eco1 \
-                       CHECK_RTL=build/eco1/source/rtl IR_TOP_CONFIG=sph_top_eco1
-ECO1_CHECKS_BOTH    := eco1-equiv $(addprefix eco1.,check-skew check-vt-mix check-scan-shift check-reset-x \
-                       check-latency check-pin-order)
-ECO1_CHECKS_800     := $(addprefix eco1.,check-flat-timing-800 report-port-budgets-800)
-ECO1_CHECKS_900     := $(addprefix eco1.,check-flat-timing-900 report-port-budgets-900)
-ECO1_CHECKS         := $(ECO1_CHECKS_BOTH) $(ECO1_CHECKS_800) $(ECO1_CHECKS_900)
-ECO1_IR             := $(addprefix eco1.,$(SIGNOFF_IR))
+# The ECO'd design's own checks are the same targets on the ECO'd
+# partition's netlist, parasitics and views, the top after ECO 1 and the
+# second copy's RTL and cases, filed as eco2.TARGET; its proofs, the
+# abstract comparison and the runs of the new cases on the netlists stand
+# beside them.
+ECO2_CHECK_SETTINGS := TOP_BUILD=build/eco2/flowtop CHECK_PART=build/eco2/sph_part CHECK_DIR=build/checks/eco2 \
+                       REPORT_DIR=build/reports/eco2 CHECK_RTL=build/eco2/source/rtl \
+                       LATENCY_CASE_DIR=build/eco2/source/tests/cases IR_TOP_CONFIG=sph_top_eco2 \
+                       IR_PART_CONFIG=sph_part_eco2
+ECO2_CHECKS_BOTH    := eco2-part-equiv eco2-part-lef-check eco2-part-lef-selftest eco2-case-netlist \
+                       $(addprefix eco2.,check-skew check-vt-mix check-scan-shift check-reset-x check-latency)
+ECO2_CHECKS_800     := $(addprefix eco2.,check-flat-timing-800 report-port-budgets-800)
+ECO2_CHECKS_900     := $(addprefix eco2.,check-flat-timing-900 report-port-budgets-900)
+ECO2_CHECKS         := $(ECO2_CHECKS_BOTH) $(ECO2_CHECKS_800) $(ECO2_CHECKS_900)
+ECO2_IR             := $(addprefix eco2.,$(SIGNOFF_IR))
 
-SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) top-gds $(OWN_CHECKS_BOTH) eco1-source $(SIGNOFF_ECO1_LAYOUT) $(SIGNOFF_ECO1_BESIDE) \
-                      $(ECO1_CHECKS_BOTH)
-SIGNOFF_STEPS_800  := part-signoff top-signoff top-eco1-signoff $(OWN_CHECKS_800) $(ECO1_CHECKS_800) \
-                      check-ir-sum-800 eco1.check-ir-sum-800
-SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff top-eco1-900-signoff $(OWN_CHECKS_900) \
-                      $(ECO1_CHECKS_900) check-ir-sum-900 eco1.check-ir-sum-900
-SIGNOFF_STEPS      := $(SIGNOFF_STEPS_BOTH) $(foreach grade,$(GRADES),$(SIGNOFF_STEPS_$(grade)))
+SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) top-gds $(OWN_CHECKS_BOTH) $(SIGNOFF_ECO2_LAYOUT) $(SIGNOFF_ECO2_FUNCTION) \
+                      $(ECO2_CHECKS_BOTH)
+SIGNOFF_STEPS_800  := part-signoff top-signoff part-eco2-signoff top-eco2-signoff $(OWN_CHECKS_800) \
+                      $(ECO2_CHECKS_800) check-ir-sum-800 eco2.check-ir-sum-800
+SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff part-eco2-900-signoff top-eco2-900-signoff \
+                      $(OWN_CHECKS_900) $(ECO2_CHECKS_900) check-ir-sum-900 eco2.check-ir-sum-900
+SIGNOFF_STEPS      := $(sort $(SIGNOFF_STEPS_BOTH) $(foreach grade,$(GRADES),$(SIGNOFF_STEPS_$(grade))))
 
 signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
 
 # Counts of passed and failed steps among $(1), and the verdict they give
-signoff_tally = passed=$$(cat $(call signoff_results,$(1)) | grep -c '^PASS' || true); \
-                failed=$$(cat $(call signoff_results,$(1)) | grep -c '^FAIL' || true); \
+signoff_tally = passed=$$(cat $(call signoff_results,$(sort $(1))) | grep -c '^PASS' || true); \
+                failed=$$(cat $(call signoff_results,$(sort $(1))) | grep -c '^FAIL' || true); \
                 verdict=$$([ $$failed -eq 0 ] && echo "SIGNED OFF" || echo "NOT SIGNED OFF")
 
 # One step: $(1) is the result's stem, $(2) the make command line.
@@ -452,31 +469,48 @@ echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee $(SIGNOFF_RUN)/$(1)
 [ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$(1).log | sed 's/^/    /'
 endef
 
-$(SIGNOFF_RUN)/eco1.%.result:
-	$(call signoff_step,eco1.$*,$(ECO1_CHECK_SETTINGS) $*)
+$(SIGNOFF_RUN)/eco2.%.result:
+	$(call signoff_step,eco2.$*,$(ECO2_CHECK_SETTINGS) $*)
 
 $(SIGNOFF_RUN)/%.result:
 	$(call signoff_step,$*,$*)
+
+# Steps in order, which stop at the first miss
+define signoff_sequence
+$(SIGNOFF_RUN)/$(1).result:
+	@for step in $(2); do \
+	    $$(MAKE) --no-print-directory $(SIGNOFF_RUN)/$$$$step.result; \
+	    grep -q '^PASS' $(SIGNOFF_RUN)/$$$$step.result || break; \
+	done
+	@touch $$@
+endef
+$(eval $(call signoff_sequence,eco2-layout,$(SIGNOFF_ECO2_LAYOUT)))
+$(eval $(call signoff_sequence,eco2-function,$(SIGNOFF_ECO2_FUNCTION)))
+
+$(SIGNOFF_RUN)/third.result:
+	@$(MAKE) --no-print-directory -j 3 -k $(call signoff_results,$(SIGNOFF_THIRD)) || true
+	@touch $@
 
 $(SIGNOFF_RUN)/top-signoffs.result:
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_TOPS_AT_ONCE) -k $(call signoff_results,$(SIGNOFF_TOPS)) || true
 	@touch $@
 
 $(SIGNOFF_RUN)/own-checks.result:
-	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS) $(ECO1_CHECKS)) || true
+	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS) $(ECO2_CHECKS)) || true
 	@touch $@
 
-# The ECO's layout steps in order, beside its other steps
-$(SIGNOFF_RUN)/eco1-layout.result:
-	@for step in $(SIGNOFF_ECO1_LAYOUT); do \
-	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/$$step.result; \
-	    grep -q '^PASS' $(SIGNOFF_RUN)/$$step.result || break; \
-	done
-	@touch $@
+# Tools and packages beside the installed flow that make signoff needs;
+# README gives the command that installs them.
+SIGNOFF_NEEDS := make patch perl awk sha256sum convert python3 $(firstword $(SYNTH)) $(firstword $(PNR)) \
+                 $(firstword $(STA)) $(firstword $(EQUIV)) $(firstword $(SIGNOFF)) $(firstword $(SIM))
 
-$(SIGNOFF_RUN)/eco1-beside.result:
-	@$(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_ECO1_BESIDE)) || true
-	@touch $@
+.PHONY: signoff-needs
+signoff-needs:
+	@missing=""; \
+	for command in $(SIGNOFF_NEEDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
+	python3 -c 'import pytest' 2> /dev/null || missing="$$missing pytest"; \
+	[ -z "$$missing" ] || { echo "make signoff needs:$$missing"; exit 1; }; \
+	echo "make signoff has every tool and package it needs"
 
 .PHONY: signoff
 signoff:
@@ -489,15 +523,10 @@ signoff:
 	@if grep -q '^PASS' $(SIGNOFF_RUN)/part-views.result 2>/dev/null; then \
 	    $(MAKE) --no-print-directory -j $(words $(SIGNOFF_BESIDE)) -k $(call signoff_results,$(SIGNOFF_BESIDE)) || true; \
 	fi
-	@if grep -q '^PASS' $(SIGNOFF_RUN)/top-gds.result 2>/dev/null; then \
-	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/eco1-source.result; \
-	fi
-	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco1-source.result 2>/dev/null; then \
-	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,eco1-layout eco1-beside) || true; \
-	fi
-	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco1-gds.result 2>/dev/null; then \
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco2-top-gds.result 2>/dev/null && grep -q '^PASS' $(SIGNOFF_RUN)/top-gds.result; then \
+	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/third.result; \
 	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,top-signoffs own-checks) || true; \
-	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR) $(ECO1_IR)) || true; \
+	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR) $(ECO2_IR)) || true; \
 	fi
 	@for step in $(SIGNOFF_STEPS); do \
 	    [ -f $(SIGNOFF_RUN)/$$step.result ] || echo "FAIL $$step (not run)" | tee $(SIGNOFF_RUN)/$$step.result; \
@@ -595,3 +624,4 @@ include scripts/reports.mk
 # database
 -include eco/eco2.mk
 -include flow/sph_part/eco.mk
+-include flow/sph_top/eco2.mk

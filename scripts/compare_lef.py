@@ -19,66 +19,54 @@ def macro_block(path, name):
     return match.group(1)
 
 
-# Statements of a block, each a tuple of words without the semicolon
-def statements(block):
-    return [tuple(part.split()) for part in block.split(";") if part.split()]
-
-
 def read_macro(path, name):
+    tokens = re.findall(r";|[^\s;]+", macro_block(path, name))
     outline = {}
     pins = {}
     obstructions = []
     pin = None
-    section = None
+    in_obstructions = False
     layer = None
-    for words in statements(macro_block(path, name)):
-        head = words[0]
-        if head == "PIN":
-            pin = words[1]
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if token == "PIN":
+            pin = following
             pins[pin] = {"attributes": [], "shapes": []}
-            words = words[2:]
-            if not words:
-                continue
-            head = words[0]
-        if head == "END" and pin is not None and len(words) > 1 and words[1] == pin:
-            pin = None
-            words = words[2:]
-            if not words:
-                continue
-            head = words[0]
-        if head == "OBS":
-            section = "obs"
-            words = words[1:]
-            if not words:
-                continue
-            head = words[0]
-        if head == "PORT":
-            words = words[1:]
-            if not words:
-                continue
-            head = words[0]
-        if head == "END":
-            words = words[1:]
-            if not words:
-                section = None if pin is None else section
-                continue
-            head = words[0]
-        if head == "LAYER":
-            layer = words[1]
+            index += 2
             continue
-        if head in ("RECT", "POLYGON"):
-            shape = (layer, head) + tuple(round(float(value), 4) for value in words[1:] if value != "MASK")
+        if token == "END":
+            if pin is not None and following == pin:
+                pin = None
+                index += 2
+            else:
+                in_obstructions = in_obstructions and pin is not None
+                index += 1
+            continue
+        if token in ("PORT", "OBS"):
+            in_obstructions = in_obstructions or token == "OBS"
+            index += 1
+            continue
+
+        # A statement up to its semicolon
+        end = tokens.index(";", index)
+        words = tokens[index:end]
+        index = end + 1
+        if token == "LAYER":
+            layer = words[1]
+        elif token in ("RECT", "POLYGON"):
+            shape = (layer, token) + tuple(round(float(value), 4) for value in words[1:] if value != "MASK")
             if pin is not None:
                 pins[pin]["shapes"].append(shape)
-            elif section == "obs":
+            elif in_obstructions:
                 obstructions.append(shape)
             else:
-                raise SystemExit("compare_lef.py: %s shape outside a pin or OBS: %s" % (path, " ".join(words)))
-            continue
-        if pin is not None:
-            pins[pin]["attributes"].append(words)
-        elif head in ("CLASS", "ORIGIN", "SIZE", "FOREIGN", "SYMMETRY", "SITE"):
-            outline[head] = words[1:]
+                raise SystemExit("compare_lef.py: %s has a shape outside a pin or OBS" % path)
+        elif pin is not None:
+            pins[pin]["attributes"].append(tuple(words))
+        elif token in ("CLASS", "ORIGIN", "SIZE", "FOREIGN", "SYMMETRY", "SITE"):
+            outline[token] = words[1:]
     for entry in pins.values():
         entry["shapes"].sort()
         entry["attributes"].sort()

@@ -96,3 +96,14 @@ eco2-part-views: $(foreach corner,SS TT FF,$(ECO2_PART)/abstract/sph_part_$(corn
                  $(ECO2_PART)/abstract/sph_part.lef $(ECO2_PART)/abstract/sph_part_SS.latency
 eco2-part-gds:   $(ECO2_PART)/final.gds
 eco2-part-equiv: $(ECO2_PART)/equiv.done
+
+# The comparison must fail on a view whose first pin shape has moved
+eco2-part-lef-selftest: $(ECO2_PART)/abstract/sph_part.lef
+	mkdir -p build/checks/eco2
+	awk '!done && /^ +RECT / { sub(/RECT +[0-9.]+/, "RECT 0.5"); done = 1 } { print }' $< \
+	    > build/checks/eco2/moved_pin.lef
+	! python3 scripts/compare_lef.py --base $(LEF_COMPARE_BASE) --changed build/checks/eco2/moved_pin.lef \
+	    --macro sph_part | tee build/checks/eco2/lef_compare_selftest.txt
+	grep -q "^FAIL pins" build/checks/eco2/lef_compare_selftest.txt
+
+.PHONY: eco2-part-lef-selftest
