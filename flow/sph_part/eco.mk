@@ -107,3 +107,21 @@ eco2-part-lef-selftest: $(ECO2_PART)/abstract/sph_part.lef
 	grep -q "^FAIL pins" build/checks/eco2/lef_compare_selftest.txt
 
 .PHONY: eco2-part-lef-selftest
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The ECO's area with the spares it used and the nets it routed again,
+# scaled to 800 pixels when committed
+$(PICTURE_BUILD)/sph_part_eco2.png: $(abspath $(ECO2_PART)/final.def $(ECO2_PART)/eco2.rpt) $(COMMON_FLOW)/picture.tcl
+	mkdir -p $(PICTURE_BUILD)
+	PICTURE_ECO=$(abspath $(ECO2_PART)/eco2.rpt) PICTURE_DEF=$(abspath $(ECO2_PART)/final.def) PICTURE_PNG=$(abspath $@) \
+	    $(VIEWER) $(COMMON_FLOW)/picture.tcl > $(PICTURE_BUILD)/sph_part_eco2.log 2>&1 \
+	    || { tail -5 $(PICTURE_BUILD)/sph_part_eco2.log; exit 1; }
+	grep "^picture: .* spares and .* nets of the ECO marked" $(PICTURE_BUILD)/sph_part_eco2.log
+
+part-eco2-picture: $(PICTURE_BUILD)/sph_part_eco2.png
+	convert $< -resize 800x -colors 64 runs/sph_part_eco2.png
+
+.PHONY: part-eco2-picture
