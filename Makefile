@@ -259,16 +259,16 @@ GRADES := 800 900
 CHECK_DIR  ?= build/checks
 REPORT_DIR ?= build/reports
 
-# CHECK_PART names the partition's build whose netlist, parasitics and
+# CHECK_PART_BUILD names the partition's build whose netlist, parasitics and
 # views the checks read, the ECO'd partition's for ECO 2.
-CHECK_PART ?= $(PART_BUILD)
+CHECK_PART_BUILD ?= $(PART_BUILD)
 
 level_libs_env  = STA="$(STA)" CELL_LIBS_SS="$(CELL_LIBS_SS)" CELL_LIBS_FF="$(CELL_LIBS_FF)" SRAM_LIBS="$(SRAM_LIBS)"
 level_check_env = $(level_libs_env) TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF_SS=$(TOP_BUILD)/final.spef \
                   TOP_SPEF_FF=$(TOP_BUILD)/final.spef CHECK_ROOT=$(CHECK_DIR) REPORT_ROOT=$(REPORT_DIR) \
-                  PART_NETLIST=$(CHECK_PART)/final.v PART_SPEF_SS=$(CHECK_PART)/final_ss.spef \
-                  PART_SPEF_FF=$(CHECK_PART)/final_ff.spef PART_VIEW_SS=$(CHECK_PART)/abstract/sph_part_SS.lib \
-                  PART_VIEW_FF=$(CHECK_PART)/abstract/sph_part_FF.lib
+                  PART_NETLIST=$(CHECK_PART_BUILD)/final.v PART_SPEF_SS=$(CHECK_PART_BUILD)/final_ss.spef \
+                  PART_SPEF_FF=$(CHECK_PART_BUILD)/final_ff.spef PART_VIEW_SS=$(CHECK_PART_BUILD)/abstract/sph_part_SS.lib \
+                  PART_VIEW_FF=$(CHECK_PART_BUILD)/abstract/sph_part_FF.lib
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(GRADES)) check-skew check-vt-mix check-scan-shift \
         check-selftest
@@ -291,15 +291,15 @@ check-skew: $(PART_BUILD)/route.sum
 
 check-vt-mix: $(PART_BUILD)/route.sum
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_vt_mix.py --part $(CHECK_PART)/final.def --top $(TOP_BUILD)/final.def \
+	python3 scripts/check_vt_mix.py --part $(CHECK_PART_BUILD)/final.def --top $(TOP_BUILD)/final.def \
 	    | tee $(CHECK_DIR)/vt_mix.txt
 
 check-scan-shift: $(PART_BUILD)/route.sum
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/check_scan_shift.py $(CHECK_PART)/final.v --top sph_part --chains 2 \
+	python3 scripts/check_scan_shift.py $(CHECK_PART_BUILD)/final.v --top sph_part --chains 2 \
 	    | tee $(CHECK_DIR)/scan_shift_part.txt
 	python3 scripts/check_scan_shift.py $(TOP_BUILD)/final.v --top sph_top --chains 8 \
-	    --part $(CHECK_PART)/final.v | tee $(CHECK_DIR)/scan_shift_top.txt
+	    --part $(CHECK_PART_BUILD)/final.v | tee $(CHECK_DIR)/scan_shift_top.txt
 
 # Spare cells of both routed levels: share of the standard cells, and the
 # farthest logic cell from its nearest group.
@@ -433,7 +433,7 @@ OWN_CHECKS      := $(OWN_CHECKS_BOTH) $(foreach grade,$(GRADES),$(OWN_CHECKS_$(g
 # second copy's RTL and cases, filed as eco2.TARGET; its proofs, the
 # abstract comparison and the runs of the new cases on the netlists stand
 # beside them.
-ECO2_CHECK_SETTINGS := TOP_BUILD=build/eco2/flowtop CHECK_PART=build/eco2/sph_part CHECK_DIR=build/checks/eco2 \
+ECO2_CHECK_SETTINGS := TOP_BUILD=build/eco2/flowtop CHECK_PART_BUILD=build/eco2/sph_part CHECK_DIR=build/checks/eco2 \
                        REPORT_DIR=build/reports/eco2 CHECK_RTL=build/eco2/source/rtl \
                        LATENCY_CASE_DIR=build/eco2/source/tests/cases IR_TOP_CONFIG=sph_top_eco2 \
                        IR_PART_CONFIG=sph_part_eco2
