@@ -23,21 +23,38 @@ outline, grid and budgets in the Retezat-SPH Specification, sections 10 to
 2. Hand-off views
 =================
 
-The subsystem is handed over as one folder, ``build/handoff/``, which
-``make handoff`` builds from the routed partition in ``build/sph_part/`` and
-the ECO'd top in ``build/eco1/flowtop/``. The top that ships carries ECO 1, a
-metal-only change made on the routed base top of release 1.3, so its cells
-stand exactly as in the base and only its wiring differs. The target only
-reads those folders and keeps its sessions and logs in
-``build/handoff_work/``. The partition's views are included for flat timing
-of the top and for a rebuild of it. The target runs only with
+Release 1.4 is handed over as one folder, ``build/handoff/``, which
+``make handoff`` builds from the partition after ECO 2 in
+``build/eco2/sph_part/`` and the top after ECO 1 in ``build/eco2/flowtop/``.
+Both changes are metal-only and were made on the routed base of release 1.3,
+so the cells of both levels stand as in the base and only their wiring
+differs. ECO 2 leaves the partition's abstract as it was, so the top is not
+laid out again. The DEF, netlist and database in ``build/eco2/flowtop/`` are
+ECO 1's, copied unchanged. The top's SPEF is extracted again beside the ECO'd
+partition's views and must equal ECO 1's, and its GDS is ECO 1's top DEF
+merged with the ECO'd partition's GDS. The target only reads those folders and keeps its sessions
+and logs in ``build/handoff_work/``. The partition's views are included for
+flat timing of the top and for a rebuild of it. The target runs only with
 ``PART_VIEW_STAGE=final``, the default, and stops otherwise.
 
-With ``HANDOFF_TOP_FROM=base`` the same target hands off the base top from
-``build/flowtop/`` instead, into ``build/handoff_base/`` with its sessions in
-``build/handoff_base_work/``. The folders are kept apart because the base's
-routed files are older than the ECO'd views, which make would otherwise
-leave in place.
+``HANDOFF_TOP_FROM`` selects the pair of routed levels that is handed off,
+as listed below. The default ships release 1.4. The other two hand off the
+earlier layouts, each into a folder of its own with its sessions in a folder
+of the same name ending in ``_work`` (``build/handoff_eco1_work/``, for
+example).
+
+====================  ====================  ========================  ========================  ========================
+``HANDOFF_TOP_FROM``  Hand-off              Partition                 Top                       Folder
+====================  ====================  ========================  ========================  ========================
+``eco2`` (default)    release 1.4           ``build/eco2/sph_part/``  ``build/eco2/flowtop/``   ``build/handoff/``
+``eco1``              release 1.3           ``build/sph_part/``       ``build/eco1/flowtop/``   ``build/handoff_eco1/``
+``base``              base of release 1.3   ``build/sph_part/``       ``build/flowtop/``        ``build/handoff_base/``
+====================  ====================  ========================  ========================  ========================
+
+The work folder records the two routed folders it was written from. When
+they change, every view and copy is written again, because the files of the
+former pair can be newer than the routed data of the new one and make would
+otherwise leave them in place.
 
 2.1 Files
 ---------
@@ -64,10 +81,12 @@ File                   View      Made from
 =====================  ========  ==========================================================
 
 The partition's views are written afresh from its routed database by the same
-script as ``make part-views``, and the manifest states whether they equal the
-views in ``build/sph_part/abstract/`` that the top was built on. The top's
-views and stand-alone SDCs are written from the ECO'd database, netlist and
-SPEF. Every pin of the top is checked to stand on the south edge before its
+script as ``make part-views``. The manifest states whether they equal the
+views in the ``abstract/`` folder of the partition's build, which in release
+1.4 are those of ``make eco2-part-views`` that the top's extraction after
+ECO 2 read. The top's views and stand-alone SDCs are written from the top's
+database, netlist and SPEF with the shipped partition's views of the same
+corner. Every pin of the top is checked to stand on the south edge before its
 LEF is written. One layout serves both speed grades, so only the SDC files
 come in one set for each grade (``sph_top_900_func.sdc``, for example). The
 Liberty views hold arcs and checks, which do not depend on the period.
@@ -86,25 +105,28 @@ view        GDS, LEF, Liberty, netlist, SPEF or SDC
 corner      SS, TT or FF, or ``all`` for a view without corner
 grade       800 or 900 for an SDC, ``all`` for every other view
 commit      ``git rev-parse --short HEAD`` of the checkout
-eco         ``ECO 1`` for every file of the top, ``none`` for the
-            partition's (and for the top's when the base is handed off)
+eco         the change the level carries: ``ECO 2`` for every file of the
+            partition and ``ECO 1`` for every file of the top in release
+            1.4, ``none`` for a level handed off as in the base
 run         the run that wrote the file: the whole ``make signoff`` run by
-            its commit, the routing stamp of the level's build folder, or
+            its commit, the routing stamp of the level's build folder, the
+            routed file's date where the folder has no stamp, or
             ``make handoff`` with the run of its routed source
 source      the routed or scratch file it was copied or written from
 sha256      checksum of the file
 note        estimate, SRAM abstract, one extraction, or the SDC verdict
 ==========  ===============================================================
 
-``MANIFEST.txt`` repeats the commit and the routed runs, names the change the
-top carries (``ECO 1, metal-only change of the top on the base of release
-1.3``), and gives the base's digest of placed components from
+``MANIFEST.txt`` repeats the commit and the routed runs, names the changes
+that the hand-off carries (``ECO 1 on the top and ECO 2 on the partition,
+metal-only changes on the base of release 1.3``) and each level's own, and
+gives the base's digest of placed components from
 ``flow/base_components.digest`` for each level. It also gives the verdict of
 each SDC check and the comparison of the partition's views.
 
 Before any view is written, the placed components (name, master, place and
-orientation) of the partition's DEF and of the shipped top's DEF are compared
-with that digest, since a metal-only change must leave them as in the base.
+orientation) of the shipped partition's DEF and top's DEF are compared with
+that digest, since a metal-only change must leave them as in the base.
 The target fails if a level's components differ from the digest, if a file is
 missing or extra, or if an SDC check has not passed.
 
@@ -864,9 +886,47 @@ make the next change at either level.
    ``make handoff`` writes the ECO'd level's views with the ECO named in the
    manifest.
 
-A partition ECO follows the same steps with a stage under ``flow/sph_part/``.
-Since the top reads the partition through its views, those views are written
-again from the ECO'd partition, and the top's sign-offs read them.
+ECO 2, the smoothing-length fallback of the sequencer (Retezat-SPH
+Specification, section 5.8), is made so in the partition, on its one master,
+so all four instances take it. A partition ECO differs from a top ECO in the
+points below.
+
+1. Its patch applies after those of the earlier ECOs, to a copy of its own
+   (``build/eco2/source``), and the earlier ECO's copy is left as it is. The
+   copy holds the partition's design file too, with every file list naming
+   the copy's RTL, so that the partition's configurations judge the patched
+   RTL (``eco/eco2.mk``).
+2. The stage (``flow/sph_part/eco.tcl``, ``make eco2-part-route``) reads the
+   base partition's routed database. It finds the next-h register
+   ``u_test.h_next`` and the registers it reads by their RTL names, and the
+   nets of the select logic by simulating the register's cone in 2,048 random
+   states and matching each net against 2h, h/2, the fallback and the clamp's
+   compares. Synthesis folded the select into each bit, so the stage changes
+   each bit's 2h where it enters the select, never the compares, and places
+   each gate that reads a net of the compares next to that net's driver. It
+   checks the patched cone's function in the same states before it routes.
+3. The partition's abstract must stay the base's, because the top is not laid
+   out again. ``make eco2-part-lef-check`` compares the ECO'd partition's
+   LEF with the base's (outline, every pin's shapes and attributes, and the
+   obstructions), and ``make eco2-part-lef-selftest`` shows it failing on a
+   view with one pin shape moved.
+4. The ECO'd partition's timing views are written one corner a session, and
+   its GDS, from its routed database (``make eco2-part-views eco2-part-gds``).
+5. The top after the top's own ECOs is not changed. ``make eco2-top-layout``
+   copies its DEF, netlist and database, extracts it again beside the ECO'd
+   partition's views and requires the parasitics of the earlier extraction.
+   ``make eco2-top-gds`` merges its DEF with the ECO'd partition's GDS into
+   ``build/eco2/flowtop``, and ``build/eco1/`` is left as ECO 1 built it.
+6. The ECO'd partition's configurations (``sph_part_eco2`` and
+   ``sph_part_eco2_900``) hold a ``[frozen]`` table on the base partition's
+   routed DEF without a layer held whole, because signals and supply share M1
+   to M6. The ECO'd top's configurations (``sph_top_eco2`` and
+   ``sph_top_eco2_900``) read the ECO'd partition's LEF, Liberty, GDS and
+   sign-off report, and hold a ``[frozen]`` table on the base top's routed
+   DEF.
+7. Every own check of the release reads the ECO'd partition's netlist,
+   parasitics and views through ``CHECK_PART_BUILD``, and its log names the
+   files it read.
 
 13. Status
 ==========

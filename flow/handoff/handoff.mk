@@ -3,25 +3,44 @@
 # Hand-off views of both routed levels
 # =============================================================================
 
-# The ECO'd top ships. HANDOFF_TOP_FROM=base hands off the base top
-# instead, in folders of its own, since its views would otherwise be
-# older than those they replace and not be written again.
-HANDOFF_TOP_FROM       ?= eco1
-ECO1_FLOWTOP           ?= build/eco1/flowtop
-HANDOFF_TOP_BUILD_eco1 := $(ECO1_FLOWTOP)
-HANDOFF_TOP_BUILD_base := $(TOP_BUILD)
-HANDOFF_ECO_eco1       := ECO 1, metal-only change of the top on the base of release 1.3
-HANDOFF_ECO_base       := none, the base top of release 1.3
-HANDOFF_FOLDER_eco1    := build/handoff
-HANDOFF_FOLDER_base    := build/handoff_base
-HANDOFF_TOP_BUILD      := $(HANDOFF_TOP_BUILD_$(HANDOFF_TOP_FROM))
-HANDOFF_DIGEST         := flow/base_components.digest
+# Release 1.4 ships: the top after ECO 1 beside the partition after ECO 2.
+# HANDOFF_TOP_FROM=eco1 hands off release 1.3, the top after ECO 1 beside
+# the base partition, and base the base top. Each has folders of its own,
+# which leave the release's hand-off as it stands.
+HANDOFF_TOP_FROM        ?= eco2
+ECO1_FLOWTOP            ?= build/eco1/flowtop
+HANDOFF_TOP_BUILD_eco2  := build/eco2/flowtop
+HANDOFF_TOP_BUILD_eco1  := $(ECO1_FLOWTOP)
+HANDOFF_TOP_BUILD_base  := $(TOP_BUILD)
+HANDOFF_PART_BUILD_eco2 := build/eco2/sph_part
+HANDOFF_PART_BUILD_eco1 := $(PART_BUILD)
+HANDOFF_PART_BUILD_base := $(PART_BUILD)
+HANDOFF_ECO_eco2        := ECO 1 on the top and ECO 2 on the partition, metal-only changes on the base of release 1.3
+HANDOFF_ECO_eco1        := ECO 1, metal-only change of the top on the base of release 1.3
+HANDOFF_ECO_base        := none, the base top of release 1.3
+HANDOFF_TOP_ECO_eco2    := ECO 1
+HANDOFF_TOP_ECO_eco1    := ECO 1
+HANDOFF_TOP_ECO_base    := none
+HANDOFF_PART_ECO_eco2   := ECO 2
+HANDOFF_PART_ECO_eco1   := none
+HANDOFF_PART_ECO_base   := none
+HANDOFF_FOLDER_eco2     := build/handoff
+HANDOFF_FOLDER_eco1     := build/handoff_eco1
+HANDOFF_FOLDER_base     := build/handoff_base
+HANDOFF_TOP_BUILD       := $(HANDOFF_TOP_BUILD_$(HANDOFF_TOP_FROM))
+HANDOFF_PART_BUILD      := $(HANDOFF_PART_BUILD_$(HANDOFF_TOP_FROM))
+HANDOFF_DIGEST          := flow/base_components.digest
 
 HANDOFF      := $(HANDOFF_FOLDER_$(HANDOFF_TOP_FROM))
 HANDOFF_WORK := $(HANDOFF)_work
 HANDOFF_FLOW := flow/handoff
 HANDOFF_PART := $(HANDOFF_WORK)/sph_part
 HANDOFF_TOP  := $(HANDOFF_WORK)/sph_top
+
+# The work folder's stamp names the routed builds it was written from. The
+# files of a former pair can be newer than the routed data of the next, so
+# a new pair writes every view and copy again.
+HANDOFF_SOURCES := $(HANDOFF_WORK)/sources.inputs
 
 # The Makefile stamps the partition's views by stage while it is read, and a
 # stamp of another stage makes the next build write the views and the top
@@ -31,13 +50,14 @@ ifneq ($(PART_VIEW_STAGE),final)
 $(error handoff: PART_VIEW_STAGE is $(PART_VIEW_STAGE), not final; run make once with final to restore the views stamp)
 endif
 ifeq ($(HANDOFF_TOP_BUILD),)
-$(error handoff: HANDOFF_TOP_FROM is $(HANDOFF_TOP_FROM), not eco1 or base)
+$(error handoff: HANDOFF_TOP_FROM is $(HANDOFF_TOP_FROM), not eco2, eco1 or base)
 endif
+$(call stamp,$(HANDOFF_SOURCES),$(call setting,$(HANDOFF_PART_BUILD) $(HANDOFF_TOP_BUILD)))
 endif
 
 # Routed data are named by absolute path, so make never reaches the rules
 # that rebuild them. A hand-off only reads both levels.
-part_routed = $(abspath $(PART_BUILD)/$(1))
+part_routed = $(abspath $(HANDOFF_PART_BUILD)/$(1))
 top_routed  = $(abspath $(HANDOFF_TOP_BUILD)/$(1))
 
 # =============================================================================
@@ -45,12 +65,13 @@ top_routed  = $(abspath $(HANDOFF_TOP_BUILD)/$(1))
 # =============================================================================
 
 # Each corner is written in a session of its own from the routed database
-# and its parasitics, by the partition's own views script.
+# and its parasitics, by the partition's own views script, which reads them
+# from PART_OUT.
 $(HANDOFF_PART)/sph_part_%.lib: $(call part_routed,final.odb) $(call part_routed,final_ss.spef) \
-        $(PART_FLOW)/views.tcl $(PART_SDC) | $(HANDOFF_WORK)/base_digest.txt
+        $(PART_FLOW)/views.tcl $(PART_SDC) $(HANDOFF_SOURCES) | $(HANDOFF_WORK)/base_digest.txt
 	mkdir -p $(HANDOFF_PART)
-	VIEW_CORNER=$* VIEW_STAGE=final VIEW_DIR=$(HANDOFF_PART) CELL_LIBS="$(CELL_LIBS_$*)" \
-	    $(call layout,$(PART_FLOW)/views.tcl,$(HANDOFF_PART)/views_$*.log)
+	PART_OUT=$(HANDOFF_PART_BUILD) VIEW_CORNER=$* VIEW_STAGE=final VIEW_DIR=$(HANDOFF_PART) \
+	    CELL_LIBS="$(CELL_LIBS_$*)" $(call layout,$(PART_FLOW)/views.tcl,$(HANDOFF_PART)/views_$*.log)
 
 $(HANDOFF_PART)/sph_part.lef: $(HANDOFF_PART)/sph_part_SS.lib
 	test -f $@
@@ -60,7 +81,7 @@ $(HANDOFF_PART)/sph_part.lef: $(HANDOFF_PART)/sph_part_SS.lib
 # =============================================================================
 
 $(HANDOFF_TOP)/sph_top_%.lib: $(HANDOFF_PART)/sph_part_%.lib $(call top_routed,final.odb) \
-        $(call top_routed,final.spef) $(HANDOFF_FLOW)/top_views.tcl $(TOP_SDC)
+        $(call top_routed,final.spef) $(HANDOFF_FLOW)/top_views.tcl $(TOP_SDC) $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF_TOP)
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) CELL_LIBS="$(CELL_LIBS_$*)" PART_LIB=$(HANDOFF_PART)/sph_part_$*.lib \
 	    TOP_DB=$(HANDOFF_TOP_BUILD)/final.odb TOP_SDC=$(TOP_SDC) TOP_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
@@ -94,9 +115,13 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF)/,sph_part.gds sph_part.v sph_part_SS.sp
                     sph_top.gds sph_top.v sph_top_SS.spef sph_top_FF.spef sph_top.lef \
                     $(foreach corner,$(HANDOFF_CORNERS),sph_part_$(corner).lib sph_top_$(corner).lib))
 
+# The stamp is named after the rule with the recipe, so that the routed
+# file stays the first prerequisite.
 $(HANDOFF_COPIES): | $(HANDOFF_WORK)/base_digest.txt
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+$(HANDOFF_COPIES): $(HANDOFF_SOURCES)
 
 # =============================================================================
 # Stand-alone SDC
@@ -112,7 +137,7 @@ HANDOFF_STEMS  := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GR
 
 handoff_sdc_sph_part     = $(PART_SDC)
 handoff_sdc_sph_top      = $(TOP_SDC)
-handoff_routed_sph_part  = $(PART_BUILD)/final.v
+handoff_routed_sph_part  = $(HANDOFF_PART_BUILD)/final.v
 handoff_routed_sph_top   = $(HANDOFF_TOP_BUILD)/final.v
 handoff_libs_sph_part_SS = $(CELL_LIBS_SS) $(SRAM_LIBS)
 handoff_libs_sph_part_FF = $(CELL_LIBS_FF) $(SRAM_LIBS)
@@ -174,16 +199,17 @@ HANDOFF_SDCS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF)/$(stem).sdc)
 # copies wait for this check, so a layout of another base stops the
 # hand-off before its sessions start.
 $(HANDOFF_WORK)/base_digest.txt: $(call part_routed,final.def) $(call top_routed,final.def) $(HANDOFF_DIGEST) \
-        scripts/base_digest.py
+        scripts/base_digest.py $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF_WORK)
-	python3 scripts/base_digest.py --digest $(HANDOFF_DIGEST) --level sph_part $(PART_BUILD)/final.def \
+	python3 scripts/base_digest.py --digest $(HANDOFF_DIGEST) --level sph_part $(HANDOFF_PART_BUILD)/final.def \
 	    --level sph_top $(HANDOFF_TOP_BUILD)/final.def | tee $@.tmp
 	mv $@.tmp $@
 
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_WORK)/base_digest.txt $(HANDOFF_FLOW)/manifest.py
 	python3 $(HANDOFF_FLOW)/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-	    --part-build $(PART_BUILD) --top-build $(HANDOFF_TOP_BUILD) --signoff-run $(SIGNOFF_RUN) \
-	    --eco "$(HANDOFF_ECO_$(HANDOFF_TOP_FROM))" --digest $(HANDOFF_DIGEST) --digest-check $(HANDOFF_WORK)/base_digest.txt
+	    --part-build $(HANDOFF_PART_BUILD) --top-build $(HANDOFF_TOP_BUILD) --signoff-run $(SIGNOFF_RUN) \
+	    --eco "$(HANDOFF_ECO_$(HANDOFF_TOP_FROM))" --part-eco "$(HANDOFF_PART_ECO_$(HANDOFF_TOP_FROM))" \
+	    --top-eco "$(HANDOFF_TOP_ECO_$(HANDOFF_TOP_FROM))" --digest $(HANDOFF_DIGEST) --digest-check $(HANDOFF_WORK)/base_digest.txt
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-sdc-check-,$(HANDOFF_STEMS))
 

@@ -106,7 +106,9 @@ def main():
     parser.add_argument("--top-build", type=pathlib.Path, default=pathlib.Path("build/flowtop"))
     parser.add_argument("--signoff-run", type=pathlib.Path, default=pathlib.Path("build/signoff-run"))
     parser.add_argument("--run-of", help="print the run that wrote this routed file and stop")
-    parser.add_argument("--eco", default="none", help="the change the top carries, named before its first comma")
+    parser.add_argument("--eco", default="none", help="the changes the hand-off carries, for MANIFEST.txt")
+    parser.add_argument("--part-eco", default="none", help="the partition's change, ECO 2 for example")
+    parser.add_argument("--top-eco", default="none", help="the top's change, ECO 1 for example")
     parser.add_argument("--digest", type=pathlib.Path, help="committed digest of the base's placed components")
     parser.add_argument("--digest-check", type=pathlib.Path, help="the shipped layouts against that digest")
     args = parser.parse_args()
@@ -164,8 +166,7 @@ def main():
     now = datetime.datetime.now(datetime.timezone.utc).timestamp()
     handoff_run = f"make handoff at {commit} of {utc(now)}"
 
-    # The change's short name, ECO 1 for example, marks the top's rows.
-    change = args.eco.split(",")[0]
+    changes = {"sph_part": args.part_eco, "sph_top": args.top_eco}
     rows = []
     for name, level, view, corner, grade, source, note in FILES:
         path = locate(source)
@@ -183,7 +184,7 @@ def main():
             origin = str(path)
         rows.append({
             "file": name, "level": level, "view": view, "corner": corner, "grade": grade, "commit": commit,
-            "eco": change if level == "sph_top" else "none",
+            "eco": changes[level],
             "run": run, "source": origin, "sha256": sha256(args.handoff / name), "note": note,
         })
 
@@ -219,6 +220,7 @@ def main():
         f"Routed partition: {run_of(locate('part:final.odb'), args.signoff_run)}",
         f"Routed top:       {run_of(locate('top:final.odb'), args.signoff_run)}",
         f"ECO:              {args.eco}",
+        f"                  sph_part {args.part_eco}, sph_top {args.top_eco}",
     ]
     for level, count, value in digests:
         lines.append(f"Base digest:      {level:<9} {int(count):7d} components  {value}")
