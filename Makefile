@@ -501,7 +501,7 @@ $(SIGNOFF_RUN)/own-checks.result:
 
 # Tools and packages beside the installed flow that make signoff needs;
 # README gives the command that installs them.
-SIGNOFF_NEEDS := make patch perl awk sha256sum convert python3 $(firstword $(SYNTH)) $(firstword $(PNR)) \
+SIGNOFF_NEEDS := make patch perl awk sha256sum python3 $(firstword $(SYNTH)) $(firstword $(PNR)) \
                  $(firstword $(STA)) $(firstword $(EQUIV)) $(firstword $(SIGNOFF)) $(firstword $(SIM))
 
 .PHONY: signoff-needs
