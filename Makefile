@@ -419,7 +419,7 @@ SIGNOFF_IR     := $(addprefix check-ir-sum-,$(GRADES))
 SIGNOFF_ECO2_LAYOUT   := eco1-route eco2-source eco2-part-route eco2-part-synth eco2-part-views eco2-part-gds \
                          eco2-top-layout eco2-top-synth eco2-top-gds
 SIGNOFF_ECO2_FUNCTION := eco1-source eco2-source eco2-cases-check eco2-model-test eco2-case-base eco2-case-eco1 \
-                         eco2-case-rtl eco2-edge-base eco2-edge-rtl
+                         eco2-case-rtl eco2-edge-base eco2-edge-rtl eco2-model-mutants eco2-partition-bench
 
 # Own checks that hold at both grades, and those of each grade
 OWN_CHECKS_BOTH := check-skew check-vt-mix check-scan-shift check-reset-x check-latency part-check \
