@@ -564,17 +564,42 @@ and ih = recip(h), the test is as follows.
     else:
         D = mul32(mul32(TWO32, to32(nscale)), S2)
         if N == 0 or ge(D, +0):
-            h' = mul24(h, TWO)
+            h' = mul24(h, TWO) if N == 0 or sign(err) else mul24(h, HALF)
         else:
             step = mul32(mul32(err, to32(h)), recip32(D))
             hn   = to24(add32(to32(h), step))
             h'   = min(max(hn, mul24(h, HALF)), mul24(h, TWO))
         write the i record back with h', repeats += 1, join the repeat queue
 
-The Newton step is bounded to h/2 <= h' <= 2h, and h' = 2h when N is zero or
-dN/dh is not positive (D >= 0). No update divides by zero or changes the sign
-of h. An isolated particle whose only pair is its self pair has dN/dh = 0, so
-its h doubles until it converges or reaches the repeat limit.
+The Newton step is bounded to h/2 <= h' <= 2h. Where N is zero or dN/dh is
+not positive (D >= 0) the step is not taken, and the sign bit of err picks the
+direction: h' = 2h when N is zero or the sign is set (N below the target), and
+h' = h/2 otherwise. No update divides by zero or changes the sign of h. An
+isolated particle whose only pair is its self pair has dN/dh = 0 and N below
+the target, so its h doubles until it converges or reaches the repeat limit.
+
+D is not negative when every neighbour in support sits where the gradient
+factor is zero. The outcomes of the fallback are as follows.
+
+- A group of exactly coincident particles (q^2 = 0 for every pair) has the
+  same N at every h. Above the target it is halved four times and released
+  unconverged at h0/16, with rho 4096 times that of its first sweep.
+- With a configured kernel whose gradient coefficients are zero in an inner
+  segment (a flat core), a group whose neighbours all lie in that segment and
+  whose N is above the target is halved until its neighbours reach segments
+  with a negative gradient factor, and then takes the Newton step. With few
+  neighbours N moves in coarse steps, and such a particle can still reach the
+  repeat limit and be released unconverged.
+- err = +0 reaches the fallback only with a negative tolerance, and gives h/2.
+- h/2 of the smallest normal h (exponent field 1) is +0, as the clamp can give
+  already.
+
+From ECO 2 on, the fallback is as above. The base of release 1.3 and the
+design after ECO 1 double h in the fallback whatever the sign of err, which
+moves N further from the target when it is above it. The select of the next
+h reads the sign of err from the test unit's working register, which holds it
+from step 6 to the load of the next h at step 13, and both h/2 and 2h are
+formed for the clamp already, so the change adds no register and no port.
 
 A particle that misses tolerance joins the repeat queue once its i record has
 been written back, in the order in which the tests finish. Groups are formed
