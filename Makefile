@@ -392,34 +392,35 @@ signoff-validate:
 # Clean rebuild, sign-off and own checks
 # -----------------------------------------------------------------------------
 
-# Each level of the base is built once, and the base partition's sign-offs
-# run beside the top's layout and beside ECO 2's steps in order: ECO 1's
-# layout, which the top after ECO 2 keeps, the second copy, the partition's
-# metal-only change, its views and GDS, and the top's extraction, synthesis
-# and GDS on them. The ECO'd partition's sign-offs run next, beside the
-# base top's at 800 MHz, then the other three tops two at a time, each
-# ECO'd top after its partition. A partition sign-off takes up to 14 GB and
-# a top's up to 17 GB, so no more than two of either run at once. The own
-# checks of both designs run beside the last tops, then come the IR sums. A
-# failed layout step leaves every later step not run; any miss fails the
-# target. The ECO 1 configurations are validated, not signed off again.
+# Each level of the base is built once and the two copies of the sources
+# are made. The base partition's sign-offs then run beside ECO 2's function
+# steps and beside the layout steps in order: the base top, ECO 1's layout,
+# which the top after ECO 2 keeps, the partition's metal-only change, its
+# views and GDS, and the top's extraction, synthesis and GDS on them. The
+# ECO'd partition's sign-offs run next, beside the runs of the new cases on
+# its netlist, and then the four tops two at a time beside the own checks
+# of both designs; the IR sums come last. A partition sign-off takes up to
+# 14 GB and a top's up to 17 GB, so no more than two of either run at once,
+# and never a top beside two partitions. A failed layout step leaves every
+# later step not run; any miss fails the target. The ECO 1 configurations
+# are validated, not signed off again.
 SIGNOFF_RUN          := build/signoff-run
 SIGNOFF_TOPS_AT_ONCE ?= 2
 OWN_CHECK_JOBS       ?= 2
 SIGNOFF_REPORT_JOBS  ?= 2
 
-SIGNOFF_BUILD  := signoff-needs part-gds part-views
-SIGNOFF_BESIDE := part-signoff part-900-signoff top-gds eco2-layout eco2-function
-SIGNOFF_THIRD  := part-eco2-signoff part-eco2-900-signoff top-signoff
-SIGNOFF_TOPS   := top-900-signoff top-eco2-signoff top-eco2-900-signoff
+SIGNOFF_BUILD  := signoff-needs part-gds part-views eco1-source eco2-source
+SIGNOFF_BESIDE := part-signoff part-900-signoff eco2-layout eco2-function
+SIGNOFF_THIRD  := part-eco2-signoff part-eco2-900-signoff eco2-case-netlist
+SIGNOFF_TOPS   := top-signoff top-900-signoff top-eco2-signoff top-eco2-900-signoff
 SIGNOFF_IR     := $(addprefix check-ir-sum-,$(GRADES))
 
-# ECO 2: its layout steps in order, which stop at the first miss, and its
+# ECO 2: the layout steps in order, which stop at the first miss, and the
 # function steps beside them
-SIGNOFF_ECO2_LAYOUT   := eco1-route eco2-source eco2-part-route eco2-part-synth eco2-part-views eco2-part-gds \
+SIGNOFF_ECO2_LAYOUT   := top-gds eco1-route eco2-part-route eco2-part-synth eco2-part-views eco2-part-gds \
                          eco2-top-layout eco2-top-synth eco2-top-gds
-SIGNOFF_ECO2_FUNCTION := eco1-source eco2-source eco2-cases-check eco2-model-test eco2-case-base eco2-case-eco1 \
-                         eco2-case-rtl eco2-edge-base eco2-edge-rtl eco2-model-mutants eco2-partition-bench
+SIGNOFF_ECO2_FUNCTION := eco2-cases-check eco2-model-test eco2-case-base eco2-case-eco1 eco2-case-rtl \
+                         eco2-edge-base eco2-edge-rtl eco2-model-mutants eco2-partition-bench
 
 # Own checks that hold at both grades, and those of each grade
 OWN_CHECKS_BOTH := check-skew check-vt-mix check-scan-shift check-reset-x check-latency part-check \
@@ -437,15 +438,15 @@ ECO2_CHECK_SETTINGS := TOP_BUILD=build/eco2/flowtop CHECK_PART_BUILD=build/eco2/
                        REPORT_DIR=build/reports/eco2 CHECK_RTL=build/eco2/source/rtl \
                        LATENCY_CASE_DIR=build/eco2/source/tests/cases IR_TOP_CONFIG=sph_top_eco2 \
                        IR_PART_CONFIG=sph_part_eco2
-ECO2_CHECKS_BOTH    := eco2-part-equiv eco2-part-lef-check eco2-part-lef-selftest eco2-case-netlist \
+ECO2_CHECKS_BOTH    := eco2-part-equiv eco2-part-lef-check eco2-part-lef-selftest \
                        $(addprefix eco2.,check-skew check-vt-mix check-scan-shift check-reset-x check-latency)
 ECO2_CHECKS_800     := $(addprefix eco2.,check-flat-timing-800 report-port-budgets-800)
 ECO2_CHECKS_900     := $(addprefix eco2.,check-flat-timing-900 report-port-budgets-900)
 ECO2_CHECKS         := $(ECO2_CHECKS_BOTH) $(ECO2_CHECKS_800) $(ECO2_CHECKS_900)
 ECO2_IR             := $(addprefix eco2.,$(SIGNOFF_IR))
 
-SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) top-gds $(OWN_CHECKS_BOTH) $(SIGNOFF_ECO2_LAYOUT) $(SIGNOFF_ECO2_FUNCTION) \
-                      $(ECO2_CHECKS_BOTH)
+SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) $(OWN_CHECKS_BOTH) $(SIGNOFF_ECO2_LAYOUT) $(SIGNOFF_ECO2_FUNCTION) \
+                      eco2-case-netlist $(ECO2_CHECKS_BOTH)
 SIGNOFF_STEPS_800  := part-signoff top-signoff part-eco2-signoff top-eco2-signoff $(OWN_CHECKS_800) \
                       $(ECO2_CHECKS_800) check-ir-sum-800 eco2.check-ir-sum-800
 SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff part-eco2-900-signoff top-eco2-900-signoff \
@@ -523,7 +524,7 @@ signoff:
 	@if grep -q '^PASS' $(SIGNOFF_RUN)/part-views.result 2>/dev/null; then \
 	    $(MAKE) --no-print-directory -j $(words $(SIGNOFF_BESIDE)) -k $(call signoff_results,$(SIGNOFF_BESIDE)) || true; \
 	fi
-	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco2-top-gds.result 2>/dev/null && grep -q '^PASS' $(SIGNOFF_RUN)/top-gds.result; then \
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco2-top-gds.result 2>/dev/null; then \
 	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/third.result; \
 	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,top-signoffs own-checks) || true; \
 	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR) $(ECO2_IR)) || true; \

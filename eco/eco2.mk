@@ -137,14 +137,14 @@ eco2-function-top: $(ECO2_BUILD)/source.sum
 # The sign-off's gate-level runs, as ECO 1's netlists were run, on the copy's
 # runs of the cases that ECO 2 adds or changes. At the partition the ECO'd
 # partition's synthesis and layout stand in the copy's spine RTL. At the top,
-# ECO 1's top netlist and synthesis stand beside the ECO'd partition, whose
-# netlist is given to the sign-off as the partition's model in place of its
-# RTL. Each configuration is ECO 2's own with its design file cut to those
+# the top after ECO 1 (its netlist, and the copy's synthesis) stands beside
+# the ECO'd partition, whose netlist is given to the sign-off as the
+# partition's model in place of its RTL. Each configuration is ECO 2's own with its design file cut to those
 # runs. The folders and the partition netlist can be pointed elsewhere.
 ECO2_NETLIST_CASES ?= clump edge
 ECO2_PART_BUILD    ?= $(ECO2_BUILD)/sph_part
 ECO2_PART_NETLIST  ?= $(ECO2_PART_BUILD)/final.v
-ECO2_TOP_BUILD     ?= build/eco1/flowtop
+ECO2_TOP_BUILD     ?= build/eco2/flowtop
 ECO2_NETLIST_FLAGS ?=
 ECO2_NETLIST       := $(ECO2_BUILD)/netlist
 

@@ -27,6 +27,34 @@ sph_part_900,setup_slack_ns,0.026304
 sph_part_900,synth_cells,58716
 sph_part_900,timed_endpoints,78638
 sph_part_900,wire_length_um,509496
+sph_part_eco2,bench_cycles,69320
+sph_part_eco2,bench_pair_rate_pct,99.55
+sph_part_eco2,cell_area_um2,12347.3
+sph_part_eco2,core_area_um2,35104
+sph_part_eco2,die_area_um2,35104
+sph_part_eco2,excepted_endpoints,0
+sph_part_eco2,exceptions,2
+sph_part_eco2,hold_slack_ns,0.008869
+sph_part_eco2,period_ns,1.25
+sph_part_eco2,power_mw,38.623
+sph_part_eco2,setup_slack_ns,0.165304
+sph_part_eco2,synth_cells,59843
+sph_part_eco2,timed_endpoints,78638
+sph_part_eco2,wire_length_um,513935
+sph_part_eco2_900,bench_cycles,69320
+sph_part_eco2_900,bench_pair_rate_pct,99.55
+sph_part_eco2_900,cell_area_um2,12347.3
+sph_part_eco2_900,core_area_um2,35104
+sph_part_eco2_900,die_area_um2,35104
+sph_part_eco2_900,excepted_endpoints,0
+sph_part_eco2_900,exceptions,2
+sph_part_eco2_900,hold_slack_ns,0.008869
+sph_part_eco2_900,period_ns,1.111
+sph_part_eco2_900,power_mw,43.3239
+sph_part_eco2_900,setup_slack_ns,0.026304
+sph_part_eco2_900,synth_cells,59843
+sph_part_eco2_900,timed_endpoints,78638
+sph_part_eco2_900,wire_length_um,513935
 sph_top,bench_cycles,69320
 sph_top,bench_pair_rate_pct,99.55
 sph_top,cell_area_um2,5517.63
@@ -83,3 +111,31 @@ sph_top_eco1_900,setup_slack_ns,0.038653
 sph_top_eco1_900,synth_cells,31111
 sph_top_eco1_900,timed_endpoints,28068
 sph_top_eco1_900,wire_length_um,401003
+sph_top_eco2,bench_cycles,69320
+sph_top_eco2,bench_pair_rate_pct,99.55
+sph_top_eco2,cell_area_um2,5517.63
+sph_top_eco2,core_area_um2,167665
+sph_top_eco2,die_area_um2,168750
+sph_top_eco2,excepted_endpoints,0
+sph_top_eco2,exceptions,1
+sph_top_eco2,hold_slack_ns,0.009314
+sph_top_eco2,period_ns,1.25
+sph_top_eco2,power_mw,160.294
+sph_top_eco2,setup_slack_ns,0.177653
+sph_top_eco2,synth_cells,31111
+sph_top_eco2,timed_endpoints,28068
+sph_top_eco2,wire_length_um,401003
+sph_top_eco2_900,bench_cycles,69320
+sph_top_eco2_900,bench_pair_rate_pct,99.55
+sph_top_eco2_900,cell_area_um2,5517.63
+sph_top_eco2_900,core_area_um2,167665
+sph_top_eco2_900,die_area_um2,168750
+sph_top_eco2_900,excepted_endpoints,0
+sph_top_eco2_900,exceptions,1
+sph_top_eco2_900,hold_slack_ns,0.009314
+sph_top_eco2_900,period_ns,1.111
+sph_top_eco2_900,power_mw,179.804
+sph_top_eco2_900,setup_slack_ns,0.038653
+sph_top_eco2_900,synth_cells,31111
+sph_top_eco2_900,timed_endpoints,28068
+sph_top_eco2_900,wire_length_um,401003

@@ -708,7 +708,8 @@ foreach point $select_points {
         "2h bit $bit[expr {$polarity ? {} : {, inverted}}]" [join [lmap net $nets {eco_plain [$net getName]}] {, }] \
         [llength $loads]]
 }
-puts $stream "\nSpares within $spare_reach um of the loads they take over, or of their group for a copy of keep"
+puts $stream "\nSpares, at most $spare_reach um from the point each serves: the driver of the net of h/2 or of\
+    the exponent flag that it reads, its group for a copy of keep, or the centre of its loads"
 puts $stream [join $patch_lines \n]
 puts $stream ""
 eco_report $stream
