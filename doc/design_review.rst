@@ -243,7 +243,51 @@ Run ``release-f031597``, the same ``make signoff`` with every whole sign-off
 run under the release bars, passed the same checks and tests on a fresh
 clone of commit f031597.
 
-5. Runs
+5. Findings of the release 1.4 review
+=====================================
+
+The plan of release 1.4, the smoothing-length fallback of ECO 2 made in
+metal only in the hardened partition, was reviewed against the sequencer's
+RTL, model and cases and the records of ECO 1. The findings are listed below
+with the runs that cover them. The minor points were applied as well: the
+change is made on 2h where it enters each bit's select and never on the
+compares' outputs, its paths are timed before and after at both grades,
+err = +0 gives h/2 and h/2 of the smallest normal h is +0, the partition's
+``[frozen]`` table holds no layer whole, the ECO'd tops wait for the ECO'd
+partition's sign-off with no more than two partition sign-offs at once, and
+a make target compares the abstract with the base's.
+
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| ID     | Failing case                                   | Severity  | Fix                                            | Covered by                         | Status     |
++========+================================================+===========+================================================+====================================+============+
+| P2-1   | The change alters a locked case. In ``edge``,  | serious   | The copy remakes ``edge`` and runs it by path  | ``make eco2-cases-check`` and      | passed     |
+|        | partition se, batch 4, index 1 runs under a    |           | in place of the locked one. The cases check    | ``make eco2-edge-base``, and the   |            |
+|        | target of zero and took a doubling fallback on |           | accepts exactly that one result and fails on   | bench of ``sph_part_eco2`` and     |            |
+|        | its way back to its first h, so the patched    |           | any other difference, and the base RTL fails   | ``sph_top_eco2`` in run            |            |
+|        | model releases it at h = 0.0625 and a byte for |           | the copy's ``edge`` on that result alone.      | ``eco2-record``                    |            |
+|        | byte check of the locked cases fails.          |           |                                                |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| P2-2   | The bench takes twelve runs at most, and ECO   | serious   | The new case ``clump`` holds the traffic of    | the design and bench checks of     | passed     |
+|        | 1's copy has twelve, so a thirteenth run for   |           | ``negative_rho`` first and runs in its place,  | the four ECO 2 configurations in   |            |
+|        | the new case fails the design check of every   |           | with a flat-core group and a coincident clump  | run ``eco2-record``                |            |
+|        | ECO 2 configuration.                           |           | in a partition as drawn and in a mirrored one. |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| P2-3   | Patching ECO 1's copy changes the RTL that     | serious   | A second copy is made from the base with both  | ``levels`` and ``rtl`` of the four | passed     |
+|        | ``sph_top_eco1`` names beside the base         |           | patches, with the partition's design file and  | configurations in run              |            |
+|        | partition's report, so ``levels`` fails. The   |           | its file lists rewritten, and ECO 1's copy is  | ``eco2-record``, and the own       |            |
+|        | copy had no partition design file, so          |           | left alone. The ECO'd top reads the ECO'd      | checks' logs naming the ECO'd      |            |
+|        | ``sph_part_eco2`` would judge the base RTL, and|           | partition's report, LEF, Liberty and GDS, and  | partition's files                  |            |
+|        | the own checks read the base partition's       |           | every own check reads the ECO'd partition      |                                    |            |
+|        | netlist, parasitics and views.                 |           | through ``CHECK_PART_BUILD``.                  |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+| P2-4   | The rule does not converge the case that       | serious   | The specification states the outcome of each   | case ``clump`` on the base, ECO 1  | passed     |
+|        | motivated it. In an exactly coincident clump   |           | case. The new case holds both a coincident     | and patched RTL, and its table in  |            |
+|        | every q^2 is 0 at any h, so N does not depend  |           | clump and a flat-core group, and the ECO       | the run record "ECO 2: direction   |            |
+|        | on h, and the particle is halved four times    |           | record lists each result's repeats, flag and h | of the smoothing-length fallback"  |            |
+|        | and released unconverged at h0/16.             |           | on the base and after the change.              |                                    |            |
++--------+------------------------------------------------+-----------+------------------------------------------------+------------------------------------+------------+
+
+6. Runs
 =======
 
 The testbench runs named above are lines of the top testbench's run list of
