@@ -245,7 +245,7 @@ Target                 Work
 ``top-signoff``        lines of its log and passes only on ``SIGNOFF PASS``
 ``part-900-signoff``,  the same at 900 MHz; the top reads the partition's 900 MHz
 ``top-900-signoff``    report
-``signoff-validate``   reads the four sign-off configurations and their limits
+``signoff-validate``   reads the ten sign-off configurations and their limits
 ``check-flat-timing``  timing of both routed levels together, both modes, SS and FF, at
                        both grades (``check-flat-timing-800``, ``-900`` for one)
 ``check-skew``         clock skew over every clock sink of both routed levels
@@ -260,8 +260,9 @@ Target                 Work
 ``ci``                 model tests, validation of the sign-off configurations, function
                        checks, the partition through placement and its equivalence,
                        early sign-off of both levels, floorplan and pin-order checks
-``signoff``            clean rebuild of both levels, whole sign-off of each at both
-                       grades and every own check, with a verdict for each grade
+``signoff``            clean rebuild of both levels and both ECOs, whole sign-off of
+                       the base and the ECO'd design at both grades and every own
+                       check, with a verdict for each grade
 ``handoff``            the hand-off folder of section 2
 =====================  ==================================================================
 
@@ -270,44 +271,70 @@ with status 0 only on a pass. ``make ci`` prints ``PASS STEP (N s)`` or
 ``FAIL STEP (N s)`` for each of its steps and ends with ``N passed, N failed``.
 
 ``make signoff`` rebuilds both levels once and signs the subsystem off at
-both speed grades. It empties ``build/signoff-run/``, builds the partition to
-GDS and writes its views from the routed database. The partition's whole
-sign-offs of both grades then run side by side, with ``-j 6`` each, beside the
-top's layout to GDS. By default the top's whole sign-offs follow one after
-the other, the 800 MHz one first, with ``-j 8``, while the own checks run two
-at a time beside them. The IR sums of both grades come last. A top sign-off
-has taken 30 minutes and more than 20 GB, so the default runs one at a time.
-The make variables below set this schedule. Run ``signoff-fbce337`` ran the
-two top sign-offs side by side with six jobs each
-(``SIGNOFF_TOPS_AT_ONCE=2``, ``SIGNOFF_TOP_JOBS=6``), and each took about
-44 minutes.
+both speed grades, the base and the design after ECO 2. It empties
+``build/signoff-run/``, checks that the tools and pytest are found, builds
+the partition to GDS, writes its views from the routed database and makes the
+copies of ECO 1 and ECO 2. The base partition's whole sign-offs of both grades
+then run side by side, with ``-j 6`` each, beside ECO 2's function steps and
+beside the layout steps in order: the base top to GDS, ECO 1's layout on it,
+ECO 2 on the routed partition with its synthesis, views and GDS, and the top
+after ECO 1 extracted, synthesized and merged beside them (section 12). The
+ECO'd partition's sign-offs follow, side by side, beside the runs of the new
+cases on its netlist. The four tops then run two at a time, each ECO'd top
+after its partition, while the own checks of the base and of the ECO'd design
+run two at a time beside them. The IR sums of both grades and both designs
+come last. A partition sign-off takes up to 14 GB and a top's up to 17 GB, so
+no more than two of either run at once, and no top runs beside two
+partitions. The make variables below set this schedule.
 
 ========================  =======  ==================================================
 Variable                  Default  Effect
 ========================  =======  ==================================================
 ``SIGNOFF_PART_JOBS``     6        cores of each partition sign-off
 ``SIGNOFF_TOP_JOBS``      8        cores of each top sign-off
-``SIGNOFF_TOPS_AT_ONCE``  1        top sign-offs run at the same time
+``SIGNOFF_TOPS_AT_ONCE``  2        top sign-offs run at the same time
 ``OWN_CHECK_JOBS``        2        own checks run at the same time
 ``SIGNOFF_REPORT_JOBS``   2        timer sessions of each timing report
-``SIGNOFF_FLAGS``         none     passed to all four sign-offs, for example
-                                   ``--record``
+``SIGNOFF_FLAGS``         none     passed to every whole sign-off, for example
+                                   ``--record`` or ``--release``
 ========================  =======  ==================================================
 
-The steps are listed below by grade. A step of both grades counts under each.
+The ECO'd design's own checks are the base's targets run with the ECO'd
+partition's build (``CHECK_PART_BUILD``), the top in ``build/eco2/flowtop``
+and the second copy's RTL and cases, filed as ``eco2.TARGET`` under
+``build/checks/eco2/`` and ``build/reports/eco2/``. The steps are listed below
+by grade. A step of both grades counts under each.
 
 =====  ==========================================================================
 Grade  Steps
 =====  ==========================================================================
-both   ``part-gds``, ``part-views``, ``top-gds``, ``check-skew``, ``check-vt-mix``,
-       ``check-scan-shift``, ``check-reset-x``, ``check-latency``, ``part-check``,
+both   ``signoff-needs``, ``part-gds``, ``part-views``, ``eco1-source``,
+       ``eco2-source``; layout ``top-gds``, ``eco1-route``,
+       ``eco2-part-route``, ``eco2-part-synth``, ``eco2-part-views``,
+       ``eco2-part-gds``, ``eco2-top-layout``, ``eco2-top-synth``,
+       ``eco2-top-gds``; function ``eco2-cases-check``, ``eco2-model-test``,
+       ``eco2-case-base``, ``eco2-case-eco1``, ``eco2-case-rtl``,
+       ``eco2-edge-base``, ``eco2-edge-rtl``, ``eco2-model-mutants``,
+       ``eco2-partition-bench``, ``eco2-case-netlist``; own checks
+       ``check-skew``, ``check-vt-mix``, ``check-scan-shift``,
+       ``check-reset-x``, ``check-latency``, ``part-check``,
        ``top-pins-check``, ``check-pin-order``, ``report-scan-hold``,
-       ``size-table``
-800    ``part-signoff``, ``top-signoff``, ``check-flat-timing-800``,
-       ``report-worst-paths-800``, ``report-port-budgets-800``, ``check-ir-sum-800``
-900    ``part-900-signoff``, ``top-900-signoff``, ``check-flat-timing-900``,
+       ``size-table``, ``base-digest-check``, ``spare-report``; ECO 2's
+       ``eco2-part-equiv``, ``eco2-part-lef-check``,
+       ``eco2-part-lef-selftest`` and ``eco2.`` of ``check-skew``,
+       ``check-vt-mix``, ``check-scan-shift``, ``check-reset-x`` and
+       ``check-latency``
+800    ``part-signoff``, ``top-signoff``, ``part-eco2-signoff``,
+       ``top-eco2-signoff``, ``check-flat-timing-800``,
+       ``report-worst-paths-800``, ``report-port-budgets-800``,
+       ``check-ir-sum-800`` and ``eco2.`` of ``check-flat-timing-800``,
+       ``report-port-budgets-800`` and ``check-ir-sum-800``
+900    ``part-900-signoff``, ``top-900-signoff``, ``part-eco2-900-signoff``,
+       ``top-eco2-900-signoff``, ``check-flat-timing-900``,
        ``report-worst-paths-900``, ``report-port-budgets-900``,
-       ``report-path-classes-900``, ``check-ir-sum-900``
+       ``report-path-classes-900``, ``check-ir-sum-900`` and ``eco2.`` of
+       ``check-flat-timing-900``, ``report-port-budgets-900`` and
+       ``check-ir-sum-900``
 =====  ==========================================================================
 
 A layout step that fails leaves every later step not run, and a step that did
