@@ -27,6 +27,8 @@ scan_shift      ``check_scan_shift.py``           stitched netlist of a level   
 flat_timing     ``check_levels.sh flat_timing``   both levels' netlists and SPEF, SDC     no negative slack
 skew            ``check_levels.sh skew``          both levels' netlists and SPEF, SDC     100 ps
 pin_order       ``check_pin_order.py``            top DEF, pin table, pin order           centres within 1 nm
+lef_compare     ``compare_lef.py``                base and changed abstract of a macro    equal outline, pins and
+                                                                                          obstructions
 ==============  ================================  ======================================  ===========================
 
 The latency, drop and skew limits and the chain counts (two a partition,
@@ -55,6 +57,7 @@ scan_shift      once, 10 ns shift    ``scan_shift_part.txt``, ``scan_shift_top.t
 flat_timing     800 and 900          ``flat_timing_GRADE.txt``, ``flat_timing_GRADE/``
 skew            once, SDC at 800     ``skew.txt``, ``skew/``
 pin_order       once                 ``pin_order.txt``
+lef_compare     once                 ``eco2/lef_compare.txt``
 ==============  ===================  ==================================================
 
 2. Checks
@@ -248,6 +251,21 @@ committed ``flow/base_components.digest`` and fails on any difference, or on
 a component section whose count differs from its header. ``make base-digest``
 writes the digest anew, which is done only after a deliberate change of the
 base.
+
+2.9 Abstract of an ECO'd partition
+----------------------------------
+
+A metal-only change of the partition must leave its abstract as the base's,
+because the top is not laid out again. ``scripts/compare_lef.py`` reads one
+macro from each LEF and compares the outline (class, origin, size, foreign, symmetry
+and site), every pin's attributes and shapes, and the obstruction shapes, with
+coordinates rounded to 0.1 nm. It prints one line for each group and ends
+with a verdict line, ``PASS sph_part abstract is equal to BASE`` or ``FAIL``.
+A file without the macro, a base without size or pins, or a shape outside a
+pin or obstruction fails it. ``make eco2-part-lef-check`` compares the ECO'd
+partition's view with the base's, and ``make eco2-part-lef-selftest`` moves
+the first pin shape of the ECO'd view and requires the comparison to fail on
+the pins.
 
 3. Running
 ==========
