@@ -71,6 +71,7 @@ for mode in $modes; do
         status=$?
         verdict=$(grep -E "^CHECK (PASS|FAIL) " "$log" | tail -n 1)
         echo "$mode $corner, $grade MHz"
+        echo "  read $PART_NETLIST ${part_spef[$corner]} $TOP_NETLIST ${top_spef[$corner]}"
         grep -E "^  " "$log"
         if [ -z "$verdict" ]; then
             echo "  the session ended without a verdict (exit $status), see $log"
