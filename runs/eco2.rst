@@ -75,6 +75,34 @@ The flat-core group converges only in part: with eight particles N moves in
 coarse steps, and the Newton step from h = 0.5 stops at its bound of h/2 in
 several of them.
 
+Each result of the two clump batches is listed below: its repeats, its
+unconverged flag, its h and its N, on the base (and ECO 1) and from ECO 2 on.
+
+====  =====  ============  =========  =========  ===========  ======  =======  =======  ========  =====
+part  index  group         base rep.  base unc.  base h       base N  repeats  unconv.  h         N
+====  =====  ============  =========  =========  ===========  ======  =======  =======  ========  =====
+sw    0      flat core     4          1          16           85.15   4        1        0.374832  53.82
+sw    1      flat core     4          1          16           85.15   3        0        0.371353  50.01
+sw    2      flat core     4          1          16           85.16   2        0        0.25      50.46
+sw    3      flat core     4          1          16           85.14   4        0        0.420235  51.11
+sw    4      flat core     4          1          16           85.16   2        0        0.25      48.22
+sw    5      flat core     4          1          16           85.16   2        0        0.25      49.14
+sw    6      flat core     4          1          16           85.15   3        0        0.382141  50.22
+sw    7      flat core     4          1          16           85.15   4        1        0.411629  52.01
+sw    8-12   clump         4          1          16           53.24   4        1        0.0625    53.24
+sw    13-17  clump 2^-123  4          1          1.50463e-36  53.24   4        1        +0        53.24
+ne    0      flat core     4          1          16           85.15   4        1        0.374832  53.82
+ne    1      flat core     4          1          16           85.15   3        0        0.371353  50.01
+ne    2      flat core     4          1          16           85.16   2        0        0.25      50.46
+ne    3      flat core     4          1          16           85.14   4        0        0.420235  51.11
+ne    4      flat core     4          1          16           85.16   2        0        0.25      48.22
+ne    5      flat core     4          1          16           85.16   2        0        0.25      49.14
+ne    6      flat core     4          1          16           85.15   3        0        0.382141  50.22
+ne    7      flat core     4          1          16           85.15   4        1        0.411629  52.01
+ne    8-12   clump         4          1          16           53.24   4        1        0.0625    53.24
+ne    13-17  clump 2^-123  4          1          1.50463e-36  53.24   4        1        +0        53.24
+====  =====  ============  =========  =========  ===========  ======  =======  =======  ========  =====
+
 3. Search and patch
 ===================
 
