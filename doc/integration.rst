@@ -958,6 +958,17 @@ points below.
 13. Status
 ==========
 
+Release 1.4 ships the partition after ECO 2 beside the top after ECO 1
+(section 12). Run ``release-d0261ce``, one ``make signoff`` on a fresh clone
+of commit d0261ce with an empty build folder and every whole sign-off run as
+``signoff run --release`` (run record "Release 1.4: clean rebuild, ECO 2 and
+sign-off"), ended ``SIGNED OFF at d0261ce: 67 passed, 0 failed, 154 minutes``
+with all eight configurations passing. On the ECO'd design the skew across
+both levels is 55.8 ps at SS and 36.3 ps at FF, and flat setup at 900 MHz is
++18.4 ps, on the ECO's path into ``u_test.h_next[12]``. The text below
+describes release 1.3, whose figures stand where release 1.4 does not
+change them.
+
 Release 1.3 ships the base partition with its spare cells and the top after
 ECO 1 (section 12). Its base and ECO were built and checked by run
 ``signoff-0da8922``, one ``make signoff`` on a fresh clone of commit 0da8922

@@ -1825,3 +1825,16 @@ tops. The routed subsystem holds 311,035 cells, within the plan of 312,000
 (section 14.1). Run ``release-f031597`` rebuilt the same layouts from a fresh
 clone of commit f031597 and passed ``signoff run --release`` in all six
 configurations, with every recorded figure unchanged.
+
+Release 1.4 makes ECO 2, the direction of the smoothing-length fallback of
+section 5.8, in metal only in the partition, on its one master, beside the
+top after ECO 1, whose layout is not changed. The change is a second patch
+applied to a second copy of the sources. Run ``release-d0261ce``, one
+``make signoff`` on a fresh clone of commit d0261ce with every whole sign-off
+run as ``signoff run --release``, ended ``SIGNED OFF at d0261ce: 67 passed,
+0 failed, 154 minutes`` (run record "Release 1.4: clean rebuild, ECO 2 and
+sign-off"), with SIGNOFF PASS for the base partition and top and for
+``sph_part_eco2``, ``sph_part_eco2_900``, ``sph_top_eco2`` and
+``sph_top_eco2_900`` at both grades, and every own check passing on the base
+and on the ECO'd design. The routed subsystem still holds 311,035 cells, since
+the ECO adds none.

@@ -76,3 +76,15 @@ release-f031597,sph_top,release sign-off 800 MHz,0.1776,0.0000,0.0094,0,0,5517.6
 release-f031597,sph_top,release sign-off 900 MHz,0.0386,0.0000,0.0094,0,0,5517.6,runs/make_signoff_1_3.rst,35211
 release-f031597,sph_top_eco1,release sign-off 800 MHz,0.1777,0.0000,0.0093,0,0,5517.6,runs/make_signoff_1_3.rst,35211
 release-f031597,sph_top_eco1,release sign-off 900 MHz,0.0387,0.0000,0.0093,0,0,5517.6,runs/make_signoff_1_3.rst,35211
+eco2-record,sph_part_eco2,whole sign-off 800 MHz,0.1653,0.0000,0.0089,0,0,12347.3,runs/eco2.rst,68956
+eco2-record,sph_part_eco2,whole sign-off 900 MHz,0.0263,0.0000,0.0089,0,0,12347.3,runs/eco2.rst,68956
+eco2-record,sph_top_eco2,whole sign-off 800 MHz,0.1777,0.0000,0.0093,0,0,5517.6,runs/eco2.rst,35211
+eco2-record,sph_top_eco2,whole sign-off 900 MHz,0.0387,0.0000,0.0093,0,0,5517.6,runs/eco2.rst,35211
+release-d0261ce,sph_part,release sign-off 800 MHz,0.1653,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_4.rst,68956
+release-d0261ce,sph_part,release sign-off 900 MHz,0.0263,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_4.rst,68956
+release-d0261ce,sph_top,release sign-off 800 MHz,0.1776,0.0000,0.0094,0,0,5517.6,runs/make_signoff_1_4.rst,35211
+release-d0261ce,sph_top,release sign-off 900 MHz,0.0386,0.0000,0.0094,0,0,5517.6,runs/make_signoff_1_4.rst,35211
+release-d0261ce,sph_part_eco2,release sign-off 800 MHz,0.1653,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_4.rst,68956
+release-d0261ce,sph_part_eco2,release sign-off 900 MHz,0.0263,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_4.rst,68956
+release-d0261ce,sph_top_eco2,release sign-off 800 MHz,0.1777,0.0000,0.0093,0,0,5517.6,runs/make_signoff_1_4.rst,35211
+release-d0261ce,sph_top_eco2,release sign-off 900 MHz,0.0387,0.0000,0.0093,0,0,5517.6,runs/make_signoff_1_4.rst,35211
