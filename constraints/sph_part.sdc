@@ -103,3 +103,13 @@ set_output_delay {*}$outside -min 0       $data_outputs
 # gets 750 ps at both grades, which leaves the register at its pin 321 ps at
 # 900 MHz.
 set_output_delay {*}$outside -max 750 [get_ports res_valid]
+
+# scan_out drives a top scan_out pin, which carries the router's 500 ps
+# output budget in the func mode and lies up to 177 ps of the top's
+# wiring from a partition. It gets 750 ps at both grades at sign-off,
+# which leaves the chain's last cell 321 ps at 900 MHz. The flow keeps
+# the shared budget, with which the frozen layout was closed, so that it
+# rebuilds as it was.
+if {$mode ne "flow"} {
+    set_output_delay {*}$outside -max 750 [get_ports scan_out*]
+}

@@ -16,7 +16,7 @@ SESSIONS = ("part_ss", "part_ff", "flat_ss", "flat_ff")
 GRADES = {800: (1250.0, 700.0), 900: (1111.0, 623.0)}
 
 # Groups with a budget of their own, the same at both grades
-GROUP_BUDGETS = {"res_valid": 750.0}
+GROUP_BUDGETS = {"res_valid": 750.0, "scan_out": 750.0}
 
 # Case analysis holds these ports in the func mode, so no path runs through them.
 HELD_IN_FUNC = {"scan_en"}
@@ -155,6 +155,17 @@ def outside_table(sections, ports, budget):
     return simple_table(header, rows)
 
 
+def negative_slack(sections, ports):
+    found = []
+    for session, (rows, _, _) in sections.items():
+        check = "setup" if session.endswith("_ss") else "hold"
+        for (placement, group), row in sorted(rows.items()):
+            if group in ports and row["slack"] is not None and row["slack"] < 0:
+                where = "budgeted view" if placement == "-" else placement
+                found.append(f"{group} {check} slack {row['slack']:+.1f} ps in {session}, {where}")
+    return found
+
+
 def over_budget(sections, ports, budget):
     found = []
     for placement in PLACEMENTS:
@@ -209,11 +220,17 @@ def main():
                           [[corner.upper()] + [f"{sections[f'flat_{corner}'][1][placement]:.1f}"
                                                for placement in PLACEMENTS] for corner in ("ss", "ff")])
     found = over_budget(sections, ports, budget)
+    negative = negative_slack(sections, ports)
     lines += ["", "Outside the budget: " + ("; ".join(found) if found else "none")]
+    lines += ["Negative slack: " + ("; ".join(negative) if negative else "none")]
 
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.output).write_text(text)
     sys.stdout.write(text)
+    if found or negative:
+        print(f"port_budget_table: {len(found)} groups over their budget, {len(negative)} negative slacks",
+              file=sys.stderr)
+        return 1
     return 0
 
 

@@ -52,6 +52,16 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 7
 against   = "mean"
 
+# scan_out drives a top scan_out pin, which carries the router's 500 ps
+# output budget in the func mode and lies up to 177 ps of the top's
+# wiring away, so it has 0.75 ns at both grades too.
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 7
+against   = "mean"
+
 # ---------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------

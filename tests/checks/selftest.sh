@@ -125,10 +125,10 @@ because ir_sum_wrong_grade "part_ok.json was run at a period of 1.25 ns, not 1.1
 # Port budget table
 # ---------------------------------------------------------------------
 
-# The table prints no verdict of its own, so its exit status stands for
-# one. The stand-in's res_data takes 650 ps outside the partition, within
-# the 800 MHz budget and over the 900 MHz one, and its res_valid 720 ps,
-# within the 750 ps of its own budget at both grades.
+# The table's exit status is its verdict. The stand-in's res_data takes
+# 650 ps outside the partition, within the 800 MHz budget and over the
+# 900 MHz one, and its res_valid 720 ps, within the 750 ps of its own
+# budget at both grades.
 budget_table() {
     if python3 scripts/port_budget_table.py "$@" --rtl $here/budgets/ports.sv; then
         echo "CHECK PASS port_budget_table"
@@ -140,11 +140,14 @@ budget_table() {
 sections=$out/budgets
 python3 $here/budgets/make_sections.py $sections/1250 --period 1250
 python3 $here/budgets/make_sections.py $sections/1111 --period 1111
+python3 $here/budgets/make_sections.py $sections/negative --period 1250 --slack res_data=-3.5
 
 expect PASS budget_table_800     budget_table $sections/1250 --grade 800 --output $sections/800.rst
 because budget_table_800 "Outside the budget: none"
-expect PASS budget_table_900     budget_table $sections/1111 --grade 900 --output $sections/900.rst
+expect FAIL budget_table_900     budget_table $sections/1111 --grade 900 --output $sections/900.rst
 because budget_table_900 "res_data takes 650.0 ps outside at SS, over 623"
+expect FAIL budget_table_negative budget_table $sections/negative --grade 800 --output $sections/negative.rst
+because budget_table_negative "res_data setup slack -3.5 ps in part_ss, budgeted view"
 expect FAIL budget_table_wrong_grade budget_table $sections/1250 --grade 900 --output $sections/wrong.rst
 because budget_table_wrong_grade "timed at a period of 1250.0 ps, not the 1111 ps of 900 MHz"
 

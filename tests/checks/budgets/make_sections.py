@@ -26,7 +26,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--period", type=float, required=True, help="period in ps written into every section")
+    parser.add_argument("--slack", action="append", default=[], metavar="GROUP=PS",
+                        help="setup slack at SS of a group in every session")
     args = parser.parse_args()
+    slacks = {group: float(ps) for group, ps in (item.split("=") for item in args.slack)}
 
     folder = pathlib.Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -38,7 +41,7 @@ def main():
                 lines += [f"MEAN {placement} {500.0 if corner == 'ss' else 270.0:.1f}" for placement in placements]
             for placement in placements:
                 for group, direction, pins, slack_ss, slack_ff, outside_ss, outside_ff in GROUPS:
-                    slack = slack_ss if corner == "ss" else slack_ff
+                    slack = slacks.get(group, slack_ss) if corner == "ss" else slack_ff
                     outside = (outside_ss if corner == "ss" else outside_ff) if level == "flat" else "-"
                     outside = outside if outside == "-" else value(outside)
                     lines.append(f"GROUP {placement} {group} {direction} {pins} {value(slack)} {outside} a b")
