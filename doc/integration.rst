@@ -148,8 +148,8 @@ below failed on 830 differing lines until the pin was read back from the
 applied constraints. ``flow/handoff/resolve_sdc.tcl`` then writes the SDC
 with that pin as ``reference_pin``, the grade and mode fixed and nothing
 sourced. The grades differ in the clock period and, for the partition, in the
-port budget of every group but ``res_valid`` (700 or 623 ps). ``res_valid``
-has a budget of its own, 750 ps at both grades. A comment beside the pin
+port budget of every group but ``res_valid`` and ``scan_out`` (700 or
+623 ps). These two have 750 ps at both grades. A comment beside the pin
 gives the mean arrival and the routed run it came from. The partition's SDC
 keeps its port drivers, which only the views leave out.
 
@@ -683,8 +683,8 @@ pipeline, so any pulse width works, one cycle included (Retezat-SPH
 Interface, section 3).
 
 Let edge R be the first edge that samples the pin low and edge H the first
-edge after it that samples it high. The handshake outputs of the top behave as
-listed below (Retezat-SPH Interface, section 3), and ``egr_side`` resets to 0.
+edge after it that samples it high. The handshake outputs of the top and
+``egr_side`` behave as listed below (Retezat-SPH Interface, section 3).
 
 ===============  =========================  ===================================================
 Port             During reset               Leaving reset
@@ -692,6 +692,7 @@ Port             During reset               Leaving reset
 ``ing_ready``    low after edge R           high after edge H+3, so the first beat can transfer
                                             at edge H+4 for every pulse width
 ``egr_valid``    low after edge R           low until a result reaches the egress
+``egr_side``     0 after edge R+2           0 until a result is offered
 ===============  =========================  ===================================================
 
 No port accepts or offers a transfer while the logic behind it is in reset,
@@ -789,12 +790,12 @@ the scheduler streams the j records again between the passes.
 A configuration record applies to the batches whose commands follow it in the
 stream, in all four partitions. It is a barrier, and the subsystem drains every
 earlier batch before it takes effect (Retezat-SPH Interface, section 6.4). That
-costs each partition about one batch's fill time, some 1,300 cycles with full
-batches (Retezat-SPH Specification, section 7.4), so configuration records are
-best sent between the density and force passes, where the stream changes
-anyway. Every register resets to 0, so the full configuration (addresses 0 to
-8) must be sent after every reset and before the first batch (Retezat-SPH
-Interface, section 5).
+costs each partition its drain and refill, at most 1,300 cycles of pair issue
+with full batches (Retezat-SPH Specification, section 7.4), so configuration
+records are best sent between the density and force passes, where the stream
+changes anyway. Every register resets to 0, so the full configuration
+(addresses 0 to 8) must be sent after every reset and before the first batch
+(Retezat-SPH Interface, section 5).
 
 Any number of configuration records may be sent inside an open batch, and a
 later record for an address replaces an earlier one that is still pending.
@@ -989,8 +990,7 @@ synthesized netlists equal those of the RTL of commit 616b106 byte for byte.
 Release 1.2 synthesizes and lays out both levels at 1.111 ns, the period of
 the 900 MHz grade, and signs the one layout off at both grades (run record
 "Paths at 1.111 ns: classes, fixes and result"). It also gives ``res_valid``
-a partition port budget of its own, 750 ps at both grades, where every other
-group has 56% of the period (700 ps at 800 MHz, 623 ps at 900 MHz).
+a partition port budget of its own, 750 ps at both grades.
 
 Release 1.2 was built and checked by run ``signoff-fbce337``, one
 ``make signoff`` on a fresh clone of commit fbce337 with an empty build
@@ -1035,8 +1035,8 @@ Latency and reset            ``check-latency``, ``check-reset-x``        3 and 1
 Pin table                    ``check-pin-order``                         416 pins equal the table and the order
 ===========================  ==========================================  ===========================================
 
-The routed subsystem holds 310,035 cells against the plan of 312,000
-(Retezat-SPH Specification, section 14). ``make handoff`` on the same build,
+The routed subsystem holds 310,035 cells, above the estimate of 122,000, a
+target that is missed (Retezat-SPH Specification, section 14.1). ``make handoff`` on the same build,
 at commit 7861851, wrote the 24 files of section 2 and the manifest, and all
 eight stand-alone SDC checks (two levels, two grades, two modes) passed;
 ``make handoff-sdc-selftest`` gave the expected verdict in all 8 runs. Both

@@ -21,15 +21,16 @@ of that document.
 -------
 
 The ports of ``sph_top`` are listed below. The timing reference is the
-functional-mode budget, counted from the mean clock arrival at the registers.
-In the ``shift`` mode every port except the clock has a 4.0 ns budget.
-Outputs are driven from flip-flops, and a reset value of "not reset" means the
-output is meaningful only while its valid is high.
+functional-mode budget, counted from the mean clock arrival at the registers,
+and is the same at 800 and 900 MHz. In the ``shift`` mode every port except
+the clock has a 4.0 ns budget. Outputs are driven from flip-flops, and a reset
+value of "not reset" means the output is meaningful only while its valid is
+high.
 
 ===============  =====  =====  ===============  ==========  ===========================================
 Port             Dir    Width  Timing           Reset       Meaning
 ===============  =====  =====  ===============  ==========  ===========================================
-``core_clk``     in     1      1.25 ns period   none        clock, 10 ns in the ``shift`` mode
+``core_clk``     in     1      1.25 / 1.111 ns  none        clock period at 800 / 900 MHz, 10 ns in the ``shift`` mode
 ``core_rst_n``   in     1      0.56 ns input    none        synchronous reset, active low
 ``ing_data``     in     256    0.56 ns input    none        ingress record
 ``ing_side``     in     5      0.56 ns input    none        {last, part[1:0], kind[1:0]}
@@ -70,31 +71,35 @@ Bits           Field     Values
 2.2 Partition
 -------------
 
-The ports of ``sph_part`` are listed below. One budget of 0.70 ns outside the
-partition holds for every port, in both modes and in all four placements.
-Every functional input goes straight into a flip-flop and every output comes
-straight from one, with no logic between the pin and the flip-flop. The
-exception is ``scan_en``, which drives the scan cells and the clock gates'
-test enables directly and is static in the ``func`` mode.
+The ports of ``sph_part`` are listed below. The timing column gives each
+port's budget outside the partition at 800 and 900 MHz, counted from the mean
+clock arrival at the partition's registers (Retezat-SPH Specification,
+section 12.1). A budget is 56% of the functional period (700 or 623 ps),
+except that ``res_valid`` and ``scan_out`` have 750 ps at both grades. The
+budgets hold in both modes and in all four placements. Every functional input
+goes straight into a flip-flop and every output comes straight from one, with
+no logic between the pin and the flip-flop. The exception is ``scan_en``,
+which drives the scan cells and the clock gates' test enables directly and is
+static in the ``func`` mode.
 
-===============  =====  =====  ===============  ==========  ===========================================
-Port             Dir    Width  Timing           Reset       Meaning
-===============  =====  =====  ===============  ==========  ===========================================
-``core_clk``     in     1      1.25 ns period   none        clock
-``core_rst_n``   in     1      0.70 ns input    none        the spine's station copy of the reset
-``rec_data``     in     256    0.70 ns input    none        record
-``rec_kind``     in     2      0.70 ns input    none        kind, encoded as ``ing_side[1:0]``
-``rec_last``     in     1      0.70 ns input    none        last j record of a batch
-``rec_valid``    in     1      0.70 ns input    none        record pushed, always taken
-``rec_ready``    out    1      0.70 ns output   0           input buffer has room (section 4.2)
-``res_data``     out    192    0.70 ns output   not reset   partition result
-``res_valid``    out    1      0.70 ns output   0           result on ``res_data`` for one cycle
-``res_req``      out    1      0.70 ns output   0           an ungranted result waits
-``res_grant``    in     1      0.70 ns input    none        one-cycle grant
-``scan_en``      in     1      0.70 ns input    none        scan shift enable, held 0 in the ``func`` mode
-``scan_in``      in     2      0.70 ns input    none        scan chain inputs
-``scan_out``     out    2      0.70 ns output   not reset   scan chain outputs, tied 0 in the RTL
-===============  =====  =====  ===============  ==========  ===========================================
+===============  =====  =====  ======================  ==========  ===========================================
+Port             Dir    Width  Timing                  Reset       Meaning
+===============  =====  =====  ======================  ==========  ===========================================
+``core_clk``     in     1      1.25 / 1.111 ns         none        clock period at 800 / 900 MHz
+``core_rst_n``   in     1      700 / 623 ps input      none        the spine's station copy of the reset
+``rec_data``     in     256    700 / 623 ps input      none        record
+``rec_kind``     in     2      700 / 623 ps input      none        kind, encoded as ``ing_side[1:0]``
+``rec_last``     in     1      700 / 623 ps input      none        last j record of a batch
+``rec_valid``    in     1      700 / 623 ps input      none        record pushed, always taken
+``rec_ready``    out    1      700 / 623 ps output     0           input buffer has room (section 4.2)
+``res_data``     out    192    700 / 623 ps output     not reset   partition result
+``res_valid``    out    1      750 / 750 ps output     0           result on ``res_data`` for one cycle
+``res_req``      out    1      700 / 623 ps output     0           an ungranted result waits
+``res_grant``    in     1      700 / 623 ps input      none        one-cycle grant
+``scan_en``      in     1      700 / 623 ps input      none        scan shift enable, held 0 in the ``func`` mode
+``scan_in``      in     2      700 / 623 ps input      none        scan chain inputs
+``scan_out``     out    2      750 / 750 ps output     not reset   scan chain outputs, tied 0 in the RTL
+===============  =====  =====  ======================  ==========  ===========================================
 
 3. Reset
 ========
@@ -110,8 +115,8 @@ stage earlier than the logic behind it, so it is already inactive in the first
 cycle in which that logic is held in reset. A partition input must go straight
 into a flip-flop, so the partition's handshake outputs fall one edge later than
 the top's, counted from their own reset input. The behaviour of every
-handshake port is given below. An output that changes after edge X is sampled
-with its new value from edge X+1 on.
+handshake port and of ``egr_side`` is given below. An output that changes
+after edge X is sampled with its new value from edge X+1 on.
 
 ===============  =========================================  ===============================================
 Port             During reset                               Leaving reset
@@ -119,6 +124,7 @@ Port             During reset                               Leaving reset
 ``ing_ready``    low after edge R                           high after edge H+3, so the first beat can
                                                             transfer at edge H+4, for every pulse width
 ``egr_valid``    low after edge R                           low until a result reaches the egress
+``egr_side``     0 after edge R+2                           0 until a result is offered
 ``rec_ready``    low after edge P+1                         high after edge Q+1, when the partition's
                                                             logic leaves reset
 ``res_req``      low after edge P+1                         low until a result is released
@@ -138,8 +144,10 @@ partition has left reset.
 A reset can fall between the two beats of an egress result. The receiver then
 holds a first beat (``egr_side[0]`` = 0) that no second beat follows. The
 receiver must discard a first beat when the next beat it takes is another first
-beat, or when the subsystem is reset before the second beat arrives. The
-testbench's first access after a reset may come in the first cycle after
+beat, or when the subsystem is reset before the second beat arrives. The value
+of ``egr_side`` is free whenever ``egr_valid`` is low. Between edges R and R+2
+it can show the second beat of a result whose first beat the reset dropped.
+The testbench's first access after a reset may come in the first cycle after
 ``core_rst_n`` rises, and it must see no transfer until ``ing_ready`` is high.
 
 The subsystem has one clock and one reset, so its reset is never partial. A
@@ -179,6 +187,11 @@ section 13), and must be there by cycle 5. Stalls (a full partition buffer, a
 command held behind pending configuration) add cycles in the spine, and the
 limit applies to an unstalled path. Records keep their order per partition.
 Records of different partitions may interleave in any order.
+
+Out of reset, ``ing_ready`` stays high, so a beat transfers at every edge at
+which ``ing_valid`` is high, until a beat waits in the parse stage for its
+partition's room or for the barrier (section 6.4). The capture and skid
+registers then take at most two more beats before ``ing_ready`` falls.
 
 4.2 Partition input
 -------------------
@@ -287,7 +300,8 @@ negative rho sets it too. The base of release 1.3 sets it for a zero rho alone
 The registers that a user sees are the configuration registers. They are
 written only by configuration records (kind 2), have no read path, and reset to
 0. A configuration record carries an address in bits [255:248] and field k in
-bits [24k+23:24k]. The register map is listed below, with s the kernel segment.
+bits [24k+23:24k]. Bits [247:216] are 0 and ignored. The register map is
+listed below, with s the kernel segment.
 
 =========  =======  ============  ==================  ======  =============================
 Address    Field    Record bits   Register            Reset   Meaning

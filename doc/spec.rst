@@ -127,14 +127,15 @@ has no defined outcome, and only a reset recovers from it.
 ------------------------
 
 A configuration record holds an address in bits [255:248] and nine FP24
-fields, field k (k = 0 to 8) in bits [24k+23:24k]. The partition field of its
-sideband is ignored, because every configuration record goes to all four
-partitions and to the spine. Addresses 0 to 7 load kernel segment s = address
-(fields 0 to 3 are the W coefficients c0 to c3, fields 4 to 7 the F
-coefficients c0 to c3). Address 8 loads the constants gamma, alpha, beta,
-eta2, ntarget, ntol and nscale in fields 0 to 6. Other addresses and unused
-fields are ignored. The register map is given in the Retezat-SPH Interface,
-section 5. Every configuration register resets to 0.
+fields, field k (k = 0 to 8) in bits [24k+23:24k]. Bits [247:216] are 0 and
+ignored. The partition field of its sideband is ignored, because every
+configuration record goes to all four partitions and to the spine. Addresses
+0 to 7 load kernel segment s = address (fields 0 to 3 are the W coefficients
+c0 to c3, fields 4 to 7 the F coefficients c0 to c3). Address 8 loads the
+constants gamma, alpha, beta, eta2, ntarget, ntol and nscale in fields 0
+to 6. Other addresses and unused fields are ignored. The register map is
+given in the Retezat-SPH Interface, section 5. Every configuration register
+resets to 0.
 
 The W table holds w(q) and the F table holds dw/d(q^2), both as cubics in
 q^2, for a kernel W(r, h) = w(r/h)/h^3 with support q < 2. With F in that
@@ -236,16 +237,19 @@ unit.
 
 * An exponent field of 0 reads as zero, whatever the fraction. Every
   operator writes zero as all bits 0 (+0 only).
-* The all-ones exponent is never produced, and an input that has one reads
-  as an ordinary number. A result whose exponent would exceed EMAX
-  saturates to MAXF, the largest finite value of its sign.
+* An input with the all-ones exponent reads as an ordinary number. An
+  operator that returns an operand unchanged (an add with a zero operand,
+  neg, abs, min, max, to32, to24) keeps an all-ones exponent. No other
+  result has one.
+* A result whose exponent would exceed EMAX saturates to MAXF, the largest
+  finite value of its sign.
 * A result whose exponent would be 0 or less flushes to +0.
 * Every result is truncated toward zero, exactly as the operators below
   define it. No operator rounds.
 
-Hence no unit produces an infinity or a NaN. FIX32 is two's complement Q16.16
-(value = integer/65536). Position differences wrap modulo 2^32, which makes the
-volume a periodic box of 65,536 length units on a side.
+The formats therefore have no infinity and no NaN. FIX32 is two's complement
+Q16.16 (value = integer/65536). Position differences wrap modulo 2^32, which
+makes the volume a periodic box of 65,536 length units on a side.
 
 For a value a in FP(E, F), sa is its sign, ea its exponent field, fa its
 fraction and ma = 2^F + fa its significand. BIAS = 2^(E-1) - 1, EMAX = 2^E - 2
@@ -730,7 +734,7 @@ so the arbiter does not grant the same partition again in those four cycles.
 A reservation lasts from the grant to the load of the result's second beat,
 13 cycles with ``egr_ready`` high, so the return path carries at most four
 results in 13 cycles against one in two at the egress pins. A partition
-returns 32 results for a batch of 32,768 cycles at FOLD = 4, so this limit
+returns 32 results for a batch of 32,808 cycles at FOLD = 4, so this limit
 does not touch the pair rate.
 
 7.3 Batches and bank credits
@@ -758,7 +762,8 @@ then broadcasts the pending records to all four partitions, lowest address
 first and one a cycle, and applies gamma to its own registers as address 8
 passes. Configuration therefore never changes under a running batch or a result
 in flight, and every batch runs under the configuration in force when its
-command passed the parse stage.
+command passed the parse stage. With n addresses pending, the ingress takes
+its next beat n + 3 cycles after the last batch-end beat leaves the egress.
 
 Any number of configuration records may stand inside an open batch, but the
 sender must then send the remaining records of every open batch before the
@@ -782,18 +787,17 @@ D_res       cycles from a last pair issue to its result at the output port,
             plus about 3.25 cycles for each result still waiting for a grant
             (section 7.2)
 L_egr       egress latency, 10 cycles (section 13)
-L_cfg       one cycle for each pending address, 9 at most, and about 3 more
-            to forward the next command to the partition
+L_cfg       n + 3 cycles for n pending addresses, 1 to 9 (above)
 F           ingress cycles that carry p's next batch and every batch sent
             ahead of it, 1 + n_i + n_j for each
 S           cycles from p's last record written to its first pair issued
 ==========  ===================================================================
 
 With equal batches of 32 x 256 that end together, four refilling partitions
-give F up to 4 x 289 = 1,156 cycles, and C_p is about 1,300 cycles, some 4% of
-the 32,768 cycles of one batch at FOLD = 4. A configuration change is therefore
-best placed between the passes, where the chip scheduler re-streams the j
-records anyway.
+give F up to 4 x 289 = 1,156 cycles, and C_p is at most 1,300 cycles, some
+4% of the 32,808 cycles of one batch at FOLD = 4. A configuration change is
+therefore best placed between the passes, where the chip scheduler re-streams
+the j records anyway.
 
 7.5 Head-of-line blocking
 -------------------------
@@ -850,6 +854,10 @@ The SRAM clock pins join the register tree, not a separate macro tree. SRAM
 input hold (50 ps in the typical-only Liberty) is met with as few buffers as
 the placement of the driving flip-flops allows.
 
+``core_clk`` may stop, high or low, between any two edges, and the logic keeps
+its state, because the subsystem is one synchronous domain with latch-based
+clock gates and synchronous SRAMs.
+
 9.2 Clock gating
 ----------------
 
@@ -885,6 +893,9 @@ needs one. The flow's SDC leaves ``scan_en`` free, so shift paths get hold
 repair, while sign-off's modes hold it by case analysis. An ICG with its test
 enable held at 1 passes no edge in the timer, so the project's shift timing
 checks that the number of timed registers equals the register count.
+
+After a shift the register state is arbitrary, and ``core_rst_n`` must be
+asserted before functional traffic.
 
 10. Floorplan
 =============
@@ -1160,10 +1171,11 @@ Derate, SRAM paths                     10% (typical-only views)
 Skew across both levels                100 ps
 Top input delay (ingress, reset)       560 ps
 Top output delay (egress)              500 ps
-Partition input and output delay       56% of the period, every port, all
-                                       placements: 0.70 ns at 800 MHz,
-                                       0.623 ns at 900 MHz; ``res_valid``
-                                       0.75 ns at both (section 12.1.1)
+Partition input and output delay       56% of the period, all placements,
+                                       0.70 ns at 800 MHz and 0.623 ns at
+                                       900 MHz, except 0.75 ns at both for
+                                       ``res_valid`` and ``scan_out``
+                                       (section 12.1)
 First placed timing at SS              within 5% of the period (62.5 ps)
                                        before routing starts
 =====================================  =====================================
@@ -1182,7 +1194,8 @@ then has 1.25 - 0.56 - 0.04 = 0.65 ns to its capture flip-flop at 800 MHz and
 placements, mirrored ones included. It leaves 1.25 - 0.70 - 0.04 = 0.51 ns
 inside the partition for a pin-to-flip-flop or flip-flop-to-pin path at
 800 MHz and 1.111 - 0.623 - 0.04 = 0.448 ns at 900 MHz, and 0.70 or 0.623 ns
-outside for the trunk wire and the station.
+outside for the trunk wire and the station, at every port but ``res_valid``
+and ``scan_out``.
 
 12.1 Port budgets
 -----------------
@@ -1210,7 +1223,7 @@ Group           Dir   Pins   Outside max        Outside min  Spine's side
 ``res_grant``   in    1      700 / 623 ps       0 ps         grant register of the return station
 ``scan_en``     in    1      700 / 623 ps       0 ps         held at 0 in the ``func`` mode
 ``scan_in``     in    2      700 / 623 ps       0 ps         end of a spine chain
-``scan_out``    out   2      700 / 623 ps       0 ps         a top ``scan_out`` pin
+``scan_out``    out   2      750 / 750 ps       0 ps         a top ``scan_out`` pin
 ==============  ====  =====  =================  ===========  ==========================================
 
 In the budgeted view an input is driven by a BUFx4 cell and an output drives
@@ -1225,14 +1238,21 @@ A port path has the period of 1,250 ps less the setup uncertainty of 40 ps,
 which is 1,210 ps. The budget gives 700 ps of it to the spine's side and
 leaves 510 ps to the partition's side, as in section 12. At 900 MHz the path
 has 1,111 - 40 = 1,071 ps, and the same share of 56% of the period gives
-623 ps to the spine's side and leaves 448 ps inside. ``res_valid`` is the one
-exception. Its spine's side selects the west or east result bus and enables
+623 ps to the spine's side and leaves 448 ps inside. ``res_valid`` and
+``scan_out`` are the exceptions. ``res_valid``'s spine's side selects the west or east result bus and enables
 the return station's 145 registers, which took 653.2 ps in ``u_part_sw`` on
 the first layout built at 900 MHz, and that time does not shrink with the
 period. Inside the partition it leaves a register at the pin, which took
 193 ps. It therefore has 750 ps at both grades, which leaves its register
-460 ps at 800 MHz and 321 ps at 900 MHz. The spine's side of
-an input holds the offset of the station's clock from the partition's mean
+460 ps at 800 MHz and 321 ps at 900 MHz. ``scan_out`` has 750 ps at both
+grades as well. The last partition of a chain drives a top ``scan_out`` pin,
+whose output budget of 500 ps (the router's) counts in the ``func`` mode, and
+the top's wire and buffers from a partition to the centre pins take up to
+177 ps beyond it. Inside, the chain's last scan cell drives the pin through a
+buffer. The flow closes the layout with the shared budget, which gives that
+path more time inside, and sign-off holds it to 750 ps.
+
+The spine's side of an input holds the offset of the station's clock from the partition's mean
 arrival, the station register's clock-to-output time and the trunk wire to
 the pin. For an output it holds the wire from the pin, any logic in front of
 the spine's register and that register's setup time.
@@ -1302,19 +1322,19 @@ binds, is listed below for the budgeted view and for each placement.
 ==============  ===  ========  =========  =========  =========  =========
 Group           Dir  Budgeted  u_part_sw  u_part_nw  u_part_se  u_part_ne
 ==============  ===  ========  =========  =========  =========  =========
-``core_rst_n``  in   +273.1    +649.8     +629.1     +693.1     +700.5
-``rec_data``    in   +229.4    +591.8     +613.1     +587.8     +609.0
-``rec_kind``    in   +233.0    +646.8     +654.3     +652.7     +659.2
-``rec_last``    in   +259.7    +678.6     +684.8     +682.5     +689.6
-``rec_valid``   in   +234.8    +672.1     +674.0     +707.4     +689.3
-``rec_ready``   out  +265.3    +732.4     +748.4     +783.7     +706.9
-``res_data``    out  +233.2    +626.9     +626.9     +650.0     +602.8
-``res_valid``   out  +152.6    +324.9     +296.8     +301.4     +196.0
-``res_req``     out  +255.3    +734.8     +752.7     +685.9     +695.4
-``res_grant``   in   +229.2    +633.3     +653.1     +664.1     +650.2
+``core_rst_n``  in   +212.3    +606.1     +588.6     +658.7     +622.2
+``rec_data``    in   +206.7    +593.2     +606.9     +597.1     +617.7
+``rec_kind``    in   +223.7    +652.3     +676.6     +655.0     +680.1
+``rec_last``    in   +222.6    +664.2     +670.9     +668.8     +676.6
+``rec_valid``   in   +224.9    +680.3     +666.3     +654.3     +701.5
+``rec_ready``   out  +265.3    +755.0     +746.7     +779.3     +769.9
+``res_data``    out  +230.7    +630.2     +654.8     +630.7     +641.9
+``res_valid``   out  +124.2    +332.3     +302.3     +304.5     +375.2
+``res_req``     out  +244.6    +727.9     +741.1     +733.2     +740.2
+``res_grant``   in   +226.1    +701.2     +698.7     +668.9     +673.3
 ``scan_en``     in   none      none       none       none       none
-``scan_in``     in   +241.0    +574.9     +640.6     +550.6     +434.9
-``scan_out``    out  +214.5    +224.4     +188.9     +233.1     +155.1
+``scan_in``     in   +217.2    +600.0     +518.6     +472.7     +472.1
+``scan_out``    out  +70.2     +223.0     +165.9     +216.3     +160.2
 ==============  ===  ========  =========  =========  =========  =========
 
 The worst hold slack at FF is listed below in the same way. It is the same at
@@ -1323,34 +1343,34 @@ both grades.
 ==============  ===  ========  =========  =========  =========  =========
 Group           Dir  Budgeted  u_part_sw  u_part_nw  u_part_se  u_part_ne
 ==============  ===  ========  =========  =========  =========  =========
-``core_rst_n``  in   +8.9      +90.8      +107.4     +75.0      +80.4
-``rec_data``    in   +12.7     +74.9      +82.7      +63.7      +69.8
-``rec_kind``    in   +15.9     +82.0      +87.1      +78.1      +84.8
-``rec_last``    in   +17.1     +84.9      +90.6      +80.9      +85.9
-``rec_valid``   in   +25.2     +84.7      +89.9      +72.0      +83.5
-``rec_ready``   out  +60.7     +63.0      +55.6      +42.5      +77.4
-``res_data``    out  +54.0     +52.5      +43.3      +50.5      +44.0
-``res_valid``   out  +57.7     +79.1      +71.1      +79.3      +62.1
-``res_req``     out  +64.5     +56.8      +48.8      +82.5      +74.5
-``res_grant``   in   +27.7     +100.5     +96.4      +86.5      +98.6
+``core_rst_n``  in   +32.7     +121.8     +125.3     +101.7     +109.7
+``rec_data``    in   +28.4     +95.1      +88.7      +92.8      +88.9
+``rec_kind``    in   +32.2     +105.1     +94.2      +104.1     +93.1
+``rec_last``    in   +32.6     +104.4     +99.9      +99.9      +94.8
+``rec_valid``   in   +31.6     +93.5      +97.0      +101.6     +83.6
+``rec_ready``   out  +64.4     +59.8      +70.6      +49.6      +56.4
+``res_data``    out  +59.1     +57.7      +57.0      +64.7      +56.1
+``res_valid``   out  +69.1     +117.0     +99.1      +89.6      +96.6
+``res_req``     out  +69.4     +68.1      +65.9      +66.4      +64.8
+``res_grant``   in   +31.8     +82.1      +84.3      +94.9      +94.1
 ``scan_en``     in   none      none       none       none       none
-``scan_in``     in   +12.0     +96.9      +95.4      +77.6      +92.6
-``scan_out``    out  +58.1     +119.2     +162.1     +116.1     +156.8
+``scan_in``     in   +28.8     +115.6     +136.7     +165.9     +143.8
+``scan_out``    out  +94.9     +142.5     +181.1     +144.0     +182.8
 ==============  ===  ========  =========  =========  =========  =========
 
 Every group meets setup and hold in every placement at both grades. At
-800 MHz each group has more setup slack, and the least is +276.5 ps.
-``scan_en`` is held at 0 by case analysis in the ``func`` mode, so no path
-runs through it. In flat timing a port path runs from register to register
-across the level, and its slack is larger than in the budgeted view wherever
-the spine's side takes less than its budget.
+800 MHz each group has more setup slack, and the least is +209.2 ps
+(``scan_out``, budgeted). ``scan_en`` is held at 0 by case analysis in the
+``func`` mode, so no path runs through it. In flat timing a port path runs
+from register to register across the level, and its slack is larger than in
+the budgeted view wherever the spine's side takes less than its budget.
 
 12.1.3 Time taken outside
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The time the spine's side took in flat timing is listed below, from the
-placement's mean clock arrival over its registers (502.2, 498.1, 501.8 and
-497.9 ps at SS, 270.4, 267.2, 270.2 and 267.1 ps at FF for ``u_part_sw``,
+placement's mean clock arrival over its registers (468.9, 471.5, 468.4 and
+471.8 ps at SS, 245.8, 249.1, 245.5 and 249.4 ps at FF for ``u_part_sw``,
 ``u_part_nw``, ``u_part_se`` and ``u_part_ne``). An input counts to the first
 cell inside the partition, as its latest arrival at SS and its earliest at
 FF. An output counts from its driver's required time at SS, so the short
@@ -1360,50 +1380,46 @@ are those of the 900 MHz grade; the times do not depend on the period.
 ==============  ===  =======  =========  =========  =========  =========
 Group           Dir  Limit    u_part_sw  u_part_nw  u_part_se  u_part_ne
 ==============  ===  =======  =========  =========  =========  =========
-``core_rst_n``  in   max 623  212.6      240.3      172.5      171.9
-\                    min 0    80.8       100.5      66.8       73.2
-``rec_data``    in   max 623  240.8      243.3      237.5      222.8
-\                    min 0    60.2       69.0       59.5       66.8
-``rec_kind``    in   max 623  186.3      185.8      181.3      181.8
-\                    min 0    67.2       73.0       64.5       71.5
-``rec_last``    in   max 623  177.1      175.8      173.7      172.0
-\                    min 0    68.5       75.2       65.7       72.1
-``rec_valid``   in   max 623  165.2      164.5      135.6      152.3
-\                    min 0    64.9       68.8       53.7       64.1
-``rec_ready``   out  max 623  131.5      129.3      119.5      191.7
-``res_data``    out  max 623  278.4      278.9      262.8      292.0
-``res_valid``   out  max 750  619.7      640.6      638.7      740.7
-``res_req``     out  max 623  125.8      120.6      208.9      194.2
-``res_grant``   in   max 623  200.3      179.3      172.0      185.3
-\                    min 0    78.7       73.7       65.7       76.9
-``scan_in``     in   max 623  294.0      233.8      320.2      436.0
-\                    min 0    99.5       101.2      77.8       96.3
-``scan_out``    out  max 623  641.1      708.5      639.6      702.9
+``core_rst_n``  in   max 623  216.8      227.0      162.3      185.9
+\                    min 0    88.3       92.6       69.4       76.7
+``rec_data``    in   max 623  246.7      234.1      224.8      202.9
+\                    min 0    66.7       61.3       66.2       59.4
+``rec_kind``    in   max 623  177.5      157.1      175.1      154.1
+\                    min 0    71.9       64.4       71.2       63.5
+``rec_last``    in   max 623  166.7      161.3      162.6      156.5
+\                    min 0    71.4       68.4       68.1       64.6
+``rec_valid``   in   max 623  152.3      162.7      173.1      134.1
+\                    min 0    64.6       66.9       72.5       55.7
+``rec_ready``   out  max 623  148.2      129.0      104.4      114.5
+``res_data``    out  max 623  275.4      254.4      267.7      255.5
+``res_valid``   out  max 750  585.6      614.8      569.5      541.3
+``res_req``     out  max 623  146.1      122.9      147.6      129.8
+``res_grant``   in   max 623  140.5      142.9      171.5      165.7
+\                    min 0    55.5       58.4       68.3       67.3
+``scan_in``     in   max 623  236.9      321.7      397.5      400.2
+\                    min 0    101.9      121.5      142.0      120.5
+``scan_out``    out  max 750  613.5      670.7      621.6      677.0
 ==============  ===  =======  =========  =========  =========  =========
 
-The functional inputs take 135 to 279 ps of their 623 ps, and every input
-arrives at least 53 ps after the mean clock arrival at FF, against a minimum
-of 0 ps. ``res_valid`` comes closest to its budget, with 740.7 ps of its
-750 ps in ``u_part_ne``, because it selects the west or east result bus and
-enables the 145 registers of the return station. ``scan_out`` exceeds the
-share in all four placements (639.6 to 708.5 ps), because the last partition
-of a chain drives a top ``scan_out`` pin, whose output budget of 500 ps is
-counted in the ``func`` mode. That path shifts only in the ``shift`` mode, at
-10 ns, and it keeps +155.1 ps of setup slack flat at 900 MHz.
+The functional inputs take 134 to 247 ps of their 623 ps, and every input
+arrives at least 55 ps after the mean clock arrival at FF, against a minimum
+of 0 ps. ``scan_out`` comes closest to its budget, with 677.0 ps of its 750 ps
+in ``u_part_ne``, and ``res_valid`` takes up to 614.8 ps of its 750 ps.
 
 12.1.4 Runs
 ~~~~~~~~~~~
 
 The figures come from the ``report-port-budgets-900`` step of run
-``signoff-fbce337``, the clean rebuild of release 1.2, in the ``func`` mode,
-with the router's SPEF of each level. The ``report-port-budgets-800`` step of
-the same run gave the same hold and outside times and passed as well. No port
-path passes an SRAM, so none rests on the typical-only SRAM views. The
-``shift`` mode and the sign-off command's extraction were not timed here. The
-tables are written by ``scripts/port_budget_table.py`` from the sessions of
-``scripts/report_port_budgets.tcl``. Release 1.0's tables (run
-``signoff-05630ca``) had every group met as well, with ``res_valid`` at
-681.2 ps of its then 700 ps.
+``budgets-a3530c6``, on the base layouts of both levels rebuilt from a clean
+checkout and the constraints of commit a3530c6, in the ``func`` mode, with the
+router's SPEF of each level. Its ``report-port-budgets-800`` step gave the same
+hold and outside times. Both reports exit non-zero on a group over its budget
+or a negative slack, and both passed. ECO 2 and ECO 3 change no port path, and
+their own reports are steps of ``make signoff``. No port path passes an SRAM,
+so none rests on the typical-only SRAM views. The ``shift`` mode and the
+sign-off command's extraction were not timed here. The tables are written by
+``scripts/port_budget_table.py`` from the sessions of
+``scripts/report_port_budgets.tcl``.
 
 12.2 Speed grades
 -----------------
@@ -1421,7 +1437,9 @@ Sign-off configurations            ``sph_part``,           ``sph_part_900``,
 SRAM power at full load            3.0 and 2.0 mW          3.375 and 2.25 mW
 (``fakeram_256x128``,
 ``fakeram7_64x256``)
-Partition port budget              0.70 ns                 0.623 ns
+Partition port budget              0.70 ns, and 0.75 ns    0.623 ns, and 0.75 ns
+                                   for ``res_valid`` and   for ``res_valid`` and
+                                   ``scan_out``            ``scan_out``
 Workload's clock in the bench      1.25 ns                 1.111 ns (``+period_ns``)
 Pair rate at FOLD = 4              8 x 10^8 a second       9 x 10^8 a second
 =================================  ======================  ======================
@@ -1450,8 +1468,9 @@ cycles and are the same at both grades.
 
 The workload run of the top testbench prints ``FIGURE pair_rate_pct X``. In
 each partition the window runs from the first result of its second batch to
-the first result of its last batch. The pairs counted are those of the second
-to the last but one batch, each batch counting its j count times the sum of
+the first result of its last batch, each result timed where it transfers at
+the egress pins. The pairs counted are those of the second to the last but
+one batch, each batch counting its j count times the sum of
 1 + repeats (header bits 183:181) over its results, plus the pairs of the
 last batch's first group of up to eight i records, less those of the second
 batch's first group, since each first result follows the sweep of its first
@@ -1475,13 +1494,14 @@ Partition  Pairs        Window cycles   Rate (%)
 Mean                                    99.55
 =========  ===========  ==============  ==============
 
-In the density pass a repeat group waits for tests that are still in the
-pipeline, 36 cycles from a pair's issue to its sums and then the test. The
-first group of the next batch is swept meanwhile (section 5.8), so a batch
-change costs no drain unless a late repeat cancels that group. A full batch of
-32 x 256 takes 32,768 cycles at FOLD = 4. A full result buffer under egress
-backpressure also stalls the sweep. A short group and a repeat sweep run at
-the full pair rate (section 5.7).
+A full batch of 32 x 256 takes 32,808 cycles at FOLD = 4, its 32,768 cycles
+of pairs and up to 10 more at each group change. In the density pass a repeat
+group waits for tests that are still in the pipeline, 36 cycles from a pair's
+issue to its sums and then the test. The first group of the next batch is
+swept meanwhile (section 5.8), so a batch change costs no more than a group
+change unless a late repeat cancels that group. A full result buffer under
+egress backpressure also stalls the sweep. A short group and a repeat
+sweep run at the full pair rate (section 5.7).
 
 Ingress latency runs from a beat's transfer at the pins in cycle 0 to
 ``rec_valid`` at every partition's input port. Egress latency runs from
@@ -1512,46 +1532,36 @@ Egress      12.5 ns, limit 15.0   11.1 ns, limit 13.3
 14. Sizes and fold
 ==================
 
-14.1 Planned size
------------------
+14.1 Size against the estimate
+------------------------------
 
-The planned size is derived from the frozen netlists (RTL of commit 616b106,
-FOLD = 4) and follows the layout. Each level's figure in the plan is its
-measured count rounded up to the next thousand, and the subsystem's is four
-partitions and the spine. Counts leave out taps, fill, decap cells and the
-SRAM macros, and the spine's figures are the top's own cells. The first
-estimate, the plan of release 1.0 (runs ``part-route-316e84d`` and
-``top-route-4281e4d``, rebuilt unchanged in run ``signoff-05630ca``), the plan
-of release 1.1 (run ``signoff-4bae37a``, whose counts it rounds), the plan of
-release 1.2 and the counts of release 1.2 (run ``signoff-fbce337``) and of
-release 1.3's base (run ``signoff-0da8922``) are listed below.
+The requirements estimate about 27,000 cells a partition, 14,000 for the
+spine and 122,000 for the subsystem. The routed subsystem holds 311,035 cells,
+2.55 times the estimate, so the size target is missed. It stands in the
+pending list of sign-off with its figure and cause. Counts leave out taps,
+fill, decap cells and the SRAM macros, and the spine's figures are the top's
+own cells. The measured counts are those of release 1.3's base (run
+``signoff-0da8922``, repeated by run ``release-d0261ce``), which ECO 1 to ECO 3
+leave as they are, since they change no cell.
 
-======================  ==============  ===========  ===========  ===========  =============  =============
-Item                    First estimate  Plan of 1.0  Plan of 1.1  Plan of 1.2  Measured, 1.2  Measured, 1.3
-======================  ==============  ===========  ===========  ===========  =============  =============
-Partition, synthesized  none            59,000       59,000       59,000       58,716         58,716
-Partition, routed       27,000          74,000       68,000       69,000       68,582         68,956
-Spine, synthesized      none            30,000       31,000       32,000       31,143         30,625
-Spine, routed           14,000          37,000       35,000       36,000       35,707         35,211
-Subsystem, synthesized  none            266,000      267,000      268,000      266,007        265,489
-Subsystem, routed       122,000         333,000      307,000      312,000      310,035        311,035
-======================  ==============  ===========  ===========  ===========  =============  =============
+======================  ========  ========  =====
+Item                    Estimate  Measured  Ratio
+======================  ========  ========  =====
+Partition, synthesized  none      58,716    none
+Partition, routed       27,000    68,956    2.55
+Spine, synthesized      none      30,625    none
+Spine, routed           14,000    35,211    2.52
+Subsystem, synthesized  none      265,489   none
+Subsystem, routed       122,000   311,035   2.55
+======================  ========  ========  =====
 
-The first estimate counted placed cells. The plan counts the cells of the
-routed layout, because hold repair goes on until global routing. The design is
-neither padded nor cut to reach a size, and the plan follows it. Release 1.1
-changed only the flow: the scan chains are stitched again leaf by leaf once
-the clock tree stands (section 9.3), which took the routed subsystem from
-330,564 to 303,492 cells. The spine's synthesized count moved from 29,849 to
-30,043 because its synthesis reads the timing views of the partition, which the
-new layout changed. Release 1.2 synthesizes and lays out both levels at the
-900 MHz grade's period (section 12.2). The faster mapping and the repair at
-1.111 ns took the routed subsystem from 303,492 to 310,035 cells. Release 1.3
-adds 580 spare cells to each partition and 430 to the spine (section 10.5),
-and the partition takes more hold buffers on its inputs, so the routed
-subsystem holds 311,035 cells, within the plan of 312,000. The spine's
-synthesized count moved to 30,625 because the partition's timing views
-changed again. ECO 1 changes no cell.
+The estimate counted placed cells, and the routed count holds the hold
+buffers that repair adds until global routing. The design is neither padded
+nor cut to reach a size. FOLD = 4 is the largest fold the requirements
+accept, which gives the fewest operators, so no setting of the fold brings the
+count closer.
+Routed counts of earlier releases are kept in the run records (runs
+``signoff-05630ca``, ``signoff-4bae37a`` and ``signoff-fbce337``).
 
 The first estimate of 27,000 cells a partition left out most of what a
 partition holds. Its 19,304 register bits alone are more than two thirds of
@@ -1788,8 +1798,8 @@ checks, flat timing and skew of both levels among them, pass. Run
 ``signoff-05630ca`` rebuilt both levels from a fresh clone, reproduced both
 layouts byte for byte, gave SIGNOFF PASS at each level and passed every own
 check (run record "Clean rebuild and sign-off of both levels"), so release
-1.0 was signed off, with the routed subsystem's 330,564 cells within its plan
-of 333,000 (section 14).
+1.0 was signed off, with the routed subsystem's 330,564 cells above the
+estimate of 122,000 (section 14.1).
 
 Release 1.1 changes only the flow: the scan chains are stitched again leaf by
 leaf once the clock tree stands (section 9.3), and the partition's route
@@ -1798,8 +1808,7 @@ scan paths: cause, fix and result"). Run ``signoff-4bae37a`` rebuilt both
 levels from a fresh clone of commit 4bae37a and ended ``SIGNED OFF at
 4bae37a: 19 passed, 0 failed, 56 minutes`` (run record
 "Release 1.1: clean rebuild and sign-off"). The routed subsystem holds
-303,492 cells, within the plan of 307,000 that follows the new layout
-(section 14.1).
+303,492 cells, above the estimate of 122,000 (section 14.1).
 
 Release 1.2 adds the 900 MHz grade (section 12.2). Both levels are synthesized
 and laid out at 1.111 ns, and ``res_valid`` has a port budget of its own
@@ -1810,7 +1819,7 @@ level: SIGNOFF PASS for ``sph_part``, ``sph_part_900``, ``sph_top`` and
 ``sph_top_900`` and every own check passing at each grade (run records
 "Release 1.2: clean rebuild and sign-off of both grades" and "Paths at
 1.111 ns: classes, fixes and result"). The routed subsystem holds 310,035
-cells, within the plan of 312,000 (section 14.1).
+cells, above the estimate of 122,000 (section 14.1).
 
 Release 1.3 adds spare cells to the base layers of both levels (section 10.5)
 and makes ECO 1, the not-positive density rule of sections 3.4 and 6.2, in
@@ -1821,7 +1830,7 @@ of both levels and ECO 1 from a fresh clone of commit 0da8922 and ended
 with SIGNOFF PASS for ``sph_part``, ``sph_part_900``, ``sph_top`` and
 ``sph_top_900`` on the base and for ``sph_top_eco1`` and
 ``sph_top_eco1_900`` on the ECO'd top, and every own check passing on both
-tops. The routed subsystem holds 311,035 cells, within the plan of 312,000
+tops. The routed subsystem holds 311,035 cells, above the estimate of 122,000
 (section 14.1). Run ``release-f031597`` rebuilt the same layouts from a fresh
 clone of commit f031597 and passed ``signoff run --release`` in all six
 configurations, with every recorded figure unchanged.
