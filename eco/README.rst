@@ -1,6 +1,6 @@
 .. =====================================================================
 .. README.rst
-.. ECO 1 and ECO 2 sources and make targets
+.. ECO 1 to ECO 3 sources and make targets
 .. =====================================================================
 
 =====
@@ -237,3 +237,147 @@ netlist ``build/eco2/sph_part/final.v`` as the partition's model, beside ECO
 ``ECO2_PART_NETLIST`` and ``ECO2_NETLIST_FLAGS`` (more ``-D`` settings) point
 them elsewhere. The runs and their figures are kept in the run record ECO 2
 function runs.
+
+=====
+ECO 3
+=====
+
+1. Change
+=========
+
+ECO 3 corrects the neighbour sum S1 of the density pass for a kernel value
+W with the all-ones exponent (Retezat-SPH Specification, sections 4.1, 4.3,
+4.5 and 5.6). Such an exponent reads as an ordinary number, and an add with
+a zero operand returns the other operand unchanged, so a segment whose
+Horner products are all zero gives W = c0 as it was configured. The addend
+a1 = to32(W) is wiring and carries it unchanged. Until ECO 3 the combiner
+formed a1 as mul(W, ONE) in multiplier lane 0, which saturates an all-ones
+exponent to MAXF, so S1 and N came out too small while rho, from
+a0 = to32(mul(m_j, W)), was right. a0 and a2 are products, which never
+carry the all-ones exponent, so their multiplies by one leave them
+unchanged.
+
+In the RTL the change is one hold and one select in ``sph_combiner``:
+``value_a_18`` carries W, which the lane already reads in stage 17, on to
+stage 18, and ``value_1_18`` feeds it to the output hold of a1 in the
+density pass in place of the product of stage 17. At the package's FOLD of
+4, and at 2 and 3, the new hold is a wire, because the hold of W to stage
+17 keeps its value through stage 18. The change adds a 24-bit select and no
+register or port. The model already gives a1 = to32(W), so it is not
+changed, and a new model test pins that value.
+
+The frozen design stays as it is. The change is the patch ``eco3.patch``,
+applied with ``patch -p1`` after ``eco1.patch`` and ``eco2.patch`` to a
+third copy under ``build/eco3/source``, so the copy holds all three
+changes.
+
+2. Patch
+========
+
+The patch touches the files below.
+
+================================  ==========================================================
+File                              Change
+================================  ==========================================================
+``rtl/sph_combiner.sv``           ``value_a_18`` and ``value_1_18``, a1 past the multiplier
+``model/gen_cases.py``            case ``exponent_255`` and its README paragraph
+``model/mutation_check.py``       model mutant ``w-through-multiplier``, a1 as
+                                  to32(mul(W, ONE))
+``tests/model/test_model.py``     the addends and N of the case's pair
+``tests/model/test_cases.py``     ``exponent_255`` among the cases checked
+``tests/part/run.sh``, README     run ``exponent_255`` in the partition bench
+``tests/bench/runs``              ``exponent_255`` in place of the plain run of ``barrier``
+``design.json``                   the same run swap
+``designs/sph_part.json``         the same run swap
+================================  ==========================================================
+
+Case ``exponent_255`` is one density batch on sw of one i and one j
+record, with two configuration records and no other traffic. They set W c0
+of segment 1 to 0x7FA222, whose exponent field is all ones, gamma to 1.5,
+ntol to 0x7FFFFF and nscale to 2^-100, and every other register keeps its
+reset value of 0. The pair's q2i lies just below 0.75, in segment 1, so
+every Horner product is zero and W = c0. The expected N is 0x4DA222. An RTL
+that saturates W gives N = 0x4D7FFF, with rho (0x43A22019) unchanged. The
+bench allows twelve runs and the design already had twelve, so the case
+takes the place of the plain run of ``barrier`` in both design files. The
+run of ``barrier`` with ingress gaps and egress stalls keeps its traffic,
+but no run now plays it without gaps. The partition bench runs the case as
+well, since its one batch goes to sw.
+
+ECO 3 moves no result of an earlier case. The copy's generator remakes
+every locked case as ECO 2's copy does, and every case of ECO 2's copy
+byte for byte.
+
+3. Copy and bench
+=================
+
+``make eco3-source`` copies the sources into ``build/eco3/source`` as
+``eco2-source`` does, tries each of the three patches before it applies
+it, and stops on any failure, offset or fuzz. It regenerates every case
+with the copy's generator, and ``design.py --complete`` rewrites both of
+the copy's design files, so ``exponent_255``, ``clump`` and ``edge`` run
+from the copy and the other cases by name. The copies of ECO 1 and ECO 2
+are neither read to build this copy nor changed. The copy is rebuilt when
+the content of the sources, any patch or ``design.py`` changes, and it
+replaces the last copy only once its cases are made.
+
+No model holds the fault, since every model gives a1 = to32(W). A run that
+must fail is therefore judged against a fault model, a copy of the model
+that the failing RTL keeps to (the base's, or that of ECO 2's copy) in
+which a1 is to32(mul(W, ONE)), as that RTL forms it. The copy is written
+beside the run's log by one replacement in ``partition.py``, which stops
+the target when its text is not found exactly once. ``expect_mismatch.sh``
+then takes the fault model as its third argument, as in ECO 2.
+
+The bench has no FOLD option, but it builds the package of the RTL folder
+that it is given. Each fold run therefore copies the RTL, sets FOLD in the
+copy's ``sph_pkg.sv`` and checks that it was set.
+
+4. Make targets
+===============
+
+The targets below are defined in ``eco3.mk``.
+
+==========================  ==================================================================
+Target                      What it builds or checks
+==========================  ==================================================================
+``eco3-source``             the third copy, its cases and both design files
+``eco3-cases-check``        every locked case remade by the copy's generator equals its locked
+                            files byte for byte, except se batch 4 index 1 of ``edge``, as in
+                            ``eco2-cases-check``, and every case of ECO 2's copy equals the
+                            copy's, with a README that gains only ``exponent_255``
+``eco3-model-test``         the copy's model tests
+``eco3-model-mutants``      the copy's model mutation check
+``eco3-case-rtl``           ``exponent_255`` on the patched RTL must pass
+``eco3-case-base``          ``exponent_255`` on the base RTL must fail on exactly the results
+                            in which the base's fault model differs, each received as that
+                            model gives it
+``eco3-case-eco2``          the same on ECO 2's copy's RTL and its fault model (made by
+                            ``eco2-source``)
+``eco3-partition-bench``    the copy's partition bench on ``exponent_255``
+``eco3-fold-rtl``           ``eco3-fold2-rtl`` and ``eco3-fold3-rtl``, ``exponent_255`` on
+                            the patched RTL at FOLD 2 and 3, which must pass
+``eco3-fold-base``          ``eco3-fold2-base`` and ``eco3-fold3-base``, the same on the base
+                            RTL, which must fail as ``eco3-case-base`` does
+``eco3-function-part``      sign-off lock, design and bench of ``sph_part_eco3``
+``eco3-function-top``       the same of ``sph_top_eco3``
+``eco3-mutants-part``       sign-off mutants and coverage of ``sph_part_eco3``
+``eco3-mutants-top``        the same of ``sph_top_eco3``
+``eco3-case-netlist``       the sign-off's gate-level runs of ``exponent_255`` on the partition
+                            after ECO 3 (``-part``) and on ECO 1's top beside it (``-top``)
+==========================  ==================================================================
+
+``ECO3_GENERATOR``, ``ECO3_RTL``, ``ECO3_BASE_RTL`` and ``ECO3_ECO2_MODEL``
+point the checks at other inputs, which is how each was seen to fail.
+``ECO3_ECO2_CASES``, ``ECO3_BASE_MODEL``, ``ECO3_ECO2_RTL`` and
+``ECO3_FOLDS`` can be pointed elsewhere as well. Each sign-off target
+writes a folder of its own under ``build/eco3``.
+
+``eco3-case-netlist`` is ``eco2-case-netlist`` on ECO 3's configurations,
+with the design files cut to the runs of ``ECO3_NETLIST_CASES``
+(``exponent_255``). The partition's run reads ``build/eco3/sph_part``
+(``1_synth.v`` and ``final.v``), and the top's the top after ECO 1 in
+``build/eco3/flowtop`` with ``build/eco3/sph_part/final.v`` as the
+partition's model. ``ECO3_PART_BUILD``, ``ECO3_PART_NETLIST``,
+``ECO3_TOP_BUILD`` and ``ECO3_NETLIST_FLAGS`` point them elsewhere. The
+target stops when a netlist that it reads is missing.
