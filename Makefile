@@ -367,7 +367,8 @@ $(addprefix check-ir-sum-,$(GRADES)): check-ir-sum-%:
 # part is sph_part, part-900 is sph_part_900, and so on. Only SIGNOFF PASS
 # counts here; an open run is a miss. The 900 MHz top reads the 900 MHz
 # partition's report, so it runs after it.
-SIGNOFF_CONFIGS   := part part-900 top top-900 top-eco1 top-eco1-900 part-eco2 part-eco2-900 top-eco2 top-eco2-900
+SIGNOFF_CONFIGS   := part part-900 top top-900 top-eco1 top-eco1-900 part-eco2 part-eco2-900 top-eco2 top-eco2-900 \
+                     part-eco3 part-eco3-900 top-eco3 top-eco3-900
 SIGNOFF_PART_JOBS ?= 6
 SIGNOFF_TOP_JOBS  ?= 8
 SIGNOFF_FLAGS     ?=
@@ -392,35 +393,36 @@ signoff-validate:
 # Clean rebuild, sign-off and own checks
 # -----------------------------------------------------------------------------
 
-# Each level of the base is built once and the two copies of the sources
-# are made. The base partition's sign-offs then run beside ECO 2's function
+# Each level of the base is built once and the three copies of the sources
+# are made. The base partition's sign-offs then run beside ECO 3's function
 # steps and beside the layout steps in order: the base top, ECO 1's layout,
-# which the top after ECO 2 keeps, the partition's metal-only change, its
-# views and GDS, and the top's extraction, synthesis and GDS on them. The
-# ECO'd partition's sign-offs run next, beside the runs of the new cases on
-# its netlist, and then the four tops two at a time beside the own checks
-# of both designs; the IR sums come last. A partition sign-off takes up to
-# 14 GB and a top's up to 17 GB, so no more than two of either run at once,
-# and never a top beside two partitions. A failed layout step leaves every
-# later step not run; any miss fails the target. The ECO 1 configurations
-# are validated, not signed off again.
+# which the top keeps, ECO 2's metal-only change of the partition, ECO 3's on
+# top of it, the ECO'd partition's views and GDS, and the top's extraction,
+# synthesis and GDS on them. The ECO'd partition's sign-offs run next,
+# beside the runs of the new case on its netlists, and then the four tops two
+# at a time beside the own checks of both designs; the IR sums come last. A
+# partition sign-off takes up to 14 GB and a top's up to 17 GB, so no more
+# than two of either run at once, and never a top beside two partitions. A
+# failed layout step leaves every later step not run; any miss fails the
+# target. The ECO 1 and ECO 2 configurations are validated, not signed off
+# again, since the design after ECO 3 holds both changes.
 SIGNOFF_RUN          := build/signoff-run
 SIGNOFF_TOPS_AT_ONCE ?= 2
 OWN_CHECK_JOBS       ?= 2
 SIGNOFF_REPORT_JOBS  ?= 2
 
-SIGNOFF_BUILD  := signoff-needs part-gds part-views eco1-source eco2-source
-SIGNOFF_BESIDE := part-signoff part-900-signoff eco2-layout eco2-function
-SIGNOFF_THIRD  := part-eco2-signoff part-eco2-900-signoff eco2-case-netlist
-SIGNOFF_TOPS   := top-signoff top-900-signoff top-eco2-signoff top-eco2-900-signoff
+SIGNOFF_BUILD  := signoff-needs part-gds part-views eco1-source eco2-source eco3-source
+SIGNOFF_BESIDE := part-signoff part-900-signoff eco3-layout eco3-function
+SIGNOFF_THIRD  := part-eco3-signoff part-eco3-900-signoff eco3-case-netlist
+SIGNOFF_TOPS   := top-signoff top-900-signoff top-eco3-signoff top-eco3-900-signoff
 SIGNOFF_IR     := $(addprefix check-ir-sum-,$(GRADES))
 
-# ECO 2: the layout steps in order, which stop at the first miss, and the
+# ECO 3: the layout steps in order, which stop at the first miss, and the
 # function steps beside them
-SIGNOFF_ECO2_LAYOUT   := top-gds eco1-route eco2-part-route eco2-part-synth eco2-part-views eco2-part-gds \
-                         eco2-top-layout eco2-top-synth eco2-top-gds
-SIGNOFF_ECO2_FUNCTION := eco2-cases-check eco2-model-test eco2-case-base eco2-case-eco1 eco2-case-rtl \
-                         eco2-edge-base eco2-edge-rtl eco2-model-mutants eco2-partition-bench
+SIGNOFF_ECO3_LAYOUT   := top-gds eco1-route eco2-part-route eco3-part-route eco3-part-synth eco3-part-views \
+                         eco3-part-gds eco3-top-layout eco3-top-synth eco3-top-gds
+SIGNOFF_ECO3_FUNCTION := eco3-cases-check eco3-model-test eco3-case-base eco3-case-eco2 eco3-case-rtl \
+                         eco3-fold-base eco3-fold-rtl eco3-model-mutants eco3-partition-bench
 
 # Own checks that hold at both grades, and those of each grade
 OWN_CHECKS_BOTH := check-skew check-vt-mix check-scan-shift check-reset-x check-latency part-check \
@@ -431,26 +433,25 @@ OWN_CHECKS      := $(OWN_CHECKS_BOTH) $(foreach grade,$(GRADES),$(OWN_CHECKS_$(g
 
 # The ECO'd design's own checks are the same targets on the ECO'd
 # partition's netlist, parasitics and views, the top after ECO 1 and the
-# second copy's RTL and cases, filed as eco2.TARGET; its proofs, the
-# abstract comparison and the runs of the new cases on the netlists stand
-# beside them.
-ECO2_CHECK_SETTINGS := TOP_BUILD=build/eco2/flowtop CHECK_PART_BUILD=build/eco2/sph_part CHECK_DIR=build/checks/eco2 \
-                       REPORT_DIR=build/reports/eco2 CHECK_RTL=build/eco2/source/rtl \
-                       LATENCY_CASE_DIR=build/eco2/source/tests/cases IR_TOP_CONFIG=sph_top_eco2 \
-                       IR_PART_CONFIG=sph_part_eco2
-ECO2_CHECKS_BOTH    := eco2-part-equiv eco2-part-lef-check eco2-part-lef-selftest \
-                       $(addprefix eco2.,check-skew check-vt-mix check-scan-shift check-reset-x check-latency)
-ECO2_CHECKS_800     := $(addprefix eco2.,check-flat-timing-800 report-port-budgets-800)
-ECO2_CHECKS_900     := $(addprefix eco2.,check-flat-timing-900 report-port-budgets-900)
-ECO2_CHECKS         := $(ECO2_CHECKS_BOTH) $(ECO2_CHECKS_800) $(ECO2_CHECKS_900)
-ECO2_IR             := $(addprefix eco2.,$(SIGNOFF_IR))
+# third copy's RTL and cases, filed as eco3.TARGET; its proof, the abstract
+# comparison and the runs of the new case on the netlists stand beside them.
+ECO3_CHECK_SETTINGS := TOP_BUILD=build/eco3/flowtop CHECK_PART_BUILD=build/eco3/sph_part CHECK_DIR=build/checks/eco3 \
+                       REPORT_DIR=build/reports/eco3 CHECK_RTL=build/eco3/source/rtl \
+                       LATENCY_CASE_DIR=build/eco3/source/tests/cases IR_TOP_CONFIG=sph_top_eco3 \
+                       IR_PART_CONFIG=sph_part_eco3
+ECO3_CHECKS_BOTH    := eco3-part-equiv eco3-part-lef-check eco3-part-lef-selftest \
+                       $(addprefix eco3.,check-skew check-vt-mix check-scan-shift check-reset-x check-latency)
+ECO3_CHECKS_800     := $(addprefix eco3.,check-flat-timing-800 report-port-budgets-800)
+ECO3_CHECKS_900     := $(addprefix eco3.,check-flat-timing-900 report-port-budgets-900)
+ECO3_CHECKS         := $(ECO3_CHECKS_BOTH) $(ECO3_CHECKS_800) $(ECO3_CHECKS_900)
+ECO3_IR             := $(addprefix eco3.,$(SIGNOFF_IR))
 
-SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) $(OWN_CHECKS_BOTH) $(SIGNOFF_ECO2_LAYOUT) $(SIGNOFF_ECO2_FUNCTION) \
-                      eco2-case-netlist $(ECO2_CHECKS_BOTH)
-SIGNOFF_STEPS_800  := part-signoff top-signoff part-eco2-signoff top-eco2-signoff $(OWN_CHECKS_800) \
-                      $(ECO2_CHECKS_800) check-ir-sum-800 eco2.check-ir-sum-800
-SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff part-eco2-900-signoff top-eco2-900-signoff \
-                      $(OWN_CHECKS_900) $(ECO2_CHECKS_900) check-ir-sum-900 eco2.check-ir-sum-900
+SIGNOFF_STEPS_BOTH := $(SIGNOFF_BUILD) $(OWN_CHECKS_BOTH) $(SIGNOFF_ECO3_LAYOUT) $(SIGNOFF_ECO3_FUNCTION) \
+                      eco3-case-netlist $(ECO3_CHECKS_BOTH)
+SIGNOFF_STEPS_800  := part-signoff top-signoff part-eco3-signoff top-eco3-signoff $(OWN_CHECKS_800) \
+                      $(ECO3_CHECKS_800) check-ir-sum-800 eco3.check-ir-sum-800
+SIGNOFF_STEPS_900  := part-900-signoff top-900-signoff part-eco3-900-signoff top-eco3-900-signoff \
+                      $(OWN_CHECKS_900) $(ECO3_CHECKS_900) check-ir-sum-900 eco3.check-ir-sum-900
 SIGNOFF_STEPS      := $(sort $(SIGNOFF_STEPS_BOTH) $(foreach grade,$(GRADES),$(SIGNOFF_STEPS_$(grade))))
 
 signoff_results = $(addprefix $(SIGNOFF_RUN)/,$(addsuffix .result,$(1)))
@@ -470,8 +471,8 @@ echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee $(SIGNOFF_RUN)/$(1)
 [ $$verdict = PASS ] || tail -15 $(SIGNOFF_RUN)/$(1).log | sed 's/^/    /'
 endef
 
-$(SIGNOFF_RUN)/eco2.%.result:
-	$(call signoff_step,eco2.$*,$(ECO2_CHECK_SETTINGS) $*)
+$(SIGNOFF_RUN)/eco3.%.result:
+	$(call signoff_step,eco3.$*,$(ECO3_CHECK_SETTINGS) $*)
 
 $(SIGNOFF_RUN)/%.result:
 	$(call signoff_step,$*,$*)
@@ -485,8 +486,8 @@ $(SIGNOFF_RUN)/$(1).result:
 	done
 	@touch $$@
 endef
-$(eval $(call signoff_sequence,eco2-layout,$(SIGNOFF_ECO2_LAYOUT)))
-$(eval $(call signoff_sequence,eco2-function,$(SIGNOFF_ECO2_FUNCTION)))
+$(eval $(call signoff_sequence,eco3-layout,$(SIGNOFF_ECO3_LAYOUT)))
+$(eval $(call signoff_sequence,eco3-function,$(SIGNOFF_ECO3_FUNCTION)))
 
 $(SIGNOFF_RUN)/third.result:
 	@$(MAKE) --no-print-directory -j 3 -k $(call signoff_results,$(SIGNOFF_THIRD)) || true
@@ -497,7 +498,7 @@ $(SIGNOFF_RUN)/top-signoffs.result:
 	@touch $@
 
 $(SIGNOFF_RUN)/own-checks.result:
-	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS) $(ECO2_CHECKS)) || true
+	@$(MAKE) --no-print-directory -j $(OWN_CHECK_JOBS) -k $(call signoff_results,$(OWN_CHECKS) $(ECO3_CHECKS)) || true
 	@touch $@
 
 # Tools and packages beside the installed flow that make signoff needs;
@@ -524,10 +525,10 @@ signoff:
 	@if grep -q '^PASS' $(SIGNOFF_RUN)/part-views.result 2>/dev/null; then \
 	    $(MAKE) --no-print-directory -j $(words $(SIGNOFF_BESIDE)) -k $(call signoff_results,$(SIGNOFF_BESIDE)) || true; \
 	fi
-	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco2-top-gds.result 2>/dev/null; then \
+	@if grep -q '^PASS' $(SIGNOFF_RUN)/eco3-top-gds.result 2>/dev/null; then \
 	    $(MAKE) --no-print-directory $(SIGNOFF_RUN)/third.result; \
 	    $(MAKE) --no-print-directory -j 2 -k $(call signoff_results,top-signoffs own-checks) || true; \
-	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR) $(ECO2_IR)) || true; \
+	    $(MAKE) --no-print-directory -k $(call signoff_results,$(SIGNOFF_IR) $(ECO3_IR)) || true; \
 	fi
 	@for step in $(SIGNOFF_STEPS); do \
 	    [ -f $(SIGNOFF_RUN)/$$step.result ] || echo "FAIL $$step (not run)" | tee $(SIGNOFF_RUN)/$$step.result; \
@@ -624,5 +625,15 @@ include scripts/reports.mk
 # The second copy of the sources, and the partition's layout on the base's
 # database
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include flow/sph_part/eco.mk
 -include flow/sph_top/eco2.mk
+
+# =============================================================================
+# ECO 3
+# =============================================================================
+
+# The partition's layout on the database after ECO 2, and the top after
+# ECO 1 beside it
+-include flow/sph_part/eco3.mk
+-include flow/sph_top/eco3.mk

@@ -488,6 +488,13 @@ they are the following.
     a2 = to32(mul(q2i, F))
     a3 = +0
 
+From ECO 3 on, a1 is W itself, taken past the multiplier that forms a0 and a2.
+The base and the designs after ECO 1 and ECO 2 form a1 as the product of W and
+one, which saturates a W with the all-ones exponent to MAXF (section 4.1).
+Only a kernel coefficient of 2^128 or more gives such a W. The select reads
+the pass bit of the stage that reads the product, and W holds its register
+through that stage, so the change adds no register and no port.
+
 In the force pass the pressure term and the Monaghan viscosity act along the
 mean kernel gradient gs.
 
