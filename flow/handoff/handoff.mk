@@ -3,28 +3,35 @@
 # Hand-off views of both routed levels
 # =============================================================================
 
-# Release 1.4 ships: the top after ECO 1 beside the partition after ECO 2.
-# HANDOFF_TOP_FROM=eco1 hands off release 1.3, the top after ECO 1 beside
-# the base partition, and base the base top. Each has folders of its own,
-# which leave the release's hand-off as it stands.
-HANDOFF_TOP_FROM        ?= eco2
+# Release 1.5 ships: the top after ECO 1 beside the partition after ECO 3.
+# HANDOFF_TOP_FROM=eco2 hands off release 1.4, the same top beside the
+# partition after ECO 2, eco1 release 1.3, the top after ECO 1 beside the
+# base partition, and base the base top. Each has folders of its own, which
+# leave the release's hand-off as it stands.
+HANDOFF_TOP_FROM        ?= eco3
+HANDOFF_TOP_BUILD_eco3  := build/eco3/flowtop
 ECO1_FLOWTOP            ?= build/eco1/flowtop
 HANDOFF_TOP_BUILD_eco2  := build/eco2/flowtop
 HANDOFF_TOP_BUILD_eco1  := $(ECO1_FLOWTOP)
 HANDOFF_TOP_BUILD_base  := $(TOP_BUILD)
+HANDOFF_PART_BUILD_eco3 := build/eco3/sph_part
 HANDOFF_PART_BUILD_eco2 := build/eco2/sph_part
 HANDOFF_PART_BUILD_eco1 := $(PART_BUILD)
 HANDOFF_PART_BUILD_base := $(PART_BUILD)
+HANDOFF_ECO_eco3        := ECO 1 on the top and ECO 2 and ECO 3 on the partition, metal-only changes on the base of release 1.3
 HANDOFF_ECO_eco2        := ECO 1 on the top and ECO 2 on the partition, metal-only changes on the base of release 1.3
 HANDOFF_ECO_eco1        := ECO 1, metal-only change of the top on the base of release 1.3
 HANDOFF_ECO_base        := none, the base top of release 1.3
+HANDOFF_TOP_ECO_eco3    := ECO 1
 HANDOFF_TOP_ECO_eco2    := ECO 1
 HANDOFF_TOP_ECO_eco1    := ECO 1
 HANDOFF_TOP_ECO_base    := none
+HANDOFF_PART_ECO_eco3   := ECO 2 and ECO 3
 HANDOFF_PART_ECO_eco2   := ECO 2
 HANDOFF_PART_ECO_eco1   := none
 HANDOFF_PART_ECO_base   := none
-HANDOFF_FOLDER_eco2     := build/handoff
+HANDOFF_FOLDER_eco3     := build/handoff
+HANDOFF_FOLDER_eco2     := build/handoff_eco2
 HANDOFF_FOLDER_eco1     := build/handoff_eco1
 HANDOFF_FOLDER_base     := build/handoff_base
 HANDOFF_TOP_BUILD       := $(HANDOFF_TOP_BUILD_$(HANDOFF_TOP_FROM))
@@ -50,7 +57,7 @@ ifneq ($(PART_VIEW_STAGE),final)
 $(error handoff: PART_VIEW_STAGE is $(PART_VIEW_STAGE), not final; run make once with final to restore the views stamp)
 endif
 ifeq ($(HANDOFF_TOP_BUILD),)
-$(error handoff: HANDOFF_TOP_FROM is $(HANDOFF_TOP_FROM), not eco2, eco1 or base)
+$(error handoff: HANDOFF_TOP_FROM is $(HANDOFF_TOP_FROM), not eco3, eco2, eco1 or base)
 endif
 $(call stamp,$(HANDOFF_SOURCES),$(call setting,$(HANDOFF_PART_BUILD) $(HANDOFF_TOP_BUILD)))
 endif
