@@ -312,8 +312,12 @@ Target                     Grades       Output
 =========================  ===========  ==================================================
 
 The port budget table takes the period and the budget of its grade (1250 and
-700 ps at 800 MHz, 1111 and 623 ps at 900 MHz) and fails when a section was
-timed at another period. ``make report-path-classes`` runs both grades, while
+700 ps at 800 MHz, 1111 and 623 ps at 900 MHz, 750 ps at both for
+``res_valid`` and ``scan_out``) and fails when a section was timed at another
+period, when a group takes more than its budget outside the partition in any
+placement, or when any slack in its sections is negative. Its last two lines,
+``Outside the budget`` and ``Negative slack``, name what failed, or read
+``none``. ``make report-path-classes`` runs both grades, while
 ``make signoff`` runs only the 900 MHz one, since the layout meets 800 MHz.
 
 4. Self-test
@@ -341,7 +345,8 @@ flat_timing       input hold violations (``tiny_part.v``, ``tiny_top.v``); the s
                   partition with its clock gate's test enable tied high, which
                   stops the clock behind it; the top's SPEF without the loaded
                   net ``rst_delay[2]``; missing inputs; no speed grade
-port budgets      sections timed at 1250 ps read as 900 MHz
+port budgets      sections timed at 1250 ps read as 900 MHz, ``res_data`` 650 ps
+                  outside against 623 ps at 900 MHz, a setup slack of -3.5 ps
 skew              a skew limit of 10 ps on the test netlists (41.8 ps at SS)
 pin_order         two pins swapped, a pin moved by 2 nm, a pin on M4, a pin left
                   out, a pin without a placement, a table written from the
@@ -357,9 +362,11 @@ and each flat timing run must print the period of its grade (1250 or
 1.111, written at run time. The port budget table is run through a wrapper that
 turns its exit status into a verdict line. It reads four sections of a
 stand-in partition (``tests/checks/budgets/``), written at run time at each
-period, whose ``res_data`` takes 650 ps outside, so the table must find it
-over the budget at 900 MHz and within it at 800 MHz. Its ``res_valid`` takes
-720 ps, within the 750 ps of that group's own budget at both grades.
+period, whose ``res_data`` takes 650 ps outside, so the table must fail over
+the budget at 900 MHz and pass at 800 MHz. Its ``res_valid`` takes 720 ps,
+within the 750 ps of that group's own budget at both grades. A third set of
+sections, at 1250 ps, gives ``res_data`` a setup slack of -3.5 ps, on which
+the table must fail.
 
 The run with ``egr_ready`` held low for 40 cycles must pass, because the
 results it stalls are counted as obstructed. The pin order's DEFs are written

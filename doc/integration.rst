@@ -23,13 +23,13 @@ outline, grid and budgets in the Retezat-SPH Specification, sections 10 to
 2. Hand-off views
 =================
 
-Release 1.4 is handed over as one folder, ``build/handoff/``, which
-``make handoff`` builds from the partition after ECO 2 in
-``build/eco2/sph_part/`` and the top after ECO 1 in ``build/eco2/flowtop/``.
-Both changes are metal-only and were made on the routed base of release 1.3,
+Release 1.5 is handed over as one folder, ``build/handoff/``, which
+``make handoff`` builds from the partition after ECO 3 in
+``build/eco3/sph_part/`` and the top after ECO 1 in ``build/eco3/flowtop/``.
+Every change is metal-only and was made on the routed base of release 1.3,
 so the cells of both levels stand as in the base and only their wiring
-differs. ECO 2 leaves the partition's abstract as it was, so the top is not
-laid out again. The DEF, netlist and database in ``build/eco2/flowtop/`` are
+differs. ECO 2 and ECO 3 leave the partition's abstract as it was, so the top
+is not laid out again. The DEF, netlist and database in ``build/eco3/flowtop/`` are
 ECO 1's, copied unchanged. The top's SPEF is extracted again beside the ECO'd
 partition's views and must equal ECO 1's, and its GDS is ECO 1's top DEF
 merged with the ECO'd partition's GDS. The target only reads those folders and keeps its sessions
@@ -83,8 +83,8 @@ File                   View      Made from
 The partition's views are written afresh from its routed database by the same
 script as ``make part-views``. The manifest states whether they equal the
 views in the ``abstract/`` folder of the partition's build, which in release
-1.4 are those of ``make eco2-part-views`` that the top's extraction after
-ECO 2 read. The top's views and stand-alone SDCs are written from the top's
+1.5 are those of ``make eco3-part-views`` that the top's extraction after
+ECO 3 read. The top's views and stand-alone SDCs are written from the top's
 database, netlist and SPEF with the shipped partition's views of the same
 corner. Every pin of the top is checked to stand on the south edge before its
 LEF is written. One layout serves both speed grades, so only the SDC files
@@ -105,9 +105,9 @@ view        GDS, LEF, Liberty, netlist, SPEF or SDC
 corner      SS, TT or FF, or ``all`` for a view without corner
 grade       800 or 900 for an SDC, ``all`` for every other view
 commit      ``git rev-parse --short HEAD`` of the checkout
-eco         the change the level carries: ``ECO 2`` for every file of the
-            partition and ``ECO 1`` for every file of the top in release
-            1.4, ``none`` for a level handed off as in the base
+eco         the change the level carries: ``ECO 2 and ECO 3`` for every
+            file of the partition and ``ECO 1`` for every file of the top in
+            release 1.5, ``none`` for a level handed off as in the base
 run         the run that wrote the file: the whole ``make signoff`` run by
             its commit, the routing stamp of the level's build folder, the
             routed file's date where the folder has no stamp, or
@@ -118,8 +118,8 @@ note        estimate, SRAM abstract, one extraction, or the SDC verdict
 ==========  ===============================================================
 
 ``MANIFEST.txt`` repeats the commit and the routed runs, names the changes
-that the hand-off carries (``ECO 1 on the top and ECO 2 on the partition,
-metal-only changes on the base of release 1.3``) and each level's own, and
+that the hand-off carries (``ECO 1 on the top and ECO 2 and ECO 3 on the
+partition, metal-only changes on the base of release 1.3``) and each level's own, and
 gives the base's digest of placed components from
 ``flow/base_components.digest`` for each level. It also gives the verdict of
 each SDC check and the comparison of the partition's views.
@@ -245,7 +245,7 @@ Target                 Work
 ``top-signoff``        lines of its log and passes only on ``SIGNOFF PASS``
 ``part-900-signoff``,  the same at 900 MHz; the top reads the partition's 900 MHz
 ``top-900-signoff``    report
-``signoff-validate``   reads the ten sign-off configurations and their limits
+``signoff-validate``   reads the fourteen sign-off configurations and their limits
 ``check-flat-timing``  timing of both routed levels together, both modes, SS and FF, at
                        both grades (``check-flat-timing-800``, ``-900`` for one)
 ``check-skew``         clock skew over every clock sink of both routed levels
@@ -260,8 +260,8 @@ Target                 Work
 ``ci``                 model tests, validation of the sign-off configurations, function
                        checks, the partition through placement and its equivalence,
                        early sign-off of both levels, floorplan and pin-order checks
-``signoff``            clean rebuild of both levels and both ECOs, whole sign-off of
-                       the base and the ECO'd design at both grades and every own
+``signoff``            clean rebuild of both levels and the three ECOs, whole sign-off
+                       of the base and the ECO'd design at both grades and every own
                        check, with a verdict for each grade
 ``handoff``            the hand-off folder of section 2
 =====================  ==================================================================
@@ -271,21 +271,24 @@ with status 0 only on a pass. ``make ci`` prints ``PASS STEP (N s)`` or
 ``FAIL STEP (N s)`` for each of its steps and ends with ``N passed, N failed``.
 
 ``make signoff`` rebuilds both levels once and signs the subsystem off at
-both speed grades, the base and the design after ECO 2. It empties
+both speed grades, the base and the design after ECO 3. It empties
 ``build/signoff-run/``, checks that the tools and pytest are found, builds
 the partition to GDS, writes its views from the routed database and makes the
-copies of ECO 1 and ECO 2. The base partition's whole sign-offs of both grades
-then run side by side, with ``-j 6`` each, beside ECO 2's function steps and
-beside the layout steps in order: the base top to GDS, ECO 1's layout on it,
-ECO 2 on the routed partition with its synthesis, views and GDS, and the top
-after ECO 1 extracted, synthesized and merged beside them (section 12). The
-ECO'd partition's sign-offs follow, side by side, beside the runs of the new
-cases on its netlist. The four tops then run two at a time, each ECO'd top
-after its partition, while the own checks of the base and of the ECO'd design
-run two at a time beside them. The IR sums of both grades and both designs
-come last. A partition sign-off takes up to 14 GB and a top's up to 17 GB, so
-no more than two of either run at once, and no top runs beside two
-partitions. The make variables below set this schedule.
+copies of ECO 1, ECO 2 and ECO 3. The base partition's whole sign-offs of both
+grades then run side by side, with ``-j 6`` each, beside ECO 3's function
+steps and beside the layout steps in order: the base top to GDS, ECO 1's
+layout on it, ECO 2 on the routed partition, ECO 3 on the partition after
+ECO 2 with its synthesis, views and GDS, and the top after ECO 1 extracted,
+synthesized and merged beside them (section 12). The ECO'd partition's
+sign-offs follow, side by side, beside the runs of the new case on its
+netlists. The four tops then run two at a time, each ECO'd top after its
+partition, while the own checks of the base and of the ECO'd design run two
+at a time beside them. The IR sums of both grades and both designs come last.
+A partition sign-off takes up to 14 GB and a top's up to 17 GB, so no more
+than two of either run at once, and no top runs beside two partitions. The
+configurations of ECO 1 and ECO 2 are validated but not signed off, since the
+design after ECO 3 holds both changes. The make variables below set this
+schedule.
 
 ========================  =======  ==================================================
 Variable                  Default  Effect
@@ -300,39 +303,39 @@ Variable                  Default  Effect
 ========================  =======  ==================================================
 
 The ECO'd design's own checks are the base's targets run with the ECO'd
-partition's build (``CHECK_PART_BUILD``), the top in ``build/eco2/flowtop``
-and the second copy's RTL and cases, filed as ``eco2.TARGET`` under
-``build/checks/eco2/`` and ``build/reports/eco2/``. The steps are listed below
+partition's build (``CHECK_PART_BUILD``), the top in ``build/eco3/flowtop``
+and the third copy's RTL and cases, filed as ``eco3.TARGET`` under
+``build/checks/eco3/`` and ``build/reports/eco3/``. The steps are listed below
 by grade. A step of both grades counts under each.
 
 =====  ==========================================================================
 Grade  Steps
 =====  ==========================================================================
 both   ``signoff-needs``, ``part-gds``, ``part-views``, ``eco1-source``,
-       ``eco2-source``; layout ``top-gds``, ``eco1-route``,
-       ``eco2-part-route``, ``eco2-part-synth``, ``eco2-part-views``,
-       ``eco2-part-gds``, ``eco2-top-layout``, ``eco2-top-synth``,
-       ``eco2-top-gds``; function ``eco2-cases-check``, ``eco2-model-test``,
-       ``eco2-case-base``, ``eco2-case-eco1``, ``eco2-case-rtl``,
-       ``eco2-edge-base``, ``eco2-edge-rtl``, ``eco2-model-mutants``,
-       ``eco2-partition-bench``, ``eco2-case-netlist``; own checks
-       ``check-skew``, ``check-vt-mix``, ``check-scan-shift``,
-       ``check-reset-x``, ``check-latency``, ``part-check``,
-       ``top-pins-check``, ``check-pin-order``, ``report-scan-hold``,
-       ``size-table``, ``base-digest-check``, ``spare-report``; ECO 2's
-       ``eco2-part-equiv``, ``eco2-part-lef-check``,
-       ``eco2-part-lef-selftest`` and ``eco2.`` of ``check-skew``,
+       ``eco2-source``, ``eco3-source``; layout ``top-gds``, ``eco1-route``,
+       ``eco2-part-route``, ``eco3-part-route``, ``eco3-part-synth``,
+       ``eco3-part-views``, ``eco3-part-gds``, ``eco3-top-layout``,
+       ``eco3-top-synth``, ``eco3-top-gds``; function ``eco3-cases-check``,
+       ``eco3-model-test``, ``eco3-case-base``, ``eco3-case-eco2``,
+       ``eco3-case-rtl``, ``eco3-fold-base``, ``eco3-fold-rtl``,
+       ``eco3-model-mutants``, ``eco3-partition-bench``,
+       ``eco3-case-netlist``; own checks ``check-skew``, ``check-vt-mix``,
+       ``check-scan-shift``, ``check-reset-x``, ``check-latency``,
+       ``part-check``, ``top-pins-check``, ``check-pin-order``,
+       ``report-scan-hold``, ``size-table``, ``base-digest-check``,
+       ``spare-report``; ECO 3's ``eco3-part-equiv``, ``eco3-part-lef-check``,
+       ``eco3-part-lef-selftest`` and ``eco3.`` of ``check-skew``,
        ``check-vt-mix``, ``check-scan-shift``, ``check-reset-x`` and
        ``check-latency``
-800    ``part-signoff``, ``top-signoff``, ``part-eco2-signoff``,
-       ``top-eco2-signoff``, ``check-flat-timing-800``,
+800    ``part-signoff``, ``top-signoff``, ``part-eco3-signoff``,
+       ``top-eco3-signoff``, ``check-flat-timing-800``,
        ``report-worst-paths-800``, ``report-port-budgets-800``,
-       ``check-ir-sum-800`` and ``eco2.`` of ``check-flat-timing-800``,
+       ``check-ir-sum-800`` and ``eco3.`` of ``check-flat-timing-800``,
        ``report-port-budgets-800`` and ``check-ir-sum-800``
-900    ``part-900-signoff``, ``top-900-signoff``, ``part-eco2-900-signoff``,
-       ``top-eco2-900-signoff``, ``check-flat-timing-900``,
+900    ``part-900-signoff``, ``top-900-signoff``, ``part-eco3-900-signoff``,
+       ``top-eco3-900-signoff``, ``check-flat-timing-900``,
        ``report-worst-paths-900``, ``report-port-budgets-900``,
-       ``report-path-classes-900``, ``check-ir-sum-900`` and ``eco2.`` of
+       ``report-path-classes-900``, ``check-ir-sum-900`` and ``eco3.`` of
        ``check-flat-timing-900``, ``report-port-budgets-900`` and
        ``check-ir-sum-900``
 =====  ==========================================================================
@@ -955,6 +958,19 @@ points below.
 7. Every own check of the release reads the ECO'd partition's netlist,
    parasitics and views through ``CHECK_PART_BUILD``, and its log names the
    files it read.
+
+ECO 3, the density pass's a1 taken as W itself (Retezat-SPH Specification,
+section 5.6), is made in the same way on the partition after ECO 2. Its patch
+applies after the first two to a third copy (``build/eco3/source``,
+``eco/eco3.mk``), and its stage (``flow/sph_part/eco3.tcl``, ``make
+eco3-part-route``) reads ECO 2's routed database. It finds the a1 register,
+W's register and the pass bit of stage 18 by their RTL names, moves each a1
+bit's data pin from the product to a new select of pass ? product : W made of
+spares, and checks the changed cone in 1,024 random states before it routes.
+The checks of points 3 to 7 run on it as ``eco3-`` targets, and its
+configurations (``sph_part_eco3``, ``sph_part_eco3_900``, ``sph_top_eco3``
+and ``sph_top_eco3_900``) hold the same ``[frozen]`` tables on the base's
+routed DEFs. ``make eco2-`` targets still build and check ECO 2 alone.
 
 13. Status
 ==========
