@@ -89,20 +89,29 @@ removed, moved or resized. The abstract equals the base's byte for byte
 5. Changed paths
 ================
 
-The stage times the paths into the a1 register and through every edited net,
-as sign-off times the ``func`` mode, on the extracted parasitics before and
-after. The worst slacks are listed below (ps).
+The stage times the paths into the a1 register and the paths through every
+net the change reads or edits (W, the pass bit, the product and the new
+nets), as sign-off times the ``func`` mode, on the extracted parasitics
+before and after. The worst slacks are listed below (ps).
 
 ==========================================  ==================  ==================
 Paths                                       Before              After
 ==========================================  ==================  ==================
-Setup at SS, 800 MHz                        +870.8              +504.9
-Setup at SS, 900 MHz                        +731.8              +365.9
-Hold at FF                                  +37.3               +34.3
+Into a1, setup at SS, 800 MHz               +870.8              +504.9
+Into a1, setup at SS, 900 MHz               +731.8              +365.9
+Into a1, hold at FF                         +37.3               +34.3
+Through the nets, setup at SS, 800 MHz      +166.2              +157.7
+Through the nets, setup at SS, 900 MHz      +27.2               +18.7
+Through the nets, hold at FF                +11.1               +24.9
 ==========================================  ==================  ==================
 
-The worst setup path after the change runs from W's register bit 23 through
-its relay and select to the a1 register.
+The worst path into a1 runs from W's register bit 23 through its relay and
+select. The worst path through the nets runs from W's register bit 3 into
+the multiplier's product register: W also feeds the multiplier's operand
+select in stage 17, and the select's load and wire slow it by 8.5 ps at
+900 MHz. Sign-off times the same path at +23.8 ps, the partition's worst at
+900 MHz, against +26.3 ps on the base (section 8). The stage stops on a
+negative setup slack or a hold slack under 2 ps in either group.
 
 6. Equivalence
 ==============

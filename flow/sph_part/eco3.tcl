@@ -154,8 +154,14 @@ proc changed_path_timing {label spef groups} {
     return $rows
 }
 
+# The nets that gain a load (W, the pass bit and the product) are timed
+# before and after, so that a path the change slows through them shows.
+set read_nets [list [get_nets [[$pass_pin getNet] getName]]]
+foreach w $w_bits product $product_nets {
+    lappend read_nets [get_nets [[[lindex $w 1] getNet] getName]] [get_nets [$product getName]]
+}
 set timing_before [changed_path_timing before $::env(ECO_BASE)/final_ss.spef \
-    [dict create a1 [list -to $data_pins]]]
+    [dict create a1 [list -to $data_pins] nets [list -through $read_nets]]]
 
 # -----------------------------------------------------------------------------
 # Patch
@@ -412,7 +418,7 @@ foreach corner $::env(PART_CORNERS) {
 }
 
 set edited_nets {}
-foreach net $patch_nets {
+foreach net $::eco::touched {
     lappend edited_nets [get_nets [$net getName]]
 }
 set timing_after [changed_path_timing after $out/final_ss.spef \
@@ -434,7 +440,7 @@ puts $stream [join $patch_lines \n]
 puts $stream ""
 eco_report $stream
 
-puts $stream "\nChanged paths, worst slack in ps into a1 and through the edited nets"
+puts $stream "\nChanged paths, worst slack in ps into a1 and through the nets the change reads or edits"
 foreach {label rows} [list before $timing_before after $timing_after] {
     foreach row $rows {
         lassign $row grade corner kind paths slack start end
