@@ -400,15 +400,17 @@ signoff-validate:
 # top of it, the ECO'd partition's views and GDS, and the top's extraction,
 # synthesis and GDS on them. The ECO'd partition's sign-offs run next,
 # beside the runs of the new case on its netlists, and then the four tops two
-# at a time beside the own checks of both designs; the IR sums come last. A
-# partition sign-off takes up to 14 GB and a top's up to 17 GB, so no more
-# than two of either run at once, and never a top beside two partitions. A
-# failed layout step leaves every later step not run; any miss fails the
-# target. The ECO 1 and ECO 2 configurations are validated, not signed off
-# again, since the design after ECO 3 holds both changes.
+# at a time beside the own checks of both designs, one at a time; the IR
+# sums come last. A partition sign-off takes up to 14 GB, a top's up to
+# 17 GB and an own check's timer up to 9 GB, so no more than two sign-offs
+# of either level run at once, never a top beside two partitions, and one
+# own check beside two tops. A failed layout step leaves every later step
+# not run; any miss fails the target. The ECO 1 and ECO 2 configurations
+# are validated, not signed off again, since the design after ECO 3 holds
+# both changes.
 SIGNOFF_RUN          := build/signoff-run
 SIGNOFF_TOPS_AT_ONCE ?= 2
-OWN_CHECK_JOBS       ?= 2
+OWN_CHECK_JOBS       ?= 1
 SIGNOFF_REPORT_JOBS  ?= 2
 
 SIGNOFF_BUILD  := signoff-needs part-gds part-views eco1-source eco2-source eco3-source

@@ -282,7 +282,7 @@ ECO 2 with its synthesis, views and GDS, and the top after ECO 1 extracted,
 synthesized and merged beside them (section 12). The ECO'd partition's
 sign-offs follow, side by side, beside the runs of the new case on its
 netlists. The four tops then run two at a time, each ECO'd top after its
-partition, while the own checks of the base and of the ECO'd design run two
+partition, while the own checks of the base and of the ECO'd design run one
 at a time beside them. The IR sums of both grades and both designs come last.
 A partition sign-off takes up to 14 GB and a top's up to 17 GB, so no more
 than two of either run at once, and no top runs beside two partitions. The
@@ -296,7 +296,7 @@ Variable                  Default  Effect
 ``SIGNOFF_PART_JOBS``     6        cores of each partition sign-off
 ``SIGNOFF_TOP_JOBS``      8        cores of each top sign-off
 ``SIGNOFF_TOPS_AT_ONCE``  2        top sign-offs run at the same time
-``OWN_CHECK_JOBS``        2        own checks run at the same time
+``OWN_CHECK_JOBS``        1        own checks run at the same time
 ``SIGNOFF_REPORT_JOBS``   2        timer sessions of each timing report
 ``SIGNOFF_FLAGS``         none     passed to every whole sign-off, for example
                                    ``--record`` or ``--release``
