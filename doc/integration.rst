@@ -975,6 +975,18 @@ routed DEFs. ``make eco2-`` targets still build and check ECO 2 alone.
 13. Status
 ==========
 
+Release 1.5 ships the partition after ECO 3 beside the top after ECO 1
+(section 12). Run ``signoff-dc65e40``, one ``make signoff`` on a fresh clone
+of commit dc65e40 with an empty build folder and ``SIGNOFF_FLAGS=--record``
+(run record "Release 1.5: clean rebuild, ECO 3 and sign-off"), ended ``NOT
+SIGNED OFF at dc65e40: 66 passed, 3 failed, 162 minutes``: the machine ran
+out of memory and killed the ECO'd tops' sign-offs. Those three steps, run again on the same build with nothing beside them,
+passed: ``sph_top_eco3`` and ``sph_top_eco3_900`` gave SIGNOFF PASS and the IR
+sum 0.882% on VDD. On the ECO'd
+design the skew across both levels is 55.8 ps at SS and 36.4 ps at FF, and
+flat setup at 900 MHz is +18.4 ps. The text below describes release 1.4,
+whose figures stand where release 1.5 does not change them.
+
 Release 1.4 ships the partition after ECO 2 beside the top after ECO 1
 (section 12). Run ``release-d0261ce``, one ``make signoff`` on a fresh clone
 of commit d0261ce with an empty build folder and every whole sign-off run as

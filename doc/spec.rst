@@ -1854,3 +1854,19 @@ sign-off"), with SIGNOFF PASS for the base partition and top and for
 ``sph_top_eco2_900`` at both grades, and every own check passing on the base
 and on the ECO'd design. The routed subsystem still holds 311,035 cells, since
 the ECO adds none.
+
+Release 1.5 makes ECO 3, a1 of the density pass taken as W itself (section
+5.6), in metal only on the partition after ECO 2, beside the top after ECO 1,
+whose layout is not changed. The change is a third patch applied to a third
+copy of the sources. Run ``signoff-dc65e40``, one ``make signoff`` on a fresh
+clone of commit dc65e40 with ``SIGNOFF_FLAGS=--record`` (run record "Release
+1.5: clean rebuild, ECO 3 and sign-off"), ended ``NOT SIGNED OFF at dc65e40:
+66 passed, 3 failed, 162 minutes``, because the machine ran out of memory and
+killed both ECO'd tops' sign-offs, on which the 800 MHz IR sum of the ECO'd
+design waits. Those three steps, run again on the same build with nothing beside them,
+passed: ``sph_top_eco3`` and ``sph_top_eco3_900`` gave SIGNOFF PASS and the IR
+sum 0.882% on VDD. The base partition and top and
+``sph_part_eco3`` and ``sph_part_eco3_900`` gave SIGNOFF PASS in the run, and
+every own check passed on the base and on the ECO'd design. ``scan_out`` has
+a port budget of its own, 750 ps at both grades (section 12.1), and the
+subsystem's 311,035 cells miss the estimate of 122,000 (section 14.1).

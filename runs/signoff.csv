@@ -55,6 +55,34 @@ sph_part_eco2_900,setup_slack_ns,0.026304
 sph_part_eco2_900,synth_cells,59843
 sph_part_eco2_900,timed_endpoints,78638
 sph_part_eco2_900,wire_length_um,513935
+sph_part_eco3,bench_cycles,69320
+sph_part_eco3,bench_pair_rate_pct,99.55
+sph_part_eco3,cell_area_um2,12347.3
+sph_part_eco3,core_area_um2,35104
+sph_part_eco3,die_area_um2,35104
+sph_part_eco3,excepted_endpoints,0
+sph_part_eco3,exceptions,2
+sph_part_eco3,hold_slack_ns,0.008869
+sph_part_eco3,period_ns,1.25
+sph_part_eco3,power_mw,38.6379
+sph_part_eco3,setup_slack_ns,0.162793
+sph_part_eco3,synth_cells,59540
+sph_part_eco3,timed_endpoints,78638
+sph_part_eco3,wire_length_um,519610
+sph_part_eco3_900,bench_cycles,69320
+sph_part_eco3_900,bench_pair_rate_pct,99.55
+sph_part_eco3_900,cell_area_um2,12347.3
+sph_part_eco3_900,core_area_um2,35104
+sph_part_eco3_900,die_area_um2,35104
+sph_part_eco3_900,excepted_endpoints,0
+sph_part_eco3_900,exceptions,2
+sph_part_eco3_900,hold_slack_ns,0.008869
+sph_part_eco3_900,period_ns,1.111
+sph_part_eco3_900,power_mw,43.3406
+sph_part_eco3_900,setup_slack_ns,0.023793
+sph_part_eco3_900,synth_cells,59540
+sph_part_eco3_900,timed_endpoints,78638
+sph_part_eco3_900,wire_length_um,519610
 sph_top,bench_cycles,69320
 sph_top,bench_pair_rate_pct,99.55
 sph_top,cell_area_um2,5517.63
@@ -139,3 +167,31 @@ sph_top_eco2_900,setup_slack_ns,0.038653
 sph_top_eco2_900,synth_cells,31111
 sph_top_eco2_900,timed_endpoints,28068
 sph_top_eco2_900,wire_length_um,401003
+sph_top_eco3,bench_cycles,69320
+sph_top_eco3,bench_pair_rate_pct,99.55
+sph_top_eco3,cell_area_um2,5517.63
+sph_top_eco3,core_area_um2,167665
+sph_top_eco3,die_area_um2,168750
+sph_top_eco3,excepted_endpoints,0
+sph_top_eco3,exceptions,1
+sph_top_eco3,hold_slack_ns,0.009314
+sph_top_eco3,period_ns,1.25
+sph_top_eco3,power_mw,160.353
+sph_top_eco3,setup_slack_ns,0.177653
+sph_top_eco3,synth_cells,30418
+sph_top_eco3,timed_endpoints,28068
+sph_top_eco3,wire_length_um,401003
+sph_top_eco3_900,bench_cycles,69320
+sph_top_eco3_900,bench_pair_rate_pct,99.55
+sph_top_eco3_900,cell_area_um2,5517.63
+sph_top_eco3_900,core_area_um2,167665
+sph_top_eco3_900,die_area_um2,168750
+sph_top_eco3_900,excepted_endpoints,0
+sph_top_eco3_900,exceptions,1
+sph_top_eco3_900,hold_slack_ns,0.009314
+sph_top_eco3_900,period_ns,1.111
+sph_top_eco3_900,power_mw,179.871
+sph_top_eco3_900,setup_slack_ns,0.038653
+sph_top_eco3_900,synth_cells,30418
+sph_top_eco3_900,timed_endpoints,28068
+sph_top_eco3_900,wire_length_um,401003
