@@ -89,7 +89,7 @@ release-d0261ce,sph_part_eco2,release sign-off 900 MHz,0.0263,0.0000,0.0089,0,0,
 release-d0261ce,sph_top_eco2,release sign-off 800 MHz,0.1777,0.0000,0.0093,0,0,5517.6,runs/make_signoff_1_4.rst,35211
 release-d0261ce,sph_top_eco2,release sign-off 900 MHz,0.0387,0.0000,0.0093,0,0,5517.6,runs/make_signoff_1_4.rst,35211
 budgets-a3530c6,sph_part,port budget reports 800 and 900 MHz,0.0702,0.0000,0.0288,0,0,12347.3,doc/spec.rst,68956
-eco3-50bbd6a,sph_part,ECO 3 metal-only route,0.0238,0.0000,0.0089,0,0,12347.3,runs/eco3.rst,68956
+eco3-50bbd6a,sph_part,ECO 3 metal-only route (router 900 MHz),0.0187,0.0000,0.0249,0,0,12347.3,runs/eco3.rst,68956
 signoff-dc65e40,sph_part,sign-off 800 MHz,0.1653,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_5.rst,68956
 signoff-dc65e40,sph_part,sign-off 900 MHz,0.0263,0.0000,0.0089,0,0,12347.3,runs/make_signoff_1_5.rst,68956
 signoff-dc65e40,sph_top,sign-off 800 MHz,0.1777,0.0000,0.0094,0,0,5517.6,runs/make_signoff_1_5.rst,35211
